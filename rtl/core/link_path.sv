@@ -136,7 +136,7 @@ module link_path
   logic [W-1:0][PAYLOAD-1:0]  next_slots;
   logic [W-1:0][PAYLOAD-1:0]  head_slots;
   logic [BANKS-1:0][W-1:0]    next_pending, next_first, head_pending, head_first;
-  logic [BANKS-1:0]           next_clear, head_clear;
+  logic [BANKS-1:0]           next_clear, head_clear, next_last, head_last;
 
   assign {read_meta, read_owed, read_slots} = buffer[read_ptr[PTR_BITS-1:0]];
 
@@ -151,7 +151,7 @@ module link_path
   // kept in registers of their own, so the wide enables of the next and head
   // registers start at a flip-flop. An invalid window loads as all clear.
   logic                    head_idle, next_free, load_next;
-  logic [BANKS-1:0]        last, clear_after;
+  logic [BANKS-1:0]        last_after, clear_after;
   logic [BANKS-1:0][W-1:0] remaining, following;
   logic                    next_valid_after, head_idle_after;
 
@@ -165,6 +165,7 @@ module link_path
       for (int bank = 0; bank < BANKS; bank++) begin
         next_pending[bank] <= read_pending[bank];
         next_clear[bank]   <= read_pending[bank] == '0;
+        next_last[bank]    <= (read_pending[bank] & (read_pending[bank] - 1'b1)) == '0;
       end
     end
 
@@ -173,14 +174,16 @@ module link_path
 
   // Each take retires the lowest pending pair of that bank, which is kept
   // one-hot in a register of its own. The first pair is found as the head
-  // loads, to keep the borrow chain off the window buffer read.
+  // loads, to keep the borrow chain off the window buffer read. Whether that
+  // pair is the bank's last is a register too (head_last), found one take
+  // ahead, so a take reaches the idle flag through the eight-bank AND alone.
   always_comb
     for (int bank = 0; bank < BANKS; bank++) begin
       next_first[bank]  = next_pending[bank] & ~(next_pending[bank] - 1'b1);
       remaining[bank]   = head_pending[bank] & ~head_first[bank];
       following[bank]   = remaining[bank] & ~(remaining[bank] - 1'b1);
-      last[bank]        = remaining[bank] == '0;
-      clear_after[bank] = head_clear[bank] || (head_take[bank] && last[bank]);
+      last_after[bank]  = (remaining[bank] & ~following[bank]) == '0;
+      clear_after[bank] = head_clear[bank] || (head_take[bank] && head_last[bank]);
     end
 
   assign next_valid_after = next_free ? buffer_ready : next_valid;
@@ -191,15 +194,18 @@ module link_path
       head_pending <= '0;
       head_first   <= '0;
       head_clear   <= '1;
+      head_last    <= '1;
     end else if (head_idle) begin
       head_pending <= next_valid ? next_pending : '0;
       head_first   <= next_valid ? next_first : '0;
       head_clear   <= next_valid ? next_clear : '1;
+      head_last    <= next_valid ? next_last : '1;
     end else begin
       for (int bank = 0; bank < BANKS; bank++)
         if (head_take[bank]) begin
           head_pending[bank] <= remaining[bank];
           head_first[bank]   <= following[bank];
+          head_last[bank]    <= last_after[bank];
         end
       head_clear <= clear_after;
     end

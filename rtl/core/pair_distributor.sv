@@ -47,6 +47,7 @@ module pair_distributor
   logic                  lane_space [2][BANKS];
   logic                  lane_push  [2][BANKS];
   logic                  lane_pop   [2][BANKS];
+  logic                  lane_popped[2][BANKS];
   logic                  lane_load  [2][BANKS];
   logic [PAIR_BITS-1:0]  lane_pair  [2][BANKS];
   logic [1:0]            taken_meta [2];
@@ -78,12 +79,16 @@ module pair_distributor
   // A taken pair is registered and stored a cycle later. lane_count holds
   // the space from the take on, lane_fill the pairs that can be sent. The
   // space flag is a register of its own because the take reaches the link
-  // path's head state in the same cycle.
+  // path's head state in the same cycle. The count frees a slot a cycle after
+  // its pop (lane_popped), so the space flag has no input from the bank
+  // arbiter's decision and can be placed with the link path. The loop from a
+  // take to the next take of that slot is then four cycles, which four
+  // entries still serve at one pair a cycle.
   always_comb
     for (int link = 0; link < 2; link++)
       for (int bank = 0; bank < BANKS; bank++)
         lane_next[link][bank] = lane_count[link][bank] + (LANE_LOG2+1)'(lane_push[link][bank])
-                              - (LANE_LOG2+1)'(lane_pop[link][bank]);
+                              - (LANE_LOG2+1)'(lane_popped[link][bank]);
 
   always_ff @(posedge clk)
     for (int link = 0; link < 2; link++) begin
@@ -97,17 +102,19 @@ module pair_distributor
     if (rst) begin
       for (int link = 0; link < 2; link++)
         for (int bank = 0; bank < BANKS; bank++) begin
-          lane_load[link][bank]  <= 1'b0;
-          lane_write[link][bank] <= '0;
-          lane_read[link][bank]  <= '0;
-          lane_count[link][bank] <= '0;
-          lane_space[link][bank] <= 1'b1;
-          lane_fill[link][bank]  <= '0;
+          lane_load[link][bank]   <= 1'b0;
+          lane_popped[link][bank] <= 1'b0;
+          lane_write[link][bank]  <= '0;
+          lane_read[link][bank]   <= '0;
+          lane_count[link][bank]  <= '0;
+          lane_space[link][bank]  <= 1'b1;
+          lane_fill[link][bank]   <= '0;
         end
     end else begin
       for (int link = 0; link < 2; link++)
         for (int bank = 0; bank < BANKS; bank++) begin
-          lane_load[link][bank] <= lane_push[link][bank];
+          lane_load[link][bank]   <= lane_push[link][bank];
+          lane_popped[link][bank] <= lane_pop[link][bank];
           if (lane_load[link][bank]) lane_write[link][bank] <= lane_write[link][bank] + 1'b1;
           if (lane_pop[link][bank])  lane_read[link][bank]  <= lane_read[link][bank] + 1'b1;
 
