@@ -107,6 +107,20 @@ module link_path
   logic [W-1:0][BANKS-1:0] collapsed_owed;
   logic [W-1:0][PAYLOAD-1:0] collapsed_payload;
 
+  // True when no two bits are set, as a tree, because a borrow chain here
+  // sits between the window buffer read and the read-ahead registers
+  function automatic logic at_most_one(logic [W-1:0] bits);
+    logic [W-1:0] any, many;
+    any  = bits;
+    many = '0;
+    for (int width = W; width > 1; width = width / 2)
+      for (int i = 0; i < width / 2; i++) begin
+        many[i] = many[2*i] | many[2*i+1] | (any[2*i] & any[2*i+1]);
+        any[i]  = any[2*i] | any[2*i+1];
+      end
+    return !many[0];
+  endfunction
+
   for (genvar i = 0; i < W; i++) begin : g_slot
     logic [SLOT_BITS-1:0] slot;
     assign slot                 = collapsed_slots[i];
@@ -160,12 +174,12 @@ module link_path
 
   always_ff @(posedge clk)
     if (next_free) begin
-      next_meta  <= read_meta;
-      next_slots <= read_slots;
+      next_meta    <= read_meta;
+      next_slots   <= read_slots;
+      next_pending <= read_pending;
       for (int bank = 0; bank < BANKS; bank++) begin
-        next_pending[bank] <= read_pending[bank];
-        next_clear[bank]   <= read_pending[bank] == '0;
-        next_last[bank]    <= (read_pending[bank] & (read_pending[bank] - 1'b1)) == '0;
+        next_clear[bank] <= read_pending[bank] == '0;
+        next_last[bank]  <= at_most_one(read_pending[bank]);
       end
     end
 
@@ -182,7 +196,7 @@ module link_path
       next_first[bank]  = next_pending[bank] & ~(next_pending[bank] - 1'b1);
       remaining[bank]   = head_pending[bank] & ~head_first[bank];
       following[bank]   = remaining[bank] & ~(remaining[bank] - 1'b1);
-      last_after[bank]  = (remaining[bank] & ~following[bank]) == '0;
+      last_after[bank]  = at_most_one(remaining[bank]);
       clear_after[bank] = head_clear[bank] || (head_take[bank] && head_last[bank]);
     end
 
