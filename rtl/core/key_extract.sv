@@ -32,6 +32,7 @@ module key_extract
   output logic        out_valid,
   output logic        out_marker,
   output logic [14:0] marker_tag,
+  output logic        marker_tag_valid,
   output logic        out_epoch,
   output logic [keys_per_beat(VARIANT)-1:0][1+bin_bits(VARIANT)+value_bits(VARIANT)-1:0] out_elements,
   input  logic        out_ready
@@ -214,19 +215,22 @@ module key_extract
   // elements and markers
   // A marker carries the tag of the batch it closes, so a bank can tell a resent
   // marker from a new one. SWAP closes the batch loaded before it, and REMARK
-  // names its batch. Only one marker per link is in flight, because ctrl waits
-  // for the seal before the next.
+  // names its batch. The tag is sent a cycle after its marker (marker_tag_valid)
+  // and the link path queues it until the marker window reaches the head, so a
+  // second marker sent before the first has left the path keeps its own tag.
   logic [14:0] batch_tag;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      batch_tag  <= '0;
-      marker_tag <= '0;
+      batch_tag        <= '0;
+      marker_tag       <= '0;
+      marker_tag_valid <= 1'b0;
     end else begin
       if (swap_seen)        batch_tag <= copy_batch[14:0];
       else if (do_reload)   batch_tag <= pending_batch[14:0];
       if (swap_seen)        marker_tag <= batch_tag;
       else if (remark_seen) marker_tag <= copy_batch[14:0];
+      marker_tag_valid <= swap_seen || remark_seen;
     end
 
   always_ff @(posedge clk or posedge rst)

@@ -52,6 +52,8 @@ module link_path
 
   // key extract
   logic                          key_valid, key_marker, key_epoch, key_ready;
+  logic                          sent_tag_valid;
+  logic [14:0]                   sent_tag;
   logic [LANES-1:0][ELEMENT-1:0] key_elements;
 
   key_extract #(.VARIANT(VARIANT), .FRAME_WORDS(FRAME_WORDS)) u_extract (
@@ -59,7 +61,8 @@ module link_path
     .beat_valid, .beat_kind, .beat_first, .beat_second, .beat_ready, .link_lost(lost),
     .cmd_valid, .cmd_kind, .cmd_epoch, .cmd_shift, .cmd_mask, .cmd_batch,
     .ack_valid, .ack_batch, .record,
-    .out_valid(key_valid), .out_marker(key_marker), .marker_tag, .out_epoch(key_epoch),
+    .out_valid(key_valid), .out_marker(key_marker), .marker_tag(sent_tag), .marker_tag_valid(sent_tag_valid),
+    .out_epoch(key_epoch),
     .out_elements(key_elements), .out_ready(key_ready)
   );
 
@@ -246,6 +249,28 @@ module link_path
 
   always_ff @(posedge clk)
     head_pairs <= first_slots;
+
+  // Marker tags wait here in the order of their marker windows. A window
+  // holds a credit from the assembler to the head, so at most four markers
+  // are in flight past the assembler and four before it.
+  localparam int TAGS = 8;
+
+  logic [14:0]             tag_store [TAGS];
+  logic [$clog2(TAGS)-1:0] tag_write, tag_read;
+
+  always_ff @(posedge clk)
+    if (sent_tag_valid) tag_store[tag_write] <= sent_tag;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      tag_write <= '0;
+      tag_read  <= '0;
+    end else begin
+      if (sent_tag_valid)                         tag_write <= tag_write + 1'b1;
+      if (head_valid && head_idle && head_meta[1]) tag_read  <= tag_read + 1'b1;
+    end
+
+  assign marker_tag = tag_store[tag_read];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin

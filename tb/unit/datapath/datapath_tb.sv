@@ -6,20 +6,27 @@ module datapath_tb;
   parameter int VARIANT     = VARIANT_COUNT;
   parameter int FRAME_WORDS = 32;
 
-  localparam int BIN_BITS    = bin_bits(VARIANT);
-  localparam int ADDR_BITS   = addr_bits(VARIANT);
-  localparam int CNT1_BITS   = count1_bits(VARIANT);
-  localparam int PAIR_BITS   = pair_bits(VARIANT);
-  localparam int FRAME_BEATS = FRAME_WORDS / 2;
-  localparam int SHIFT       = 2;
-  localparam int LANE_DEPTH  = 4;
-  localparam int PAUSE_BEATS = PAUSE_ON_WORDS / 2;
+  localparam int BIN_BITS      = bin_bits(VARIANT);
+  localparam int ADDR_BITS     = addr_bits(VARIANT);
+  localparam int CNT1_BITS     = count1_bits(VARIANT);
+  localparam int PAIR_BITS     = pair_bits(VARIANT);
+  localparam int W             = window_size(VARIANT);
+  localparam int LANES         = keys_per_beat(VARIANT);
+  localparam int ELEMENT       = 1 + BIN_BITS + value_bits(VARIANT);
+  localparam int FRAME_BEATS   = FRAME_WORDS / 2;
+  localparam int PAYLOAD_BEATS = FRAME_BEATS - 1;
+  localparam int SHORT_OPEN    = W - LANES;
+  localparam int SHIFT         = 2;
+  localparam int LANE_DEPTH    = 4;
+  localparam int PAUSE_BEATS   = PAUSE_ON_WORDS / 2;
+
+  localparam logic [14:0] FULL_MASK = 15'((1 << BIN_BITS) - 1);
 
   localparam string NAME = VARIANT == VARIANT_SUM ? "sum" : "count";
 
   // scenarios
   localparam int UNIFORM = 0, HOT = 1, STRIDE = 2, SWAP_FULL_LANE = 3, STRIDE_AGAINST_UNIFORM = 4, GAP_LOST_REMARK = 5,
-                 CREDIT_RESET = 6;
+                 CREDIT_RESET = 6, SHORT_FLUSH = 7, MEET_SWAP = 8, MEET_REMARK = 9, RECORD_SATURATION = 10;
 
   int    scenario;
   int    frames;
@@ -43,7 +50,6 @@ module datapath_tb;
   logic [4:0]   cmd_shift = '0;
   logic [14:0]  cmd_mask = '0;
   logic [15:0]  cmd_batch = '0;
-  logic [14:0]  loaded_tag = '0, marker_expect = '0;
   logic         ack_a_valid, ack_b_valid;
   logic [15:0]  ack_a_batch, ack_b_batch;
   link_record_t record_a, record_b;
@@ -55,25 +61,52 @@ module datapath_tb;
   sort_domain #(.VARIANT(VARIANT), .FRAME_WORDS(FRAME_WORDS)) dut (.*);
 
   // results
-  int failures = 0;
+  int failures = 0, checks = 0;
 
   task automatic check(input bit ok, input string what);
     $display("%s datapath_%s_%s_%s", ok ? "PASS" : "FAIL", NAME, label, what);
+    checks++;
     if (!ok) failures++;
+  endtask
+
+  task automatic finish();
+    $display("note: done, %0d checks, %0d failed", checks, failures);
+    $finish;
+    @(negedge clk_sort);
   endtask
 
   // sent frames, per link
   // Frames hold no queues of their own because an older Verilator copied
   // structs with queue members wrongly; the keys of all frames sit in flat queues.
+  // Each frame keeps the epoch and map it must be binned with and the serial
+  // number of the record that must count it.
   typedef struct {
     int unsigned seq;
-    int unsigned dropped, crc_errors, retrains;
+    int unsigned dropped, crc_errors, retrains, overflow;
     int unsigned first_key, keys;
+    bit          epoch;
+    logic [4:0]  shift;
+    logic [14:0] mask;
+    int          serial;
   } frame_t;
 
   frame_t          sent_a[$], sent_b[$];
-  int unsigned     key_bins_a[$], key_bins_b[$];
+  logic [31:0]     key_words_a[$], key_words_b[$];
   longint unsigned key_values_a[$], key_values_b[$];
+
+  // what the extracts hold once every expected command has acted
+  logic        model_epoch = 1'b0;
+  logic [4:0]  model_shift = 5'(SHIFT);
+  logic [14:0] model_mask  = FULL_MASK;
+  logic [14:0] model_tag   = '0;
+  int          model_serial = 0;
+  logic        retired_epoch = 1'b0;
+  logic [14:0] retired_tag   = '0;
+  int unsigned next_batch = 1;
+
+  int unsigned next_seq [2] = '{100, 65530};
+  int          key_index [2] = '{0, 0};
+  bit          stride_keys = 1'b0;
 
   // beats offered by the link FIFO model and beats it holds
   logic [71:0] offered_a[$], offered_b[$];
@@ -94,6 +127,7 @@ module datapath_tb;
 
   function automatic int unsigned bin_of(int link, int index);
     int unsigned top = 1 << (BIN_BITS - 1);
+    if (stride_keys) return (8 * index) & ((1 << BIN_BITS) - 1);
     case (scenario)
       HOT:    return 32'h1234 & ((1 << BIN_BITS) - 1);
       STRIDE: return (8 * index) & ((1 << BIN_BITS) - 1);
@@ -105,45 +139,81 @@ module datapath_tb;
     endcase
   endfunction
 
-  function automatic void make_frames(int link, int count, int unsigned first_seq);
-    int index = 0;
-    for (int f = 0; f < count; f++) begin
-      frame_t      frame;
-      logic [31:0] event_word, words [$];
-      frame.seq        = (first_seq + f + (scenario == GAP_LOST_REMARK && link == 0 && f >= 10 ? 1 : 0)) & 16'hFFFF;
-      frame.dropped    = $urandom_range(0, 2);
-      frame.crc_errors = $urandom_range(0, 2);
-      frame.retrains   = $urandom_range(0, 1);
-      event_word = {8'(frame.dropped), 8'(frame.crc_errors), 8'(frame.retrains), 8'd0};
-      words = {};
-      frame.first_key = link == 0 ? key_bins_a.size() : key_bins_b.size();
-      frame.keys      = 0;
-      for (int p = 0; p < FRAME_WORDS - 2; p += (VARIANT == VARIANT_SUM ? 2 : 1)) begin
-        int unsigned     bin;
-        logic [31:0]     value;
-        bin   = bin_of(link, index++);
-        value = VARIANT == VARIANT_SUM ? $urandom : 0;
-        words.push_back(key_for(bin));
-        if (VARIANT == VARIANT_SUM) words.push_back(value);
-        if (link == 0) begin
-          key_bins_a.push_back(bin);
-          key_values_a.push_back(longint'(value));
-        end else begin
-          key_bins_b.push_back(bin);
-          key_values_b.push_back(longint'(value));
-        end
-        frame.keys++;
-      end
+  function automatic void add_frame(int link, int unsigned seq, logic [31:0] event_word);
+    frame_t      frame;
+    logic [31:0] words [$];
+    logic [71:0] head;
+    frame.seq        = seq & 16'hFFFF;
+    frame.dropped    = event_word[31:24];
+    frame.crc_errors = event_word[23:16];
+    frame.retrains   = event_word[15:8];
+    frame.overflow   = event_word[7:0];
+    frame.epoch      = model_epoch;
+    frame.shift      = model_shift;
+    frame.mask       = model_mask;
+    frame.serial     = model_serial;
+    frame.first_key  = link == 0 ? key_words_a.size() : key_words_b.size();
+    frame.keys       = 0;
+    for (int p = 0; p < FRAME_WORDS - 2; p += (VARIANT == VARIANT_SUM ? 2 : 1)) begin
+      int unsigned bin;
+      logic [31:0] key, value;
+      bin   = bin_of(link, key_index[link]);
+      value = VARIANT == VARIANT_SUM ? $urandom : 0;
+      key   = key_for(bin);
+      key_index[link]++;
+      words.push_back(key);
+      if (VARIANT == VARIANT_SUM) words.push_back(value);
       if (link == 0) begin
-        offered_a.push_back({BEAT_HEAD, 6'd0, event_word, {HEADER_SYNC, 4'(VARIANT + 1), 16'(frame.seq)}});
-        for (int p = 0; p < words.size(); p += 2) offered_a.push_back({BEAT_PAYLOAD, 6'd0, words[p+1], words[p]});
-        sent_a.push_back(frame);
+        key_words_a.push_back(key);
+        key_values_a.push_back(longint'(value));
       end else begin
-        offered_b.push_back({BEAT_HEAD, 6'd0, event_word, {HEADER_SYNC, 4'(VARIANT + 1), 16'(frame.seq)}});
-        for (int p = 0; p < words.size(); p += 2) offered_b.push_back({BEAT_PAYLOAD, 6'd0, words[p+1], words[p]});
-        sent_b.push_back(frame);
+        key_words_b.push_back(key);
+        key_values_b.push_back(longint'(value));
       end
+      frame.keys++;
     end
+    head = {BEAT_HEAD, 6'd0, event_word, {HEADER_SYNC, 4'(VARIANT + 1), 16'(frame.seq)}};
+    if (link == 0) begin
+      offered_a.push_back(head);
+      for (int p = 0; p < words.size(); p += 2) offered_a.push_back({BEAT_PAYLOAD, 6'd0, words[p+1], words[p]});
+      sent_a.push_back(frame);
+    end else begin
+      offered_b.push_back(head);
+      for (int p = 0; p < words.size(); p += 2) offered_b.push_back({BEAT_PAYLOAD, 6'd0, words[p+1], words[p]});
+      sent_b.push_back(frame);
+    end
+  endfunction
+
+  function automatic void make_frames(int link, int count, int unsigned first_seq);
+    for (int f = 0; f < count; f++) begin
+      int unsigned dropped, crc_errors, retrains;
+      dropped    = $urandom_range(0, 2);
+      crc_errors = $urandom_range(0, 2);
+      retrains   = $urandom_range(0, 1);
+      add_frame(link, first_seq + f + (scenario == GAP_LOST_REMARK && link == 0 && f >= 10 ? 1 : 0),
+                {8'(dropped), 8'(crc_errors), 8'(retrains), 8'd0});
+    end
+  endfunction
+
+  // frames numbered on from the link's last, random events unless given
+  function automatic void queue_frames(int link, int count, bit fixed_events = 1'b0, logic [31:0] event_word = '0);
+    for (int f = 0; f < count; f++) begin
+      logic [31:0] word;
+      word = event_word;
+      if (!fixed_events) begin
+        word[31:24] = 8'($urandom_range(0, 2));
+        word[23:16] = 8'($urandom_range(0, 2));
+        word[15:8]  = 8'($urandom_range(0, 1));
+        word[7:0]   = 8'($urandom_range(0, 1));
+      end
+      add_frame(link, next_seq[link], word);
+      next_seq[link]++;
+    end
+  endfunction
+
+  function automatic void queue_both(int count);
+    queue_frames(0, count);
+    queue_frames(1, count);
   endfunction
 
   // shell model, one beat per credit; line rate is 0.6 beats a sort cycle
@@ -189,6 +259,20 @@ module datapath_tb;
     if (measuring && fifo_b.size() > backlog_b) backlog_b = fifo_b.size();
   end
 
+  // markers every link must deliver to every bank, in order
+  typedef struct packed {
+    logic        epoch;
+    logic [14:0] tag;
+    logic        epoch_after;
+  } marker_t;
+
+  marker_t marker_plan[$];
+  logic    initial_epoch = 1'b0;
+
+  function automatic logic epoch_at(int seen);
+    return seen == 0 ? initial_epoch : marker_plan[seen-1].epoch_after;
+  endfunction
+
   // bank readers
   int unsigned     read_percent [BANKS];
   longint unsigned seen_count [longint unsigned];
@@ -196,12 +280,6 @@ module datapath_tb;
   int              markers [BANKS][2];
   int              order_errors = 0, marker_errors = 0, link_order_errors = 0;
   bit              attributed = 1'b0;
-
-  // a REMARK repeats the marker of the epoch being sealed
-  function automatic logic expected_marker_epoch(int seen);
-    if (scenario == GAP_LOST_REMARK) return 1'b0;
-    return seen[0];
-  endfunction
 
   always @(negedge clk_bin) begin
     for (int bank = 0; bank < BANKS; bank++) begin
@@ -220,19 +298,28 @@ module datapath_tb;
         end
 
         if (marker) begin
-          int link;
+          int          link, index;
           logic [14:0] tag;
+          bit          planned;
           // marker layout: {1, epoch it closes, link, tag of its command}, the rest zero
-          link = int'(pair[PAIR_BITS-3]);
-          tag  = pair[PAIR_BITS-4 -: 15];
-          if (epoch != expected_marker_epoch(markers[bank][link]) || tag != marker_expect
-              || (pair & ((PAIR_BITS'(1) << (PAIR_BITS - 18)) - 1'b1)) != '0) marker_errors++;
+          link    = int'(pair[PAIR_BITS-3]);
+          tag     = pair[PAIR_BITS-4 -: 15];
+          index   = markers[bank][link];
+          planned = index < marker_plan.size();
+          if (!planned || epoch != marker_plan[planned ? index : 0].epoch || tag != marker_plan[planned ? index : 0].tag
+              || (pair & ((PAIR_BITS'(1) << (PAIR_BITS - 18)) - 1'b1)) != '0) begin
+            if (marker_errors < 4)
+              $display("note: bank %0d link %0d marker %0d closes epoch %0d with tag %0d, expected %s", bank, link, index,
+                       epoch, tag, planned ? $sformatf("epoch %0d tag %0d", marker_plan[index].epoch,
+                                                       marker_plan[index].tag) : "none");
+            marker_errors++;
+          end
           markers[bank][link]++;
         end else begin
           // the epoch must match at least one link's position in this bank
-          if (epoch != markers[bank][0][0] && epoch != markers[bank][1][0]) order_errors++;
+          if (epoch != epoch_at(markers[bank][0]) && epoch != epoch_at(markers[bank][1])) order_errors++;
           // with disjoint halves the pair's link is known from its address
-          if (attributed && epoch != markers[bank][addr[ADDR_BITS-1]][0]) link_order_errors++;
+          if (attributed && epoch != epoch_at(markers[bank][addr[ADDR_BITS-1]])) link_order_errors++;
           key = {epoch, 32'({addr, 3'(bank)})};
           if (!seen_count.exists(key)) begin
             seen_count[key] = 0;
@@ -246,41 +333,266 @@ module datapath_tb;
     end
   end
 
-  // commands
-  link_record_t records_a[$], records_b[$];
+  function automatic void clear_seen();
+    seen_count.delete();
+    seen_sum.delete();
+  endfunction
 
-  task automatic command(input logic [1:0] kind, input logic epoch, input logic [15:0] batch);
-    bit got_a = 1'b0, got_b = 1'b0;
-    int waited = 0;
-    @(negedge clk_sort);
+  // acknowledgements as they arrive, with the record in that cycle
+  typedef struct {
+    logic [15:0]  batch;
+    link_record_t record;
+  } ack_t;
+
+  ack_t acks_a[$], acks_b[$];
+
+  always @(negedge clk_sort) begin
+    if (ack_a_valid) acks_a.push_back('{ack_a_batch, record_a});
+    if (ack_b_valid) acks_b.push_back('{ack_b_batch, record_b});
+  end
+
+  // extract and assembler probes
+  // Windows leaving each assembler, what each extract does in the cycle after
+  // it sends a marker, and how full the assembler's input skid is at each early
+  // close. Windows and markers are counted per link in the order they leave.
+  typedef struct {
+    bit marker, epoch;
+    int valid;
+  } window_t;
+
+  typedef struct {
+    bit remark, waiting, taken;
+  } act_t;
+
+  typedef struct {
+    int marker, skid;
+  } flush_t;
+
+  window_t windows [2][$];
+  act_t    acts [2][$];
+  flush_t  flushes [2][$];
+  int      entries [2] = '{0, 0};
+  int      marker_windows [2] = '{0, 0};
+  bit      settling [2] = '{1'b0, 1'b0};
+
+  always @(negedge clk_sort) begin
+    bit                        do_swap [2], do_remark [2], in_valid [2], take [2], entry [2], out_valid [2], flush [2];
+    logic [1:0]                out_meta [2];
+    logic [W-1:0][ELEMENT-1:0] out_elements [2];
+    int                        skid [2];
+
+    do_swap[0]      = dut.u_path_a.u_extract.do_swap;
+    do_remark[0]    = dut.u_path_a.u_extract.do_remark;
+    in_valid[0]     = dut.u_path_a.u_extract.in_valid;
+    take[0]         = dut.u_path_a.u_extract.take;
+    entry[0]        = dut.u_path_a.u_assembler.in_valid && dut.u_path_a.u_assembler.in_ready
+                      && !dut.u_path_a.u_assembler.in_marker;
+    out_valid[0]    = dut.u_path_a.u_assembler.out_valid;
+    out_meta[0]     = dut.u_path_a.u_assembler.out_meta;
+    out_elements[0] = dut.u_path_a.u_assembler.out_elements;
+    flush[0]        = dut.u_path_a.u_assembler.flush;
+    skid[0]         = int'(dut.u_path_a.u_assembler.skid_count);
+
+    do_swap[1]      = dut.u_path_b.u_extract.do_swap;
+    do_remark[1]    = dut.u_path_b.u_extract.do_remark;
+    in_valid[1]     = dut.u_path_b.u_extract.in_valid;
+    take[1]         = dut.u_path_b.u_extract.take;
+    entry[1]        = dut.u_path_b.u_assembler.in_valid && dut.u_path_b.u_assembler.in_ready
+                      && !dut.u_path_b.u_assembler.in_marker;
+    out_valid[1]    = dut.u_path_b.u_assembler.out_valid;
+    out_meta[1]     = dut.u_path_b.u_assembler.out_meta;
+    out_elements[1] = dut.u_path_b.u_assembler.out_elements;
+    flush[1]        = dut.u_path_b.u_assembler.flush;
+    skid[1]         = int'(dut.u_path_b.u_assembler.skid_count);
+
+    for (int link = 0; link < 2; link++) begin
+      if (settling[link]) begin
+        act_t act;
+        act         = acts[link].pop_back();
+        act.waiting = in_valid[link];
+        act.taken   = take[link];
+        acts[link].push_back(act);
+      end
+      settling[link] = do_swap[link] || do_remark[link];
+      if (settling[link]) acts[link].push_back('{do_remark[link], 1'b0, 1'b0});
+
+      if (entry[link]) entries[link]++;
+
+      if (out_valid[link]) begin
+        window_t window;
+        window.marker = out_meta[link][1];
+        window.epoch  = out_meta[link][0];
+        window.valid  = 0;
+        // an empty slot sorts last, so its top bit is set
+        for (int slot = 0; slot < W; slot++)
+          if (!out_elements[link][slot][ELEMENT-1]) window.valid++;
+        windows[link].push_back(window);
+        if (window.marker) marker_windows[link]++;
+      end
+      if (flush[link]) flushes[link].push_back('{marker_windows[link], skid[link]});
+    end
+  end
+
+  // The window just before each link's marker window must be closed early on
+  // the old epoch with exactly the open elements.
+  function automatic bit closed_holds(int marker, int open);
+    bit ok = 1'b1;
+    for (int link = 0; link < 2; link++) begin
+      int seen = 0, index = -1;
+      foreach (windows[link][i])
+        if (windows[link][i].marker) begin
+          if (seen == marker) index = i;
+          seen++;
+        end
+      if (index < 1 || windows[link][index-1].marker || windows[link][index-1].epoch != marker_plan[marker].epoch
+          || windows[link][index-1].valid != open) begin
+        if (index >= 1)
+          $display("note: link %0d window before marker %0d is %0s on epoch %0d with %0d elements, expected %0d", link,
+                   marker, windows[link][index-1].marker ? "a marker" : "data", windows[link][index-1].epoch,
+                   windows[link][index-1].valid, open);
+        else
+          $display("note: link %0d has no data window before marker %0d", link, marker);
+        ok = 1'b0;
+      end
+    end
+    return ok;
+  endfunction
+
+  function automatic bit acts_waiting(int marker);
+    return acts[0].size() > marker && acts[1].size() > marker && acts[0][marker].waiting && acts[1][marker].waiting;
+  endfunction
+
+  function automatic bit acts_taken(int marker);
+    return acts[0].size() <= marker || acts[1].size() <= marker || acts[0][marker].taken || acts[1][marker].taken;
+  endfunction
+
+  // skid fill at the early close before the given marker, the lower of both links
+  function automatic int flush_skid(int marker);
+    int fill [2] = '{-1, -1};
+    for (int link = 0; link < 2; link++)
+      foreach (flushes[link][i])
+        if (flushes[link][i].marker == marker) fill[link] = flushes[link][i].skid;
+    return fill[0] < fill[1] ? fill[0] : fill[1];
+  endfunction
+
+  // commands
+  typedef struct packed {
+    logic [1:0]  kind;
+    logic        epoch;
+    logic [15:0] batch;
+    logic [4:0]  shift;
+    logic [14:0] mask;
+  } command_t;
+
+  // expected acknowledgements, with the serial of the record a SWAP hands over (-1 for none)
+  typedef struct {
+    logic [15:0] batch;
+    int          serial;
+  } expected_ack_t;
+
+  expected_ack_t   expected_acks[$];
+  link_record_t    records_a[$], records_b[$];
+  longint unsigned accepted_base [int];
+  int              unacknowledged = 0;
+
+  function automatic command_t make_command(logic [1:0] kind, logic epoch, logic [15:0] batch, bit own_map);
+    command_t c;
+    c.kind  = kind;
+    c.epoch = epoch;
+    c.batch = batch;
+    c.shift = own_map ? 5'((batch * 7) % 19) : 5'(SHIFT);
+    c.mask  = own_map ? FULL_MASK & ~(15'd1 << (batch % BIN_BITS)) : FULL_MASK;
+    return c;
+  endfunction
+
+  // The next command of a kind as ctrl would form it from the model. A REMARK
+  // carries no map, so it is given one unlike the map in force.
+  function automatic command_t next_command(logic [1:0] kind);
+    command_t c;
+    case (kind)
+      EXTRACT_SWAP:   c = make_command(kind, ~model_epoch, 16'(next_batch), 1'b1);
+      EXTRACT_RELOAD: c = make_command(kind, model_epoch, 16'(next_batch), 1'b1);
+      default: begin
+        c = make_command(kind, retired_epoch, {1'b0, retired_tag}, 1'b1);
+        c.shift = model_shift ^ 5'd3;
+        c.mask  = ~model_mask & FULL_MASK;
+      end
+    endcase
+    if (kind != EXTRACT_REMARK) next_batch++;
+    return c;
+  endfunction
+
+  // Moves the model as the command will act, so frames queued from now on
+  // belong to the batch it leaves in force.
+  function automatic void expect_command(command_t c);
+    expected_ack_t ack;
+    ack.batch  = c.batch;
+    ack.serial = -1;
+    case (c.kind)
+      EXTRACT_SWAP: begin
+        marker_plan.push_back('{model_epoch, model_tag, c.epoch});
+        ack.serial    = model_serial;
+        retired_epoch = model_epoch;
+        retired_tag   = model_tag;
+        model_serial++;
+        model_epoch = c.epoch;
+        model_tag   = c.batch[14:0];
+        model_shift = c.shift;
+        model_mask  = c.mask;
+      end
+      EXTRACT_REMARK: marker_plan.push_back('{c.epoch, c.batch[14:0], model_epoch});
+      default: begin
+        if (marker_plan.size() == 0) initial_epoch = c.epoch;
+        model_epoch = c.epoch;
+        model_tag   = c.batch[14:0];
+        model_shift = c.shift;
+        model_mask  = c.mask;
+      end
+    endcase
+    expected_acks.push_back(ack);
+  endfunction
+
+  task automatic drive(input command_t c);
     cmd_valid <= 1'b1;
-    cmd_kind  <= kind;
-    cmd_epoch <= epoch;
-    cmd_shift <= 5'(SHIFT);
-    cmd_mask  <= 15'((1 << BIN_BITS) - 1);
-    cmd_batch <= batch;
-    // a SWAP marker closes the batch loaded before it, a REMARK names its own
-    if (kind == EXTRACT_SWAP) marker_expect = loaded_tag;
-    if (kind == EXTRACT_REMARK) marker_expect = batch[14:0];
-    if (kind == EXTRACT_SWAP || kind == EXTRACT_RELOAD) loaded_tag = batch[14:0];
-    @(negedge clk_sort);
-    cmd_valid <= 1'b0;
-    while (!(got_a && got_b) && waited < 20000) begin
-      if (ack_a_valid && ack_a_batch == batch) begin
-        got_a = 1'b1;
-        if (kind == EXTRACT_SWAP) records_a.push_back(record_a);
-      end
-      if (ack_b_valid && ack_b_batch == batch) begin
-        got_b = 1'b1;
-        if (kind == EXTRACT_SWAP) records_b.push_back(record_b);
-      end
+    cmd_kind  <= c.kind;
+    cmd_epoch <= c.epoch;
+    cmd_shift <= c.shift;
+    cmd_mask  <= c.mask;
+    cmd_batch <= c.batch;
+  endtask
+
+  task automatic wait_acks(input int count, input int limit = 20000);
+    int waited = 0;
+    while ((acks_a.size() < count || acks_b.size() < count) && waited < limit) begin
       @(negedge clk_sort);
       waited++;
     end
-    if (!(got_a && got_b)) begin
-      $display("note: command %0d for batch %0d not acknowledged (a %0d, b %0d)", kind, batch, got_a, got_b);
-      failures++;
+  endtask
+
+  task automatic send_command(input command_t c);
+    int from_a = acks_a.size(), from_b = acks_b.size();
+    @(negedge clk_sort);
+    drive(c);
+    @(negedge clk_sort);
+    cmd_valid <= 1'b0;
+    wait_acks(from_a > from_b ? from_a + 1 : from_b + 1);
+    if (acks_a.size() > from_a && acks_a[from_a].batch == c.batch && acks_b.size() > from_b && acks_b[from_b].batch == c.batch) begin
+      if (c.kind == EXTRACT_SWAP) begin
+        records_a.push_back(acks_a[from_a].record);
+        records_b.push_back(acks_b[from_b].record);
+      end
+    end else begin
+      $display("note: command %0d for batch %0d not acknowledged (a %0d, b %0d)", c.kind, c.batch,
+               acks_a.size() > from_a, acks_b.size() > from_b);
+      unacknowledged++;
     end
+  endtask
+
+  task automatic command(input logic [1:0] kind, input logic epoch, input logic [15:0] batch);
+    command_t c;
+    c = make_command(kind, epoch, batch, 1'b0);
+    expect_command(c);
+    send_command(c);
   endtask
 
   task automatic wait_sent();
@@ -292,10 +604,15 @@ module datapath_tb;
     end
   endtask
 
-  task automatic wait_markers(input int per_link);
+  task automatic wait_idle();
+    wait_sent();
+    repeat (30) @(negedge clk_sort);
+  endtask
+
+  task automatic wait_markers(input int per_link, input int limit = 2000000);
     int waited = 0;
     bit done = 1'b0;
-    while (!done && waited < 2000000) begin
+    while (!done && waited < limit) begin
       done = 1'b1;
       for (int bank = 0; bank < BANKS; bank++)
         if (markers[bank][0] < per_link || markers[bank][1] < per_link) done = 1'b0;
@@ -305,20 +622,47 @@ module datapath_tb;
     repeat (50) @(negedge clk_bin);
   endtask
 
-  // expected counts from the sent frames, split by the records' last sequence numbers
-  function automatic int compare_counts(int unsigned split_a, int unsigned split_b, bit split);
+  // every bank has seen exactly the planned markers from both links
+  function automatic bit markers_exact();
+    for (int bank = 0; bank < BANKS; bank++)
+      if (markers[bank][0] != marker_plan.size() || markers[bank][1] != marker_plan.size()) begin
+        $display("note: bank %0d has %0d and %0d markers, expected %0d", bank, markers[bank][0], markers[bank][1],
+                 marker_plan.size());
+        return 1'b0;
+      end
+    return 1'b1;
+  endfunction
+
+  // Sends the command once both links are inside the given frame, so that it
+  // acts at that frame's end with the next frame behind it.
+  task automatic send_inside_frame(input command_t c, input int frame, output bit on_time);
+    int waited = 0;
+    int low = frame * PAYLOAD_BEATS + 1, high = (frame + 1) * PAYLOAD_BEATS - 6;
+    while ((entries[0] < low || entries[1] < low) && waited < 1000000) begin
+      @(negedge clk_sort);
+      waited++;
+    end
+    on_time = entries[0] >= low && entries[1] >= low && entries[0] <= high && entries[1] <= high;
+    if (!on_time) $display("note: command sent after %0d and %0d payload beats, frame %0d", entries[0], entries[1], frame);
+    send_command(c);
+  endtask
+
+  // expected pair counts of the frames from the given indices on, against what the banks delivered
+  function automatic int compare_counts(int from_a, int from_b);
     longint unsigned want_count [longint unsigned];
     longint unsigned want_sum   [longint unsigned];
     int mismatches = 0;
     for (int link = 0; link < 2; link++) begin
-      bit epoch = 1'b0;
       int total = link == 0 ? sent_a.size() : sent_b.size();
-      for (int f = 0; f < total; f++) begin
+      for (int f = link == 0 ? from_a : from_b; f < total; f++) begin
         frame_t frame;
         frame = link == 0 ? sent_a[f] : sent_b[f];
         for (int k = frame.first_key; k < frame.first_key + frame.keys; k++) begin
+          logic [31:0]     word, bin;
           longint unsigned key;
-          key = {epoch, 32'(link == 0 ? key_bins_a[k] : key_bins_b[k])};
+          word = link == 0 ? key_words_a[k] : key_words_b[k];
+          bin  = (word >> frame.shift) & 32'(frame.mask) & ((32'd1 << BIN_BITS) - 1);
+          key  = {frame.epoch, bin};
           if (!want_count.exists(key)) begin
             want_count[key] = 0;
             want_sum[key]   = 0;
@@ -326,7 +670,6 @@ module datapath_tb;
           want_count[key] += 1;
           want_sum[key]   += link == 0 ? key_values_a[k] : key_values_b[k];
         end
-        if (split && frame.seq == (link == 0 ? split_a : split_b)) epoch = 1'b1;
       end
     end
     foreach (want_count[key])
@@ -343,6 +686,20 @@ module datapath_tb;
         mismatches++;
       end
     return mismatches;
+  endfunction
+
+  // frames after a link's recorded split go to the second epoch
+  function automatic void split_epochs(int unsigned split_a, int unsigned split_b);
+    bit after = 1'b0;
+    foreach (sent_a[f]) begin
+      sent_a[f].epoch = after;
+      if (sent_a[f].seq == split_a) after = 1'b1;
+    end
+    after = 1'b0;
+    foreach (sent_b[f]) begin
+      sent_b[f].epoch = after;
+      if (sent_b[f].seq == split_b) after = 1'b1;
+    end
   endfunction
 
   // a link's records must account for every frame it sent, in order
@@ -378,6 +735,331 @@ module datapath_tb;
     return f == sent.size();
   endfunction
 
+  // The record of one batch from its frames. Each event field saturates at
+  // all ones when its true total passes 16 bits or when it arrives as 255.
+  function automatic link_record_t expected_record(int link, int serial);
+    link_record_t    r;
+    longint unsigned accepted;
+    longint unsigned totals [4];
+    bit              arrived_full [4];
+    int              count;
+    r        = '0;
+    accepted = link == 0 && accepted_base.exists(serial) ? accepted_base[serial] : 0;
+    count    = link == 0 ? sent_a.size() : sent_b.size();
+    for (int i = 0; i < 4; i++) begin
+      totals[i]       = 0;
+      arrived_full[i] = 1'b0;
+    end
+    for (int f = 0; f < count; f++) begin
+      frame_t      frame;
+      int unsigned fields [4];
+      frame = link == 0 ? sent_a[f] : sent_b[f];
+      if (frame.serial != serial) continue;
+      if (!r.any_frame) r.first_seq = 16'(frame.seq);
+      if (f > 0 && 16'(frame.seq) != 16'((link == 0 ? sent_a[f-1].seq : sent_b[f-1].seq) + 1)) r.seq_gap = 1'b1;
+      r.last_seq  = 16'(frame.seq);
+      r.any_frame = 1'b1;
+      accepted++;
+      fields = '{frame.dropped, frame.crc_errors, frame.retrains, frame.overflow};
+      for (int i = 0; i < 4; i++) begin
+        totals[i] += fields[i];
+        if (fields[i] == 255) arrived_full[i] = 1'b1;
+      end
+    end
+    r.field_saturated[0] = accepted > 64'hFFFF_FFFF;
+    r.frames_accepted    = r.field_saturated[0] ? '1 : 32'(accepted);
+    for (int i = 0; i < 4; i++) r.field_saturated[i+1] = arrived_full[i] || totals[i] > 64'hFFFF;
+    r.frames_dropped = r.field_saturated[1] ? '1 : 16'(totals[0]);
+    r.crc_errors     = r.field_saturated[2] ? '1 : 16'(totals[1]);
+    r.retrains       = r.field_saturated[3] ? '1 : 16'(totals[2]);
+    r.overflow       = r.field_saturated[4] ? '1 : 16'(totals[3]);
+    r.incomplete     = r.seq_gap;
+    return r;
+  endfunction
+
+  function automatic void show_record(string what, link_record_t r);
+    $display("note: %s seq %0d to %0d, any %0d, accepted %0h, dropped %0h, crc %0h, retrains %0h, overflow %0h, gap %0d, incomplete %0d, saturated %b",
+             what, r.first_seq, r.last_seq, r.any_frame, r.frames_accepted, r.frames_dropped, r.crc_errors, r.retrains,
+             r.overflow, r.seq_gap, r.incomplete, r.field_saturated);
+  endfunction
+
+  // acknowledgements of one stretch of commands, compared in order from where each list stood
+  function automatic bit acks_match(int from, int from_a, int from_b);
+    int expected = expected_acks.size() - from;
+    bit ok = acks_a.size() - from_a == expected && acks_b.size() - from_b == expected;
+    for (int i = 0; ok && i < expected; i++)
+      if (acks_a[from_a+i].batch != expected_acks[from+i].batch || acks_b[from_b+i].batch != expected_acks[from+i].batch)
+        ok = 1'b0;
+    if (!ok) begin
+      string got_a = "", got_b = "", want = "";
+      for (int i = from_a; i < acks_a.size(); i++) got_a = {got_a, $sformatf(" %0d", acks_a[i].batch)};
+      for (int i = from_b; i < acks_b.size(); i++) got_b = {got_b, $sformatf(" %0d", acks_b[i].batch)};
+      for (int i = from; i < expected_acks.size(); i++) want = {want, $sformatf(" %0d", expected_acks[i].batch)};
+      $display("note: acknowledged batches a:%s b:%s, expected%s", got_a, got_b, want);
+    end
+    return ok;
+  endfunction
+
+  // the records that the SWAPs of one stretch handed over
+  function automatic bit handed_records_match(int from, int from_a, int from_b);
+    bit ok = 1'b1;
+    for (int i = 0; from + i < expected_acks.size(); i++) begin
+      link_record_t want [2];
+      if (expected_acks[from+i].serial < 0) continue;
+      want[0] = expected_record(0, expected_acks[from+i].serial);
+      want[1] = expected_record(1, expected_acks[from+i].serial);
+      if (from_a + i >= acks_a.size() || acks_a[from_a+i].record != want[0]) begin
+        if (from_a + i < acks_a.size()) show_record("link a got", acks_a[from_a+i].record);
+        show_record("link a expected", want[0]);
+        ok = 1'b0;
+      end
+      if (from_b + i >= acks_b.size() || acks_b[from_b+i].record != want[1]) begin
+        if (from_b + i < acks_b.size()) show_record("link b got", acks_b[from_b+i].record);
+        show_record("link b expected", want[1]);
+        ok = 1'b0;
+      end
+    end
+    return ok;
+  endfunction
+
+  // the record a link handed over for one batch, all x if it never came
+  function automatic link_record_t handed(int link, int serial);
+    foreach (expected_acks[i])
+      if (expected_acks[i].serial == serial) begin
+        if (link == 0 && i < acks_a.size()) return acks_a[i].record;
+        if (link == 1 && i < acks_b.size()) return acks_b[i].record;
+      end
+    return 'x;
+  endfunction
+
+  function automatic bit record_is(int link, int serial);
+    link_record_t got, want;
+    got  = handed(link, serial);
+    want = expected_record(link, serial);
+    if (got !== want) begin
+      show_record($sformatf("link %0d batch %0d got", link, serial), got);
+      show_record($sformatf("link %0d batch %0d expected", link, serial), want);
+    end
+    return got === want;
+  endfunction
+
+  task automatic closing_checks(input bit with_records);
+    wait_markers(marker_plan.size(), 400000);
+    check(compare_counts(0, 0) == 0, "counts");
+    check(order_errors == 0, "epoch_order");
+    check(marker_errors == 0 && markers_exact(), "markers");
+    check(acks_match(0, 0, 0), "acks");
+    if (with_records) check(handed_records_match(0, 0, 0), "records");
+    check(link_overflow == '0, "no_overflow");
+  endtask
+
+  // window flush one group short of a full window
+  // One frame leaves W - 1 elements open in SUM (one record a beat) and W - 2
+  // in COUNT (two keys a beat), and so does a batch of 65 frames. Each switch
+  // waits for the markers of the one before, as ctrl does when it needs a
+  // clean retired table for the next SWAP.
+  task automatic short_flush();
+    localparam int STEPS = 4;
+    string    names [STEPS] = '{"idle", "next_frame", "stalled", "last"};
+    int       marker [STEPS];
+    bit       on_time [STEPS];
+    command_t swap;
+
+    command(EXTRACT_RELOAD, 1'b0, 16'd1);
+    for (int step = 0; step < STEPS; step++) begin
+      // Bank 0 is read slowly and every key goes there, so the assembler waits
+      // for credits and the marker and the next payload queue at its input.
+      read_percent[0] = names[step] == "stalled" ? 10 : 100;
+      stride_keys     = names[step] == "stalled";
+      wait_markers(marker_plan.size(), 400000);
+      // the last batch holds the frame queued behind the stalled switch
+      if (names[step] == "stalled") queue_both(64);
+      else if (names[step] != "last") queue_both(1);
+      marker[step] = marker_plan.size();
+      swap = make_command(EXTRACT_SWAP, ~model_epoch, 16'(step + 2), 1'b0);
+      expect_command(swap);
+      if (names[step] == "idle" || names[step] == "last") begin
+        wait_idle();
+        on_time[step] = 1'b1;
+        send_command(swap);
+      end else begin
+        // the batch's last frame, and the next batch's first right behind it
+        queue_both(1);
+        send_inside_frame(swap, sent_a.size() - 2, on_time[step]);
+      end
+    end
+    read_percent[0] = 100;
+    wait_markers(marker_plan.size(), 400000);
+
+    check(on_time[1] && acts_waiting(marker[1]), "next_frame_waiting_at_switch");
+    check(on_time[2] && flush_skid(marker[2]) == 2, "stalled_payload_queued_behind_marker");
+    for (int step = 0; step < STEPS; step++)
+      check(closed_holds(marker[step], SHORT_OPEN), $sformatf("%s_flush_holds_%0d", names[step], SHORT_OPEN));
+    closing_checks(1'b1);
+  endtask
+
+  // Sends the acting command, waits for the cycle it acts on both links and
+  // sends each later command in that cycle (delay 0) or the next (delay 1).
+  task automatic meet(input command_t acting, input command_t late [$], input int delay [$], output bit met);
+    int waited = 0;
+    bit acted_a, acted_b;
+    @(negedge clk_sort);
+    drive(acting);
+    do begin
+      @(negedge clk_sort);
+      cmd_valid <= 1'b0;
+      waited++;
+      if (acting.kind == EXTRACT_SWAP) begin
+        acted_a = dut.u_path_a.u_extract.do_swap;
+        acted_b = dut.u_path_b.u_extract.do_swap;
+      end else begin
+        acted_a = dut.u_path_a.u_extract.do_remark;
+        acted_b = dut.u_path_b.u_extract.do_remark;
+      end
+    end while (!(acted_a || acted_b) && waited < 100);
+    met = acted_a && acted_b;
+    for (int step = 0; step < 2; step++) begin
+      foreach (late[i])
+        if (delay[i] == step) drive(late[i]);
+      @(negedge clk_sort);
+      cmd_valid <= 1'b0;
+    end
+  endtask
+
+  // Commands meeting a SWAP or REMARK in the cycle it acts or the next, each
+  // case between two stretches of frames and closed by a SWAP once the
+  // markers before it have passed. A late command marked as replaced must
+  // never act. The last SWAP case acts at a frame's end instead, with the
+  // next frame's head waiting.
+  task automatic meet_cases(input logic [1:0] acting_kind);
+    localparam int CASES = 8;
+    string      names [CASES] = '{"swap_in_act_cycle", "swap_in_next_cycle", "reload_in_act_cycle", "reload_in_next_cycle",
+                                  "remark_in_act_cycle", "remark_in_next_cycle", "reload_replaced", "beat_after_swap"};
+    logic [1:0] kinds [CASES] = '{EXTRACT_SWAP, EXTRACT_SWAP, EXTRACT_RELOAD, EXTRACT_RELOAD, EXTRACT_REMARK,
+                                  EXTRACT_REMARK, EXTRACT_RELOAD, 2'd0};
+    int         delays [CASES] = '{0, 1, 0, 1, 0, 1, 0, 0};
+    int         cases = acting_kind == EXTRACT_SWAP ? CASES : 6;
+
+    for (int i = 0; i < cases; i++) begin
+      command_t acting, close, late [$];
+      int       delay [$];
+      int       from = expected_acks.size(), from_a = acks_a.size(), from_b = acks_b.size();
+      int       frames_a = sent_a.size(), frames_b = sent_b.size();
+      int       errors = marker_errors, marker;
+      bit       met;
+
+      wait_markers(marker_plan.size(), 100000);
+      queue_both(names[i] == "beat_after_swap" ? 1 : 2);
+      if (names[i] != "beat_after_swap") wait_idle();
+
+      acting = next_command(acting_kind);
+      marker = marker_plan.size();
+      expect_command(acting);
+      if (kinds[i] != 2'd0) begin
+        late.push_back(next_command(kinds[i]));
+        delay.push_back(delays[i]);
+        if (names[i] != "reload_replaced") expect_command(late[0]);
+      end
+      // the RELOAD waits out the SWAP's next cycle and a REMARK replaces it there
+      if (names[i] == "reload_replaced") begin
+        late.push_back(next_command(EXTRACT_REMARK));
+        delay.push_back(1);
+        expect_command(late[1]);
+      end
+
+      if (names[i] == "beat_after_swap") begin
+        queue_both(1);
+        send_inside_frame(acting, sent_a.size() - 2, met);
+      end else begin
+        meet(acting, late, delay, met);
+        wait_acks((from_a > from_b ? from_a : from_b) + expected_acks.size() - from, 2000);
+        queue_both(2);
+      end
+
+      wait_idle();
+      wait_markers(marker_plan.size(), 100000);
+      close = next_command(EXTRACT_SWAP);
+      expect_command(close);
+      send_command(close);
+      wait_markers(marker_plan.size(), 100000);
+
+      if (names[i] == "beat_after_swap") begin
+        check(met && acts_waiting(marker), {names[i], "_waiting"});
+        check(!acts_taken(marker), {names[i], "_not_taken"});
+      end else begin
+        check(met, {names[i], "_met"});
+      end
+      check(acks_match(from, from_a, from_b), {names[i], "_acks"});
+      check(handed_records_match(from, from_a, from_b), {names[i], "_records"});
+      check(marker_errors == errors && markers_exact(), {names[i], "_markers"});
+      check(compare_counts(frames_a, frames_b) == 0, {names[i], "_counts"});
+      clear_seen();
+    end
+    check(order_errors == 0, "epoch_order");
+    check(link_overflow == '0, "no_overflow");
+  endtask
+
+  // The first batch, sealed by a SWAP before the cases, so that a REMARK has
+  // a batch to name. A SWAP case starts with the RELOAD alone.
+  task automatic meet_scenario(input logic [1:0] acting_kind);
+    command_t c;
+    c = next_command(EXTRACT_RELOAD);
+    expect_command(c);
+    send_command(c);
+    if (acting_kind == EXTRACT_REMARK) begin
+      queue_both(2);
+      wait_idle();
+      c = next_command(EXTRACT_SWAP);
+      expect_command(c);
+      send_command(c);
+      wait_markers(marker_plan.size(), 100000);
+      check(compare_counts(0, 0) == 0 && handed_records_match(0, 0, 0), "first_batch");
+      clear_seen();
+    end
+    meet_cases(acting_kind);
+  endtask
+
+  // saturating record counters
+  // Link A sums 254 a frame in every event field, 258 frames staying 3 below
+  // the 16-bit limit and 262 frames passing it. Link B sends three frames a
+  // batch, the middle one with one field at 255.
+  task automatic record_saturation();
+    localparam int BATCHES = 4;
+    int          a_frames [BATCHES] = '{258, 262, 2, 1};
+    logic [31:0] a_event  [BATCHES] = '{{4{8'd254}}, {4{8'd254}}, 32'h01020304, 32'hFFFFFFFF};
+    logic [31:0] b_event  [BATCHES] = '{32'hFF010203, 32'h01FF0203, 32'h0102FF03, 32'h010203FF};
+    string       a_names  [BATCHES] = '{"below_limit", "saturated", "restart_after_saturation", "all_fields_at_255"};
+    string       b_names  [BATCHES] = '{"frames_dropped_at_255", "crc_errors_at_255", "retrains_at_255", "overflow_at_255"};
+    string       fields   [5] = '{"frames_accepted", "frames_dropped", "crc_errors", "retrains", "overflow"};
+    link_record_t r;
+    logic [31:0]  values [5];
+
+    command(EXTRACT_RELOAD, 1'b0, 16'd1);
+    for (int batch = 0; batch < BATCHES; batch++) begin
+      // 2^32 frames cannot be simulated, so A's accepted count of the summing batch starts 3 below its limit
+      if (batch == 1) begin
+        accepted_base[1] = 64'hFFFF_FFFD;
+        dut.u_path_a.u_extract.open.frames_accepted = 32'hFFFF_FFFD;
+      end
+      queue_frames(0, a_frames[batch], 1'b1, a_event[batch]);
+      if (batch == 3) queue_frames(0, 1, 1'b1, 32'h01010101);
+      queue_frames(1, 1, 1'b1, 32'h04050607);
+      queue_frames(1, 1, 1'b1, b_event[batch]);
+      queue_frames(1, 1, 1'b1, 32'h04050607);
+      wait_idle();
+      command(EXTRACT_SWAP, ~model_epoch, 16'(batch + 2));
+    end
+
+    r = handed(0, 1);
+    values = '{r.frames_accepted, 32'(r.frames_dropped), 32'(r.crc_errors), 32'(r.retrains), 32'(r.overflow)};
+    for (int field = 0; field < 5; field++)
+      check(values[field] == (field == 0 ? 32'hFFFF_FFFF : 32'hFFFF) && r.field_saturated[field],
+            {fields[field], "_saturated"});
+    for (int batch = 0; batch < BATCHES; batch++) check(record_is(0, batch), {a_names[batch], "_record_exact"});
+    for (int batch = 0; batch < BATCHES; batch++) check(record_is(1, batch), {b_names[batch], "_record_exact"});
+    closing_checks(1'b0);
+  endtask
+
   // stimulus
   initial begin
     int unsigned split_a, split_b;
@@ -392,7 +1074,11 @@ module datapath_tb;
       SWAP_FULL_LANE:         label = "swap_full_lane";
       STRIDE_AGAINST_UNIFORM: label = "stride_against_uniform";
       GAP_LOST_REMARK:        label = "gap_lost_remark";
-      default:                label = "credit_across_sort_reset";
+      CREDIT_RESET:           label = "credit_across_sort_reset";
+      SHORT_FLUSH:            label = "short_flush";
+      MEET_SWAP:              label = "meet_swap";
+      MEET_REMARK:            label = "meet_remark";
+      default:                label = "record_saturation";
     endcase
 
     for (int bank = 0; bank < BANKS; bank++) begin
@@ -411,6 +1097,17 @@ module datapath_tb;
     repeat (4) @(negedge clk_sort);
     rst_sort <= 1'b0;
     repeat (10) @(negedge clk_sort);
+
+    if (scenario >= SHORT_FLUSH) begin
+      case (scenario)
+        SHORT_FLUSH:       short_flush();
+        RECORD_SATURATION: record_saturation();
+        default:           meet_scenario(scenario == MEET_SWAP ? EXTRACT_SWAP : EXTRACT_REMARK);
+      endcase
+      check(unacknowledged == 0, "commands_acknowledged");
+      $display("note: %0d sort cycles", sort_cycles);
+      finish();
+    end
 
     // beats wait until the extracts are loaded
     make_frames(0, frames, 100);
@@ -450,8 +1147,8 @@ module datapath_tb;
       check(credits_a == 0 && fifo_a.size() != 0, "input_buffer_filled_after_reset");
       check(peak_credits <= LINK_CREDITS, $sformatf("shell_credits_within_%0d_after_reset_peak_%0d", LINK_CREDITS, peak_credits));
       check(link_overflow == '0, "no_overflow_after_reset");
-      $finish;
-      @(negedge clk_sort);
+      check(unacknowledged == 0, "commands_acknowledged");
+      finish();
     end else if (scenario == SWAP_FULL_LANE) begin
       // switch while link A's lane queue for bank 0 is full
       int waited;
@@ -473,7 +1170,8 @@ module datapath_tb;
       link_b_lost <= 1'b0;
       wait_sent();
       command(EXTRACT_SWAP, 1'b1, 16'd1);
-      command(EXTRACT_REMARK, 1'b1, 16'd1);
+      // the REMARK names the sealing batch and its epoch
+      command(EXTRACT_REMARK, 1'b0, 16'd1);
       wait_markers(2);
     end else begin
       wait_sent();
@@ -483,11 +1181,13 @@ module datapath_tb;
 
     split_a = records_a.size() != 0 ? records_a[0].last_seq : 0;
     split_b = records_b.size() != 0 ? records_b[0].last_seq : 0;
-    check(compare_counts(split_a, split_b, scenario == SWAP_FULL_LANE) == 0, "counts");
+    if (scenario == SWAP_FULL_LANE) split_epochs(split_a, split_b);
+    check(compare_counts(0, 0) == 0, "counts");
     check(order_errors == 0 && link_order_errors == 0, "epoch_order");
     check(marker_errors == 0, "markers");
     check(records_match(0) && records_match(1), "records");
     check(link_overflow == '0, "no_overflow");
+    check(unacknowledged == 0, "commands_acknowledged");
     if (scenario == STRIDE_AGAINST_UNIFORM) begin
       $display("note: peak link FIFO backlog %0d beats on A, %0d on B, pause at %0d", backlog_a, backlog_b, PAUSE_BEATS);
       check(measuring, "backlog_measured");
@@ -497,7 +1197,7 @@ module datapath_tb;
     if (scenario == SWAP_FULL_LANE)
       $display("note: split after seq %0d on A and %0d on B", split_a, split_b);
     $display("note: %0d sort cycles", sort_cycles);
-    $finish;
+    finish();
   end
 
 endmodule

@@ -23,14 +23,14 @@ for variant in 0 1; do
     failed=$((failed + 1))
     continue
   fi
-  for scenario in 0 1 2 3 4 5 6; do
+  for scenario in 0 1 2 3 4 5 6 7 8 9 10; do
     log="$out/variant$variant-scenario$scenario.log"
     timeout 60 "$out/obj$variant/datapath_tb" +scenario=$scenario +verilator+seed+$((scenario + 7)) > "$log" 2>&1
     status=$?
     grep -E '^(PASS|FAIL|note)' "$log"
     p=$(grep -c '^PASS' "$log")
     f=$(grep -c '^FAIL' "$log")
-    if [ "$status" -ne 0 ] || [ "$p" -eq 0 ]; then
+    if [ "$status" -ne 0 ] || [ "$p" -eq 0 ] || ! grep -q '^note: done' "$log"; then
       echo "FAIL datapath_run_variant${variant}_scenario$scenario (exit $status, $p checks reported)"
       f=$((f + 1))
     fi
