@@ -169,7 +169,7 @@ module bank_forward_props
       else                assert (reference_now == written_word);
 
       if (dut.clearing) begin
-        assert (!dut.q_valid[0] && !dut.q_valid[1] && !dut.f_hold && !fifo_rd_valid);
+        assert (dut.q_count == 2'd0 && !dut.q_any && !dut.f_hold && !fifo_rd_valid);
         assert (!dut.r_valid && !dut.o_valid && !dut.m_valid && !dut.w_valid);
         assert (written_word == '0);
         if (dut.clear_addr > watch_addr) assert (stored_word == '0);

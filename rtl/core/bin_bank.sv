@@ -68,39 +68,42 @@ module bin_bank
 
   // The FIFO output register (F) feeds a two-entry prefetch buffer whose head is
   // the pop stage. The marker decode sees only the buffer, and the FIFO is read
-  // while F is free or the second entry is, both known from flops, so the EBR
-  // output never reaches its own read enable within a cycle.
+  // while F is free or an entry is, both known from flops, so the EBR output
+  // never reaches its own read enable within a cycle. Entries are written in
+  // turn whenever one is free, and a take only moves the read index, so the
+  // wide entry enables never wait for the pop decision. An entry freed by a
+  // take is written a cycle later, which costs no cycle because two are kept.
   logic                 f_hold, f_full, f_move;
-  logic                 q_valid [2];
+  logic [1:0]           q_count, q_count_next;
+  logic                 q_write, q_read, q_any;
   logic [PAIR_BITS-1:0] q_word [2];
+  logic [PAIR_BITS-1:0] p_word;
   logic                 p_take;
 
-  assign f_full     = fifo_rd_valid || f_hold;
-  assign f_move     = f_full && !(q_valid[1] && !p_take);
-  assign fifo_rd_en = loaded && !init_busy && !fifo_empty && !(f_full && q_valid[1]);
+  assign f_full       = fifo_rd_valid || f_hold;
+  assign f_move       = f_full && q_count != 2'd2;
+  assign fifo_rd_en   = loaded && !init_busy && !fifo_empty && !(f_full && q_count == 2'd2);
+  assign q_count_next = q_count + 2'(f_move) - 2'(p_take);
 
   always_ff @(posedge clk_bin or posedge rst_bin)
     if (rst_bin) begin
-      f_hold     <= 1'b0;
-      q_valid[0] <= 1'b0;
-      q_valid[1] <= 1'b0;
+      f_hold  <= 1'b0;
+      q_count <= '0;
+      q_any   <= 1'b0;
+      q_write <= 1'b0;
+      q_read  <= 1'b0;
     end else begin
-      f_hold <= f_full && !f_move;
-      if (p_take || !q_valid[0]) begin
-        q_valid[0] <= q_valid[1] || f_full;
-        q_valid[1] <= q_valid[1] && f_full;
-      end else if (!q_valid[1]) begin
-        q_valid[1] <= f_full;
-      end
+      f_hold  <= f_full && !f_move;
+      q_count <= q_count_next;
+      q_any   <= q_count_next != 2'd0;
+      if (f_move) q_write <= ~q_write;
+      if (p_take) q_read  <= ~q_read;
     end
 
   always_ff @(posedge clk_bin)
-    if (p_take || !q_valid[0]) begin
-      q_word[0] <= q_valid[1] ? q_word[1] : fifo_rd_data;
-      q_word[1] <= fifo_rd_data;
-    end else if (!q_valid[1]) begin
-      q_word[1] <= fifo_rd_data;
-    end
+    if (f_move) q_word[q_write] <= fifo_rd_data;
+
+  assign p_word = q_word[q_read];
 
   // pop stage: the buffer head, held while a marker must wait
   logic                 p_valid, p_marker, p_epoch, p_link;
@@ -109,16 +112,16 @@ module bin_bank
   logic [ADDR_BITS-1:0] p_addr;
   logic [PSUM_BITS-1:0] p_psum;
 
-  assign p_valid  = q_valid[0];
-  assign p_marker = q_word[0][PAIR_BITS-1];
-  assign p_epoch  = q_word[0][PAIR_BITS-2];
-  assign p_link   = q_word[0][PAIR_BITS-3];
-  assign p_batch  = q_word[0][PAIR_BITS-4 -: 15];
-  assign p_cnt1   = q_word[0][PAIR_BITS-3 -: CNT1_BITS];
-  assign p_addr   = q_word[0][PAIR_BITS-2-CNT1_BITS-FIELD_BITS +: ADDR_BITS];
+  assign p_valid  = q_any;
+  assign p_marker = p_word[PAIR_BITS-1];
+  assign p_epoch  = p_word[PAIR_BITS-2];
+  assign p_link   = p_word[PAIR_BITS-3];
+  assign p_batch  = p_word[PAIR_BITS-4 -: 15];
+  assign p_cnt1   = p_word[PAIR_BITS-3 -: CNT1_BITS];
+  assign p_addr   = p_word[PAIR_BITS-2-CNT1_BITS-FIELD_BITS +: ADDR_BITS];
 
   if (VARIANT == VARIANT_SUM) begin : g_sum_pair
-    assign p_psum = q_word[0][1 +: PSUM_BITS];
+    assign p_psum = p_word[1 +: PSUM_BITS];
   end else begin : g_count_pair
     assign p_psum = '0;
   end
