@@ -39,7 +39,7 @@ SEEDS_EXTRA   := 2 3 4
 FULL_JOBS     ?= 4
 
 # Unit testbenches, each run by its run.sh
-UNIT_TESTS := bank batch clock_reset datapath ebr host link readout sort
+UNIT_TESTS := bank batch clock_reset crossing datapath ebr host link readout sort
 
 .PHONY: all lint pins pins-check shell shell-check shell-freeze shell-lock synth pack-only pnr pnr-only bit ooc model \
   test-units test-top faults full clean FORCE
