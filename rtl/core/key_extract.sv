@@ -83,11 +83,15 @@ module key_extract
   assign in_valid   = held_valid[0];
   assign {in_kind, in_first, in_second} = held_beat[0];
 
+  // output skid entry
+  logic                          skid_valid, skid_marker, skid_epoch, out_free;
+  logic [LANES-1:0][ELEMENT-1:0] skid_elements, made_elements;
+
   // actions this cycle, and the three that finish a cycle later
   logic head_seen, swap_seen, remark_seen, settling, take_open;
   logic can_load, do_swap, do_remark, do_reload, take, take_head, take_payload;
 
-  assign can_load     = !out_valid || out_ready;
+  assign can_load     = !skid_valid;
   assign do_swap      = pending && pending_kind == EXTRACT_SWAP && !in_frame && can_load && !settling;
   assign do_remark    = pending && pending_kind == EXTRACT_REMARK && can_load && !settling;
   assign do_reload    = pending && pending_kind == EXTRACT_RELOAD && !settling;
@@ -233,34 +237,43 @@ module key_extract
       marker_tag_valid <= swap_seen || remark_seen;
     end
 
+  // Output register and a skid entry behind it. Every decision above waits
+  // only for the skid entry to be free, a flop of this module, so the
+  // assembler's ready reaches the output and skid enables and no further.
+  logic made_valid, made_marker, made_epoch;
+
+  assign made_marker = do_swap || do_remark;
+  assign made_valid  = made_marker || take_payload;
+  assign made_epoch  = do_remark ? ~epoch : epoch;
+  assign out_free    = !out_valid || out_ready;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       out_valid  <= 1'b0;
       out_marker <= 1'b0;
       out_epoch  <= 1'b0;
-    end else if (do_swap || do_remark) begin
-      out_valid  <= 1'b1;
-      out_marker <= 1'b1;
-      out_epoch  <= do_swap ? epoch : ~epoch;
-    end else if (take_payload) begin
-      out_valid  <= 1'b1;
-      out_marker <= 1'b0;
-      out_epoch  <= epoch;
-    end else if (out_ready) begin
-      out_valid  <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (out_free) begin
+      if (skid_valid) {out_valid, out_marker, out_epoch} <= {1'b1, skid_marker, skid_epoch};
+      else            {out_valid, out_marker, out_epoch} <= {made_valid, made_marker, made_epoch};
+      skid_valid <= 1'b0;
+    end else if (made_valid) begin
+      skid_valid <= 1'b1;
     end
 
-  // Elements load whenever the output is free, because nothing reads them
-  // without a payload beat.
-  always_ff @(posedge clk)
-    if (can_load) begin
-      if (LANES == 2) begin
-        out_elements[0] <= element_of(in_first, '0);
-        out_elements[LANES-1] <= element_of(in_second, '0);
-      end else begin
-        out_elements[0] <= element_of(in_first, in_second);
-      end
-    end
+  // Elements are made whenever the skid entry is free, because nothing
+  // reads them without a payload beat.
+  if (LANES == 2) begin : g_two_keys
+    assign made_elements[0]       = element_of(in_first, '0);
+    assign made_elements[LANES-1] = element_of(in_second, '0);
+  end else begin : g_record
+    assign made_elements[0] = element_of(in_first, in_second);
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_free) out_elements <= skid_valid ? skid_elements : made_elements;
+    if (!out_free && !skid_valid) {skid_marker, skid_epoch, skid_elements} <= {made_marker, made_epoch, made_elements};
+  end
 
   // frame position
   always_ff @(posedge clk or posedge rst)
