@@ -231,7 +231,11 @@ key and its value (SUM). Each key becomes a bin:
 Beats enter the extract through a two-entry buffer whose ready comes from a
 flop, so the 32-bit shifter starts at a register and not at the link input's
 buffer read. A beat counts as taken, for frames, commands and the record, when
-it leaves this buffer.
+it leaves this buffer. The extract's output has a skid entry behind its output
+register, and every decision (take, SWAP, REMARK) waits only for that entry to
+be free. The window assembler's ready then reaches only the output and skid
+enables, because the assembler is placed beside the sorter, far from the
+extract.
 
 The extract keeps the per-link part of the batch record for the epoch in force.
 It adds each frame's event counts to that epoch and checks that sequence
@@ -296,7 +300,15 @@ starving the other link's pairs for the same bank.
 
 A marker window puts one marker into each of its link's eight lane queues,
 behind the last pair of the old epoch. The marker therefore reaches every bank
-FIFO in stream order, and no old-epoch pair can follow it.
+FIFO in stream order, and no old-epoch pair can follow it. Key extract sends a
+marker's tag a cycle after the marker, and the link path keeps the tags in an
+eight-entry queue in window order until that marker window leaves the head. A
+window holds an assembler credit from admission until it leaves the head, so at
+most four markers are past the assembler and four wait before it (key extract's
+output, two in the skid and one held window). A second SWAP or REMARK sent
+while the first marker is still in the path therefore keeps its own tag. The
+batch controller never does this, because it waits for the seal, but the data
+path does not rely on it.
 
 Each bank FIFO is an ``async_fifo`` from the sort to the bin domain. COUNT uses
 1K x 18 (one EBR, one pair an entry) and SUM uses 512 x 72 (two EBR, one 52-bit
@@ -308,7 +320,12 @@ which writes a taken pair into its lane queue a cycle after the take. Each
 arbiter registers the pair it sends, so neither the pair multiplexer nor the
 FIFO write enable crosses the core in the same cycle as its decision. Each
 queue therefore keeps two counts, one of its space from the take on and one of
-the pairs that can be sent. Because of the write register, up to three writes
+the pairs that can be sent. The space count frees a slot a cycle after its pop,
+so the space flag has no input from the arbiter's decision. A slot then returns
+four cycles after its take, which four entries still cover at one pair a
+cycle. Whether a bank's current head pair is its last is also kept in a
+register, found as the head loads and at each take, so a take reaches the
+head's idle flag through the AND of the eight banks alone. Because of the write register, up to three writes
 can land after the wrapper samples the FIFO level, so the wrapper's registered
 full flag rises two entries early, at 1,022 pairs for COUNT and 510 for SUM.
 Full can only be early, never late, and the FIFO never refuses a write.
@@ -329,7 +346,9 @@ last pair and seals.
      - Work in the cycle
    * - pop (P)
      - the head of a two-entry buffer behind the FIFO output register, two
-       cycles after the FIFO read, where a marker is decoded
+       cycles after the FIFO read, where a marker is decoded. The entries are
+       written in turn whenever one is free and a take only moves the read
+       index, so the entries' enables never wait for the take
    * - read address (R)
      - the EBR samples the address in ``table[epoch]``
    * - EBR output (O)

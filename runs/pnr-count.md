@@ -226,3 +226,133 @@ Run 6b (before the registered held-window controls) met sort on two seeds and ru
 | link B SCLK | 150 | 179.24 | 177.68 | 185.15 | 174.43 |
 
 The earlier window assembler is no better on sort (116.9 to 122.3 MHz against 113.1 to 126.2 in run 9), so the held-window registers did not cost COUNT's sort clock. The difference between runs 6b and 9 is seed spread and the placement the lock and the bank regions impose. The committed design keeps the registered held-window controls, which SUM needs out of context. The lock and crossing checks passed on all four seeds.
+
+## Run 11 (commit 6d65791, `make full VARIANT=count`, seeds 1 to 4, shell locked)
+
+Every seed of run 9 ended on the same loop. A take of one bank reached the link path's idle flag through the test of whether the taken pair was the bank's last, which compared the whole 16-bit pending mask after removing the first pair (a borrow chain and a 16-input reduction), and then through the AND of all eight banks. The lane space flag that gates the take also waited on the bank arbiter's pop, so the placer had to keep it near the arbiter and near the head state at once. Run 11 makes both registers. The last-pair flag (`head_last`) is found one take ahead, when the head loads and at each take, and the lane count frees a slot a cycle after its pop (`lane_popped`), which makes the take-to-take loop of one lane four cycles, still one pair a cycle with four entries. The data-path bench prints the same 90 results, but its stride case now peaks at 545 link FIFO beats instead of 509, because a slot is returned a cycle later and the sender is paused a little longer.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| sort | 125 | 119.75 | 114.86 | 112.26 | **130.68** |
+| bin | 93.75 | **108.52** | **116.44** | **118.62** | **112.30** |
+| ctrl | 50 | 74.34 | 75.96 | 77.06 | 77.05 |
+| tx | 125 | 134.37 | 137.48 | 134.64 | 136.78 |
+| rx | 125 | 174.06 | 181.26 | 179.08 | 169.78 |
+| link A SCLK | 150 | 205.63 | 205.63 | 205.63 | 205.63 |
+| link B SCLK | 150 | 175.41 | 179.24 | 179.28 | 180.18 |
+
+The loop is gone from the top of every seed. Seeds 1 to 3 now end on the new read-ahead flag, which still used the borrow chain of `x & (x - 1)` between the window buffer read and its register:
+
+```
+sort (seed 1): 8.35 ns (5.72 routing), u_path_b.read_ptr -> buffer (LUT RAM read) -> CCU2C chain -> next_last
+```
+
+## Run 12 (commit 6d65791 with the flags computed before the window buffer), not taken
+
+Run 12 formed the clear and single-pair flags from the collapse output and stored them in the window buffer, so the read ahead only moved flags. The collapse sits beside the sorter and the buffer beside the distributor, and the flags landed on the long route between them, seven LUT levels from the collapse registers to the buffer's write data:
+
+```
+sort (seed 4): 10.33 ns (8.31 routing), u_collapse.tail -> collapsed_owed -> collapsed_clear -> collapsed_single -> buffer WD
+```
+
+Seeds 2 to 4 reached 108.06, 105.73 and 96.83 MHz. Seed 1 was still in the strict legaliser when the other three had routed, and was stopped. The change was reverted, so run 12 has no commit of its own.
+
+## Run 13 (commit a271744, `make full VARIANT=count`, seeds 1 to 4, shell locked)
+
+Run 13 keeps run 11 and computes the read-ahead flag as a tree of any and many bits (three LUT levels for 16 bits), which synthesis keeps instead of a carry chain. The last-pair test at each take uses the same tree. The data-path bench output is identical to run 11.
+
+| Clock | Target | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| sort | 125 | **131.84** | **125.69** | **127.42** | 123.40 |
+| bin | 93.75 | **107.79** | **119.03** | **122.50** | **114.85** |
+| ctrl | 50 | 76.28 | 74.52 | 76.60 | 75.75 |
+| tx | 125 | 140.65 | 136.30 | 132.40 | 136.30 |
+| rx | 125 | 174.06 | 173.70 | 175.53 | 172.95 |
+| link A SCLK | 150 | 205.00 | 202.76 | 205.63 | 205.63 |
+| link B SCLK | 150 | 177.53 | 185.12 | 184.64 | 179.66 |
+
+Seeds 1, 2 and 3 meet every clock, hold included, so COUNT meets the release target on the committed seed and on two of the three others. On every seed all 17,172 shell cells stayed on their locked BELs, the crossing check passed (129 crossings) and nextpnr listed no hold violation. The worst sort paths are now spread over different units, with margins of 0.04 to 0.42 ns:
+
+```
+sort (seed 1): 7.59 ns, u_assembler.credits_next -> g_held[7].load_group
+sort (seed 2): 7.96 ns, u_sort.stage_data[0] -> stage_data[0] (a compare-exchange level)
+sort (seed 3): 7.85 ns, u_extract.out_epoch -> can_load -> do_swap
+sort (seed 4): 8.10 ns (6.63 routing), u_extract.out_epoch -> u_assembler skid count -> can_load -> do_swap -> out_epoch
+```
+
+Seed 4 misses by 0.10 ns on key extract's SWAP decision, whose ready comes from the assembler's skid count 41 columns away. COUNT uses 28,794 LUT4 and 29,635 flip-flops in synthesis, 39,293 LUT cells after packing and 144 block RAMs. The picture of seed 1 is `pnr-count-run13.png`.
+
+## Run 14 (commit 464bc90, `make full VARIANT=count`, seeds 1 to 4, shell locked)
+
+The data-path bench's new command-cycle cases found that a second marker sent while the first was still in the link path gave the first marker the new tag. Commit 464bc90 queues the tags in window order in the link path (eight entries). The batch controller never sends a second SWAP before the seal, so this was a fault of the data path's own contract rather than one the full design could show, but it adds a queue beside the head state.
+
+| Clock | Target | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| sort | 125 | 111.35 | **129.10** | **135.30** | 121.05 |
+| bin | 93.75 | **120.69** | **118.19** | **117.04** | **115.23** |
+| ctrl | 50 | 76.02 | 75.34 | 77.36 | 76.19 |
+| tx | 125 | 137.68 | 134.73 | 140.00 | 136.69 |
+| rx | 125 | 174.67 | 170.24 | 171.23 | 183.96 |
+| link A SCLK | 150 | 205.63 | 205.25 | 205.63 | 205.63 |
+| link B SCLK | 150 | 180.90 | 174.73 | 185.56 | 178.99 |
+
+Seeds 2 and 3 meet every clock, but the committed seed misses sort on the path that run 13 left on seeds 3 and 4, key extract's SWAP decision, whose ready comes from the window assembler's skid count:
+
+```
+sort (seed 1): 8.98 ns (7.33 routing), u_extract.can_load (assembler skid count, 47 columns away) -> do_swap -> do_swap next state
+```
+
+## Run 15 (commit 104f7c8, `make full VARIANT=count`, seeds 1 to 4, shell locked)
+
+Run 15 adds the bank's prefetch buffer written in turn (the SUM record gives the cause). The bin clock rises on every seed and now starts at the buffer's read index with more than 2.5 ns of slack. Sort is unchanged in kind, with the committed seed again on key extract's SWAP decision.
+
+| Clock | Target | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| sort | 125 | 114.40 | **137.63** | **131.30** | 118.51 |
+| bin | 93.75 | **124.75** | **124.05** | **123.41** | **121.71** |
+| ctrl | 50 | 75.69 | 77.13 | 77.12 | 75.43 |
+| tx | 125 | 136.33 | 136.78 | 134.64 | 139.92 |
+| rx | 125 | 177.12 | 178.03 | 173.70 | 174.19 |
+| link A SCLK | 150 | 205.63 | 205.00 | 203.29 | 205.63 |
+| link B SCLK | 150 | 185.12 | 184.64 | 182.68 | 180.90 |
+
+```
+sort (seed 1): 8.74 ns (7.45 routing), u_assembler skid count -> u_extract.can_load -> do_swap -> out_marker
+bin  (seed 4): 8.22 ns (6.38 routing), g_bank[1].u_bank.q_read -> p_take -> o_valid
+```
+
+The lock and crossing checks passed and no hold violation was listed on every seed of runs 14 and 15.
+
+## Run 16 (commit 0c793c2, `make full VARIANT=count`, seeds 1 to 4, shell locked)
+
+Key extract's SWAP, REMARK and take decisions waited on the window assembler's ready, a LUT of the assembler's skid count, which the placer keeps beside the sorter up to 47 columns from the extract. Commit 0c793c2 puts a skid entry behind the extract's output register, so every decision waits only for that entry, a flop of the extract, and the assembler's ready drives only the output and skid enables. The data-path bench output is identical to run 15.
+
+| Clock | Target | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| sort | 125 | **126.79** | **131.27** | **134.59** | **137.67** |
+| bin | 93.75 | **117.55** | **121.33** | **129.90** | **120.50** |
+| ctrl | 50 | 77.28 | 75.75 | 77.06 | 75.66 |
+| tx | 125 | 134.30 | 136.43 | 131.22 | 134.46 |
+| rx | 125 | 170.74 | 171.94 | 177.12 | 176.74 |
+| link A SCLK | 150 | 205.63 | 205.63 | 203.25 | 205.63 |
+| link B SCLK | 150 | 177.09 | 186.50 | 185.12 | 186.50 |
+
+Every seed meets every clock, hold included. On every seed all 17,172 shell cells stayed on their locked BELs, the crossing check passed (129 crossings) and nextpnr listed no hold violation. The worst sort paths no longer share a cause:
+
+```
+sort (seed 1): 7.89 ns, u_path_b.u_sort.stage_data[0] -> stage_data[0] (a compare-exchange level)
+sort (seed 2): 7.62 ns, u_distributor.lane_push -> lane_push
+sort (seed 3): 7.43 ns, u_path_b.g_select[0].chosen -> head_pairs
+bin  (seed 1): 8.51 ns, g_bank[2].u_bank.q_read -> bank FIFO rd_accept
+```
+
+COUNT uses 28,795 LUT4, 29,451 flip-flops and 426 distributed-RAM cells in synthesis, 39,566 LUT cells after packing and 144 block RAMs. The picture of seed 1 is `pnr-count-run16.png`.
+
+| Run | Commit | Change | Seeds meeting every clock | Sort, seeds 1 to 4 (MHz) |
+|---|---|---|---|---|
+| 9 | c592f97 | bank regions at 25 % | 4 | 113.1, 116.9, 115.1, 126.2 |
+| 11 | 6d65791 | registered last-pair flag, lane slot freed after its pop | 4 | 119.8, 114.9, 112.3, 130.7 |
+| 13 | a271744 | read-ahead flag as a tree | 1, 2, 3 | 131.8, 125.7, 127.4, 123.4 |
+| 14 | 464bc90 | marker tag queue | 2, 3 | 111.4, 129.1, 135.3, 121.1 |
+| 15 | 104f7c8 | bank prefetch written in turn | 2, 3 | 114.4, 137.6, 131.3, 118.5 |
+| 16 | 0c793c2 | key extract output skid | 1, 2, 3, 4 | 126.8, 131.3, 134.6, 137.7 |
