@@ -142,7 +142,7 @@ PREPLACE_FILES := $(PREPLACE_PARTS) $(if $(filter 1,$(LOCK)),$(SHELL_LOCK))
 $(OUT)/floorplan_place.py: $(OUT)/gisors.json flow/floorplan.py
 	$(FLOORPLAN_CMD)
 
-$(PNR_OUT)/pnr.inputs: $(PREPLACE_PARTS) FORCE
+$(PNR_OUT)/pnr.inputs: $(OUT)/gisors.json $(PREPLACE_PARTS) FORCE
 	$(call stamp,$(OUT)/gisors.json $(LPF) $(PREPLACE_FILES),$(SEED) $(PLACER) $(ROUTER) lock=$(LOCK) floorplan=$(FLOORPLAN))
 
 $(PNR_OUT)/gisors.config: $(PNR_OUT)/pnr.inputs $(OUT)/gisors.json

@@ -40,7 +40,7 @@ golden-synth: $(GOLDEN_OUT)/gisors.json
 # Place and route with the shell cells bound where the committed lock puts
 # them. GOLDEN_LOCK=0 places the shell freely and is only for a run before the
 # lock exists.
-$(GOLDEN_PNR)/pnr.inputs: FORCE
+$(GOLDEN_PNR)/pnr.inputs: $(GOLDEN_OUT)/gisors.json FORCE
 	$(call stamp,$(GOLDEN_OUT)/gisors.json $(LPF) flow/golden_place.py $(if $(filter 1,$(GOLDEN_LOCK)),$(SHELL_LOCK) flow/shell_lock.py),$(GOLDEN_SEED) $(PLACER) $(ROUTER) lock=$(GOLDEN_LOCK))
 
 $(GOLDEN_PNR)/gisors.config: $(GOLDEN_PNR)/pnr.inputs $(GOLDEN_OUT)/gisors.json
