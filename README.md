@@ -90,79 +90,62 @@ Figures below name the run record in `runs/` that made them and the commit it wa
 
 ### Met
 
+Both variants meet every clock, hold included, with the shell locked from the committed placement, on the committed seed and on all three others (`make full`, COUNT run 16 in `runs/pnr-count.md` and SUM run 7 in `runs/pnr-sum.md`, commit 0c793c2, reproduced to the last digit from a clean clone). On every seed the lock check found all 17,172 shell cells on their locked BELs, the crossing check passed (129 crossings) and nextpnr listed no hold violation.
+
+| Clock | Target (MHz) | COUNT seed 1 (committed) | COUNT seed 2 | COUNT seed 3 | COUNT seed 4 | SUM seed 1 (committed) | SUM seed 2 | SUM seed 3 | SUM seed 4 |
+|---|---|---|---|---|---|---|---|---|---|
+| sort | 125 | 126.79 | 131.27 | 134.59 | 137.67 | 130.99 | 139.30 | 136.86 | 138.81 |
+| bin | 93.75 | 117.55 | 121.33 | 129.90 | 120.50 | 112.73 | 124.22 | 116.99 | 110.00 |
+| ctrl | 50 | 77.28 | 75.75 | 77.06 | 75.66 | 75.04 | 75.50 | 76.49 | 75.98 |
+| tx | 125 | 134.30 | 136.43 | 131.22 | 134.46 | 136.52 | 136.78 | 140.00 | 132.52 |
+| rx | 125 | 170.74 | 171.94 | 177.12 | 176.74 | 173.70 | 177.12 | 175.47 | 170.01 |
+| link A SCLK | 150 | 205.63 | 205.63 | 203.25 | 205.63 | 205.63 | 205.63 | 205.63 | 205.63 |
+| link B SCLK | 150 | 177.09 | 186.50 | 185.12 | 186.50 | 185.15 | 179.12 | 179.44 | 180.93 |
+
+COUNT uses 28,795 LUT4, 29,451 flip-flops and 144 block RAMs in synthesis and 39,566 LUT cells after packing. SUM uses 33,132 LUT4, 37,792 flip-flops and 120 block RAMs, and 43,623 LUT cells after packing.
+
 | Item | Evidence |
 |---|---|
-| CI (`bash .ci/run`) | 20 passed, 0 failed in a clean clone with an empty HOME, 1,012 s of stages, at commit 92abe7c (and 1,048 s at 17950c9) |
-| Top-level cases | all 39 Verilator cases of the CI and long sets pass against the reference model at commit c592f97, whose shell and core RTL are those of the final commit (18 minutes in six groups) |
-| Unit testbenches | bank 50, batch 198, data path 90, DP16KD model 66, host 97, link 44, readout 64 and sort 8 checks and the clock and reset bench pass (`make test-units`, commit c592f97); the link bench's seed sweep passes 279 of 280 (`runs/ooc-link-rx.md`) |
-| Reference model | 204 tests pass (`python3 -m pytest -q model/tests`, commit c592f97) |
-| Full-rate runs | both variants at 148.8 M keys/s a link (SUM 74.4 M records/s) on uniform, Zipf and hot-key streams with pause never asserted, strides that pause without a lost or miscounted key, every table checked against the model; link FIFO peak 268 words, shortest SWAP-to-SWAP period with a whole READ-AND-CLEAR 1,308 us (COUNT) and 924 us (SUM) (`runs/rates.md`, commits 3d64c5a and 37187e5) |
-| Line coverage | 95.9 % of the RTL's lines over all top-level cases, per file with every uncovered line explained (`runs/coverage.md`, RTL of commit 80f17e9) |
-| Four-state run | `make -C tb/top smoke` in Icarus passes with no unknown value on 32 control outputs from 16 edges after each reset (`runs/fourstate.md`, commit 37187e5) |
-| Netlist smoke test | the smoke case passes on the synthesized COUNT netlist with Yosys's ECP5 cell models at commit 17950c9, and on the SUM netlist before 37187e5 (`runs/netlist-smoke.md`) |
-| Bank forwarding proof | unbounded for both variants by k-induction on smtbmc z3 at 2 address bits, each failing on a planted bug (`runs/formal-bank.md`, commit a10305f) |
+| CI (`bash .ci/run`) | 20 passed, 0 failed in a clean clone with an empty HOME, 910 s of stages, at commit e0b2060 (unit testbenches 263 s, top-level 127 s, planted faults 336 s) |
+| Clean-checkout release run | `make full VARIANT=count`, `make full VARIANT=sum` and `make flash` for both variants in a fresh clone of commit 0c793c2 reproduced all eight seeds of COUNT run 16 and SUM run 7 to the last digit and built both flash images, each passing the layout check (variant at 0, golden at 0x800000, jump table at 0xFFFF00) |
+| Top-level cases | all 39 Verilator cases of the CI and long sets pass against the reference model at commit 0c793c2 (six groups side by side) |
+| Unit testbenches | bank 50, batch 198, crossing 236 (and 16 listed misses, below), data path 324, DP16KD model 66, host 97, link 44, readout 64 and sort 8 checks and the clock and reset bench pass (`make test-units` in the CI run at e0b2060); the link bench's seed sweep passes 279 of 280 (`runs/ooc-link-rx.md`) |
+| Reference model | 204 tests pass (`python3 -m pytest -q model/tests`, CI run at e0b2060) |
+| Full-rate runs | both variants at 148.8 M keys/s a link (SUM 74.4 M records/s) on uniform, Zipf and hot-key streams with pause never asserted, strides that pause without a lost or miscounted key, every table checked against the model; link FIFO peak 268 words, shortest SWAP-to-SWAP period with a whole READ-AND-CLEAR 1,308 us (COUNT) and 924 us (SUM) (`runs/rates.md`, commits 3d64c5a and 37187e5, repeated at 0c793c2 with the same figures) |
+| Line coverage | 96.3 % of the RTL's lines (2,657 of 2,760) over all 39 top-level cases at commit 0c793c2, per file with every uncovered line explained (`runs/coverage.md`) |
+| Four-state run | `make -C tb/top smoke` in Icarus passes with no unknown value on 32 control outputs after each reset (commit 0c793c2; `runs/fourstate.md` describes the check, made first at 37187e5) |
+| Netlist smoke test | the smoke case passes on the synthesized COUNT and SUM netlists with Yosys's ECP5 cell models at commit 0c793c2 (`runs/netlist-smoke.md`) |
+| Bank forwarding proof | unbounded for both variants by k-induction on smtbmc z3 at 2 address bits (`runs/formal-bank.md`), rerun at commit 104f7c8 with the new prefetch buffer in 49 s (COUNT) and 255 s (SUM), covers reached |
 | Protocol models | `make model` (`runs/model-bank-pipeline.md`, `runs/model-batch-messages.md`, commit 8379c53) |
-| Planted faults | 8 of 8 caught, two of them in constraints and flow settings caught by checks of meaning (`runs/planted-faults.md`, commit 3d64c5a) |
-| Frozen shell | one shell netlist (hash a4d22139 in `flow/shell_frozen.txt`) joined unchanged into COUNT, SUM and the golden image, and one placement of its 17,172 cells (`flow/shell_lock.txt`, from COUNT run 7 seed 3); the lock check passes on every locked routed result and fails on one moved cell (`runs/pnr-count.md`) |
-| Golden image | placed and routed with the shell locked, every clock met, hold clean (`runs/pnr-golden.md`, commit 83133de); its smoke bench passes 24 of 24 (`make test-golden`) |
-| Flash image layout check | `make flash-check-test` passes the good image and fails each of twelve bad ones (`tests/cases/flash`) |
-| Clock crossings | every listed synchronizer group found and within its routed-delay bounds on every routed COUNT seed of runs 6 to 8 (99 groups in run 6, 129 from run 7, when the per-bank reset copies added 30) (`flow/check_cdc.py`, `runs/pnr-count.md`); one SUM seed of run 1 failed it, below |
+| Planted faults | 8 of 8 caught, two of them in constraints and flow settings caught by checks of meaning (`runs/planted-faults.md`, commit 3d64c5a, and in every CI run) |
+| Frozen shell | one shell netlist (hash a4d22139 in `flow/shell_frozen.txt`) joined unchanged into COUNT, SUM and the golden image, and one placement of its 17,172 cells (`flow/shell_lock.txt`, exported from COUNT run 7 seed 3, before the core closed); the lock check passes on every locked routed result and fails on one moved cell (`runs/pnr-count.md`) |
+| Golden image | placed and routed with the shell locked, every clock met, hold clean (`runs/pnr-golden.md`, commit 83133de, and again in the release run at 0c793c2 with the same figures); its smoke bench passes 24 of 24 (`make test-golden`) |
+| Flash images | both variants' multiboot images built by `make flash` at 0c793c2 and passing the layout check; `make flash-check-test` passes the good probe image and fails each of twelve bad ones (`tests/cases/flash`) |
+| Clock crossings | every listed synchronizer group (129) found and within its routed-delay bounds on every seed of COUNT run 16 and SUM run 7 (`flow/check_cdc.py`); tb/unit/crossing tests each crossing at the first and last cycle of each side's reset |
 | Hold | nextpnr reports no hold violation on any routed COUNT, SUM or golden seed, and the clock check fails on one (`tests/flow`) |
 | Block RAM | COUNT 144 of 208 with exactly eight per bank table, SUM 120 with six (`make synth`) |
 | Pin plan | every port has a ball and I/O standard, one VCCIO per bank (`make pins-check`, `flow/check_constraints.py`) |
 
 ### Open
 
-With the shell locked from the committed placement and the floorplan, `make full VARIANT=count` meets every clock, hold included, on seed 4, with the lock and crossing checks passing (run 9 in `runs/pnr-count.md`, made at commit c592f97 and reproduced to the last digit from a clean worktree of commit a9ef285). Seeds 1 to 3 meet every clock but sort, so the release target (the committed seed and one of three others) is not met yet.
-
-| Clock | Target (MHz) | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 |
-|---|---|---|---|---|---|
-| sort | 125 | 113.11 | 116.89 | 115.10 | 126.23 |
-| bin | 93.75 | 125.22 | 101.73 | 106.88 | 113.28 |
-| ctrl | 50 | 76.41 | 75.96 | 75.53 | 75.43 |
-| tx | 125 | 134.64 | 136.69 | 136.84 | 133.62 |
-| rx | 125 | 176.06 | 176.46 | 171.00 | 172.98 |
-| link A SCLK | 150 | 205.63 | 205.63 | 204.42 | 205.63 |
-| link B SCLK | 150 | 185.56 | 186.95 | 184.64 | 181.03 |
-
-COUNT uses 28,277 LUT4 and 29,587 flip-flops in synthesis, 38,760 LUT cells (TRELLIS_COMB) after packing, and 144 block RAMs (run 9).
-
-SUM, placed and routed with the same lock (run 3 in `runs/pnr-sum.md`, commit 83133de), meets every shell clock, tx and ctrl on all four seeds, with the lock and crossing checks passing and no hold violation, but no seed meets both sort and bin.
-
-| Clock | Target (MHz) | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 |
-|---|---|---|---|---|---|
-| sort | 125 | 122.19 | 124.97 | 112.21 | 123.29 |
-| bin | 93.75 | 94.72 | 91.40 | 87.73 | 94.27 |
-| ctrl | 50 | 75.67 | 76.09 | 75.33 | 75.46 |
-| tx | 125 | 139.82 | 142.76 | 136.78 | 136.78 |
-| rx | 125 | 180.15 | 177.53 | 175.47 | 181.49 |
-| link A SCLK | 150 | 205.63 | 205.63 | 205.63 | 205.63 |
-| link B SCLK | 150 | 174.67 | 175.01 | 179.69 | 184.64 |
-
-The golden image meets every clock with the shell locked (`runs/pnr-golden.md`). The product flash image is not built, because `make flash` takes a variant bitstream that meets timing.
-
-The range filter is not started.
+The range filter is not started. Its registers (core 0x040 to 0x047) read 0, and the shell needs no change for it.
 
 ### Known issues
 
 | Item | Reason |
 |---|---|
-| COUNT meets the sort clock on one seed of four | best 131.4 MHz (run 6b, before the lock) and 126.2 MHz locked (run 9 seed 4, the seed that meets every clock); three rounds on the sort domain moved but did not remove the two limiting paths, the distributor's lane push into the other link path's head state and key extract's command decision into its map and command enables, and the fourth round regressed and was not taken (`runs/ooc-sort.md`, `runs/pnr-count.md`) |
-| SUM does not meet its clocks | best sort 124.97 MHz and bin 94.72 MHz, never on one seed (run 3); the same sort path as COUNT, and bank logic that spreads without bank regions, which SUM does not legalise with |
-| The shell was frozen from a run whose core misses sort | the shell's own clocks meet with margin on every routed seed, and only core cells move after the freeze |
-| No variant flash image is built | `make flash` needs a variant bitstream that meets timing, and none does yet; the layout check is shown on a probe image and on the golden image |
-| The sort-domain data path misses its 166 MHz out-of-context aim | COUNT 169.3 and 167.3 MHz on seeds 2 and 3 but 164.1 on seed 1, SUM 131.3 and 125.7 MHz (`runs/ooc-sort.md`) |
+| A register access cannot reach the core in the first cycle after a reset from the pins | two request frames arrive at least 25 ctrl cycles apart and a domain reset lasts 16, so the first access after each reset lands 12 to 15 ctrl cycles after the release (49 for rx); tb/unit/crossing makes the first-cycle accesses on every crossing instead |
+| The link FIFO takes a commit offered before its write side is ready | in the first write cycle after a link FIFO reset a commit is counted while `wr_ready` is still low, and the read side then gets a frame of stale RAM words; the framer commits only a cycle after it sees ready, so the full design never offers it. The fix is in the frozen shell and is not taken, and the 16 checks of tb/unit/crossing that fail on it are listed in `tb/unit/crossing/known_misses.txt` |
+| A bank FIFO write in the first sort cycle of a bin reset is lost | the registered full flag still shows room in that cycle, and the write is dropped, as the specification allows for writes on their way when a bin reset starts (tb/unit/crossing exempts that one flag check) |
+| The sort-domain data path misses its 166 MHz out-of-context aim | at 0c793c2 COUNT reaches 171.6 MHz on seed 2 but 150.8 on seed 1, and SUM 146.2 MHz on seed 2 (`runs/ooc-sort.md`); on the device both variants meet the 125 MHz sort clock on every seed |
 | The link receiver's SCLK misses its 200 MHz out-of-context aim on three of four seeds | 185.6 to 200.5 MHz; on the device it reaches 175 to 206 MHz against 150 (`runs/ooc-link-rx.md`) |
-| A register access cannot reach the core in the first cycle after a reset from the pins | two request frames arrive at least 25 ctrl cycles apart and a domain reset lasts 16, so the first access after each reset lands 12 to 15 ctrl cycles after the release (49 for rx); the ports' first-cycle behaviour is tested in the unit benches |
 | Link bench seed closedeye 7 | the bench's closed lane is clean for a whole window by chance, so the scan runs and the case's expectation fails; the same on the old aligner |
-| A flush with exactly W-1 (SUM) or W-2 (COUNT) elements open is not covered | a wrong copy of the window assembler that keeps the last group at a flush passes every test (`runs/ooc-sort.md`, fifth round) |
-| Key extract's SWAP cycle is not covered | a copy that takes a beat in the cycle after a SWAP, or that acknowledges from the live command instead of its copy, passes the data-path bench, which never sends a command in the cycle a SWAP or REMARK acts |
+| Key extract after a REMARK | the data-path bench checks the take in the cycle after a SWAP only through an internal probe (the beat after a SWAP is a frame head, so counts cannot show it) and does not check the cycle after a REMARK |
+| Record counters at exactly their maximum | the bench drives every record field past its limit and checks the flag, but no test stops a counter at exactly 65,535 or 2^32 - 1 |
 | Yosys's read_slang ignores `(* keep *)` | the per-bank reset copies and the kept single-bit copies of the bank port stay separate only because their inputs or loads differ; they were traced once in a synthesized netlist, and nothing in the flow checks them |
-| Record counters | only the pause counter is driven to saturation at the top level (review row R15); the 16-bit and frame counters are not |
 | The configuration engine is not simulated | which image a power-up or PROGRAMN loads follows the multiboot description and cannot be checked here (review row R5) |
-| The first bin reset cycle | no test looks at the first cycle of a bin reset, so the choice of an asynchronous assertion for the bank reset copies rests on reasoning |
 | The register tag is 8 bits | an answer delayed by exactly a multiple of 256 requests would still match |
-| The SUM netlist smoke test is not rerun at the final commit | it takes about 25 minutes to build and last passed before 37187e5 |
 | ecpmulti crashes with `--golden` and no `--address` list | the flash rule runs it twice and keeps only the jump table of the second run |
+| SUM does not legalise with bank regions | the strict legaliser stops with "Unable to find legal placement for all cells" (again on run 4's netlist), so SUM places its banks without regions; its clocks meet without them |
 
 The machine has no vendor tools and no board, so nothing here has run on silicon.

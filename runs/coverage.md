@@ -85,3 +85,9 @@ Some lines depend on timing the cases did not produce. `bin_bank.sv` 92, 93, 101
 `busy_commands` fails against the reference model. The device answers status 3 to READ, CLEAR and READ-AND-CLEAR while a READ runs and to READ and SWAP while the bin reset clears the tables, as *gisors-hist interface* (Register transactions) requires, but the model predicts status 0 or 1 for all five. The case stays in and its coverage is counted.
 
 The 39 cases were not all run with the same revision of the bench, because we fixed the bench while the streams ran. The coverage of `mdio` comes from a run that failed one read-back, on an expectation of the case that was wrong (the MDIO data register keeps the last read value after a write). `sum_stride` first expected link B never to be paused, which contradicts the SUM bank load table of *gisors-hist specification*, and was rerun with both links striding. `reset_mid_read` first failed on a frame cut by a tx reset and on a fixed 200 us wait after it, and was rerun once the bench let such a frame pass and polled the status word after the reset. The fixed cases pass on the working tree, and every other case passed in the coverage run. The figure was measured on commit 80f17e9, not on the working tree with the other changes of this revision.
+
+## Rerun at commit 0c793c2
+
+The 39 cases were run again with line coverage on the release commit 0c793c2, in three streams with work folders of their own whose case folders were then merged for `--report-only`. Of the 2,760 lines Verilator now counts in `rtl/`, 2,657 were executed (96.3 %).
+
+The uncovered lines are the ones explained above, at their new line numbers, with two changes. The bank's prefetch entries are now written in turn (commit 104f7c8), so the lines that filled the second entry while the first waited are gone and `bin_bank.sv` is covered in full. In `key_extract.sv` the element packing is now lines 141, 142 and 144, and the `frames_accepted` saturation is line 337. The data-path bench drives that saturation through a preset counter, but no top-level case does. `link_path.sv` (83 lines with the tag queue) and `window_assembler.sv` stay fully covered.

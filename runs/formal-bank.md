@@ -84,6 +84,20 @@ FAIL formal_sum_prove (exit 2, see .../sum_prove.log)
 
 Its first version ran `sby` outside `formal/`, where the relative source paths of the `.sby` file do not resolve, and it reported that as a FAIL of both cover tasks rather than a pass.
 
+## Rerun with the prefetch buffer written in turn (commit 104f7c8)
+
+Commit 104f7c8 replaced the bank's two shifting prefetch words with two entries written in turn and a one-bit read index. The clear invariant named the old valid bits, so it now reads that the entry count and the head flag are zero during the internal clear. Nothing else in the harness changed, and every task passed:
+
+```
+PASS formal_count_prove (Elapsed clock time [H:MM:SS (secs)]: 0:00:49 (49))
+PASS formal_sum_prove (Elapsed clock time [H:MM:SS (secs)]: 0:04:15 (255))
+PASS formal_count_cover (Elapsed clock time [H:MM:SS (secs)]: 0:00:02 (2))
+PASS formal_sum_cover (Elapsed clock time [H:MM:SS (secs)]: 0:00:01 (1))
+4 passed, 0 failed
+```
+
+The planted carry bug was not run again against the new buffer.
+
 ## Not covered
 
 The proof watches one word of a four-word table, with `seal_ready` held high, no markers, no recovery load, and no readout or clear of the retired table (`ret_rd_en` and `ret_clr_en` tied low). Sealing, the batch holds and the readout port are covered by the bank testbench and the bank pipeline model only. The invariants name internal signals and the table's memory arrays, so a rename in `bin_bank` or `bank_table` breaks the harness at elaboration, which fails the task rather than passing it. The bounded tasks `count` (depth 32) and `sum` (depth 24) were not rerun with the new table size.

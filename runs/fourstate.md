@@ -70,3 +70,7 @@ The smoke case has only the power-up reset. The sort-reset case was added to the
 - The other domain resets (link A and B, bin, rx, tx, ctrl) were not run in Icarus.
 - The 16-edge allowance hides an unknown value that clears within 16 cycles of a reset.
 - Verilator runs can carry the same watch (`run.py --watch`, bound into the bench, smoke PASS in 20 s), but they cannot see unknown values.
+
+## Rerun at commit 0c793c2
+
+`make -C tb/top smoke` was run again in a clean worktree of the release commit 0c793c2: PASS, 1,140 items checked after 118 s of simulated time, and the control watch reported "every signal checked from 16 cycles after each reset" with no unknown value.

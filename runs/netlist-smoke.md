@@ -54,3 +54,7 @@ Almost all of the time goes into compiling the Verilator model of the netlist, w
 ## Rerun at commit 17950c9
 
 The COUNT netlist of commit 17950c9 (the frozen shell joined with the final core) was run through `make -C tb/top netlist-smoke VARIANT=count` in a clean worktree: PASS, 1,140 items checked, 53 s of simulation after the netlist build. SUM was not rerun at this commit.
+
+## Rerun at commit 0c793c2
+
+Both netlists of the release commit were run through `make -C tb/top netlist-smoke VARIANT=sum` and `VARIANT=count` in a clean worktree of 0c793c2, one after the other. Both pass: SUM with 1,146 items checked and COUNT with 1,140, each after 41 s of simulated time (the block-RAM check passed on both netlists, 120 and 144 EBR).

@@ -409,3 +409,21 @@ The copy of the first-pair flags accounts for 256 flip-flops in COUNT and 128 in
 The full COUNT design with run I (shell, core and the `middle` floorplan, seed 2) stopped in the strict legaliser with "Unable to find legal placement for all cells", as seed 1 of run 6 did, so run I has no full-chip figure. The datapath testbench passes all 90 checks with runs I and J, the sort network and bin bank testbenches pass 8 and 50 checks with run I, and the five top-level cases and sum_basic, stall_stride and sum_stride pass with run J. Hold, SUM after routing and the full design were not checked. COUNT is slower out of context after this round on every routed seed, so runs I and J should not replace run H until the extract path is fixed and the seeds are routed again.
 
 Runs I and J were not committed. The RTL stays at run H, and the sort clock on the full chip is recorded with that RTL in the COUNT place-and-route record.
+
+## Rerun at commit 0c793c2
+
+The whole sort-domain data path was placed and routed again out of context at the release commit (`flow/ooc/ooc_datapath.sh <variant> <seed>`, 166 MHz on both clocks), after the changes that closed both variants on the device (the registered last-pair flag, the lane slot freed after its pop, the tag queue and key extract's output skid).
+
+| Variant | Seed 1 clk_sort | Seed 2 clk_sort | Before (run H) |
+|---|---|---|---|
+| COUNT | 150.78 (fail) | **171.61** | 164.12, 169.26 |
+| SUM | not finished | 146.18 (fail) | 131.29, 125.72 |
+
+SUM gains 15 % and reaches 146 MHz, still short of the 166 MHz aim. COUNT seed 1 now ends on the assembler's ready inside key extract, which drives the output and skid enables of 34 bits, and SUM seed 2 on the head-pair select of link A:
+
+```
+COUNT seed 1: 6.63 ns (5.13 routing), u_path_b.u_extract.out_free -> out_elements
+SUM seed 2:   6.84 ns (5.91 routing), head first-pair flags -> u_path_a.head_pairs
+```
+
+SUM seed 1 was still routing when the release was recorded. On the device both variants meet the 125 MHz sort clock on every seed, so the out-of-context aim stays in the known issues with these figures.

@@ -133,6 +133,22 @@ The same cases and monitor were run again at commit 37187e5, which pipelines the
 
 The rerun took 15 min 16 s, with 229 to 329 s a case.
 
+## Rerun at commit 0c793c2
+
+The sort-domain and bank changes of commits 6d65791 to 0c793c2 (the lane slot freed a cycle after its pop, the tag queue, the bank prefetch buffer written in turn and key extract's output skid) change when pairs and beats move, so the nine cases were run again in a clean worktree of 0c793c2 (`python3 tb/rate/rates.py --jobs 3`). All nine pass. Every pattern case keeps the line rate with pause never asserted, a link FIFO peak of 268 words and SWAP-to-SWAP periods of 1,308.0 us (COUNT) and 924.3 us (SUM). The stride cases moved by a few microseconds of pause at most:
+
+| Figure | 3d64c5a | 0c793c2 |
+|---|---|---|
+| `count_stride`, link A rate | 75.467 M keys/s | 75.467 M keys/s |
+| `count_stride`, link A pause | 331 times, 1,880 us | 331 times, 1,882.7 us |
+| `count_stride_both`, rates A / B | 47.016 / 47.015 M keys/s | 47.019 / 47.018 M keys/s |
+| `count_stride_both`, pause A / B | 3,028 / 3,031 us | 3,029.9 / 3,032.3 us |
+| `count_stride_both`, link FIFO peak A / B | 678 / 680 words | 676 / 678 words |
+| `sum_stride`, pause A / B | 1,094 / 1,096 us | 1,102.2 / 1,099.6 us |
+| `sum_stride`, bank 0 full | 75,520 sort cycles | 75,522 sort cycles |
+
+The checker counted the same items as before in every case, and no key was lost or miscounted.
+
 ## Findings
 
 The only departure from the specification is the readout time. A whole READ-AND-CLEAR takes 1.274 ms (COUNT) and 0.890 ms (SUM) instead of 1.247 and 0.868 ms, and with the record read during the series the shortest batch is 1.308 ms and 0.924 ms. Each full packet takes 18 byte times more than its wire length. We have not traced which transmit states take them, and the specification's figure leaves them out.
@@ -143,4 +159,4 @@ The only departure from the specification is the readout time. A whole READ-AND-
 - The link FIFO fill is the framer's own measure, cross-checked only against the committed pointer difference and not against the memory.
 - Each case ran with one seed and one pair of clock offsets. The sender always reacts to pause after 64 words, so a slower sender and the full 343-word skid were not exercised.
 - A SUM case with one link striding and the other uniform was not run, because one SUM link cannot overload a bank.
-- The runs are not part of CI. They were made at commits 3d64c5a and 37187e5, not on the RTL changes in progress after them.
+- The runs are not part of CI. They were made at commits 3d64c5a and 37187e5 and repeated at 0c793c2.
