@@ -303,12 +303,14 @@ behind the last pair of the old epoch. The marker therefore reaches every bank
 FIFO in stream order, and no old-epoch pair can follow it. Key extract sends a
 marker's tag a cycle after the marker, and the link path keeps the tags in an
 eight-entry queue in window order until that marker window leaves the head. A
-window holds an assembler credit from admission until it leaves the head, so at
-most four markers are past the assembler and four wait before it (key extract's
-output, two in the skid and one held window). A second SWAP or REMARK sent
-while the first marker is still in the path therefore keeps its own tag. The
-batch controller never does this, because it waits for the seal, but the data
-path does not rely on it.
+second SWAP or REMARK sent while the first marker is still in the path
+therefore keeps its own tag, which the batch controller never needs, because it
+waits for the seal before it sends the next. Note that eight is one short of
+the worst case. A window holds an assembler credit from admission until it
+leaves the head, so at most four markers are past the assembler, and five more
+can wait before it (key extract's output register and skid entry, the
+assembler's two skid entries and its held window). A ninth marker in flight
+would need nine SWAP or REMARK commands to one link while its path is stalled.
 
 Each bank FIFO is an ``async_fifo`` from the sort to the bin domain. COUNT uses
 1K x 18 (one EBR, one pair an entry) and SUM uses 512 x 72 (two EBR, one 52-bit
@@ -2343,6 +2345,32 @@ version can pass a false property on the 64-bit sum. A read and a write of one
 address in the same cycle give the RAM a free word, so the proof cannot depend
 on the EBR's read-during-write behaviour. The proof holds ``seal_ready`` high
 and leaves out markers, recovery and the readout port.
+
+Head state and lane queue proofs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``formal/link_head.sby`` proves that the link path's head flags agree with the
+pending masks they stand for. ``head_first`` is the lowest set bit of
+``head_pending``, ``head_last`` is set exactly when no other pair of that bank
+remains, and ``next_last`` is set when ``next_pending`` holds at most one pair.
+The clear flags are also checked against the earlier form, which found the
+last pair from the masks. The collapse outputs are cut to free inputs, so any
+window can reach the window buffer in any cycle, and the take and the reset are
+free too. The invariant needs nothing that the cut removes, so it holds on the
+whole link path.
+
+``formal/lane_queue.sby`` drives the pair distributor with free head and
+FIFO-full inputs. It proves that no lane queue is written while it holds four
+pairs, that ``lane_fill`` never exceeds four and that ``lane_count`` never
+falls below it, although the count frees a slot a cycle after its pop. One
+freely chosen pair in a freely chosen lane is followed from its push to the
+bank FIFO's write register, and it must arrive after exactly the pairs queued
+ahead of it, so no pair is lost or reordered. The pair format, the full-flag
+margin and progress while a FIFO stays full are not covered.
+
+Both close by k-induction on ``smtbmc`` with z3 for COUNT and SUM
+(``head_*_prove`` and ``lane_*_prove`` in ``formal/run.sh``). Each assertion
+fails on a planted fault in a copy of the RTL.
 
 
 Frozen shell

@@ -1,10 +1,15 @@
 #!/bin/bash
-# Runs SymbiYosys tasks of the bank forwarding proof and fails unless each one passes
+# Runs SymbiYosys proof tasks and fails unless each one passes
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=${BUILD_DIR:-$root/build/formal}
-tasks=${*:-count_prove sum_prove count_cover sum_cover}
+tasks=${*:-count_prove sum_prove count_cover sum_cover
+  head_count_prove head_sum_prove head_count_cover head_sum_cover
+  lane_count_prove lane_sum_prove lane_count_cover lane_sum_cover}
 mkdir -p "$out"
+
+# sby runs inside formal, so a relative BUILD_DIR is made absolute first
+out=$(cd "$out" && pwd)
 
 for tool in sby yosys-smtbmc z3; do
   command -v "$tool" > /dev/null || { echo "FAIL formal: $tool is not installed"; exit 1; }
@@ -13,9 +18,15 @@ done
 passed=0
 failed=0
 for task in $tasks; do
+  case $task in
+    head_*) proof=link_head.sby ;;
+    lane_*) proof=lane_queue.sby ;;
+    *)      proof=bank_forward.sby ;;
+  esac
+
   log="$out/$task.log"
   # sby reads the [files] paths from the directory it runs in
-  (cd "$root/formal" && timeout "${FORMAL_TIMEOUT:-1800}" sby -f -d "$out/$task" bank_forward.sby "$task") > "$log" 2>&1
+  (cd "$root/formal" && timeout "${FORMAL_TIMEOUT:-1800}" sby -f -d "$out/$task" "$proof" "$task") > "$log" 2>&1
   status=$?
   if [ "$status" -eq 0 ] && grep -q "DONE (PASS, rc=0)" "$log"; then
     echo "PASS formal_$task ($(grep -o 'Elapsed clock time.*' "$log" | tail -n 1))"

@@ -250,9 +250,9 @@ module link_path
   always_ff @(posedge clk)
     head_pairs <= first_slots;
 
-  // Marker tags wait here in the order of their marker windows. A window
-  // holds a credit from the assembler to the head, so at most four markers
-  // are in flight past the assembler and four before it.
+  // Marker tags wait here in the order of their marker windows. Ctrl sends
+  // a link one marker at a time. The queue covers eight markers, one short
+  // of the nine that a stalled path can hold.
   localparam int TAGS = 8;
 
   logic [14:0]             tag_store [TAGS];

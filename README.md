@@ -63,7 +63,7 @@ COUNT, checks the pins against the netlist and packs for the device. It ends wit
 | `make flash VARIANT=count`, `make flash-check-test` | the multiboot flash image with its layout check, and the check on twelve bad images |
 | `make -C tb/top smoke`, `make -C tb/top netlist-smoke VARIANT=count` | the four-state Icarus run, and the smoke case on the synthesized netlist |
 | `python3 tb/rate/rates.py` | the full-rate runs of both variants (outside CI) |
-| `bash formal/run.sh` | the bank forwarding proofs (outside CI) |
+| `bash formal/run.sh` | the bank forwarding, head state and lane queue proofs (outside CI) |
 | `make full` | synthesis and place and route on the committed seed and three others, with a summary (`LOCK` and `FLOORPLAN` as for `make pnr`) |
 | `make ooc UNIT=<module>` | out-of-context place and route of one module, wrapped in registers (`OOC_MHZ` for a plain `clk`) |
 
@@ -116,6 +116,7 @@ COUNT uses 28,795 LUT4, 29,451 flip-flops and 144 block RAMs in synthesis and 39
 | Four-state run | `make -C tb/top smoke` in Icarus passes with no unknown value on 32 control outputs after each reset (commit 0c793c2; `runs/fourstate.md` describes the check, made first at 37187e5) |
 | Netlist smoke test | the smoke case passes on the synthesized COUNT and SUM netlists with Yosys's ECP5 cell models at commit 0c793c2 (`runs/netlist-smoke.md`) |
 | Bank forwarding proof | unbounded for both variants by k-induction on smtbmc z3 at 2 address bits (`runs/formal-bank.md`), rerun at commit 104f7c8 with the new prefetch buffer in 49 s (COUNT) and 255 s (SUM), covers reached |
+| Head state and lane queue proofs | the link path's head flags equal the pending masks they replace, and no lane queue overflows, loses or reorders a pair, unbounded for both variants by k-induction on smtbmc z3, each assertion failing on a planted fault (`runs/formal-sort.md`, logic of commit ebbaeb0) |
 | Protocol models | `make model` (`runs/model-bank-pipeline.md`, `runs/model-batch-messages.md`, commit 8379c53) |
 | Planted faults | 8 of 8 caught, two of them in constraints and flow settings caught by checks of meaning (`runs/planted-faults.md`, commit 3d64c5a, and in every CI run) |
 | Frozen shell | one shell netlist (hash a4d22139 in `flow/shell_frozen.txt`) joined unchanged into COUNT, SUM and the golden image, and one placement of its 17,172 cells (`flow/shell_lock.txt`, exported from COUNT run 7 seed 3, before the core closed); the lock check passes on every locked routed result and fails on one moved cell (`runs/pnr-count.md`) |
@@ -142,6 +143,7 @@ The range filter is not started. Its registers (core 0x040 to 0x047) read 0, and
 | Link bench seed closedeye 7 | the bench's closed lane is clean for a whole window by chance, so the scan runs and the case's expectation fails; the same on the old aligner |
 | Key extract after a REMARK | the data-path bench checks the take in the cycle after a SWAP only through an internal probe (the beat after a SWAP is a frame head, so counts cannot show it) and does not check the cycle after a REMARK |
 | Record counters at exactly their maximum | the bench drives every record field past its limit and checks the flag, but no test stops a counter at exactly 65,535 or 2^32 - 1 |
+| The marker tag queue holds eight tags | a link path stalled with every credit taken can hold nine markers, so a ninth SWAP or REMARK to one link before the first marker leaves would take a wrong tag; ctrl sends one marker a link at a time and waits for the seal, so the full design never has more than one in flight; the data-path bench sends at most two in a row |
 | Yosys's read_slang ignores `(* keep *)` | the per-bank reset copies and the kept single-bit copies of the bank port stay separate only because their inputs or loads differ; they were traced once in a synthesized netlist, and nothing in the flow checks them |
 | The configuration engine is not simulated | which image a power-up or PROGRAMN loads follows the multiboot description and cannot be checked here (review row R5) |
 | The register tag is 8 bits | an answer delayed by exactly a multiple of 256 requests would still match |
