@@ -86,7 +86,7 @@ The routing is never run with `--timing-allow-fail` or `--lpf-allow-unconstraine
 
 ## Status
 
-Figures below name the run record in `runs/` that made them and the commit it was made at.
+Figures below name the run record in `runs/` that made them and the commit it was made at. The commits after 0c793c2 change documents, run records, proof harnesses, a stamp rule of the Makefile and one comment in `rtl/core/link_path.sv` (kept to the same lines), and both variants' synthesized netlists at the final commit are byte-identical to those of 0c793c2.
 
 ### Met
 
