@@ -138,7 +138,7 @@ The range filter is not started. Its registers (core 0x040 to 0x047) read 0, and
 | A register access cannot reach the core in the first cycle after a reset from the pins | two request frames arrive at least 25 ctrl cycles apart and a domain reset lasts 16, so the first access after each reset lands 12 to 15 ctrl cycles after the release (49 for rx); tb/unit/crossing makes the first-cycle accesses on every crossing instead |
 | The link FIFO takes a commit offered before its write side is ready | in the first write cycle after a link FIFO reset a commit is counted while `wr_ready` is still low, and the read side then gets a frame of stale RAM words; the framer commits only a cycle after it sees ready, so the full design never offers it. The fix is in the frozen shell and is not taken, and the 16 checks of tb/unit/crossing that fail on it are listed in `tb/unit/crossing/known_misses.txt` |
 | A bank FIFO write in the first sort cycle of a bin reset is lost | the registered full flag still shows room in that cycle, and the write is dropped, as the specification allows for writes on their way when a bin reset starts (tb/unit/crossing exempts that one flag check) |
-| The sort-domain data path misses its 166 MHz out-of-context aim | at 0c793c2 COUNT reaches 171.6 MHz on seed 2 but 150.8 on seed 1, and SUM 146.2 MHz on seed 2 (`runs/ooc-sort.md`); on the device both variants meet the 125 MHz sort clock on every seed |
+| The sort-domain data path misses its 166 MHz out-of-context aim | at 0c793c2 COUNT reaches 171.6 MHz on seed 2 but 150.8 on seed 1, and SUM 132.9 and 146.2 MHz on seeds 1 and 2 (`runs/ooc-sort.md`); on the device both variants meet the 125 MHz sort clock on every seed |
 | The link receiver's SCLK misses its 200 MHz out-of-context aim on three of four seeds | 185.6 to 200.5 MHz; on the device it reaches 175 to 206 MHz against 150 (`runs/ooc-link-rx.md`) |
 | Link bench seed closedeye 7 | the bench's closed lane is clean for a whole window by chance, so the scan runs and the case's expectation fails; the same on the old aligner |
 | Key extract after a REMARK | the data-path bench checks the take in the cycle after a SWAP only through an internal probe (the beat after a SWAP is a frame head, so counts cannot show it) and does not check the cycle after a REMARK |

@@ -417,13 +417,13 @@ The whole sort-domain data path was placed and routed again out of context at th
 | Variant | Seed 1 clk_sort | Seed 2 clk_sort | Before (run H) |
 |---|---|---|---|
 | COUNT | 150.78 (fail) | **171.61** | 164.12, 169.26 |
-| SUM | not finished | 146.18 (fail) | 131.29, 125.72 |
+| SUM | 132.87 (fail) | 146.18 (fail) | 131.29, 125.72 |
 
-SUM gains 15 % and reaches 146 MHz, still short of the 166 MHz aim. COUNT seed 1 now ends on the assembler's ready inside key extract, which drives the output and skid enables of 34 bits, and SUM seed 2 on the head-pair select of link A:
+SUM reaches 132.9 and 146.2 MHz, still short of the 166 MHz aim. COUNT seed 1 now ends on the assembler's ready inside key extract, which drives the output and skid enables of 34 bits, and both SUM seeds on the head-pair select of link A:
 
 ```
 COUNT seed 1: 6.63 ns (5.13 routing), u_path_b.u_extract.out_free -> out_elements
 SUM seed 2:   6.84 ns (5.91 routing), head first-pair flags -> u_path_a.head_pairs
 ```
 
-SUM seed 1 was still routing when the release was recorded. On the device both variants meet the 125 MHz sort clock on every seed, so the out-of-context aim stays in the known issues with these figures.
+On the device both variants meet the 125 MHz sort clock on every seed, so the out-of-context aim stays in the known issues with these figures.
