@@ -106,7 +106,7 @@ COUNT uses 28,795 LUT4, 29,451 flip-flops and 144 block RAMs in synthesis and 39
 
 | Item | Evidence |
 |---|---|
-| CI (`bash .ci/run`) | 20 passed, 0 failed in a clean clone with an empty HOME, 910 s of stages, at commit e0b2060 (unit testbenches 263 s, top-level 127 s, planted faults 336 s) |
+| CI (`bash .ci/run`) | 20 passed, 0 failed in a clean clone with an empty HOME, 910 s of stages at commit e0b2060 (unit testbenches 263 s, top-level 127 s, planted faults 336 s) and 948 s at commit e22fcc3 |
 | Clean-checkout release run | `make full VARIANT=count`, `make full VARIANT=sum` and `make flash` for both variants in a fresh clone of commit 0c793c2 reproduced all eight seeds of COUNT run 16 and SUM run 7 to the last digit and built both flash images, each passing the layout check (variant at 0, golden at 0x800000, jump table at 0xFFFF00) |
 | Top-level cases | all 39 Verilator cases of the CI and long sets pass against the reference model at commit 0c793c2 (six groups side by side) |
 | Unit testbenches | bank 50, batch 198, crossing 236 (and 16 listed misses, below), data path 324, DP16KD model 66, host 97, link 44, readout 64 and sort 8 checks and the clock and reset bench pass (`make test-units` in the CI run at e0b2060); the link bench's seed sweep passes 279 of 280 (`runs/ooc-link-rx.md`) |
