@@ -316,9 +316,18 @@ Data across SWAP
    * - a frame arriving while SWAP reaches the extract
      - the whole frame goes to one batch. A frame already started goes to
        the old batch, and the next frame to the new one.
-   * - map write (0x002, 0x003) while a batch is active or sealing
+   * - map write (0x002, 0x003) or filter write (0x040 to 0x042) while a
+       batch is active or sealing
      - takes effect for the batch started by the next accepted SWAP, never
        for a batch already started
+   * - filter mode write of 3 or more (0x042)
+     - status 1, and the next filter is unchanged
+   * - keys of one beat on both sides of a filter bound at a SWAP
+     - every key is judged by the filter of the batch whose frame it is in,
+       and its removal is counted in that batch's record
+   * - ctrl reset while an accepted SWAP waits for its frame boundary
+     - the SWAP still acts at the boundary, so the frame in progress stays in
+       the old batch and the renumbered batch 1 starts with the next frame
    * - SWAP while a link is down
      - accepted. The down link switches at once, and its incomplete flag is
        set in every batch during which it stays down.

@@ -247,17 +247,94 @@ are charged by stream position, which is described under `What a bin holds`_.
 
 Ctrl sends the extracts three commands: SWAP, RELOAD and REMARK (see
 `Batches`_). Each carries the epoch and batch tag fixed when ctrl issued it,
-and SWAP and RELOAD also carry the bin map. One handshake carries a command to both links, and each link
-acknowledges its own copy with the tag.
+and SWAP and RELOAD also carry the bin map and the range filter. One
+handshake carries a command to both links, and each link acknowledges its own
+copy with the tag.
 
 On a SWAP the extract switches epoch at the next frame boundary of its stream,
 or at once if it is between frames. It closes its open window, takes the map
 the command carries and sends the marker of the old epoch down the path. A
-RELOAD sets the epoch, tag and map without a marker, and a REMARK sends the
-marker of a sealing batch again. A SWAP or REMARK sends its marker in the
-cycle it acts and loads the map, tags and acknowledgement one cycle later,
-so that the assembler's ready does not reach those registers. No beat is
-taken and no other command acts in that cycle.
+RELOAD sets the epoch, tag, map and filter without a marker, and a REMARK
+sends the marker of a sealing batch again. A SWAP or REMARK sends its marker in
+the cycle it acts and loads the map, filter, tags and acknowledgement one cycle
+later, so that the assembler's ready does not reach those registers. No beat is
+taken and no other command acts in that cycle. A RELOAD loads in the cycle it
+acts, and no beat is taken in that cycle either. No beat is taken while a
+RELOAD or REMARK waits to act, or while a SWAP waits between frames.
+
+A command that arrives while another waits replaces it, with one exception. A
+RELOAD that finds a SWAP of the same epoch and tag still waiting for its frame
+boundary leaves that SWAP in place, and the SWAP acts at the boundary as it
+would have without the RELOAD. The SWAP's acknowledgement then answers the
+RELOAD. This is what happens when ctrl is reset within about a frame time of
+an accepted SWAP, because the recovery's RELOAD carries the epoch, tag, map and
+filter of the batch that the SWAP starts. Loading them mid-frame instead would
+split a frame between two batches and hand no record over.
+
+Range filter
+~~~~~~~~~~~~
+
+Key extract can remove keys before they are binned. The filter is a predicate
+on the raw 32-bit key, ahead of the bin map, and the query host uses it to push
+a range of dictionary codes down to the device. SUM applies it to the record's
+key word, and a record that fails is dropped whole, so its value is not summed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 74
+
+   * - Mode
+     - Value
+     - A key passes when
+   * - off
+     - 0
+     - always (the reset value)
+   * - inside
+     - 1
+     - ``low <= key <= high``
+   * - outside
+     - 2
+     - ``key < low`` or ``key > high``
+
+Both bounds are unsigned and inclusive. With low above high, inside passes no
+key and outside passes every key. For example low = high = 7 passes only key 7
+inside and every other key outside, and low 0 with high 0xFFFFFFFF passes every
+key inside and none outside. With the filter off the device gives exactly the
+results of release 1.0 in every table and in every record field that release
+1.0 has.
+
+The host writes the next filter at core words 0x040 to 0x042 beside the next
+bin map. It is copied into the new active batch's filter when a SWAP is
+accepted, and the SWAP command carries it to both extracts with the map, so
+both links filter a batch with one filter. A filter write after a SWAP is
+accepted therefore affects only the batch after the next SWAP. RELOAD carries
+the active filter, so after a sort reset the rest of a batch is filtered as
+its start was. The batch record reports the filter that the batch used and,
+for each link, the number of keys (COUNT) or records (SUM) that it removed.
+
+Each key is compared in the cycle in which key extract takes its beat, by two
+unsigned 32-bit compares against the one filter in force. That filter changes
+only in a cycle in which no beat is taken (the cycle after a SWAP acts, or the
+cycle a RELOAD acts), so every key is judged by the filter of the batch it is
+counted in. Comparing a beat while it waits in the input buffer would judge the
+first keys after a switch by the old filter, and comparing after the take would
+count their removals after the switch has handed the record over.
+
+The pass bits are registered with the element. A removed key leaves key
+extract as an invalid element (bit ``ELEMENT-1`` set), which the sorter carries
+and the collapse ignores, so a beat with zero, one or two passing keys moves
+down the path like any other and the window rate does not change. An
+all-invalid window gives no pair and returns its credit like any other window.
+The removed count is added one cycle after the take from the registered pass
+bits. A SWAP acts at the earliest in the cycle after its frame's last take and
+hands the record over a cycle later, so the last beat's removals are always in
+it. The filter registers and the removed count load from registered enables,
+as the map does, and the take decision never waits on a compare.
+
+Keys of dropped frames never reach key extract, so the filter neither judges
+nor counts them. A frame whose keys all fail still counts as accepted, moves
+the sequence numbers and event counts, and closes at its boundary like any
+other frame.
 
 Window assembly and bitonic sort
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -301,16 +378,15 @@ starving the other link's pairs for the same bank.
 A marker window puts one marker into each of its link's eight lane queues,
 behind the last pair of the old epoch. The marker therefore reaches every bank
 FIFO in stream order, and no old-epoch pair can follow it. Key extract sends a
-marker's tag a cycle after the marker, and the link path keeps the tags in an
-eight-entry queue in window order until that marker window leaves the head. A
+marker's tag a cycle after the marker, and the link path keeps the tags in a
+nine-entry queue in window order until that marker window leaves the head. A
 second SWAP or REMARK sent while the first marker is still in the path
 therefore keeps its own tag, which the batch controller never needs, because it
-waits for the seal before it sends the next. Note that eight is one short of
-the worst case. A window holds an assembler credit from admission until it
+waits for the seal before it sends the next. Nine is the most that a stalled
+path can hold. A window holds an assembler credit from admission until it
 leaves the head, so at most four markers are past the assembler, and five more
 can wait before it (key extract's output register and skid entry, the
-assembler's two skid entries and its held window). A ninth marker in flight
-would need nine SWAP or REMARK commands to one link while its path is stalled.
+assembler's two skid entries and its held window).
 
 Each bank FIFO is an ``async_fifo`` from the sort to the bin domain. COUNT uses
 1K x 18 (one EBR, one pair an entry) and SUM uses 512 x 72 (two EBR, one 52-bit
@@ -567,8 +643,8 @@ Core register port (ctrl domain)
 
 The shell passes every host access in the core window (word addresses 0x1000
 to 0x1FFF) through one generic registered port, one request at a time. The bin
-map registers and the later range filter's registers are behind this port in
-the core, so the filter can be added without touching the frozen shell.
+map registers and the range filter's registers are behind this port in the
+core, so the filter was added without touching the frozen shell.
 
 .. list-table::
    :header-rows: 1
@@ -668,8 +744,8 @@ the range filter must need nothing from it beyond what is listed here.
   requests.
 * The whole core window, word addresses 0x1000 to 0x1FFF, passed through the
   register port unchanged. The shell looks at no core address, so the range
-  filter's registers at core words 0x040 to 0x047, and any other core
-  register, need no change in the shell.
+  filter's registers at core words 0x040 to 0x047, the core release word and
+  any other core register need no change in the shell.
 * Results as UDP payloads of at most 1,472 bytes, sent as they come to the
   destination latched by ``creg_dest``. The shell does not read the result
   header, so the header layout of `Result packets`_, including the variant
@@ -922,8 +998,9 @@ figure for COUNT.
    * - key extract and bin map
      - 2
      - 1,600
-     - 1,000
-     - two 32-bit barrel shifters per link, record counters
+     - 1,600
+     - two 32-bit barrel shifters and four 32-bit filter compares per link,
+       record counters
    * - bitonic sort
      - 2
      - 16,000
@@ -962,7 +1039,7 @@ figure for COUNT.
    * - total
      -
      - 46,000
-     - 24,200
+     - 24,800
      -
 
 Our estimate is about half the budget. The budget figures stay the targets,
@@ -989,8 +1066,8 @@ What a bin holds
 ----------------
 
 This section states the rules that the reference model follows. A bin of batch
-N holds the sum over every key of batch N whose bin matches, with the map of
-batch N.
+N holds the sum over every key of batch N that passes the filter of batch N and
+whose bin matches under the map of batch N.
 
 * COUNT bins count keys. A count saturates at 2^36 - 1 and stays there.
 * SUM bins count records and sum their values. Values are unsigned 32-bit. The
@@ -1112,13 +1189,13 @@ the true count is unknown and the record counter saturates as well.
      - ``sum_saturated``
      - bit 8+b set if bank b's sum field saturated (SUM only)
    * - 0x015
-     - 5:0
+     - 6:0
      - ``saturated_a``
-     - link A counters saturated, bits 0 to 5 in the order
+     - link A counters saturated, bits 0 to 6 in the order
        ``frames_accepted``, ``frames_dropped``, ``crc_errors``, ``retrains``,
-       ``overflow``, ``pause_us``
+       ``overflow``, ``pause_us``, ``removed``
    * - 0x015
-     - 13:8
+     - 14:8
      - ``saturated_b``
      - the same for link B
    * - 0x018
@@ -1157,8 +1234,36 @@ the true count is unknown and the record counter saturates as well.
      -
      - ``..._b``
      - link B, laid out as 0x018 to 0x01F
+   * - 0x028
+     - 31:0
+     - ``filter_low``
+     - low bound of the range filter used by the batch
+   * - 0x029
+     - 31:0
+     - ``filter_high``
+     - high bound of the range filter used by the batch
+   * - 0x02A
+     - 1:0
+     - ``filter_mode``
+     - mode of the range filter used by the batch (0 off, 1 inside, 2
+       outside)
+   * - 0x02C
+     - 31:0
+     - ``removed_a``
+     - bits 31:0 of the count of link A's keys (SUM records) that the filter
+       removed
+   * - 0x02D
+     - 3:0
+     - ``removed_a``
+     - bits 35:32 of the same count
+   * - 0x02E, 0x02F
+     -
+     - ``removed_b``
+     - link B, laid out as 0x02C and 0x02D
 
-``first_seq`` and ``last_seq`` read 0 when ``frames_accepted`` is 0. After
+A 36-bit removed count lasts 461 s at the full 148.8 M keys/s of one link,
+longer than the 230 s in which a hot bin saturates. ``first_seq`` and
+``last_seq`` read 0 when ``frames_accepted`` is 0. After
 power-up or a ctrl reset there is no retired batch, and the record reads all
 zeros. A 32-bit
 pause counter in microseconds lasts 71 minutes, well past the 231 s in which a
@@ -1172,7 +1277,7 @@ The batch controller in the core's ctrl domain owns the batch numbers. It moves
 only on acknowledgements from the sort and bin domains, and every command names
 the batch it acts on, so a late or duplicated command is refused by what it
 says. After reset the active batch is 1, the retired batch is 0 and the retired
-table is clean. Batch 1 uses shift 0 and a mask of all ones.
+table is clean. Batch 1 uses shift 0, a mask of all ones and the filter off.
 
 Batch status (core word 0x001) holds the retired state code in bits 31:28 and
 the active batch number in bits 15:0. The other bits read 0.
@@ -1218,7 +1323,7 @@ batch[15:0] (bits 15:0)}``.
    * - SWAP N (1)
      - N is the active batch and the retired table is clean
      - retired becomes N (sealing), active becomes N + 1, and the next map
-       registers are copied into the map of N + 1
+       and filter registers are copied into the map and filter of N + 1
    * - READ N (2)
      - N is retired and sealed, ``read_count`` is at least 1 and
        ``read_first + read_count`` is within the table
@@ -1264,10 +1369,10 @@ it issues the next command.
      - Carries
      - Use
    * - SWAP
-     - new epoch, tag of the new batch, its map
+     - new epoch, tag of the new batch, its map and filter
      - switch at the next frame boundary and send the old epoch's marker
    * - RELOAD
-     - active epoch, active tag, active map
+     - active epoch, active tag, active map and filter
      - after a sort reset, load the extract before it takes link data
    * - REMARK
      - retired epoch, retired tag
@@ -1275,15 +1380,17 @@ it issues the next command.
 
 Markers and seal reports carry a 15-bit tag that ctrl steps on every accepted
 SWAP. The tag is not the host's batch number. It survives a ctrl reset, and so
-do the epoch, the active map, the active batch's flags and its pause counters,
+do the epoch, the active map and filter, the active batch's flags and its pause
+counters,
 because the extracts and banks go on using them. Towards the bin side ctrl
 sends READ, READ-AND-CLEAR and CLEAR to the readout, and LOAD ``{epoch,
 recover}`` to the banks after a bin reset.
 
-The map registers (0x002, 0x003) are copied at SWAP accept into the active
-map, which the SWAP command carries to both extracts and which the record
-reports. A map write while a batch is sealing therefore only affects the batch
-after the next SWAP, and both links always bin a batch with the same map.
+The map registers (0x002, 0x003) and the filter registers (0x040 to 0x042) are
+copied at SWAP accept into the active map and filter, which the SWAP command
+carries to both extracts and which the record reports. A map or filter write
+while a batch is sealing therefore only affects the batch after the next SWAP,
+and both links always bin a batch with the same map and filter.
 
 Rules of the batch protocol
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1508,7 +1615,8 @@ letting synthesis merge them into one shared net.
    * - sort
      - both link FIFOs' pointers, so their contents, the frame being written
        (dropped and counted), the open windows, the sorter, collapse and lane
-       queues, the bank FIFOs' contents, and the extracts' record counts of
+       queues, the bank FIFOs' contents, and the extracts' record counts (removed
+       counts included) of
        the active epoch
      - the shell's credits restart at 16 and the links do not retrain. Ctrl
        sends RELOAD before the extracts accept link data and, if a batch is
@@ -1535,11 +1643,14 @@ letting synthesis merge them into one shared net.
        again. A running READ-AND-CLEAR finishes the clear without sending,
        ends clean and gets ``table_lost``.
    * - ctrl (core)
-     - the batch state, the next map and readout range registers, and the
+     - the batch state, the next map, filter and readout range registers,
+       and the
        retired batch
      - the recovery in `Rules of the batch protocol`_ runs, and core accesses
-       get status 3 until it has ended. The active batch keeps its contents
-       and map, is renumbered 1 and gets ``ctrl_reset``. The retired table is
+       get status 3 until it has ended. The active batch keeps its contents,
+       map and filter, is renumbered 1 and gets ``ctrl_reset``. The next
+       filter registers read as off again. A SWAP accepted just before the
+       reset still acts at its frame boundary (`Key extract and bin map`_). The retired table is
        cleared (state clearing, then clean), a retired batch that was not
        clean gets ``table_lost``, and the record reads 0.
    * - ctrl (shell)
@@ -2085,13 +2196,29 @@ read-only address and a read of the command register answer 2.
    * - 0x005
      - rw
      - ``read_count``, number of bins of a READ
+   * - 0x006
+     - ro
+     - core release, 0x0101 in release 1.1 (major in bits 15:8, minor in
+       7:0). Release 1.0 answers status 2 here, so a host tells the two
+       releases apart by this word, because the shell's version word is
+       frozen at 1.0.
    * - 0x010-0x03F
      - ro
      - batch record of the retired batch, see `Batch record`_
-   * - 0x040-0x047
+   * - 0x040
+     - rw
+     - next filter low bound (reset value 0)
+   * - 0x041
+     - rw
+     - next filter high bound (reset value 0xFFFFFFFF)
+   * - 0x042
+     - rw
+     - next filter mode, bits 1:0 (0 off, the reset value, 1 inside, 2
+       outside). A write of any other value answers 1 and leaves the
+       register unchanged.
+   * - 0x043-0x047
      - ro
-     - reserved for the range filter (low and high bounds, 64 bits each).
-       They read 0 in this release, and a write answers 2.
+     - reserved. They read 0, and a write answers 2.
 
 Result packets
 ~~~~~~~~~~~~~~
