@@ -4,7 +4,7 @@ import copy
 import enum
 from dataclasses import dataclass, field
 
-from .bins import bin_count, full_mask, variant_code
+from .bins import FILTER_OUTSIDE, FILTER_RESET, Filter, bin_count, full_mask, variant_code
 
 OK = 0
 REFUSED = 1
@@ -21,10 +21,16 @@ NEXT_SHIFT = 0x002
 NEXT_MASK = 0x003
 READ_FIRST = 0x004
 READ_COUNT = 0x005
+RELEASE = 0x006
 RECORD_FIRST = 0x010
 RECORD_LAST = 0x03F
-FILTER_FIRST = 0x040
-FILTER_LAST = 0x047
+FILTER_LOW = 0x040
+FILTER_HIGH = 0x041
+FILTER_MODE = 0x042
+RESERVED_FIRST = 0x043
+RESERVED_LAST = 0x047
+
+CORE_RELEASE = 0x0101
 
 
 class State(enum.IntEnum):
@@ -42,6 +48,7 @@ class Batch:
     number: int
     shift: int
     mask: int
+    filter: Filter = FILTER_RESET
     flags: set = field(default_factory=set)
 
 
@@ -65,16 +72,17 @@ class BatchControl:
         self.lost_seal = False
         self.cut_clear = False
         self._reset_registers()
-        self.active = self._new_batch(1, 0, full_mask(self.variant))
+        self.active = self._new_batch(1, 0, full_mask(self.variant), FILTER_RESET)
 
     def _reset_registers(self):
         self.next_shift = 0
         self.next_mask = full_mask(self.variant)
+        self.next_filter = FILTER_RESET
         self.read_first = 0
         self.read_count = bin_count(self.variant)
 
-    def _new_batch(self, number, shift, mask):
-        batch = Batch(len(self.batches), number & 0xFFFF, shift, mask)
+    def _new_batch(self, number, shift, mask, key_filter):
+        batch = Batch(len(self.batches), number & 0xFFFF, shift, mask, key_filter)
         self.batches.append(batch)
         return batch
 
@@ -102,6 +110,14 @@ class BatchControl:
             self.read_first = data & 0xFFFF
         elif addr == READ_COUNT:
             self.read_count = data & 0xFFFF
+        elif addr == FILTER_LOW:
+            self.next_filter = self.next_filter._replace(low=data & 0xFFFFFFFF)
+        elif addr == FILTER_HIGH:
+            self.next_filter = self.next_filter._replace(high=data & 0xFFFFFFFF)
+        elif addr == FILTER_MODE:
+            if data > FILTER_OUTSIDE:
+                return REFUSED
+            self.next_filter = self.next_filter._replace(mode=data)
         else:
             return BAD_ADDRESS
         return OK
@@ -111,12 +127,14 @@ class BatchControl:
         not held here, so their data is None."""
         addr &= 0xFFF
         values = {STATUS: None, NEXT_SHIFT: self.next_shift, NEXT_MASK: self.next_mask,
-                  READ_FIRST: self.read_first, READ_COUNT: self.read_count}
+                  READ_FIRST: self.read_first, READ_COUNT: self.read_count, RELEASE: CORE_RELEASE,
+                  FILTER_LOW: self.next_filter.low, FILTER_HIGH: self.next_filter.high,
+                  FILTER_MODE: self.next_filter.mode}
         if addr in values:
             return OK, self.status_word() if addr == STATUS else values[addr]
         if RECORD_FIRST <= addr <= RECORD_LAST:
             return OK, None
-        if FILTER_FIRST <= addr <= FILTER_LAST:
+        if RESERVED_FIRST <= addr <= RESERVED_LAST:
             return OK, 0
         return BAD_ADDRESS, 0
 
@@ -137,7 +155,7 @@ class BatchControl:
                 return REFUSED
             self.retired = self.active
             self.state = State.SEALING
-            self.active = self._new_batch(batch + 1, self.next_shift, self.next_mask)
+            self.active = self._new_batch(batch + 1, self.next_shift, self.next_mask, self.next_filter)
             self.last_action = ("swap",)
             return OK
         if name in ("READ", "READ_AND_CLEAR", "CLEAR"):

@@ -1,4 +1,6 @@
-"""Bin map and saturating table contents of both variants."""
+"""Range filter, bin map and saturating table contents of both variants."""
+
+from typing import NamedTuple
 
 COUNT = 0
 SUM = 1
@@ -8,6 +10,11 @@ BANKS = 8
 COUNT_MAX = (1 << 36) - 1
 SUM_MAX = (1 << 64) - 1
 VALUE_MAX = (1 << 32) - 1
+KEY_MAX = (1 << 32) - 1
+
+FILTER_OFF = 0
+FILTER_INSIDE = 1
+FILTER_OUTSIDE = 2
 
 
 def variant_code(variant):
@@ -24,6 +31,42 @@ def bin_count(variant):
 
 def full_mask(variant):
     return bin_count(variant) - 1
+
+
+class Filter(NamedTuple):
+    low: int = 0
+    high: int = KEY_MAX
+    mode: int = FILTER_OFF
+
+    def passes(self, key):
+        inside = self.low <= key <= self.high
+        if self.mode == FILTER_INSIDE:
+            return inside
+        if self.mode == FILTER_OUTSIDE:
+            return not inside
+        if self.mode == FILTER_OFF:
+            return True
+        raise ValueError(f"filter mode {self.mode} does not exist")
+
+
+FILTER_RESET = Filter()
+
+
+def payload_records(variant, payload):
+    """(key, value) of every record of a payload, value 0 for COUNT."""
+    if variant_code(variant) == COUNT:
+        return [(key, 0) for key in payload]
+    if len(payload) % 2:
+        raise ValueError("SUM payload must hold whole key, value pairs")
+    for value in payload[1::2]:
+        if not 0 <= value <= VALUE_MAX:
+            raise ValueError(f"SUM value out of range: {value!r}")
+    return list(zip(payload[0::2], payload[1::2]))
+
+
+def removed(variant, payload, key_filter=FILTER_RESET):
+    """Keys (COUNT) or records (SUM) of a payload that the filter removes."""
+    return sum(1 for key, _ in payload_records(variant, payload) if not key_filter.passes(key))
 
 
 def bin_index(key, shift, mask):
@@ -48,18 +91,16 @@ class Table:
         if self.variant == SUM:
             self.sums[bin_number] = self.sums.get(bin_number, 0) + value
 
-    def add_payload(self, payload, shift, mask):
+    def add_payload(self, payload, shift, mask, key_filter=FILTER_RESET):
+        """Adds the records that pass the filter and returns how many it removed."""
         mask &= full_mask(self.variant)
-        if self.variant == COUNT:
-            for key in payload:
-                self.add(bin_index(key, shift, mask))
-        else:
-            if len(payload) % 2:
-                raise ValueError("SUM payload must hold whole key, value pairs")
-            for key, value in zip(payload[0::2], payload[1::2]):
-                if not 0 <= value <= VALUE_MAX:
-                    raise ValueError(f"SUM value out of range: {value!r}")
+        dropped = 0
+        for key, value in payload_records(self.variant, payload):
+            if key_filter.passes(key):
                 self.add(bin_index(key, shift, mask), 1, value)
+            else:
+                dropped += 1
+        return dropped
 
     def merge(self, other):
         for bin_number, count in other.counts.items():
@@ -98,8 +139,8 @@ class Table:
         return other
 
 
-def table(variant, shift, mask, frames):
+def table(variant, shift, mask, frames, key_filter=FILTER_RESET):
     result = Table(variant)
     for payload in frames:
-        result.add_payload(payload, shift, mask)
+        result.add_payload(payload, shift, mask, key_filter)
     return result.bins()

@@ -6,7 +6,7 @@ import sys
 
 from . import packets, record, registers
 from .batch import BAD_ADDRESS, COMMAND, OPCODES, STATUS, BatchControl, State
-from .bins import SUM, Table, variant_code
+from .bins import SUM, Table, removed, variant_code
 from .frame import ErrorMonitor, parse_event_word
 from .scenario import LINKS, ScenarioError, expand
 
@@ -345,6 +345,10 @@ class Checker:
         self.expect((fields["shift"], fields["mask"]) == (retired.shift, retired.mask),
                     f"{where}: map shift {fields['shift']} mask 0x{fields['mask']:x}, "
                     f"model shift {retired.shift} mask 0x{retired.mask:x}")
+        used = (fields["filter_low"], fields["filter_high"], fields["filter_mode"])
+        self.expect(used == tuple(retired.filter),
+                    f"{where}: filter low 0x{used[0]:08x} high 0x{used[1]:08x} mode {used[2]}, model low "
+                    f"0x{retired.filter.low:08x} high 0x{retired.filter.high:08x} mode {retired.filter.mode}")
         if self.control.state == State.SEALING:
             self.notes.append(f"{where}: batch {retired.number} may still be sealing, record not checked")
             return
@@ -561,11 +565,11 @@ class Checker:
                 if entry is None:
                     return None
                 frame = entry["frame"]
-                possible.add_payload(frame["payload"], batch.shift, batch.mask)
+                possible.add_payload(frame["payload"], batch.shift, batch.mask, batch.filter)
                 surely = (k in own_set and not info.sort_sealing
                           and (last_bin_reset is None or commits[k]["t"] > last_bin_reset))
                 if surely:
-                    sure.add_payload(frame["payload"], batch.shift, batch.mask)
+                    sure.add_payload(frame["payload"], batch.shift, batch.mask, batch.filter)
         return sure, possible
 
     def derived_flags(self, batch):
@@ -658,7 +662,7 @@ class Checker:
         own = info.range.get(link)
         if info.sort_sealing:
             # Counters restart at the reset and no later frame is charged to a sealing batch
-            for name, _, _, _ in record.LINK_COUNTERS[:-1]:
+            for name in [c[0] for c in record.LINK_COUNTERS[:-1]] + ["removed"]:
                 self.expect(fields[f"{name}_{link}"] == 0,
                             f"{where}: {name}_{link} {fields[f'{name}_{link}']} after a sort reset while sealing, model 0")
             self.expect(saturated & ~pause_bit == 0, f"{where}: saturated_{link} 0x{saturated:02x}, model 0")
@@ -673,6 +677,15 @@ class Checker:
         expected = {name: value for name, value in record.counter_totals(events).items()}
         expected["frames_accepted"] = record.saturating_counter(len(own), 32)
         bits = 0
+
+        # Removals are counted at the take, so a reset downstream of the extract leaves them exact
+        removal = self.removed_count(batch, link, own)
+        if self.expect(removal is not None, f"{where}: removed_{link} not checked, a commit in the "
+                                            "range matches no sent frame"):
+            value, flag = removal
+            bits |= flag << record.REMOVED_BIT
+            self.expect(fields[f"removed_{link}"] == value,
+                        f"{where}: removed_{link} {fields[f'removed_{link}']}, model {value}")
         for name, _, _, bit in record.LINK_COUNTERS:
             if name == "pause_us":
                 continue
@@ -682,6 +695,15 @@ class Checker:
                         f"{where}: {name}_{link} {fields[f'{name}_{link}']}, model {value}")
         self.expect(saturated & ~pause_bit == bits,
                     f"{where}: saturated_{link} 0x{saturated:02x}, model 0x{bits:02x} (pause bit aside)")
+
+    def removed_count(self, batch, link, own):
+        """(count, saturated) of the keys or records that the batch's filter
+        removed from a link's frames, or None if a frame is unknown."""
+        entries = [self.mapping[link][k] for k in own]
+        if any(entry is None for entry in entries):
+            return None
+        total = sum(removed(self.variant, entry["frame"]["payload"], batch.filter) for entry in entries)
+        return record.saturating_counter(total, record.REMOVED_WIDTH)
 
     # Result payloads
 
@@ -760,9 +782,9 @@ class Checker:
         them in any way, but no frame may be counted in two of them."""
         batches = {b.uid: b for b in self.control.batches}
         for group in sorted(self.shared):
-            if len({(batches[u].shift, batches[u].mask) for u in group}) > 1:
+            if len({(batches[u].shift, batches[u].mask, batches[u].filter) for u in group}) > 1:
                 self.notes.append(f"batches {[batches[u].number for u in group]} share frames under different "
-                                  "bin maps, the joint bound is not checked")
+                                  "bin maps or filters, the joint bound is not checked")
                 continue
             if not all(uid in self.read_bins for uid in group):
                 self.notes.append(f"batches {[batches[u].number for u in group]} share frames but were "
@@ -778,7 +800,7 @@ class Checker:
                     entry = self.mapping[link][k]
                     if entry is not None:
                         union.add_payload(entry["frame"]["payload"], batches[group[0]].shift,
-                                          batches[group[0]].mask)
+                                          batches[group[0]].mask, batches[group[0]].filter)
             for uid in group:
                 for _, entries in self.uid(batches[uid]).preloads:
                     for bin_number, count, total in entries:

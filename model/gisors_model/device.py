@@ -24,7 +24,7 @@ class LinkState:
 
 
 def _fresh_counters():
-    return {link: {"first": 0, "last": 0, "accepted": 0, "events": []} for link in LINKS}
+    return {link: {"first": 0, "last": 0, "accepted": 0, "removed": 0, "events": []} for link in LINKS}
 
 
 class Device:
@@ -35,12 +35,14 @@ class Device:
     frames listed in overflow are dropped and counted as by a full link FIFO.
     Frames listed in cut are counted as dropped only, as a frame cut by a loss.
     Frames listed in defer are held back and committed after the next SWAP,
-    which no correct device does once the link is idle. The recovery after a
+    which no correct device does once the link is idle. Frames listed in late
+    are held back until the next reset, as frames still queued at the sender
+    when the reset strikes. The recovery after a
     sort reset ends at once, and so does that after a bin or ctrl reset unless
     held_recovery is set, which keeps it to the next wait or wait_read step."""
 
     def __init__(self, scenario, in_flight="lost", lose=None, overflow=None, defer=None, cut=None,
-                 held_recovery=False):
+                 held_recovery=False, late=None):
         if in_flight not in ("lost", "kept"):
             raise ValueError(f"in_flight must be lost or kept, not {in_flight!r}")
         self.in_flight = in_flight
@@ -49,7 +51,9 @@ class Device:
         self.overflow = {link: set((overflow or {}).get(link, ())) for link in LINKS}
         self.defer = {link: set((defer or {}).get(link, ())) for link in LINKS}
         self.cut = {link: set((cut or {}).get(link, ())) for link in LINKS}
+        self.late = {link: set((late or {}).get(link, ())) for link in LINKS}
         self.held = []
+        self.queued = []
         self.preloads = {}
         self.scenario = scenario
         self.variant = 1 if scenario["variant"] == "SUM" else 0
@@ -78,6 +82,9 @@ class Device:
                 continue
             if number in self.defer[link]:
                 self.held.append((link, frame))
+                continue
+            if number in self.late[link]:
+                self.queued.append((link, frame))
                 continue
             if number in self.cut[link]:
                 state.pending["dropped"] += 1
@@ -115,7 +122,8 @@ class Device:
             active.flags.add(f"incomplete_{link}")
         state.previous_seq = seq
         state.down = False
-        self.tables[active.uid].add_payload(frame["payload"], active.shift, active.mask)
+        counters["removed"] += self.tables[active.uid].add_payload(frame["payload"], active.shift, active.mask,
+                                                                   active.filter)
 
     # Register side
 
@@ -125,7 +133,8 @@ class Device:
             return [0] * record.WORDS
         table = self.tables[retired.uid]
         fields = {"batch": retired.number, "shift": retired.shift, "mask": retired.mask,
-                  "count_saturated": table.count_saturated(), "sum_saturated": table.sum_saturated()}
+                  "count_saturated": table.count_saturated(), "sum_saturated": table.sum_saturated(),
+                  **record.filter_fields(retired.filter)}
         for name in retired.flags:
             fields[name] = 1
         for link in LINKS:
@@ -140,6 +149,9 @@ class Device:
                 fields[f"{name}_{link}"] = value
                 bit = next(b for n, _, _, b in record.LINK_COUNTERS if n == name)
                 saturated |= flag << bit
+            value, flag = record.saturating_counter(counters["removed"], record.REMOVED_WIDTH)
+            fields[f"removed_{link}"] = value
+            saturated |= flag << record.REMOVED_BIT
             fields[f"saturated_{link}"] = saturated
         return record.encode(fields)
 
@@ -221,6 +233,10 @@ class Device:
             control.finish()
         if domain == "tx" and control.state in (State.READING, State.READ_CLEARING):
             control.finish()
+        for link, frame in self.queued:
+            self.tick()
+            self.commit(link, frame)
+        self.queued = []
 
     def preloaded(self, uid):
         table = Table(self.variant)
@@ -272,8 +288,9 @@ class Device:
         self.observed["responses"].append({"t": self.tick(), "step": index, "status": status, "rdata": data})
 
 
-def run(scenario, in_flight="lost", lose=None, overflow=None, defer=None, cut=None, held_recovery=False):
-    return Device(scenario, in_flight, lose, overflow, defer, cut, held_recovery).run()
+def run(scenario, in_flight="lost", lose=None, overflow=None, defer=None, cut=None, held_recovery=False,
+        late=None):
+    return Device(scenario, in_flight, lose, overflow, defer, cut, held_recovery, late).run()
 
 
 def main(argv=None):

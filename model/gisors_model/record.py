@@ -26,7 +26,12 @@ LINK_COUNTERS = [
 ]
 SATURATED_SHIFT = {"a": 0, "b": 8}
 
-# name, word, low bit, width
+REMOVED_WORD = {"a": 0x02C, "b": 0x02E}
+REMOVED_WIDTH = 36
+REMOVED_BIT = 6
+
+# name, word, low bit, width. A field listed twice goes on with its higher bits
+# in the second place, as the removed counts do.
 FIELDS = [
     ("batch", 0x010, 0, 16),
     ("shift", 0x011, 0, 5),
@@ -34,16 +39,25 @@ FIELDS = [
     ("flags", 0x013, 0, 8),
     ("count_saturated", 0x014, 0, 8),
     ("sum_saturated", 0x014, 8, 8),
-    ("saturated_a", 0x015, 0, 6),
-    ("saturated_b", 0x015, 8, 6),
+    ("saturated_a", 0x015, 0, 7),
+    ("saturated_b", 0x015, 8, 7),
+    ("filter_low", 0x028, 0, 32),
+    ("filter_high", 0x029, 0, 32),
+    ("filter_mode", 0x02A, 0, 2),
 ]
 for _link, _base in LINK_BASE.items():
     FIELDS.append((f"first_seq_{_link}", _base, 0, 16))
     FIELDS.append((f"last_seq_{_link}", _base + 1, 0, 16))
     for _name, _offset, _width, _ in LINK_COUNTERS:
         FIELDS.append((f"{_name}_{_link}", _base + _offset, 0, _width))
+for _link, _word in REMOVED_WORD.items():
+    FIELDS.append((f"removed_{_link}", _word, 0, 32))
+    FIELDS.append((f"removed_{_link}", _word + 1, 0, REMOVED_WIDTH - 32))
 
-FIELD_NAMES = [f[0] for f in FIELDS] + list(FLAG_BITS)
+FIELD_NAMES = list(dict.fromkeys(f[0] for f in FIELDS)) + list(FLAG_BITS)
+WIDTHS = {}
+for _name, _, _, _width in FIELDS:
+    WIDTHS[_name] = WIDTHS.get(_name, 0) + _width
 
 
 def empty():
@@ -58,11 +72,15 @@ def encode(fields):
         if values.get(name):
             flags |= 1 << bit
     values["flags"] = flags
-    for name, word, low, width in FIELDS:
+    for name, width in WIDTHS.items():
         value = int(values.get(name, 0))
         if not 0 <= value < (1 << width):
             raise ValueError(f"record field {name} = {value} does not fit {width} bits")
-        words[word - FIRST_WORD] |= value << low
+    done = {}
+    for name, word, low, width in FIELDS:
+        part = (int(values.get(name, 0)) >> done.get(name, 0)) & ((1 << width) - 1)
+        words[word - FIRST_WORD] |= part << low
+        done[name] = done.get(name, 0) + width
     return words
 
 
@@ -73,10 +91,13 @@ def decode(words):
         raise ValueError(f"record has {len(words)} words, expected {WORDS}")
     used = [0] * WORDS
     fields = {}
+    done = {}
     for name, word, low, width in FIELDS:
         mask = ((1 << width) - 1) << low
         used[word - FIRST_WORD] |= mask
-        fields[name] = (words[word - FIRST_WORD] & mask) >> low
+        part = (words[word - FIRST_WORD] & mask) >> low
+        fields[name] = fields.get(name, 0) | part << done.get(name, 0)
+        done[name] = done.get(name, 0) + width
     for index, (word, mask) in enumerate(zip(words, used)):
         if not 0 <= word <= 0xFFFFFFFF:
             raise ValueError(f"record word 0x{FIRST_WORD + index:03x} out of range")
@@ -85,6 +106,10 @@ def decode(words):
     for name, bit in FLAG_BITS.items():
         fields[name] = (fields["flags"] >> bit) & 1
     return fields
+
+
+def filter_fields(key_filter):
+    return {"filter_low": key_filter.low, "filter_high": key_filter.high, "filter_mode": key_filter.mode}
 
 
 def saturating_counter(total, width):

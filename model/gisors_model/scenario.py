@@ -71,7 +71,7 @@ class XorShift:
 
 def generate_frames(variant, frame_words, spec, where="generate"):
     _keys(spec, {"pattern", "frames", "seed"},
-          {"first_seq", "keys", "key", "stride", "corrupt", "drop"}, where)
+          {"first_seq", "keys", "key", "stride", "offset", "corrupt", "drop"}, where)
     variant = variant_code(variant)
     pattern = spec["pattern"]
     _require(pattern in PATTERNS, f"{where}: unknown pattern {pattern!r}")
@@ -83,6 +83,8 @@ def generate_frames(variant, frame_words, spec, where="generate"):
     stride = spec.get("stride", 8)
     hot_key = spec.get("key", 5)
     _require(_is_int(stride, 1, 0xFFFFFFFF) and _is_int(hot_key, 0, 0xFFFFFFFF), f"{where}: bad key or stride")
+    offset = spec.get("offset", 0)
+    _require(_is_int(offset, 0, 0xFFFFFFFF), f"{where}: bad offset")
 
     if pattern == "zipf":
         cumulative = []
@@ -110,7 +112,7 @@ def generate_frames(variant, frame_words, spec, where="generate"):
     for index in range(spec["frames"]):
         payload = []
         while len(payload) < frame_words - 2:
-            payload.append(next_key())
+            payload.append((next_key() + offset) & 0xFFFFFFFF)
             if variant == SUM:
                 payload.append(generator.next())
         frame = {"seq": (spec.get("first_seq", 0) + index) & 0xFFFF, "payload": payload}

@@ -306,7 +306,7 @@ def test_wait_steps_end_the_recovery_they_wait_for(read):
 
 def test_unlisted_and_read_only_core_words():
     control = BatchControl("COUNT")
-    for addr in (0x001, 0x006, 0x00F, 0x010, 0x03F, 0x040, 0x047, 0x048, 0xFFF):
+    for addr in (0x001, 0x006, 0x00F, 0x010, 0x03F, 0x043, 0x047, 0x048, 0xFFF):
         assert control.write(addr, 0) == BAD_ADDRESS
     assert control.read(0x000) == (BAD_ADDRESS, 0)
     assert control.read(0x048) == (BAD_ADDRESS, 0)

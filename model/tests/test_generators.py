@@ -44,6 +44,16 @@ def test_sum_frames_pair_key_and_value():
     assert frames[0].get("dropped") and frames[1].get("corrupted")
 
 
+def test_offset_shifts_every_key_and_wraps():
+    spec = {"pattern": "uniform", "frames": 4, "seed": 17, "keys": 32}
+    plain = [k for f in scenario.generate_frames("COUNT", 16, spec) for k in f["payload"]]
+    moved = [k for f in scenario.generate_frames("COUNT", 16, dict(spec, offset=0xFFFFFFF0)) for k in f["payload"]]
+    assert moved == [(k + 0xFFFFFFF0) & 0xFFFFFFFF for k in plain]
+    assert min(moved) < 0x10 and max(moved) >= 0xFFFFFFF0
+    stride = scenario.generate_frames("SUM", 16, {"pattern": "stride", "frames": 1, "seed": 0, "offset": 3})
+    assert stride[0]["payload"][0:6:2] == [3, 11, 19]
+
+
 def test_wire_words_of_a_corrupted_frame_fail_the_crc():
     expanded = scenario.expand(load_case("crc_error"))
     wire = scenario.wire_frames(expanded, "a")

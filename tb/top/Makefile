@@ -6,7 +6,7 @@ WORK  ?= $(ROOT)/build/tb_top
 SIM   ?= verilator
 RUN   := python3 $(ROOT)/tb/top/run.py --sim $(SIM) --work $(WORK)
 
-CI_CASES := basic_count stall_stride crc_drop reset_sort drift
+CI_CASES := basic_count stall_stride crc_drop reset_sort drift filter_modes filter_swap filter_reset_sort
 
 LONG_CASES := full_read_clear zipf_hot ignore_pause loss_stop loss_dropout loss_glitch \
               reset_linka reset_linkb reset_bin reset_rx reset_tx reset_ctrl swap_near_drop \
@@ -14,7 +14,8 @@ LONG_CASES := full_read_clear zipf_hot ignore_pause loss_stop loss_dropout loss_
               flash_ops reboot mdio registers busy_commands pause_saturate reset_mid_read \
               sum_read_clear sum_saturate sum_stride \
               sum_reset_linka sum_reset_linkb sum_reset_sort sum_reset_bin sum_reset_rx \
-              sum_reset_tx sum_reset_ctrl f2_ctrl_reset_swap
+              sum_reset_tx sum_reset_ctrl f2_ctrl_reset_swap \
+              filter_reset_ctrl filter_reset_bin filter_reset_linka sum_filter
 
 .PHONY: test long smoke coverage coverage-all netlist-smoke
 

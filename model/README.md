@@ -1,17 +1,17 @@
 # gisors-hist reference model
 
-The model is a plain Python 3.11 package (`gisors_model`, standard library only) that states what the device must produce for a given stimulus. It computes the frame CRC, the contents of every bin of both variants, the batch record, the result packets and the outcome of every batch command. Where a reset makes exact contents impossible to state (pairs in flight when the sort or bin domain is reset), it states bounds instead, and the checker tests the bounds and the flags.
+The model is a plain Python 3.11 package (`gisors_model`, standard library only) that states what the device must produce for a given stimulus. It computes the frame CRC, the keys that the range filter removes, the contents of every bin of both variants, the batch record, the result packets and the outcome of every batch command. Where a reset makes exact contents impossible to state (pairs in flight when the sort or bin domain is reset), it states bounds instead, and the checker tests the bounds and the flags.
 
 | module | contents |
 |---|---|
 | `frame.py` | header, CRC-32, frames, training period, event word, alignment-loss rule on CRC errors |
-| `bins.py` | bin map and the saturating table of each variant |
+| `bins.py` | range filter, bin map and the saturating table of each variant |
 | `packets.py` | result payloads, register request and response payloads |
 | `record.py` | batch record layout, encoding and decoding |
 | `batch.py` | batch command state machine, its recoveries and what each domain's reset does to it |
 | `registers.py` | the shell and core windows of the register map and the shell's register access rules |
 | `scenario.py` | scenario validation, frame generators, frame words for the testbench |
-| `device.py` | observations of an ideal device, used to test the checker. From Python it can also lose, overflow, cut or defer chosen frames, and hold the recovery after a bin or ctrl reset until the next `wait` or `wait_read` step. |
+| `device.py` | observations of an ideal device, used to test the checker. From Python it can also lose, overflow, cut or defer chosen frames, hold chosen frames back until the next reset (`late`, as frames still queued at the sender), and hold the recovery after a bin or ctrl reset until the next `wait` or `wait_read` step. |
 | `check.py` | the checker |
 
 Run the tools with `model` on `PYTHONPATH`:
@@ -22,7 +22,7 @@ python3 -m gisors_model.scenario S.json --expand S_full.json --wire DIR
 python3 -m gisors_model.device S.json -o O.json [--in-flight lost|kept]
 ```
 
-`--wire` writes `link_a.hex` and `link_b.hex` (one word a line, every frame that is not dropped, back to back) and `link_a.idx` and `link_b.idx` (one line a frame: list index, seq, first line in the hex file or -1, corrupted flag). The tests run from the repository root with `python3 -m pytest -q model/tests` and need only pytest. They check each module against hand-worked examples (the CRC is also cross-checked against zlib), run every scenario in `tests/cases/model` through the ideal device and the checker, and feed the checker wrong observations, which must exit 1, and malformed files, which must exit 2. Note that the ideal device and the checker follow the same model, so their agreement shows consistency only. The hand-worked cases are what tie the model to the rules below.
+`--wire` writes `link_a.hex` and `link_b.hex` (one word a line, every frame that is not dropped, back to back) and `link_a.idx` and `link_b.idx` (one line a frame: list index, seq, first line in the hex file or -1, corrupted flag). The tests run from the repository root with `python3 -m pytest -q model/tests` and need only pytest. They check each module against hand-worked examples (the CRC is also cross-checked against zlib), run every scenario in `tests/cases/model` and the filter cases of `tests/cases/top` through the ideal device and the checker, and feed the checker wrong observations, which must exit 1, and malformed files, which must exit 2. With the filter off, the result payloads and record words of the release 1.0 scenarios must match digests taken from the release 1.0 model. Note that the ideal device and the checker follow the same model, so their agreement shows consistency only. The hand-worked cases are what tie the model to the rules below.
 
 ## Scenario file
 
@@ -47,7 +47,7 @@ A link object holds either `frames` (an explicit list) or `generate` (a pattern 
 | `corrupted` | bool | optional. The frame is sent with bit 0 of its CRC word inverted, so the receiver must count a CRC error and drop it. |
 | `dropped` | bool | optional. The sender leaves the frame out, which makes a sequence gap. |
 
-A `generate` object has `pattern` (`uniform`, `zipf`, `hot`, `stride`), `frames` and `seed`, and optionally `first_seq` (default 0), `keys` (key range of `uniform` and `zipf`, default the bin count), `key` (the `hot` key, default 5), `stride` (default 8, so every key of a zero shift lands in bank 0), and `corrupt` and `drop` (lists of frame indices). Zipf draws key k with weight floor(2^32 / (k + 1)). For SUM each value is the next 32-bit draw of the same generator. The generator is an integer xorshift, so the expansion is the same on every machine.
+A `generate` object has `pattern` (`uniform`, `zipf`, `hot`, `stride`), `frames` and `seed`, and optionally `first_seq` (default 0), `keys` (key range of `uniform` and `zipf`, default the bin count), `key` (the `hot` key, default 5), `stride` (default 8, so every key of a zero shift lands in bank 0), `offset` (added to every key modulo 2^32, default 0, so `uniform` with `keys` 32 and `offset` 0xFFFFFFF0 draws from 0xFFFFFFF0 to 0xF and reaches both ends of the key range), and `corrupt` and `drop` (lists of frame indices). Zipf draws key k with weight floor(2^32 / (k + 1)). For SUM each value is the next 32-bit draw of the same generator. The generator is an integer xorshift, so the expansion is the same on every machine.
 
 Each step is an object with a `do` key:
 
@@ -85,7 +85,7 @@ The testbench writes one JSON object. Every entry carries `t`, the simulation ti
 
 ## What the checker requires
 
-The frames of a batch are found from its record. On each link they are the committed frames, in commit order, from the first commit of `first_seq` after the previous batch's frames, `frames_accepted` of them, ending with `last_seq`. The expected bins are the table of those frames under the record's bin map, and every bin of every payload read from that batch must equal it. The record's counters must equal the sums of the event words of its frames. Commits that fall between two batches' ranges are an error unless a batch around them saw a sort reset or was never read. A frame sent after an accepted SWAP's answer must be in a later batch, and a frame sent before a `wait_idle` that precedes the SWAP must be in an earlier one. Between those points the switch may fall at any frame boundary.
+The frames of a batch are found from its record. On each link they are the committed frames, in commit order, from the first commit of `first_seq` after the previous batch's frames, `frames_accepted` of them, ending with `last_seq`. The expected bins are the table of the keys of those frames that pass the batch's filter, under the record's bin map, and every bin of every payload read from that batch must equal it. The record's counters must equal the sums of the event words of its frames. Commits that fall between two batches' ranges are an error unless a batch around them saw a sort reset or was never read. A frame sent after an accepted SWAP's answer must be in a later batch, and a frame sent before a `wait_idle` that precedes the SWAP must be in an earlier one. Between those points the switch may fall at any frame boundary.
 
 Every sent frame that is neither corrupted nor dropped must be committed exactly once, in order. Without a reset or loss of that link (or a sort reset) between two commits, the second commit's event word must show exactly the frames skipped: `crc_errors` the corrupted ones, `overflow` the others, `dropped` both, and `retrains` 0. Four CRC errors in a row, or eight in the last 64 frames, are an alignment loss, and then `retrains` must be at least 1. Frames sent after the last commit must be explained by a later reset or loss.
 
@@ -118,7 +118,28 @@ After a reset the checker uses bounds. Every bin must lie between the table of t
 
 Every accepted READ or READ-AND-CLEAR must be answered by exactly one whole packet series unless a bin, tx or ctrl reset falls while it runs, in which case the series may stop early or be missing. An access or record read right after a ctrl reset may be answered status 3 and not executed, and one right after an rx or tx reset may go unanswered. The active batch number in status word 0x1001 bits 15:0 must match the model. Every address is decoded as in the register map, so an address above 0x1FFF answers 2 and is never a core access. Shell accesses are held to the map's status rules (2 unlisted, 1 for a write of a read-only register, 0 with data 0 for a read of a write-only one), and reads of the ID, variant and boot ID words to their values. The flash length, page buffer, flash command, reboot, MDIO command and domain reset writes can also answer 1 or 3, so their status is not predicted, and neither are the contents of the other shell registers.
 
-Some things are not checked. A record read while the batch may still be sealing is noted and skipped, because its counters can still change. The `pause_us` counters are not predicted, only their saturation flags. After a sort reset during sealing, the split of frames between the sealing batch and the next one is free, and only the joint bound holds. The model works by step order and event times, so a reset or loss must fall well clear of a SWAP for the flag rules to apply exactly. The event word after a loss or link reset is held to bounds, not exact counts, because a frame sent while the receiver is not framing is never seen as a frame. The time at which `link_x_lost` clears is taken from the commit log, which lags the FIFO commit, so a batch retired in that gap is held to the flags as if the link were still down.
+Some things are not checked. A record read while the batch may still be sealing is noted and skipped, because its counters can still change. The `pause_us` counters are not predicted, only their saturation flags. After a sort reset during sealing, the split of frames between the sealing batch and the next one is free, and only the joint bound holds. The model works by step order and event times, so a reset or loss must fall well clear of a SWAP for the flag rules to apply exactly. The event word after a loss or link reset is held to bounds, not exact counts, because a frame sent while the receiver is not framing is never seen as a frame. The time at which `link_x_lost` clears is taken from the commit log, which lags the FIFO commit, so a batch retired in that gap is held to the flags as if the link were still down. Where the switch falls between those points is free, so a filter case shows a SWAP between two frames of the traffic (and its keys judged on both sides) only if the SWAP reaches key extract while frames still flow.
+
+### Range filter
+
+The model keeps the filter (low, high, mode) of every batch by the rules under Batch commands. Reads of 0x1040 to 0x1042 must give the next filter, and 0x1006 must read 0x00000101. A write of 0x1042 with a value above 2 must answer 1 and leave the mode as it was. 0x1043 to 0x1047 read 0, and a write to them or to 0x1006 answers 2.
+
+A key passes when the mode is off, when `low <= key <= high` for inside, and when `key < low` or `key > high` for outside, all unsigned. For SUM the key word of each record is judged, and a record that fails adds neither its count nor its value. The reset bounds above count only the passing keys of their frames, so the filter narrows both ends alike. Some examples:
+
+| mode | low | high | keys that pass |
+|---|---|---|---|
+| inside | 7 | 7 | 7 only |
+| outside | 7 | 7 | every key but 7 |
+| inside | 1 | 0xFFFFFFFE | every key but 0 and 0xFFFFFFFF |
+| inside | 9 | 3 | none |
+| outside | 9 | 3 | every key |
+| outside | 0 | 0xFFFFFFFF | none |
+
+The record's `filter_low`, `filter_high` and `filter_mode` must equal the batch's filter. This is checked on every record read, also while the batch may still be sealing, because the filter is fixed at SWAP accept.
+
+`removed_x` must equal the number of keys (COUNT) or records (SUM) of link x's frames in the record range that fail the batch's filter, saturated at 2^36 - 1 with bit 6 (link A) or bit 14 (link B) of word 0x015 set only when the true total is larger. Dropped frames never reach key extract, so they add nothing. A frame whose keys all fail still counts in `frames_accepted` and moves `first_seq`, `last_seq` and the event counters as any frame does.
+
+We hold `removed_x` exact even where the bins get bounds, because key extract counts each removal at the take and no reset downstream of it can change the count. After a bin reset the whole record range counts, as `frames_accepted` does, although the surely counted bins are only those of frames committed after the reset. After a sort reset while active the record range holds exactly the frames taken after the reset (the checker already requires every one of them to be committed after it), and the earlier candidate commits were judged before the reset, whose removals were restarted with it. After a sort reset while sealing `removed_x` must read 0 like the other counters.
 
 ## Batch record
 
@@ -139,8 +160,8 @@ The record of the retired batch is read at core word addresses 0x010 to 0x03F (h
 | 0x013 | 7 | `table_lost` | the table was cleared before it was read out |
 | 0x014 | 7:0 | `count_saturated` | bit b: a count in bank b saturated |
 | 0x014 | 15:8 | `sum_saturated` | bit 8 + b: a sum in bank b saturated (SUM only) |
-| 0x015 | 5:0 | `saturated_a` | link A counters saturated, bits in the order `frames_accepted`, `frames_dropped`, `crc_errors`, `retrains`, `overflow`, `pause_us` |
-| 0x015 | 13:8 | `saturated_b` | the same for link B |
+| 0x015 | 6:0 | `saturated_a` | link A counters saturated, bits in the order `frames_accepted`, `frames_dropped`, `crc_errors`, `retrains`, `overflow`, `pause_us`, `removed` |
+| 0x015 | 14:8 | `saturated_b` | the same for link B |
 | 0x018 | 15:0 | `first_seq_a` | sequence number of link A's first frame in the batch |
 | 0x019 | 15:0 | `last_seq_a` | sequence number of link A's last frame in the batch |
 | 0x01A | 31:0 | `frames_accepted_a` | frames committed and binned |
@@ -150,12 +171,18 @@ The record of the retired batch is read at core word addresses 0x010 to 0x03F (h
 | 0x01E | 15:0 | `overflow_a` | frames dropped because the link FIFO was full |
 | 0x01F | 31:0 | `pause_us_a` | time with pause asserted, in microseconds |
 | 0x020 to 0x027 | | `..._b` | link B, laid out as 0x018 to 0x01F |
+| 0x028 | 31:0 | `filter_low` | low bound of the batch's range filter |
+| 0x029 | 31:0 | `filter_high` | high bound of the batch's range filter |
+| 0x02A | 1:0 | `filter_mode` | mode of the batch's range filter (0 off, 1 inside, 2 outside) |
+| 0x02C | 31:0 | `removed_a` | bits 31:0 of the count of link A's keys (COUNT) or records (SUM) that the filter removed |
+| 0x02D | 3:0 | `removed_a` | bits 35:32 of the same count |
+| 0x02E, 0x02F | | `removed_b` | link B, laid out as 0x02C and 0x02D |
 
-The counters are kept per epoch by the key extracts, which add each frame's event word when they read it, so a sort reset restarts them and a ctrl reset does not touch them.
+The counters are kept per epoch by the key extracts, which add each frame's event word when they read it and count the removed keys as they take them, so a sort reset restarts them and a ctrl reset does not touch them. While the filter registers keep their reset values, the record words of release 1.0 are unchanged and the new words read low 0, high 0xFFFFFFFF, mode 0 and removed 0.
 
 ## Batch commands
 
-After reset the active batch is 1, there is no retired batch (it reads as 0) and the retired table is clean. The map of batch 1 is shift 0 and mask all ones. The next map registers (0x002, 0x003) are copied into the new active batch's map when a SWAP is accepted. read_first and read_count (0x004, 0x005) reset to 0 and the bin count, so a READ with the reset values reads the whole table.
+After reset the active batch is 1, there is no retired batch (it reads as 0) and the retired table is clean. The map of batch 1 is shift 0 and mask all ones, and its filter is off (low 0, high 0xFFFFFFFF, mode 0, which are also the reset values of the next filter registers). The next map registers (0x002, 0x003) and the next filter registers (0x040 to 0x042) are copied into the new active batch's map and filter when a SWAP is accepted, so a write after the accept only affects the batch after the next SWAP. A ctrl reset keeps the active batch's filter and returns the next filter registers to their reset values, and a sort or bin reset changes neither. read_first and read_count (0x004, 0x005) reset to 0 and the bin count, so a READ with the reset values reads the whole table.
 
 | command | accepted when | effect |
 |---|---|---|
@@ -171,8 +198,8 @@ Anything else, an unknown opcode included, is refused with status 1. Status 3 is
 | domain | what is lost | effect on the batches |
 |---|---|---|
 | `linka`, `linkb` | that link's uncommitted frame, its link FIFO contents and the event counts not yet committed | `link_lost` and `incomplete` of that link in the active batch |
-| `sort` | link FIFO and bank FIFO contents and pairs in the sort pipeline. Ctrl reloads the active epoch and map, and reissues the markers if a batch is sealing. | `sort_reset` and both `incomplete` in the active batch and in a sealing batch. The counters of both restart, so those of the sealing batch read 0. |
+| `sort` | link FIFO and bank FIFO contents and pairs in the sort pipeline. Ctrl reloads the active epoch, map and filter, and reissues the markers if a batch is sealing. | `sort_reset` and both `incomplete` in the active batch and in a sealing batch. The counters of both restart (removed counts included), so those of the sealing batch read 0. |
 | `bin` | pairs in the bank FIFOs and bank pipelines, and both tables, which are cleared internally | `bin_reset` and both `incomplete` in the active batch. A retired batch that was not clean gets `table_lost`. Batch commands answer 3 until the clear is done. |
 | `rx` | the request being received and the replay cache | none |
 | `tx` | responses and result payloads in flight. A running READ is abandoned (back to sealed), and a running READ-AND-CLEAR finishes its clear without sending. | `table_lost` after an abandoned READ-AND-CLEAR |
-| `ctrl` | the batch state machine and the map and read registers | the active batch is renumbered 1 and gets `ctrl_reset`, its contents are kept. The retired table is cleared and batch commands answer 3 until that is done. |
+| `ctrl` | the batch state machine and the next map, next filter and read registers | the active batch is renumbered 1 and gets `ctrl_reset`, its contents, map and filter are kept. A SWAP accepted just before the reset still acts at its frame boundary, so the frame in progress stays in the old batch. The retired table is cleared and batch commands answer 3 until that is done. |

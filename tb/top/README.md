@@ -88,6 +88,13 @@ The commit log is taken from the frame-head beats at the shell to core port (`li
 | sum_saturate | long | SUM with a hot key driving a preloaded bin past both maxima, a bin brought to exactly both maxima with the flags clear, and the flags gone after CLEAR |
 | sum_stride | long | SUM with both links striding into bank 0, 149 M pairs/s against its 93.75 M/s, so both must be paused and no key lost |
 | sum_reset_linka ... sum_reset_ctrl | long | the seven domain resets of the COUNT cases on the SUM variant |
+| filter_modes | CI | the core release word and a refused mode 3, then five filtered batches read out: inside 0 to 0x7FFF (about half the keys pass), outside 1 to 0xFFFFFFFE (only 0 and 0xFFFFFFFF pass), inside 0xFFFFFFFF alone, inside with low above high (none pass) and off with low above high (all pass). Link B's keys run from 0xFFFFFFF0 through 0xF, so every bound key is sent |
+| filter_swap | CI | a SWAP 4 us into 60 frames a link between complementary filters, so the frames around the switch are judged by the filter of their own batch, and a filter written right after the SWAP that only batch 4 may use |
+| filter_reset_sort | CI | sort reset in mid-traffic of a filtered batch with another next filter written, so the RELOAD must carry the active filter and restart the removed counts |
+| filter_reset_ctrl | long | ctrl reset in mid-traffic: the renumbered batch keeps its filter, the next filter reads as off and the batch after runs unfiltered |
+| filter_reset_bin | long | bin reset in a filtered batch, with the removed counts exact while the bins are bounded |
+| filter_reset_linka | long | link A reset in a filtered batch, where the keys of the lost frames are not counted as removed |
+| sum_filter | long | SUM with inside and outside filters and link B's hot key on a bound, so its records pass whole in one batch and are dropped whole in the next, where its frames still count as accepted and carry a CRC error |
 | f2_ctrl_reset_swap | long, listed miss | both links stride on 256-word frames so a SWAP waits a long time for its frame boundary, and a ctrl reset lands in that wait; release 1.0 fails it (design review row F2), and `run.py` reports it as a listed miss from `tests/cases/top/known_failures.txt` and fails the run if it passes |
 
 ## Design checks
