@@ -144,7 +144,8 @@ the command.
      - wall-clock limit of every wait (seal, flash busy, end of a read)
    * - ``--json``
      - off
-     - one JSON object on stdout, for ``info`` and ``record``
+     - one JSON object on stdout, for ``info``, ``record`` and ``filter
+       show``
    * - ``-v``, ``--verbose``
      - off
      - progress on stderr
@@ -186,7 +187,8 @@ clock is good. The LEDs show links A and B up (``led[0]``, ``led[1]``), register
 traffic (``led[2]``) and the golden image (``led[3]``, off in normal
 operation).
 
-``info`` reads the identity, the links and the batch state.
+``info`` reads the identity, the links, the core release and the batch
+state.
 
 .. code-block:: text
 
@@ -213,39 +215,52 @@ operation).
      - 0, the variant image
    * - link A and B status
      - shell 0x004, 0x005
-     - up 1, lost 0, pause 0. The retrain count is 0 when the sender was
-       sending training before the FPGA configured, and every alignment
-       that failed for want of training adds one. It must not grow while the
-       link is up.
+     - up 1, lost 0, pause 0, clock_ok 1. The retrain count is 0 when the
+       sender was sending training before the FPGA configured, and every
+       alignment that failed for want of training adds one. It must not
+       grow while the link is up.
    * - clock monitor counts
      - shell 0x006, 0x007
      - 384 edges per window for a 300 MHz forwarded clock, give or take 8.
        The link is lost outside 336 to 432, and 0 means no clock.
+   * - core release
+     - core 0x006
+     - 1.1 (the word reads 0x0101, major in bits 15:8 and minor in 7:0)
    * - batch status
      - core 0x001
      - retired state clean, active batch 1
 
-An example of what ``info`` shows on a COUNT board with both links up (the
-exact layout is the utility's own):
+``clock_ok`` is bit 3 of the link status, set while the clock monitor sees
+the forwarded clock at its frequency. The shell's version word is frozen at
+1.0 and cannot tell the core releases apart, so ``info`` reads the core's
+release word. A release 1.0 core has no such word and answers status 2 there,
+which ``info`` shows as release 1.0 and not as an error. Such a core has no
+range filter (see `Range filter`_).
+
+This is what ``info`` shows on a COUNT board with both links up:
 
 .. code-block:: text
 
-   id          0x47485354
-   version     0x00010000
-   variant     0 (COUNT)
-   boot id     0 (variant image)
-   link a      up 1, lost 0, pause 0, retrains 0
-   link b      up 1, lost 0, pause 0, retrains 0
-   clock a     384
-   clock b     384
-   batch       retired clean, active 1
+   id: 0x47485354
+   version: 0x00010000
+   variant: COUNT
+   boot_id: 0
+   link_a: up=1 lost=0 pause=0 clock_ok=1 retrains=0
+   link_b: up=1 lost=0 pause=0 clock_ok=1 retrains=0
+   clock_a: 384
+   clock_b: 384
+   core_release: 1.1
+   retired_state: clean
+   active_batch: 1
 
 With ``--json`` the same values come as one object with the keys ``id``,
 ``version``, ``variant``, ``variant_name``, ``boot_id``, ``link_a``,
-``link_b``, ``clock_a``, ``clock_b``, ``retired_state`` and ``active_batch``,
-where each link is an object with ``up``, ``lost``, ``pause`` and
-``retrains``. ``record`` on a fresh board prints every field as 0, because no
-batch has been retired yet.
+``link_b``, ``clock_a``, ``clock_b``, ``core_release`` (a string such as
+``"1.1"``), ``retired_state`` and ``active_batch``, where each link is an
+object with ``up``, ``lost``, ``pause``, ``clock_ok`` and ``retrains``. On the
+golden image ``core_release``, ``retired_state`` and ``active_batch`` are
+null. ``record`` on a fresh board prints every field as 0 (the filter mode as
+``off``), because no batch has been retired yet.
 
 The PHY answers MDIO at address 1. Its identifier (registers 2 and 3) can be
 read through the module, which is a quick check of the PHY's straps and of
@@ -275,7 +290,8 @@ retired table is clean. One cycle closes the active batch N and reads it.
 1. ``map --shift S --mask M`` writes the bin map for the batch that the next
    SWAP starts and reads it back. It never changes a batch already running,
    so a map written before SWAP N applies to batch N + 1. The step can be left
-   out when the map stays.
+   out when the map stays. ``filter set`` works in the same way for the range
+   filter (see `Range filter`_).
 2. ``swap --wait`` sends SWAP N for the active batch, confirms that N is
    retired and N + 1 active, and waits until N is sealed. SWAP is refused
    while the retired table is not clean.
@@ -327,6 +343,84 @@ Some fields of the record decide whether a table can be used as it is.
        reads all ones
 
 The meaning of every field is in *gisors-hist specification* (Batch record).
+
+
+Range filter
+------------
+
+From release 1.1 the device can drop keys before they are binned, so that a
+query host can push a range of dictionary codes down to it. The filter
+compares the raw 32-bit key, ahead of the bin map, with a low and a high
+bound, both unsigned and inclusive. SUM judges the key of each record and
+drops a failing record whole, so its value is not summed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Mode
+     - Keys that are binned
+   * - ``off``
+     - every key (the value after reset)
+   * - ``inside``
+     - ``low <= key <= high``
+   * - ``outside``
+     - ``key < low`` or ``key > high``
+
+The filter is handled like the bin map. ``filter set`` writes the next filter
+(core words 0x040 to 0x042) and reads it back, and the next SWAP copies it,
+together with the map, into the batch that it starts. A batch already running
+keeps the filter it started with, so a filter written before SWAP N applies to
+batch N + 1, and both links always bin a batch with the same filter. For
+example, with batch 7 active, batch 8 can bin only the codes 1000 to 8191 and
+batch 9 every key again:
+
+.. code-block:: text
+
+   python3 host/gisors_host.py filter set inside --low 1000 --high 0x1FFF
+   python3 host/gisors_host.py swap --wait
+   python3 host/gisors_host.py read-clear 7 --out batch7.csv
+   python3 host/gisors_host.py filter clear
+   python3 host/gisors_host.py swap --wait
+   python3 host/gisors_host.py read-clear 8 --out batch8.csv
+   python3 host/gisors_host.py --json record > batch8.json
+
+Bounds are given in decimal or in hex with ``0x``, from 0 to 0xFFFFFFFF, and
+``inside`` and ``outside`` need both. The utility refuses any other bound or
+mode with exit 2 before it sends anything. With low above high, inside passes
+no key and outside passes every key, and the utility prints a note to say so.
+``filter clear`` sets the next filter off with the reset bounds 0 and
+0xFFFFFFFF, and ``filter set off`` does the same unless bounds are given.
+``filter show`` reads the next filter back. On a release 1.0 core every filter
+command stops with exit 1 and says that the device's release has no range
+filter.
+
+The record of a retired batch shows the filter that the batch used and what
+it removed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Record field
+     - Meaning
+   * - ``filter_mode``, ``filter_low``, ``filter_high``
+     - the filter of the batch. The text output names the mode, and with
+       ``--json`` ``filter_mode`` is the number (0, 1, 2) and
+       ``filter_mode_name`` the name.
+   * - ``removed_a``, ``removed_b``
+     - keys (SUM records) of that link that the filter removed, a 36-bit
+       count
+   * - ``removed_saturated_a``, ``removed_saturated_b``
+     - 1 when the removed count went past 2^36 - 1 and reads all ones. It
+       is bit 6 of ``saturated_a`` and ``saturated_b``.
+
+A frame whose keys all fail still counts in ``frames_accepted`` and in the
+sequence range. Every accepted 256-word frame brings 254 keys (COUNT) or 127
+records (SUM), so in a batch without reset flags and without saturation the
+counts of the table plus ``removed_a`` and ``removed_b`` equal 254 (or 127)
+times ``frames_accepted_a + frames_accepted_b``. The removed counts do not
+mark a batch incomplete, because removing keys loses no data.
 
 
 Reading results

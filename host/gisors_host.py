@@ -16,8 +16,8 @@ if MODEL not in sys.path:
 
 from gisors_model import bins, packets, record, registers  # noqa: E402
 from gisors_model.batch import (  # noqa: E402
-    BAD_ADDRESS, COMMAND, NEXT_MASK, NEXT_SHIFT, NOT_READY, OK, OPCODES, READ_COUNT, READ_FIRST,
-    RECORD_FIRST, REFUSED, STATUS, State, command_word)
+    BAD_ADDRESS, COMMAND, FILTER_HIGH, FILTER_LOW, FILTER_MODE, NEXT_MASK, NEXT_SHIFT, NOT_READY, OK,
+    OPCODES, READ_COUNT, READ_FIRST, RECORD_FIRST, REFUSED, RELEASE, STATUS, State, command_word)
 
 PROGRAM = "gisors_host"
 STATUS_NAMES = {OK: "ok", REFUSED: "refused", BAD_ADDRESS: "bad address", NOT_READY: "not ready"}
@@ -44,6 +44,12 @@ REBOOT_KEY = 0x5A00
 CORE = registers.CORE_FIRST
 CORE_COMMAND = CORE + COMMAND
 CORE_STATUS = CORE + STATUS
+CORE_RELEASE = CORE + RELEASE
+
+# Range filter
+FILTER_MODES = ("off", "inside", "outside")
+FILTER_RELEASE = (1, 1)
+WORD_MAX = 0xFFFFFFFF
 
 # Flash
 FLASH_READ = 0x03
@@ -108,6 +114,23 @@ def bin_ranges(numbers):
         else:
             runs.append([number, 1])
     return [tuple(run) for run in runs]
+
+
+def filter_mode_code(mode):
+    if mode in FILTER_MODES:
+        return FILTER_MODES.index(mode)
+    if isinstance(mode, int) and not isinstance(mode, bool) and 0 <= mode < len(FILTER_MODES):
+        return mode
+    raise ValueError(f"unknown filter mode {mode!r}, expected one of {', '.join(FILTER_MODES)}")
+
+
+def filter_mode_name(code):
+    return FILTER_MODES[code] if 0 <= code < len(FILTER_MODES) else f"unknown ({code})"
+
+
+def describe_filter(fields):
+    return (f"{filter_mode_name(fields['filter_mode'])}, low 0x{fields['filter_low']:08x}, "
+            f"high 0x{fields['filter_high']:08x}")
 
 
 def describe_ranges(ranges):
@@ -358,16 +381,28 @@ class Device:
         for link in ("a", "b"):
             word = self.read(LINK_STATUS[link])
             result[f"link_{link}"] = {"up": bool(word & 1), "lost": bool(word & 2), "pause": bool(word & 4),
-                                      "retrains": (word >> 8) & 0xFF}
+                                      "clock_ok": bool(word & 8), "retrains": (word >> 8) & 0xFF}
         for link in ("a", "b"):
             result[f"clock_{link}"] = self.read(CLOCK_COUNT[link])
 
         # The golden core answers every core address with status 2
         if variant == GOLDEN:
-            result["retired_state"], result["active_batch"] = None, None
+            result["core_release"], result["retired_state"], result["active_batch"] = None, None, None
         else:
+            result["core_release"] = "{}.{}".format(*self.core_release())
             result["retired_state"], result["active_batch"] = self.batch_status()
         return result
+
+    def core_release(self):
+        """(major, minor) of the running core."""
+        status, word = self.request(packets.OP_READ, CORE_RELEASE)
+
+        # Release 1.0 has no release word, and the shell version is frozen at 1.0
+        if status == BAD_ADDRESS:
+            return 1, 0
+        if status != OK:
+            raise Refused(status, CORE_RELEASE)
+        return (word >> 8) & 0xFF, word & 0xFF
 
     def table_variant(self):
         if self.variant is None:
@@ -389,9 +424,13 @@ class Device:
     def record(self):
         words = [self.read(CORE + RECORD_FIRST + index) for index in range(record.WORDS)]
         try:
-            return record.decode(words)
+            fields = record.decode(words)
         except ValueError as error:
             raise CheckFailed(f"batch record: {error}")
+        fields["filter_mode_name"] = filter_mode_name(fields["filter_mode"])
+        for link in ("a", "b"):
+            fields[f"removed_saturated_{link}"] = (fields[f"saturated_{link}"] >> record.REMOVED_BIT) & 1
+        return fields
 
     # Batch commands
 
@@ -405,6 +444,56 @@ class Device:
         if got != (shift, mask):
             raise CheckFailed(f"bin map reads back shift {got[0]} mask 0x{got[1]:x}, "
                               f"written shift {shift} mask 0x{mask:x}")
+
+    # Range filter
+
+    def _filter_core(self):
+        """Stops unless the running core has the range filter."""
+        if self.read(VARIANT) == GOLDEN:
+            raise CheckFailed("the golden image is running and has no range filter")
+        release = self.core_release()
+        if release < FILTER_RELEASE:
+            raise CheckFailed("the device runs core release {}.{}, which has no range filter".format(*release))
+
+    def _filter_write(self, addr, value):
+        status, _ = self.request(packets.OP_WRITE, addr, value)
+        if status == BAD_ADDRESS:
+            raise CheckFailed(f"0x{addr:04x} answered status 2, so the device's core release has no range filter")
+        if status == REFUSED and addr == CORE + FILTER_MODE:
+            raise Refused(status, addr, f"filter mode {value} ({filter_mode_name(value)}) answered status 1, "
+                                        "and the next filter is unchanged")
+        if status != OK:
+            raise Refused(status, addr)
+
+    def _read_filter(self):
+        low, high, mode = (self.read(CORE + addr) for addr in (FILTER_LOW, FILTER_HIGH, FILTER_MODE))
+        return {"filter_low": low, "filter_high": high, "filter_mode": mode,
+                "filter_mode_name": filter_mode_name(mode)}
+
+    def next_filter(self):
+        self._filter_core()
+        return self._read_filter()
+
+    def set_filter(self, mode, low=0, high=WORD_MAX):
+        """Writes and checks the filter that the next SWAP gives the batch it starts."""
+        code = filter_mode_code(mode)
+        for name, bound in (("low", low), ("high", high)):
+            if not 0 <= bound <= WORD_MAX:
+                raise ValueError(f"filter {name} bound {bound} is outside 0 to 0x{WORD_MAX:X}")
+        self._filter_core()
+
+        # Mode first, so that a refused mode leaves the whole next filter as it was
+        self._filter_write(CORE + FILTER_MODE, code)
+        self._filter_write(CORE + FILTER_LOW, low)
+        self._filter_write(CORE + FILTER_HIGH, high)
+        got = self._read_filter()
+        written = {"filter_low": low, "filter_high": high, "filter_mode": code}
+        if any(got[name] != value for name, value in written.items()):
+            raise CheckFailed(f"next filter reads back {describe_filter(got)}, written {describe_filter(written)}")
+        return got
+
+    def clear_filter(self):
+        return self.set_filter("off")
 
     def swap(self, batch=None, wait=False):
         if batch is None:
@@ -848,6 +937,18 @@ _batch = _bounded(0xFFFF, "batch numbers are 16 bits")
 _port = _bounded(0xFFFF, "not a UDP port")
 
 
+def _bound(text):
+    hexadecimal = text[:2].lower() == "0x"
+    digits = text[2:] if hexadecimal else text
+    allowed = "0123456789abcdefABCDEF" if hexadecimal else "0123456789"
+    if not digits or any(digit not in allowed for digit in digits):
+        raise argparse.ArgumentTypeError(f"not a decimal or 0x hex number: {text!r}")
+    value = int(digits, 16 if hexadecimal else 10)
+    if value > WORD_MAX:
+        raise argparse.ArgumentTypeError(f"bounds are 0 to 0x{WORD_MAX:X}: {text!r}")
+    return value
+
+
 def _seconds(text):
     try:
         value = float(text)
@@ -873,9 +974,26 @@ def _parser():
 
     commands.add_parser("info", help="identity, links and batch status")
     commands.add_parser("status", help="batch status")
-    command = commands.add_parser("map", help="write and check the next bin map")
+    command = commands.add_parser("map", help="write and check the next bin map, taken at the next SWAP")
     command.add_argument("--shift", type=_word, required=True)
     command.add_argument("--mask", type=_word, required=True)
+    command = commands.add_parser(
+        "filter", help="next range filter, taken at the next SWAP",
+        description="The next range filter, which like the bin map takes effect at the next SWAP. "
+                    "The batch that SWAP starts bins only the keys that pass it, and a batch already "
+                    "running keeps its own filter. Needs core release 1.1.")
+    actions = command.add_subparsers(dest="action", metavar="ACTION")
+    actions.required = True
+    action = actions.add_parser("set", help="write and check the next filter",
+                                description="Writes the filter that the next SWAP gives the batch it starts. "
+                                            "off bins every key, inside only keys with LOW <= key <= HIGH, "
+                                            "outside only keys below LOW or above HIGH. Bounds are "
+                                            "unsigned 32-bit, decimal or 0x hex.")
+    action.add_argument("mode", choices=FILTER_MODES)
+    action.add_argument("--low", type=_bound, help="inclusive low bound (0 for off if left out)")
+    action.add_argument("--high", type=_bound, help=f"inclusive high bound (0x{WORD_MAX:X} for off if left out)")
+    actions.add_parser("show", help="read the next filter")
+    actions.add_parser("clear", help="set the next filter off, with the reset bounds")
     command = commands.add_parser("swap", help="retire the active batch")
     command.add_argument("--batch", type=_batch)
     command.add_argument("--wait", action="store_true", help="wait until it is sealed")
@@ -916,7 +1034,8 @@ def _show(args, fields, lines):
 
 
 def _link_text(link):
-    return f"up={int(link['up'])} lost={int(link['lost'])} pause={int(link['pause'])} retrains={link['retrains']}"
+    return (f"up={int(link['up'])} lost={int(link['lost'])} pause={int(link['pause'])} "
+            f"clock_ok={int(link['clock_ok'])} retrains={link['retrains']}")
 
 
 def _run(device, args):
@@ -929,7 +1048,8 @@ def _run(device, args):
         if info["variant"] == GOLDEN:
             lines.append("batch status: not available, the golden image has no core registers")
         else:
-            lines += [f"retired_state: {info['retired_state']}", f"active_batch: {info['active_batch']}"]
+            lines += [f"core_release: {info['core_release']}", f"retired_state: {info['retired_state']}",
+                      f"active_batch: {info['active_batch']}"]
         _show(args, info, lines)
 
     elif args.command == "status":
@@ -940,6 +1060,23 @@ def _run(device, args):
     elif args.command == "map":
         device.set_map(args.shift, args.mask)
         print(f"next bin map: shift {args.shift} mask 0x{args.mask:x}")
+
+    elif args.command == "filter" and args.action == "show":
+        fields = device.next_filter()
+        _show(args, fields, [f"filter_mode: {fields['filter_mode_name']}", f"filter_low: {fields['filter_low']}",
+                             f"filter_high: {fields['filter_high']}"])
+
+    elif args.command == "filter":
+        if args.action == "clear":
+            fields = device.clear_filter()
+        else:
+            low = 0 if args.low is None else args.low
+            high = WORD_MAX if args.high is None else args.high
+            fields = device.set_filter(args.mode, low, high)
+        print(f"next filter: {describe_filter(fields)}, taken at the next SWAP")
+        if fields["filter_mode"] and fields["filter_low"] > fields["filter_high"]:
+            passing = "no key" if fields["filter_mode_name"] == "inside" else "every key"
+            print(f"note: low is above high, so {fields['filter_mode_name']} passes {passing}")
 
     elif args.command == "swap":
         batch = device.swap(args.batch, args.wait)
@@ -973,7 +1110,11 @@ def _run(device, args):
 
     elif args.command == "record":
         fields = device.record()
-        _show(args, fields, [f"{name}: {fields[name]}" for name in record.FIELD_NAMES])
+        shown = dict(fields, filter_mode=fields["filter_mode_name"])
+        names = list(record.FIELD_NAMES)
+        after = names.index("removed_b") + 1
+        names[after:after] = ["removed_saturated_a", "removed_saturated_b"]
+        _show(args, fields, [f"{name}: {shown[name]}" for name in names])
 
     elif args.command == "update":
         summary = device.update(args.image_bytes, reboot=not args.no_reboot, wait=not args.no_wait)
@@ -1028,6 +1169,10 @@ def main(argv=None):
         if len(args.image_bytes) != FLASH_BYTES and not args.raw:
             return fail(1, f"{args.image} is not a whole flash image of {FLASH_BYTES} bytes "
                            "(make flash writes one); give --raw for a variant image written by ecpmulti")
+
+    if args.command == "filter" and args.action == "set" and args.mode != "off" \
+            and (args.low is None or args.high is None):
+        return fail(2, f"filter set {args.mode} needs --low and --high")
 
     try:
         device = Device(args.device, args.port, args.timeout, args.retries, args.local_port,

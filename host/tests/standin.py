@@ -12,7 +12,8 @@ from collections import namedtuple
 from dataclasses import dataclass, field
 
 from gisors_model import packets, record, registers
-from gisors_model.batch import BAD_ADDRESS, NOT_READY, OK, OPCODES, REFUSED, BatchControl
+from gisors_model.batch import (BAD_ADDRESS, FILTER_LOW, NOT_READY, OK, OPCODES, REFUSED, RELEASE,
+                                RESERVED_LAST, BatchControl)
 from gisors_model.bins import SUM, Table, bin_count, variant_code
 
 FLASH_SIZE = 1 << 24
@@ -60,8 +61,11 @@ REPLAY_ENTRIES = 4
 FlashCommand = namedtuple("FlashCommand", "opcode address length status image")
 
 
-def link_word(up=True, lost=False, pause=False, retrains=0):
-    return int(bool(up)) | int(bool(lost)) << 1 | int(bool(pause)) << 2 | (retrains & 0xFF) << 8
+def link_word(up=True, lost=False, pause=False, retrains=0, clock_ok=None):
+    """Link status word. A link that is up has seen its clock, so clock_ok follows up unless given."""
+    clock_ok = up if clock_ok is None else clock_ok
+    return (int(bool(up)) | int(bool(lost)) << 1 | int(bool(pause)) << 2 | int(bool(clock_ok)) << 3
+            | (retrains & 0xFF) << 8)
 
 
 def command_matcher(name):
@@ -83,6 +87,7 @@ class Fault:
     times: int = 1
     delay: float = None
     release: str = "next"
+    status: int = REFUSED
     seen: int = 0
 
     def matches(self, op, addr, data):
@@ -118,8 +123,11 @@ class StandIn:
     def __init__(self, variant="COUNT", image="variant", seed=1, seal_time=0.03, read_time=0.03,
                  clear_time=0.03, busy_time=0.002, read_busy_time=0.0, reboot_delay=0.0013,
                  reboot_time=0.1, version=0x00010000, link_a=None, link_b=None,
-                 clock_a=18750, clock_b=18744):
+                 clock_a=18750, clock_b=18744, release="1.1"):
+        if release not in ("1.0", "1.1"):
+            raise ValueError(f"unknown core release {release!r}")
         self.variant = variant_code(variant)
+        self.release = release
         self.random = random.Random(seed)
         self.seal_time = seal_time
         self.read_time = read_time
@@ -178,7 +186,9 @@ class StandIn:
         self.replay = []
         self.control = BatchControl(self.variant)
         self.tables = {self.control.active.uid: Table(self.variant)}
+        self.removed = {}
         self.extra_record = {}
+        self.raw_record = None
         self.flash_length = 0
         self.flash_refused = False
         self.flash_busy_until = 0.0
@@ -209,10 +219,30 @@ class StandIn:
                 count, total = value if isinstance(value, tuple) else (value, 0)
                 table.add(bin_number, count, total)
 
+    def send_keys(self, link, keys):
+        """Bins keys (COUNT) or (key, value) records (SUM) of one link into the
+        active batch through its filter and map, and counts what the filter removes."""
+        with self._lock:
+            active = self.control.active
+            payload = [word for item in keys for word in (item if isinstance(item, tuple) else (item,))]
+            removed = self.tables[active.uid].add_payload(payload, active.shift, active.mask, active.filter)
+            self.add_removed(link, removed)
+
+    def add_removed(self, link, count):
+        """Adds to the active batch's removed count of one link, as if the filter had removed count keys."""
+        with self._lock:
+            totals = self.removed.setdefault(self.control.active.uid, {"a": 0, "b": 0})
+            totals[link] += count
+
     def set_record(self, **fields):
         """Record fields that the active batch will report once retired."""
         with self._lock:
             self.extra_record.setdefault(self.control.active.uid, {}).update(fields)
+
+    def set_record_words(self, words):
+        """Record words read back exactly as given, whatever batch is retired."""
+        with self._lock:
+            self.raw_record = list(words)
 
     def seal(self, values=None):
         """Loads values into the active batch, swaps it and seals it at once."""
@@ -263,6 +293,12 @@ class StandIn:
     def not_ready(self, addr, **match):
         """Answers status 3 without executing, as while a core recovery runs."""
         return self._fault("not_ready", addr, **match)
+
+    def refuse(self, addr, status=REFUSED, **match):
+        """Answers status 1, or the status given, without executing."""
+        fault = self._fault("refuse", addr, **match)
+        fault.status = status
+        return fault
 
     def core_not_ready(self, seconds):
         with self._lock:
@@ -388,6 +424,8 @@ class StandIn:
         else:
             if "not_ready" in actions:
                 status, value, save = NOT_READY, 0, False
+            elif "refuse" in actions:
+                status, value, save = actions["refuse"].status, 0, op == packets.OP_WRITE
             else:
                 status, value, save = self._execute(op, addr, data, source)
             if status == NOT_READY:
@@ -442,6 +480,11 @@ class StandIn:
             return BAD_ADDRESS, 0
         if time.monotonic() < self.not_ready_until:
             return NOT_READY, 0
+
+        # Release 1.0 has no release word, and 0x040 to 0x047 are reserved words that read 0
+        if self.release == "1.0" and (offset == RELEASE or FILTER_LOW <= offset <= RESERVED_LAST):
+            return (BAD_ADDRESS, 0) if write or offset == RELEASE else (OK, 0)
+
         control = self.control
         if not write:
             status, value = control.read(offset)
@@ -469,12 +512,20 @@ class StandIn:
         self.control.finish()
 
     def record_words(self):
+        if self.raw_record is not None:
+            return list(self.raw_record)
         retired = self.control.retired
         if retired is None:
             return [0] * record.WORDS
         table = self.tables[retired.uid]
         fields = {"batch": retired.number, "shift": retired.shift, "mask": retired.mask,
                   "count_saturated": table.count_saturated(), "sum_saturated": table.sum_saturated()}
+        if self.release == "1.1":
+            fields.update(record.filter_fields(retired.filter))
+            for link, total in self.removed.get(retired.uid, {"a": 0, "b": 0}).items():
+                value, saturated = record.saturating_counter(total, record.REMOVED_WIDTH)
+                fields[f"removed_{link}"] = value
+                fields[f"saturated_{link}"] = int(saturated) << record.REMOVED_BIT
         fields.update({name: 1 for name in retired.flags})
         fields.update(self.extra_record.get(retired.uid, {}))
         return record.encode(fields)

@@ -12,6 +12,7 @@ from gisors_model.batch import State
 from standin import CORE, link_word
 
 READ = packets.OP_READ
+FILTER_MODES = ["off", "inside", "outside"]
 CASES = ROOT / "tests" / "cases" / "host"
 
 
@@ -26,8 +27,8 @@ def test_info_on_variant_image(make_standin, connect):
     info = connect(standin).info()
     assert info["id"] == 0x47485354 and info["version"] == 0x00010000
     assert (info["variant"], info["variant_name"], info["boot_id"]) == (0, "COUNT", 0)
-    assert link_flags(info["link_a"]) == {"up": 1, "lost": 0, "pause": 0, "retrains": 0}
-    assert link_flags(info["link_b"]) == {"up": 0, "lost": 1, "pause": 1, "retrains": 3}
+    assert link_flags(info["link_a"]) == {"up": 1, "lost": 0, "pause": 0, "clock_ok": 1, "retrains": 0}
+    assert link_flags(info["link_b"]) == {"up": 0, "lost": 1, "pause": 1, "clock_ok": 0, "retrains": 3}
     assert (info["clock_a"], info["clock_b"]) == (18750, 0)
     assert (info["retired_state"], info["active_batch"]) == ("clean", 1)
 
@@ -263,9 +264,9 @@ def test_record_command(standin, cli):
     assert code == 0, err
     printed = {}
     for line in out.splitlines():
-        name, _, value = line.partition(":")
-        if value.strip():
-            printed[name.strip()] = int(value.strip(), 0)
+        name, _, value = (part.strip() for part in line.partition(":"))
+        if value:
+            printed[name] = FILTER_MODES.index(value) if name == "filter_mode" else int(value, 0)
     assert {name: printed.get(name) for name in expected} == expected
 
     code, out, err = cli(standin, "record", json=True)

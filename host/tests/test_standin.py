@@ -42,6 +42,7 @@ def test_shell_identity_and_access_rules(make_standin):
     assert client.read(0x002) == (OK, 1)
     assert client.read(0x003) == (OK, 0)
     assert client.read(0x005) == (OK, 0x0302)
+    assert client.read(0x004) == (OK, 0x0009)
     assert client.read(0x008) == (OK, 0)
     assert client.write(0x000, 5) == (REFUSED, 0)
     assert client.read(0x00A) == (BAD_ADDRESS, 0)
@@ -62,6 +63,55 @@ def test_golden_core_window_answers_bad_address(make_standin):
     assert client.read(CORE + 1) == (BAD_ADDRESS, 0)
     assert client.write(CORE, command_word("SWAP", 1)) == (BAD_ADDRESS, 0)
     client.close()
+
+
+def test_release_word_and_filter_registers(standin, client):
+    assert client.read(CORE + 6) == (OK, 0x0101)
+    assert client.write(CORE + 6, 0) == (BAD_ADDRESS, 0)
+    assert [client.read(CORE + 0x40 + offset) for offset in range(3)] == [(OK, 0), (OK, 0xFFFFFFFF), (OK, 0)]
+    assert client.write(CORE + 0x40, 0x10) == (OK, 0)
+    assert client.write(CORE + 0x41, 0x20) == (OK, 0)
+    assert client.write(CORE + 0x42, 2) == (OK, 0)
+    assert client.write(CORE + 0x42, 3) == (REFUSED, 0)
+    assert [client.read(CORE + 0x40 + offset) for offset in range(3)] == [(OK, 0x10), (OK, 0x20), (OK, 2)]
+    for addr in range(CORE + 0x43, CORE + 0x48):
+        assert client.read(addr) == (OK, 0)
+        assert client.write(addr, 1) == (BAD_ADDRESS, 0)
+
+
+def test_release_1_0_has_no_filter(make_standin):
+    standin = make_standin(release="1.0")
+    client = Client(standin)
+    assert client.read(CORE + 6) == (BAD_ADDRESS, 0)
+    for addr in range(CORE + 0x40, CORE + 0x48):
+        assert client.read(addr) == (OK, 0)
+        assert client.write(addr, 1) == (BAD_ADDRESS, 0)
+    standin.send_keys("a", [1, 2, 3])
+    standin.seal()
+    assert [client.read(CORE + addr)[1] for addr in range(0x028, 0x030)] == [0] * 8
+    assert standin.expected(1, 3) == [(1, 0)] * 3
+    client.close()
+
+
+def test_filter_copied_at_swap_and_recorded(standin, client):
+    client.write(CORE + 0x40, 10)
+    client.write(CORE + 0x41, 19)
+    client.write(CORE + 0x42, 1)
+    standin.send_keys("a", [5, 15])
+    assert client.write(CORE, command_word("SWAP", 1)) == (OK, 0)
+    wait_state(client, State.SEALED)
+    assert [client.read(CORE + addr)[1] for addr in range(0x028, 0x02B)] == [0, 0xFFFFFFFF, 0]
+    assert standin.expected(5, 11) == [(1, 0)] + [(0, 0)] * 9 + [(1, 0)]
+
+    standin.send_keys("a", [5, 10, 19, 20])
+    standin.send_keys("b", [9, 10])
+    assert client.write(CORE, command_word("CLEAR", 1)) == (OK, 0)
+    wait_state(client, State.CLEAN)
+    assert client.write(CORE, command_word("SWAP", 2)) == (OK, 0)
+    wait_state(client, State.SEALED)
+    words = [client.read(CORE + addr)[1] for addr in range(0x028, 0x030)]
+    assert words == [10, 19, 1, 0, 2, 0, 1, 0]
+    assert standin.expected(5, 16) == [(0, 0)] * 5 + [(2, 0)] + [(0, 0)] * 8 + [(1, 0), (0, 0)]
 
 
 # Replay rule
