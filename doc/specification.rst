@@ -256,10 +256,13 @@ or at once if it is between frames. It closes its open window, takes the map
 the command carries and sends the marker of the old epoch down the path. A
 RELOAD sets the epoch, tag, map and filter without a marker, and a REMARK
 sends the marker of a sealing batch again. A SWAP or REMARK sends its marker in
-the cycle it acts and loads the map, filter, tags and acknowledgement one cycle
-later, so that the assembler's ready does not reach those registers. No beat is
-taken and no other command acts in that cycle. A RELOAD loads in the cycle it
-acts, and no beat is taken in that cycle either. No beat is taken while a
+the cycle it acts and loads the map, filter and tags one cycle later, so that
+the assembler's ready does not reach those registers. No beat is taken and no
+other command acts in that cycle. A REMARK acknowledges in that cycle too. A
+SWAP hands its record over and acknowledges one cycle later still, so that the
+removals of the frame's last beat are in the record (see `Range filter`_).
+Beats are taken again in that cycle, but no other command acts. A RELOAD loads
+in the cycle it acts, and no beat is taken in that cycle either. No beat is taken while a
 RELOAD or REMARK waits to act, or while a SWAP waits between frames.
 
 A command that arrives while another waits replaces it, with one exception. A
@@ -325,10 +328,11 @@ extract as an invalid element (bit ``ELEMENT-1`` set), which the sorter carries
 and the collapse ignores, so a beat with zero, one or two passing keys moves
 down the path like any other and the window rate does not change. An
 all-invalid window gives no pair and returns its credit like any other window.
-The removed count is added one cycle after the take from the registered pass
-bits. A SWAP acts at the earliest in the cycle after its frame's last take and
-hands the record over a cycle later, so the last beat's removals are always in
-it. The filter registers and the removed count load from registered enables,
+The pass bits of a taken beat are summed in the next cycle and added to the
+removed count in the cycle after, so that neither the compares nor the adder
+meet a long route in the same cycle. A SWAP acts at the earliest in the cycle
+after its frame's last take and hands the record over two cycles after it
+acts, so the last beat's removals are always in it. The filter registers and the removed count load from registered enables,
 as the map does, and the take decision never waits on a compare.
 
 Keys of dropped frames never reach key extract, so the filter neither judges
@@ -1455,7 +1459,9 @@ named against the rule that removed it.
 
 After a ctrl reset the controller runs the same recovery in turn: RELOAD,
 REMARK, a LOAD (which has no effect if the banks are already loaded) and then a
-CLEAR of the retired table. The active batch is renumbered 1 and keeps its
+CLEAR of the retired table. The readout holds that CLEAR until no bank can still
+write the retired table, because a SWAP accepted just before the reset may
+still be sealing it. The active batch is renumbered 1 and keeps its
 contents. Note that a ctrl reset restarts the batch numbers, so the controller
 cannot tell a command sent before the reset from a new one. A command
 delivered after the reset is judged against the new numbers:

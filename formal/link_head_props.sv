@@ -19,6 +19,7 @@ module link_head_props
   input logic              cmd_epoch,
   input logic [4:0]        cmd_shift,
   input logic [14:0]       cmd_mask,
+  input filter_t           cmd_filter,
   input logic [15:0]       cmd_batch,
   input logic [BANKS-1:0]  head_take
 );
@@ -48,7 +49,7 @@ module link_head_props
   link_path #(.VARIANT(VARIANT)) dut (
     .clk, .rst,
     .link_valid, .link_data, .link_credit, .link_lost,
-    .cmd_valid, .cmd_kind, .cmd_epoch, .cmd_shift, .cmd_mask, .cmd_batch,
+    .cmd_valid, .cmd_kind, .cmd_epoch, .cmd_shift, .cmd_mask, .cmd_filter, .cmd_batch,
     .ack_valid, .ack_batch, .record, .overflow,
     .head_owed, .head_meta, .marker_tag, .head_pairs, .head_take
   );

@@ -21,6 +21,7 @@ module bank_port
   output logic [(VARIANT == VARIANT_SUM ? 108 : 36)-1:0] ret_rd_data,
   output logic                           ret_rd_valid,
   output logic                           init_busy,
+  output logic [1:0]                     live_tables,
 
   // to the bank
   output logic                           bank_rst,
@@ -34,7 +35,8 @@ module bank_port
   output logic                           bank_load_recover,
   input  logic [(VARIANT == VARIANT_SUM ? 108 : 36)-1:0] bank_rd_data,
   input  logic                           bank_rd_valid,
-  input  logic                           bank_init_busy
+  input  logic                           bank_init_busy,
+  input  logic [1:0]                     bank_live_tables
 );
 
   // The bank and this port run from a copy of the bin reset that is set with
@@ -77,9 +79,11 @@ module bank_port
     if (bank_rst) begin
       ret_rd_valid <= 1'b0;
       init_busy    <= 1'b1;
+      live_tables  <= '0;
     end else begin
       ret_rd_valid <= bank_rd_valid;
       init_busy    <= bank_init_busy;
+      live_tables  <= bank_live_tables;
     end
 
   always_ff @(posedge clk_bin)

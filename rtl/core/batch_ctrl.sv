@@ -18,6 +18,7 @@ module batch_ctrl
   output logic [1:0]  cmd_status,
   input  logic [4:0]  next_shift,
   input  logic [14:0] next_mask,
+  input  filter_t     next_filter,
   input  logic [15:0] read_first,
   input  logic [15:0] read_count,
 
@@ -38,6 +39,7 @@ module batch_ctrl
   output logic        extract_epoch,
   output logic [4:0]  extract_shift,
   output logic [14:0] extract_mask,
+  output filter_t     extract_filter,
   output logic [15:0] extract_batch,
   input  logic        extract_ready,
   input  logic [1:0]  ack_valid,
@@ -93,13 +95,14 @@ module batch_ctrl
   } batch_flags_t;
 
   // Kept through a ctrl reset, because the extracts and banks go on using the
-  // active epoch, its map and its marker tag. They start from their
+  // active epoch, its map and filter and its marker tag. They start from their
   // configuration values, which the sort and bin recoveries after power-up load.
   /* verilator lint_off PROCASSINIT */
   logic               epoch         = 1'b1;
   logic [14:0]        active_tag    = 15'd1;
   logic [4:0]         active_shift  = '0;
   logic [14:0]        active_mask   = FULL_MASK;
+  filter_t            active_filter = FILTER_RESET;
   batch_flags_t       active_flags  = '0;
   logic [1:0][31:0]   active_pause  = '0;
   logic [1:0]         active_pause_saturated = '0;
@@ -115,6 +118,13 @@ module batch_ctrl
   logic [15:0]  retired_number;
   logic         retired_valid;
   logic         seal_lost;
+
+  // Set from a ctrl reset until the recovery's clear is done. The retired
+  // epoch may then still be sealing, because a SWAP accepted just before the
+  // reset acts at its frame boundary, and the readout holds the clear until
+  // that epoch's markers have passed every bank. A sort reset meanwhile loses
+  // the markers on their way, so it sends REMARK again.
+  logic         seal_unknown;
 
   // extract command channel
   logic         reload_pending, remark_pending, swap_pending;
@@ -135,6 +145,7 @@ module batch_ctrl
   // record of the retired batch
   logic [4:0]         retired_shift;
   logic [14:0]        retired_mask;
+  filter_t            retired_filter;
   batch_flags_t       retired_flags;
   logic               retired_table_lost;
   link_record_t [1:0] retired_link;
@@ -204,11 +215,12 @@ module batch_ctrl
     end
   end
 
-  assign extract_shift = active_shift;
-  assign extract_mask  = active_mask;
-  assign extract_valid = !extract_busy && !sort_in_reset
-                         && (reload_pending || remark_pending || swap_pending);
-  assign extract_issue = extract_valid && extract_ready;
+  assign extract_shift  = active_shift;
+  assign extract_mask   = active_mask;
+  assign extract_filter = active_filter;
+  assign extract_valid  = !extract_busy && !sort_in_reset
+                          && (reload_pending || remark_pending || swap_pending);
+  assign extract_issue  = extract_valid && extract_ready;
 
   // acknowledgements carry the tag the command was issued with
   logic [1:0] ack_match;
@@ -282,6 +294,7 @@ module batch_ctrl
       retired_number     <= 16'd0;
       retired_valid      <= 1'b0;
       seal_lost          <= 1'b0;
+      seal_unknown       <= 1'b1;
       reload_pending     <= 1'b1;
       remark_pending     <= 1'b1;
       swap_pending       <= 1'b0;
@@ -304,6 +317,7 @@ module batch_ctrl
       bank_sealed        <= '0;
       retired_shift      <= '0;
       retired_mask       <= '0;
+      retired_filter     <= '0;
       retired_flags      <= '0;
       retired_table_lost <= 1'b0;
       retired_link       <= '0;
@@ -358,6 +372,7 @@ module batch_ctrl
 
       if (done_match) begin
         bin_busy <= 1'b0;
+        if (done_kind == BIN_CLEAR) seal_unknown <= 1'b0;
         case (done_kind)
           BIN_READ:       if (state == READING) state <= SEALED;
           BIN_READ_CLEAR: if (state == READ_CLEARING) begin
@@ -396,6 +411,7 @@ module batch_ctrl
         retired_valid  <= 1'b1;
         retired_shift  <= active_shift;
         retired_mask   <= active_mask;
+        retired_filter <= active_filter;
         retired_flags  <= active_flags | {link_lost, 3'b000};
         retired_table_lost      <= 1'b0;
         retired_link            <= '0;
@@ -421,6 +437,7 @@ module batch_ctrl
         extract_acked  <= '0;
         reload_pending <= 1'b1;
         reloading      <= 1'b1;
+        if (seal_unknown) remark_pending <= 1'b1;
         if (state == SEALING) begin
           swap_pending   <= 1'b0;
           remark_pending <= 1'b1;
@@ -441,6 +458,7 @@ module batch_ctrl
       end
 
       if (bin_edge) begin
+        seal_unknown <= 1'b0;
         if (retired_valid && state != CLEAN) retired_table_lost <= 1'b1;
         if (state == SEALING) begin
           seal_lost   <= 1'b1;
@@ -480,13 +498,14 @@ module batch_ctrl
         end
 
       if (accept_swap) begin
-        epoch        <= ~epoch;
-        active_tag   <= active_tag + 15'd1;
-        active_shift <= next_shift;
-        active_mask  <= next_mask & FULL_MASK;
-        active_flags <= '0;
+        epoch         <= ~epoch;
+        active_tag    <= active_tag + 15'd1;
+        active_shift  <= next_shift;
+        active_mask   <= next_mask & FULL_MASK;
+        active_filter <= next_filter;
+        active_flags  <= '0;
         active_flags.link_lost <= link_lost;
-        active_pause <= '0;
+        active_pause  <= '0;
         active_pause_saturated <= '0;
       end
     end
@@ -515,14 +534,15 @@ module batch_ctrl
 
   logic [1:0] incomplete;
   logic [7:0] flag_byte;
-  logic [1:0][5:0] link_saturated;
+  logic [1:0][6:0] link_saturated;
 
   for (genvar link = 0; link < 2; link++) begin : g_link_flags
     assign incomplete[link] = retired_link[link].incomplete || retired_link[link].seq_gap
                               || retired_link[link].frames_dropped != '0 || retired_link[link].crc_errors != '0
                               || retired_link[link].retrains != '0 || retired_flags.link_lost[link]
                               || retired_flags.sort_reset || retired_flags.bin_reset;
-    assign link_saturated[link] = {retired_pause_saturated[link], retired_link[link].field_saturated};
+    assign link_saturated[link] = {retired_link[link].field_saturated[5], retired_pause_saturated[link],
+                                   retired_link[link].field_saturated[4:0]};
   end
 
   assign flag_byte = {retired_table_lost, retired_flags.ctrl_reset, retired_flags.bin_reset,
@@ -540,11 +560,22 @@ module batch_ctrl
             3'd3:    record_word = {24'd0, flag_byte};
             3'd4:    record_word = {16'd0, VARIANT == VARIANT_SUM ? retired_sum_saturated : 8'd0,
                                     retired_count_saturated};
-            3'd5:    record_word = {18'd0, link_saturated[1], 2'd0, link_saturated[0]};
+            3'd5:    record_word = {17'd0, link_saturated[1], 1'b0, link_saturated[0]};
             default: record_word = '0;
           endcase
         3'd1:    record_word = link_word(retired_link[0], retired_pause[0], record_index[2:0]);
         3'd2:    record_word = link_word(retired_link[1], retired_pause[1], record_index[2:0]);
+        3'd3:
+          case (record_index[2:0])
+            3'd0:    record_word = retired_filter.low;
+            3'd1:    record_word = retired_filter.high;
+            3'd2:    record_word = {30'd0, retired_filter.mode};
+            3'd4:    record_word = retired_link[0].removed[31:0];
+            3'd5:    record_word = {28'd0, retired_link[0].removed[35:32]};
+            3'd6:    record_word = retired_link[1].removed[31:0];
+            3'd7:    record_word = {28'd0, retired_link[1].removed[35:32]};
+            default: record_word = '0;
+          endcase
         default: record_word = '0;
       endcase
   end

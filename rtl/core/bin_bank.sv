@@ -40,6 +40,7 @@ module bin_bank
   output logic [1:0]                          sat_count,
   output logic [1:0]                          sat_sum,
   output logic                                init_busy,
+  output logic [1:0]                          live_tables,
 
   input  logic                                load_valid,
   input  logic                                load_epoch,
@@ -349,6 +350,13 @@ module bin_bank
 
   assign seal_now     = sealing && seen == 2'b11 && drained && seal_ready;
   assign sealed_valid = seal_now;
+
+  // Tables that pairs on their way can still write: the active epoch's, and
+  // the sealing epoch's until its seal, unless a recovery drops its pairs.
+  // The readout holds a clear of a live table.
+  for (genvar t = 0; t < 2; t++) begin : g_live
+    assign live_tables[t] = loaded && (active_epoch == 1'(t) || (sealing && !recovering && sealed_epoch == 1'(t)));
+  end
 
   always_ff @(posedge clk_bin or posedge rst_bin)
     if (rst_bin) begin

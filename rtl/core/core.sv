@@ -83,6 +83,7 @@ module core
   logic                             cmd_epoch;
   logic [4:0]                       cmd_shift;
   logic [14:0]                      cmd_mask;
+  filter_t                          cmd_filter;
   logic [15:0]                      cmd_batch;
   logic [1:0]                       ack_valid_sort;
   logic [1:0][15:0]                 ack_batch_sort;
@@ -97,7 +98,7 @@ module core
     .clk_sort, .rst_sort, .clk_bin, .rst_bin,
     .link_a_valid, .link_a_data, .link_a_credit, .link_a_lost,
     .link_b_valid, .link_b_data, .link_b_credit, .link_b_lost,
-    .cmd_valid, .cmd_kind, .cmd_epoch, .cmd_shift, .cmd_mask, .cmd_batch,
+    .cmd_valid, .cmd_kind, .cmd_epoch, .cmd_shift, .cmd_mask, .cmd_filter, .cmd_batch,
     .ack_a_valid(ack_valid_sort[0]), .ack_a_batch(ack_batch_sort[0]), .record_a,
     .ack_b_valid(ack_valid_sort[1]), .ack_b_batch(ack_batch_sort[1]), .record_b,
     .link_overflow,
@@ -106,20 +107,21 @@ module core
 
   // extract commands, ctrl to sort. The sort domain takes one command for
   // both links, so one handshake carries it and each link acknowledges alone.
-  localparam int EXTRACT_BITS = 2 + 1 + 5 + 15 + 16;
+  localparam int EXTRACT_BITS = 2 + 1 + 5 + 15 + $bits(filter_t) + 16;
 
   logic        extract_valid, extract_ready, extract_epoch;
   logic [1:0]  extract_kind;
   logic [4:0]  extract_shift;
   logic [14:0] extract_mask;
+  filter_t     extract_filter;
   logic [15:0] extract_batch;
 
   cdc_handshake #(.WIDTH(EXTRACT_BITS)) u_extract_cmd (
     .src_clk(clk_ctrl), .src_rst(rst_ctrl), .src_valid(extract_valid),
-    .src_data({extract_kind, extract_epoch, extract_shift, extract_mask, extract_batch}),
+    .src_data({extract_kind, extract_epoch, extract_shift, extract_mask, extract_filter, extract_batch}),
     .src_ready(extract_ready),
     .dst_clk(clk_sort), .dst_rst(rst_sort), .dst_valid(cmd_valid),
-    .dst_data({cmd_kind, cmd_epoch, cmd_shift, cmd_mask, cmd_batch})
+    .dst_data({cmd_kind, cmd_epoch, cmd_shift, cmd_mask, cmd_filter, cmd_batch})
   );
 
   // acknowledgements with the finished epoch's record, sort to ctrl
@@ -150,6 +152,7 @@ module core
   logic [ADDR_BITS-1:0]            ret_rd_addr, ret_clr_addr;
   logic [BANKS-1:0][WORD_BITS-1:0] ret_rd_data;
   logic [BANKS-1:0]                sealed_valid, sealed_epoch, seal_ready, init_busy;
+  logic [BANKS-1:0][1:0]           live_tables;
   logic [BANKS-1:0][14:0]          sealed_batch;
   logic [BANKS-1:0][1:0]           sat_count, sat_sum;
   logic                            load_valid, load_epoch, load_recover;
@@ -185,6 +188,7 @@ module core
     logic                 port_load_valid, port_load_epoch, port_load_recover;
     logic [ADDR_BITS-1:0] port_rd_addr, port_clr_addr;
     logic                 port_rd_valid, port_init_busy;
+    logic [1:0]           port_live_tables;
     logic [WORD_BITS-1:0] port_rd_data;
 
     bank_port #(.VARIANT(VARIANT)) u_port (
@@ -193,11 +197,13 @@ module core
       .ret_clr_en(send_clr_en[bank]), .ret_clr_addr(send_clr_addr),
       .load_valid(send_load_valid), .load_epoch(send_load_epoch), .load_recover(send_load_recover),
       .ret_rd_data(ret_rd_data[bank]), .ret_rd_valid(ret_rd_valid[bank]), .init_busy(init_busy[bank]),
+      .live_tables(live_tables[bank]),
       .bank_rst(bank_rst[bank]), .bank_table(port_table), .bank_rd_en(port_rd_en), .bank_rd_addr(port_rd_addr),
       .bank_clr_en(port_clr_en), .bank_clr_addr(port_clr_addr),
       .bank_load_valid(port_load_valid), .bank_load_epoch(port_load_epoch),
       .bank_load_recover(port_load_recover),
-      .bank_rd_data(port_rd_data), .bank_rd_valid(port_rd_valid), .bank_init_busy(port_init_busy)
+      .bank_rd_data(port_rd_data), .bank_rd_valid(port_rd_valid), .bank_init_busy(port_init_busy),
+      .bank_live_tables(port_live_tables)
     );
 
     bin_bank #(.VARIANT(VARIANT), .BANK(bank)) u_bank (
@@ -211,7 +217,7 @@ module core
       .sealed_valid(sealed_valid[bank]), .sealed_epoch(sealed_epoch[bank]),
       .sealed_batch(sealed_batch[bank]), .seal_ready(seal_ready[bank]),
       .sat_count(sat_count[bank]), .sat_sum(sat_sum[bank]),
-      .init_busy(port_init_busy),
+      .init_busy(port_init_busy), .live_tables(port_live_tables),
       .load_valid(port_load_valid), .load_epoch(port_load_epoch), .load_recover(port_load_recover)
     );
   end
@@ -287,7 +293,7 @@ module core
     .done_valid(done_valid_bin), .done_kind(done_kind_bin), .done_abandoned(done_abandoned_bin),
     .done_ready(done_ready_bin),
     .ret_table, .ret_rd_en, .ret_rd_addr, .ret_rd_data, .ret_rd_valid, .ret_clr_en, .ret_clr_addr,
-    .load_valid, .load_epoch, .load_recover, .init_busy,
+    .load_valid, .load_epoch, .load_recover, .init_busy, .live_tables,
     .fifo_wr_en, .fifo_wr_data, .fifo_wr_full, .fifo_wr_used
   );
 
@@ -338,6 +344,7 @@ module core
   logic [1:0]  reg_cmd_status;
   logic [4:0]  next_shift;
   logic [14:0] next_mask;
+  filter_t     next_filter;
   logic [15:0] read_first, read_count;
   logic [31:0] status_word, record_word;
   logic [5:0]  record_index;
@@ -351,7 +358,7 @@ module core
     .creg_done, .creg_done_tag, .creg_rdata, .creg_status, .creg_replay, .creg_dest,
     .cmd_valid(reg_cmd_valid), .cmd_opcode(reg_cmd_opcode), .cmd_batch(reg_cmd_batch),
     .cmd_status(reg_cmd_status),
-    .next_shift, .next_mask, .read_first, .read_count,
+    .next_shift, .next_mask, .read_first, .read_count, .next_filter,
     .status_word, .record_index, .record_word
   );
 
@@ -359,11 +366,11 @@ module core
     .clk(clk_ctrl), .rst(rst_ctrl),
     .cmd_valid(reg_cmd_valid), .cmd_opcode(reg_cmd_opcode), .cmd_batch(reg_cmd_batch),
     .cmd_status(reg_cmd_status),
-    .next_shift, .next_mask, .read_first, .read_count,
+    .next_shift, .next_mask, .next_filter, .read_first, .read_count,
     .status_word, .record_index, .record_word,
     .sort_in_reset(sort_rst_at_ctrl), .bin_in_reset(bin_rst_at_ctrl),
     .link_lost(lost_at_ctrl), .link_pause({link_b_pause, link_a_pause}),
-    .extract_valid, .extract_kind, .extract_epoch, .extract_shift, .extract_mask, .extract_batch,
+    .extract_valid, .extract_kind, .extract_epoch, .extract_shift, .extract_mask, .extract_filter, .extract_batch,
     .extract_ready, .ack_valid, .ack_batch, .ack_record,
     .seal_valid, .seal_batch, .seal_count_saturated, .seal_sum_saturated,
     .bin_valid, .bin_kind, .bin_epoch, .bin_recover, .bin_batch, .bin_first, .bin_count, .bin_ready,

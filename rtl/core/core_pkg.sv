@@ -8,6 +8,20 @@ package core_pkg;
   localparam logic [1:0] EXTRACT_RELOAD = 2'd2;
   localparam logic [1:0] EXTRACT_REMARK = 2'd3;
 
+  // range filter modes and the core release word
+  localparam logic [1:0]  FILTER_OFF     = 2'd0;
+  localparam logic [1:0]  FILTER_INSIDE  = 2'd1;
+  localparam logic [1:0]  FILTER_OUTSIDE = 2'd2;
+  localparam logic [15:0] CORE_RELEASE   = 16'h0101;
+
+  typedef struct packed {
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [1:0]  mode;
+  } filter_t;
+
+  localparam filter_t FILTER_RESET = '{low: 32'd0, high: 32'hFFFF_FFFF, mode: FILTER_OFF};
+
   // per-link, per-epoch record
   typedef struct packed {
     logic [15:0] first_seq;
@@ -17,10 +31,11 @@ package core_pkg;
     logic [15:0] crc_errors;
     logic [15:0] retrains;
     logic [15:0] overflow;
+    logic [35:0] removed;
     logic        incomplete;
     logic        seq_gap;
     logic        any_frame;
-    logic [4:0]  field_saturated;  // frames_accepted, frames_dropped, crc_errors, retrains, overflow
+    logic [5:0]  field_saturated;  // frames_accepted, frames_dropped, crc_errors, retrains, overflow, removed
   } link_record_t;
 
   localparam int LINK_RECORD_BITS = $bits(link_record_t);

@@ -1,6 +1,6 @@
 // Core register window behind the shell's register port
 module core_regs
-  import gisors_pkg::*;
+  import gisors_pkg::*, core_pkg::*;
 #(
   parameter int VARIANT = VARIANT_COUNT
 ) (
@@ -28,6 +28,7 @@ module core_regs
   output logic [14:0] next_mask,
   output logic [15:0] read_first,
   output logic [15:0] read_count,
+  output filter_t     next_filter,
   input  logic [31:0] status_word,
   output logic [5:0]  record_index,
   input  logic [31:0] record_word
@@ -43,19 +44,21 @@ module core_regs
   localparam logic [11:0] ADDR_NEXT_MASK    = 12'h003;
   localparam logic [11:0] ADDR_READ_FIRST   = 12'h004;
   localparam logic [11:0] ADDR_READ_COUNT   = 12'h005;
+  localparam logic [11:0] ADDR_RELEASE      = 12'h006;
   localparam logic [11:0] ADDR_RECORD_FIRST = 12'h010;
   localparam logic [11:0] ADDR_RECORD_LAST  = 12'h03F;
-  localparam logic [11:0] ADDR_FILTER_FIRST = 12'h040;
-  localparam logic [11:0] ADDR_FILTER_LAST  = 12'h047;
+  localparam logic [11:0] ADDR_FILTER_LOW   = 12'h040;
+  localparam logic [11:0] ADDR_FILTER_HIGH  = 12'h041;
+  localparam logic [11:0] ADDR_FILTER_MODE  = 12'h042;
+  localparam logic [11:0] ADDR_RESERVED     = 12'h043;
+  localparam logic [11:0] ADDR_RESERVED_END = 12'h047;
 
   // request stage
   logic        request;
   logic        request_write;
   logic [11:0] request_addr;
   logic [7:0]  request_tag;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [31:0] request_data;  // commands use bits 31:28 and 15:0
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [31:0] request_data;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -75,36 +78,45 @@ module core_regs
     end
 
   // decode
-  logic is_command, is_record, is_filter;
+  logic is_command, is_record, is_reserved, mode_ok;
 
   assign is_command   = request_addr == ADDR_COMMAND;
   assign is_record    = request_addr >= ADDR_RECORD_FIRST && request_addr <= ADDR_RECORD_LAST;
-  assign is_filter    = request_addr >= ADDR_FILTER_FIRST && request_addr <= ADDR_FILTER_LAST;
+  assign is_reserved  = request_addr >= ADDR_RESERVED && request_addr <= ADDR_RESERVED_END;
   assign record_index = 6'(request_addr - ADDR_RECORD_FIRST);
+  assign mode_ok      = request_data <= 32'(FILTER_OUTSIDE);
 
   assign cmd_valid  = request && request_write && is_command;
   assign cmd_opcode = request_data[31:28];
   assign cmd_batch  = request_data[15:0];
 
-  logic        result_ok;
+  logic        result_ok, result_refused;
   logic [31:0] result_data;
 
   always_comb begin
-    result_ok   = 1'b1;
-    result_data = '0;
-    if (request_write)
+    result_ok      = 1'b1;
+    result_refused = 1'b0;
+    result_data    = '0;
+    if (request_write) begin
       result_ok = request_addr == ADDR_NEXT_SHIFT || request_addr == ADDR_NEXT_MASK
-                  || request_addr == ADDR_READ_FIRST || request_addr == ADDR_READ_COUNT;
-    else if (is_record)
+                  || request_addr == ADDR_READ_FIRST || request_addr == ADDR_READ_COUNT
+                  || request_addr == ADDR_FILTER_LOW || request_addr == ADDR_FILTER_HIGH
+                  || request_addr == ADDR_FILTER_MODE;
+      result_refused = request_addr == ADDR_FILTER_MODE && !mode_ok;
+    end else if (is_record)
       result_data = record_word;
-    else if (!is_filter)
+    else if (!is_reserved)
       case (request_addr)
-        ADDR_STATUS:     result_data = status_word;
-        ADDR_NEXT_SHIFT: result_data = {27'd0, next_shift};
-        ADDR_NEXT_MASK:  result_data = {17'd0, next_mask};
-        ADDR_READ_FIRST: result_data = {16'd0, read_first};
-        ADDR_READ_COUNT: result_data = {16'd0, read_count};
-        default:         result_ok   = 1'b0;
+        ADDR_STATUS:      result_data = status_word;
+        ADDR_NEXT_SHIFT:  result_data = {27'd0, next_shift};
+        ADDR_NEXT_MASK:   result_data = {17'd0, next_mask};
+        ADDR_READ_FIRST:  result_data = {16'd0, read_first};
+        ADDR_READ_COUNT:  result_data = {16'd0, read_count};
+        ADDR_RELEASE:     result_data = {16'd0, CORE_RELEASE};
+        ADDR_FILTER_LOW:  result_data = next_filter.low;
+        ADDR_FILTER_HIGH: result_data = next_filter.high;
+        ADDR_FILTER_MODE: result_data = {30'd0, next_filter.mode};
+        default:          result_ok   = 1'b0;
       endcase
   end
 
@@ -118,6 +130,7 @@ module core_regs
       next_mask   <= FULL_MASK;
       read_first  <= '0;
       read_count  <= 16'(BINS);
+      next_filter <= FILTER_RESET;
       creg_done     <= 1'b0;
       creg_done_tag <= '0;
       creg_rdata    <= '0;
@@ -131,17 +144,21 @@ module core_regs
         creg_rdata    <= request_write ? 32'd0 : result_data;
         creg_replay   <= !(cmd_valid && read_command);
         creg_dest     <= cmd_valid && read_command && cmd_status == STATUS_OK;
-        if (cmd_valid)      creg_status   <= cmd_status;
-        else if (result_ok) creg_status   <= STATUS_OK;
-        else                creg_status   <= STATUS_BAD_ADDR;
+        if (cmd_valid)           creg_status <= cmd_status;
+        else if (result_refused) creg_status <= STATUS_REFUSED;
+        else if (result_ok)      creg_status <= STATUS_OK;
+        else                     creg_status <= STATUS_BAD_ADDR;
       end
 
       if (request && request_write)
         case (request_addr)
-          ADDR_NEXT_SHIFT: next_shift <= request_data[4:0];
-          ADDR_NEXT_MASK:  next_mask  <= request_data[14:0] & FULL_MASK;
-          ADDR_READ_FIRST: read_first <= request_data[15:0];
-          ADDR_READ_COUNT: read_count <= request_data[15:0];
+          ADDR_NEXT_SHIFT:  next_shift <= request_data[4:0];
+          ADDR_NEXT_MASK:   next_mask  <= request_data[14:0] & FULL_MASK;
+          ADDR_READ_FIRST:  read_first <= request_data[15:0];
+          ADDR_READ_COUNT:  read_count <= request_data[15:0];
+          ADDR_FILTER_LOW:  next_filter.low  <= request_data;
+          ADDR_FILTER_HIGH: next_filter.high <= request_data;
+          ADDR_FILTER_MODE: if (mode_ok) next_filter.mode <= request_data[1:0];
           default: ;
         endcase
     end

@@ -1,8 +1,10 @@
 // Turns one link's beats into bin-mapped elements and keeps the link's record
 // for the epoch in force. A SWAP waits for the end of the current frame (it
 // acts at once between frames), then emits an epoch marker for the old epoch,
-// hands the finished record over and loads the new epoch and bin map. After a
-// reset no beat is taken until a RELOAD has loaded the epoch and map.
+// hands the finished record over and loads the new epoch, bin map and range
+// filter. Keys that fail the filter leave as invalid elements and are counted
+// in the record. After a reset no beat is taken until a RELOAD has loaded the
+// epoch, map and filter.
 module key_extract
   import gisors_pkg::*, core_pkg::*;
 #(
@@ -24,6 +26,7 @@ module key_extract
   input  logic        cmd_epoch,
   input  logic [4:0]  cmd_shift,
   input  logic [14:0] cmd_mask,
+  input  filter_t     cmd_filter,
   input  logic [15:0] cmd_batch,
   output logic        ack_valid,
   output logic [15:0] ack_batch,
@@ -43,13 +46,14 @@ module key_extract
   localparam int ELEMENT     = 1 + BIN_BITS + value_bits(VARIANT);
   localparam int FRAME_BEATS = FRAME_WORDS / 2;
 
-  // bin map in force
+  // bin map and filter in force
   logic        loaded;
   logic        epoch;
   logic [4:0]  shift;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [14:0] mask;  // SUM uses the low 13 bits
   /* verilator lint_on UNUSEDSIGNAL */
+  filter_t     filter;
 
   // pending command
   logic        pending;
@@ -57,6 +61,7 @@ module key_extract
   logic        pending_epoch;
   logic [4:0]  pending_shift;
   logic [14:0] pending_mask;
+  filter_t     pending_filter;
   logic [15:0] pending_batch;
 
   // frame tracking
@@ -87,8 +92,8 @@ module key_extract
   logic                          skid_valid, skid_marker, skid_epoch, out_free;
   logic [LANES-1:0][ELEMENT-1:0] skid_elements, made_elements;
 
-  // actions this cycle, and the three that finish a cycle later
-  logic head_seen, swap_seen, remark_seen, settling, take_open;
+  // actions this cycle, and those that finish one or two cycles later
+  logic head_seen, swap_seen, hand_seen, remark_seen, settling, take_open;
   logic can_load, do_swap, do_remark, do_reload, take, take_head, take_payload;
 
   assign can_load     = !skid_valid;
@@ -99,8 +104,8 @@ module key_extract
   assign take_head    = take && in_kind == BEAT_HEAD;
   assign take_payload = take && in_kind != BEAT_HEAD;
 
-  // The take waits for a loaded map, for the cycle after a SWAP and for a
-  // pending command other than a SWAP inside a frame. That condition is
+  // The take waits for a loaded map, for the cycle after a SWAP or REMARK and
+  // for a pending command other than a SWAP inside a frame. That condition is
   // formed from the next state and kept in a register, so the take itself
   // is only the beat, the ready and this flag.
   logic       pending_after, in_frame_after, blocked_after;
@@ -114,7 +119,7 @@ module key_extract
 
   always_ff @(posedge clk or posedge rst)
     if (rst) take_open <= 1'b0;
-    else     take_open <= (loaded || do_reload) && !do_swap && !blocked_after;
+    else     take_open <= (loaded || do_reload) && !(do_swap || do_remark) && !blocked_after;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) held_valid <= '0;
@@ -130,8 +135,8 @@ module key_extract
       held_beat[1] <= {beat_kind, beat_first, beat_second};
   end
 
-  // bin map
-  function automatic logic [ELEMENT-1:0] element_of(logic [31:0] key, logic [31:0] value);
+  // bin map, with the element's top bit set for a removed key
+  function automatic logic [ELEMENT-1:0] element_of(logic removed, logic [31:0] key, logic [31:0] value);
     /* verilator lint_off UNUSEDSIGNAL */
     logic [31:0]         shifted;
     /* verilator lint_on UNUSEDSIGNAL */
@@ -139,9 +144,21 @@ module key_extract
     shifted = key >> shift;
     bin     = shifted[BIN_BITS-1:0] & mask[BIN_BITS-1:0];
     if (VARIANT == VARIANT_SUM)
-      return ELEMENT'({1'b0, bin[BANK_BITS-1:0], bin[BIN_BITS-1:BANK_BITS], value});
+      return ELEMENT'({removed, bin[BANK_BITS-1:0], bin[BIN_BITS-1:BANK_BITS], value});
     else
-      return ELEMENT'({1'b0, bin[BANK_BITS-1:0], bin[BIN_BITS-1:BANK_BITS]});
+      return ELEMENT'({removed, bin[BANK_BITS-1:0], bin[BIN_BITS-1:BANK_BITS]});
+  endfunction
+
+  // range filter, each bound as the borrow of one carry chain
+  function automatic logic removed_by_filter(logic [31:0] key);
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [32:0] from_low, to_high;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic        in_range;
+    from_low = {1'b0, key} - {1'b0, filter.low};
+    to_high  = {1'b0, filter.high} - {1'b0, key};
+    in_range = !from_low[32] && !to_high[32];
+    return (filter.mode == FILTER_INSIDE && !in_range) || (filter.mode == FILTER_OUTSIDE && in_range);
   endfunction
 
   // saturating counter steps
@@ -154,65 +171,101 @@ module key_extract
 
   // commands
   // A SWAP or REMARK waits on the assembler's ready, so in its own cycle it
-  // only sends the marker. The map, tags and acknowledge are loaded a cycle
-  // later from a copy of the command, because a new command can replace it
-  // in the same cycle. Other commands wait for that cycle, and after a SWAP
-  // the take waits too.
+  // only sends the marker. The map, filter and tags are loaded a cycle later
+  // from a copy of the command, because a new command can replace it in the
+  // same cycle, and the take waits for that cycle. A SWAP hands its record
+  // over a cycle later again, and other commands wait until then.
   logic        copy_epoch;
   logic [4:0]  copy_shift;
   logic [14:0] copy_mask;
+  filter_t     copy_filter;
   logic [15:0] copy_batch;
 
   always_ff @(posedge clk)
-    {copy_epoch, copy_shift, copy_mask, copy_batch} <= {pending_epoch, pending_shift, pending_mask, pending_batch};
+    {copy_epoch, copy_shift, copy_mask, copy_filter, copy_batch}
+      <= {pending_epoch, pending_shift, pending_mask, pending_filter, pending_batch};
+
+  // A ctrl reset soon after a SWAP sends a RELOAD of the same epoch and tag.
+  // That RELOAD leaves the waiting SWAP in place, so the frame in progress
+  // stays in the old batch and the SWAP's acknowledgement answers the RELOAD.
+  // Only the kind and the pending flag are kept. The RELOAD brings the same
+  // map and filter, because ctrl changes them only with the tag, so the wide
+  // command registers load on every command and their enable stays a flop.
+  logic keep_swap;
+
+  assign keep_swap = pending && pending_kind == EXTRACT_SWAP && cmd_kind == EXTRACT_RELOAD
+                  && cmd_epoch == pending_epoch && cmd_batch == pending_batch;
+
+  // The epoch, map and filter take their RELOAD enable from a kept copy of
+  // settling. They are placed beside the bin map and the compares and the
+  // batch tag beside the marker queue, and one shared enable net spanned both.
+  (* keep *) logic settling_map;
+  logic            reload_map;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) settling_map <= 1'b0;
+    else     settling_map <= do_swap || do_remark || swap_seen;
+
+  assign reload_map = pending && pending_kind == EXTRACT_RELOAD && !settling_map;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      pending       <= 1'b0;
-      pending_kind  <= '0;
-      pending_epoch <= 1'b0;
-      pending_shift <= '0;
-      pending_mask  <= '0;
-      pending_batch <= '0;
-      loaded        <= 1'b0;
-      epoch         <= 1'b0;
-      shift         <= '0;
-      mask          <= '0;
-      ack_valid     <= 1'b0;
-      ack_batch     <= '0;
-      settling      <= 1'b0;
-      remark_seen   <= 1'b0;
+      pending        <= 1'b0;
+      pending_kind   <= '0;
+      pending_epoch  <= 1'b0;
+      pending_shift  <= '0;
+      pending_mask   <= '0;
+      pending_filter <= '0;
+      pending_batch  <= '0;
+      loaded         <= 1'b0;
+      epoch          <= 1'b0;
+      shift          <= '0;
+      mask           <= '0;
+      filter         <= '0;
+      ack_valid      <= 1'b0;
+      ack_batch      <= '0;
+      settling       <= 1'b0;
+      remark_seen    <= 1'b0;
     end else begin
-      settling    <= do_swap || do_remark;
+      settling    <= do_swap || do_remark || swap_seen;
       remark_seen <= do_remark;
-      ack_valid   <= swap_seen || remark_seen;
+      ack_valid   <= hand_seen || remark_seen;
 
       if (do_swap || do_remark || do_reload) pending <= 1'b0;
       if (swap_seen || remark_seen) ack_batch <= copy_batch;
       if (swap_seen) begin
-        epoch <= copy_epoch;
-        shift <= copy_shift;
-        mask  <= copy_mask;
+        epoch  <= copy_epoch;
+        shift  <= copy_shift;
+        mask   <= copy_mask;
+        filter <= copy_filter;
       end
 
       if (do_reload) begin
         ack_valid <= 1'b1;
         ack_batch <= pending_batch;
-        epoch     <= pending_epoch;
-        shift     <= pending_shift;
-        mask      <= pending_mask;
+      end
+
+      if (reload_map) begin
+        epoch  <= pending_epoch;
+        shift  <= pending_shift;
+        mask   <= pending_mask;
+        filter <= pending_filter;
       end
 
       if (do_reload) loaded <= 1'b1;
 
       // a new command replaces one that has not acted yet
+      if (cmd_valid && !keep_swap) begin
+        pending      <= 1'b1;
+        pending_kind <= cmd_kind;
+      end
+
       if (cmd_valid) begin
-        pending       <= 1'b1;
-        pending_kind  <= cmd_kind;
-        pending_epoch <= cmd_epoch;
-        pending_shift <= cmd_shift;
-        pending_mask  <= cmd_mask;
-        pending_batch <= cmd_batch;
+        pending_epoch  <= cmd_epoch;
+        pending_shift  <= cmd_shift;
+        pending_mask   <= cmd_mask;
+        pending_filter <= cmd_filter;
+        pending_batch  <= cmd_batch;
       end
     end
 
@@ -262,12 +315,19 @@ module key_extract
     end
 
   // Elements are made whenever the skid entry is free, because nothing
-  // reads them without a payload beat.
+  // reads them without a payload beat. The filter judges the beat in the
+  // cycle it is taken, so it reaches only the element data and the count
+  // registers below, never the take.
+  logic [LANES-1:0] removed;
+
   if (LANES == 2) begin : g_two_keys
-    assign made_elements[0]       = element_of(in_first, '0);
-    assign made_elements[LANES-1] = element_of(in_second, '0);
+    assign removed[0]             = removed_by_filter(in_first);
+    assign removed[LANES-1]       = removed_by_filter(in_second);
+    assign made_elements[0]       = element_of(removed[0], in_first, '0);
+    assign made_elements[LANES-1] = element_of(removed[LANES-1], in_second, '0);
   end else begin : g_record
-    assign made_elements[0] = element_of(in_first, in_second);
+    assign removed[0]       = removed_by_filter(in_first);
+    assign made_elements[0] = element_of(removed[0], in_first, in_second);
   end
 
   always_ff @(posedge clk) begin
@@ -291,24 +351,46 @@ module key_extract
   // record
   // A taken head and a SWAP reach the record one cycle later from registers,
   // to keep the take and switch decisions off the enables of the wide record.
-  // Neither can fall in the other's cycle, because a head opens a frame and a
-  // pending SWAP stops the take. The SWAP's acknowledge waits with it, so the
-  // record is in place when the acknowledge samples it.
-  logic [15:0] seq;
-  logic [31:0] head_events;
-  logic [16:0] dropped, crc_errors, retrains, overflow;
+  // The removals of a payload beat pass two registers, the pass bits and
+  // their sum, before they are added, so that neither the compares nor the
+  // adder meet a long route in the same cycle. The last beat before a SWAP is
+  // taken two cycles before the SWAP is seen, so the hand-over waits a further
+  // cycle (hand_seen) to count its removals, and the acknowledge waits with it.
+  logic [15:0]      seq;
+  logic [31:0]      head_events;
+  logic [16:0]      dropped, crc_errors, retrains, overflow;
+  logic             payload_seen;
+  logic [LANES-1:0] removed_seen;
+  logic [1:0]       removed_now, removed_step;
+  logic [36:0]      removed_total;
+
+  always_comb begin
+    removed_now = '0;
+    for (int lane = 0; lane < LANES; lane++) removed_now = removed_now + 2'(payload_seen && removed_seen[lane]);
+  end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      head_seen <= 1'b0;
-      swap_seen <= 1'b0;
+      head_seen    <= 1'b0;
+      payload_seen <= 1'b0;
+      removed_step <= '0;
+      swap_seen    <= 1'b0;
+      hand_seen    <= 1'b0;
     end else begin
-      head_seen <= take_head;
-      swap_seen <= do_swap;
+      head_seen    <= take_head;
+      payload_seen <= take_payload;
+      removed_step <= removed_now;
+      swap_seen    <= do_swap;
+      hand_seen    <= swap_seen;
     end
 
   always_ff @(posedge clk)
-    {seq, head_events} <= {in_first[15:0], in_second};
+    {seq, head_events, removed_seen} <= {in_first[15:0], in_second, removed};
+
+  always_comb begin
+    removed_total = {1'b0, open.removed} + 37'(removed_step);
+    if (removed_total[36]) removed_total = '1;
+  end
 
   assign dropped    = add_event(open.frames_dropped, head_events[31:24]);
   assign crc_errors = add_event(open.crc_errors, head_events[23:16]);
@@ -345,8 +427,11 @@ module key_extract
         if (overflow[16])   open.field_saturated[4] <= 1'b1;
       end
 
+      open.removed <= removed_total[35:0];
+      if (removed_total[36]) open.field_saturated[5] <= 1'b1;
+
       // hand over at the switch and start the new epoch's record
-      if (swap_seen) begin
+      if (hand_seen) begin
         record            <= open;
         record.incomplete <= open.seq_gap | lost_seen | link_lost;
         open              <= '0;

@@ -19,6 +19,7 @@ module link_path
   input  logic         cmd_epoch,
   input  logic [4:0]   cmd_shift,
   input  logic [14:0]  cmd_mask,
+  input  filter_t      cmd_filter,
   input  logic [15:0]  cmd_batch,
   output logic         ack_valid,
   output logic [15:0]  ack_batch,
@@ -59,7 +60,7 @@ module link_path
   key_extract #(.VARIANT(VARIANT), .FRAME_WORDS(FRAME_WORDS)) u_extract (
     .clk, .rst,
     .beat_valid, .beat_kind, .beat_first, .beat_second, .beat_ready, .link_lost(lost),
-    .cmd_valid, .cmd_kind, .cmd_epoch, .cmd_shift, .cmd_mask, .cmd_batch,
+    .cmd_valid, .cmd_kind, .cmd_epoch, .cmd_shift, .cmd_mask, .cmd_filter, .cmd_batch,
     .ack_valid, .ack_batch, .record,
     .out_valid(key_valid), .out_marker(key_marker), .marker_tag(sent_tag), .marker_tag_valid(sent_tag_valid),
     .out_epoch(key_epoch),
@@ -250,13 +251,19 @@ module link_path
   always_ff @(posedge clk)
     head_pairs <= first_slots;
 
-  // Marker tags wait here in the order of their marker windows. Ctrl sends
-  // a link one marker at a time. The queue covers eight markers, one short
-  // of the nine that a stalled path can hold.
-  localparam int TAGS = 8;
+  // Marker tags wait here in the order of their marker windows. A stalled
+  // path can hold nine markers, so the queue has nine entries and its
+  // pointers wrap at nine.
+  localparam int TAGS = 9;
 
-  logic [14:0]             tag_store [TAGS];
-  logic [$clog2(TAGS)-1:0] tag_write, tag_read;
+  typedef logic [$clog2(TAGS)-1:0] tag_index_t;
+
+  logic [14:0] tag_store [TAGS];
+  tag_index_t  tag_write, tag_read;
+
+  function automatic tag_index_t tag_next(tag_index_t index);
+    return index == tag_index_t'(TAGS - 1) ? '0 : index + 1'b1;
+  endfunction
 
   always_ff @(posedge clk)
     if (sent_tag_valid) tag_store[tag_write] <= sent_tag;
@@ -266,8 +273,8 @@ module link_path
       tag_write <= '0;
       tag_read  <= '0;
     end else begin
-      if (sent_tag_valid)                         tag_write <= tag_write + 1'b1;
-      if (head_valid && head_idle && head_meta[1]) tag_read  <= tag_read + 1'b1;
+      if (sent_tag_valid)                          tag_write <= tag_next(tag_write);
+      if (head_valid && head_idle && head_meta[1]) tag_read  <= tag_next(tag_read);
     end
 
   assign marker_tag = tag_store[tag_read];

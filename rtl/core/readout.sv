@@ -2,7 +2,8 @@
 // one bin a cycle (bank = bin & 7, addr = bin >> 3) and pushes a descriptor and
 // then the bin values into the readout FIFO, READ-AND-CLEAR also zeroes each
 // address the cycle after reading it, and CLEAR zeroes one address of all eight
-// banks a cycle. LOAD sets the banks' epoch once after a bin reset.
+// banks a cycle once no bank can still write the table. LOAD sets the banks'
+// epoch once after a bin reset.
 module readout
   import gisors_pkg::*;
 #(
@@ -39,6 +40,7 @@ module readout
   output logic                                       load_epoch,
   output logic                                       load_recover,
   input  logic [BANKS-1:0]                           init_busy,
+  input  logic [BANKS-1:0][1:0]                      live_tables,
 
   // readout FIFO write side
   output logic        fifo_wr_en,
@@ -128,6 +130,26 @@ module readout
   always_ff @(posedge clk)
     returned_word <= merge_returns(ret_rd_valid, ret_rd_data);
 
+  // A CLEAR waits until no bank can still write its table. Only the clear in
+  // the recovery after a ctrl reset can meet a live table, because the SWAP
+  // before the reset may still be sealing, and pairs landing behind the clear
+  // would stay in the next batch. The flags lag the banks by two cycles, which
+  // is safe because a table becomes live again only after the next SWAP, and
+  // ctrl accepts none while a clear runs.
+  logic [1:0] quiet_tables;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) quiet_tables <= '0;
+    else
+      for (int t = 0; t < 2; t++) begin
+        quiet_tables[t] <= 1'b1;
+        for (int bank = 0; bank < BANKS; bank++)
+          if (live_tables[bank][t]) quiet_tables[t] <= 1'b0;
+      end
+
+  logic clear_go;
+  assign clear_go = phase == CLEAR && quiet_tables[ret_table];
+
   // retired table ports
   logic                 clear_next;
   logic [BANK_BITS-1:0] clear_bank;
@@ -138,7 +160,7 @@ module readout
   assign ret_rd_en   = issue ? BANKS'(1) << issue_bank : '0;
   assign ret_rd_addr = bin_index[BANK_BITS +: ADDR_BITS];
 
-  assign ret_clr_en   = phase == CLEAR ? '1 : clear_next ? BANKS'(1) << clear_bank : '0;
+  assign ret_clr_en   = clear_go ? '1 : clear_next ? BANKS'(1) << clear_bank : '0;
   assign ret_clr_addr = phase != CLEAR && clear_next ? clear_next_addr : clear_addr;
 
   // A clear or a load reaches the banks PORT_STAGES cycles after it leaves,
@@ -310,9 +332,10 @@ module readout
           if (!sending || !fifo_wr_full) phase <= IDLE;
 
         CLEAR:
-          if (ctrl_rst)                                 phase <= IDLE;
-          else if (clear_addr == '1)                    phase <= DONE;
-          else                                          clear_addr <= clear_addr + 1'b1;
+          if (ctrl_rst)              phase <= IDLE;
+          else if (!clear_go)        ;
+          else if (clear_addr == '1) phase <= DONE;
+          else                       clear_addr <= clear_addr + 1'b1;
 
         DONE:
           if (ctrl_rst || aborted)      phase <= IDLE;

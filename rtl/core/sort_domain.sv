@@ -27,6 +27,7 @@ module sort_domain
   input  logic         cmd_epoch,
   input  logic [4:0]   cmd_shift,
   input  logic [14:0]  cmd_mask,
+  input  filter_t      cmd_filter,
   input  logic [15:0]  cmd_batch,
   output logic         ack_a_valid,
   output logic [15:0]  ack_a_batch,
@@ -56,7 +57,7 @@ module sort_domain
   link_path #(.VARIANT(VARIANT), .FRAME_WORDS(FRAME_WORDS)) u_path_a (
     .clk(clk_sort), .rst(rst_sort),
     .link_valid(link_a_valid), .link_data(link_a_data), .link_credit(link_a_credit), .link_lost(link_a_lost),
-    .cmd_valid, .cmd_kind, .cmd_epoch, .cmd_shift, .cmd_mask, .cmd_batch,
+    .cmd_valid, .cmd_kind, .cmd_epoch, .cmd_shift, .cmd_mask, .cmd_filter, .cmd_batch,
     .ack_valid(ack_a_valid), .ack_batch(ack_a_batch), .record(record_a), .overflow(link_overflow[0]),
     .head_owed(head_owed[0]), .head_meta(head_meta[0]), .marker_tag(marker_tag[0]),
     .head_pairs(head_pairs[0]), .head_take(head_take[0])
@@ -65,7 +66,7 @@ module sort_domain
   link_path #(.VARIANT(VARIANT), .FRAME_WORDS(FRAME_WORDS)) u_path_b (
     .clk(clk_sort), .rst(rst_sort),
     .link_valid(link_b_valid), .link_data(link_b_data), .link_credit(link_b_credit), .link_lost(link_b_lost),
-    .cmd_valid, .cmd_kind, .cmd_epoch, .cmd_shift, .cmd_mask, .cmd_batch,
+    .cmd_valid, .cmd_kind, .cmd_epoch, .cmd_shift, .cmd_mask, .cmd_filter, .cmd_batch,
     .ack_valid(ack_b_valid), .ack_batch(ack_b_batch), .record(record_b), .overflow(link_overflow[1]),
     .head_owed(head_owed[1]), .head_meta(head_meta[1]), .marker_tag(marker_tag[1]),
     .head_pairs(head_pairs[1]), .head_take(head_take[1])

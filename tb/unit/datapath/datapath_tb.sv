@@ -49,6 +49,7 @@ module datapath_tb;
   logic         cmd_epoch = 1'b0;
   logic [4:0]   cmd_shift = '0;
   logic [14:0]  cmd_mask = '0;
+  filter_t      cmd_filter = '0;
   logic [15:0]  cmd_batch = '0;
   logic         ack_a_valid, ack_b_valid;
   logic [15:0]  ack_a_batch, ack_b_batch;

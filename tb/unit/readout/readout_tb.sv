@@ -29,6 +29,7 @@ module readout_tb;
   logic [1:0]  done_kind;
   logic        ret_table, load_valid, load_epoch, load_recover;
   logic [BANKS-1:0] ret_rd_en, ret_rd_valid, ret_clr_en, init_busy;
+  logic [BANKS-1:0][1:0] live_tables = '0;
   logic [ADDR_BITS-1:0] ret_rd_addr, ret_clr_addr;
   logic [BANKS-1:0][WORD_BITS-1:0] ret_rd_data;
   logic        fifo_wr_en, fifo_wr_full, fifo_rd_en, fifo_rd_empty, fifo_rd_valid;
@@ -40,7 +41,7 @@ module readout_tb;
     .cmd_valid, .cmd_kind, .cmd_epoch, .cmd_recover, .cmd_batch, .cmd_first, .cmd_count,
     .done_valid, .done_kind, .done_abandoned, .done_ready,
     .ret_table, .ret_rd_en, .ret_rd_addr, .ret_rd_data, .ret_rd_valid, .ret_clr_en, .ret_clr_addr,
-    .load_valid, .load_epoch, .load_recover, .init_busy,
+    .load_valid, .load_epoch, .load_recover, .init_busy, .live_tables,
     .fifo_wr_en, .fifo_wr_data, .fifo_wr_full, .fifo_wr_used
   );
 
