@@ -135,12 +135,23 @@ PNR_OUT := $(OUT)/seed$(SEED)
 # Pre-place scripts, chained into one in this order. The lock goes last so that
 # it overrides any floorplan binding of a shell cell.
 SHELL_LOCK     := flow/shell_lock.txt
+# Core cells stay out of every tile that holds a locked shell cell.
+# KEEP_OUT=regions keeps them out of the whole shell regions instead, which
+# did not close every seed of either variant (runs/pnr-floorplan-1.1.md).
+# SUM stays in the strict legalizer with the link path fronts, so only COUNT
+# has them.
+KEEP_OUT       ?= tiles
 FLOORPLAN_CMD  ?= $(PYTHON) flow/floorplan.py $(OUT)/gisors.json --layout middle --bank-fill $(if $(filter sum,$(VARIANT)),0,0.25) \
+  --keep-out $(KEEP_OUT) $(if $(filter count,$(VARIANT)),--link-fronts) \
   --out $(OUT)/floorplan_place.py --report $(OUT)/floorplan.txt --grid $(BUILD)/floorplan_grid.json
 PREPLACE_PARTS := $(if $(filter 1,$(FLOORPLAN)),$(OUT)/floorplan_place.py) $(if $(filter 1,$(LOCK)),flow/shell_lock.py)
-PREPLACE_FILES := $(PREPLACE_PARTS) $(if $(filter 1,$(LOCK)),$(SHELL_LOCK))
+# The floorplan script imports the shell regions and cell names from flow/shell_lock.py
+PREPLACE_FILES := $(sort $(PREPLACE_PARTS) $(if $(filter 1,$(FLOORPLAN)),flow/shell_lock.py) $(if $(filter 1,$(LOCK)),$(SHELL_LOCK)))
 
-$(OUT)/floorplan_place.py: $(OUT)/gisors.json flow/floorplan.py
+$(OUT)/floorplan.inputs: FORCE
+	$(call stamp,$(OUT)/gisors.json flow/floorplan.py flow/shell_lock.py,$(FLOORPLAN_CMD))
+
+$(OUT)/floorplan_place.py: $(OUT)/floorplan.inputs $(OUT)/gisors.json
 	$(FLOORPLAN_CMD)
 
 $(PNR_OUT)/pnr.inputs: $(OUT)/gisors.json $(PREPLACE_PARTS) FORCE
@@ -158,7 +169,7 @@ $(PNR_OUT)/gisors.config: $(PNR_OUT)/pnr.inputs $(OUT)/gisors.json
 	$(PYTHON) flow/check_timing.py $(PNR_OUT)/report.json --log $(PNR_OUT)/pnr.log || status=1; \
 	if [ -f $(PNR_OUT)/routed.json ]; then $(PYTHON) flow/check_cdc.py --routed $(PNR_OUT)/routed.json --out $(PNR_OUT)/cdc || status=1; \
 	else echo "check_cdc: no routed design"; status=1; fi; \
-	$(if $(filter 1,$(LOCK)),$(PYTHON) flow/shell_lock.py check $(PNR_OUT)/routed.json --lock $(SHELL_LOCK) || status=1;) \
+	$(if $(filter 1,$(LOCK)),$(PYTHON) flow/shell_lock.py check $(PNR_OUT)/routed.json --lock $(SHELL_LOCK) --keep-out $(KEEP_OUT) || status=1;) \
 	if [ $$status -eq 0 ]; then mv $(PNR_OUT)/gisors.config.tmp $@; else exit 1; fi
 
 pnr: pins pnr-only
@@ -223,7 +234,7 @@ full:
 # The netlist is fixed for the seeds, so no seed job resynthesizes it.
 full-seed-%:
 	-$(MAKE) -o $(OUT)/gisors.json -o $(OUT)/join.inputs -o $(OUT)/top.json -o $(OUT)/synth.inputs \
-	  -o $(SHELL_OUT)/shell.json -o $(SHELL_OUT)/synth.inputs -o $(OUT)/floorplan_place.py \
+	  -o $(SHELL_OUT)/shell.json -o $(SHELL_OUT)/synth.inputs -o $(OUT)/floorplan_place.py -o $(OUT)/floorplan.inputs \
 	  pnr-only VARIANT=$(VARIANT) SEED=$*
 
 clean:

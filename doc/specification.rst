@@ -2799,15 +2799,48 @@ Regions
 
 The shell regions are fixed rather than sized from the netlist, because COUNT,
 SUM and the golden image must leave the same room to one shell placement. They
-are loose (about 40 % full for COUNT), so the placer can still shorten the
-paths between shell and core. Each bank region spans the columns of its RAM
-run and straddles its row, sized for 25 % fill of the larger of the LUT and
-flip-flop counts (a DPR16X4 counts as four LUTs, a CCU2C as two). At 35 %
-the strict legalizer failed on two of four COUNT seeds, and without bank
-regions a bank's pop logic could split across the core and miss the bin
-clock (*COUNT place and route*, runs 7 to 9). The table gives the 35 % sizes. The sort
-paths, the distributor and the rest of the core may be placed anywhere below
-the host.
+are loose (35 % full for the link strips and 38 % for the host), so the placer
+can still shorten the paths between shell and core. The three boxes are
+defined once, as ``SHELL_REGIONS`` in ``flow/shell_lock.py``, and the
+floorplan, the lock check and the placement picture all read them from there.
+
+No core cell may take a tile that holds a locked shell cell. There are 1,858
+such tiles: 905 in the host region, 484 in link A, 349 in link B and 120
+outside the regions (link control, clock and reset). A core cell in one of them
+would share a locked slice and its local routing with the shell. We keep the
+core out of these tiles (``KEEP_OUT=tiles``, the default) rather than out of
+the whole shell regions, because with the whole regions kept out the core
+loses 1,512 tiles beside the link ports and three floorplans left COUNT or SUM
+short of the sort clock on at least one seed (*Place and route with the core
+kept out of the shell*). ``KEEP_OUT=regions`` applies the stricter rule, and
+the golden image, whose core region is X 30 to 96 and Y 26 to 90, is checked
+against it.
+
+Every region of a core group is its box without the kept-out tiles. nextpnr's
+Python API creates only rectangular regions, so the floorplan script starts
+each one as an empty rectangle and adds the remaining BELs one at a time with
+``ctx.addBelToRegion``. The core region is the whole die without the kept-out
+tiles. Every core cell is bound to an EBR site or constrained to a core-side
+region, including the top-level cells named after top-level nets (the register
+port and the pause logic), the packer's constant drivers and SUM's banks. A
+cell only joins the group of its neighbours on its own side of the seam, and
+the script stops if a cluster holds cells of both sides or a core cell is left
+without a region.
+
+In COUNT each link path's input, key extract and window assembler are kept in
+a box 20 columns wide beside their link strip, centred on the link FIFO row and
+sized for 35 % fill (``--link-fronts``). Without these boxes the placer often
+put a path's sorter and assembler on the far side of the die from its link
+port, and the key extract's skid and SWAP decision or the assembler's
+held-window load then ran over 40 to 80 columns. SUM stays in the strict
+legalizer with the boxes, as it does with bank regions, so it has none.
+
+Each bank region spans the columns of its RAM run and straddles its row, sized
+for 25 % fill of the larger of the LUT and flip-flop counts (a DPR16X4 counts
+as four LUTs, a CCU2C as two), and grows downwards for the tiles it loses to
+the shell. At 35 % the strict legalizer failed on two of four COUNT seeds, and
+without bank regions a bank's pop logic could split across the core and miss
+the bin clock (*COUNT place and route*, runs 7 to 9).
 
 .. list-table::
    :header-rows: 1
@@ -2820,45 +2853,67 @@ the host.
    * - link A
      - 2 to 19
      - 34 to 79
-     - 37 %
+     - 35 %
    * - link B
      - 107 to 124
      - 34 to 79
-     - 37 %
+     - 35 %
    * - host
      - 29 to 96
      - 2 to 21
-     - 40 %
+     - 38 %
+   * - link path A front
+     - 20 to 39
+     - 34 to 62
+     - 34 %
+   * - link path B front
+     - 87 to 106
+     - 33 to 62
+     - 34 %
    * - bank 0, bank 1
      - run, 62 to 101
-     - 43 to 50
-     - 31 to 33 %
+     - 41 to 51
+     - 23 %
    * - banks 2 to 4
-     - run
-     - 67 to 74
-     - 31 to 33 %
+     - run (bank 2 from 6, bank 4 to 121)
+     - 65 to 75 (bank 2 to 77)
+     - 23 to 24 %
    * - banks 5 to 7
-     - run
-     - 79 to 86
-     - 31 to 33 %
+     - run (bank 5 from 6, bank 7 to 121)
+     - 77 to 87 (bank 5 to 88)
+     - 23 to 24 %
    * - core
-     - 2 to 124
-     - 22 to 93
-     - 33 %
+     - 2 to 124, without the kept-out tiles
+     - 2 to 93
+     - 29 %
 
-Everything placed in the core fills 41 % of it for COUNT and 50 % for SUM. The
-generator stops if two groups are given one EBR site, if a bank run would be
-split, if a row has too few free sites for its banks, or if any region other
-than the core would be more than 80 % full.
+Everything placed in the core fills 41 % of its 8,638 tiles for COUNT and
+47 % for SUM. The generator stops if two groups are given one EBR site, if a
+core RAM site is kept out, if a bank run would be split, if a row has no run
+of free sites for its banks, or if any region other than the core would be
+more than 80 % full. Each row's banks take the block of free sites whose middle
+is nearest the centre column. With ``KEEP_OUT=regions`` only 37 sites of rows
+46 and 70 lie between the link strips, so the banks take rows 22, 46, 70 and 82
+(one, two, two and three banks) and bank 0 sits below the host.
+
+After routing, ``flow/shell_lock.py check`` reads the tile of every placed core
+cell from its BEL and fails the seed if any lies in a kept-out tile, printing
+the count per region and the first five cells of each. A core cell without a
+tile location, or a routed design without core cells, also fails the check.
+With ``KEEP_OUT=tiles`` it also prints how many core cells share the shell
+regions, for example::
+
+   shell_lock: none of 52508 core cells of build/count/seed1/routed.json is placed in a tile that holds a shell cell (1858 tiles)
+   shell_lock: 4083 core cells share the shell regions (link_a 832, link_b 2961, host 290)
+
+On seed 1 of the floorplan before (commit e4d6749), which kept no core cell out
+of the shell, the check found 4,840 COUNT and 4,646 SUM core cells in the shell
+regions, and 227 and 211 in tiles that hold a shell cell.
 
 SUM does not legalize with bank regions. The strict legalizer stopped with
 "Unable to find legal placement for all cells" in both layouts tried, so SUM
-is placed with ``--bank-fill 0``, which leaves its banks free beside their
-RAM runs (*SUM place and route*).
-
-``--layout rows`` keeps the earlier floorplan, with two banks on row 22, three
-on each of rows 70 and 82 and a sort band between them. At 62 % fill its sort
-band needs columns past link B for both variants, so the generator stops.
+is placed with ``--bank-fill 0``, which leaves its banks free in the core
+region beside their RAM runs (*SUM place and route*).
 
 Placer
 ~~~~~~

@@ -11,9 +11,9 @@ import subprocess
 import sys
 import tempfile
 
+from shell_lock import SHELL_REGIONS, lock_tiles, read_lock
+
 DEVICE = ["--85k", "--package", "CABGA756", "--speed", "8"]
-FILL = 0.62
-BANK_FILL = 0.5
 FILL_LIMIT = 0.80
 SLICE_BELS = 8
 
@@ -39,6 +39,8 @@ GROUP_RULES = [
     (r"u_shell\.u_link_a\.", "link_a"),
     (r"u_shell\.u_link_b\.", "link_b"),
     (r"u_shell\.u_host_if\.", "host"),
+    (r"u_core\.u_sort\.u_path_a\.u_(?:input|extract|assembler)\.", "front_a"),
+    (r"u_core\.u_sort\.u_path_b\.u_(?:input|extract|assembler)\.", "front_b"),
     (r"u_core\.u_sort\.u_path_a\.", "sort_a"),
     (r"u_core\.u_sort\.u_path_b\.", "sort_b"),
     (r"u_core\.u_sort\.u_distributor\.", "distributor"),
@@ -54,20 +56,16 @@ COMB_COST = {"LUT4": 1, "CCU2C": 2, "TRELLIS_DPR16X4": 4}
 VOTE_FANOUT = 16
 # Groups that never win a neighbour vote
 NO_VOTE = {"core_reset"}
+SHELL_PREFIXES = ("u_shell.", "seam_tie.u_shell.")
 
-# Shell regions, shared by every variant
-LINK_ROWS = (36, 65)
-LINK_WIDTH = 16
-HOST_WIDTH = 52
-
-# Loose shell regions of the middle layout, about 40 % full for COUNT
-MIDDLE_LINK_ROWS = (34, 79)
-MIDDLE_LINK_WIDTH = 18
-MIDDLE_HOST_WIDTH = 68
-MIDDLE_BANK_ROWS = "46:2,70:3,82:3"
+# Rows 46 and 70 have 37 EBR sites between the link strips, so with the
+# shell regions kept out one bank goes to row 22 below the host
+BANK_ROWS = {"regions": "22:1,46:2,70:2,82:3", "tiles": "46:2,70:3,82:3"}
 MIDDLE_BANK_FILL = 0.35
 SORT_OVERLAP = 10
 RESET_BOX = (6, 4)
+FRONT_WIDTH = 20
+FRONT_FILL = 0.35
 
 
 def read_grid(cache):
@@ -96,11 +94,15 @@ def group_of(name):
     return None
 
 
+def shell_cell(name):
+    return name.startswith(SHELL_PREFIXES)
+
+
 def classify(cells):
     groups = {name: group_of(name) for name in cells}
 
     # Cells named after a net carry no instance path, so they join the group
-    # most of their neighbours belong to.
+    # most of their neighbours on their own side of the seam belong to.
     users = collections.defaultdict(list)
     for name, cell in cells.items():
         for bits in cell["connections"].values():
@@ -119,7 +121,7 @@ def classify(cells):
         for name in sorted(loose):
             votes = collections.Counter(groups[other] for other in neighbours[name]
                                         if other != name and groups[other] is not None
-                                        and groups[other] not in NO_VOTE)
+                                        and groups[other] not in NO_VOTE and shell_cell(other) == shell_cell(name))
             if votes:
                 best, count = votes.most_common(1)[0]
                 if count * 2 > sum(votes.values()) and groups[name] != best:
@@ -128,8 +130,8 @@ def classify(cells):
         if not changed:
             break
     for name in loose:
-        if groups[name] is None:
-            groups[name] = "core" if name.startswith("u_core.") else None
+        if groups[name] is None and not shell_cell(name):
+            groups[name] = "core"
     return groups, loose
 
 
@@ -146,84 +148,12 @@ def count_resources(cells, groups):
     return usage
 
 
-def tiles_for(use, fill=None):
-    return math.ceil(max(use["comb"], use["ff"]) / (SLICE_BELS * (fill or FILL)))
+def tiles_for(use, fill):
+    return math.ceil(max(use["comb"], use["ff"]) / (SLICE_BELS * fill))
 
 
 def logic_rows(grid, low, high):
     return [row for row in grid["rows"] if low <= row <= high]
-
-
-def plan_rows(grid, usage, banks, args):
-    ebr_rows = sorted({y for _, y in grid["ebr"]})
-    sites = {row: sorted(x for x, y in grid["ebr"] if y == row) for row in ebr_rows}
-    top_row, middle_row, low_row, bottom_row = ebr_rows
-    first, last = grid["columns"][0], grid["columns"][-1]
-    regions, ebr_sites = {}, {}
-
-    # Link receivers at the left and right edges, beside their banks' pins.
-    # The shell regions are fixed rather than sized from this netlist, because
-    # every variant must leave the same room to the one shell placement.
-    regions["link_a"] = (first, LINK_ROWS[0], first + LINK_WIDTH - 1, LINK_ROWS[1])
-    regions["link_b"] = (last - LINK_WIDTH + 1, LINK_ROWS[0], last, LINK_ROWS[1])
-    ebr_sites["link_a"] = [(x, middle_row) for x in sites[middle_row][:2]]
-    ebr_sites["link_b"] = [(x, middle_row) for x in sites[middle_row][-2:]]
-
-    # Host interface along the top, centred on the RGMII pins
-    centre = (first + last) // 2
-    regions["host"] = (centre - HOST_WIDTH // 2, first, centre - HOST_WIDTH // 2 + HOST_WIDTH - 1, top_row - 1)
-    near_centre = sorted(sorted(sites[top_row], key=lambda x: abs(x - centre))[:4])
-    ebr_sites["host"] = [(x, top_row) for x in near_centre[:2]]
-
-    # Readout FIFO beside the host RAMs, on the way to the framer
-    ebr_sites["core"] = [(x, top_row) for x in near_centre[2:]]
-
-    # Core: between the link strips and below the host
-    regions["core"] = (regions["link_a"][2] + 1, top_row + 1, regions["link_b"][0] - 1, grid["rows"][-1])
-
-    # Bank slots: two on the top EBR row either side of the host RAMs, three on
-    # each of the two lower rows
-    per_bank = max(usage[f"bank{b}"]["ebr"] for b in banks)
-    left = [x for x in sites[top_row] if x < min(near_centre)]
-    right = [x for x in sites[top_row] if x > max(near_centre)]
-    slots = [(top_row, left[-per_bank:]), (top_row, right[:per_bank])]
-    for row in (low_row, bottom_row):
-        usable = sites[row]
-        stride = len(usable) // 3
-        slots += [(row, usable[i * stride:i * stride + per_bank]) for i in range(3)]
-    if any(len(columns) < per_bank for _, columns in slots):
-        sys.exit(f"floorplan: a bank slot has fewer than {per_bank} EBR sites")
-
-    # Each bank's logic straddles its EBR run, above and below the row where
-    # there is room
-    bank_order = [6, 7, 0, 1, 2, 3, 4, 5]
-    above_limit = {top_row: 11, low_row: 4, bottom_row: 2}
-    for bank, (row, columns) in zip(bank_order, slots):
-        x0, x1 = columns[0], columns[-1] + 1
-        width = x1 - x0 + 1
-        height = math.ceil(tiles_for(usage[f"bank{bank}"], BANK_FILL) / width)
-        above = min(above_limit[row], (height + 1) // 2 if row != top_row else height)
-        below = height - above
-        top_y = row - above
-        while len(logic_rows(grid, top_y, row + below)) < height:
-            below += 1
-            if row + below > grid["rows"][-1]:
-                sys.exit(f"floorplan: bank {bank} needs {height} rows beside EBR row {row}")
-        regions[f"bank{bank}"] = (x0, top_y, x1, row + below)
-        ebr_sites[f"bank{bank}"] = [(x, row) for x in columns]
-
-    # Sort band between the top and lower bank rows: path A, distributor, path B
-    band_low = max(regions[f"bank{b}"][3] for b in (6, 7)) + 1
-    band_high = min(regions[f"bank{b}"][1] for b in (0, 1, 2)) - 1
-    band_rows = len(logic_rows(grid, band_low, band_high))
-    x = regions["link_a"][2] + 1
-    for group in ("sort_a", "distributor", "sort_b"):
-        width = math.ceil(tiles_for(usage[group]) / band_rows)
-        regions[group] = (x, band_low, x + width - 1, band_high)
-        x += width
-    if x - 1 >= regions["link_b"][0]:
-        sys.exit(f"floorplan: the sort band needs columns up to {x - 1}, past link B at {regions['link_b'][0]}")
-    return regions, ebr_sites
 
 
 def parse_bank_rows(text, ebr_rows):
@@ -239,20 +169,36 @@ def parse_bank_rows(text, ebr_rows):
     return layout
 
 
-def plan_middle(grid, usage, banks, args):
+def free_runs(row_sites, taken):
+    runs, run = [], []
+    for x in row_sites:
+        if x in taken:
+            if run:
+                runs.append(run)
+            run = []
+        else:
+            run.append(x)
+    if run:
+        runs.append(run)
+    return runs
+
+
+def shell_tiles(mode, lock_path):
+    """Tiles no core cell may take: all of the shell regions, or those that hold a locked shell cell."""
+    if mode == "tiles":
+        return lock_tiles(read_lock(lock_path))
+    return {(x, y) for x0, y0, x1, y1 in SHELL_REGIONS.values() for x in range(x0, x1 + 1) for y in range(y0, y1 + 1)}
+
+
+def plan_middle(grid, usage, banks, args, keep_out):
     ebr_rows = sorted({y for _, y in grid["ebr"]})
     sites = {row: sorted(x for x, y in grid["ebr"] if y == row) for row in ebr_rows}
     top_row = ebr_rows[0]
     first, last = grid["columns"][0], grid["columns"][-1]
+    first_row, last_row = grid["rows"][0], grid["rows"][-1]
     centre = (first + last) // 2
-    regions, ebr_sites = {}, {}
-    taken = {row: set() for row in ebr_rows}
-
-    # Loose shell regions at the link pins and along the RGMII pins
-    regions["link_a"] = (first, MIDDLE_LINK_ROWS[0], first + MIDDLE_LINK_WIDTH - 1, MIDDLE_LINK_ROWS[1])
-    regions["link_b"] = (last - MIDDLE_LINK_WIDTH + 1, MIDDLE_LINK_ROWS[0], last, MIDDLE_LINK_ROWS[1])
-    host_x0 = centre - MIDDLE_HOST_WIDTH // 2
-    regions["host"] = (host_x0, first, host_x0 + MIDDLE_HOST_WIDTH - 1, top_row - 1)
+    regions, ebr_sites = dict(SHELL_REGIONS), {}
+    taken = {row: {x for x in sites[row] if (x, row) in keep_out} for row in ebr_rows}
 
     # Link FIFOs at the ends of their row, host and readout RAMs at the
     # centre of the top row
@@ -268,56 +214,75 @@ def plan_middle(grid, usage, banks, args):
         for x, y in ebr_sites[group]:
             taken[y].add(x)
 
-    # Banks in contiguous runs, each row's runs centred in its free sites
-    layout = parse_bank_rows(args.bank_rows, ebr_rows)
+    # Each row's banks in one block of free sites, the block nearest the centre column
+    layout = parse_bank_rows(args.bank_rows or BANK_ROWS[args.keep_out], ebr_rows)
     if sum(count for _, count in layout) != len(banks):
         sys.exit(f"floorplan: --bank-rows places {sum(c for _, c in layout)} banks, the netlist has {len(banks)}")
     per_bank = max(usage[f"bank{b}"]["ebr"] for b in banks)
     bank = iter(banks)
     for row, count in layout:
-        free = [x for x in sites[row] if x not in taken[row]]
         need = count * per_bank
-        if need > len(free):
-            sys.exit(f"floorplan: row {row} has {len(free)} free EBR sites for {count} banks of {per_bank}")
-        start = (len(free) - need) // 2
+        blocks = [run[start:start + need] for run in free_runs(sites[row], taken[row])
+                  for start in range(len(run) - need + 1)]
+        if not blocks:
+            sys.exit(f"floorplan: row {row} has no run of {need} free EBR sites for {count} banks of {per_bank}")
+        block = min(blocks, key=lambda columns: abs((columns[0] + columns[-1]) / 2 - centre))
         for slot in range(count):
             name = f"bank{next(bank)}"
-            columns = free[start + slot * per_bank:start + (slot + 1) * per_bank]
+            columns = block[slot * per_bank:(slot + 1) * per_bank]
             if columns[-1] - columns[0] > 3 * per_bank:
                 sys.exit(f"floorplan: {name} run on row {row} is split, x {columns[0]} to {columns[-1]}")
             ebr_sites[name] = [(x, row) for x in columns]
             taken[row].update(columns)
             if args.bank_fill <= 0:
                 continue
-            x0, x1 = columns[0], columns[-1] + 1
-            width = x1 - x0 + 1
-            height = math.ceil(tiles_for(usage[name], args.bank_fill) / width)
-            low, high = row - height // 2, row + height - height // 2
-            while len(logic_rows(grid, low, high)) < height and high < grid["rows"][-1]:
-                high += 1
-            regions[name] = (x0, max(low, top_row + 1), x1, min(high, grid["rows"][-1]))
 
-    # Sort paths, distributor and the rest of the core anywhere below the host.
-    # With --sort-halves each sort path keeps to its link's half of the core.
-    regions["core"] = (first, top_row, last, grid["rows"][-1])
+            # The region straddles the run and grows downwards for the
+            # tiles it loses to the shell or the top rows
+            x0, x1 = columns[0], columns[-1] + 1
+            need_tiles = tiles_for(usage[name], args.bank_fill)
+            height = math.ceil(need_tiles / (x1 - x0 + 1))
+            box = [x0, max(row - height // 2, top_row + 1), x1, min(row + height - height // 2, last_row)]
+            while region_tiles(grid, box, keep_out) < need_tiles:
+                if box[3] < last_row:
+                    box[3] += 1
+                elif box[1] > top_row + 1:
+                    box[1] -= 1
+                else:
+                    sys.exit(f"floorplan: {name} has no room for {need_tiles} tiles beside EBR row {row}")
+            regions[name] = tuple(box)
+
+    # Sort paths, distributor and the rest of the core anywhere the shell
+    # leaves free. With --sort-halves each sort path keeps to its link's half.
+    regions["core"] = (first, first_row, last, last_row)
     # The bin and sort reset flops drive logic in every bank, so they are kept
     # at the centre of the bank rows rather than wherever their fanout pulls them.
     if args.centre_resets:
         middle = (ebr_rows[1] + ebr_rows[-1]) // 2
         regions["core_reset"] = (centre - RESET_BOX[0], middle - RESET_BOX[1], centre + RESET_BOX[0], middle + RESET_BOX[1])
+    # Each link path's input, key extract and window assembler beside its
+    # link strip, centred on the link FIFO row
+    if args.link_fronts:
+        for path, left in (("a", SHELL_REGIONS["link_a"][2] + 1), ("b", SHELL_REGIONS["link_b"][0] - FRONT_WIDTH)):
+            need_tiles = tiles_for(usage[f"front_{path}"], FRONT_FILL)
+            height = math.ceil(need_tiles / FRONT_WIDTH)
+            box = [left, link_row - height // 2, left + FRONT_WIDTH - 1, link_row + height - height // 2]
+            while region_tiles(grid, box, keep_out) < need_tiles:
+                box[3] += 1
+            regions[f"front_{path}"] = tuple(box)
     if args.sort_halves:
-        low, high = args.sort_rows or (top_row + 1, grid["rows"][-1])
+        low, high = args.sort_rows or (top_row + 1, last_row)
         regions["sort_a"] = (first, low, centre + SORT_OVERLAP, high)
         regions["sort_b"] = (centre - SORT_OVERLAP, low, last, high)
     return regions, ebr_sites
 
 
-def region_tiles(grid, box):
+def region_tiles(grid, box, keep_out=()):
     x0, y0, x1, y1 = box
-    return len([c for c in grid["columns"] if x0 <= c <= x1]) * len(logic_rows(grid, y0, y1))
+    return sum(1 for x in grid["columns"] if x0 <= x <= x1 for y in logic_rows(grid, y0, y1) if (x, y) not in keep_out)
 
 
-def write_script(path, netlist, regions, ebr_bindings, loose_groups, merged):
+def write_script(path, netlist, regions, ebr_bindings, loose_groups, merged, keep_out):
     lines = [
         f"# Generated by flow/floorplan.py from {netlist}; do not edit",
         "REGIONS = " + json.dumps(regions, indent=1, sort_keys=True),
@@ -326,6 +291,9 @@ def write_script(path, netlist, regions, ebr_bindings, loose_groups, merged):
         "CELLS = " + json.dumps(loose_groups, indent=0, sort_keys=True),
         "EBR = " + json.dumps(ebr_bindings, indent=0, sort_keys=True),
         "NO_VOTE = " + json.dumps(sorted(NO_VOTE)),
+        "SHELL_GROUPS = " + json.dumps(sorted(SHELL_REGIONS)),
+        "KEEP_OUT = " + json.dumps(sorted(keep_out)),
+        f"FLOW_DIR = {os.path.dirname(os.path.abspath(__file__))!r}",
         PRE_PLACE,
     ]
     with open(path, "w") as handle:
@@ -335,6 +303,10 @@ def write_script(path, netlist, regions, ebr_bindings, loose_groups, merged):
 PRE_PLACE = r'''
 import collections
 import re
+import sys
+
+sys.path.insert(0, FLOW_DIR)
+import shell_lock  # noqa: E402
 
 LOGIC = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD"}
 
@@ -351,18 +323,33 @@ def group_of(name):
     return None
 
 
+# A core-side region is its box without the tiles kept out for the shell.
+# The Python API has no call for an empty region, so it starts as an empty
+# rectangle and takes its BELs one by one.
+core_boxes = {}
 for region, box in REGIONS.items():
-    ctx.createRectangularRegion(region, *box)
+    if region in SHELL_GROUPS:
+        ctx.createRectangularRegion(region, *box)
+    else:
+        ctx.createRectangularRegion(region, 1, 1, 0, 0)
+        core_boxes[region] = box
 
+keep_out = {tuple(tile) for tile in KEEP_OUT}
 ebr_bel = {}
 for bel in ctx.getBels():
+    loc = ctx.getBelLocation(bel)
     if ctx.getBelType(bel) == "DP16KD":
-        loc = ctx.getBelLocation(bel)
         ebr_bel[(loc.x, loc.y)] = bel
+    if (loc.x, loc.y) in keep_out:
+        continue
+    for region, (x0, y0, x1, y1) in core_boxes.items():
+        if x0 <= loc.x <= x1 and y0 <= loc.y <= y1:
+            ctx.addBelToRegion(region, bel)
 
-cells = {}
-for name, cell in ctx.cells:
-    cells[name] = cell
+# Shell cells by the lock's names, so that both scripts agree on the seam
+cells, view = shell_lock.packed_cells(ctx)
+stable = shell_lock.stable_names(view)
+shell = {name for name in cells if shell_lock.is_shell(stable[name], cells[name].type)}
 
 # Bind each block RAM to its site
 for name, site in EBR.items():
@@ -391,7 +378,7 @@ for name, group in list(groups.items()):
         if len(others) > 16:
             continue
         for other in others:
-            if groups.get(other) and groups[other] not in NO_VOTE:
+            if groups.get(other) and groups[other] not in NO_VOTE and (other in shell) == (name in shell):
                 votes[groups[other]] += 1
     if votes:
         groups[name] = votes.most_common(1)[0][0]
@@ -433,14 +420,28 @@ for members in clusters.values():
             for member in members:
                 groups[member] = votes.most_common(1)[0][0]
 
+mixed = [members for members in clusters.values() if len({member in shell for member in members}) > 1]
+if mixed:
+    raise RuntimeError(f"floorplan: {len(mixed)} clusters hold shell and core cells, for example {sorted(mixed[0])[:4]}")
+
+# Every core cell outside the core-side regions of its group is kept in the core region
 counts = collections.Counter()
+kept = 0
 for name, group in groups.items():
+    if name not in shell and group not in core_boxes:
+        group = "core"
+        kept += 1
     if group in REGIONS:
         ctx.constrainCellToRegion(name, group)
         counts[group] += 1
     else:
         counts["free"] += 1
+stray = [name for name in cells if name not in shell and name not in groups and name not in EBR]
+if stray:
+    raise RuntimeError(f"floorplan: {len(stray)} core cells have no region, for example {stray[0]} ({cells[stray[0]].type})")
 print("floorplan:", ", ".join(f"{group}={count}" for group, count in sorted(counts.items(), key=str)))
+print(f"floorplan: {kept} core cells without a core group of their own kept in the core region, "
+      f"{counts['free']} shell cells unconstrained")
 '''
 
 
@@ -450,19 +451,26 @@ def main():
     parser.add_argument("--out", required=True, help="pre-place script to write")
     parser.add_argument("--report", help="region table to write")
     parser.add_argument("--grid", help="cache file for the device grid")
-    parser.add_argument("--free-sort", action="store_true",
-                        help="leave the sort paths and the distributor anywhere in the core")
-    parser.add_argument("--layout", choices=("rows", "middle"), default="rows",
-                        help="rows: banks on the top and two lower EBR rows with a sort band; "
-                             "middle: banks on the middle rows, loose shell regions, free core")
-    parser.add_argument("--bank-rows", default=MIDDLE_BANK_ROWS,
-                        help="middle layout: banks per EBR row as ROW:COUNT,... (default %(default)s)")
+    parser.add_argument("--layout", choices=("middle",), default="middle",
+                        help="middle: banks on the EBR rows below the host, loose shell regions, "
+                             "the core anywhere the shell leaves free")
+    parser.add_argument("--keep-out", choices=("regions", "tiles"), default="regions",
+                        help="keep core cells out of the whole shell regions, or only out of the tiles "
+                             "that hold a locked shell cell (default %(default)s)")
+    parser.add_argument("--lock", default="flow/shell_lock.txt",
+                        help="shell placement lock whose tiles --keep-out tiles keeps free (default %(default)s)")
+    parser.add_argument("--bank-rows",
+                        help="middle layout: banks per EBR row as ROW:COUNT,... (default "
+                             + ", ".join(f"{rows} with --keep-out {mode}" for mode, rows in BANK_ROWS.items()) + ")")
     parser.add_argument("--link-row", type=int, default=46,
                         help="middle layout: EBR row whose end sites take the link FIFOs (default %(default)s)")
     parser.add_argument("--sort-halves", action="store_true",
                         help="middle layout: keep each sort path in its link's half of the core")
     parser.add_argument("--sort-rows", type=lambda text: tuple(int(v) for v in text.split(":")),
                         help="middle layout: rows LOW:HIGH of the sort halves (default all rows below the host)")
+    parser.add_argument("--link-fronts", action="store_true",
+                        help="middle layout: keep each link path's input, key extract and window assembler "
+                             "beside its link strip")
     parser.add_argument("--centre-resets", action="store_true",
                         help="middle layout: keep the bin and sort reset flops at the centre of the bank rows")
     parser.add_argument("--bank-fill", type=float, default=MIDDLE_BANK_FILL,
@@ -482,7 +490,8 @@ def main():
     banks = sorted(int(m.group(1)) for g in usage for m in [re.fullmatch(r"bank(\d)", g)] if m)
     if banks != list(range(8)):
         sys.exit(f"floorplan: expected bin banks 0 to 7, found {banks}")
-    regions, ebr_sites = (plan_middle if args.layout == "middle" else plan_rows)(grid, usage, banks, args)
+    keep_out = shell_tiles(args.keep_out, args.lock)
+    regions, ebr_sites = plan_middle(grid, usage, banks, args, keep_out)
     shared = collections.Counter(site for sites in ebr_sites.values() for site in sites)
     twice = [site for site, count in shared.items() if count > 1]
     if twice:
@@ -497,41 +506,41 @@ def main():
             sys.exit(f"floorplan: {group} has {len(names)} block RAMs for {len(sites)} sites")
         ebr_bindings.update({name: site for name, site in zip(names, sites)})
     unbound = [n for n, c in cells.items() if c["type"] == "DP16KD" and n not in ebr_bindings]
+    in_shell = [n for n, (x, y) in ebr_bindings.items() if not shell_cell(n) and (x, y) in keep_out]
+    if in_shell:
+        sys.exit(f"floorplan: {len(in_shell)} core block RAMs have a site kept out for the shell, for example {in_shell[0]}")
 
     loose_groups = {n: groups[n] for n in sorted(loose) if groups[n] is not None and groups[n] != group_of(n)}
-    if args.layout == "middle":
-        merged = {g: "core" for g in ("distributor", "returns")}
-        if not args.centre_resets:
-            merged["core_reset"] = "core"
-        if not args.sort_halves:
-            merged.update({g: "core" for g in ("sort_a", "sort_b")})
-    else:
-        merged = {g: "core" for g in ("sort_a", "sort_b", "distributor")} if args.free_sort else {}
-        merged.update({"returns": "core", "core_reset": None, "link_ctrl_a": "link_a", "link_ctrl_b": "link_b"})
+    merged = {g: "core" for g in ("distributor", "returns")}
+    if not args.centre_resets:
+        merged["core_reset"] = "core"
+    if not args.sort_halves:
+        merged.update({g: "core" for g in ("sort_a", "sort_b")})
+    if not args.link_fronts:
+        merged.update({f"front_{path}": merged.get(f"sort_{path}", f"sort_{path}") for path in "ab"})
+    core_side = {groups[n] for n in cells if groups[n] and not shell_cell(n)}
+    merged.update({g: "core" for g in core_side if merged.get(g, g) not in regions})
     script_regions = {name: box for name, box in regions.items() if name not in merged}
-    write_script(args.out, args.netlist, script_regions, ebr_bindings, loose_groups, merged)
+    write_script(args.out, args.netlist, script_regions, ebr_bindings, loose_groups, merged, keep_out)
 
     region_use = {name: usage[name] if name in merged else
                   {k: sum(usage[g][k] for g in list(usage) if merged.get(g, g) == name) for k in ("comb", "ff", "ebr")}
                   for name in regions}
     table = [f"{'region':12s} {'x0':>4s} {'y0':>4s} {'x1':>4s} {'y1':>4s} {'tiles':>6s} {'comb':>6s} {'ff':>6s} {'fill':>5s} {'ebr':>4s}"]
     for name, box in regions.items():
-        tiles = region_tiles(grid, box)
+        tiles = region_tiles(grid, box, () if name in SHELL_REGIONS else keep_out)
         use = region_use[name]
         fill = max(use["comb"], use["ff"]) / (tiles * SLICE_BELS)
         table.append(f"{name:12s} {box[0]:4d} {box[1]:4d} {box[2]:4d} {box[3]:4d} {tiles:6d} {use['comb']:6d} "
                      f"{use['ff']:6d} {fill:5.0%} {use['ebr']:4d}")
-    core_groups = [g for g in usage if g.startswith(("bank", "sort", "distributor", "core", "returns"))]
     free = usage.get("free", collections.Counter())
     unplaced = [g for g in usage if g != "free" and merged.get(g, g) not in regions]
     for group in unplaced:
         free = free + usage[group]
-    core_tiles = region_tiles(grid, regions["core"])
-    if args.layout == "rows":
-        core_tiles += sum(region_tiles(grid, regions[g]) for g in ("bank6", "bank7"))
-    core_use = max(sum(usage[g]["comb"] for g in core_groups), sum(usage[g]["ff"] for g in core_groups))
+    core_tiles = region_tiles(grid, regions["core"], keep_out)
+    core_use = max(sum(usage[g]["comb"] for g in core_side), sum(usage[g]["ff"] for g in core_side))
     table.append(f"core in all: {core_tiles} tiles, fill {core_use / (core_tiles * SLICE_BELS):.0%}")
-    table.append(f"unconstrained cells: comb {free['comb']}, ff {free['ff']}; block RAMs without a site: {len(unbound)}")
+    table.append(f"unconstrained shell cells: comb {free['comb']}, ff {free['ff']}; block RAMs without a site: {len(unbound)}")
     for group, sites in sorted(ebr_sites.items()):
         table.append(f"EBR {group}: row {sites[0][1]}, x " + " ".join(str(x) for x, _ in sites))
     text = "\n".join(table) + "\n"
@@ -542,7 +551,8 @@ def main():
     if unbound:
         sys.exit(f"floorplan: {len(unbound)} block RAMs have no site, for example {unbound[0]}")
     crowded = [name for name, box in regions.items() if name != "core"
-               and max(region_use[name]["comb"], region_use[name]["ff"]) > FILL_LIMIT * SLICE_BELS * region_tiles(grid, box)]
+               and max(region_use[name]["comb"], region_use[name]["ff"])
+               > FILL_LIMIT * SLICE_BELS * region_tiles(grid, box, () if name in SHELL_REGIONS else keep_out)]
     if crowded:
         sys.exit(f"floorplan: regions filled beyond {FILL_LIMIT:.0%}: {', '.join(crowded)}")
 

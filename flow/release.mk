@@ -4,6 +4,11 @@ RELEASE_OUT := $(BUILD)/release
 
 .PHONY: release release-full-count release-full-sum
 
+# Neither the golden core nor the shell has changed since release 1.0, so its
+# golden image is kept. A clean checkout builds it again, and the release fails
+# unless the result is byte-identical to the image of release 1.0.
+GOLDEN_SHA256 ?= b7050b8ec3927667856a877de32612d76cdfa501764a51d4752343e73d44dca1
+
 # The shell and pins are built once before the two variants run side by side,
 # because both full runs would otherwise write them at the same time. Each
 # variant's result is kept, so one variant missing timing still leaves the
@@ -22,6 +27,7 @@ release:
 	  $(BUILD)/count/flash/gisors_count_flash.bin $(BUILD)/sum/flash/gisors_sum_flash.bin \
 	  > $(RELEASE_OUT)/SHA256SUMS || status=1; \
 	cat $(RELEASE_OUT)/SHA256SUMS; \
+	echo "$(GOLDEN_SHA256)  $(GOLDEN_BIT)" | sha256sum --check --strict || { echo "golden image differs from release 1.0"; status=1; }; \
 	exit $$status
 
 release-full-count release-full-sum: release-full-%:

@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
 """Draw a placement picture (PNG) from a nextpnr-ecp5 --write JSON, one colour per design region."""
 import argparse
-import json
-import re
+import os
 import struct
 import sys
 import zlib
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
+import shell_lock  # noqa: E402
 
 # first matching prefix wins
 REGIONS = [
@@ -18,8 +20,9 @@ REGIONS = [
     ("u_core", (40, 200, 200)),
 ]
 OTHER = (90, 90, 90)
+SIDES = {True: (60, 140, 230), False: (240, 160, 40)}
+OUTLINE = (255, 255, 255)
 BACKGROUND = (20, 20, 28)
-BEL = re.compile(r"X(\d+)/Y(\d+)/")
 
 
 def write_png(path, width, height, pixels):
@@ -47,19 +50,17 @@ def main():
     parser.add_argument("netlist", help="JSON written by nextpnr --write")
     parser.add_argument("png")
     parser.add_argument("--scale", type=int, default=3)
+    parser.add_argument("--sides", action="store_true", help="shell cells blue and core cells orange")
     args = parser.parse_args()
 
-    with open(args.netlist) as handle:
-        design = json.load(handle)
-    top = next((m for m in design["modules"].values() if m.get("attributes", {}).get("top")), None)
-    if top is None:
-        top = next(iter(design["modules"].values()))
+    cells = shell_lock.routed_cells(args.netlist)
+    names = shell_lock.cell_names(cells) if args.sides else {}
     placed = []
-    for name, cell in top["cells"].items():
-        bel = cell.get("attributes", {}).get("NEXTPNR_BEL", "")
-        match = BEL.match(bel)
+    for name, (kind, bel, _) in cells.items():
+        match = shell_lock.BEL_TILE.match(bel)
         if match:
-            placed.append((int(match.group(1)), int(match.group(2)), colour_of(name)))
+            colour = SIDES[shell_lock.is_shell(names[name], kind)] if args.sides else colour_of(name)
+            placed.append((int(match.group(1)), int(match.group(2)), colour))
     if not placed:
         sys.exit("placement_png: no placed cell in the netlist")
 
@@ -72,6 +73,15 @@ def main():
             for dx in range(args.scale - 1):
                 offset = ((y * args.scale + dy) * width + x * args.scale + dx) * 3
                 pixels[offset:offset + 3] = bytes(colour)
+
+    # Shell region outlines
+    for x0, y0, x1, y1 in shell_lock.SHELL_REGIONS.values():
+        left, top, right, bottom = x0 * args.scale, y0 * args.scale, (x1 + 1) * args.scale - 1, (y1 + 1) * args.scale - 1
+        edge = [(x, y) for x in range(left, right + 1) for y in (top, bottom)]
+        edge += [(x, y) for y in range(top, bottom + 1) for x in (left, right)]
+        for x, y in edge:
+            if x < width and y < height:
+                pixels[(y * width + x) * 3:(y * width + x) * 3 + 3] = bytes(OUTLINE)
     write_png(args.png, width, height, pixels)
     print(f"placement_png: {len(placed)} cells on a {columns} x {rows} grid")
 
