@@ -196,18 +196,6 @@ module key_extract
   assign keep_swap = pending && pending_kind == EXTRACT_SWAP && cmd_kind == EXTRACT_RELOAD
                   && cmd_epoch == pending_epoch && cmd_batch == pending_batch;
 
-  // The epoch, map and filter take their RELOAD enable from a kept copy of
-  // settling. They are placed beside the bin map and the compares and the
-  // batch tag beside the marker queue, and one shared enable net spanned both.
-  (* keep *) logic settling_map;
-  logic            reload_map;
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) settling_map <= 1'b0;
-    else     settling_map <= do_swap || do_remark || swap_seen;
-
-  assign reload_map = pending && pending_kind == EXTRACT_RELOAD && !settling_map;
-
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       pending        <= 1'b0;
@@ -245,7 +233,7 @@ module key_extract
         ack_batch <= pending_batch;
       end
 
-      if (reload_map) begin
+      if (do_reload) begin
         epoch  <= pending_epoch;
         shift  <= pending_shift;
         mask   <= pending_mask;

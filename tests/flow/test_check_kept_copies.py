@@ -50,7 +50,7 @@ def good_netlist():
         netlist.alias(f"{port}.load_valid", netlist.shared_load_valid)
         netlist.bit(f"{port}.ret_clr_en")
         for group in check_kept_copies.GROUPS:
-            if group.output and bank in group.copies:
+            if group.output:
                 net = group.output.format(bank=bank)
                 netlist.flop(f"{net}_TRELLIS_FF_Q", netlist.bit(net))
         bank_reset = netlist.bit(f"{port}.bank_rst")
@@ -58,14 +58,6 @@ def good_netlist():
             if group.data:
                 data = netlist.bit(group.data.format(bank=bank))
                 netlist.flop(f"{port}.{group.name.replace(' ', '_')}_ff", netlist.bit(), data, bank_reset)
-    for group in check_kept_copies.GROUPS:
-        for copy in group.copies:
-            if group.output and copy not in range(check_kept_copies.BANKS):
-                net = group.output.format(bank=copy)
-                netlist.flop(f"{net}_TRELLIS_FF_Q", netlist.bit(net))
-            if group.twin:
-                twin = group.twin.format(bank=copy)
-                netlist.flop(f"{twin}_TRELLIS_FF_Q", netlist.bit(twin))
     return netlist
 
 
@@ -82,7 +74,7 @@ def run_script(tmp_path, netlist):
 def test_good_netlist_passes(tmp_path):
     result = run_script(tmp_path, good_netlist())
     assert result.returncode == 0, result.stderr
-    assert "PASS, 11 groups of separate flip-flops" in result.stdout
+    assert "PASS, 10 groups of 8 separate flip-flops" in result.stdout
 
 
 def test_two_merged_copies_fail(tmp_path):
@@ -161,12 +153,3 @@ def test_every_kept_block_in_the_core_is_listed():
     kept = {f"rtl/core/{path.name}" for path in (ROOT / "rtl" / "core").glob("*.sv")
             if re.search(r"\(\*\s*keep\s*\*\)", path.read_text())}
     assert kept == {group.source for group in check_kept_copies.GROUPS}
-
-
-def test_copy_merged_into_its_twin_fails():
-    netlist = good_netlist()
-    twin = check_kept_copies.EXTRACT.format(bank="b") + ".settling"
-    copy = check_kept_copies.EXTRACT.format(bank="b") + ".settling_map"
-    netlist.alias(copy, netlist.nets[twin]["bits"][0])
-    del netlist.cells[f"{copy}_TRELLIS_FF_Q"]
-    assert any("merged with" in problem for problem in problems_of(netlist))
