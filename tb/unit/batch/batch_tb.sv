@@ -92,10 +92,18 @@ module batch_tb;
   logic [1:0]  last_kind;
   logic [14:0] last_tag;
 
+  // removed counts the stub links report, and every command as issued
+  logic [1:0][35:0] stub_removed = '0;
+  logic [1:0]       stub_removed_saturated = '0;
+  bit               hold_extract = 1'b0;
+
+  typedef struct { logic [1:0] kind; logic [14:0] tag; filter_t filter; } issue_t;
+  issue_t issues [$];
+
   typedef struct { int due; int link; logic [14:0] tag; } marker_t;
   marker_t markers [$];
 
-  assign extract_ready = !cmd_out && !sort_in_reset;
+  assign extract_ready = !cmd_out && !sort_in_reset && !hold_extract;
 
   always @(posedge clk) begin
     ack_valid <= '0;
@@ -112,6 +120,7 @@ module batch_tb;
         extract_issues++;
         last_kind = extract_kind;
         last_tag  = extract_batch[14:0];
+        issues.push_back('{extract_kind, extract_batch[14:0], extract_filter});
         for (int l = 0; l < 2; l++)
           link_cmd[l] = '{1'b1, extract_kind, extract_epoch, extract_batch[14:0], cycle + ack_lag[l]};
       end
@@ -136,7 +145,8 @@ module batch_tb;
             ack_valid[l]  <= 1'b1;
             ack_batch[l]  <= {1'b0, link_cmd[l].tag};
             ack_record[l] <= '{first_seq: 16'(10 * l + 1), last_seq: 16'(10 * l + 5),
-                               frames_accepted: 32'(5 + l), default: '0};
+                               frames_accepted: 32'(5 + l), removed: stub_removed[l],
+                               field_saturated: {stub_removed_saturated[l], 5'd0}, default: '0};
             link_cmd[l].valid = 1'b0;
           end
         end
@@ -354,8 +364,94 @@ module batch_tb;
     wait_state(4'd0, 2000, $sformatf("batch %0d clean", number));
   endtask
 
+  // range filter
+  localparam filter_t RESET_FILTER = '{low: 32'd0, high: 32'hFFFF_FFFF, mode: FILTER_OFF};
+
+  function automatic string filter_text(filter_t f);
+    return $sformatf("mode %0d [0x%08x, 0x%08x]", f.mode, f.low, f.high);
+  endfunction
+
+  task automatic write_filter(input filter_t f, input string name);
+    logic [1:0] status [3];
+    access(1'b1, 12'h040, f.low, status[0], rd);
+    access(1'b1, 12'h041, f.high, status[1], rd);
+    access(1'b1, 12'h042, 32'(f.mode), status[2], rd);
+    check(status[0] == STATUS_OK && status[1] == STATUS_OK && status[2] == STATUS_OK, name);
+  endtask
+
+  // A mode word with any bit set above bit 1 reads as mode x, so that it
+  // compares unequal to every filter.
+  task automatic read_next_filter(output filter_t f);
+    logic [31:0] mode;
+    access(1'b0, 12'h040, 0, st, f.low);
+    access(1'b0, 12'h041, 0, st, f.high);
+    access(1'b0, 12'h042, 0, st, mode);
+    f.mode = mode[1:0];
+    if (mode[31:2] != '0) f.mode = 2'bxx;
+  endtask
+
+  task automatic read_record_filter(output filter_t f);
+    logic [31:0] mode;
+    read_record_word(8'h18, f.low);
+    read_record_word(8'h19, f.high);
+    read_record_word(8'h1A, mode);
+    f.mode = mode[1:0];
+    if (mode[31:2] != '0) f.mode = 2'bxx;
+  endtask
+
+  // The record's removed words and saturation word against what the stub
+  // links acknowledged. Words 0x02B and 0x030 are unused.
+  task automatic removed_record(input string name);
+    logic [31:0] words [4], flags, spare [2];
+    logic [1:0][35:0] removed;
+    read_record_word(8'h1C, words[0]);
+    read_record_word(8'h1D, words[1]);
+    read_record_word(8'h1E, words[2]);
+    read_record_word(8'h1F, words[3]);
+    read_record_word(8'h05, flags);
+    read_record_word(8'h1B, spare[0]);
+    read_record_word(8'h20, spare[1]);
+    removed[0] = {words[1][3:0], words[0]};
+    removed[1] = {words[3][3:0], words[2]};
+    check(removed == stub_removed && words[1][31:4] == '0 && words[3][31:4] == '0,
+          $sformatf("%s: removed_a 0x%09x, removed_b 0x%09x", name, removed[0], removed[1]));
+    check(flags == {17'd0, stub_removed_saturated[1], 7'd0, stub_removed_saturated[0], 6'd0},
+          $sformatf("%s: saturated word 0x%08x", name, flags));
+    check(spare[0] == 0 && spare[1] == 0, $sformatf("%s: unused words 0x02B and 0x030 read 0", name));
+  endtask
+
+  // A batch whose SWAP has been accepted: the filter the SWAP carried, and
+  // the filter and removed words of its record once sealed, then CLEAR.
+  task automatic filter_batch(input logic [15:0] number, input int from, input filter_t carried, input string carried_name,
+                              input filter_t used, input string name);
+    filter_t reported;
+    wait_state(4'd2, 2000, $sformatf("batch %0d sealed", number));
+    issued_filter(from, EXTRACT_SWAP, carried, $sformatf("SWAP %0d carries %s", number, carried_name));
+    read_record_filter(reported);
+    check(reported == used, $sformatf("batch %0d (%s) reports the filter it used: %s", number, name, filter_text(reported)));
+    removed_record($sformatf("batch %0d (%s)", number, name));
+    command(CMD_CLEAR, number, STATUS_OK, $sformatf("CLEAR %0d", number));
+    wait_state(4'd0, 2000, $sformatf("batch %0d clean", number));
+  endtask
+
+  // the first command of a kind issued from the given point on
+  function automatic int issued_from(int from, logic [1:0] kind);
+    for (int i = from; i < issues.size(); i++)
+      if (issues[i].kind == kind) return i;
+    return -1;
+  endfunction
+
+  task automatic issued_filter(input int from, input logic [1:0] kind, input filter_t want, input string name);
+    int index = issued_from(from, kind);
+    check(index >= 0 && issues[index].filter == want,
+          $sformatf("%s: %s", name, index >= 0 ? filter_text(issues[index].filter) : "not issued"));
+  endtask
+
   logic [15:0] active;
   logic [31:0] word;
+  filter_t     filter, inside_band, outside_band;
+  int          from;
+  logic [31:0] bad_modes [4] = '{32'd3, 32'd4, 32'h8000_0001, 32'hFFFF_FFFD};
 
   initial begin
     // power-up: every domain in reset together
@@ -375,6 +471,38 @@ module batch_tb;
     check(rd == 32'(BINS), "read_count resets to the bin count");
     access(1'b0, 12'h040, 0, st, rd);
     check(st == 0 && rd == 0, "range filter word reads 0");
+
+    // range filter registers and core release
+    read_next_filter(filter);
+    check(filter == RESET_FILTER, $sformatf("next filter resets to %s", filter_text(filter)));
+    access(1'b0, 12'h006, 0, st, rd);
+    check(st == STATUS_OK && rd == 32'h0000_0101, $sformatf("core release word 0x%08x, status %0d", rd, st));
+    access(1'b1, 12'h006, 32'h0000_0202, st, rd);
+    check(st == STATUS_BAD_ADDR, "write to the core release word answers 2");
+    for (int addr = 12'h043; addr <= 12'h047; addr++) begin
+      access(1'b1, 12'(addr), 32'hFFFF_FFFF, st, rd);
+      check(st == STATUS_BAD_ADDR, $sformatf("write to reserved word 0x%03x answers 2", addr));
+      access(1'b0, 12'(addr), 0, st, rd);
+      check(st == STATUS_OK && rd == 0, $sformatf("reserved word 0x%03x reads 0, status %0d", addr, st));
+    end
+    for (int mode = 0; mode < 3; mode++) begin
+      access(1'b1, 12'h042, 32'((mode + 1) % 3), st, rd);
+      access(1'b0, 12'h042, 0, st, rd);
+      check(rd == 32'((mode + 1) % 3), $sformatf("next filter mode takes %0d", (mode + 1) % 3));
+    end
+    access(1'b1, 12'h042, 32'd2, st, rd);
+    foreach (bad_modes[i]) begin
+      access(1'b1, 12'h042, bad_modes[i], st, rd);
+      check(st == STATUS_REFUSED, $sformatf("next filter mode 0x%08x refused with status 1 (%0d)", bad_modes[i], st));
+      access(1'b0, 12'h042, 0, st, rd);
+      check(rd == 32'd2, $sformatf("next filter mode unchanged by 0x%08x (reads %0d)", bad_modes[i], rd));
+    end
+    filter = '{low: 32'hDEAD_BEEF, high: 32'h1234_5678, mode: FILTER_INSIDE};
+    write_filter(filter, "next filter bounds written");
+    read_next_filter(filter);
+    check(filter == filter_t'{low: 32'hDEAD_BEEF, high: 32'h1234_5678, mode: FILTER_INSIDE},
+          $sformatf("next filter reads back %s", filter_text(filter)));
+    write_filter(RESET_FILTER, "next filter back to its reset values");
     access(1'b0, 12'h100, 0, st, rd);
     check(st == STATUS_BAD_ADDR, "unlisted address answers 2");
     access(1'b1, 12'h001, 0, st, rd);
@@ -563,6 +691,65 @@ module batch_tb;
     check(word == 0, "pause_us_a restarts after saturation");
     read_record_word(8'h05, word);
     check(word == 0, "saturated word clear in the batch after");
+    // range filter through SWAP, sort reset and ctrl reset
+    // SWAP 5 is held in ctrl while the host writes the filter after it, so
+    // the command must carry the copy made at its accept.
+    read_record_filter(filter);
+    check(filter == RESET_FILTER, $sformatf("batch 4 reports the filter off: %s", filter_text(filter)));
+    removed_record("batch 4 with no key removed");
+    command(CMD_CLEAR, 16'd4, STATUS_OK, "CLEAR 4");
+    wait_state(4'd0, 2000, "batch 4 clean");
+
+    inside_band  = '{low: 32'h0000_0100, high: 32'h0000_01FF, mode: FILTER_INSIDE};
+    outside_band = '{low: 32'hFFFF_0000, high: 32'hFFFF_FFFF, mode: FILTER_OUTSIDE};
+    write_filter(inside_band, "next filter for batch 6 written");
+    stub_removed           = '{36'h5_0000_0003, 36'hF_FFFF_FFFF};
+    stub_removed_saturated = 2'b01;
+    hold_extract = 1'b1;
+    from = issues.size();
+    command(CMD_SWAP, 16'd5, STATUS_OK, "SWAP 5 with the extracts held");
+    write_filter(outside_band, "next filter written while SWAP 5 waits to be issued");
+    repeat (10) @(posedge clk);
+    check(issues.size() == from, "SWAP 5 not issued while the extracts are held");
+    hold_extract = 1'b0;
+    filter_batch(16'd5, from, inside_band, "the filter copied at its accept", RESET_FILTER, "link A saturated");
+
+    from = issues.size();
+    pulse_sort_reset(4);
+    wait_ready(2000, "sort reset in batch 6 recovered");
+    issued_filter(from, EXTRACT_RELOAD, inside_band, "RELOAD after a sort reset carries the active filter");
+    stub_removed           = '{36'h0_0000_0007, 36'hF_FFFF_FFFF};
+    stub_removed_saturated = 2'b10;
+    from = issues.size();
+    command(CMD_SWAP, 16'd6, STATUS_OK, "SWAP 6");
+    filter_batch(16'd6, from, outside_band, "the filter written after SWAP 5 was accepted", inside_band,
+                 "link B saturated");
+
+    // ctrl reset in batch 7, which keeps its filter
+    stub_removed           = '{36'h1_2345_6789, 36'h0_0000_0000};
+    stub_removed_saturated = 2'b00;
+    from = issues.size();
+    rst <= 1'b1;
+    repeat (4) @(posedge clk);
+    rst <= 1'b0;
+    wait_ready(3000, "ctrl reset in batch 7 recovered");
+    wait_state(4'd0, 6000, "ctrl reset in batch 7 ends clean");
+    issued_filter(from, EXTRACT_RELOAD, outside_band, "RELOAD after a ctrl reset carries the kept active filter");
+    read_next_filter(filter);
+    check(filter == RESET_FILTER, $sformatf("ctrl reset returns the next filter to %s", filter_text(filter)));
+    begin
+      int nonzero = 0;
+      for (int index = 0; index < 48; index++) begin
+        read_record_word(index, word);
+        if (word != 0) nonzero++;
+      end
+      check(nonzero == 0, $sformatf("record reads all zeros after the ctrl reset (%0d words not)", nonzero));
+    end
+    from = issues.size();
+    command(CMD_SWAP, 16'd1, STATUS_OK, "SWAP 1 after the second ctrl reset");
+    filter_batch(16'd1, from, RESET_FILTER, "the next filter's reset values", outside_band,
+                 "renumbered, with the filter kept through the ctrl reset");
+
     check(stuck_errors == 0 && early_seal == 0 && !error_seal_active && double_seal == 0,
           "no stub protocol errors over the run");
     check(tag_errors == 0, $sformatf("every answer echoes its request tag (%0d errors)", tag_errors));

@@ -26,7 +26,12 @@ module datapath_tb;
 
   // scenarios
   localparam int UNIFORM = 0, HOT = 1, STRIDE = 2, SWAP_FULL_LANE = 3, STRIDE_AGAINST_UNIFORM = 4, GAP_LOST_REMARK = 5,
-                 CREDIT_RESET = 6, SHORT_FLUSH = 7, MEET_SWAP = 8, MEET_REMARK = 9, RECORD_SATURATION = 10;
+                 CREDIT_RESET = 6, SHORT_FLUSH = 7, MEET_SWAP = 8, MEET_REMARK = 9, RECORD_SATURATION = 10,
+                 FILTER_SWITCH = 11, REMOVED_SATURATION = 12, FILTER_FLOW = 13, FILTER_BOUNDS = 14,
+                 COMMAND_TAKE = 15, FILTER_SORT_RESET = 16;
+
+  localparam filter_t         NO_FILTER     = '{low: 32'd0, high: 32'hFFFF_FFFF, mode: FILTER_OFF};
+  localparam longint unsigned REMOVED_LIMIT = 64'hF_FFFF_FFFF;
 
   int    scenario;
   int    frames;
@@ -49,8 +54,8 @@ module datapath_tb;
   logic         cmd_epoch = 1'b0;
   logic [4:0]   cmd_shift = '0;
   logic [14:0]  cmd_mask = '0;
-  filter_t      cmd_filter = '0;
   logic [15:0]  cmd_batch = '0;
+  filter_t      cmd_filter = NO_FILTER;
   logic         ack_a_valid, ack_b_valid;
   logic [15:0]  ack_a_batch, ack_b_batch;
   link_record_t record_a, record_b;
@@ -79,8 +84,8 @@ module datapath_tb;
   // sent frames, per link
   // Frames hold no queues of their own because an older Verilator copied
   // structs with queue members wrongly; the keys of all frames sit in flat queues.
-  // Each frame keeps the epoch and map it must be binned with and the serial
-  // number of the record that must count it.
+  // Each frame keeps the epoch, map and filter it must be binned with and the
+  // serial number of the record that must count it.
   typedef struct {
     int unsigned seq;
     int unsigned dropped, crc_errors, retrains, overflow;
@@ -88,6 +93,7 @@ module datapath_tb;
     bit          epoch;
     logic [4:0]  shift;
     logic [14:0] mask;
+    filter_t     filter;
     int          serial;
   } frame_t;
 
@@ -99,6 +105,7 @@ module datapath_tb;
   logic        model_epoch = 1'b0;
   logic [4:0]  model_shift = 5'(SHIFT);
   logic [14:0] model_mask  = FULL_MASK;
+  filter_t     model_filter = NO_FILTER;
   logic [14:0] model_tag   = '0;
   int          model_serial = 0;
   logic        retired_epoch = 1'b0;
@@ -140,6 +147,90 @@ module datapath_tb;
     endcase
   endfunction
 
+  // range filter
+  function automatic bit passes(filter_t filter, logic [31:0] key);
+    case (filter.mode)
+      FILTER_INSIDE:  return key >= filter.low && key <= filter.high;
+      FILTER_OUTSIDE: return key < filter.low || key > filter.high;
+      default:        return 1'b1;
+    endcase
+  endfunction
+
+  // Keys for the filter scenarios. The pool holds the extreme keys and both
+  // sides of every bound in use. The first and last keys of a frame can be
+  // fixed, and the mixed pattern gives COUNT beats with two, one, one and no
+  // passing keys in turn and SUM records that pass one in three.
+  localparam int KEY_RANDOM = 0, KEY_POOL = 1, KEY_MIXED = 2, KEY_FAILING = 3;
+  localparam int EDGE_KEYS  = 8;
+
+  int          key_mode = KEY_RANDOM;
+  logic [31:0] key_pool[$] = '{32'h0, 32'h1, 32'h7FFF_FFFF, 32'h8000_0000, 32'hFFFF_FFFE, 32'hFFFF_FFFF};
+  logic [31:0] first_keys[$], last_keys[$];
+  int          pick_failures = 0;
+
+  function automatic void bound_keys(filter_t filter, ref logic [31:0] keys[$]);
+    keys.push_back(filter.low - 32'd1);
+    keys.push_back(filter.low);
+    keys.push_back(filter.high);
+    keys.push_back(filter.high + 32'd1);
+  endfunction
+
+  function automatic void pool_add(filter_t filter);
+    logic [31:0] near [$];
+    bound_keys(filter, near);
+    near.push_back(filter.low + 32'd1);
+    near.push_back(filter.high - 32'd1);
+    foreach (near[i]) key_pool.push_back(near[i]);
+  endfunction
+
+  // the first keys straddle the previous and this batch's bounds, the last keys this and the next batch's
+  function automatic void set_edge_keys(filter_t previous, filter_t current, filter_t next);
+    first_keys.delete();
+    last_keys.delete();
+    bound_keys(previous, first_keys);
+    bound_keys(current, first_keys);
+    bound_keys(current, last_keys);
+    bound_keys(next, last_keys);
+  endfunction
+
+  // Kept out of line with the pool as an argument, because Verilator would
+  // otherwise copy it into every frame queued and the build takes minutes.
+  function automatic logic [31:0] pick_key(filter_t filter, bit pass, logic [31:0] pool [$], output bit found);
+    /* verilator no_inline_task */
+    found = 1'b1;
+    for (int tries = 0; tries < 200; tries++) begin
+      logic [31:0]     key;
+      longint unsigned span;
+      span = longint'(filter.high) - longint'(filter.low) + 1;
+      case ($urandom_range(0, 3))
+        0:       key = $urandom;
+        1:       key = pool[$urandom_range(0, pool.size() - 1)];
+        2:       key = ($urandom_range(0, 1) ? filter.low : filter.high) + 32'($urandom_range(0, 4)) - 32'd2;
+        default: key = filter.low <= filter.high ? filter.low + 32'(longint'($urandom) % span) : $urandom;
+      endcase
+      if (passes(filter, key) == pass) return key;
+    end
+    found = 1'b0;
+    return $urandom;
+  endfunction
+
+  function automatic logic [31:0] next_key(int link, int position, int keys);
+    logic [1:0]  beat_pattern [4] = '{2'b11, 2'b10, 2'b01, 2'b00};
+    logic [31:0] key;
+    bit          pass, found;
+    if (key_mode == KEY_POOL) begin
+      if (position < first_keys.size()) return first_keys[position];
+      if (position >= keys - last_keys.size()) return last_keys[position - (keys - last_keys.size())];
+      return $urandom_range(0, 3) == 0 ? $urandom : key_pool[$urandom_range(0, key_pool.size() - 1)];
+    end
+    if (key_mode == KEY_FAILING) pass = 1'b0;
+    else if (LANES == 2)         pass = beat_pattern[(key_index[link] / 2) % 4][1 - key_index[link] % 2];
+    else                         pass = key_index[link] % 3 == 0;
+    key = pick_key(model_filter, pass, key_pool, found);
+    if (!found) pick_failures++;
+    return key;
+  endfunction
+
   function automatic void add_frame(int link, int unsigned seq, logic [31:0] event_word);
     frame_t      frame;
     logic [31:0] words [$];
@@ -152,15 +243,17 @@ module datapath_tb;
     frame.epoch      = model_epoch;
     frame.shift      = model_shift;
     frame.mask       = model_mask;
+    frame.filter     = model_filter;
     frame.serial     = model_serial;
     frame.first_key  = link == 0 ? key_words_a.size() : key_words_b.size();
     frame.keys       = 0;
     for (int p = 0; p < FRAME_WORDS - 2; p += (VARIANT == VARIANT_SUM ? 2 : 1)) begin
       int unsigned bin;
       logic [31:0] key, value;
-      bin   = bin_of(link, key_index[link]);
+      bin   = key_mode == KEY_RANDOM ? bin_of(link, key_index[link]) : 0;
       value = VARIANT == VARIANT_SUM ? $urandom : 0;
-      key   = key_for(bin);
+      key   = key_mode == KEY_RANDOM ? key_for(bin)
+                                     : next_key(link, int'(frame.keys), (FRAME_WORDS - 2) / (VARIANT == VARIANT_SUM ? 2 : 1));
       key_index[link]++;
       words.push_back(key);
       if (VARIANT == VARIANT_SUM) words.push_back(value);
@@ -352,6 +445,40 @@ module datapath_tb;
     if (ack_b_valid) acks_b.push_back('{ack_b_batch, record_b});
   end
 
+  // takes around commands
+  // Counted per link: the cycles in which a RELOAD or REMARK waits (a RELOAD
+  // up to and including the cycle it acts), the cycles after a SWAP or REMARK
+  // acts, how many of them had a beat waiting and how many took one. A
+  // command waits from the cycle after the one that carried it, which is
+  // sampled on the rising edge, because the negative-edge probe would race
+  // with the task that drives the command. The filter in force may change
+  // only at the end of a cycle without a take.
+  localparam int RELOAD_WAIT = 0, REMARK_WAIT = 1, AFTER_SWAP = 2, AFTER_REMARK = 3;
+
+  int         hold_cycles [4][2], hold_beats [4][2], hold_takes [4][2];
+  logic [1:0] arrived_kind = 2'd0;
+  logic [1:0] waiting_kind [2] = '{2'd0, 2'd0};
+  logic [1:0] acted_kind [2] = '{2'd0, 2'd0};
+  filter_t    filter_before [2] = '{NO_FILTER, NO_FILTER};
+  bit         take_before [2] = '{1'b0, 1'b0};
+  int         filter_changes [2] = '{0, 0}, filter_change_takes [2] = '{0, 0};
+
+  initial
+    for (int hold = 0; hold < 4; hold++)
+      for (int link = 0; link < 2; link++) begin
+        hold_cycles[hold][link] = 0;
+        hold_beats[hold][link]  = 0;
+        hold_takes[hold][link]  = 0;
+      end
+
+  always @(posedge clk_sort) arrived_kind <= cmd_valid ? cmd_kind : 2'd0;
+
+  function automatic void note_hold(int hold, int link, bit beat, bit taken);
+    hold_cycles[hold][link]++;
+    if (beat) hold_beats[hold][link]++;
+    if (taken) hold_takes[hold][link]++;
+  endfunction
+
   // extract and assembler probes
   // Windows leaving each assembler, what each extract does in the cycle after
   // it sends a marker, and how full the assembler's input skid is at each early
@@ -377,14 +504,17 @@ module datapath_tb;
   bit      settling [2] = '{1'b0, 1'b0};
 
   always @(negedge clk_sort) begin
-    bit                        do_swap [2], do_remark [2], in_valid [2], in_head [2], take [2], entry [2], out_valid [2],
-                               flush [2];
+    bit                        do_swap [2], do_remark [2], do_reload [2], in_valid [2], in_head [2], take [2], entry [2],
+                               out_valid [2], flush [2];
+    filter_t                   filter_now [2];
     logic [1:0]                out_meta [2];
     logic [W-1:0][ELEMENT-1:0] out_elements [2];
     int                        skid [2];
 
     do_swap[0]      = dut.u_path_a.u_extract.do_swap;
     do_remark[0]    = dut.u_path_a.u_extract.do_remark;
+    do_reload[0]    = dut.u_path_a.u_extract.do_reload;
+    filter_now[0]   = dut.u_path_a.u_extract.filter;
     in_valid[0]     = dut.u_path_a.u_extract.in_valid;
     in_head[0]      = dut.u_path_a.u_extract.in_kind == BEAT_HEAD;
     take[0]         = dut.u_path_a.u_extract.take;
@@ -398,6 +528,8 @@ module datapath_tb;
 
     do_swap[1]      = dut.u_path_b.u_extract.do_swap;
     do_remark[1]    = dut.u_path_b.u_extract.do_remark;
+    do_reload[1]    = dut.u_path_b.u_extract.do_reload;
+    filter_now[1]   = dut.u_path_b.u_extract.filter;
     in_valid[1]     = dut.u_path_b.u_extract.in_valid;
     in_head[1]      = dut.u_path_b.u_extract.in_kind == BEAT_HEAD;
     take[1]         = dut.u_path_b.u_extract.take;
@@ -435,8 +567,98 @@ module datapath_tb;
         if (window.marker) marker_windows[link]++;
       end
       if (flush[link]) flushes[link].push_back('{marker_windows[link], skid[link]});
+
+      if (rst_sort) waiting_kind[link] = 2'd0;
+      else if (arrived_kind != 2'd0) waiting_kind[link] = arrived_kind;
+
+      if (acted_kind[link] == EXTRACT_SWAP) note_hold(AFTER_SWAP, link, in_valid[link], take[link]);
+      if (acted_kind[link] == EXTRACT_REMARK) note_hold(AFTER_REMARK, link, in_valid[link], take[link]);
+      acted_kind[link] = do_swap[link] ? EXTRACT_SWAP : do_remark[link] ? EXTRACT_REMARK : 2'd0;
+
+      case (waiting_kind[link])
+        EXTRACT_RELOAD: note_hold(RELOAD_WAIT, link, in_valid[link], take[link]);
+        EXTRACT_REMARK: if (!do_remark[link]) note_hold(REMARK_WAIT, link, in_valid[link], take[link]);
+        default: ;
+      endcase
+      if (do_reload[link] || do_swap[link] || do_remark[link]) waiting_kind[link] = 2'd0;
+
+      if (filter_now[link] != filter_before[link]) begin
+        filter_changes[link]++;
+        if (take_before[link]) filter_change_takes[link]++;
+      end
+      filter_before[link] = filter_now[link];
+      take_before[link]   = take[link];
     end
   end
+
+  function automatic int held(int counts [4][2], int hold);
+    return counts[hold][0] + counts[hold][1];
+  endfunction
+
+  task automatic take_checks();
+    string names [4] = '{"reload_waits_or_acts", "remark_waits", "after_swap", "after_remark"};
+    for (int hold = 0; hold < 4; hold++) begin
+      $display("note: %s %0d cycles, %0d with a beat waiting, %0d taken", names[hold], held(hold_cycles, hold),
+               held(hold_beats, hold), held(hold_takes, hold));
+      check(held(hold_takes, hold) == 0, {"no_take_", names[hold]});
+    end
+    $display("note: filter loaded %0d and %0d times", filter_changes[0], filter_changes[1]);
+    check(filter_change_takes[0] + filter_change_takes[1] == 0, "filter_loads_only_after_a_cycle_without_take");
+  endtask
+
+  // the data windows of each batch from its frames, W elements each and the last one closed at the switch
+  function automatic bit windows_match(int link);
+    int          want_valid [$], got_valid [$];
+    bit          want_epoch [$], got_epoch [$];
+    int          serial = -1, fill = 0, valid = 0;
+    bit          epoch = 1'b0;
+    frame_t      sent [$];
+    logic [31:0] words [$];
+    if (link == 0) begin sent = sent_a; words = key_words_a; end
+    else           begin sent = sent_b; words = key_words_b; end
+    foreach (sent[f]) begin
+      if (sent[f].serial != serial) begin
+        if (fill != 0) begin
+          want_valid.push_back(valid);
+          want_epoch.push_back(epoch);
+        end
+        serial = sent[f].serial;
+        epoch  = sent[f].epoch;
+        fill   = 0;
+        valid  = 0;
+      end
+      for (int k = sent[f].first_key; k < sent[f].first_key + sent[f].keys; k++) begin
+        fill++;
+        if (passes(sent[f].filter, words[k])) valid++;
+        if (fill == W) begin
+          want_valid.push_back(valid);
+          want_epoch.push_back(epoch);
+          fill  = 0;
+          valid = 0;
+        end
+      end
+    end
+    if (fill != 0) begin
+      want_valid.push_back(valid);
+      want_epoch.push_back(epoch);
+    end
+    foreach (windows[link][i])
+      if (!windows[link][i].marker) begin
+        got_valid.push_back(windows[link][i].valid);
+        got_epoch.push_back(windows[link][i].epoch);
+      end
+    if (got_valid.size() != want_valid.size()) begin
+      $display("note: link %0d sent %0d data windows, expected %0d", link, got_valid.size(), want_valid.size());
+      return 1'b0;
+    end
+    foreach (want_valid[i])
+      if (got_valid[i] != want_valid[i] || got_epoch[i] != want_epoch[i]) begin
+        $display("note: link %0d window %0d holds %0d valid on epoch %0d, expected %0d on epoch %0d", link, i,
+                 got_valid[i], got_epoch[i], want_valid[i], want_epoch[i]);
+        return 1'b0;
+      end
+    return 1'b1;
+  endfunction
 
   // The window just before each link's marker window must be closed early on
   // the old epoch with exactly the open elements.
@@ -495,6 +717,7 @@ module datapath_tb;
     logic [15:0] batch;
     logic [4:0]  shift;
     logic [14:0] mask;
+    filter_t     filter;
   } command_t;
 
   // expected acknowledgements, with the serial of the record a SWAP hands over (-1 for none)
@@ -508,18 +731,29 @@ module datapath_tb;
   longint unsigned preset_base [string];
   int              unacknowledged = 0;
 
+  // A batch's own filter lets about half of the random keys through in
+  // inside and outside mode, and some bounds wrap to low above high.
+  function automatic filter_t filter_for(logic [15:0] batch);
+    filter_t filter;
+    filter.mode = 2'(batch % 3);
+    filter.low  = 32'(batch) * 32'h2F5A_1C3B;
+    filter.high = filter.low + 32'h7000_0000;
+    return filter;
+  endfunction
+
   function automatic command_t make_command(logic [1:0] kind, logic epoch, logic [15:0] batch, bit own_map);
     command_t c;
-    c.kind  = kind;
-    c.epoch = epoch;
-    c.batch = batch;
-    c.shift = own_map ? 5'((batch * 7) % 19) : 5'(SHIFT);
-    c.mask  = own_map ? FULL_MASK & ~(15'd1 << (batch % BIN_BITS)) : FULL_MASK;
+    c.kind   = kind;
+    c.epoch  = epoch;
+    c.batch  = batch;
+    c.shift  = own_map ? 5'((batch * 7) % 19) : 5'(SHIFT);
+    c.mask   = own_map ? FULL_MASK & ~(15'd1 << (batch % BIN_BITS)) : FULL_MASK;
+    c.filter = own_map ? filter_for(batch) : NO_FILTER;
     return c;
   endfunction
 
   // The next command of a kind as ctrl would form it from the model. A REMARK
-  // carries no map, so it is given one unlike the map in force.
+  // carries no map or filter, so it is given ones unlike those in force.
   function automatic command_t next_command(logic [1:0] kind);
     command_t c;
     case (kind)
@@ -527,8 +761,10 @@ module datapath_tb;
       EXTRACT_RELOAD: c = make_command(kind, model_epoch, 16'(next_batch), 1'b1);
       default: begin
         c = make_command(kind, retired_epoch, {1'b0, retired_tag}, 1'b1);
-        c.shift = model_shift ^ 5'd3;
-        c.mask  = ~model_mask & FULL_MASK;
+        c.shift  = model_shift ^ 5'd3;
+        c.mask   = ~model_mask & FULL_MASK;
+        c.filter = '{low: ~model_filter.low, high: ~model_filter.high,
+                     mode: model_filter.mode == FILTER_INSIDE ? FILTER_OUTSIDE : FILTER_INSIDE};
       end
     endcase
     if (kind != EXTRACT_REMARK) next_batch++;
@@ -548,30 +784,33 @@ module datapath_tb;
         retired_epoch = model_epoch;
         retired_tag   = model_tag;
         model_serial++;
-        model_epoch = c.epoch;
-        model_tag   = c.batch[14:0];
-        model_shift = c.shift;
-        model_mask  = c.mask;
+        model_epoch  = c.epoch;
+        model_tag    = c.batch[14:0];
+        model_shift  = c.shift;
+        model_mask   = c.mask;
+        model_filter = c.filter;
       end
       EXTRACT_REMARK: marker_plan.push_back('{c.epoch, c.batch[14:0], model_epoch});
       default: begin
         if (marker_plan.size() == 0) initial_epoch = c.epoch;
-        model_epoch = c.epoch;
-        model_tag   = c.batch[14:0];
-        model_shift = c.shift;
-        model_mask  = c.mask;
+        model_epoch  = c.epoch;
+        model_tag    = c.batch[14:0];
+        model_shift  = c.shift;
+        model_mask   = c.mask;
+        model_filter = c.filter;
       end
     endcase
     expected_acks.push_back(ack);
   endfunction
 
   task automatic drive(input command_t c);
-    cmd_valid <= 1'b1;
-    cmd_kind  <= c.kind;
-    cmd_epoch <= c.epoch;
-    cmd_shift <= c.shift;
-    cmd_mask  <= c.mask;
-    cmd_batch <= c.batch;
+    cmd_valid  <= 1'b1;
+    cmd_kind   <= c.kind;
+    cmd_epoch  <= c.epoch;
+    cmd_shift  <= c.shift;
+    cmd_mask   <= c.mask;
+    cmd_batch  <= c.batch;
+    cmd_filter <= c.filter;
   endtask
 
   task automatic wait_acks(input int count, input int limit = 20000);
@@ -601,9 +840,11 @@ module datapath_tb;
     end
   endtask
 
-  task automatic command(input logic [1:0] kind, input logic epoch, input logic [15:0] batch);
+  task automatic command(input logic [1:0] kind, input logic epoch, input logic [15:0] batch,
+                         input filter_t filter = NO_FILTER);
     command_t c;
     c = make_command(kind, epoch, batch, 1'b0);
+    c.filter = filter;
     expect_command(c);
     send_command(c);
   endtask
@@ -648,7 +889,7 @@ module datapath_tb;
 
   // Sends the command once both links are inside the given frame, so that it
   // acts at that frame's end with the next frame behind it.
-  task automatic send_inside_frame(input command_t c, input int frame, output bit on_time);
+  task automatic wait_inside_frame(input int frame, output bit on_time);
     int waited = 0;
     int low = frame * PAYLOAD_BEATS + 1, high = (frame + 1) * PAYLOAD_BEATS - 6;
     while ((entries[0] < low || entries[1] < low) && waited < 1000000) begin
@@ -657,6 +898,10 @@ module datapath_tb;
     end
     on_time = entries[0] >= low && entries[1] >= low && entries[0] <= high && entries[1] <= high;
     if (!on_time) $display("note: command sent after %0d and %0d payload beats, frame %0d", entries[0], entries[1], frame);
+  endtask
+
+  task automatic send_inside_frame(input command_t c, input int frame, output bit on_time);
+    wait_inside_frame(frame, on_time);
     send_command(c);
   endtask
 
@@ -678,6 +923,13 @@ module datapath_tb;
     send_command(c, 1'b1);
   endtask
 
+  function automatic int removed_keys(int link, frame_t frame);
+    int removed = 0;
+    for (int k = frame.first_key; k < frame.first_key + frame.keys; k++)
+      if (!passes(frame.filter, link == 0 ? key_words_a[k] : key_words_b[k])) removed++;
+    return removed;
+  endfunction
+
   // expected pair counts of the frames from the given indices on, against what the banks delivered
   function automatic int compare_counts(int from_a, int from_b);
     longint unsigned want_count [longint unsigned];
@@ -692,6 +944,7 @@ module datapath_tb;
           logic [31:0]     word, bin;
           longint unsigned key;
           word = link == 0 ? key_words_a[k] : key_words_b[k];
+          if (!passes(frame.filter, word)) continue;
           bin  = (word >> frame.shift) & 32'(frame.mask) & ((32'd1 << BIN_BITS) - 1);
           key  = {frame.epoch, bin};
           if (!want_count.exists(key)) begin
@@ -754,7 +1007,7 @@ module datapath_tb;
       end
       if (records[r].frames_accepted != accepted || records[r].frames_dropped != 16'(dropped) ||
           records[r].crc_errors != 16'(crc_errors) || records[r].retrains != 16'(retrains) ||
-          records[r].field_saturated != '0)
+          records[r].removed != '0 || records[r].field_saturated != '0)
         return 1'b0;
       // link A skips a sequence number and link B is lost for a while, both in the first epoch
       if (scenario == GAP_LOST_REMARK && r == 0) begin
@@ -766,8 +1019,8 @@ module datapath_tb;
     return f == sent.size();
   endfunction
 
-  // Preset record counters, field 0 frames_accepted and 1 to 4 the event
-  // fields in record order. A preset is written into the open record of the
+  // Preset record counters, field 0 frames_accepted, 1 to 4 the event
+  // fields in record order and 5 removed. A preset is written into the open record of the
   // batch the model now fills, and the expected record starts from it.
   function automatic string preset_key(int link, int serial, int field);
     return $sformatf("%0d %0d %0d", link, serial, field);
@@ -786,7 +1039,8 @@ module datapath_tb;
         1:       dut.u_path_a.u_extract.open.frames_dropped  = 16'(value);
         2:       dut.u_path_a.u_extract.open.crc_errors      = 16'(value);
         3:       dut.u_path_a.u_extract.open.retrains        = 16'(value);
-        default: dut.u_path_a.u_extract.open.overflow        = 16'(value);
+        4:       dut.u_path_a.u_extract.open.overflow        = 16'(value);
+        default: dut.u_path_a.u_extract.open.removed         = 36'(value);
       endcase
     else
       case (field)
@@ -794,20 +1048,23 @@ module datapath_tb;
         1:       dut.u_path_b.u_extract.open.frames_dropped  = 16'(value);
         2:       dut.u_path_b.u_extract.open.crc_errors      = 16'(value);
         3:       dut.u_path_b.u_extract.open.retrains        = 16'(value);
-        default: dut.u_path_b.u_extract.open.overflow        = 16'(value);
+        4:       dut.u_path_b.u_extract.open.overflow        = 16'(value);
+        default: dut.u_path_b.u_extract.open.removed         = 36'(value);
       endcase
   endtask
 
   // The record of one batch from its frames. Each event field saturates at
-  // all ones when its true total passes 16 bits or when it arrives as 255.
+  // all ones when its true total passes 16 bits or when it arrives as 255,
+  // and the removed count when it passes 36 bits.
   function automatic link_record_t expected_record(int link, int serial);
     link_record_t    r;
-    longint unsigned accepted;
+    longint unsigned accepted, removed;
     longint unsigned totals [4];
     bit              arrived_full [4];
     int              count;
     r        = '0;
     accepted = base_of(link, serial, 0);
+    removed  = base_of(link, serial, 5);
     count    = link == 0 ? sent_a.size() : sent_b.size();
     for (int i = 0; i < 4; i++) begin
       totals[i]       = base_of(link, serial, i + 1);
@@ -823,6 +1080,7 @@ module datapath_tb;
       r.last_seq  = 16'(frame.seq);
       r.any_frame = 1'b1;
       accepted++;
+      removed += removed_keys(link, frame);
       fields = '{frame.dropped, frame.crc_errors, frame.retrains, frame.overflow};
       for (int i = 0; i < 4; i++) begin
         totals[i] += fields[i];
@@ -836,14 +1094,16 @@ module datapath_tb;
     r.crc_errors     = r.field_saturated[2] ? '1 : 16'(totals[1]);
     r.retrains       = r.field_saturated[3] ? '1 : 16'(totals[2]);
     r.overflow       = r.field_saturated[4] ? '1 : 16'(totals[3]);
+    r.field_saturated[5] = removed > REMOVED_LIMIT;
+    r.removed            = r.field_saturated[5] ? '1 : 36'(removed);
     r.incomplete     = r.seq_gap;
     return r;
   endfunction
 
   function automatic void show_record(string what, link_record_t r);
-    $display("note: %s seq %0d to %0d, any %0d, accepted %0h, dropped %0h, crc %0h, retrains %0h, overflow %0h, gap %0d, incomplete %0d, saturated %b",
+    $display("note: %s seq %0d to %0d, any %0d, accepted %0h, dropped %0h, crc %0h, retrains %0h, overflow %0h, removed %0h, gap %0d, incomplete %0d, saturated %b",
              what, r.first_seq, r.last_seq, r.any_frame, r.frames_accepted, r.frames_dropped, r.crc_errors, r.retrains,
-             r.overflow, r.seq_gap, r.incomplete, r.field_saturated);
+             r.overflow, r.removed, r.seq_gap, r.incomplete, r.field_saturated);
   endfunction
 
   // acknowledgements of one stretch of commands, compared in order from where each list stood
@@ -906,9 +1166,10 @@ module datapath_tb;
     return got === want;
   endfunction
 
-  task automatic closing_checks(input bit with_records);
+  // the counts are left out where a scenario compares them batch by batch
+  task automatic closing_checks(input bit with_records, input bit with_counts = 1'b1);
     wait_markers(marker_plan.size(), 400000);
-    check(compare_counts(0, 0) == 0, "counts");
+    if (with_counts) check(compare_counts(0, 0) == 0, "counts");
     check(order_errors == 0, "epoch_order");
     check(marker_errors == 0 && markers_exact(), "markers");
     check(acks_match(0, 0, 0), "acks");
@@ -1093,6 +1354,12 @@ module datapath_tb;
     meet_cases(acting_kind);
   endtask
 
+  // link A stops at the limit and B one past it in the first batch, the other way round in the second
+  function automatic string limit_side(int link, int past, output bit over);
+    over = link == 0 ? past == 1 : past == 0;
+    return $sformatf("_%s_%s", link == 0 ? "a" : "b", over ? "one_past" : "at_limit");
+  endfunction
+
   // saturating record counters
   // Link A sums 254 a frame in every event field, 258 frames staying 3 below
   // the 16-bit limit and 262 frames passing it. Link B sends three frames a
@@ -1142,8 +1409,7 @@ module datapath_tb;
       for (int link = 0; link < 2; link++) begin
         string side;
         bit    over;
-        over = link == 0 ? past == 1 : past == 0;
-        side = $sformatf("_%s_%s", link == 0 ? "a" : "b", over ? "one_past" : "at_limit");
+        side = limit_side(link, past, over);
         r = handed(link, limit_serial + past);
         values = '{r.frames_accepted, 32'(r.frames_dropped), 32'(r.crc_errors), 32'(r.retrains), 32'(r.overflow)};
         for (int field = 0; field < 5; field++)
@@ -1160,6 +1426,405 @@ module datapath_tb;
     for (int batch = 0; batch < BATCHES; batch++) check(record_is(0, batch), {a_names[batch], "_record_exact"});
     for (int batch = 0; batch < BATCHES; batch++) check(record_is(1, batch), {b_names[batch], "_record_exact"});
     closing_checks(1'b0);
+  endtask
+
+  // range filter helpers
+  // a RELOAD carrying what the extracts hold, as ctrl sends it after a reset
+  function automatic command_t reload_in_force();
+    command_t c;
+    c = make_command(EXTRACT_RELOAD, model_epoch, {1'b0, model_tag}, 1'b0);
+    c.shift  = model_shift;
+    c.mask   = model_mask;
+    c.filter = model_filter;
+    return c;
+  endfunction
+
+  task automatic send_filtered(input logic [1:0] kind, input filter_t filter);
+    command_t c;
+    c = next_command(kind);
+    c.filter = filter;
+    expect_command(c);
+    send_command(c);
+  endtask
+
+  // the next SWAP with the given filter, expected now and sent later
+  function automatic command_t expect_swap(filter_t filter, output int marker);
+    command_t c;
+    c = next_command(EXTRACT_SWAP);
+    c.filter = filter;
+    marker = marker_plan.size();
+    expect_command(c);
+    return c;
+  endfunction
+
+  task automatic wait_entries(input int count);
+    int waited = 0;
+    while ((entries[0] < count || entries[1] < count) && waited < 1000000) begin
+      @(negedge clk_sort);
+      waited++;
+    end
+  endtask
+
+  // both assemblers refuse the extracts' output
+  task automatic wait_stalled(output bit stalled);
+    int waited = 0;
+    do begin
+      @(negedge clk_sort);
+      waited++;
+      stalled = !dut.u_path_a.u_assembler.in_ready && !dut.u_path_b.u_assembler.in_ready;
+    end while (!stalled && waited < 200000);
+    repeat (20) @(negedge clk_sort);
+  endtask
+
+  task automatic wait_drained();
+    int quiet = 0, waited = 0;
+    while (quiet < 50 && waited < 200000) begin
+      @(negedge clk_bin);
+      waited++;
+      quiet = bank_rd_empty == '1 && bank_rd_valid == '0 ? quiet + 1 : 0;
+    end
+  endtask
+
+  // Among the last keys of the frame before the given one and the first keys
+  // of the given frame, each side holds a key that the two batches' filters
+  // judge apart.
+  function automatic bit edges_split(int frame);
+    frame_t old_frame, new_frame;
+    bit     split_old = 1'b0, split_new = 1'b0;
+    old_frame = sent_a[frame-1];
+    new_frame = sent_a[frame];
+    for (int k = 0; k < EDGE_KEYS; k++) begin
+      logic [31:0] last_key, first_key;
+      last_key  = key_words_a[old_frame.first_key + old_frame.keys - 1 - k];
+      first_key = key_words_a[new_frame.first_key + k];
+      if (passes(old_frame.filter, last_key) != passes(new_frame.filter, last_key)) split_old = 1'b1;
+      if (passes(old_frame.filter, first_key) != passes(new_frame.filter, first_key)) split_new = 1'b1;
+    end
+    return split_old && split_new;
+  endfunction
+
+  // the examples of the range filter's description
+  function automatic bit examples_hold();
+    filter_t seven_in, seven_out, all_in, all_out, crossed_in, crossed_out, crossed_off;
+    seven_in    = '{low: 32'd7, high: 32'd7, mode: FILTER_INSIDE};
+    seven_out   = '{low: 32'd7, high: 32'd7, mode: FILTER_OUTSIDE};
+    all_in      = '{low: 32'd0, high: 32'hFFFF_FFFF, mode: FILTER_INSIDE};
+    all_out     = '{low: 32'd0, high: 32'hFFFF_FFFF, mode: FILTER_OUTSIDE};
+    crossed_in  = '{low: 32'd8, high: 32'd7, mode: FILTER_INSIDE};
+    crossed_out = '{low: 32'd8, high: 32'd7, mode: FILTER_OUTSIDE};
+    crossed_off = '{low: 32'd8, high: 32'd7, mode: FILTER_OFF};
+    return passes(seven_in, 7) && !passes(seven_in, 6) && !passes(seven_in, 8)
+        && !passes(seven_out, 7) && passes(seven_out, 6) && passes(seven_out, 8) && passes(seven_out, 32'hFFFF_FFFF)
+        && passes(all_in, 0) && passes(all_in, 32'hFFFF_FFFF) && !passes(all_out, 0) && !passes(all_out, 32'hFFFF_FFFF)
+        && !passes(crossed_in, 7) && !passes(crossed_in, 8) && passes(crossed_out, 7) && passes(crossed_out, 8)
+        && passes(crossed_off, 7) && passes(NO_FILTER, 32'h1234_5678);
+  endfunction
+
+  // batches with their own filters, each switched between two frames
+  // Every frame starts with keys on both sides of the bounds of its own and
+  // the previous batch's filter and ends with keys on both sides of its own
+  // and the next batch's, so a key judged by the wrong filter moves a count
+  // or a removed count.
+  task automatic filter_switch();
+    localparam int BATCHES = 6, FRAMES = 3;
+    filter_t  filters [BATCHES] = '{
+      '{low: 32'd0, high: 32'd99, mode: FILTER_INSIDE}, '{low: 32'd0, high: 32'd99, mode: FILTER_OFF},
+      '{low: 32'd0, high: 32'd99, mode: FILTER_OUTSIDE}, '{low: 32'd100, high: 32'd199, mode: FILTER_INSIDE},
+      '{low: 32'd50, high: 32'd149, mode: FILTER_OUTSIDE}, NO_FILTER};
+    int       marker [BATCHES], first_frame [BATCHES];
+    bit       on_time [BATCHES];
+    command_t c;
+
+    foreach (filters[i]) pool_add(filters[i]);
+    key_mode = KEY_POOL;
+    send_filtered(EXTRACT_RELOAD, filters[0]);
+    for (int batch = 0; batch < BATCHES; batch++) begin
+      if (batch > 0) c = expect_swap(filters[batch], marker[batch]);
+      set_edge_keys(filters[batch == 0 ? 0 : batch - 1], filters[batch], filters[batch == BATCHES - 1 ? batch : batch + 1]);
+      first_frame[batch] = sent_a.size();
+      queue_both(FRAMES);
+      if (batch > 0) send_inside_frame(c, first_frame[batch] - 1, on_time[batch]);
+    end
+    wait_idle();
+    send_filtered(EXTRACT_SWAP, NO_FILTER);
+
+    for (int batch = 1; batch < BATCHES; batch++) begin
+      string name = $sformatf("switch_%0d", batch);
+      check(on_time[batch] && acts_waiting(marker[batch]), {name, "_next_frame_waiting"});
+      check(edges_split(first_frame[batch]), {name, "_edge_keys_judged_apart"});
+    end
+    closing_checks(1'b1);
+    check(windows_match(0) && windows_match(1), "windows");
+    take_checks();
+    check(filter_changes[0] >= BATCHES && filter_changes[1] >= BATCHES, "filter_loaded_at_each_switch");
+  endtask
+
+  // removed counts stopped at all ones and driven one past
+  // 2^36 keys cannot be simulated, so each link's count starts short of the
+  // limit by what the batch's frames will remove, or by one less. The batch
+  // after restarts from zero.
+  task automatic removed_saturation();
+    filter_t      half = '{low: 32'h0, high: 32'h7FFF_FFFF, mode: FILTER_INSIDE};
+    int           first_serial, removed [2];
+    link_record_t r;
+
+    command(EXTRACT_RELOAD, 1'b0, 16'd1, half);
+    first_serial = model_serial;
+    for (int past = 0; past < 2; past++) begin
+      removed = '{0, 0};
+      queue_both(2);
+      for (int f = sent_a.size() - 2; f < sent_a.size(); f++) removed[0] += removed_keys(0, sent_a[f]);
+      for (int f = sent_b.size() - 2; f < sent_b.size(); f++) removed[1] += removed_keys(1, sent_b[f]);
+      check(removed[0] != 0 && removed[1] != 0, $sformatf("keys_removed_in_batch_%0d", past + 1));
+      for (int link = 0; link < 2; link++)
+        preset_counter(link, 5, REMOVED_LIMIT - longint'(removed[link]) + (link == 0 ? past : 1 - past));
+      wait_idle();
+      command(EXTRACT_SWAP, ~model_epoch, 16'(past + 2), half);
+    end
+    queue_both(2);
+    wait_idle();
+    command(EXTRACT_SWAP, ~model_epoch, 16'd4, half);
+
+    for (int past = 0; past < 2; past++)
+      for (int link = 0; link < 2; link++) begin
+        string side;
+        bit    over;
+        side = limit_side(link, past, over);
+        r = handed(link, first_serial + past);
+        check(r.removed == 36'hF_FFFF_FFFF && r.field_saturated[5] == over, {"removed", side});
+        check(record_is(link, first_serial + past), {"record", side, "_exact"});
+      end
+    for (int link = 0; link < 2; link++) begin
+      r = handed(link, first_serial + 2);
+      check(record_is(link, first_serial + 2) && r.removed != '0 && !r.field_saturated[5],
+            $sformatf("removed_%s_restarts_after_saturation", link == 0 ? "a" : "b"));
+    end
+    closing_checks(1'b1);
+    take_checks();
+  endtask
+
+  // removed keys keep their window slots at line rate
+  // Frames are mixed, with every pass pattern a beat can have, or fail whole.
+  // The first batch ends and the second starts with failing frames, and the
+  // third fails throughout, so its windows hold no valid element.
+  task automatic filter_flow();
+    localparam int BATCHES = 4;
+    filter_t  filters [BATCHES] = '{
+      '{low: 32'h4000_0000, high: 32'h4000_FFFF, mode: FILTER_INSIDE},
+      '{low: 32'h0000_1000, high: 32'hFFFF_EFFF, mode: FILTER_OUTSIDE},
+      '{low: 32'h4000_0000, high: 32'h4000_FFFF, mode: FILTER_INSIDE},
+      '{low: 32'h0000_0000, high: 32'h7FFF_FFFF, mode: FILTER_INSIDE}};
+    string    plans [BATCHES] = '{"MMFMFF", "FFMM", "FF", "MFM"};
+    int       marker [BATCHES], first_frame [BATCHES], serial [BATCHES];
+    bit       on_time [BATCHES];
+    int       patterns [3] = '{0, 0, 0}, empty_windows [2] = '{0, 0};
+    command_t c;
+    link_record_t r;
+
+    foreach (filters[i]) pool_add(filters[i]);
+    send_filtered(EXTRACT_RELOAD, filters[0]);
+    measuring = 1'b1;
+    for (int batch = 0; batch < BATCHES; batch++) begin
+      if (batch > 0) c = expect_swap(filters[batch], marker[batch]);
+      serial[batch]      = model_serial;
+      first_frame[batch] = sent_a.size();
+      for (int f = 0; f < plans[batch].len(); f++) begin
+        key_mode = plans[batch][f] == "M" ? KEY_MIXED : KEY_FAILING;
+        queue_both(1);
+      end
+      if (batch > 0) send_inside_frame(c, first_frame[batch] - 1, on_time[batch]);
+    end
+    wait_idle();
+    send_filtered(EXTRACT_SWAP, NO_FILTER);
+
+    // passing keys a beat, over link A's mixed frames
+    foreach (sent_a[f])
+      for (int k = sent_a[f].first_key; k < sent_a[f].first_key + sent_a[f].keys; k += LANES) begin
+        int pass = 0;
+        for (int lane = 0; lane < LANES; lane++) pass += passes(sent_a[f].filter, key_words_a[k + lane]);
+        patterns[pass]++;
+      end
+    for (int link = 0; link < 2; link++)
+      foreach (windows[link][i])
+        if (!windows[link][i].marker && windows[link][i].valid == 0) empty_windows[link]++;
+    $display("note: beats with 0, 1 and 2 passing keys %0d %0d %0d, windows without a valid element %0d and %0d",
+             patterns[0], patterns[1], patterns[2], empty_windows[0], empty_windows[1]);
+    $display("note: peak link FIFO backlog %0d beats on A and %0d on B", backlog_a, backlog_b);
+
+    check(pick_failures == 0, "keys_drawn_as_planned");
+    if (LANES == 2) check(patterns[0] != 0 && patterns[1] != 0 && patterns[2] != 0, "beats_with_0_1_2_passing_keys");
+    else            check(patterns[0] != 0 && patterns[1] != 0, "records_passing_and_failing");
+    for (int batch = 1; batch < BATCHES; batch++)
+      check(on_time[batch] && acts_waiting(marker[batch]), $sformatf("switch_%0d_next_frame_waiting", batch));
+    for (int link = 0; link < 2; link++) begin
+      r = handed(link, serial[2]);
+      check(r.frames_accepted == 2 && r.removed == 36'(2 * sent_a[0].keys) && record_is(link, serial[2]),
+            $sformatf("failing_batch_%s_counts_its_frames", link == 0 ? "a" : "b"));
+    end
+    closing_checks(1'b1);
+    check(windows_match(0) && windows_match(1), "windows");
+    check(empty_windows[0] != 0 && empty_windows[1] != 0, "windows_without_valid_elements_flow");
+    // While the path keeps up, the shell model holds a beat or two at line
+    // rate, so a whole frame waiting means the path fell behind.
+    check(measuring && backlog_a < FRAME_BEATS && backlog_b < FRAME_BEATS, "line_rate_kept_without_backlog");
+    take_checks();
+  endtask
+
+  // every mode at the extreme bounds, at low equal to high and at low above high
+  task automatic filter_bounds();
+    localparam int BOUNDS = 7;
+    logic [31:0] lows  [BOUNDS] = '{32'h0, 32'hFFFF_FFFF, 32'h0, 32'h7, 32'h8, 32'hFFFF_FFFF, 32'h1};
+    logic [31:0] highs [BOUNDS] = '{32'h0, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h7, 32'h7, 32'h0, 32'hFFFF_FFFE};
+    string       modes [3] = '{"off", "inside", "outside"};
+    filter_t     cases [$];
+
+    check(examples_hold(), "model_follows_the_filter_examples");
+    foreach (lows[b])
+      for (int mode = 0; mode < 3; mode++) cases.push_back(filter_t'{low: lows[b], high: highs[b], mode: 2'(mode)});
+    foreach (cases[i]) pool_add(cases[i]);
+    key_mode = KEY_POOL;
+    send_filtered(EXTRACT_RELOAD, cases[0]);
+    foreach (cases[i]) begin
+      int    from_a = sent_a.size(), from_b = sent_b.size(), serial = model_serial;
+      string name;
+      name = $sformatf("%s_%08h_%08h", modes[cases[i].mode], cases[i].low, cases[i].high);
+      set_edge_keys(cases[i], cases[i], cases[i]);
+      queue_both(2);
+      wait_idle();
+      send_filtered(EXTRACT_SWAP, i + 1 < cases.size() ? cases[i+1] : NO_FILTER);
+      wait_markers(marker_plan.size(), 100000);
+      check(compare_counts(from_a, from_b) == 0, {name, "_counts"});
+      check(record_is(0, serial) && record_is(1, serial), {name, "_records"});
+      clear_seen();
+    end
+    closing_checks(1'b1, 1'b0);
+    take_checks();
+  endtask
+
+  // no beat taken around commands while beats wait
+  // RELOADs of the contents in force inside frames, a RELOAD and a REMARK
+  // each in the cycle a SWAP acts at a frame's end, and a REMARK and a RELOAD
+  // inside a frame while the path stalls behind bank 0.
+  task automatic command_take();
+    localparam int LATE = 2;
+    filter_t    half = '{low: 32'h0, high: 32'h7FFF_FFFF, mode: FILTER_INSIDE};
+    logic [1:0] late_kinds [LATE] = '{EXTRACT_RELOAD, EXTRACT_REMARK};
+    string      late_names [LATE] = '{"reload", "remark"};
+    bit         met [LATE], on_time [LATE], stalled [2];
+    command_t   c, late [$];
+    int         delay [$], base, reload_beats;
+
+    send_filtered(EXTRACT_RELOAD, half);
+    queue_both(2);
+    wait_idle();
+    send_filtered(EXTRACT_SWAP, half);
+
+    base = entries[0];
+    reload_beats = held(hold_beats, RELOAD_WAIT);
+    queue_both(3);
+    for (int i = 0; i < 3; i++) begin
+      wait_entries(base + i * PAYLOAD_BEATS + 4 + 3 * i);
+      c = reload_in_force();
+      expect_command(c);
+      send_command(c);
+    end
+    wait_idle();
+    reload_beats = held(hold_beats, RELOAD_WAIT) - reload_beats;
+
+    for (int i = 0; i < LATE; i++) begin
+      int from = expected_acks.size(), from_a = acks_a.size(), from_b = acks_b.size();
+      queue_both(2);
+      // the last batch keeps the plain map, so the stride keys below all reach bank 0
+      c = next_command(EXTRACT_SWAP);
+      if (i == LATE - 1) begin
+        c.shift = 5'(SHIFT);
+        c.mask  = FULL_MASK;
+      end
+      expect_command(c);
+      late = '{next_command(late_kinds[i])};
+      delay = '{0};
+      expect_command(late[0]);
+      queue_both(2);
+      wait_inside_frame(sent_a.size() - 3, on_time[i]);
+      meet(c, late, delay, met[i]);
+      wait_acks((from_a > from_b ? from_a : from_b) + expected_acks.size() - from, 2000);
+      wait_idle();
+    end
+
+    read_percent[0] = 10;
+    stride_keys     = 1'b1;
+    queue_both(64);
+    wait_stalled(stalled[0]);
+    c = next_command(EXTRACT_REMARK);
+    expect_command(c);
+    send_command(c);
+    wait_stalled(stalled[1]);
+    c = reload_in_force();
+    expect_command(c);
+    send_command(c);
+    read_percent[0] = 100;
+    stride_keys     = 1'b0;
+    wait_idle();
+    send_filtered(EXTRACT_SWAP, NO_FILTER);
+
+    for (int i = 0; i < LATE; i++)
+      check(on_time[i] && met[i], {late_names[i], "_in_swap_act_cycle_met"});
+    check(stalled[0] && stalled[1], "path_stalled_at_remark_and_reload");
+    closing_checks(1'b1);
+    take_checks();
+    check(reload_beats >= 6, "reloads_inside_frames_met_waiting_beats");
+    check(held(hold_beats, REMARK_WAIT) != 0, "remark_waited_with_beats_waiting");
+    check(held(hold_beats, AFTER_SWAP) != 0, "beats_waiting_after_swap");
+    check(held(hold_beats, AFTER_REMARK) != 0, "beats_waiting_after_remark");
+  endtask
+
+  // a sort reset inside a filtered batch
+  // The batch's first eight frames fill whole windows, so nothing is open
+  // when the reset comes. The RELOAD after it carries the batch's filter
+  // again, and the record restarts with the first frame after the reset.
+  task automatic filter_sort_reset();
+    filter_t  band = '{low: 32'h4000_0000, high: 32'hBFFF_FFFF, mode: FILTER_OUTSIDE};
+    int       from_a, from_b, entered, serial, removed = 0, total = 0;
+    command_t c;
+
+    send_filtered(EXTRACT_RELOAD, band);
+    queue_both(8);
+    wait_idle();
+    wait_drained();
+    check(compare_counts(0, 0) == 0, "counts_before_reset");
+    clear_seen();
+
+    rst_sort <= 1'b1;
+    repeat (4) @(negedge clk_sort);
+    rst_sort <= 1'b0;
+    // the extracts lose the record of the frames before the reset
+    model_serial++;
+    serial  = model_serial;
+    from_a  = sent_a.size();
+    from_b  = sent_b.size();
+    entered = entries[0] + entries[1];
+    queue_both(3);
+    repeat (300) @(negedge clk_sort);
+    check(entries[0] + entries[1] == entered, "beats_held_until_reload");
+    c = reload_in_force();
+    expect_command(c);
+    send_command(c);
+    wait_idle();
+    send_filtered(EXTRACT_SWAP, NO_FILTER);
+    queue_both(2);
+    wait_idle();
+    send_filtered(EXTRACT_SWAP, NO_FILTER);
+
+    closing_checks(1'b1, 1'b0);
+    for (int f = from_a; f < sent_a.size(); f++)
+      if (sent_a[f].serial == serial) begin
+        removed += removed_keys(0, sent_a[f]);
+        total   += sent_a[f].keys;
+      end
+    check(removed != 0 && removed != total, "reset_batch_removes_and_passes_keys");
+    check(compare_counts(from_a, from_b) == 0, "counts_after_reload");
+    check(record_is(0, serial) && record_is(1, serial), "record_restarts_after_reset");
+    take_checks();
   endtask
 
   // stimulus
@@ -1180,7 +1845,13 @@ module datapath_tb;
       SHORT_FLUSH:            label = "short_flush";
       MEET_SWAP:              label = "meet_swap";
       MEET_REMARK:            label = "meet_remark";
-      default:                label = "record_saturation";
+      RECORD_SATURATION:      label = "record_saturation";
+      FILTER_SWITCH:          label = "filter_switch";
+      REMOVED_SATURATION:     label = "removed_saturation";
+      FILTER_FLOW:            label = "filter_flow";
+      FILTER_BOUNDS:          label = "filter_bounds";
+      COMMAND_TAKE:           label = "command_take";
+      default:                label = "filter_sort_reset";
     endcase
 
     for (int bank = 0; bank < BANKS; bank++) begin
@@ -1192,7 +1863,7 @@ module datapath_tb;
       for (int bank = 0; bank < BANKS; bank++) read_percent[bank] = $urandom_range(5, 60);
     if (scenario == SWAP_FULL_LANE) read_percent[0] = 10;
     attributed = scenario == SWAP_FULL_LANE || scenario == STRIDE_AGAINST_UNIFORM;
-    line_rate  = scenario == STRIDE_AGAINST_UNIFORM;
+    line_rate  = scenario == STRIDE_AGAINST_UNIFORM || scenario == FILTER_FLOW;
 
     repeat (4) @(negedge clk_bin);
     rst_bin <= 1'b0;
@@ -1202,9 +1873,15 @@ module datapath_tb;
 
     if (scenario >= SHORT_FLUSH) begin
       case (scenario)
-        SHORT_FLUSH:       short_flush();
-        RECORD_SATURATION: record_saturation();
-        default:           meet_scenario(scenario == MEET_SWAP ? EXTRACT_SWAP : EXTRACT_REMARK);
+        SHORT_FLUSH:        short_flush();
+        RECORD_SATURATION:  record_saturation();
+        FILTER_SWITCH:      filter_switch();
+        REMOVED_SATURATION: removed_saturation();
+        FILTER_FLOW:        filter_flow();
+        FILTER_BOUNDS:      filter_bounds();
+        COMMAND_TAKE:       command_take();
+        FILTER_SORT_RESET:  filter_sort_reset();
+        default:            meet_scenario(scenario == MEET_SWAP ? EXTRACT_SWAP : EXTRACT_REMARK);
       endcase
       check(unacknowledged == 0, "commands_acknowledged");
       $display("note: %0d sort cycles", sort_cycles);

@@ -30,7 +30,7 @@ for variant in 0 1; do
     failed=$((failed + 1))
     continue
   fi
-  for scenario in 0 1 2 3 4 5 6 7 8 9 10; do
+  for scenario in $(seq 0 16); do
     log="$out/variant$variant-scenario$scenario.log"
     timeout 60 "$out/obj$variant/datapath_tb" +scenario=$scenario +verilator+seed+$((scenario + 7)) > "$log" 2>&1
     status=$?
