@@ -20,7 +20,7 @@ package core_pkg;
     logic [1:0]  mode;
   } filter_t;
 
-  localparam filter_t FILTER_RESET = '{low: 32'd0, high: 32'hFFFF_FFFF, mode: FILTER_OFF};
+  localparam filter_t FILTER_RESET = {32'd0, 32'hFFFF_FFFF, FILTER_OFF};
 
   // per-link, per-epoch record
   typedef struct packed {

@@ -136,16 +136,16 @@ module readout
   // would stay in the next batch. The flags lag the banks by two cycles, which
   // is safe because a table becomes live again only after the next SWAP, and
   // ctrl accepts none while a clear runs.
-  logic [1:0] quiet_tables;
+  logic [1:0] quiet_tables, live_any;
+
+  always_comb begin
+    live_any = '0;
+    for (int bank = 0; bank < BANKS; bank++) live_any = live_any | live_tables[bank];
+  end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) quiet_tables <= '0;
-    else
-      for (int t = 0; t < 2; t++) begin
-        quiet_tables[t] <= 1'b1;
-        for (int bank = 0; bank < BANKS; bank++)
-          if (live_tables[bank][t]) quiet_tables[t] <= 1'b0;
-      end
+    else     quiet_tables <= ~live_any;
 
   logic clear_go;
   assign clear_go = phase == CLEAR && quiet_tables[ret_table];
