@@ -18,6 +18,7 @@ class Group(NamedTuple):
     output: str = ""
     data: str = ""
     reset: str = ""
+    copies: tuple = tuple(range(BANKS))
 
 
 # A copy is found by the net its flip-flop drives. Synthesis drops that name
@@ -25,6 +26,7 @@ class Group(NamedTuple):
 # found by the named nets on their data and reset inputs instead.
 BANK_PORT = "u_core.g_bank[{bank}].u_port"
 BANK_FIFO = "u_core.u_sort.g_bank[{bank}].u_fifo"
+EXTRACT = "u_core.u_sort.u_path_{bank}.u_extract"
 
 GROUPS = [
     Group("bank FIFO write reset", "rtl/core/bank_fifo.sv", output=f"{BANK_FIFO}.wr_rst_copy"),
@@ -39,6 +41,8 @@ GROUPS = [
     Group("bank load epoch", "rtl/core/bank_port.sv", output=f"{BANK_PORT}.bank_load_epoch"),
     Group("bank load recover", "rtl/core/bank_port.sv", output=f"{BANK_PORT}.bank_load_recover"),
     Group("seal crossing ctrl reset", "rtl/core/core.sv", output="u_core.g_seal[{bank}].ctrl_rst_copy"),
+    Group("extract command epoch", "rtl/core/key_extract.sv", output=f"{EXTRACT}.pending_epoch", copies=("a", "b")),
+    Group("extract command copy", "rtl/core/key_extract.sv", output=f"{EXTRACT}.copy_epoch", copies=("a", "b")),
 ]
 
 
@@ -77,8 +81,12 @@ class Netlist:
         return found
 
 
+def unit(group):
+    return "bank" if group.copies == tuple(range(BANKS)) else "link"
+
+
 def locate(netlist, group, bank, problems):
-    where = f"{group.name}, bank {bank}"
+    where = f"{group.name}, {unit(group)} {bank}"
     if group.output:
         net = group.output.format(bank=bank)
         bit = netlist.bit(net)
@@ -108,7 +116,8 @@ def check(module, groups=GROUPS, banks=BANKS):
     netlist = Netlist(module)
     lines, problems = [], []
     for group in groups:
-        flops = {bank: locate(netlist, group, bank, problems) for bank in range(banks)}
+        copies = group.copies if banks == BANKS else range(banks)
+        flops = {bank: locate(netlist, group, bank, problems) for bank in copies}
 
         owners = defaultdict(list)
         for bank, flop in flops.items():
@@ -116,21 +125,21 @@ def check(module, groups=GROUPS, banks=BANKS):
                 owners[flop].append(bank)
         for flop, sharing in owners.items():
             if len(sharing) > 1:
-                problems.append(f"{group.name}: banks {', '.join(map(str, sharing))} share the flip-flop {flop}")
+                problems.append(f"{group.name}: {unit(group)}s {', '.join(map(str, sharing))} share the flip-flop {flop}")
 
         loads = []
         for flop, sharing in owners.items():
             count = len(netlist.loads[netlist.pin(flop, "Q")])
             loads.append(count)
             if count == 0:
-                problems.append(f"{group.name}: the flip-flop {flop} of bank {sharing[0]} drives nothing")
+                problems.append(f"{group.name}: the flip-flop {flop} of {unit(group)} {sharing[0]} drives nothing")
         if not loads:
             spread = "no loads"
         elif min(loads) == max(loads):
             spread = f"{loads[0]} load{'s' if loads[0] != 1 else ''} each"
         else:
             spread = f"{min(loads)} to {max(loads)} loads each"
-        lines.append(f"{len(owners):2d} of {banks} flip-flops  {group.name} ({spread})")
+        lines.append(f"{len(owners):2d} of {len(copies)} flip-flops  {group.name} ({spread})")
     return lines, problems
 
 
@@ -154,7 +163,7 @@ def main():
     if problems:
         print(f"check_kept_copies: FAIL, {len(problems)} problem{'s' if len(problems) != 1 else ''}", file=sys.stderr)
         return 1
-    print(f"check_kept_copies: PASS, {len(GROUPS)} groups of {BANKS} separate flip-flops")
+    print(f"check_kept_copies: PASS, {len(GROUPS)} groups of separate flip-flops")
     return 0
 
 

@@ -181,6 +181,10 @@ module key_extract
   filter_t     copy_filter;
   logic [15:0] copy_batch;
 
+  // Both links get every command, so their command registers are equal. They
+  // carry keep, because otherwise synthesis merges the two links' copies into
+  // one and each extract's SWAP and take loop then crosses the die.
+  (* keep *)
   always_ff @(posedge clk)
     {copy_epoch, copy_shift, copy_mask, copy_filter, copy_batch}
       <= {pending_epoch, pending_shift, pending_mask, pending_filter, pending_batch};
@@ -196,6 +200,7 @@ module key_extract
   assign keep_swap = pending && pending_kind == EXTRACT_SWAP && cmd_kind == EXTRACT_RELOAD
                   && cmd_epoch == pending_epoch && cmd_batch == pending_batch;
 
+  (* keep *)
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       pending        <= 1'b0;

@@ -50,7 +50,7 @@ def good_netlist():
         netlist.alias(f"{port}.load_valid", netlist.shared_load_valid)
         netlist.bit(f"{port}.ret_clr_en")
         for group in check_kept_copies.GROUPS:
-            if group.output:
+            if group.output and bank in group.copies:
                 net = group.output.format(bank=bank)
                 netlist.flop(f"{net}_TRELLIS_FF_Q", netlist.bit(net))
         bank_reset = netlist.bit(f"{port}.bank_rst")
@@ -58,6 +58,11 @@ def good_netlist():
             if group.data:
                 data = netlist.bit(group.data.format(bank=bank))
                 netlist.flop(f"{port}.{group.name.replace(' ', '_')}_ff", netlist.bit(), data, bank_reset)
+    for group in check_kept_copies.GROUPS:
+        for copy in group.copies:
+            if group.output and copy not in range(check_kept_copies.BANKS):
+                net = group.output.format(bank=copy)
+                netlist.flop(f"{net}_TRELLIS_FF_Q", netlist.bit(net))
     return netlist
 
 
@@ -74,7 +79,7 @@ def run_script(tmp_path, netlist):
 def test_good_netlist_passes(tmp_path):
     result = run_script(tmp_path, good_netlist())
     assert result.returncode == 0, result.stderr
-    assert "PASS, 10 groups of 8 separate flip-flops" in result.stdout
+    assert "PASS, 12 groups of separate flip-flops" in result.stdout
 
 
 def test_two_merged_copies_fail(tmp_path):
@@ -153,3 +158,12 @@ def test_every_kept_block_in_the_core_is_listed():
     kept = {f"rtl/core/{path.name}" for path in (ROOT / "rtl" / "core").glob("*.sv")
             if re.search(r"\(\*\s*keep\s*\*\)", path.read_text())}
     assert kept == {group.source for group in check_kept_copies.GROUPS}
+
+
+def test_merged_link_copies_fail():
+    netlist = good_netlist()
+    net_a = check_kept_copies.EXTRACT.format(bank="a") + ".pending_epoch"
+    net_b = check_kept_copies.EXTRACT.format(bank="b") + ".pending_epoch"
+    netlist.alias(net_b, netlist.nets[net_a]["bits"][0])
+    del netlist.cells[f"{net_b}_TRELLIS_FF_Q"]
+    assert any(problem.startswith("extract command epoch: links a, b share") for problem in problems_of(netlist))
