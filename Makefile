@@ -135,12 +135,12 @@ PNR_OUT := $(OUT)/seed$(SEED)
 # Pre-place scripts, chained into one in this order. The lock goes last so that
 # it overrides any floorplan binding of a shell cell.
 SHELL_LOCK     := flow/shell_lock.txt
-# Core cells stay out of every tile that holds a locked shell cell.
-# KEEP_OUT=regions keeps them out of the whole shell regions instead, which
-# did not close every seed of either variant (runs/pnr-floorplan-1.1.md).
+# Core cells stay out of the whole shell regions. KEEP_OUT=tiles keeps them
+# out only of the tiles that hold a locked shell cell, the weaker rule that
+# the floorplans before the extract fix needed (runs/pnr-floorplan-1.1.md).
 # SUM stays in the strict legalizer with the link path fronts, so only COUNT
 # has them.
-KEEP_OUT       ?= tiles
+KEEP_OUT       ?= regions
 FLOORPLAN_CMD  ?= $(PYTHON) flow/floorplan.py $(OUT)/gisors.json --layout middle --bank-fill $(if $(filter sum,$(VARIANT)),0,0.25) \
   --keep-out $(KEEP_OUT) $(if $(filter count,$(VARIANT)),--link-fronts) \
   --out $(OUT)/floorplan_place.py --report $(OUT)/floorplan.txt --grid $(BUILD)/floorplan_grid.json
