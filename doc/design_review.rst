@@ -20,14 +20,13 @@ test that covers the case as the row describes it. A tb/top case ``name`` is
 the file ``tests/cases/top/name.json``, and a unit case is a scenario or check
 of the testbench under ``tb/unit`` that the row names.
 
-The table gives the state of release 1.0, commit 73b2ebe, whose RTL is that of
-commit 0c793c2, the closed design, apart from one comment. The unit
+The table gives the state of release 1.1, commit ab3ed96. The unit
 testbenches, the golden bench, the top-level CI set, the model tests and the
-host utility tests below were run by the CI run of 73b2ebe in a clean clone
+host utility tests below were run by the CI run of ab3ed96 in a clean clone
 (``bash .ci/run``, 21 stages passed), each unit testbench with its ``run.sh``
-script. The long top-level set was run at commit d11f6f7, whose RTL, benches
-and cases are those of 73b2ebe (*Checks added for release 1.0*), and the link
-seed sweep at commit 7f72345.
+script. The long top-level set was run at ab3ed96 with line coverage (*Release
+run of 1.1*). The link seed sweep was run at commit 7f72345, and the shell
+that it tests has not changed since.
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +43,7 @@ seed sweep at commit 7f72345.
    * - tb/unit/host
      - 97 passed, 0 failed
    * - tb/unit/batch (both variants)
-     - 238 passed, 0 failed
+     - 378 passed, 0 failed
    * - tb/unit/bank (both variants)
      - 50 passed, 0 failed
    * - tb/unit/readout (both variants)
@@ -52,7 +51,7 @@ seed sweep at commit 7f72345.
    * - tb/unit/sort (both variants)
      - 8 passed, 0 failed
    * - tb/unit/datapath (both variants)
-     - 392 passed, 0 failed, 4 listed misses (the take after a REMARK)
+     - 714 passed, 0 failed
    * - tb/unit/ebr (DP16KD model)
      - 66 passed, 0 failed
    * - tb/unit/crossing
@@ -62,27 +61,25 @@ seed sweep at commit 7f72345.
    * - tb/golden (``make test-golden``)
      - 24 passed, 0 failed
    * - tb/top CI set (``make -C tb/top test``)
-     - 5 passed, 0 failed
+     - 8 passed, 0 failed
    * - tb/top long set (``make -C tb/top long``)
-     - 34 passed, 0 failed, 1 listed miss (``f2_ctrl_reset_swap``)
+     - 39 passed, 0 failed
    * - model/tests (``python3 -m pytest -q model/tests``)
-     - 204 passed
+     - 357 passed
    * - host/tests (``python3 -m pytest -q host/tests``)
-     - 107 passed
+     - 155 passed
    * - tests/flow (``python3 -m pytest -q tests/flow``)
-     - 24 passed
+     - 36 passed
 
 The following were not run again for this table. Both Murphi models passed
 at commit 8379c53 with the state counts of their run records (*Bank pipeline
-model run* and *Batch message model run*). The forwarding proof holds for every
-depth in both variants by k-induction, last run at commit 104f7c8, whose bank
-is that of the closed design (*Forwarding proof of the bin bank*). The head
-state and lane queue proofs hold on the logic of commit ebbaeb0 (*Head state
-and lane queue proofs*). The full-rate runs of ``tb/rate`` pass on both
-variants at commit 0c793c2 (*Full-rate runs of both variants*). Synthesis,
-place and route and the flash images are those of the release run of 73b2ebe
-(*Release run of 1.0*), which gives the figures of commit 0c793c2 to the last
-digit.
+model run* and *Batch message model run*), and the range filter adds no message
+to them. The forwarding, head state and lane queue proofs were run again at
+ab3ed96 and hold for every depth in both variants by k-induction (*Release run
+of 1.1*). The full-rate runs of ``tb/rate`` pass on both variants at commit
+c6f3343, whose key extract logic is that of ab3ed96 (*Full-rate runs of both
+variants*). Synthesis, place and route and the flash images are those of the
+release run (*Release run of 1.1*).
 
 .. list-table::
    :header-rows: 1
@@ -386,12 +383,10 @@ digit.
        ``seal_waits_for_ready_and_duplicate_ignored``, tb/unit/datapath
        ``gap_lost_remark`` (REMARK at the extract) and ``meet_remark``
        (commands in the cycle a REMARK acts and the next). Its
-       ``beat_after_remark`` and ``head_after_remark`` cases find that key
-       extract takes a waiting beat in the cycle after a REMARK, where the
-       specification takes none. The beat keeps the epoch and map in force
-       and every count stays exact, and the four checks are listed in
-       ``tb/unit/datapath/known_misses.txt`` until the next release changes
-       the take or the sentence. tb/top ``reset_sort`` and
+       ``beat_after_remark`` and ``head_after_remark`` cases found that key
+       extract of release 1.0 took a waiting beat in the cycle after a
+       REMARK, where the specification takes none. Release 1.1 takes none,
+       and the four checks pass. tb/top ``reset_sort`` and
        ``sum_reset_sort`` reset an active batch only.
      - covered by a passing test
    * - S5
@@ -619,10 +614,20 @@ P1. In the other areas it found none. It worked these cases:
 Review of the range filter plan
 -------------------------------
 
-A review of the plan for the range filter found a fault of release 1.0, given
-in row F2. The fix changes key extract, which is part of the closed core, so it
-is made in the next release together with the range filter, when the core is
-closed again.
+A review of the plan for the range filter read the requirements, the plan and
+the parts of this specification that the filter touches, and worked cases
+through them. It found the faults in rows F1, F3 and F4 in the plan, and in row
+F2 a fault of release 1.0. The fix of F2 changes key extract, which is part of
+the closed core, so it was made in release 1.1 together with the range filter,
+when the core was closed again.
+
+The review also recomputed these and found them sound: the predicate at 0,
+2^32 - 1, low = high and low > high, the copy at SWAP accept against a racing
+filter write, 7 of 26 record words free with spare saturation bits, invalid
+elements carried through sort and collapse with an all-invalid window idled
+and its credit returned, the window rate and bank load unchanged, and no new
+shell port and no shell change. Its LUT estimate (about 600 for COUNT and 450
+for SUM, eight compares rather than four) replaced the plan's.
 
 .. list-table::
    :header-rows: 1
@@ -634,6 +639,24 @@ closed again.
      - Fix
      - Covered by
      - Status
+   * - F1
+     - Batch 5 filters inside [0, 99] and batch 6 is off. If keys were
+       compared after the take, the last beat of frame 41 (keys 500 and 600)
+       would reach the pass decision after the switch had handed batch 5's
+       record over, so its removals would be lost or counted in batch 6. If
+       beats were compared before the take, frame 42's first keys would be
+       judged by batch 5's bounds while the switch waits, and dropped
+       although batch 6 has no filter. Two filters indexed by epoch do not
+       help, because a buffered beat has no epoch yet.
+     - high
+     - Each key is compared in the cycle in which its beat is taken, against
+       the one filter in force, which changes only in a cycle in which no
+       beat is taken. The pass bits are registered with the element and the
+       removed count is added before the record is handed over.
+     - tb/unit/datapath ``filter_switch`` (six batches with different
+       filters, the SWAP between frames whose boundary keys lie on both sides
+       of the bounds), tb/top ``filter_swap``
+     - covered by a passing test
    * - F2
      - A ctrl reset comes within a frame time of an accepted SWAP. The
        recovery's RELOAD replaces the SWAP still pending in key extract and
@@ -641,13 +664,42 @@ closed again.
        renumbered batch's record includes the old batch's frames without an
        incomplete flag.
      - medium
-     - In the next release, with the range filter. A RELOAD that finds a
-       SWAP pending with the same epoch and tag leaves it to act at the frame
-       boundary, and the SWAP's acknowledgement answers the RELOAD.
-     - tb/top ``f2_ctrl_reset_swap``
-       (``tests/cases/top/f2_ctrl_reset_swap.json``), listed as failing in
-       ``tests/cases/top/known_failures.txt``
-     - test written, not yet passing
+     - Fixed in release 1.1. A RELOAD that finds a SWAP pending with the same
+       epoch and tag leaves it to act at the frame boundary, and the SWAP's
+       acknowledgement answers the RELOAD. The recovery's CLEAR of the
+       retired table then waits until no bank can still write it, because
+       the SWAP's old-epoch pairs arrive after the reset.
+     - tb/top ``f2_ctrl_reset_swap``, which fails on release 1.0 and passes
+       on release 1.1
+     - covered by a passing test
+   * - F3
+     - The filter's registers and compares redraw the sort-domain placement.
+       An eight-entry tag queue off the failing path once moved the committed
+       COUNT seed from 131.8 to 111.4 MHz, and seeds spread from 111 to 138
+       MHz against 125, so a single confirming run can miss. A compare stage
+       hung on the assembler's ready would also reopen the net that limited
+       the committed seed.
+     - medium
+     - The take decision never waits on a compare, the bounds and the removed
+       count load from registered enables, and both variants get a full
+       four-seed closure.
+     - ``make full`` for COUNT and SUM with the shell locked, four seeds
+       each (*Release run of 1.1*). Synthesis had merged the two links'
+       key extract command registers, which put each extract's SWAP and
+       take loop across the die. The registers now carry ``keep``, and
+       ``flow/check_kept_copies.py`` fails on such a merge.
+     - covered by a passing run: with the core out of the shell regions
+       every clock met on all four COUNT seeds and on SUM seeds 1 and 2
+       (SUM seeds 3 and 4 miss sort), and with it out of the shell's tiles
+       only on all eight seeds, worst sort 134.50 MHz
+   * - F4
+     - A removed count saturates only after 461 s of link time, so a
+       top-level saturation case cannot run.
+     - low
+     - The data-path bench saturates the removed count from a preset
+       counter, as it does the other record counters.
+     - tb/unit/datapath ``removed_saturation``
+     - covered by a passing test
 
 Known gaps
 ----------
@@ -662,13 +714,11 @@ These were found while the documents were brought up to date with the RTL.
   the write side is not ready outside a write reset.
 * The register tag is 8 bits, so an answer delayed by exactly a multiple of
   256 requests would still match.
-* The marker tag queue of each link path holds eight tags, while a link path
-  stalled with every credit taken can hold nine markers. Ctrl sends a link one
-  marker at a time and waits for the seal, so the full design never has more
-  than one in flight, and the data-path bench sends at most two in a row.
-  ``tb/top/design_checks.sv`` fails any tb/top case in which a link holds more
-  markers in flight than the tag queue, and no case has held more than one.
-  The queue is sized for nine in the next release.
+* The marker tag queue of each link path held eight tags in release 1.0,
+  while a link path stalled with every credit taken can hold nine markers. It
+  holds nine from release 1.1. ``tb/top/design_checks.sv`` fails any tb/top
+  case in which a link holds more markers in flight than the tag queue, and no
+  case has held more than one.
 * The per-bank reset copies and the kept single-bit copies of the bank port
   must stay separate flip-flops. ``flow/check_kept_copies.py``, run by ``make
   synth`` on both variants, fails when two banks share one, and it passes on

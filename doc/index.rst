@@ -18,6 +18,8 @@ SystemVerilog source. The documents are:
   power-up checks, batch cycles, result files, field update and recovery
 * *gisors-hist release 1.0*, the release commit, the image hashes, the figures
   with their runs, the errata and the known issues
+* *gisors-hist release 1.1*, the range filter release, with its commit, image
+  hashes, figures, the errata of 1.0 that it fixes and the known issues
 
 The run records in ``runs`` hold the figures that the specification quotes,
 and the notes kept with the Murphi models are in ``murphi``.

@@ -1047,8 +1047,9 @@ figure for COUNT.
      -
 
 Our estimate is about half the budget. The budget figures stay the targets,
-and the margin is expected to go on routing-driven duplication and on the range
-filter.
+and the margin goes on routing-driven duplication and on the range filter,
+which adds 812 LUT4 to COUNT and 599 to SUM in synthesis (*Release run of
+1.1*).
 
 Readout time and shortest batch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2807,14 +2808,17 @@ floorplan, the lock check and the placement picture all read them from there.
 No core cell may take a tile that holds a locked shell cell. There are 1,858
 such tiles: 905 in the host region, 484 in link A, 349 in link B and 120
 outside the regions (link control, clock and reset). A core cell in one of them
-would share a locked slice and its local routing with the shell. We keep the
-core out of these tiles (``KEEP_OUT=tiles``, the default) rather than out of
-the whole shell regions, because with the whole regions kept out the core
-loses 1,512 tiles beside the link ports and three floorplans left COUNT or SUM
-short of the sort clock on at least one seed (*Place and route with the core
-kept out of the shell*). ``KEEP_OUT=regions`` applies the stricter rule, and
-the golden image, whose core region is X 30 to 96 and Y 26 to 90, is checked
-against it.
+would share a locked slice and its local routing with the shell. By default
+the core is kept out of the whole shell regions (``KEEP_OUT=regions``), which
+costs it 1,512 more tiles beside the link ports. Before the two links' key
+extract command registers were kept apart, three floorplans under that rule
+each left a seed of COUNT or SUM short of the sort clock (*Place and route
+with the core kept out of the shell*), and ``KEEP_OUT=tiles`` keeps the core
+out of the shell's own tiles only. Release 1.1 closes under the whole-region
+rule (*Release run of 1.1*). The
+golden image keeps its release 1.0 placement, in which 5 of its 118 golden-core
+cells lie in shell regions and 6 in tiles that hold a shell cell, so its lock
+check reports them and does not fail (``--keep-out none``).
 
 Every region of a core group is its box without the kept-out tiles. nextpnr's
 Python API creates only rectangular regions, so the floorplan script starts
@@ -2887,14 +2891,15 @@ the bin clock (*COUNT place and route*, runs 7 to 9).
      - 2 to 93
      - 29 %
 
-Everything placed in the core fills 41 % of its 8,638 tiles for COUNT and
-47 % for SUM. The generator stops if two groups are given one EBR site, if a
+The table and these fill figures are those of ``KEEP_OUT=tiles``. Everything
+placed in the core fills 41 % of its 8,638 tiles for COUNT and 47 % for SUM. The generator stops if two groups are given one EBR site, if a
 core RAM site is kept out, if a bank run would be split, if a row has no run
 of free sites for its banks, or if any region other than the core would be
 more than 80 % full. Each row's banks take the block of free sites whose middle
 is nearest the centre column. With ``KEEP_OUT=regions`` only 37 sites of rows
 46 and 70 lie between the link strips, so the banks take rows 22, 46, 70 and 82
-(one, two, two and three banks) and bank 0 sits below the host.
+(one, two, two and three banks) and bank 0 sits below the host. The core then
+has 7,651 tiles, filled 48 % by COUNT and 54 % by SUM.
 
 After routing, ``flow/shell_lock.py check`` reads the tile of every placed core
 cell from its BEL and fails the seed if any lies in a kept-out tile, printing

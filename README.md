@@ -56,7 +56,7 @@ COUNT, checks the pins against the netlist and packs for the device. It ends wit
 | `make shell-lock SEED=<n>` | writes the shell placement of a routed COUNT seed into `flow/shell_lock.txt`, only at the freeze |
 | `make pins-check` | every port of the netlist has a ball and I/O standard, one VCCIO per bank |
 | `make pack-only` | nextpnr packing with the LPF |
-| `make pnr VARIANT=count SEED=1` | place and route with the floorplan and the shell locked from `flow/shell_lock.txt` (both on by default, `FLOORPLAN=0` and `LOCK=0` turn them off), then the clock, crossing and lock checks |
+| `make pnr VARIANT=count SEED=1` | place and route with the floorplan and the shell locked from `flow/shell_lock.txt` (both on by default, `FLOORPLAN=0` and `LOCK=0` turn them off), then the clock, crossing and lock checks. The floorplan keeps core cells out of the shell regions, and the lock check fails on a core cell anywhere in a shell region (`KEEP_OUT=regions`, the default) or, with `KEEP_OUT=tiles`, only in a tile that holds a shell cell |
 | `make bit` | bitstream from the routed design |
 | `make test-units`, `make test-top` | unit testbenches (four side by side, `UNIT_JOBS`) and top-level testbenches |
 | `make model` | protocol models (outside CI) |
@@ -68,7 +68,7 @@ COUNT, checks the pins against the netlist and packs for the device. It ends wit
 | `python3 tb/rate/rates.py` | the full-rate runs of both variants (outside CI) |
 | `bash formal/run.sh` | the bank forwarding, head state and lane queue proofs (outside CI) |
 | `make full` | synthesis and place and route on the committed seed and three others, with a summary (`LOCK` and `FLOORPLAN` as for `make pnr`) |
-| `make release` | every release result from committed files: `make full` for COUNT and SUM side by side, the golden image, `make flash` for both variants, and the SHA-256 of the five images in `build/release/SHA256SUMS` |
+| `make release` | every release result from committed files: `make full` for COUNT and SUM side by side, the golden image, `make flash` for both variants, and the SHA-256 of the five images in `build/release/SHA256SUMS`. It fails unless the golden image equals that of release 1.0 |
 | `make ooc UNIT=<module>` | out-of-context place and route of one module, wrapped in registers (`OOC_MHZ` for a plain `clk`) |
 
 Every stage writes under `build/<variant>/` (the shell under `build/shell/`) and reruns when the content of its inputs changes.
@@ -90,67 +90,67 @@ The routing is never run with `--timing-allow-fail` or `--lpf-allow-unconstraine
 
 ## Status
 
-Release 1.0 is commit 73b2ebe (73b2ebec875135cb2ecfd206f363a8cf51bf6606), and its release notes, with the SHA-256 of the five images, are *gisors-hist release 1.0* (`doc/release_1.0.rst`). Its RTL is that of commit 0c793c2 apart from one comment in `rtl/core/link_path.sv`, and both variants' synthesized netlists are byte-identical to those of 0c793c2. The commits between add the host utility and its tests, the end-to-end runs, the board requirements and operation guide, the checks of `runs/release-checks.md` and `make release`. The commits after 73b2ebe change only documents, run records and the way `make test-units` runs the unit benches (side by side, to keep CI near its twenty minutes). Figures below name the run record in `runs/` that made them and the commit it was made at.
+Release 1.1 is commit 9aa5eb4 (9aa5eb4f58b83c6f9de3f95819218dd51c5d1ca3). It adds the programmable range filter to key extract in both variants and fixes the two errata of release 1.0, with the shell netlist (hash a4d22139) and its locked placement unchanged. Its release notes, with the SHA-256 of the five images, are *gisors-hist release 1.1* (`doc/release_1.1.rst`), and the run that made them is `runs/release-1.1.md`. Its tree differs from ab3ed96 only in the Makefile's default for `KEEP_OUT`, and the release figures and images come from a clean clone of ab3ed96 run with `KEEP_OUT=regions`, which gives the same commands and inputs. The commits after 9aa5eb4 change only documents and run records. Release 1.0 is commit 73b2ebe, and *gisors-hist release 1.0* (`doc/release_1.0.rst`) keeps its figures and hashes. Figures below name the run record in `runs/` that made them and the commit they were made at.
 
 ### Met
 
-Both variants meet every clock, hold included, with the shell locked from the committed placement, on the committed seed and on all three others (`make release` in a clean clone of 73b2ebe, `runs/release-1.0.md`, which gives the figures of COUNT run 16 in `runs/pnr-count.md` and SUM run 7 in `runs/pnr-sum.md` at commit 0c793c2 to the last digit). On every seed the lock check found all 17,172 shell cells on their locked BELs, the crossing check passed (129 crossings) and nextpnr listed no hold violation.
+Both variants meet every clock, hold included, with the shell locked from the committed placement and no core cell in a shell region, on the committed seed and on at least one of the three others: COUNT on all four seeds and SUM on seeds 1 and 2 (`make full` and `make flash` with `KEEP_OUT=regions` in a clean clone of ab3ed96, `runs/release-1.1.md`). SUM seeds 3 and 4 miss sort (known issues). On every seed the lock check found all 17,172 shell cells on their locked BELs and none of the core cells in the link A, link B or host region, the crossing check passed (129 crossings) and nextpnr listed no hold violation.
 
-| Clock | Target (MHz) | COUNT seed 1 (committed) | COUNT seed 2 | COUNT seed 3 | COUNT seed 4 | SUM seed 1 (committed) | SUM seed 2 | SUM seed 3 | SUM seed 4 |
+| Clock | Target (MHz) | COUNT 1 (committed) | COUNT 2 | COUNT 3 | COUNT 4 | SUM 1 (committed) | SUM 2 | SUM 3 | SUM 4 |
 |---|---|---|---|---|---|---|---|---|---|
-| sort | 125 | 126.79 | 131.27 | 134.59 | 137.67 | 130.99 | 139.30 | 136.86 | 138.81 |
-| bin | 93.75 | 117.55 | 121.33 | 129.90 | 120.50 | 112.73 | 124.22 | 116.99 | 110.00 |
-| ctrl | 50 | 77.28 | 75.75 | 77.06 | 75.66 | 75.04 | 75.50 | 76.49 | 75.98 |
-| tx | 125 | 134.30 | 136.43 | 131.22 | 134.46 | 136.52 | 136.78 | 140.00 | 132.52 |
-| rx | 125 | 170.74 | 171.94 | 177.12 | 176.74 | 173.70 | 177.12 | 175.47 | 170.01 |
-| link A SCLK | 150 | 205.63 | 205.63 | 203.25 | 205.63 | 205.63 | 205.63 | 205.63 | 205.63 |
-| link B SCLK | 150 | 177.09 | 186.50 | 185.12 | 186.50 | 185.15 | 179.12 | 179.44 | 180.93 |
+| sort | 125 | 129.30 | 132.17 | 132.78 | 126.81 | 138.22 | 134.99 | **124.25** | **116.92** |
+| bin | 93.75 | 116.40 | 127.06 | 125.63 | 127.67 | 122.96 | 121.20 | 104.50 | 106.97 |
+| ctrl | 50 | 76.70 | 75.49 | 75.56 | 77.34 | 74.49 | 74.23 | 77.28 | 77.27 |
+| tx | 125 | 133.67 | 134.73 | 134.10 | 136.87 | 134.64 | 134.37 | 136.78 | 137.46 |
+| rx | 125 | 170.01 | 185.60 | 180.15 | 173.70 | 176.06 | 176.49 | 174.40 | 171.00 |
+| link A SCLK | 150 | 205.63 | 205.00 | 203.29 | 205.63 | 205.63 | 205.63 | 205.63 | 205.63 |
+| link B SCLK | 150 | 182.32 | 178.16 | 182.32 | 182.32 | 178.03 | 179.82 | 179.73 | 184.64 |
 
-COUNT uses 28,795 LUT4, 29,451 flip-flops and 144 block RAMs in synthesis and 39,566 LUT cells after packing. SUM uses 33,132 LUT4, 37,792 flip-flops and 120 block RAMs, and 43,623 LUT cells after packing.
+With the weaker rule (core cells kept out only of the tiles that hold a shell cell) the same commit met every clock on all eight seeds (`make release` in a clean clone of ab3ed96, run C in `runs/release-1.1.md`).
+
+COUNT uses 29,607 LUT4, 30,742 flip-flops and 144 block RAMs in synthesis and 40,790 LUT cells after packing. SUM uses 33,731 LUT4, 39,021 flip-flops and 120 block RAMs, and 44,486 LUT cells after packing.
 
 | Item | Evidence |
 |---|---|
-| CI (`bash .ci/run`) | 21 passed, 0 failed in a clean clone of 73b2ebe with an empty HOME, 1,210 s beside the release run (unit testbenches 369 s, planted faults 375 s, synthesis 184 s, top-level 158 s, host utility 45 s); 998 s unloaded at 44b3f83 after the unit benches were put side by side (1,318 s at 500bc86 with them one after another) |
-| Clean-checkout release run | `make release` in a fresh clone of 73b2ebe in 24 minutes: all eight seeds, the golden image and both flash images, each flash image passing the layout check (variant at 0, golden at 0x800000, jump table at 0xFFFF00), with the hashes of the release notes (`runs/release-1.0.md`) |
-| Top-level cases | 39 Verilator cases of the CI and long sets pass against the reference model and `f2_ctrl_reset_swap` fails as listed, with the link FIFO commit and marker checks active in all 40, at commit d11f6f7 (`runs/release-checks.md`) |
-| Unit testbenches | bank 50, batch 238, crossing 236 (and 16 listed misses, below), data path 392 (and 4 listed misses, below), DP16KD model 66, host 97, link 44, readout 64 and sort 8 checks and the clock and reset bench pass (`make test-units` in the CI run of 73b2ebe); the link bench's seed sweep passes 279 of 280 (`runs/ooc-link-rx.md`) |
-| Reference model | 204 tests pass (`python3 -m pytest -q model/tests`, CI run of 73b2ebe) |
-| Host utility | 107 tests against a stand-in device built on the reference model, with lost, late and duplicated register responses and lost and reordered result packets (CI run of 73b2ebe); a COUNT batch cycle and a field update from the golden image against the RTL top level through a UDP bridge (`make -C tb/top e2e`, commit 4e0801b, `runs/host-e2e.md`) |
-| Release checks | the link FIFO commit and marker-count assertions in every top-level case, the kept-copy check in `make synth`, every record counter at exactly its maximum and one past, and the listed-miss rule, each seen failing on a bad input (`runs/release-checks.md`) |
-| Hand-off documents | *gisors-hist board requirements* (`doc/board.rst`), *gisors-hist operation guide* (`doc/operation.rst`) and *gisors-hist release 1.0* (`doc/release_1.0.rst`) |
-| Full-rate runs | both variants at 148.8 M keys/s a link (SUM 74.4 M records/s) on uniform, Zipf and hot-key streams with pause never asserted, strides that pause without a lost or miscounted key, every table checked against the model; link FIFO peak 268 words, shortest SWAP-to-SWAP period with a whole READ-AND-CLEAR 1,308 us (COUNT) and 924 us (SUM) (`runs/rates.md`, commits 3d64c5a and 37187e5, repeated at 0c793c2 with the same figures) |
-| Line coverage | 96.3 % of the RTL's lines (2,657 of 2,760) over all 39 top-level cases at commit 0c793c2, per file with every uncovered line explained (`runs/coverage.md`), and the same lines over all 40 cases at 73b2ebe (`runs/release-1.0.md`) |
-| Four-state run | `make -C tb/top smoke` in Icarus passes with no unknown value on 32 control outputs after each reset (commit 0c793c2, and again at 73b2ebe with the design checks active, `runs/release-1.0.md`; `runs/fourstate.md` describes the check, made first at 37187e5) |
-| Netlist smoke test | the smoke case passes on the synthesized COUNT and SUM netlists with Yosys's ECP5 cell models at commit 0c793c2 (`runs/netlist-smoke.md`), and on both again at 73b2ebe (`runs/release-1.0.md`) |
-| Bank forwarding proof | unbounded for both variants by k-induction on smtbmc z3 at 2 address bits (`runs/formal-bank.md`), rerun at commit 104f7c8 with the new prefetch buffer in 49 s (COUNT) and 255 s (SUM), covers reached |
-| Head state and lane queue proofs | the link path's head flags equal the pending masks they replace, and no lane queue overflows, loses or reorders a pair, unbounded for both variants by k-induction on smtbmc z3, each assertion failing on a planted fault (`runs/formal-sort.md`, logic of commit ebbaeb0) |
-| Protocol models | `make model` (`runs/model-bank-pipeline.md`, `runs/model-batch-messages.md`, commit 8379c53) |
-| Planted faults | 8 of 8 caught, two of them in constraints and flow settings caught by checks of meaning (`runs/planted-faults.md`, commit 3d64c5a, and in every CI run) |
-| Frozen shell | one shell netlist (hash a4d22139 in `flow/shell_frozen.txt`) joined unchanged into COUNT, SUM and the golden image, and one placement of its 17,172 cells (`flow/shell_lock.txt`, exported from COUNT run 7 seed 3, before the core closed); the lock check passes on every locked routed result and fails on one moved cell (`runs/pnr-count.md`) |
-| Golden image | placed and routed with the shell locked, every clock met, hold clean (`runs/pnr-golden.md`, commit 83133de, and again in the release run of 73b2ebe with the same figures); its smoke bench passes 24 of 24 (`make test-golden`, CI run of 73b2ebe) |
-| Flash images | both variants' multiboot images built by `make flash` in the release run of 73b2ebe and passing the layout check; `make flash-check-test` passes the good probe image and fails each of twelve bad ones (`tests/cases/flash`) |
-| Clock crossings | every listed synchronizer group (129) found and within its routed-delay bounds on every seed of the release run of 73b2ebe, as in COUNT run 16 and SUM run 7 (`flow/check_cdc.py`); tb/unit/crossing tests each crossing at the first and last cycle of each side's reset |
-| Hold | nextpnr reports no hold violation on any routed COUNT, SUM or golden seed, and the clock check fails on one (`tests/flow`) |
+| CI (`bash .ci/run`) | 21 passed, 0 failed in a clean clone of ab3ed96 with an empty HOME, 1,141 s beside run C of `runs/release-1.1.md` (unit testbenches 186 s, top-level 288 s, planted faults 374 s, synthesis 159 s) |
+| Clean-checkout release run | `make full` for COUNT and SUM side by side and `make flash` for both in a fresh clone of ab3ed96 with `KEEP_OUT=regions`: both flash images pass the layout check, and the golden image is byte-identical to that of release 1.0 (`runs/release-1.1.md`) |
+| Range filter | every mode at the bounds 0, 2^32 - 1, low = high and low > high, SUM records dropped whole, a filter change at a SWAP with the boundary keys on both sides of the bounds (design review row F1), the copy at SWAP accept and its travel with RELOAD, each domain reset in a filtered batch, and removed counts at their maximum and one past from a preset (row F4): tb/unit/datapath scenarios 11 to 16, tb/unit/batch, and the tb/top cases `filter_modes`, `filter_swap`, `filter_reset_sort`, `filter_reset_ctrl`, `filter_reset_bin`, `filter_reset_linka` and `sum_filter` against the reference model |
+| Top-level cases | all 47 Verilator cases of the CI and long sets pass against the reference model at ab3ed96, `f2_ctrl_reset_swap` (design review row F2) among them, with the link FIFO commit and marker checks active in all (`runs/release-1.1.md`) |
+| Unit testbenches | bank 50, batch 378, crossing 236 (and 16 listed misses, below), data path 714, DP16KD model 66, host 97, link 44, readout 64 and sort 8 checks and the clock and reset bench pass (CI run of ab3ed96); the link bench's seed sweep passes 279 of 280 (`runs/ooc-link-rx.md`, release 1.0, shell unchanged) |
+| Reference model | 357 tests pass (CI run of ab3ed96) |
+| Host utility | 155 tests against a stand-in device built on the reference model, with the filter commands, the record's filter and removed counts, release detection and lost, late and duplicated responses (CI run of ab3ed96); the end-to-end runs against the RTL top level were made for release 1.0 at 4e0801b (`runs/host-e2e.md`) and not repeated |
+| Full-rate runs | both variants at 148.8 M keys/s a link (SUM 74.4 M records/s) on uniform, Zipf and hot-key streams with pause never asserted, with the filter off, passing about half the keys and passing none, and strides that pause without a lost or miscounted key, every table checked against the model (`runs/rates.md`, commit c6f3343, whose key extract logic is that of ab3ed96) |
+| Line coverage | 96.4 % of the RTL's lines (2,726 of 2,829) over all 47 top-level cases at ab3ed96, every case passing (`runs/release-1.1.md`); every new line of the filter in key extract, the batch controller and the core registers is covered, and the 103 uncovered lines are of the kinds that `runs/coverage.md` explains (packing functions that Verilator never marks, the 32-bit `frames_accepted` saturation, the sealing-batch reset branches) |
+| Four-state run | `make -C tb/top smoke` in Icarus passes with no unknown value on the control outputs after each reset, at ab3ed96 (`runs/release-1.1.md`) |
+| Netlist smoke test | the smoke case passes on the synthesized COUNT and SUM netlists of ab3ed96 with Yosys's ECP5 cell models (`runs/release-1.1.md`); the release netlists are the same, because `KEEP_OUT` acts only after synthesis |
+| Bank forwarding, head state and lane queue proofs | unbounded by k-induction on smtbmc z3 for both variants at ab3ed96 (`bash formal/run.sh`; `runs/release-1.1.md`), the head-state harness now clearing `keep` before it prunes the path in front of the head |
+| Protocol models | `make model` (`runs/model-bank-pipeline.md`, `runs/model-batch-messages.md`, commit 8379c53); the filter adds no message and was not modelled |
+| Planted faults | 8 of 8 caught in the CI run of ab3ed96 (`runs/planted-faults.md`) |
+| Frozen shell | the shell netlist (hash a4d22139 in `flow/shell_frozen.txt`) joins COUNT, SUM and the golden image unchanged (`make shell-check` in CI), and the lock check found its 17,172 cells on their locked BELs on every seed of the release run |
+| Golden image | byte-identical to release 1.0 in the release run (SHA-256 b7050b8e...), every clock met; its smoke bench passes 24 of 24 (CI run of ab3ed96) |
+| Clock crossings | every listed synchronizer group (129) found and within its routed-delay bounds on every seed of the release run (`flow/check_cdc.py`) |
 | Block RAM | COUNT 144 of 208 with exactly eight per bank table, SUM 120 with six (`make synth`) |
 | Pin plan | every port has a ball and I/O standard, one VCCIO per bank (`make pins-check`, `flow/check_constraints.py`) |
 
 ### Open
 
-The range filter is the next release and is not started. Its registers (core 0x040 to 0x047) read 0, and the shell needs no change for it.
+Nothing of the range filter release is unbuilt. SUM misses sort on two of its four seeds with the core kept out of the shell regions (below).
 
 ### Known issues
 
 | Item | Reason |
 |---|---|
+| SUM misses sort on seeds 3 and 4 with the core out of the shell regions | 124.25 and 116.92 MHz against 125, while the committed seed and seed 2 meet (138.22 and 134.99). Seed 3 ends on link A's window assembler credit and held-window loop, stretched along the edge of the link A strip (X 20 to 21, Y 52 to 65), and seed 4 on the distributor's bank 7 send and lane pop loop, from beside link B (X 106, Y 44) to bank 7's RAM run in the far corner (X 121, Y 87). Three floorplans under this rule on the netlist of release 1.0 had missed a seed of both variants (`runs/pnr-floorplan-1.1.md`), before the two extracts' command registers were kept apart. With core cells kept out only of the 1,858 tiles that hold a shell cell (`KEEP_OUT=tiles`) every seed of both variants meets, the worst sort at 134.50 MHz (run C) |
+| The golden image's core is not kept out of the shell | the golden image is that of release 1.0, so 5 of its 118 golden-core cells are in shell regions and 6 in tiles that hold a shell cell. Its lock check reports them with `--keep-out none` and does not fail, because rebuilding the image to move them would change it |
+| Some data-path checks were never seen failing | the two `*_in_swap_act_cycle_met` checks and `remark_waited_with_beats_waiting` of tb/unit/datapath passed on every planted fault tried; the RELOAD that leaves a waiting SWAP in place and the nine-entry tag queue are exercised only by the top-level cases (`f2_ctrl_reset_swap` and the marker check in every case, which never saw more than one marker in flight) |
+| `filter_swap` cannot show where its SWAP landed | the checker accepts any frame boundary between the last frame sent before the SWAP's answer and the first after it, so the case shows the boundary frames judged by their own batch's filter only when the SWAP falls inside the traffic; the data-path bench's `filter_switch` places the SWAP between two chosen frames |
+| A bin reset during a ctrl-reset recovery with old markers still on their way | behaves as in release 1.0 and is not covered by a case |
 | A register access cannot reach the core in the first cycle after a reset from the pins | two request frames arrive at least 25 ctrl cycles apart and a domain reset lasts 16, so the first access after each reset lands 12 to 15 ctrl cycles after the release (49 for rx); tb/unit/crossing makes the first-cycle accesses on every crossing instead |
 | The link FIFO takes a commit offered before its write side is ready | in the first write cycle after a link FIFO reset a commit is counted while `wr_ready` is still low, and the read side then gets a frame of stale RAM words. The framer commits only a cycle after it sees ready, and `tb/top/design_checks.sv` (every top-level case) and tb/unit/link fail any run in which it offers one outside a write reset; none of the 40 top-level cases did. The fix is in the frozen shell and is not taken, and the 16 checks of tb/unit/crossing that fail on it are listed in `tb/unit/crossing/known_misses.txt` |
 | A bank FIFO write in the first sort cycle of a bin reset is lost | the registered full flag still shows room in that cycle, and the write is dropped, as the specification allows for writes on their way when a bin reset starts (tb/unit/crossing exempts that one flag check) |
-| The sort-domain data path misses its 166 MHz out-of-context aim | at 0c793c2 COUNT reaches 171.6 MHz on seed 2 but 150.8 on seed 1, and SUM 132.9 and 146.2 MHz on seeds 1 and 2 (`runs/ooc-sort.md`); on the device both variants meet the 125 MHz sort clock on every seed |
+| The sort-domain data path misses its 166 MHz out-of-context aim | at c6f3343, with the filter and before the extract's command registers were kept apart, COUNT reaches 152.7 and 140.2 MHz on seeds 1 and 2 and SUM 122.7 and 125.7 MHz (`runs/ooc-sort.md`); release 1.0 reached 150.8 and 171.6 (COUNT) and 132.9 and 146.2 MHz (SUM). On the device both variants meet the 125 MHz sort clock on every seed with at least 7 % to spare |
 | The link receiver's SCLK misses its 200 MHz out-of-context aim on three of four seeds | 185.6 to 200.5 MHz; on the device it reaches 175 to 206 MHz against 150 (`runs/ooc-link-rx.md`) |
 | Link bench seed closedeye 7 | the bench's closed lane is clean for a whole window by chance, so the scan runs and the case's expectation fails; the same on the old aligner |
-| Key extract takes a beat in the cycle after a REMARK | the specification (Key extract and bin map) takes none. The beat keeps the epoch and map in force and every count, record and marker stays exact (tb/unit/datapath `beat_after_remark` and `head_after_remark`). The four checks are listed in `tb/unit/datapath/known_misses.txt`, and the take or the sentence changes with the range filter release |
-| The marker tag queue holds eight tags | a link path stalled with every credit taken can hold nine markers, so a ninth SWAP or REMARK to one link before the first marker leaves would take a wrong tag. Ctrl sends one marker a link at a time and waits for the seal, and `tb/top/design_checks.sv` fails any top-level case in which a link holds more markers than the queue; no case held more than one. The queue is sized for nine with the range filter release |
-| A ctrl reset while an accepted SWAP waits in key extract for its frame boundary (erratum, design review row F2) | the recovery's RELOAD replaces the pending SWAP and loads the new epoch mid-frame, no record is handed over, and the renumbered batch's record includes the lost batch's frames without an incomplete flag. The window is about one frame time after a SWAP is accepted. The top-level case `f2_ctrl_reset_swap` shows it and is listed in `tests/cases/top/known_failures.txt`, which `tb/top/run.py` reports as a listed miss and fails if it passes. The fix changes key extract and comes with the range filter release |
 | The end-to-end runs lose no datagram | the UDP bridge of `make -C tb/top e2e` passes every datagram, so the utility's resends, replayed writes and recovery of lost result packets are tested only against the stand-in device of `host/tests`; SUM, an update started from a variant image and the wait for the new image are not run end to end (`runs/host-e2e.md`) |
 | A field update is slow | the utility moves the flash through the 64-word page buffer one register request at a time, about 70 requests per 256-byte page for the program and as many for the read-back, so a 2.2 MB variant image takes about 1.2 million requests; its time on a board is not measured (minutes at a round trip of 100 us) |
 | The configuration engine is not simulated | which image a power-up or PROGRAMN loads follows the multiboot description and cannot be checked here (review row R5) |

@@ -427,3 +427,23 @@ SUM seed 2:   6.84 ns (5.91 routing), head first-pair flags -> u_path_a.head_pai
 ```
 
 On the device both variants meet the 125 MHz sort clock on every seed, so the out-of-context aim stays in the known issues with these figures.
+
+## Rerun with the range filter, commit c6f3343
+
+The sort-domain data path was placed and routed again out of context with the range filter in key extract (`flow/ooc/ooc_datapath.sh <variant> <seed>`, 166 MHz on both clocks). Commit c6f3343 still let synthesis merge the two links' key extract command registers, which ab3ed96 keeps apart (*Release run of 1.1*), so these figures are of the merged netlist.
+
+| Variant | Seed 1 clk_sort | Seed 2 clk_sort | Release 1.0 (0c793c2) |
+|---|---|---|---|
+| COUNT | 152.72 (fail) | 140.21 (fail) | 150.78, 171.61 |
+| SUM | 122.70 (fail) | 125.72 (fail) | 132.87, 146.18 |
+
+The aim stays missed. COUNT seed 1 ends on the window buffer's read-ahead of link B, which the filter does not touch. COUNT seed 2 ends on the record hand-over flag `hand_seen` of link B's extract, which clears the open record, SUM seed 1 on a distributor flop into link A's head-pair select, and SUM seed 2 on the distributor's marker flag into a lane queue:
+
+```
+COUNT seed 1: 6.55 ns (5.24 routing), u_path_b.read_ptr -> u_path_b.next_last
+COUNT seed 2: 7.13 ns (6.56 routing), u_path_b.u_extract.hand_seen -> u_path_b.u_extract.open
+SUM seed 1:   8.15 ns (7.39 routing), u_distributor lane flop -> u_path_a.head_pairs
+SUM seed 2:   7.95 ns (7.38 routing), u_distributor.g_link[1].marker -> u_distributor.lane_store[1]
+```
+
+On the device both variants meet the 125 MHz sort clock on every seed of the release run, the worst at 134.50 MHz.

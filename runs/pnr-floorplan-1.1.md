@@ -163,10 +163,12 @@ shell_lock: 4646 of 64976 core cells of build/sum/base1/routed.json are placed i
 
 `tests/flow/test_shell_regions.py` (in the CI's `flow-tests` stage) feeds the check small routed designs: core cells just outside each box pass, and a core cell in link A, cells in the host and link B regions, a core cell in a locked shell tile, a core cell without a BEL or with an unreadable one, a design without core cells and a missing routed file each fail. It also checks that the floorplan gives no core RAM a kept-out site in either mode.
 
-The golden image keeps the stricter rule. Its pre-place script now constrains every non-shell cell, not only `u_core`, because the new check found five of its 118 core cells in the shell regions (`creg_addr` LUTs in the host, `$PACKER_VCC` in link A). `make golden-pnr` (seed 1) then passed the clock, lock and region checks (`none of 118 core cells ... is placed in a shell region`), with sort 167.95, ctrl 75.23, tx 131.22, rx 175.93 and link SCLKs 205.63 and 182.32 MHz (ctrl 77.09 and tx 140.10 before).
+The golden image was tried under the stricter rule too. A pre-place script that constrains every non-shell cell, not only `u_core`, moved the five golden-core cells that the new check found in the shell regions (`creg_addr` LUTs in the host, `$PACKER_VCC` in link A), and seed 1 passed the clock, lock and region checks with sort 167.95, ctrl 75.23, tx 131.22, rx 175.93 and link SCLKs 205.63 and 182.32 MHz. That change was not taken, because the golden image of release 1.0 is kept byte for byte (its core and the shell are unchanged). The golden image's lock check therefore reports its core cells in the shell area and does not fail on them (`--keep-out none`).
 
 The placement of COUNT run 5 seed 1 is `pnr-floorplan-1.1.png`, drawn by `tools/placement_png.py --sides`: shell cells blue, core cells orange, the shell regions outlined.
 
 ## Not met and not checked
 
 SUM seed 4 misses sort by 0.10 ns, so SUM meets the release target on the committed seed and two others but not on all four. The stricter rule (no core cell in the shell regions) closes neither variant on every seed with the three floorplans tried, and the front boxes were tried under it only together with the sort halves. The range filter (about 600 more LUTs in COUNT's sort domain and 450 in SUM's) is not in these netlists, so its effect on the margins above (COUNT sort 8 to 13 MHz) is not measured. `make release`, `make flash` and the full CI were not run (the flow tests, `make shell-check` and `flow/check_constraints.py` were), and the golden image was placed on seed 1 only. The seeds ran beside four to eight other nextpnr processes, so the run times (SUM run 1 seed 1 routed for about 48 minutes) say little.
+
+With the range filter and the two links' key extract command registers kept apart (commit ab3ed96), the floorplan with only the shell's tiles kept out closes both variants on all four seeds, and with the whole shell regions kept out it closes COUNT on all four seeds and SUM on seeds 1 and 2 (*Release run of 1.1*). The release uses the whole-region rule.

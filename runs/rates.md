@@ -149,6 +149,21 @@ The sort-domain and bank changes of commits 6d65791 to 0c793c2 (the lane slot fr
 
 The checker counted the same items as before in every case, and no key was lost or miscounted.
 
+## Range filter, commit c6f3343
+
+Release 1.1 adds four cases, each uniform on both links at the full rate with the filter written before the first SWAP, so batch 1 runs with the filter off and batches 2 to 4 with it on. `count_filter_half` and `sum_filter_half` pass keys inside [0, 16383] (COUNT) and [0, 4095] (SUM), about half of the uniform keys, and `count_filter_none` and `sum_filter_none` use low 1 and high 0, so inside passes nothing. All thirteen cases were run at commit c6f3343 (`python3 tb/rate/rates.py --work build/rates11 --jobs 3`, 13 passed), whose key extract logic is that of the release (the release commit ab3ed96 only adds a keep attribute for synthesis).
+
+| Case | Link rate A / B | Pause | Link FIFO peak | Bank FIFO entries (M/s, bank 0) | SWAP-to-SWAP |
+|---|---|---|---|---|---|
+| `count_uniform` (filter off) | 148.840 / 148.819 M keys/s | never | 268 | 37.16 | 1,308.0 us |
+| `count_filter_half` | 148.840 / 148.819 M keys/s | never | 268 | 18.65 | 1,307.9 us |
+| `count_filter_none` | 148.840 / 148.819 M keys/s | never | 268 | 0.04 | 1,307.9 us |
+| `sum_uniform` (filter off) | 74.420 / 74.410 M records/s | never | 268 | 18.54 | 924.3 us |
+| `sum_filter_half` | 74.420 / 74.410 M records/s | never | 268 | 9.23 | 924.3 us |
+| `sum_filter_none` | 74.420 / 74.410 M records/s | never | 268 | 0.00 | 924.3 us |
+
+The filter does not slow the links. Removed keys still travel as invalid elements, so the window rate is that of the unfiltered stream, and the bank FIFOs see only the passing keys' pairs. With nothing passing they see the epoch markers alone. Every table of every batch, and each batch's removed counts, matched the model. The nine cases of release 1.0 gave the same rates, pause times and periods as at 0c793c2 (`count_stride` link A 75.467 M keys/s, `count_stride_both` 47.019 and 47.018 M keys/s).
+
 ## Findings
 
 The only departure from the specification is the readout time. A whole READ-AND-CLEAR takes 1.274 ms (COUNT) and 0.890 ms (SUM) instead of 1.247 and 0.868 ms, and with the record read during the series the shortest batch is 1.308 ms and 0.924 ms. Each full packet takes 18 byte times more than its wire length. We have not traced which transmit states take them, and the specification's figure leaves them out.
@@ -159,4 +174,4 @@ The only departure from the specification is the readout time. A whole READ-AND-
 - The link FIFO fill is the framer's own measure, cross-checked only against the committed pointer difference and not against the memory.
 - Each case ran with one seed and one pair of clock offsets. The sender always reacts to pause after 64 words, so a slower sender and the full 343-word skid were not exercised.
 - A SUM case with one link striding and the other uniform was not run, because one SUM link cannot overload a bank.
-- The runs are not part of CI. They were made at commits 3d64c5a and 37187e5 and repeated at 0c793c2.
+- The runs are not part of CI. They were made at commits 3d64c5a and 37187e5, repeated at 0c793c2, and repeated with the filter cases at c6f3343.

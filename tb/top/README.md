@@ -95,11 +95,11 @@ The commit log is taken from the frame-head beats at the shell to core port (`li
 | filter_reset_bin | long | bin reset in a filtered batch, with the removed counts exact while the bins are bounded |
 | filter_reset_linka | long | link A reset in a filtered batch, where the keys of the lost frames are not counted as removed |
 | sum_filter | long | SUM with inside and outside filters and link B's hot key on a bound, so its records pass whole in one batch and are dropped whole in the next, where its frames still count as accepted and carry a CRC error |
-| f2_ctrl_reset_swap | long, listed miss | both links stride on 256-word frames so a SWAP waits a long time for its frame boundary, and a ctrl reset lands in that wait; release 1.0 fails it (design review row F2), and `run.py` reports it as a listed miss from `tests/cases/top/known_failures.txt` and fails the run if it passes |
+| f2_ctrl_reset_swap | long | both links stride on 256-word frames so a SWAP waits a long time for its frame boundary, and a ctrl reset lands in that wait; release 1.0 fails it (design review row F2) and release 1.1 passes it |
 
 ## Design checks
 
-`design_checks.sv` is bound into every case (Verilator) or run as a second root (Icarus). It fails the case with an `error` line in `observed.log` when the framer offers a link FIFO commit while `wr_ready` is low outside a write reset, or when a link path holds more epoch markers than its tag queue (eight), and when either check never saw a clock edge. Each run prints the most markers it saw in flight. The netlist run gets an empty module under the same name, because the netlist has no hierarchy.
+`design_checks.sv` is bound into every case (Verilator) or run as a second root (Icarus). It fails the case with an `error` line in `observed.log` when the framer offers a link FIFO commit while `wr_ready` is low outside a write reset, or when a link path holds more epoch markers than its tag queue (nine), and when either check never saw a clock edge. Each run prints the most markers it saw in flight. The netlist run gets an empty module under the same name, because the netlist has no hierarchy.
 
 A case listed in `tests/cases/top/known_failures.txt` must be rejected by the model's checker. It is then printed as `LISTED MISS` and does not fail the run, and it fails the run when it passes or cannot be built or run.
 
