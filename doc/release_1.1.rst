@@ -312,8 +312,7 @@ short:
   golden-core cells in shell regions and 6 in tiles that hold a shell cell. Its lock check reports
   them and does not fail.
 * The sort-domain data path still misses its 166 MHz out-of-context aim, and
-  the link receiver its 200 MHz aim on three of four seeds. On the device both
-  meet their clocks on every seed.
+  the link receiver its 200 MHz aim on three of four seeds.
 * The frozen shell's link FIFO would take a commit offered before its write
   side is ready. The framer never offers one, and a check in every top-level
   case and in the link bench fails if it does.

@@ -148,7 +148,7 @@ Nothing of the range filter release is unbuilt. SUM misses sort on two of its fo
 | A register access cannot reach the core in the first cycle after a reset from the pins | two request frames arrive at least 25 ctrl cycles apart and a domain reset lasts 16, so the first access after each reset lands 12 to 15 ctrl cycles after the release (49 for rx); tb/unit/crossing makes the first-cycle accesses on every crossing instead |
 | The link FIFO takes a commit offered before its write side is ready | in the first write cycle after a link FIFO reset a commit is counted while `wr_ready` is still low, and the read side then gets a frame of stale RAM words. The framer commits only a cycle after it sees ready, and `tb/top/design_checks.sv` (every top-level case) and tb/unit/link fail any run in which it offers one outside a write reset; none of the 40 top-level cases did. The fix is in the frozen shell and is not taken, and the 16 checks of tb/unit/crossing that fail on it are listed in `tb/unit/crossing/known_misses.txt` |
 | A bank FIFO write in the first sort cycle of a bin reset is lost | the registered full flag still shows room in that cycle, and the write is dropped, as the specification allows for writes on their way when a bin reset starts (tb/unit/crossing exempts that one flag check) |
-| The sort-domain data path misses its 166 MHz out-of-context aim | at c6f3343, with the filter and before the extract's command registers were kept apart, COUNT reaches 152.7 and 140.2 MHz on seeds 1 and 2 and SUM 122.7 and 125.7 MHz (`runs/ooc-sort.md`); release 1.0 reached 150.8 and 171.6 (COUNT) and 132.9 and 146.2 MHz (SUM). On the device both variants meet the 125 MHz sort clock on every seed with at least 7 % to spare |
+| The sort-domain data path misses its 166 MHz out-of-context aim | at c6f3343, with the filter and before the extract's command registers were kept apart, COUNT reaches 152.7 and 140.2 MHz on seeds 1 and 2 and SUM 122.7 and 125.7 MHz (`runs/ooc-sort.md`); release 1.0 reached 150.8 and 171.6 (COUNT) and 132.9 and 146.2 MHz (SUM). On the device COUNT meets the 125 MHz sort clock on every seed and SUM on the committed seed and seed 2 (release run) |
 | The link receiver's SCLK misses its 200 MHz out-of-context aim on three of four seeds | 185.6 to 200.5 MHz; on the device it reaches 175 to 206 MHz against 150 (`runs/ooc-link-rx.md`) |
 | Link bench seed closedeye 7 | the bench's closed lane is clean for a whole window by chance, so the scan runs and the case's expectation fails; the same on the old aligner |
 | The end-to-end runs lose no datagram | the UDP bridge of `make -C tb/top e2e` passes every datagram, so the utility's resends, replayed writes and recovery of lost result packets are tested only against the stand-in device of `host/tests`; SUM, an update started from a variant image and the wait for the new image are not run end to end (`runs/host-e2e.md`) |

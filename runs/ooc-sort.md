@@ -446,4 +446,4 @@ SUM seed 1:   8.15 ns (7.39 routing), u_distributor lane flop -> u_path_a.head_p
 SUM seed 2:   7.95 ns (7.38 routing), u_distributor.g_link[1].marker -> u_distributor.lane_store[1]
 ```
 
-On the device both variants meet the 125 MHz sort clock on every seed of the release run, the worst at 134.50 MHz.
+On the device COUNT meets the 125 MHz sort clock on every seed of the release run and SUM on its committed seed and seed 2 (*Release run of 1.1*).
