@@ -86,7 +86,8 @@ commit builds all five, writes their SHA-256 to ``build/release/SHA256SUMS``
 and fails unless the golden image is byte-identical to that of release 1.0.
 The hashes below were made by ``make full`` and ``make flash`` with
 ``KEEP_OUT=regions`` in a clean checkout of ab3ed96, whose tree differs from
-the release commit only in that Makefile default (*Release run of 1.1*).
+the release commit only in that Makefile default, and ``make release`` in a
+clean checkout of 9aa5eb4 reproduced all five (*Release run of 1.1*).
 
 .. list-table::
    :header-rows: 1

@@ -113,7 +113,7 @@ COUNT uses 29,607 LUT4, 30,742 flip-flops and 144 block RAMs in synthesis and 40
 | Item | Evidence |
 |---|---|
 | CI (`bash .ci/run`) | 21 passed, 0 failed in a clean clone of ab3ed96 with an empty HOME, 1,141 s beside run C of `runs/release-1.1.md` (unit testbenches 186 s, top-level 288 s, planted faults 374 s, synthesis 159 s) |
-| Clean-checkout release run | `make full` for COUNT and SUM side by side and `make flash` for both in a fresh clone of ab3ed96 with `KEEP_OUT=regions`: both flash images pass the layout check, and the golden image is byte-identical to that of release 1.0 (`runs/release-1.1.md`) |
+| Clean-checkout release run | `make release` in a fresh clone of 9aa5eb4 in 30 minutes: every figure and all five hashes equal those of the first build (`make full` and `make flash` with `KEEP_OUT=regions` in a clean clone of ab3ed96), both flash images pass the layout check, and the golden image is byte-identical to that of release 1.0 (`runs/release-1.1.md`); CI at 802d481 passed 21 of 21 in 1,133 s beside it |
 | Range filter | every mode at the bounds 0, 2^32 - 1, low = high and low > high, SUM records dropped whole, a filter change at a SWAP with the boundary keys on both sides of the bounds (design review row F1), the copy at SWAP accept and its travel with RELOAD, each domain reset in a filtered batch, and removed counts at their maximum and one past from a preset (row F4): tb/unit/datapath scenarios 11 to 16, tb/unit/batch, and the tb/top cases `filter_modes`, `filter_swap`, `filter_reset_sort`, `filter_reset_ctrl`, `filter_reset_bin`, `filter_reset_linka` and `sum_filter` against the reference model |
 | Top-level cases | all 47 Verilator cases of the CI and long sets pass against the reference model at ab3ed96, `f2_ctrl_reset_swap` (design review row F2) among them, with the link FIFO commit and marker checks active in all (`runs/release-1.1.md`) |
 | Unit testbenches | bank 50, batch 378, crossing 236 (and 16 listed misses, below), data path 714, DP16KD model 66, host 97, link 44, readout 64 and sort 8 checks and the clock and reset bench pass (CI run of ab3ed96); the link bench's seed sweep passes 279 of 280 (`runs/ooc-link-rx.md`, release 1.0, shell unchanged) |
