@@ -46,11 +46,20 @@ UNIT_TESTS := bank batch clock_reset crossing datapath ebr host link readout sor
 
 all: synth
 
+# Two runs side by side (make release runs COUNT and SUM together) must never
+# write one file, so every output has one owner. A variant's files are written
+# only by its own jobs, the pin check writes into the folder of the run that
+# asked for it, and the shared stages (the stamps, the shell and the golden
+# image) are written under a lock by whichever run gets it first. A run that
+# waited finds them up to date and writes nothing. Python writes no bytecode
+# into flow/ for the same reason.
+export PYTHONDONTWRITEBYTECODE := 1
+
 # Content stamps: a stage reruns only when the hash of its inputs changes
 define stamp
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(1); echo "$(2)"; } > $@.$$$$.new; \
-	if cmp -s $@.$$$$.new $@; then rm -f $@.$$$$.new; else mv $@.$$$$.new $@; fi
+	@flock $@.lock sh -c '{ sha256sum $(1); echo "$(2)"; } > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm -f $@.$$$$.new; else mv $@.$$$$.new $@; fi'
 endef
 
 # Lint
@@ -61,11 +70,13 @@ lint:
 	  --timescale 1ns/1ps --top-module gisors_top -GVARIANT=1 flow/lint.vlt $(RTL) $(MODELS)
 
 # Pin plan: regenerate from the Trellis database and compare with the committed files
+PINS_DIR ?= $(OUT)/pins
+
 pins:
-	@mkdir -p $(BUILD)/pins
-	$(PYTHON) flow/pinplan.py generate --lpf $(BUILD)/pins/gisors.lpf --rst $(BUILD)/pins/pinplan.rst
-	diff -u $(LPF) $(BUILD)/pins/gisors.lpf
-	diff -u doc/pinplan.rst $(BUILD)/pins/pinplan.rst
+	@mkdir -p $(PINS_DIR)
+	$(PYTHON) flow/pinplan.py generate --lpf $(PINS_DIR)/gisors.lpf --rst $(PINS_DIR)/pinplan.rst
+	diff -u $(LPF) $(PINS_DIR)/gisors.lpf
+	diff -u doc/pinplan.rst $(PINS_DIR)/pinplan.rst
 
 pins-check: $(OUT)/gisors.json pins
 	$(PYTHON) flow/pinplan.py check --lpf $(LPF) --netlist $(OUT)/gisors.json
@@ -77,10 +88,12 @@ SHELL_FROZEN := flow/shell_frozen.txt
 $(SHELL_OUT)/synth.inputs: FORCE
 	$(call stamp,$(SHELL_RTL) flow/synth_shell.tcl flow/synth_cells.tcl flow/shell_netlist.py,shell)
 
+# A run that waited for the lock finds the netlist newer than its stamp.
 $(SHELL_OUT)/shell.json: $(SHELL_OUT)/synth.inputs
-	SHELL_DIR=$(SHELL_OUT) SHELL_SOURCES="$(SHELL_RTL)" TMPDIR=/tmp \
-	  yosys -q -l $(SHELL_OUT)/synth.log -c flow/synth_shell.tcl || { rm -f $@; grep -A4 "error:" $(SHELL_OUT)/synth.log | head -40; exit 1; }
-	$(PYTHON) flow/shell_netlist.py tie $(SHELL_OUT)/shell_synth.json --out $@
+	flock $(SHELL_OUT)/shell.lock sh -c 'if [ $@ -nt $< ]; then echo "shell: built by another run"; exit 0; fi; \
+	  SHELL_DIR=$(SHELL_OUT) SHELL_SOURCES="$(SHELL_RTL)" TMPDIR=/tmp \
+	    yosys -q -l $(SHELL_OUT)/synth.log -c flow/synth_shell.tcl || { grep -A4 "error:" $(SHELL_OUT)/synth.log | head -40; exit 1; }; \
+	  $(PYTHON) flow/shell_netlist.py tie $(SHELL_OUT)/shell_synth.json --out $@.tmp && mv $@.tmp $@'
 
 shell: $(SHELL_OUT)/shell.json
 
@@ -143,7 +156,7 @@ SHELL_LOCK     := flow/shell_lock.txt
 KEEP_OUT       ?= regions
 FLOORPLAN_CMD  ?= $(PYTHON) flow/floorplan.py $(OUT)/gisors.json --layout middle --bank-fill $(if $(filter sum,$(VARIANT)),0,0.25) \
   --keep-out $(KEEP_OUT) $(if $(filter count,$(VARIANT)),--link-fronts) \
-  --out $(OUT)/floorplan_place.py --report $(OUT)/floorplan.txt --grid $(BUILD)/floorplan_grid.json
+  --out $(OUT)/floorplan_place.py --report $(OUT)/floorplan.txt --grid $(OUT)/floorplan_grid.json
 PREPLACE_PARTS := $(if $(filter 1,$(FLOORPLAN)),$(OUT)/floorplan_place.py) $(if $(filter 1,$(LOCK)),flow/shell_lock.py)
 # The floorplan script imports the shell regions and cell names from flow/shell_lock.py
 PREPLACE_FILES := $(sort $(PREPLACE_PARTS) $(if $(filter 1,$(FLOORPLAN)),flow/shell_lock.py) $(if $(filter 1,$(LOCK)),$(SHELL_LOCK)))
@@ -238,7 +251,7 @@ full-seed-%:
 	  pnr-only VARIANT=$(VARIANT) SEED=$*
 
 clean:
-	rm -rf $(BUILD)/count $(BUILD)/sum $(BUILD)/shell $(BUILD)/pins $(BUILD)/ooc
+	rm -rf $(BUILD)/count $(BUILD)/sum $(BUILD)/shell $(BUILD)/golden $(BUILD)/ooc
 
 # Golden image and flash layout
 -include flow/golden.mk flow/flash.mk flow/release.mk

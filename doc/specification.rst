@@ -2573,6 +2573,41 @@ flip-flop drives. Synthesis drops that name for the clear enable and load valid
 of the bank port, so those two are found as the flip-flop whose data input is
 the named port input and whose reset is the bank's reset copy.
 
+Runs side by side
+~~~~~~~~~~~~~~~~~
+
+``make release`` runs ``make full`` for COUNT and SUM at the same time, and a
+user may start two ``make full`` runs by hand. No two of their jobs write one
+file, because every output has one owner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Output
+     - Owner
+   * - ``build/<variant>/`` (netlist, floorplan, device grid, seeds, flash image)
+     - that variant's runs alone
+   * - ``build/<variant>/pins/``, ``build/golden/pins/``
+     - the run that asked for the pin check (``PINS_DIR``)
+   * - ``build/shell/``
+     - the run that holds ``build/shell/shell.lock``. A run that waited finds
+       ``shell.json`` newer than its stamp and writes nothing.
+   * - ``build/golden/``
+     - the run that holds ``build/golden/golden.lock``, taken by ``make
+       golden`` and so by ``make flash``
+   * - every content stamp (``*.inputs``)
+     - the run that holds the stamp's own lock file. A stamp is replaced only
+       when its content changes.
+
+Python is run without writing bytecode, so no two runs write ``flow/__pycache__``.
+Release 1.1 regenerated the pin plan into one ``build/pins/`` from both runs,
+and one run's ``diff`` read the file while the other was rewriting it.
+``tests/flow/test_release_outputs.py`` lists every build path that the dry runs
+of ``make full`` for the two variants name, and fails if any outside
+``build/shell/`` is named by both. It fails on a shared pin folder
+(``PINS_DIR=build/pins``).
+
 Frozen netlist check
 ~~~~~~~~~~~~~~~~~~~~
 

@@ -31,7 +31,10 @@ $(FLASH_IMAGE): $(PNR_OUT)/gisors.bit $(GOLDEN_BIT) tools/check_flash_image.py
 	@mkdir -p $(FLASH_OUT)
 	$(call assemble_flash,$(PNR_OUT)/gisors.bit,$(GOLDEN_BIT),$@)
 
-flash: bit golden $(FLASH_IMAGE)
+flash:
+	$(MAKE) bit
+	$(MAKE) golden
+	$(MAKE) $(FLASH_IMAGE)
 
 # From bitstreams already built, without rerunning their stages
 flash-only:

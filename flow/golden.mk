@@ -63,7 +63,12 @@ golden-pnr: $(GOLDEN_PNR)/gisors.config
 $(GOLDEN_BIT): $(GOLDEN_PNR)/gisors.config
 	ecppack --compress $< $@
 
-golden: pins $(GOLDEN_BIT)
+# Both variants' flash images take the golden image, so it is built under a
+# lock and a run that waited finds it up to date.
+golden:
+	$(MAKE) pins PINS_DIR=$(GOLDEN_OUT)/pins
+	@mkdir -p $(GOLDEN_OUT)
+	flock $(GOLDEN_OUT)/golden.lock $(MAKE) $(GOLDEN_BIT)
 
 test-golden:
 	bash tb/golden/run.sh

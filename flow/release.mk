@@ -9,14 +9,13 @@ RELEASE_OUT := $(BUILD)/release
 # unless the result is byte-identical to the image of release 1.0.
 GOLDEN_SHA256 ?= b7050b8ec3927667856a877de32612d76cdfa501764a51d4752343e73d44dca1
 
-# The shell and pins are built once before the two variants run side by side,
-# because both full runs would otherwise write them at the same time. Each
+# The two variants run side by side, each in its own folder, and the stages
+# they share are built under a lock (see the stamp rule in the Makefile). Each
 # variant's result is kept, so one variant missing timing still leaves the
 # other's figures, and the target fails at the end.
 release:
 	@mkdir -p $(RELEASE_OUT)
 	@echo "start $$(date -u +%FT%TZ) $$(git rev-parse HEAD 2>/dev/null)" > $(RELEASE_OUT)/times.txt
-	$(MAKE) shell pins
 	status=0; \
 	$(MAKE) -j2 release-full-count release-full-sum || status=1; \
 	echo "full $$(date -u +%FT%TZ)" >> $(RELEASE_OUT)/times.txt; \
