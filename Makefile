@@ -124,7 +124,7 @@ $(OUT)/gisors.json: $(OUT)/join.inputs
 	$(PYTHON) flow/shell_netlist.py seam $@ || { rm -f $@; exit 1; }
 	$(PYTHON) flow/shell_netlist.py joined $@ --shell $(SHELL_OUT)/shell.json --top-netlist $(OUT)/top.json \
 	  --list $(OUT)/shell_cells.txt || { rm -f $@; exit 1; }
-	$(PYTHON) flow/check_ebr.py $@ --limit $(EBR_LIMIT) --ebr-per-table $(EBR_PER_TABLE) \
+	$(PYTHON) flow/check_ebr.py $@ --variant $(VARIANT) --limit $(EBR_LIMIT) --ebr-per-table $(EBR_PER_TABLE) \
 	  --table-regex '$(TABLE_REGEX)' --report $(OUT)/ebr.txt || { rm -f $@; exit 1; }
 	$(PYTHON) flow/check_kept_copies.py $@ || { rm -f $@; exit 1; }
 

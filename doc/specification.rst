@@ -2707,73 +2707,134 @@ link B at X 126) and the RGMII pins at X 47 to 65 on the top edge.
 Groups
 ~~~~~~
 
-A cell belongs to a group by its hierarchical name.
+A cell belongs to a group by its hierarchical name. The rules are tried in the
+order of the table and the first match wins, which is why the link control
+rows come before the link rows. The region columns give what the Makefile's
+floorplan command makes of each group in each variant.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 50 30
+   :widths: 18 46 18 18
 
    * - Group
      - Cells
-     - Region
-   * - link A, link B
-     - ``u_shell.u_link_a``, ``u_shell.u_link_b``
-     - link strip
-   * - link control
+     - Region (COUNT)
+     - Region (SUM)
+   * - link control A, B
      - ``u_shell.u_link_a.u_logic.u_ctrl``, ``u_shell.u_link_b.u_logic.u_ctrl``
      - none
+     - none
+   * - link A, link B
+     - the rest of ``u_shell.u_link_a`` and ``u_shell.u_link_b``
+     - link A, link B
+     - link A, link B
    * - host
      - ``u_shell.u_host_if``
      - host
-   * - bank n
-     - ``u_core.g_bank[n]`` and the bank FIFO ``u_core.u_sort.g_bank[n]``
-     - bank n
+     - host
+   * - front A, front B
+     - ``u_input``, ``u_extract`` and ``u_assembler`` of
+       ``u_core.u_sort.u_path_a`` and ``u_core.u_sort.u_path_b``
+     - link path A front, link path B front
+     - core
    * - sort A, sort B, distributor
-     - ``u_core.u_sort.u_path_a``, ``u_core.u_sort.u_path_b``,
-       ``u_core.u_sort.u_distributor``
+     - the rest of ``u_core.u_sort.u_path_a`` and ``u_core.u_sort.u_path_b``,
+       and ``u_core.u_sort.u_distributor``
+     - core
      - core
    * - returns
      - ``u_core.g_bank[n].u_port.ret_rd_data_LUT4...``
      - core
+     - core
    * - core reset
-     - ``rst_bin`` and ``rst_sort`` flops
+     - the top-level flip-flops ``rst_bin_TRELLIS_FF_Q`` and
+       ``rst_sort_TRELLIS_FF_Q``
+     - core
+     - core
+   * - bank n
+     - ``u_core.g_bank[n]`` and the bank FIFO ``u_core.u_sort.g_bank[n]``
+     - bank n
      - core
    * - core
      - the rest of ``u_core`` (readout, readout FIFO, framer, batch control,
        registers, command crossings)
      - core
+     - core
+
+A group keeps a region of its own only when an option asks for one. The front
+boxes come with ``--link-fronts`` and the bank regions with a bank fill above
+0, and the Makefile gives both to COUNT only. ``--sort-halves`` would give
+sort A and sort B a half of the die each and ``--centre-resets`` would give the
+core reset a box at the centre of the bank rows, but neither variant uses
+them. Every group without a region is merged into the core, except that the
+fronts without ``--link-fronts`` are merged into their sort path first. The
+link control groups are shell cells and have no region, so they stay
+unconstrained. With them stay the shell cells that neither match a rule nor
+win a vote, most of them the LED and PHY reset logic. The floorplan report of
+either variant counts 619 LUT4s (a CCU2C as two) and 195 flip-flops left
+unconstrained.
 
 Yosys names many cells after the net they drive, so a name can carry the path
 of an unrelated instance. Cells without a group, and cells that only match the
-core, therefore join the group that most of their neighbours on nets of up to
-16 pins belong to, and the script repeats that vote for cells the packer
-creates. The core reset group never wins a vote. A carry chain, a wide
+core rule, therefore take a vote among their neighbours on nets of up to 16
+pins. A cell joins a group when more than half of its grouped neighbours
+belong to it, and the vote is repeated up to six times so that a group can
+spread along a chain of such cells. The core reset group never wins a vote,
+and a block RAM always keeps the group of its name. Cells still without a
+group in the packed design, most of them created by the packer, vote again in
+the pre-place script, where the largest group wins. A carry chain, a wide
 multiplexer, a distributed RAM and a LUT with the flip-flop on its DI input
-are each placed as one cluster, so all their cells are given the majority
-region of the cluster. Without this step HeAP stopped with no legal location
-for a cell whose cluster spanned two regions. The link control, the clock and
-reset logic and a few top-level cells (about 340 LUTs and 350 flip-flops) stay
-unconstrained.
+are each placed as one cluster, so all their cells are given the group that
+most of the cluster's grouped cells have. Without this step HeAP stopped with
+no legal location for a cell whose cluster spanned two regions.
 
 Three groups exist because the naming rule misleads. The host's register read
 multiplexer contains LUTs named after link status nets, and when the link
 control cells were held in the link strips the ctrl path crossed the die three
 times (47 MHz). The readout's OR of the eight bank returns carries the name of
-bank 3, and the two core reset flops were voted into the host region, so
-their nets started at the top of the die.
+one bank (bank 0 in the COUNT netlist of release 1.1), and without its own
+rule it would be held in that bank's region. No SUM cell matches the returns
+rule. The two core reset flops were once top-level cells that the vote put in
+the host region, so their nets started at the top of the die. They are shell
+cells now (``u_shell.rst_bin_TRELLIS_FF_Q`` and
+``u_shell.rst_sort_TRELLIS_FF_Q``), and the core reset rule matches no cell of
+either variant.
 
 Block RAM sites
 ~~~~~~~~~~~~~~~
 
-The banks sit on the three lower EBR rows, two on row 46 and three on each of
-rows 70 and 82, so all cross-bank logic stays within Y 43 to 86. Each bank's
-RAMs are consecutive sites on one row, tables first in the order of their
-instance names and the bank FIFO last. Three banks do not fit on row 46 beside
-the link FIFOs (51 plus 4 sites). The link FIFOs take the ends of row 46, the
-row nearest the link pins, and the host's ring buffer and the readout FIFO
-take the centre of row 22. ``--bank-rows`` and ``--link-row`` change the rows.
+Every DP16KD is bound to a site before placement. The link FIFOs take the two
+sites at each end of row 46, the row nearest the link pins (X 4 and 6 for link
+A, 118 and 120 for link B). The four sites of row 22 nearest the centre column
+(X 63) go to the host's ring buffer (58, 60) and the readout FIFO (62, 64).
+The shell lock binds the shell's four RAMs again after the floorplan, to the
+same sites.
 
-.. list-table::
+Each bank takes a run of consecutive free sites on one row. Its RAMs take
+them in the natural order of their names, which puts the bin tables first and
+the bank FIFO last. A COUNT bank holds 17 EBR (16 table RAMs and a FIFO) and a
+SUM bank 14 (12 and 2).
+
+A core RAM never takes a kept-out site, and that decides how many banks a row
+can hold. With ``KEEP_OUT=regions`` rows 46 and 70 cross both link strips (Y
+34 to 79), which take 8 of their 52 sites on the left (X 4 to 19) and 7 on the
+right (X 107 to 120). The 37 sites left between the strips hold two banks of
+either variant but not three (51 sites in COUNT, 42 in SUM). The banks are
+therefore placed one on row 22, two on each of rows 46 and 70 and three on row
+82, whose 52 sites are all free (``--bank-rows 22:1,46:2,70:2,82:3``). With
+``KEEP_OUT=tiles`` only the link FIFOs' own sites are kept out on row 46, and
+the 48 sites beside them are too few for three COUNT banks, so the default
+there is two banks on row 46 and three on each of rows 70 and 82
+(``46:2,70:3,82:3``). ``--bank-rows`` and ``--link-row`` change the rows.
+
+A row's banks take, in bank order, one block of free sites, the block whose
+middle is nearest the centre column. On row 22, for example, the host and
+readout sites split the free sites into X 4 to 55 and X 69 to 120, 24 sites
+each. The best 17-site block of the left run (X 19 to 55) centres on X 37 and
+that of the right run (X 69 to 105) on X 87, so COUNT's bank 0 goes to the
+right, most of it below the host region (X 29 to 96).
+
+.. list-table:: Block RAM sites with ``KEEP_OUT=regions``
    :header-rows: 1
    :widths: 22 10 34 34
 
@@ -2798,37 +2859,44 @@ take the centre of row 22. ``--bank-rows`` and ``--link-row`` change the rows.
      - 62, 64
      - 62, 64
    * - bank 0
+     - 22
+     - 69 to 105
+     - 69 to 98
+   * - bank 1
      - 46
      - 24 to 60
      - 31 to 60
-   * - bank 1
+   * - bank 2
      - 46
      - 62 to 100
      - 62 to 93
-   * - bank 2
-     - 70
-     - 4 to 40
-     - 15 to 44
    * - bank 3
      - 70
-     - 42 to 80
-     - 46 to 78
+     - 24 to 60
+     - 31 to 60
    * - bank 4
      - 70
-     - 82 to 118
-     - 80 to 109
+     - 62 to 100
+     - 62 to 93
    * - bank 5
      - 82
-     - 4 to 40
+     - 6 to 42
      - 15 to 44
    * - bank 6
      - 82
-     - 42 to 80
+     - 44 to 82
      - 46 to 78
    * - bank 7
      - 82
-     - 82 to 118
+     - 84 to 120
      - 80 to 109
+
+With ``KEEP_OUT=tiles`` banks 0 and 1 take the row 46 sites that the table
+gives for banks 1 and 2, banks 2 to 4 take the row 70 sites that it gives for
+banks 5 to 7 on row 82, and banks 5 to 7 stay where they are. The floorplan
+report lists every group's sites (``EBR bank0: row 22, x 69 71 73 ...``), and
+the generator stops if a group has more RAMs than sites or a RAM is left
+without a site.
 
 Regions
 ~~~~~~~

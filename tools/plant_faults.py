@@ -35,6 +35,9 @@ OPERATORS = {
 }
 
 FIELDS = ["id", "file", "line_text", "occurrence", "operator", "check"]
+# The design review's rows use R, S, D, C, P and F, so planted faults take M
+ID_PREFIX = "M"
+ID_PATTERN = re.compile(rf"{ID_PREFIX}[1-9]\d*")
 
 
 def candidates(path, operator):
@@ -58,7 +61,7 @@ def draw(args):
     rows = read_table(table) if table.exists() else []
     rng = random.Random(args.seed)
     taken = {(r["file"], r["line_text"], r["occurrence"]) for r in rows}
-    next_id = max((int(r["id"][1:]) for r in rows), default=0) + 1
+    next_id = max((int(r["id"][len(ID_PREFIX):]) for r in rows), default=0) + 1
     for spec in args.site:
         file, operators, check = spec.split("|")
         pool = [(op, text, occ) for op in operators.split(",") for text, occ in candidates(ROOT / file, op)
@@ -66,7 +69,7 @@ def draw(args):
         if not pool:
             sys.exit(f"draw: no candidate line in {file} for {operators}")
         op, text, occ = rng.choice(pool)
-        rows.append({"id": f"F{next_id}", "file": file, "line_text": text, "occurrence": occ,
+        rows.append({"id": f"{ID_PREFIX}{next_id}", "file": file, "line_text": text, "occurrence": occ,
                      "operator": op, "check": check})
         taken.add((file, text, str(occ)))
         next_id += 1
@@ -133,6 +136,15 @@ def run(args):
     rows = read_table(args.table)
     if len(rows) < 3:
         print(f"run: table has {len(rows)} rows, at least 3 are needed")
+        return 1
+    ids = [row["id"] for row in rows]
+    bad = [i for i in ids if not ID_PATTERN.fullmatch(i)] + sorted({i for i in ids if ids.count(i) > 1})
+    if bad:
+        print(f"run: fault IDs must be unique and of the form {ID_PREFIX}<n>: {', '.join(bad)}")
+        return 1
+    unknown = sorted(set(args.only or ()) - set(ids))
+    if unknown:
+        print(f"run: no row with ID {', '.join(unknown)} in {args.table}")
         return 1
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)

@@ -34,3 +34,33 @@ link commit check: 0 commits without wr_ready              (80 of 80 link runs)
 The Icarus four-state smoke run and the netlist smoke run of COUNT passed with the new bench (the netlist run with the empty `design_checks`), tb/unit/link passed 44 of 44, tb/unit/datapath 392 with 4 listed misses, tb/unit/batch 238, and `tests/flow` 24. `make synth` passed the kept-copy check on both variants (ten groups of eight flip-flops), and both netlists are byte-identical to those before the check was added.
 
 Not checked here: SUM's netlist smoke run with the new bench (it passed later at 73b2ebe, *Release run of 1.0*). The Icarus run covers only the `smoke` case.
+
+## Block RAM check per group
+
+`flow/check_ebr.py` checked the total against 146 and each bin table against its EBR count, so any other memory of the wrong size was seen only through the total. To test this we copied the current joined netlists of both variants and gave link B's FIFO two more DP16KD (`g_ram[2]` and `g_ram[3]`, a 512 x 72 FIFO mapped as four EBR). The old check passed both, COUNT at exactly the limit:
+
+```
+ 146  total (limit 146)
+check_ebr: PASS, 146 EBR, 8 banks of 2 tables at 8 EBR each
+ 122  total (limit 146)
+check_ebr: PASS, 122 EBR, 8 banks of 2 tables at 6 EBR each
+```
+
+The check now takes `--variant` and counts every EBR in one of five groups (link FIFOs, bank FIFOs, bin tables, readout, MAC buffers), with the variant's figures of the Block RAM map of *gisors-hist specification*. It fails when a group or any one unit of it (a link's FIFO, a bank's FIFO, a table) holds more or fewer EBR than expected, when a group has too few or too many units, when a bank has other than two tables, and when an EBR falls in no group. The Makefile passes `--variant $(VARIANT)`. On the edited netlists it fails both variants:
+
+```
+check_ebr: link FIFOs: 6 EBR, expected 4 (2 of 2)
+check_ebr: link b FIFO: 4 EBR, expected 2
+check_ebr: FAIL, 2 problems
+```
+
+| Netlist | Before | After |
+|---|---|---|
+| COUNT, current | PASS, 144 | PASS, 144 (4, 8, 128, 2, 2) |
+| SUM, current | PASS, 120 | PASS, 120 (4, 16, 96, 2, 2) |
+| COUNT, link B FIFO of four EBR | PASS, 146 | FAIL, link FIFOs 6 |
+| SUM, link B FIFO of four EBR | PASS, 122 | FAIL, link FIFOs 6 |
+
+`make synth VARIANT=count` and `make synth VARIANT=sum` ran the new check in the flow and passed, and their netlists hold the same cells as the ones we copied. `tests/flow/test_check_ebr.py` (16 tests, in the `flow-tests` stage) builds small netlists with the real memory names. Its link FIFO test adds two EBR to link B's FIFO in SUM and expects exactly the two lines above. On a copy of the check that skipped the link FIFO counts, that test and the one with a one-EBR link FIFO failed (2 failed, 14 passed). `tests/flow` passed 52 of 52.
+
+Not checked here: the full CI run with the new check, and an EBR in no group or a wrong bank FIFO in a real netlist (both were seen failing only on the small netlists of the tests). The planted-fault table has no row on this check.
