@@ -481,16 +481,40 @@ Field update
 
 ``update`` rewrites the variant image over Ethernet from the golden image and
 then starts the new image. It takes the flash file of ``make flash`` and uses
-its first 8 MB, the variant range. A file of any other size is refused
-unless ``--raw`` is given. It is then taken as a variant bitstream and placed
-at 0x000100 behind 256 bytes of 0xFF, as ``ecpmulti`` places it, and it must be
-the image as ``ecpmulti`` wrote it into the flash file, because a bitstream
-from ``make bit`` lacks the multiboot flag and the golden boot address. A
-board updated with one could never reboot into the golden image.
+its first 8 MB, the variant range. ``make flash`` ends the file right after
+the jump table, at 0xFFFF3A, so any file longer than 8 MB and at most 16 MB
+is taken as a flash file. A shorter file is refused unless ``--raw`` is
+given. It is then taken as a variant bitstream and placed at 0x000100 behind
+256 bytes of 0xFF, as ``ecpmulti`` places it, and it must be the image as
+``ecpmulti`` wrote it into the flash file, because a bitstream from ``make
+bit`` lacks the multiboot flag and the golden boot address. A board updated
+with one could never reboot into the golden image.
 
 .. code-block:: text
 
    python3 host/gisors_host.py update build/sum/flash/gisors_sum_flash.bin
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Option
+     - Default
+     - Meaning
+   * - ``--window N``
+     - 4
+     - page-buffer accesses in flight, 1 to 4 (see `Requests in flight`_)
+   * - ``--raw``
+     - off
+     - the file is a variant image as ``ecpmulti`` writes it
+   * - ``--no-reboot``
+     - off
+     - stop after the read-back and leave the golden image running
+   * - ``--no-wait``
+     - off
+     - do not wait for the device after a reboot. From the variant image
+       the update then stops once the reboot into the golden image is
+       written, and it is run again when the golden image answers.
 
 The update runs these steps and stops with exit 1 at the first refused
 command or failed step.
@@ -499,24 +523,217 @@ command or failed step.
    into the golden image (0x5A00 to shell 0x060) and waits until the device
    answers with boot ID 1.
 2. It erases every 64 KB block that the new content covers, from address 0,
-   and programs every 256-byte page that is not all 0xFF, waiting for the
-   flash to finish after each command.
-3. It reads the whole covered range back and compares it with the content.
-   Any difference stops the update without a reboot.
+   and programs every 256-byte page that is not all 0xFF. The page buffer is
+   filled with up to ``--window`` writes in flight, and only when every one
+   of them has been answered are the length, the write enable and the
+   program sent. The utility waits for the flash to finish after each
+   program and erase.
+3. It reads the whole covered range back, a page at a time through the page
+   buffer with the same window, and compares it with the content. Any
+   difference stops the update without a reboot.
 4. It reboots with 0x5A01 (boot ID 1) and waits until the device answers
    with boot ID 0 from the new image. If it comes back golden instead, the
    new image failed to load, and the update ends with exit 1.
 
 The golden range and the jump table are never written, so a stopped or
 interrupted update, a power cut included, leaves the golden image in place,
-and the update can be run again from there. An update takes minutes, because
-every page goes through the 256-byte page buffer one register at a time.
-Changing a board from COUNT to SUM is an update with the other flash file.
+and the update can be run again from there. We expect an update of a
+release 1.1 image to take about a minute and a half on a direct link, and
+four minutes with ``--window 1`` (see `Time of an update`_). Changing a
+board from COUNT to SUM is an update with the other flash file.
 
 ``reboot`` on its own switches between the two images. From the variant image
 it starts the golden image, and from the golden image it loads the variant
 image again.
 
+Requests in flight
+~~~~~~~~~~~~~~~~~~
+
+The register bus takes requests from its request FIFO one at a time, in the
+order they arrived, and answers them in the same order (*gisors-hist
+interface*, Register transactions). The FIFO holds whole requests, and a
+request that finds it full is dropped and left to the host to send again
+(*gisors-hist specification*, FIFO depths). Neither document asks the host to
+wait for one answer before it sends the next request, so several requests
+may be in flight at once. ``update`` makes use of this for the page buffer
+only, because nearly all of its requests go there: 64 writes to fill each
+page and 64 reads to check it.
+
+The window works to these rules, where N is ``--window``.
+
+* A page-buffer access is sent only while it lies fewer than N places
+  behind the oldest access that is still unanswered. Every access has a tag
+  of its own.
+* An access that gets no answer within ``--timeout`` is sent again with the
+  same tag. If it was a write that had run, the device answers from the
+  saved response and does not run it again. A status 3 answer is not saved,
+  and the access is sent again with the same tag after a short pause.
+* The window ends at the end of the page. The length, write enable, program
+  and erase commands and the reboot are each sent alone, with a fresh tag,
+  once every access of the window has been answered. A program therefore
+  never starts while a write of its page could still arrive, and no write
+  of the next page is sent before the program.
+
+The limit of 4 comes from the replay rule (*gisors-hist specification*,
+Replay rule). The device keeps the responses of its last four saved writes,
+and a new one replaces the oldest. When the oldest unanswered write k is sent
+again, only the writes k + 1 to k + N - 1 can have run after it, so at most
+N - 1 newer responses have been saved. For N = 4 that is 3, and the response
+of k is still the fourth entry. With N = 5 four newer writes could have
+replaced it, and the resend would run the write a second time. A page-buffer
+write that runs twice only stores the same word again, but we keep the rule
+for every write, and ``--window`` above 4 is a usage error. Reads are never
+saved and run again on every resend, so they need no such bound. They use the
+same window.
+
+The specification gives no depth for the request FIFO. The shell's FIFO
+(``host_if``) has eight entries, so a full window of four fits with room for
+resends, and a request dropped at a full FIFO is sent again like a lost one.
+
+Note that a copy of a write that the network delays behind four newer saved
+writes is run again. If it arrives while the next page is being filled, it
+changes a word of that page, and the read-back then finds the difference and
+stops the update with exit 1 and no reboot. The update can be run again.
+
+Time of an update
+~~~~~~~~~~~~~~~~~
+
+The time of an update is set by the round trips that the host waits for and
+by the time the flash is busy. We use these figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 56 34
+
+   * - Symbol
+     - Meaning
+     - Value
+   * - R
+     - round trip of one request through the host and the link, without
+       the device
+     - 200 us on a direct link, ASSUMED
+   * - d
+     - device time per request, from the request frame in to the response
+       frame out
+     - see the line below
+   * - W
+     - window (``--window``)
+     - 1 or 4
+   * - t_s
+     - SPI transfer of a page command, (4 + 256) bytes at 12.5 MHz
+     - 166 us
+   * - t_p
+     - page program of 256 bytes, typical for a 128 Mbit SPI NOR flash
+     - 0.7 ms, ASSUMED
+   * - t_e
+     - 64 KB block erase, typical for a 128 Mbit SPI NOR flash
+     - 150 ms, ASSUMED
+
+d = DEVICE_TIME_PER_REQUEST (placeholder, to be measured in the RTL). The
+figures below take d = 0.
+
+Each programmed page takes 64 / W round trips to fill the buffer, three for
+the length, write enable and program, and one status read once the flash is
+done. Each page of the read-back takes three round trips for the length, the
+read command and a status read, and 64 / W for the buffer. The read transfer
+t_s is over before that status read arrives as long as R + d is above
+166 us. Each block erase takes three round trips and t_e.
+
+.. code-block:: text
+
+   T_program = (64/W + 4) (R + d) + t_s + t_p
+   T_verify  = (64/W + 3) (R + d)
+   T_erase   = 3 (R + d) + t_e
+   T         = P T_program + 256 B T_verify + B T_erase
+
+Here P is the number of pages programmed and B the number of 64 KB blocks
+covered. The term 64 / W holds while the device keeps up with the window,
+which is while W d is below R + d. The polls of the flash status back off
+from 0.2 ms, doubling up to a twentieth of ``--timeout``, so the last poll
+can come a little after the flash is done. With these figures that adds
+about 0.13 ms a page and up to 10 ms a block, which we leave out, as we leave
+out the two reboots (the configuration time and the PHY's link-up).
+
+In the release 1.1 COUNT flash image the variant content ends at 0x228308.
+Every page but the first, which holds the 256 bytes of 0xFF, is programmed,
+so P = 8,835 and B = 35, and 8,960 pages are read back. In the table R is
+0.2 ms and t_s + t_p is 0.866 ms.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Part
+     - W = 1
+     - W = 4
+   * - programs
+     - 8,835 x (68 x 0.2 + 0.866) ms = 127.8 s
+     - 8,835 x (20 x 0.2 + 0.866) ms = 43.0 s
+   * - read-back
+     - 8,960 x 67 x 0.2 ms = 120.1 s
+     - 8,960 x 19 x 0.2 ms = 34.0 s
+   * - erases
+     - 35 x (3 x 0.2 + 150) ms = 5.3 s
+     - 5.3 s
+   * - total
+     - 253.2 s (4.2 min)
+     - 82.3 s (1.4 min)
+   * - each us of d adds
+     - 1,201,205 round trips, 1.2 s
+     - 347,045 round trips, 0.35 s
+
+The SUM image ends at 0x21A9B8 and is about 2.5 % shorter. A variant range
+filled to its end (P = 32,767, B = 128) would take 932 s at W = 1 and 303 s at
+W = 4. A flash part at its maximum program and erase times takes longer, and
+the utility waits for busy to clear however long it takes, up to
+``--wait-limit`` for each wait.
+
+The request counts below were measured with the stand-in device of the host
+tests (``host/tests/update_requests.py``), on the release 1.1 COUNT flash
+image and on a 16 MB flash file whose variant range is filled to 0x800000
+with random bytes. They are the same for both windows, apart from the flash
+status polls, whose number depends on how long the flash is busy (2 ms in
+the stand-in). The reboot at the end adds one page-buffer write and one read
+(the marker that tells the new image from the old), and ``info`` and the
+wait for the new image make up the other requests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Requests
+     - COUNT 1.1 image
+     - variant range filled
+   * - page-buffer writes
+     - 565,380
+     - 2,097,089
+   * - page-buffer reads
+     - 573,441
+     - 2,097,153
+   * - flash length
+     - 17,795
+     - 65,535
+   * - write enable
+     - 8,870
+     - 32,895
+   * - program, erase, read commands
+     - 8,835, 35, 8,960
+     - 32,767, 128, 32,768
+   * - flash status, W = 1
+     - 44,495
+     - 184,717
+   * - flash status, W = 4
+     - 46,421
+     - 172,958
+   * - other
+     - 22
+     - 22
+   * - total, W = 1
+     - 1,227,833
+     - 4,543,074
+   * - total, W = 4
+     - 1,229,759
+     - 4,531,315
 
 Special cases
 -------------

@@ -63,6 +63,12 @@ BLOCK_BYTES = 0x10000
 VARIANT_END = 0x800000
 FLASH_BYTES = 0x1000000
 IMAGE_OFFSET = 256
+FLASH_POLL = 0.0002
+
+# Page-buffer window. The device saves the responses of its last four writes,
+# and a write of the window must still find its own when it is resent.
+REPLAY_ENTRIES = 4
+WINDOW = 4
 
 RECEIVE_BUFFER = 4 << 20
 TABLE_FORMAT = "gisors-table/1"
@@ -133,8 +139,26 @@ def describe_filter(fields):
             f"high 0x{fields['filter_high']:08x}")
 
 
+def window_size(window):
+    if isinstance(window, bool) or not isinstance(window, int) or not 1 <= window <= REPLAY_ENTRIES:
+        raise ValueError(f"window {window!r} is outside 1 to {REPLAY_ENTRIES}, because the device saves "
+                         f"the responses of its last {REPLAY_ENTRIES} writes")
+    return window
+
+
 def describe_ranges(ranges):
     return ", ".join(str(first) if count == 1 else f"{first}-{first + count - 1}" for first, count in ranges)
+
+
+@dataclass
+class _Flight:
+    index: int
+    op: int
+    addr: int
+    message: bytes
+    sends: int = 0
+    due: float = 0.0
+    pause: float = 0.001
 
 
 class _Collector:
@@ -218,13 +242,14 @@ class _Collector:
 
 class Device:
     def __init__(self, address="192.168.1.50", port=18249, timeout=0.2, retries=10, local_port=0,
-                 wait_limit=30.0, verbose=False):
+                 wait_limit=30.0, verbose=False, window=WINDOW):
         self.address = address
         self.port = port
         self.timeout = timeout
         self.retries = retries
         self.wait_limit = wait_limit
         self.verbose = verbose
+        self.window = window_size(window)
         self.device_ip = socket.gethostbyname(address)
         self.results = []
         self.last_result = 0.0
@@ -367,6 +392,68 @@ class Device:
         tag = self._new_tag()
         self._send(packets.request(tag, packets.OP_READ, addr))
         return self._await(tag, packets.OP_READ, addr, self.timeout)
+
+    def run_window(self, requests, window=None):
+        """(status, value) of each (op, addr, data) request, in order, with up
+        to window requests in flight. A request is sent only while it lies
+        fewer than window places after the oldest one still unanswered, so the
+        device has saved at most window - 1 newer responses when that one is
+        resent, and it still holds its own."""
+        window = window_size(self.window if window is None else window)
+        answers = [None] * len(requests)
+        flight = {}
+        oldest = 0
+        following = 0
+        deadline = time.monotonic() + self.wait_limit
+        while oldest < len(requests):
+            while following < len(requests) and following < oldest + window:
+                op, addr, data = requests[following]
+                tag = self._new_tag()
+                flight[tag] = _Flight(following, op, addr, packets.request(tag, op, addr, data),
+                                      pause=min(0.001, self.timeout))
+                following += 1
+
+            now = time.monotonic()
+            for entry in flight.values():
+                if entry.due > now:
+                    continue
+                if entry.sends > self.retries:
+                    kind = "read" if entry.op == packets.OP_READ else "write"
+                    raise NoAnswer(f"no answer to the {kind} of 0x{entry.addr:04x} after {entry.sends} tries")
+                self._send(entry.message)
+                entry.sends += 1
+                entry.due = now + self.timeout
+
+            answer = self._receive(min(entry.due for entry in flight.values()) - time.monotonic())
+            if answer is None:
+                continue
+            entry = flight.get(answer["tag"])
+            if entry is None or answer["op"] != entry.op or answer["addr"] != entry.addr & 0xFFFF:
+                self.say(f"dropped a response with tag 0x{answer['tag']:04x}")
+                continue
+
+            # Status 3 is never saved, so the same tag runs again after a pause
+            if answer["status"] == NOT_READY:
+                now = time.monotonic()
+                if now + entry.pause > deadline:
+                    raise NoAnswer(f"0x{entry.addr:04x} still answers status 3 (not ready) after --wait-limit")
+                entry.sends = 0
+                entry.due = now + entry.pause
+                entry.pause = min(entry.pause * 2, self.timeout)
+                continue
+
+            answers[entry.index] = (answer["status"], answer["data"])
+            del flight[answer["tag"]]
+            while oldest < len(requests) and answers[oldest] is not None:
+                oldest += 1
+        return answers
+
+    def _checked_window(self, requests):
+        answers = self.run_window(requests)
+        for (_, addr, _), (status, _) in zip(requests, answers):
+            if status != OK:
+                raise Refused(status, addr)
+        return [value for _, value in answers]
 
     # Identity and status
 
@@ -672,15 +759,22 @@ class Device:
 
     # Flash
 
-    def flash_wait(self):
+    def flash_wait(self, status=None):
+        """Polls the flash status until busy clears. The pause between polls
+        starts at 0.2 ms, because a page program is done in about a
+        millisecond, and doubles up to a twentieth of the timeout for an erase."""
         deadline = time.monotonic() + self.wait_limit
-        while True:
+        longest = self.timeout / 20
+        pause = min(FLASH_POLL, longest)
+        if status is None:
             status = self.read(FLASH_STATUS)
-            if not status & FLASH_BUSY:
-                return status
+        while status & FLASH_BUSY:
             if time.monotonic() > deadline:
                 raise NoAnswer("flash still busy after --wait-limit")
-            time.sleep(self.timeout / 20)
+            time.sleep(pause)
+            pause = min(pause * 2, longest)
+            status = self.read(FLASH_STATUS)
+        return status
 
     def _flash_command(self, opcode, addr=0):
         try:
@@ -691,10 +785,11 @@ class Device:
 
     def _flash_write_command(self, opcode, addr):
         self._flash_command(opcode, addr)
-        if self.read(FLASH_STATUS) & FLASH_REFUSED:
+        status = self.read(FLASH_STATUS)
+        if status & FLASH_REFUSED:
             raise Refused(REFUSED, FLASH_COMMAND, f"flash command 0x{opcode:02x} at 0x{addr:06x} refused "
                                                   "(flash status bit 1)")
-        self.flash_wait()
+        self.flash_wait(status)
 
     def flash_read(self, addr, length):
         data = bytearray()
@@ -703,7 +798,8 @@ class Device:
             self.write(FLASH_LENGTH, size)
             self._flash_command(FLASH_READ, addr + len(data))
             self.flash_wait()
-            words = [self.read(PAGE_BUFFER + index) for index in range((size + 3) // 4)]
+            reads = [(packets.OP_READ, PAGE_BUFFER + index, 0) for index in range((size + 3) // 4)]
+            words = self._checked_window(reads)
             data += b"".join(word.to_bytes(4, "big") for word in words)[:size]
         return bytes(data)
 
@@ -715,11 +811,15 @@ class Device:
         data = bytes(data)
         if not data or (addr % PAGE_BYTES) + len(data) > PAGE_BYTES:
             raise ValueError(f"{len(data)} bytes at 0x{addr:06x} do not lie inside one page")
-        self._flash_command(FLASH_WRITE_ENABLE)
         padded = data + b"\xff" * (-len(data) % 4)
-        for index in range(len(padded) // 4):
-            self.write(PAGE_BUFFER + index, int.from_bytes(padded[4 * index:4 * index + 4], "big"))
+        writes = [(packets.OP_WRITE, PAGE_BUFFER + index, int.from_bytes(padded[4 * index:4 * index + 4], "big"))
+                  for index in range(len(padded) // 4)]
+
+        # The window has drained before the program goes, so a write still
+        # being resent can never land after the program has taken the buffer.
+        self._checked_window(writes)
         self.write(FLASH_LENGTH, len(data))
+        self._flash_command(FLASH_WRITE_ENABLE)
         self._flash_write_command(FLASH_PROGRAM, addr)
 
     # Reboot and field update
@@ -775,9 +875,12 @@ class Device:
             raise CheckFailed("device came back with boot ID 1 (golden), so the variant image failed to load")
         raise CheckFailed(f"device answers with boot ID {last} after the reboot, expected {want}")
 
-    def update(self, image, reboot=True, wait=True):
+    def update(self, image, reboot=True, wait=True, window=None):
+        if window is not None:
+            self.window = window_size(window)
         content = image_content(image)
         covered = -(-len(content) // BLOCK_BYTES) * BLOCK_BYTES
+        self.say(f"{self.window} page-buffer accesses in flight")
 
         # Golden image
         info = self.info()
@@ -824,10 +927,16 @@ class Device:
         return summary
 
 
+def is_flash_image(image):
+    # make flash ends its file with the jump table at 0xFFFF3A, short of 16 MB,
+    # and a variant bitstream never reaches past the variant range.
+    return VARIANT_END < len(image) <= FLASH_BYTES
+
+
 def image_content(image):
     """The bytes to place from flash address 0, with trailing 0xFF removed."""
     image = bytes(image)
-    if len(image) == FLASH_BYTES:
+    if is_flash_image(image):
         content = image[:VARIANT_END]
     else:
         content = b"\xff" * IMAGE_OFFSET + image
@@ -937,6 +1046,13 @@ _batch = _bounded(0xFFFF, "batch numbers are 16 bits")
 _port = _bounded(0xFFFF, "not a UDP port")
 
 
+def _window(text):
+    try:
+        return window_size(_number(text))
+    except ValueError as error:
+        raise argparse.ArgumentTypeError(str(error))
+
+
 def _bound(text):
     hexadecimal = text[:2].lower() == "0x"
     digits = text[2:] if hexadecimal else text
@@ -1017,6 +1133,8 @@ def _parser():
                          help="IMAGE is a variant bitstream as ecpmulti writes it, not a whole flash image")
     command.add_argument("--no-reboot", action="store_true")
     command.add_argument("--no-wait", action="store_true")
+    command.add_argument("--window", type=_window, default=WINDOW,
+                         help=f"page-buffer accesses in flight, 1 to {REPLAY_ENTRIES} (default {WINDOW})")
     command = commands.add_parser("reboot", help="load the other image")
     command.add_argument("--no-wait", action="store_true")
     return parser
@@ -1166,9 +1284,10 @@ def main(argv=None):
         # boot address that ecpmulti sets, and a variant image written from it
         # could never reboot into the golden image. Only the whole flash image
         # is taken unless --raw says the file came from ecpmulti.
-        if len(args.image_bytes) != FLASH_BYTES and not args.raw:
-            return fail(1, f"{args.image} is not a whole flash image of {FLASH_BYTES} bytes "
-                           "(make flash writes one); give --raw for a variant image written by ecpmulti")
+        if not is_flash_image(args.image_bytes) and not args.raw:
+            return fail(1, f"{args.image} is not a whole flash image, which is longer than the variant range "
+                           f"of {VARIANT_END} bytes (make flash writes one); give --raw for a variant image "
+                           "written by ecpmulti")
 
     if args.command == "filter" and args.action == "set" and args.mode != "off" \
             and (args.low is None or args.high is None):
@@ -1176,7 +1295,7 @@ def main(argv=None):
 
     try:
         device = Device(args.device, args.port, args.timeout, args.retries, args.local_port,
-                        args.wait_limit, args.verbose)
+                        args.wait_limit, args.verbose, getattr(args, "window", WINDOW))
     except OSError as error:
         return fail(2, f"cannot reach {args.device} from local port {args.local_port}: {error}")
 

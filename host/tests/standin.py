@@ -57,6 +57,7 @@ FLASH_OPCODES = {READ_DATA, READ_STATUS, READ_ID, WRITE_ENABLE, WRITE_DISABLE, P
 
 CORE = registers.CORE_FIRST
 REPLAY_ENTRIES = 4
+REQUEST_ENTRIES = 8
 
 FlashCommand = namedtuple("FlashCommand", "opcode address length status image")
 
@@ -114,16 +115,31 @@ class Execution:
     time: float = field(default_factory=time.monotonic)
 
 
+@dataclass
+class Response:
+    tag: int
+    op: int
+    addr: int
+    status: int
+    destination: tuple
+    time: float = field(default_factory=time.monotonic)
+
+
 class StandIn:
     """The device seen from the host. Every request is answered in a thread
     from the batch controller and tables of the reference model, and the slow
     steps (seal, read, clear, flash busy, reboot) finish on timers, so the host
-    has to poll just as it does on the board."""
+    has to poll just as it does on the board. With request_time above 0 the
+    requests wait in a request FIFO of queue_depth entries and are executed
+    one every request_time seconds, and a request that finds the FIFO full is
+    dropped. Every response can be held for response_delay seconds, which
+    stands for the round trip of a real link."""
 
     def __init__(self, variant="COUNT", image="variant", seed=1, seal_time=0.03, read_time=0.03,
                  clear_time=0.03, busy_time=0.002, read_busy_time=0.0, reboot_delay=0.0013,
                  reboot_time=0.1, version=0x00010000, link_a=None, link_b=None,
-                 clock_a=18750, clock_b=18744, release="1.1"):
+                 clock_a=18750, clock_b=18744, release="1.1", request_time=0.0,
+                 queue_depth=REQUEST_ENTRIES, response_delay=0.0):
         if release not in ("1.0", "1.1"):
             raise ValueError(f"unknown core release {release!r}")
         self.variant = variant_code(variant)
@@ -142,6 +158,9 @@ class StandIn:
         self.link_b = link_word() if link_b is None else link_b
         self.clock_a = clock_a
         self.clock_b = clock_b
+        self.request_time = request_time
+        self.queue_depth = queue_depth
+        self.response_delay = response_delay
 
         self.flash = bytearray(b"\xff") * FLASH_SIZE
         self.boot_check = None
@@ -155,6 +174,9 @@ class StandIn:
 
         self.executions = []
         self.arrivals = []
+        self.responses = []
+        self.overflows = 0
+        self.most_queued = 0
         self.not_ready_answers = []
         self.reads = []
         self.flash_log = []
@@ -166,6 +188,8 @@ class StandIn:
         self._timers = []
         self._order = itertools.count()
         self._held = []
+        self._held_requests = []
+        self._queue = []
         self._power_up(image)
 
         self.register_socket = socket.socket(socket.AF_INET, socket.SOCK_DGRAM)
@@ -290,6 +314,17 @@ class StandIn:
     def drop_request(self, addr, **match):
         return self._fault("lose", addr, **match)
 
+    def duplicate_request(self, addr, delay=None, release="next", **match):
+        """Delivered at once and again later, after delay seconds or, when
+        delay is None, right behind the next request from the same source
+        (release "next") or the next one to the same register ("same")."""
+        return self._fault("repeat", addr, delay=delay, release=release, **match)
+
+    def late_request(self, addr, delay=None, release="next", **match):
+        """Delivered only later, as the copy of duplicate_request is, so that
+        it swaps places with the request it waits for."""
+        return self._fault("defer", addr, delay=delay, release=release, **match)
+
     def not_ready(self, addr, **match):
         """Answers status 3 without executing, as while a core recovery runs."""
         return self._fault("not_ready", addr, **match)
@@ -387,6 +422,8 @@ class StandIn:
         heapq.heappush(self._timers, (time.monotonic() + seconds, next(self._order), action))
 
     def _send(self, payload, destination):
+        _, tag, op, status, addr, _ = struct.unpack(">HHBBHI", payload)
+        self.responses.append(Response(tag, op & 0x7F, addr, status, destination))
         try:
             self.register_socket.sendto(payload, destination)
         except OSError:
@@ -416,6 +453,52 @@ class StandIn:
         if "lose" in actions:
             return
 
+        # Requests held back until this one go in behind it
+        released = [h for h in self._held_requests if h[0] == source and (h[1] is None or h[1] == (op, addr))]
+        for held in released:
+            self._held_requests.remove(held)
+        copy = actions.pop("repeat", None)
+        late = actions.pop("defer", None)
+        if late is None:
+            self._accept(payload, source, actions)
+        else:
+            self._later(late, payload, source, actions, (op, addr))
+        if copy is not None:
+            self._later(copy, payload, source, {}, (op, addr))
+        for _, _, held_payload, held_actions in released:
+            self._accept(held_payload, source, held_actions)
+
+    def _later(self, fault, payload, source, actions, register):
+        if fault.delay is None:
+            self._held_requests.append((source, register if fault.release == "same" else None, payload, actions))
+        else:
+            self._after(fault.delay, lambda: self._accept(payload, source, actions))
+
+    def _accept(self, payload, source, actions):
+        if time.monotonic() < self.silent_until:
+            self.ignored += 1
+            return
+        if self.request_time <= 0:
+            self._process(payload, source, actions)
+            return
+        if len(self._queue) >= self.queue_depth:
+            self.overflows += 1
+            return
+        self._queue.append((payload, source, actions))
+        self.most_queued = max(self.most_queued, len(self._queue))
+        if len(self._queue) == 1:
+            self._after(self.request_time, self._next_request)
+
+    def _next_request(self):
+        if not self._queue:
+            return
+        payload, source, actions = self._queue.pop(0)
+        self._process(payload, source, actions)
+        if self._queue:
+            self._after(self.request_time, self._next_request)
+
+    def _process(self, payload, source, actions):
+        _, tag, op, _, addr, data = struct.unpack(">HHBBHI", payload)
         key = (source[0], source[1], tag)
         saved = next((entry for entry in self.replay if entry[0] == key), None)
         if saved is not None and op in (packets.OP_READ, packets.OP_WRITE):
@@ -444,7 +527,9 @@ class StandIn:
         duplicate = actions.get("duplicate")
         if "drop" in actions:
             return
-        if late is None:
+        if late is None and self.response_delay > 0:
+            self._after(self.response_delay, lambda: self._send(response, source))
+        elif late is None:
             self._send(response, source)
         else:
             self._hold(response, source, late, register)
@@ -691,6 +776,8 @@ class StandIn:
         # Silent until the new image is up, which clears silent_until
         self.silent_until = float("inf")
         self._held = []
+        self._held_requests = []
+        self._queue = []
         self._timers = []
         if self.image == "golden" and self._variant_loads():
             image = "variant"

@@ -125,11 +125,13 @@ def test_update_with_a_slow_flash(make_standin, image, connect):
     assert len(standin.not_ready_answers) >= 6
 
 
-def test_update_from_whole_flash_image(make_standin, image, cli, tmp_path):
-    whole = bytearray(b"\xff") * FLASH_SIZE
+# make flash ends its file with the 58-byte jump table, at 0xFFFF3A
+@pytest.mark.parametrize("size", [FLASH_SIZE, JUMP_TABLE + 58])
+def test_update_from_whole_flash_image(make_standin, image, cli, tmp_path, size):
+    whole = bytearray(b"\xff") * size
     whole[:VARIANT_START + len(image)] = placed(image)
     whole[GOLDEN_ADDR + VARIANT_START:GOLDEN_ADDR + VARIANT_START + 12] = b"other golden"
-    whole[JUMP_TABLE:JUMP_TABLE + 4] = b"\x7e\x7e\x7e\x7e"
+    whole[JUMP_TABLE:JUMP_TABLE + 58] = b"\x7e" * 58
     path = tmp_path / "flash.bin"
     path.write_bytes(bytes(whole))
     standin = make_standin(image="golden")
@@ -159,6 +161,16 @@ def test_update_stops_on_read_back_mismatch(make_standin, image, image_file, cli
     assert standin.reboots == []
     first_read = next(i for i, entry in enumerate(standin.flash_log) if entry.opcode == READ_DATA)
     assert not [entry for entry in standin.flash_log[first_read:] if entry.opcode in FLASH_WRITES]
+
+
+def test_update_refuses_a_file_of_the_variant_range_without_raw(make_standin, image, cli, tmp_path):
+    path = tmp_path / "variant_range.bin"
+    path.write_bytes(placed(image) + b"\xff" * (GOLDEN_ADDR - len(placed(image))))
+    standin = make_standin(image="golden")
+    prepare(standin, image)
+    code, _, err = cli(standin, "update", path)
+    assert code == 1 and "--raw" in err
+    assert writes(standin) == [] and standin.reboots == []
 
 
 def test_update_refuses_a_raw_bitstream_without_raw(make_standin, image, image_file, cli):

@@ -195,6 +195,59 @@ def test_dropped_request_is_not_executed(standin, client):
     assert standin.count(CORE + 2) == 0 and standin.control.next_shift == 0
 
 
+# Request faults and the request FIFO
+
+def test_duplicated_request_runs_behind_the_next_one(standin, client):
+    standin.duplicate_request(CORE + 2)
+    tag = client.send(WRITE, CORE + 2, 6)
+    assert client.receive()["tag"] == tag
+    other = client.send(READ, 0x000)
+    assert [client.receive()["tag"], client.receive()["tag"]] == [other, tag]
+    assert standin.count(CORE + 2) == 1 and standin.count(CORE + 2, replayed=True) == 1
+
+
+def test_held_request_waits_for_the_same_register(standin, client):
+    standin.duplicate_request(CORE + 2, release="same")
+    tag = client.send(WRITE, CORE + 2, 6)
+    assert client.receive()["tag"] == tag
+    assert client.write(CORE + 3, 0x55)[0] == OK
+    other = client.send(WRITE, CORE + 2, 9)
+    assert [client.receive()["tag"], client.receive()["tag"]] == [other, tag]
+    assert standin.control.next_shift == 9 and standin.count(CORE + 2, replayed=True) == 1
+
+
+def test_late_request_swaps_places_with_the_next_one(standin, client):
+    standin.late_request(CORE + 2)
+    first = client.send(WRITE, CORE + 2, 6)
+    assert client.receive(timeout=0.1) is None
+    second = client.send(WRITE, CORE + 2, 9)
+    assert [client.receive()["tag"], client.receive()["tag"]] == [second, first]
+    assert standin.control.next_shift == 6
+
+
+def test_request_fifo_runs_in_order_and_drops_when_full(make_standin):
+    standin = make_standin(request_time=0.01, queue_depth=3)
+    client = Client(standin)
+    tags = [client.send(READ, 0x000) for _ in range(5)]
+    answered = [client.receive()["tag"] for _ in range(3)]
+    assert answered == tags[:3] and client.receive(timeout=0.1) is None
+    assert (standin.overflows, standin.most_queued) == (2, 3)
+    assert [entry.tag for entry in standin.responses] == tags[:3]
+    client.close()
+
+
+
+def test_response_delay_holds_every_answer(make_standin):
+    standin = make_standin(response_delay=0.05)
+    client = Client(standin)
+    tag = client.send(READ, 0x000)
+    assert client.receive(timeout=0.02) is None
+    assert client.receive(timeout=0.2)["tag"] == tag
+    response, = standin.responses
+    assert response.time - standin.arrivals[0].time >= 0.05
+    client.close()
+
+
 # Batches and result packets
 
 def test_swap_seals_after_its_time(make_standin):

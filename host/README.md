@@ -8,7 +8,7 @@
     python3 host/gisors_host.py read 7 --out batch7.csv --clear
     python3 host/gisors_host.py update build/count/flash/gisors_count_flash.bin
 
-`update` takes the whole 16 MB flash image that `make flash` writes and programs its variant range. A file of another size is taken only with `--raw`, and it must be a variant image as `ecpmulti` writes it, because a plain `ecppack` bitstream lacks the multiboot flag and the golden boot address, and a board updated with one could never reboot into the golden image.
+`update` takes the whole flash image that `make flash` writes and programs its variant range. The file ends with the jump table at 0xFFFF3A, so any file longer than the 8 MB variant range and at most 16 MB is taken as one. A shorter file is taken only with `--raw`, and it must be a variant image as `ecpmulti` writes it, because a plain `ecppack` bitstream lacks the multiboot flag and the golden boot address, and a board updated with one could never reboot into the golden image. The page buffer is filled and read with up to `--window` accesses in flight (1 to 4, default 4), because the device saves the responses of its last four writes and a resent write must still find its own. Program, erase and the other flash commands go alone once the window has drained. The rule and the time of an update are in *gisors-hist operation guide* (Field update).
 
 `filter set MODE --low L --high H` writes the next range filter of core release 1.1 (mode `off`, `inside` or `outside`, bounds inclusive, decimal or `0x` hex up to 0xFFFFFFFF), `filter show` reads it and `filter clear` sets it off with the reset bounds. Like the bin map of `map`, the filter takes effect at the next SWAP, in the batch that SWAP starts. A bad bound or mode is refused before anything is sent. `info` reads the core release from core word 0x006, and a core that answers status 2 there is release 1.0, which has no filter, so the filter commands stop on it with exit 1.
 
@@ -18,7 +18,9 @@ A READ whose result packets are lost is completed by further READs of the missin
 
 ## Tests
 
-`python3 -m pytest -q host/tests` runs the utility against a stand-in device, a loopback UDP server built on the reference model's batch controller, tables and record (`tests/standin.py`). The stand-in takes keys per link through the active batch's filter and map, and it can also play a release 1.0 core. With `GISORS_HOST_MODULE` set to another copy of `gisors_host.py` the tests load that copy instead, which is how broken copies of the utility are run through them.
+`python3 -m pytest -q host/tests` runs the utility against a stand-in device, a loopback UDP server built on the reference model's batch controller, tables and record (`tests/standin.py`). The stand-in takes keys per link through the active batch's filter and map, and it can also play a release 1.0 core. With `GISORS_HOST_MODULE` set to another copy of `gisors_host.py` the tests load that copy instead, which is how broken copies of the utility are run through them. `python3 host/tests/broken_copies.py` makes seven broken copies of the page-buffer window and fails unless the window and update tests fail on each of them and pass on the unchanged utility.
+
+The stand-in can also queue requests in a request FIFO with a service time per request (`request_time`, `queue_depth`), hold every response for a round trip (`response_delay`), and duplicate or reorder requests (`duplicate_request`, `late_request`) besides the response faults. `python3 host/tests/update_requests.py --flash FILE` counts the requests of a field update against it by kind, with window 1 and 4, and `--round-trip 0.0002` times it with 200 us added to every answer.
 
 ## Table files
 
