@@ -58,9 +58,18 @@ netlist-smoke:
 	  --define NETLIST_VARIANT=$(if $(filter sum,$(VARIANT)),1,0) --incdir $(YOSYS_SHARE)/ecp5 \
 	  --dut $(NETLIST_SIM) -- $(CASES)/smoke.json
 
-# The host utility against the top level through a UDP bridge, both runs, outside CI
+# The host utility against the top level through a UDP bridge, outside CI.
+# make e2e runs every case in tests/cases/e2e, three side by side, and
+# make e2e-<case> runs one. E2E_FLAGS goes to the runner, for example
+# E2E_FLAGS="--fault-seed 5".
 E2E_UTILITY ?= $(ROOT)/host/gisors_host.py
+E2E_JOBS    ?= 3
+E2E_CASES   := $(sort $(basename $(notdir $(wildcard $(ROOT)/tests/cases/e2e/*.json))))
+E2E         := python3 $(ROOT)/tb/top/e2e.py --utility $(E2E_UTILITY) --work $(ROOT)/build/e2e $(E2E_FLAGS)
 
-.PHONY: e2e
+.PHONY: e2e $(addprefix e2e-,$(E2E_CASES))
 e2e:
-	python3 $(ROOT)/tb/top/e2e.py --utility $(E2E_UTILITY) --work $(ROOT)/build/e2e
+	$(E2E) --jobs $(E2E_JOBS) $(E2E_CASES)
+
+$(addprefix e2e-,$(E2E_CASES)): e2e-%:
+	$(E2E) $*

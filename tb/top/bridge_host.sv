@@ -20,6 +20,8 @@ module bridge_host #(
   import "DPI-C" function int    udp_bridge_send(input int length);
   import "DPI-C" function string udp_bridge_note();
   import "DPI-C" function void   udp_bridge_close();
+  import "DPI-C" function int    udp_bridge_faults(input string spec, input string log_path);
+  import "DPI-C" function int    udp_bridge_tick(input real now_ns);
 
   localparam logic [15:0] HOST_PORT    = 16'd40000;
   localparam logic [15:0] CORE_COMMAND = 16'h1000;
@@ -35,6 +37,7 @@ module bridge_host #(
   );
 
   bit          serving            = 1'b0;
+  bit          stop_serving       = 1'b0;
   int          forwarded_requests = 0;
   int          forwarded_payloads = 0;
   int          swaps_accepted     = 0;
@@ -47,6 +50,8 @@ module bridge_host #(
   // device to socket: a tap on the transmit pins, apart from the host model's
   // own receiver, which still checks and logs every frame
   byte unsigned frame [$];
+  real          frame_start;
+  real          frame_end;
 
   task automatic take_frame();
     int          length;
@@ -73,6 +78,8 @@ module bridge_host #(
     // testbench learns of it here too
     if (source_port == gisors_pkg::REGISTER_PORT && udp_length == 20) begin
       tag = {frame[44], frame[45]};
+      log_line($sformatf("pin response %04h %02h %02h %04h %0.1f %0.1f", tag, frame[46], frame[47],
+                         {frame[48], frame[49]}, frame_start, frame_end));
       if (command_of_tag.exists(tag)) begin
         if (frame[47] == 8'd0 && command_of_tag[tag][31:28] == SWAP) begin
           swaps_accepted++;
@@ -83,6 +90,7 @@ module bridge_host #(
     end
 
     for (int i = 42; i < 34 + udp_length; i++) udp_bridge_put(i - 42, frame[i]);
+    void'(udp_bridge_tick($realtime));
     status = udp_bridge_send(udp_length - 8);
     if (status < 0) log_line($sformatf("error bridge send: %s", udp_bridge_note()));
     else if (status == 0) forwarded_payloads++;
@@ -97,10 +105,50 @@ module bridge_host #(
       enable = tx_ctl;
       @(negedge txc);
       if (enable === 1'b1) begin
+        if (frame.size() == 0) frame_start = $realtime;
+        frame_end = $realtime;
         frame.push_back({txd, low});
       end else if (frame.size() > 0) begin
         if (serving) take_frame();
         frame.delete();
+      end
+    end
+  end
+
+  // Register requests at the receive pins, so that the runner can time the
+  // device from pin to pin. The host model sets each nibble a quarter period
+  // ahead of the edge that samples it.
+  byte unsigned request_frame [$];
+  real          request_start;
+  real          request_end;
+
+  task automatic note_request();
+    if (request_frame.size() != 8 + 64 || request_frame[7] != 8'hD5) return;
+    for (int i = 0; i < 8; i++) void'(request_frame.pop_front());
+    if ({request_frame[12], request_frame[13]} != 16'h0800 || request_frame[23] != 8'd17) return;
+    if ({request_frame[36], request_frame[37]} != gisors_pkg::REGISTER_PORT) return;
+    if ({request_frame[42], request_frame[43]} != gisors_pkg::REQUEST_MAGIC) return;
+    log_line($sformatf("pin request %04h %02h %04h %02h%02h%02h%02h %0.1f %0.1f",
+                       {request_frame[44], request_frame[45]}, request_frame[46],
+                       {request_frame[48], request_frame[49]}, request_frame[50], request_frame[51],
+                       request_frame[52], request_frame[53], request_start, request_end));
+  endtask
+
+  initial begin
+    logic [3:0] low;
+    logic       enable;
+    forever begin
+      @(posedge rxc);
+      low    = rxd;
+      enable = rx_ctl;
+      @(negedge rxc);
+      if (enable === 1'b1) begin
+        if (request_frame.size() == 0) request_start = $realtime;
+        request_end = $realtime;
+        request_frame.push_back({rxd, low});
+      end else if (request_frame.size() > 0) begin
+        if (serving) note_request();
+        request_frame.delete();
       end
     end
   end
@@ -129,8 +177,20 @@ module bridge_host #(
     host.send_request(tag, op, addr, data);
   endtask
 
-  // Opens the socket and reports its port, 0 asks for any free port.
+  // Opens the socket and reports its port, 0 asks for any free port. A
+  // fault schedule in +bridge_faults starts only when the runner asks for it.
   task automatic start(input int port, output int bound);
+    string spec;
+    string fault_log;
+    if ($value$plusargs("bridge_faults=%s", spec)) begin
+      if (!$value$plusargs("bridge_log=%s", fault_log)) fault_log = "bridge.log";
+      if (udp_bridge_faults(spec, fault_log) != 0) begin
+        log_line($sformatf("error bridge faults: %s", udp_bridge_note()));
+        bound = -1;
+        return;
+      end
+      log_line($sformatf("bridge faults %s", spec));
+    end
     bound = udp_bridge_open(port);
     if (bound < 0) begin
       log_line($sformatf("error bridge socket: %s", udp_bridge_note()));
@@ -139,13 +199,18 @@ module bridge_host #(
     serving = 1'b1;
   endtask
 
-  // Serves the socket until the stop word arrives or the socket fails. The
-  // simulation runs on between datagrams, so the host program's wall-clock
-  // time-outs work as they would against a board.
+  // Serves the socket until the stop word arrives, the socket fails or the
+  // bench sets stop_serving. The simulation runs on between datagrams, so the
+  // host program's wall-clock time-outs work as they would against a board.
   task automatic serve();
     int length;
     forever begin
       #(POLL_NS);
+      if (stop_serving) break;
+      if (udp_bridge_tick($realtime) != 0) begin
+        log_line($sformatf("error bridge release: %s", udp_bridge_note()));
+        break;
+      end
       length = udp_bridge_receive();
       if (length == -2) break;
       if (length == -1) begin

@@ -2,6 +2,8 @@
 """End-to-end runs of the host utility against the top level in Verilator, through a UDP bridge."""
 
 import argparse
+import contextlib
+import fcntl
 import glob
 import json
 import os
@@ -19,14 +21,17 @@ sys.path.insert(0, HERE)
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import gen_scenario  # noqa: E402
-from gisors_model.bins import bin_count, table  # noqa: E402
+from gisors_model.bins import FILTER_RESET, Filter, bin_count, full_mask, removed, table, variant_code  # noqa: E402
 from gisors_model.scenario import XorShift, expand  # noqa: E402
 
 CASES = os.path.join(ROOT, "tests", "cases", "e2e")
 BENCH = ["link_sender.sv", "rgmii_host.sv", "spi_flash.sv", "bridge_host.sv", "tb_e2e.sv", "udp_bridge.cpp"]
 STOP_WORD = b"gisors-e2e stop"
+FAULTS_WORD = b"gisors-e2e faults on"
 ID_WORD = 0x47485354
 GOLDEN_VARIANT = 15
+VARIANT_NAMES = {0: "COUNT", 1: "SUM", GOLDEN_VARIANT: "golden"}
+FILTER_MODES = {"off": 0, "inside": 1, "outside": 2}
 
 # PROGRAMN against the accepted reboot write, in ctrl cycles of 20 ns
 CTRL_NS = 20.0
@@ -37,10 +42,121 @@ GOLDEN_ADDR = 0x800000
 FLASH_BYTES = 0x1000000
 BLOCK = 1 << 16
 
+# Head of the golden image as the flash model holds it before every update
+# run. The bench cannot load a bitstream, so these bytes stand for the image.
+GOLDEN_HEAD = bytes.fromhex("ffffbdb347434f4c44454e3100000001")
+
+FAULT_KEYS = ("loss", "duplicate", "delay", "reorder", "delay_min_ms", "delay_max_ms", "hold_ms")
+DIRECTIONS = ("to_device", "to_host")
+
 
 class RunFailed(Exception):
     pass
 
+
+# Cases
+
+CASE_KEYS = {
+    "batch": ({"kind", "map", "read", "harness", "scenario"}, {"filter", "faults", "utility"}),
+    "golden": ({"kind", "image_bytes", "image_seed", "blank_pages", "old_bytes", "old_seed", "dump_bytes",
+                "timeout_us"}, {"faults", "utility"}),
+    "update": ({"kind", "variant", "image_bytes", "image_seed", "blank_pages", "old_bytes", "old_seed",
+                "timeout_us"}, {"faults", "utility"}),
+}
+
+
+def case_path(name):
+    return name if name.endswith(".json") else os.path.join(CASES, f"{name}.json")
+
+
+def case_name(name):
+    return os.path.splitext(os.path.basename(name))[0]
+
+
+def load_case(name):
+    path = case_path(name)
+    try:
+        with open(path) as handle:
+            case = json.load(handle)
+    except (OSError, json.JSONDecodeError) as error:
+        raise RunFailed(f"case file: {error}")
+    kind = case.get("kind")
+    if kind not in CASE_KEYS:
+        raise RunFailed(f"case file {path}: kind {kind!r} is none of {sorted(CASE_KEYS)}")
+    required, optional = CASE_KEYS[kind]
+    missing = required - set(case)
+    unknown = set(case) - required - optional
+    if missing or unknown:
+        raise RunFailed(f"case file {path}: missing keys {sorted(missing)}, unknown keys {sorted(unknown)}")
+    if kind == "batch" and case["read"] not in ("read-clear", "read-then-clear"):
+        raise RunFailed(f"case file {path}: read must be read-clear or read-then-clear")
+    return case
+
+
+def builds_of(case):
+    if case["kind"] == "batch":
+        return [(variant_code(case["scenario"]["variant"]), case["scenario"]["frame_words"])]
+    if case["kind"] == "golden":
+        return [(GOLDEN_VARIANT, 256)]
+    return [(variant_code(case["variant"]), 32), (GOLDEN_VARIANT, 256)]
+
+
+def key_filter(case):
+    given = case.get("filter")
+    if given is None:
+        return FILTER_RESET
+    return Filter(given["low"], given["high"], FILTER_MODES[given["mode"]])
+
+
+# Fault schedule: the case's, with the command line's items on top
+
+def parse_fault_items(text):
+    items = {}
+    for item in filter(None, text.split(",")):
+        name, _, value = item.partition("=")
+        direction, _, key = name.partition(".")
+        try:
+            if name == "seed":
+                items["seed"] = int(value)
+                continue
+            if direction in DIRECTIONS and key in FAULT_KEYS:
+                items[name] = float(value)
+                continue
+        except ValueError:
+            pass
+        raise RunFailed(f"fault item {item!r}: expected seed=N or <to_device|to_host>.<{'|'.join(FAULT_KEYS)}>=X")
+    return items
+
+
+def fault_schedule(case, args):
+    """The schedule as the bridge takes it, or None without one."""
+    if args.no_faults:
+        return None
+    items = {}
+    given = case.get("faults")
+    if given:
+        if set(given) - {"seed", *DIRECTIONS} or "seed" not in given:
+            raise RunFailed(f"case faults: keys {sorted(given)}, expected seed and {' or '.join(DIRECTIONS)}")
+        items["seed"] = given["seed"]
+        for direction in DIRECTIONS:
+            for key, value in given.get(direction, {}).items():
+                if key == "delay_ms":
+                    items[f"{direction}.delay_min_ms"], items[f"{direction}.delay_max_ms"] = value
+                elif key in FAULT_KEYS:
+                    items[f"{direction}.{key}"] = value
+                else:
+                    raise RunFailed(f"case faults: unknown key {direction}.{key}")
+    items.update(parse_fault_items(args.faults or ""))
+    if args.fault_seed is not None:
+        items["seed"] = args.fault_seed
+    if not items:
+        return None
+    if "seed" not in items:
+        raise RunFailed("a fault schedule needs a seed")
+    return ",".join(f"{name}={value}" for name, value in items.items())
+
+
+# Build
 
 def design_sources(golden):
     folders = ["rtl/common", "rtl/shell", "rtl/top"] + (["rtl/golden"] if golden else ["rtl/core"])
@@ -55,6 +171,14 @@ def build(variant, frame_words, work):
     golden = variant == GOLDEN_VARIANT
     out = os.path.join(work, f"verilator_v{variant}_f{frame_words}")
     os.makedirs(out, exist_ok=True)
+
+    # Runs side by side share the binaries, so one build at a time per folder
+    with open(os.path.join(out, "build.lock"), "w") as lock:
+        fcntl.flock(lock, fcntl.LOCK_EX)
+        return build_locked(variant, frame_words, out, golden)
+
+
+def build_locked(variant, frame_words, out, golden):
     sources = design_sources(golden) + [os.path.join(HERE, name) for name in BENCH]
     binary = os.path.join(out, "obj_dir", "tb_e2e")
     stamp = os.path.join(out, "sources.txt")
@@ -71,6 +195,7 @@ def build(variant, frame_words, work):
     if golden:
         command.append("+define+GISORS_GOLDEN")
     log_path = os.path.join(out, "build.log")
+    print(f"  building {VARIANT_NAMES[variant]} with {frame_words}-word frames", flush=True)
     with open(log_path, "w") as log:
         try:
             result = subprocess.run(command + sources, stdout=log, stderr=subprocess.STDOUT, cwd=out)
@@ -83,13 +208,15 @@ def build(variant, frame_words, work):
     return binary
 
 
+# Simulation and utility processes
+
 class Simulation:
     """The bench binary, its log and the bridge port."""
 
-    def __init__(self, binary, plusargs, out, wall_limit):
+    def __init__(self, binary, plusargs, out, deadline):
         self.out = out
         self.log_path = os.path.join(out, "observed.log")
-        self.deadline = time.time() + wall_limit
+        self.deadline = deadline
         if os.path.exists(self.log_path):
             os.remove(self.log_path)
         self.sim_log = open(os.path.join(out, "sim.log"), "w")
@@ -120,13 +247,30 @@ class Simulation:
         line = self.wait_for("bridge ready ", "the bridge was ready")
         self.port = int(line.split()[2])
         if self.port <= 0:
-            raise RunFailed("the bridge could not open its socket")
+            errors = [text for text in self.lines() if text.startswith("error bridge")] or ["no error line"]
+            raise RunFailed(f"the bridge did not open its socket: {errors[0]}")
+
+    def send_word(self, word):
+        with socket.socket(socket.AF_INET, socket.SOCK_DGRAM) as sock:
+            sock.sendto(word, ("127.0.0.1", self.port))
+
+    def wait_end(self, utility=None):
+        """Waits for a run that ends by itself. It fails if the utility exits first."""
+        while self.process.poll() is None:
+            if utility and utility.poll() is not None:
+                raise RunFailed(f"the utility exited with {utility.returncode} while the "
+                                f"simulation in {os.path.basename(self.out)} still ran")
+            if time.time() > self.deadline:
+                raise RunFailed(f"wall-clock limit reached in {os.path.basename(self.out)}")
+            time.sleep(0.2)
+        self.sim_log.close()
+        if self.process.returncode != 0:
+            raise RunFailed(f"the simulation did not end cleanly, see {self.out}/sim.log")
 
     def stop(self):
         """Sends the stop word and waits for the bench to finish."""
         if self.process.poll() is None and self.port:
-            with socket.socket(socket.AF_INET, socket.SOCK_DGRAM) as sock:
-                sock.sendto(STOP_WORD, ("127.0.0.1", self.port))
+            self.send_word(STOP_WORD)
             try:
                 self.process.wait(timeout=max(60.0, self.deadline - time.time()))
             except subprocess.TimeoutExpired:
@@ -145,8 +289,7 @@ class Simulation:
         complete, and killed only if it does not."""
         ended = self.process.poll()
         if ended is None and self.port:
-            with socket.socket(socket.AF_INET, socket.SOCK_DGRAM) as sock:
-                sock.sendto(STOP_WORD, ("127.0.0.1", self.port))
+            self.send_word(STOP_WORD)
             try:
                 self.process.wait(timeout=30.0)
             except subprocess.TimeoutExpired:
@@ -163,13 +306,18 @@ class Simulation:
 class Utility:
     """The host utility as a command-line program, every call logged."""
 
-    def __init__(self, path, port, args, out, deadline):
+    def __init__(self, path, port, settings, out, deadline):
         self.command = [sys.executable, path, "--device", "127.0.0.1", "--port", str(port),
-                        "--timeout", str(args.timeout), "--retries", str(args.retries),
-                        "--wait-limit", str(args.wait_limit)]
+                        "--timeout", str(settings["timeout"]), "--retries", str(settings["retries"]),
+                        "--wait-limit", str(settings["wait_limit"])]
         self.deadline = deadline
+        self.out = out
         self.log = open(os.path.join(out, "utility.log"), "w")
         self.env = dict(os.environ, PYTHONDONTWRITEBYTECODE="1")
+
+    def note(self, command, code, seconds, text):
+        self.log.write(f"$ {' '.join(command)}\n# exit {code} after {seconds:.1f} s\n{text}\n")
+        self.log.flush()
 
     def run(self, *words, expect=0):
         command = self.command + list(words)
@@ -180,9 +328,7 @@ class Utility:
         except subprocess.TimeoutExpired:
             raise RunFailed(f"utility {' '.join(words)} still ran at the wall-clock limit")
         seconds = time.time() - started
-        self.log.write(f"$ {' '.join(command)}\n# exit {result.returncode} after {seconds:.1f} s\n"
-                       f"{result.stdout}{result.stderr}\n")
-        self.log.flush()
+        self.note(command, result.returncode, seconds, result.stdout + result.stderr)
         print(f"  {' '.join(words)}: exit {result.returncode}, {seconds:.1f} s", flush=True)
         if result.returncode != expect:
             last = (result.stderr.strip().splitlines() or ["no message"])[-1]
@@ -196,8 +342,51 @@ class Utility:
         except json.JSONDecodeError as error:
             raise RunFailed(f"utility --json {' '.join(words)} printed no JSON object: {error}")
 
+    def start(self, *words):
+        """A utility process that outlives one simulation, for the field update."""
+        command = self.command + list(words)
+        self.started = (command, time.time(), words)
+        self.output = open(os.path.join(self.out, "utility_output.txt"), "w+")
+        self.process = subprocess.Popen(command, stdout=self.output, stderr=subprocess.STDOUT, text=True,
+                                        env=self.env)
+        return self.process
+
+    def finish(self, expect=0):
+        command, started, words = self.started
+        try:
+            self.process.wait(timeout=max(1.0, self.deadline - time.time()))
+        except subprocess.TimeoutExpired:
+            self.process.kill()
+            self.process.wait()
+            raise RunFailed(f"utility {' '.join(words)} still ran at the wall-clock limit")
+        seconds = time.time() - started
+        self.output.seek(0)
+        text = self.output.read()
+        self.output.close()
+        self.note(command, self.process.returncode, seconds, text)
+        print(f"  {' '.join(words)}: exit {self.process.returncode}, {seconds:.1f} s", flush=True)
+        if self.process.returncode != expect:
+            last = (text.strip().splitlines() or ["no message"])[-1]
+            raise RunFailed(f"utility {' '.join(words)} exit {self.process.returncode}, expected {expect}: {last}")
+        return text
+
+    def stop_running(self):
+        if getattr(self, "process", None) and self.process.poll() is None:
+            self.process.kill()
+            self.process.wait()
+
     def close(self):
+        self.stop_running()
         self.log.close()
+
+
+def utility_settings(case, args):
+    settings = {"timeout": 5.0, "retries": 10, "wait_limit": 600.0}
+    settings.update(case.get("utility", {}))
+    for name in settings:
+        if getattr(args, name) is not None:
+            settings[name] = getattr(args, name)
+    return settings
 
 
 def bridge_check(port, reads, writes=()):
@@ -234,6 +423,41 @@ def bridge_check(port, reads, writes=()):
                 raise RunFailed(f"bridge check: 0x{addr:04x} reads 0x{got:x}, expected 0x{value:x}")
 
 
+def start_run(binary, plusargs, out, deadline, reads, writes, schedule):
+    """Starts a bench, checks the bridge with requests of our own and only then
+    starts the fault schedule."""
+    simulation = Simulation(binary, plusargs, out, deadline)
+    try:
+        simulation.wait_ready()
+        bridge_check(simulation.port, reads, writes)
+        if schedule:
+            simulation.send_word(FAULTS_WORD)
+    except RunFailed as error:
+        raise simulation.abort(error)
+    return simulation
+
+
+@contextlib.contextmanager
+def guarded(simulation, utility):
+    """After a failure the bench is stopped first, and the utility's log is
+    closed in any case."""
+    try:
+        yield
+    except RunFailed as error:
+        raise simulation.abort(error)
+    finally:
+        utility.close()
+
+
+def bridge_plusargs(out, port, schedule):
+    plusargs = [f"+bridge_port={port}", f"+bridge_log={os.path.join(out, 'bridge.log')}"]
+    if schedule:
+        plusargs.append(f"+bridge_faults={schedule}")
+    return plusargs
+
+
+# Outputs
+
 def expect_fields(what, got, wanted):
     wrong = [f"{name} {got.get(name)!r}, expected {value!r}" for name, value in wanted.items()
              if got.get(name) != value]
@@ -241,7 +465,7 @@ def expect_fields(what, got, wanted):
         raise RunFailed(f"{what}: " + "; ".join(wrong))
 
 
-def read_table(path, variant_name, batch, count):
+def read_table(path, variant_name, batch, count, clear):
     try:
         with open(path, newline="") as handle:
             text = handle.read()
@@ -250,19 +474,21 @@ def read_table(path, variant_name, batch, count):
     if "\r" in text or not text.endswith("\n") or text.endswith("\n\n"):
         raise RunFailed("table file: line ends or trailing blank line")
     lines = text[:-1].split("\n")
-    head = f"# gisors-table/1 variant={variant_name} batch={batch} first=0 count={count} clear=1"
+    head = f"# gisors-table/1 variant={variant_name} batch={batch} first=0 count={count} clear={int(clear)}"
     if lines[0] != head:
         raise RunFailed(f"table file: first line {lines[0]!r}, expected {head!r}")
     if len(lines) != count + 2:
         raise RunFailed(f"table file: {len(lines) - 2} bin lines, expected {count}")
-    if lines[1] != "bin,count":
-        raise RunFailed(f"table file: second line {lines[1]!r}")
+    columns = "bin,count,sum" if variant_name == "SUM" else "bin,count"
+    if lines[1] != columns:
+        raise RunFailed(f"table file: second line {lines[1]!r}, expected {columns!r}")
     values = []
     for number, line in enumerate(lines[2:]):
         fields = line.split(",")
-        if len(fields) != 2 or not all(f.isdigit() for f in fields) or int(fields[0]) != number:
+        if (len(fields) != columns.count(",") + 1 or not all(f.isdigit() for f in fields)
+                or int(fields[0]) != number):
             raise RunFailed(f"table file: line {number + 3} is {line!r}")
-        values.append(int(fields[1]))
+        values.append(tuple(int(f) for f in fields[1:]))
     return values
 
 
@@ -278,6 +504,31 @@ def read_dump(path):
     except OSError as error:
         raise RunFailed(f"flash dump: {error}")
     return bytes(contents)
+
+
+def read_flash(path):
+    """A flash file of the bench, one 'address byte' line per byte that is not 0xFF."""
+    contents = {}
+    try:
+        with open(path) as handle:
+            for number, line in enumerate(handle, 1):
+                fields = line.split()
+                try:
+                    addr, value = int(fields[0], 16), int(fields[1], 16)
+                except (IndexError, ValueError):
+                    raise RunFailed(f"flash file {path}: line {number} is {line.strip()!r}")
+                if len(fields) != 2 or not 0 <= addr < FLASH_BYTES or not 0 <= value <= 0xFF:
+                    raise RunFailed(f"flash file {path}: line {number} is {line.strip()!r}")
+                if value != 0xFF:
+                    contents[addr] = value
+    except OSError as error:
+        raise RunFailed(f"flash file: {error}")
+    return contents
+
+
+def write_flash(path, contents):
+    with open(path, "w") as handle:
+        handle.writelines(f"{addr:06x} {contents[addr]:02x}\n" for addr in sorted(contents))
 
 
 def save_results(out, results):
@@ -316,77 +567,295 @@ def log_of(out):
     return lines
 
 
+def simulated_us(out):
+    return int(log_of(out)[-1].split()[1]) / 1000.0
+
+
 def remove(*paths):
     for path in paths:
         if os.path.exists(path):
             os.remove(path)
 
 
-# COUNT: one batch driven by the utility alone
+# Device time per register request, from pin to pin
 
-def count_case():
-    with open(os.path.join(CASES, "count.json")) as handle:
-        case = json.load(handle)
+def request_kind(op, addr, data):
+    if 0x020 <= addr <= 0x05F:
+        return "page-buffer write" if op == 2 else "page-buffer read"
+    if addr == 0x010 and op == 2:
+        return {0x02: "page program command", 0xD8: "block erase command", 0x20: "sector erase command",
+                0x06: "write enable command", 0x03: "flash read command"}.get(data >> 24, "other flash command")
+    if addr == 0x012 and op == 1:
+        return "flash status read"
+    if addr == 0x011 and op == 2:
+        return "flash length write"
+    if addr == REBOOT_ADDR and op == 2:
+        return "reboot write"
+    area = "core" if addr >= 0x1000 else "shell"
+    return f"other {area} {'write' if op == 2 else 'read'}"
+
+
+def request_times(lines):
+    """Nanoseconds from the end of each request frame at the receive pins to the
+    start of its response frame at the transmit pins, by kind of request. A
+    response with a status other than 0 is counted under its own name, and so
+    is a write that reaches the device again under its device tag, which the
+    device answers from its saved responses."""
+    waiting = {}
+    times = {}
+    seen = set()
+    for line in lines:
+        if line.startswith("pin request "):
+            fields = line.split()
+            if len(fields) != 8:
+                raise RunFailed(f"unparsed line {line!r}")
+            again = fields[2] in seen and fields[3] == "02"
+            seen.add(fields[2])
+            waiting.setdefault(fields[2], []).append(
+                (int(fields[3], 16), int(fields[4], 16), int(fields[5], 16), float(fields[7]), again))
+        elif line.startswith("pin response "):
+            fields = line.split()
+            if len(fields) != 8:
+                raise RunFailed(f"unparsed line {line!r}")
+            if not waiting.get(fields[2]):
+                raise RunFailed(f"response at the pins to no request: {line!r}")
+            op, addr, data, end, again = waiting[fields[2]].pop(0)
+            kind = "write sent again under its tag" if again else request_kind(op, addr, data)
+            status = int(fields[4], 16)
+            if status:
+                kind += f" (status {status})"
+            times.setdefault(kind, []).append(float(fields[6]) - end)
+    unanswered = sum(len(queue) for queue in waiting.values())
+    summary = {kind: {"count": len(spans), "min_ns": min(spans), "mean_ns": sum(spans) / len(spans),
+                      "max_ns": max(spans)} for kind, spans in sorted(times.items())}
+    return summary, unanswered
+
+
+def save_times(out, lines_of_phases):
+    merged = {}
+    spans = {}
+    unanswered = 0
+    for lines in lines_of_phases:
+        summary, missing = request_times(lines)
+        unanswered += missing
+        for kind, entry in summary.items():
+            spans.setdefault(kind, []).append(entry)
+    for kind, entries in spans.items():
+        count = sum(e["count"] for e in entries)
+        merged[kind] = {"count": count, "min_ns": min(e["min_ns"] for e in entries),
+                        "mean_ns": sum(e["mean_ns"] * e["count"] for e in entries) / count,
+                        "max_ns": max(e["max_ns"] for e in entries)}
+    with open(os.path.join(out, "times.json"), "w") as handle:
+        json.dump({"unanswered": unanswered, "kinds": merged}, handle, indent=1)
+    return merged, unanswered
+
+
+def page_buffer_flow(lines):
+    """Mean spacing in ns between the starts of consecutive page-buffer
+    requests at the receive pins, and the most requests the device held
+    unanswered at once, which shows the utility's window."""
+    gaps = []
+    previous = None
+    in_flight = most = 0
+    for line in lines:
+        if line.startswith("pin request "):
+            fields = line.split()
+            in_flight += 1
+            most = max(most, in_flight)
+            if 0x020 <= int(fields[4], 16) <= 0x05F:
+                start = float(fields[6])
+                if previous is not None:
+                    gaps.append(start - previous)
+                previous = start
+            else:
+                previous = None
+        elif line.startswith("pin response "):
+            in_flight -= 1
+    return (sum(gaps) / len(gaps) if gaps else 0.0), most
+
+
+def print_times(merged, unanswered):
+    print(f"  device time per request, end of request to start of response at the pins "
+          f"({unanswered} requests unanswered):")
+    for kind, entry in sorted(merged.items()):
+        print(f"    {kind:34} {entry['count']:6}  min {entry['min_ns']:8.1f}  mean {entry['mean_ns']:8.1f}  "
+              f"max {entry['max_ns']:8.1f} ns")
+
+
+# Fault log
+
+FAULT_DECISIONS = ("loss", "duplicate", "delay", "reorder")
+
+
+def fault_summary(out, schedule):
+    """The bridge's decisions, counted. A run with a schedule must have a
+    complete log of it in which every line parses."""
+    path = os.path.join(out, "bridge.log")
+    if not schedule:
+        if os.path.exists(path):
+            raise RunFailed("the bridge wrote a fault log although the run had no schedule")
+        return None
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        raise RunFailed(f"no fault log of the bridge: {error}")
+    faults = {direction: {} for direction in DIRECTIONS}
+    datagrams = []
+    started = closed = False
+    for line in lines:
+        fields = line.split()
+        if line.startswith("schedule "):
+            continue
+        if line.startswith("faults on "):
+            started = True
+            continue
+        if line.startswith("closed "):
+            closed = True
+            continue
+        if (len(fields) < 6 or fields[0] not in DIRECTIONS or not fields[1].isdigit()
+                or fields[2] not in FAULT_DECISIONS + ("pass", "released", "dropped")):
+            raise RunFailed(f"fault log: unparsed line {line!r}")
+        if fields[2] in ("released", "dropped"):
+            continue
+        sort = fields[5] if fields[2] == "delay" else fields[3]
+        if sort not in ("register", "result", "other"):
+            raise RunFailed(f"fault log: unparsed line {line!r}")
+        entry = {"direction": fields[0], "decision": fields[2], "sort": sort,
+                 "port": fields[fields.index("port") + 1]}
+        if sort == "register":
+            at = fields.index("register")
+            entry.update(tag=fields[at + 2], op=int(fields[at + 4], 16), addr=int(fields[at + 6], 16),
+                         data=int(fields[at + 8], 16))
+        datagrams.append(entry)
+        if fields[2] in FAULT_DECISIONS:
+            key = f"{fields[2]} {sort}"
+            faults[fields[0]][key] = faults[fields[0]].get(key, 0) + 1
+    if not started or not closed:
+        raise RunFailed("the fault log lacks its 'faults on' or 'closed' line")
+    return {"faults": faults, "datagrams": datagrams}
+
+
+def fault_text(summary):
+    if not summary:
+        return ""
+    parts = []
+    for direction in DIRECTIONS:
+        faults = summary["faults"][direction]
+        parts.append(f"{direction} " + (", ".join(f"{n} {k}" for k, n in sorted(faults.items())) or "none"))
+    return "; faults " + "; ".join(parts)
+
+
+def recovery_text(lines, results, summary):
+    """What the utility did about the faults. A lost request must have been
+    sent again, except a READ or READ-AND-CLEAR, which the utility never
+    resends, and a lost result packet must have been read again."""
+    requests = [d for d in summary["datagrams"] if d["direction"] == "to_device" and d["sort"] == "register"]
+    for index, lost in enumerate(requests):
+        if lost["decision"] != "loss":
+            continue
+        read_command = lost["op"] == 2 and lost["addr"] == 0x1000 and lost["data"] >> 28 in (2, 3)
+        again = any(later["tag"] == lost["tag"] and later["port"] == lost["port"] for later in requests[index + 1:])
+        if not again and not read_command:
+            raise RunFailed(f"the request with tag {lost['tag']} to 0x{lost['addr']:04x} was lost and never sent again")
+    sent = {}
+    for request in requests:
+        key = (request["tag"], request["port"])
+        sent[key] = sent.get(key, 0) + 1
+    resent = sum(1 for count in sent.values() if count > 1)
+
+    # A SWAP or CLEAR that reaches the device twice under one tag and is
+    # answered 0 both times was answered from the replay, because running it
+    # again would have been refused.
+    at_pins = {}
+    for line in lines:
+        fields = line.split()
+        if line.startswith("pin request "):
+            at_pins.setdefault(fields[2], {"request": (int(fields[3], 16), int(fields[4], 16), int(fields[5], 16)),
+                                           "statuses": []})
+        elif line.startswith("pin response ") and fields[2] in at_pins:
+            at_pins[fields[2]]["statuses"].append(int(fields[4], 16))
+    replayed = [entry for entry in at_pins.values()
+                if entry["request"][:2] == (2, 0x1000) and entry["request"][2] >> 28 in (1, 4)
+                and len(entry["statuses"]) > 1 and set(entry["statuses"]) == {0}]
+    twice = sum(1 for entry in at_pins.values() if entry["request"][0] == 2 and len(entry["statuses"]) > 1)
+
+    read_output = "; ".join(results.get("read_output", "").strip().splitlines())
+    lost_results = summary["faults"]["to_host"].get("loss result", 0)
+    if lost_results and "read again" not in read_output:
+        raise RunFailed(f"{lost_results} result packets were lost, but the utility read nothing again: "
+                        f"{read_output!r}")
+    return (f"; {resent} requests sent more than once, {twice} writes answered twice under one device tag, "
+            f"{len(replayed)} of them a SWAP or CLEAR answered 0 both times; read: {read_output}")
+
+
+# Batch cycle: one batch driven by the utility alone
+
+def batch_frames(case):
     scenario = expand(case["scenario"])
     frames = {link: scenario["links"][link]["frames"] for link in ("a", "b")}
     if any(f.get("dropped") or f.get("corrupted") for f in frames["a"] + frames["b"]):
         raise RunFailed("the case's frames must all arrive whole")
-    return case, scenario, frames
+    return scenario, frames
 
 
-def count_live(args, out):
-    case, scenario, frames = count_case()
+def batch_live(args, case, out):
+    scenario, frames = batch_frames(case)
+    variant = variant_code(scenario["variant"])
     shift, mask = case["map"]["shift"], case["map"]["mask"]
-    remove(os.path.join(out, "table.txt"), os.path.join(out, "results.json"))
+    schedule = fault_schedule(case, args)
+    remove(os.path.join(out, "table.txt"), os.path.join(out, "results.json"), os.path.join(out, "bridge.log"))
     for link in ("a", "b"):
         gen_scenario.write_link(os.path.join(out, f"link_{link}.txt"), frames[link], scenario["variant"],
                                 scenario["frame_words"])
     plusargs = [p for p in gen_scenario.plusargs(case["harness"], out)
                 if not p.startswith(("+steps=", "+sealed_state", "+clean_state"))]
-    plusargs.append(f"+bridge_port={args.port}")
+    plusargs += bridge_plusargs(out, args.port, schedule)
 
-    binary = build(0, scenario["frame_words"], args.work)
-    simulation = Simulation(binary, plusargs, out, args.wall_limit)
-    utility = None
-    results = {}
-    try:
-        simulation.wait_ready()
-        bridge_check(simulation.port, [(0x0000, ID_WORD), (0x0002, 0), (0x0003, 0)], [(0x1004, 0)])
-        utility = Utility(args.utility, simulation.port, args, out, simulation.deadline)
-
+    binary = build(variant, scenario["frame_words"], args.work)
+    simulation = start_run(binary, plusargs, out, time.time() + args.wall_limit,
+                           [(0x0000, ID_WORD), (0x0002, variant), (0x0003, 0)], [(0x1004, 0)], schedule)
+    results = {"schedule": schedule, "utility_settings": utility_settings(case, args)}
+    utility = Utility(args.utility, simulation.port, results["utility_settings"], out, simulation.deadline)
+    with guarded(simulation, utility):
         results["info_before"] = utility.json("info")
         save_results(out, results)
         utility.run("map", "--shift", str(shift), "--mask", f"0x{mask:x}")
+        if "filter" in case:
+            given = case["filter"]
+            utility.run("filter", "set", given["mode"], "--low", str(given["low"]), "--high", str(given["high"]))
         utility.run("swap")
         utility.run("wait-sealed", "1")
         utility.run("clear", "1")
 
         # The bench starts the frames once SWAP 1 is accepted, so they carry
-        # the new map, and batch 2 is retired only after all are committed.
+        # the new map and filter, and batch 2 is retired only after all are committed.
         simulation.wait_for("links idle ", "the links had sent every frame")
         utility.run("swap", "--batch", "2")
         utility.run("wait-sealed", "2")
         results["record"] = utility.json("record")
         save_results(out, results)
-        utility.run("read-clear", "2", "--out", os.path.join(out, "table.txt"))
+        table_path = os.path.join(out, "table.txt")
+        if case["read"] == "read-clear":
+            results["read_output"] = utility.run("read-clear", "2", "--out", table_path)
+        else:
+            results["read_output"] = utility.run("read", "2", "--out", table_path, "--clear")
         results["info_after"] = utility.json("info")
         save_results(out, results)
         simulation.stop()
-    except RunFailed as error:
-        raise simulation.abort(error)
-    finally:
-        if utility:
-            utility.close()
 
 
-def count_check(out):
-    case, _, frames = count_case()
+def batch_check(case, out):
+    _, frames = batch_frames(case)
+    variant_name = case["scenario"]["variant"]
+    variant = variant_code(variant_name)
     shift, mask = case["map"]["shift"], case["map"]["mask"]
+    keys = key_filter(case)
     results = load_results(out)
     lines = log_of(out)
 
     expect_fields("info before the batch", results.get("info_before", {}), {
-        "id": ID_WORD, "variant": 0, "boot_id": 0, "retired_state": "clean", "active_batch": 1})
+        "id": ID_WORD, "variant": variant, "boot_id": 0, "retired_state": "clean", "active_batch": 1})
     info = results.get("info_after", {})
     expect_fields("info after the read", info, {"retired_state": "clean", "active_batch": 3})
     for link in ("link_a", "link_b"):
@@ -394,11 +863,15 @@ def count_check(out):
             raise RunFailed(f"info after the read: {link} {info.get(link)!r} is not up")
 
     last = {link: (frames[link][0]["seq"] + len(frames[link]) - 1) & 0xFFFF for link in ("a", "b")}
+    removals = {link: sum(removed(variant, f["payload"], keys) for f in frames[link]) for link in ("a", "b")}
     expect_fields("record of batch 2", results.get("record", {}), {
-        "batch": 2, "shift": shift, "mask": mask, "flags": 0,
+        "batch": 2, "shift": shift, "mask": mask & full_mask(variant), "flags": 0,
         "frames_accepted_a": len(frames["a"]), "first_seq_a": frames["a"][0]["seq"], "last_seq_a": last["a"],
         "frames_accepted_b": len(frames["b"]), "first_seq_b": frames["b"][0]["seq"], "last_seq_b": last["b"],
-        "frames_dropped_a": 0, "frames_dropped_b": 0, "crc_errors_a": 0, "crc_errors_b": 0})
+        "frames_dropped_a": 0, "frames_dropped_b": 0, "crc_errors_a": 0, "crc_errors_b": 0,
+        "filter_low": keys.low, "filter_high": keys.high, "filter_mode": keys.mode,
+        "removed_a": removals["a"], "removed_b": removals["b"],
+        "removed_saturated_a": 0, "removed_saturated_b": 0})
 
     # every frame committed once, in order, between the first SWAP and the idle line
     marks = [i for i, line in enumerate(lines) if line.startswith(("links start", "links idle"))]
@@ -413,33 +886,48 @@ def count_check(out):
         if any(not marks[0] < i < marks[1] for i, _ in seen) or [s for _, s in seen] != [f["seq"] for f in frames[link]]:
             raise RunFailed(f"link {link}: the commits do not match the frames sent after the first SWAP")
 
-    expected = table("COUNT", shift, mask, [f["payload"] for f in frames["a"] + frames["b"]])
-    values = read_table(os.path.join(out, "table.txt"), "COUNT", 2, bin_count("COUNT"))
-    wrong = [b for b in range(len(values)) if values[b] != expected.get(b, (0, 0))[0]]
+    payloads = [f["payload"] for f in frames["a"] + frames["b"]]
+    expected = table(variant_name, shift, mask, payloads, keys)
+    empty = (0, 0) if variant_name == "SUM" else (0,)
+    clear = case["read"] == "read-clear"
+    values = read_table(os.path.join(out, "table.txt"), variant_name, 2, bin_count(variant_name), clear)
+    want = [expected.get(b, (0, 0))[:len(empty)] for b in range(len(values))]
+    wrong = [b for b in range(len(values)) if values[b] != want[b]]
     if wrong:
         first = wrong[0]
         raise RunFailed(f"{len(wrong)} bins differ from the model, first bin {first}: "
-                        f"{values[first]}, expected {expected.get(first, (0, 0))[0]}")
-    keys = sum(len(f["payload"]) for f in frames["a"] + frames["b"])
-    return f"{keys} keys in {len(expected)} bins equal the model, record, info and commits checked"
+                        f"{','.join(map(str, values[first]))}, expected {','.join(map(str, want[first]))}")
+
+    summary = fault_summary(out, results.get("schedule"))
+    detail = ""
+    if summary:
+        detail = recovery_text(lines, results, summary)
+    records = sum(len(p) for p in payloads) // (2 if variant_name == "SUM" else 1)
+    times = save_times(out, [lines])
+    return (f"{records} {'records' if variant_name == 'SUM' else 'keys'}, {sum(removals.values())} removed by the "
+            f"filter, in {len(expected)} bins equal the model, record, info and commits checked"
+            f"{fault_text(summary)}{detail}"), times
 
 
-# Golden image: a field update that ends in a reboot
+# Field update from the golden image, ending in its PROGRAMN pulse
 
-def golden_case():
-    with open(os.path.join(CASES, "golden.json")) as handle:
-        case = json.load(handle)
+def update_image(case):
     generator = XorShift(case["image_seed"])
     image = bytearray(b"\xff\xff\xbd\xb3" + bytes(generator.next() & 0xFF for _ in range(case["image_bytes"] - 4)))
     for page in case["blank_pages"]:
         image[page * 256:(page + 1) * 256] = b"\xff" * 256
-    return case, bytes(image)
+    return bytes(image)
 
 
-def golden_live(args, out):
-    case, image = golden_case()
-    dump_path = os.path.join(out, "flash_dump.txt")
-    remove(dump_path, os.path.join(out, "results.json"))
+def flash_before(case):
+    """An older, longer variant image in the same block, and the golden image's head."""
+    generator = XorShift(case["old_seed"])
+    contents = {0x100 + i: generator.next() & 0xFF for i in range(case["old_bytes"])}
+    contents.update({GOLDEN_ADDR + 0x100 + i: value for i, value in enumerate(GOLDEN_HEAD)})
+    return {addr: value for addr, value in contents.items() if value != 0xFF}
+
+
+def write_flash_file(out, image):
     # The utility takes the whole flash image of make flash, so the short
     # variant image goes at 0x000100 of a 16 MB file that is 0xFF elsewhere.
     whole = bytearray(b"\xff") * FLASH_BYTES
@@ -447,47 +935,14 @@ def golden_live(args, out):
     image_path = os.path.join(out, "flash.bin")
     with open(image_path, "wb") as handle:
         handle.write(whole)
-
-    # an older, longer image in the same block, and the golden image's head
-    generator = XorShift(case["old_seed"])
-    preload = {0x100 + i: generator.next() & 0xFF for i in range(case["old_bytes"])}
-    head = bytes.fromhex("ffffbdb347434f4c44454e3100000001")
-    preload.update({GOLDEN_ADDR + 0x100 + i: value for i, value in enumerate(head)})
-    preload_path = os.path.join(out, "flash_before.txt")
-    with open(preload_path, "w") as handle:
-        handle.writelines(f"{addr:06x} {preload[addr]:02x}\n" for addr in sorted(preload))
-
-    plusargs = [f"+observed_log={os.path.join(out, 'observed.log')}", f"+timeout_us={case['timeout_us']}",
-                f"+flash_image={preload_path}", f"+flash_dump={dump_path}",
-                f"+flash_dump_bytes={case['dump_bytes']}", f"+bridge_port={args.port}"]
-    binary = build(GOLDEN_VARIANT, 256, args.work)
-    simulation = Simulation(binary, plusargs, out, args.wall_limit)
-    utility = None
-    try:
-        simulation.wait_ready()
-        bridge_check(simulation.port, [(0x0000, ID_WORD), (0x0002, GOLDEN_VARIANT), (0x0003, 1)], [(0x0011, 0)])
-        utility = Utility(args.utility, simulation.port, args, out, simulation.deadline)
-        save_results(out, {"info": utility.json("info")})
-        utility.run("update", image_path, "--no-wait")
-        simulation.wait_for(lambda line: line.startswith("pin reboot_n 1 ") and int(line.split()[3]) > 1000,
-                            "the PROGRAMN pulse had ended")
-        simulation.stop()
-    except RunFailed as error:
-        raise simulation.abort(error)
-    finally:
-        if utility:
-            utility.close()
+    return image_path
 
 
-def golden_check(out):
-    case, image = golden_case()
-    dump_bytes = case["dump_bytes"]
-    expect_fields("info of the golden image", load_results(out).get("info", {}),
-                  {"id": ID_WORD, "variant": GOLDEN_VARIANT, "boot_id": 1})
-    lines = log_of(out)
-
-    # PROGRAMN against the accepted reboot write. The write executes between
-    # its request and its answer, and the pin is one register behind.
+def reboot_pulse(lines, key):
+    """Checks that one reboot write of the key was accepted and that PROGRAMN
+    fell between the write's request plus 65,536 ctrl cycles and its answer plus
+    65,538, and stayed low 1,024 cycles. The write executes between its request
+    and its answer, and the pin is one register behind."""
     requests = {}
     accepted = []
     edges = []
@@ -503,8 +958,8 @@ def golden_check(out):
             edges.append((fields[2], int(fields[3])))
     falls = [t for value, t in edges if value == "0" and t > 1000]
     rises = [t for value, t in edges if value == "1" and falls and t > falls[0]]
-    if len(accepted) != 1 or accepted[0][0] != 0x5A01 or len(falls) != 1 or len(rises) != 1:
-        raise RunFailed(f"expected one accepted reboot write of 0x5a01 and one PROGRAMN pulse, saw "
+    if len(accepted) != 1 or accepted[0][0] != key or len(falls) != 1 or len(rises) != 1:
+        raise RunFailed(f"expected one accepted reboot write of 0x{key:x} and one PROGRAMN pulse, saw "
                         f"{[hex(a[0]) for a in accepted]} accepted, {len(falls)} falls and {len(rises)} rises")
     _, sent, replied = accepted[0]
     earliest = sent + REBOOT_DELAY * CTRL_NS
@@ -514,15 +969,61 @@ def golden_check(out):
     width = rises[0] - falls[0]
     if abs(width - REBOOT_PULSE * CTRL_NS) > 1.0:
         raise RunFailed(f"PROGRAMN pulse {width} ns long, expected {REBOOT_PULSE * CTRL_NS:.0f} ns")
+    return (falls[0] - sent) / CTRL_NS, width / CTRL_NS
 
-    # nothing written outside the block the image covers
+
+def flash_writes(lines):
+    return [(int(f[1], 16), int(f[2], 16)) for f in (line.split() for line in lines if line.startswith("flash "))
+            if int(f[1], 16) in (0x02, 0x20, 0xD8)]
+
+
+def check_writes_covered(lines, image):
     content_end = 0x100 + len(image.rstrip(b"\xff"))
     covered = -(-content_end // BLOCK) * BLOCK
-    writes = [(int(f[1], 16), int(f[2], 16)) for f in (line.split() for line in lines if line.startswith("flash "))
-              if int(f[1], 16) in (0x02, 0x20, 0xD8)]
+    writes = flash_writes(lines)
     stray = [(op, addr) for op, addr in writes if addr >= covered]
     if stray:
         raise RunFailed(f"flash opcode {stray[0][0]:02x} at 0x{stray[0][1]:06x}, past the covered 0x{covered:06x}")
+    return sum(1 for op, _ in writes if op == 0xD8), sum(1 for op, _ in writes if op == 0x02)
+
+
+# The golden image alone: an update with --no-wait
+
+def golden_live(args, case, out):
+    image = update_image(case)
+    schedule = fault_schedule(case, args)
+    dump_path = os.path.join(out, "flash_dump.txt")
+    remove(dump_path, os.path.join(out, "results.json"), os.path.join(out, "bridge.log"))
+    image_path = write_flash_file(out, image)
+    preload_path = os.path.join(out, "flash_before.txt")
+    write_flash(preload_path, flash_before(case))
+
+    plusargs = [f"+observed_log={os.path.join(out, 'observed.log')}", f"+timeout_us={case['timeout_us']}",
+                f"+flash_image={preload_path}", f"+flash_dump={dump_path}",
+                f"+flash_dump_bytes={case['dump_bytes']}"] + bridge_plusargs(out, args.port, schedule)
+    binary = build(GOLDEN_VARIANT, 256, args.work)
+    simulation = start_run(binary, plusargs, out, time.time() + args.wall_limit,
+                           [(0x0000, ID_WORD), (0x0002, GOLDEN_VARIANT), (0x0003, 1)], [(0x0011, 0)], schedule)
+    results = {"schedule": schedule, "utility_settings": utility_settings(case, args)}
+    utility = Utility(args.utility, simulation.port, results["utility_settings"], out, simulation.deadline)
+    with guarded(simulation, utility):
+        results["info"] = utility.json("info")
+        save_results(out, results)
+        utility.run("update", image_path, "--no-wait")
+        simulation.wait_for(lambda line: line.startswith("pin reboot_n 1 ") and int(line.split()[3]) > 1000,
+                            "the PROGRAMN pulse had ended")
+        simulation.stop()
+
+
+def golden_check(case, out):
+    image = update_image(case)
+    dump_bytes = case["dump_bytes"]
+    results = load_results(out)
+    expect_fields("info of the golden image", results.get("info", {}),
+                  {"id": ID_WORD, "variant": GOLDEN_VARIANT, "boot_id": 1})
+    lines = log_of(out)
+    after, low = reboot_pulse(lines, 0x5A01)
+    erases, programs = check_writes_covered(lines, image)
 
     expected = (b"\xff" * 0x100 + image).ljust(dump_bytes, b"\xff")
     contents = read_dump(os.path.join(out, "flash_dump.txt"))
@@ -533,55 +1034,248 @@ def golden_check(out):
         differ = sum(1 for a, b in zip(contents, expected) if a != b)
         raise RunFailed(f"flash differs from the image in {differ} bytes, first at 0x{first:06x}: "
                         f"0x{contents[first]:02x}, expected 0x{expected[first]:02x}")
-    erases = sum(1 for op, _ in writes if op == 0xD8)
-    programs = sum(1 for op, _ in writes if op == 0x02)
+    summary = fault_summary(out, results.get("schedule"))
+    times = save_times(out, [lines])
+    spacing, most = page_buffer_flow(lines)
     return (f"{len(image)}-byte image, {erases} block erase and {programs} page programs, flash equal over "
-            f"{dump_bytes} bytes, PROGRAMN {(falls[0] - sent) / CTRL_NS:.0f} ctrl cycles after the write "
-            f"and {width / CTRL_NS:.0f} low")
+            f"{dump_bytes} bytes, PROGRAMN {after:.0f} ctrl cycles after the write and {low:.0f} low, "
+            f"page-buffer requests {spacing:.0f} ns apart with at most {most} in flight"
+            f"{fault_text(summary)}"), times
 
 
-RUNS = {"count": (count_live, count_check), "golden": (golden_live, golden_check)}
+# Field update from a running variant image: variant, golden, variant again.
+# The configuration engine is not simulated. Each image is its own bench run,
+# which ends when its PROGRAMN pulse is over, and the runner starts the image
+# that the pulse loads by the specification's table on the flash contents that
+# the last run left.
+
+def next_image(running, flash, image, variant):
+    if running != GOLDEN_VARIANT:
+        if any(flash.get(GOLDEN_ADDR + 0x100 + i, 0xFF) != value for i, value in enumerate(GOLDEN_HEAD)):
+            raise RunFailed("the flash holds no golden image head at 0x800100 for the PROGRAMN pulse to load")
+        return GOLDEN_VARIANT
+    # The variant image loads when the flash holds exactly the image the case
+    # wrote, which stands for a good CRC. Otherwise the golden image comes back.
+    wanted = {0x100 + i: value for i, value in enumerate(image) if value != 0xFF}
+    held = {addr: value for addr, value in flash.items() if addr < GOLDEN_ADDR}
+    return variant if held == wanted else GOLDEN_VARIANT
+
+
+def update_live(args, case, out):
+    image = update_image(case)
+    variant = variant_code(case["variant"])
+    schedule = fault_schedule(case, args)
+    remove(os.path.join(out, "results.json"))
+    image_path = write_flash_file(out, image)
+    flash_path = os.path.join(out, "flash_before.txt")
+    write_flash(flash_path, flash_before(case))
+    binaries = {variant: build(variant, 32, args.work), GOLDEN_VARIANT: build(GOLDEN_VARIANT, 256, args.work)}
+
+    deadline = time.time() + args.wall_limit
+    results = {"schedule": schedule, "utility_settings": utility_settings(case, args), "phases": []}
+    utility = None
+    running = variant
+    port = args.port
+    try:
+        for number in (1, 2, 3):
+            phase_out = os.path.join(out, f"phase{number}")
+            os.makedirs(phase_out, exist_ok=True)
+            after_path = os.path.join(phase_out, "flash_after.txt")
+            remove(after_path, os.path.join(phase_out, "bridge.log"))
+            golden = running == GOLDEN_VARIANT
+            plusargs = [f"+observed_log={os.path.join(phase_out, 'observed.log')}",
+                        f"+timeout_us={case['timeout_us']['golden' if golden else 'variant']}",
+                        f"+flash_image={flash_path}", f"+flash_out={after_path}", "+reboot_ends_run"]
+            plusargs += bridge_plusargs(phase_out, port, schedule)
+            if not golden:
+                # a running image with its links up and no frames to send
+                for link in ("a", "b"):
+                    open(os.path.join(phase_out, f"link_{link}.txt"), "w").close()
+                    plusargs.append(f"+link_{link}_stim={os.path.join(phase_out, f'link_{link}.txt')}")
+            simulation = start_run(binaries[running], plusargs, phase_out, deadline,
+                                   [(0x0000, ID_WORD), (0x0002, running), (0x0003, 1 if golden else 0)], [],
+                                   schedule)
+            port = simulation.port
+            try:
+                results["phases"].append({"image": VARIANT_NAMES[running], "dir": f"phase{number}"})
+                save_results(out, results)
+                print(f"  phase {number}: {VARIANT_NAMES[running]} image answers on port {port}", flush=True)
+                if number == 1:
+                    utility = Utility(args.utility, port, results["utility_settings"], out, deadline)
+                    utility.start("-v", "update", image_path, *args.update_option)
+                if number < 3:
+                    simulation.wait_end(utility.process)
+                    flash_path = after_path
+                    running = next_image(running, read_flash(flash_path), image, variant)
+                else:
+                    results["update_output"] = utility.finish()
+                    save_results(out, results)
+                    simulation.stop()
+            except RunFailed as error:
+                raise simulation.abort(error)
+        results["final_image"] = VARIANT_NAMES[running]
+        save_results(out, results)
+    finally:
+        if utility:
+            utility.close()
+
+
+def update_check(case, out):
+    image = update_image(case)
+    variant = variant_code(case["variant"])
+    results = load_results(out)
+    phases = results.get("phases", [])
+    order = [phase["image"] for phase in phases]
+    wanted = [VARIANT_NAMES[variant], "golden", VARIANT_NAMES[variant]]
+    if order != wanted:
+        raise RunFailed(f"images ran in the order {order}, expected {wanted}")
+    output = results.get("update_output", "").strip().splitlines()
+    if not output or output[-1] != "variant image running":
+        raise RunFailed(f"the utility did not end with 'variant image running': {output[-2:]!r}")
+
+    logs = [log_of(os.path.join(out, phase["dir"])) for phase in phases]
+    first_after, _ = reboot_pulse(logs[0], 0x5A00)
+    if flash_writes(logs[0]):
+        raise RunFailed("the variant image's run programmed or erased the flash")
+    second_after, low = reboot_pulse(logs[1], 0x5A01)
+    erases, programs = check_writes_covered(logs[1], image)
+    if any(line.startswith("pin reboot_n 0 ") and int(line.split()[3]) > 1000 for line in logs[2]):
+        raise RunFailed("the last image pulsed PROGRAMN")
+
+    expected = {0x100 + i: value for i, value in enumerate(image) if value != 0xFF}
+    expected.update({GOLDEN_ADDR + 0x100 + i: value for i, value in enumerate(GOLDEN_HEAD) if value != 0xFF})
+    flash = read_flash(os.path.join(out, phases[1]["dir"], "flash_after.txt"))
+    if flash != expected:
+        differ = sorted(set(flash) ^ set(expected) | {a for a in flash if a in expected and flash[a] != expected[a]})
+        first = differ[0]
+        raise RunFailed(f"flash after the update differs from the image in {len(differ)} bytes, first at "
+                        f"0x{first:06x}: 0x{flash.get(first, 0xFF):02x}, expected 0x{expected.get(first, 0xFF):02x}")
+
+    schedule = results.get("schedule")
+    faults = [fault_summary(os.path.join(out, phase["dir"]), schedule) for phase in phases]
+    times = save_times(out, logs)
+    simulated = [int(lines[-1].split()[1]) / 1000.0 for lines in logs]
+    spacing, most = page_buffer_flow(logs[1])
+    text = "; ".join(fault_text(f)[2:] for f in faults if f)
+    return (f"{' to '.join(order)}, PROGRAMN {first_after:.0f} and {second_after:.0f} ctrl cycles after the "
+            f"reboot writes and {low:.0f} low, {erases} block erase and {programs} page programs, whole flash "
+            f"equal to the image and the golden head, boot ID 0 at the end, "
+            f"{' + '.join(f'{us:.0f}' for us in simulated)} us simulated, page-buffer requests "
+            f"{spacing:.0f} ns apart with at most {most} in flight{'; faults ' + text if text else ''}"), times
+
+
+KINDS = {"batch": (batch_live, batch_check), "golden": (golden_live, golden_check),
+         "update": (update_live, update_check)}
+
+
+def run_case(args, name):
+    case = load_case(name)
+    live, check = KINDS[case["kind"]]
+    out = os.path.join(args.work, case_name(name))
+    os.makedirs(out, exist_ok=True)
+    if not args.check_only:
+        if not os.path.isfile(args.utility):
+            raise RunFailed(f"no utility at {args.utility}")
+        live(args, case, out)
+    detail, (merged, unanswered) = check(case, out)
+    print_times(merged, unanswered)
+    if case["kind"] == "update":
+        return detail
+    return f"{detail}, {simulated_us(out):.0f} us simulated"
+
+
+def child_options(args):
+    options = ["--utility", args.utility, "--work", args.work, "--wall-limit", str(args.wall_limit)]
+    for name in ("timeout", "retries", "wait_limit", "faults", "fault_seed"):
+        if getattr(args, name) is not None:
+            options += [f"--{name.replace('_', '-')}", str(getattr(args, name))]
+    if args.no_faults:
+        options.append("--no-faults")
+    for word in args.update_option:
+        options.append(f"--update-option={word}")
+    return options
+
+
+def run_side_by_side(args, names):
+    """Builds every bench once, then runs up to --jobs cases at a time, each
+    as its own runner process."""
+    for variant, frame_words in sorted({b for name in names for b in builds_of(load_case(name))}):
+        build(variant, frame_words, args.work)
+    pending = list(names)
+    running = {}
+    verdicts = []
+    while pending or running:
+        while pending and len(running) < args.jobs:
+            name = pending.pop(0)
+            out = os.path.join(args.work, case_name(name))
+            os.makedirs(out, exist_ok=True)
+            handle = open(os.path.join(out, "runner.txt"), "w")
+            process = subprocess.Popen([sys.executable, os.path.abspath(__file__), name] + child_options(args),
+                                       stdout=handle, stderr=subprocess.STDOUT)
+            running[name] = (process, handle, out)
+            print(f"{case_name(name)}: started, output in {out}/runner.txt", flush=True)
+        for name, (process, handle, out) in list(running.items()):
+            if process.poll() is None:
+                continue
+            handle.close()
+            del running[name]
+            with open(os.path.join(out, "runner.txt")) as text:
+                found = [line.rstrip("\n") for line in text if line.startswith(("PASS ", "FAIL "))]
+            if len(found) != 1:
+                found = [f"FAIL {case_name(name)}: the runner exited {process.returncode} with {len(found)} "
+                         f"verdicts, see {out}/runner.txt"]
+            verdicts += found
+            print(found[0], flush=True)
+        time.sleep(1.0)
+    failed = sum(1 for line in verdicts if line.startswith("FAIL "))
+    return len(names) - failed, failed
 
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("runs", nargs="*", help="count, golden or both (the default)")
+    parser.add_argument("cases", nargs="*", help="case names in tests/cases/e2e or case files (default all)")
     parser.add_argument("--utility", default=os.path.join(ROOT, "host", "gisors_host.py"))
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "e2e"))
     parser.add_argument("--port", type=int, default=0, help="bridge register port, 0 for any free port")
-    parser.add_argument("--timeout", type=float, default=5.0, help="utility --timeout")
-    parser.add_argument("--retries", type=int, default=10, help="utility --retries")
-    parser.add_argument("--wait-limit", type=float, default=600.0, help="utility --wait-limit")
-    parser.add_argument("--wall-limit", type=float, default=3600.0, help="seconds for one run")
+    parser.add_argument("--timeout", type=float, help="utility --timeout (case file, else 5)")
+    parser.add_argument("--retries", type=int, help="utility --retries (case file, else 10)")
+    parser.add_argument("--wait-limit", type=float, help="utility --wait-limit (case file, else 600)")
+    parser.add_argument("--wall-limit", type=float, default=3600.0, help="seconds for one case")
+    parser.add_argument("--faults", help="fault items over the case's, as seed=N,to_host.loss=0.05,...")
+    parser.add_argument("--fault-seed", type=int, help="seed of the fault schedule")
+    parser.add_argument("--no-faults", action="store_true", help="run without the case's fault schedule")
+    parser.add_argument("--update-option", action="append", default=[],
+                        help="extra word for the utility's update command, repeatable")
+    parser.add_argument("--jobs", type=int, default=1, help="cases run side by side")
     parser.add_argument("--check-only", action="store_true",
                         help="check the outputs of an earlier run again, without simulating")
     args = parser.parse_args(argv)
-    args.runs = args.runs or sorted(RUNS)
-    unknown = [name for name in args.runs if name not in RUNS]
-    if unknown:
-        parser.error(f"unknown runs {unknown}, choose from {sorted(RUNS)}")
+    names = args.cases or sorted(case_name(path) for path in glob.glob(os.path.join(CASES, "*.json")))
     args.utility = os.path.abspath(args.utility)
     args.work = os.path.abspath(args.work)
 
-    failed = 0
-    for name in args.runs:
-        live, check = RUNS[name]
-        out = os.path.join(args.work, name)
-        os.makedirs(out, exist_ok=True)
-        started = time.time()
-        print(f"{name}:", flush=True)
+    if args.jobs > 1 and len(names) > 1 and not args.check_only:
+        if args.port:
+            parser.error("--port needs --jobs 1, because cases side by side need ports of their own")
         try:
-            if not args.check_only:
-                if not os.path.isfile(args.utility):
-                    raise RunFailed(f"no utility at {args.utility}")
-                live(args, out)
-            detail = check(out)
-            simulated = int(log_of(out)[-1].split()[1]) / 1000.0
-            print(f"PASS {name}: {detail}, {simulated:.0f} us simulated, {time.time() - started:.0f} s", flush=True)
+            passed, failed = run_side_by_side(args, names)
+        except RunFailed as error:
+            print(f"FAIL build: {error}")
+            passed, failed = 0, len(names)
+        print(f"{passed} passed, {failed} failed")
+        return 0 if failed == 0 else 1
+
+    failed = 0
+    for name in names:
+        started = time.time()
+        print(f"{case_name(name)}:", flush=True)
+        try:
+            detail = run_case(args, name)
+            print(f"PASS {case_name(name)}: {detail}, {time.time() - started:.0f} s", flush=True)
         except RunFailed as error:
             failed += 1
-            print(f"FAIL {name}: {error}, {time.time() - started:.0f} s", flush=True)
-    print(f"{len(args.runs) - failed} passed, {failed} failed")
+            print(f"FAIL {case_name(name)}: {error}, {time.time() - started:.0f} s", flush=True)
+    print(f"{len(names) - failed} passed, {failed} failed")
     return 0 if failed == 0 else 1
 
 

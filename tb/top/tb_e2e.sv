@@ -222,6 +222,40 @@ module tb_e2e;
     $fclose(fd);
   endtask
 
+  // every byte of the flash that is not 0xFF, in the format of +flash_image,
+  // so that the next image's run starts on the same contents
+  task automatic save_flash(string name);
+    int          fd;
+    logic [7:0]  value;
+    fd = $fopen(name, "w");
+    if (fd == 0) begin
+      log_line($sformatf("error cannot write %s", name));
+      return;
+    end
+    for (int at = 0; at < 1 << 24; at++) begin
+      value = tb_top.flash.read_byte(24'(at));
+      if (value != 8'hFF) $fdisplay(fd, "%06h %02h", at, value);
+    end
+    $fclose(fd);
+  endtask
+
+  // With +reboot_ends_run the image stops answering when PROGRAMN falls, as
+  // the device does once configuration starts, and the run ends when the
+  // pulse is over. The runner then starts the image that the pulse loads.
+  bit reboot_ends_run = $test$plusargs("reboot_ends_run");
+  bit pulse_over      = 1'b0;
+
+  initial if (reboot_ends_run) begin
+    wait (reboot_n === 1'b1);
+    @(negedge reboot_n);
+    tb_top.bridge.stop_serving = 1'b1;
+    @(posedge reboot_n);
+
+    // one step on, so that the pin logger above writes the rise before done
+    #(1.0);
+    pulse_over = 1'b1;
+  end
+
   initial begin
     longint      timeout_us;
     int          status;
@@ -264,7 +298,12 @@ module tb_e2e;
     tb_top.bridge.start(port, bound);
     log_line($sformatf("bridge ready %0d %0t", bound, $time));
     if (bound > 0) tb_top.bridge.serve();
+    if (tb_top.bridge.stop_serving) begin
+      wait (pulse_over);
+      log_line($sformatf("reboot pulse over %0t", $time));
+    end
 
+    if ($value$plusargs("flash_out=%s", dump_name)) save_flash(dump_name);
     if ($value$plusargs("flash_dump=%s", dump_name)) begin
       if (!$value$plusargs("flash_dump_bytes=%d", dump_bytes)) dump_bytes = 1 << 17;
       dump_flash(dump_name, dump_bytes);
