@@ -701,10 +701,103 @@ for SUM, eight compares rather than four) replaced the plan's.
      - tb/unit/datapath ``removed_saturation``
      - covered by a passing test
 
+Review of the sort-domain timing change
+---------------------------------------
+
+Two loops of the sort domain were cut with registers for release 1.2. The
+distributor reads its own registered copy of each bank FIFO's full flag, the
+bank FIFO registers the write once more, and full rises at DEPTH - 4. The
+window assembler registers the credit return once more and keeps its
+``credit_ok`` and ``held_free`` flags in registers. The change was written into
+*gisors-hist specification* (Window assembly and bitonic sort, Pair
+distributor and bank FIFOs) before its RTL, and a review that had no part in it
+worked a stride into one bank, back-to-back windows, windows whose pairs all go
+to one bank, a bin reset and a sort reset mid-window, a SWAP mid-stride and the
+two registered flags through the new arithmetic, cycle by cycle, with the
+loop cycle counts measured on the RTL before the change. It found the faults
+below, all in the text, which was fixed before the RTL was written.
+
+The review found these sound: the write path from send to the distributor's
+copy (t + 1 to t + 5), five sends not yet in the copy and full at DEPTH - 4
+(1,020 COUNT, 508 SUM), a threshold that is also tight (at DEPTH - 3 a model
+of the path refuses a write); the FIFO level never above its depth in a
+stride without and with pops; no send before the first real flag after a sort
+reset; nothing sent before a bin reset written after it; each bank's path in
+order, so the marker stays behind the last old-epoch pair, also when it meets
+a bank FIFO at the threshold; and the registered ``held_free`` and
+``credit_ok`` equal to the old decode in every cycle, a return in the cycle of
+a fire, a fire with one credit left, a held window at zero credits when a
+return arrives and reset among them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 25 22 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - T1
+     - A COUNT window fired in cycle 233 leaves the sort network at 243, the
+       collapse at 248, loads the head at 251, drains until 257 and returns
+       its credit at 258, counted at 259. The draft gave the collapse 2
+       cycles (it has log2 W + 1 stages) and left out the buffer write and
+       the count register, so it gave a loop of 17 (COUNT) and 14 (SUM)
+       cycles for one pair a bank instead of 22 and 18.
+     - medium
+     - The loop table of the specification gives the measured steps. Four
+       credits then cover a window every 5.5 (COUNT) or 4.5 (SUM) cycles,
+       still faster than the fastest input.
+     - tb/unit/datapath ``credit_loop``
+     - open
+   * - T2
+     - A COUNT window whose 16 pairs go to one bank has a loop of 37 cycles,
+       so four credits admit one only every 9.25 cycles, not every 8 as the
+       draft said, and with the other link in the same bank the drain is
+       longer still.
+     - low
+     - The specification says that the drain (at least 16 or 8 cycles a
+       window) sets the rate of such windows, and that the loop needs 2.3
+       or 3.1 credits at that rate.
+     - tb/unit/datapath ``credit_loop``, its one-bank windows
+     - open
+   * - T3
+     - The draft said the credit comes back a cycle after the window's slot
+       is freed. The slot is freed when the head loads the next window
+       (cycle 249 above), ten cycles before the credit is counted.
+     - low
+     - "One cycle later than before."
+     - tb/unit/datapath ``credit_loop``
+     - open
+   * - T4
+     - A bin reset reaches the write side while bank 0 is written every
+       cycle. The draft said the four pairs lost are those in the arbiter's
+       and the write registers, which hold two. The copy of the full flag
+       shows the reset two cycles late, so two more are sent and lost.
+     - low
+     - The specification names both sources of the four lost pairs. The
+       batch is already inexact after a bin reset and the marker is sent
+       again, so nothing else changes.
+     - tb/top ``reset_bin_mid_stride``
+     - open
+
 Known gaps
 ----------
 
-These were found while the documents were brought up to date with the RTL.
+These were found while the documents were brought up to date with the RTL,
+or by the cases written for release 1.2.
+
+* A bin reset during a ctrl-reset recovery, with the markers of the SWAP
+  before the ctrl reset still on their way, loaded the banks with ``recover``
+  clear, because no batch was sealing as far as the restarted ctrl knew. The
+  old-epoch pairs behind those markers were written into the retired table
+  after the bin reset had cleared it, the bin reset lost the recovery's clear,
+  and the next batch on that table started with their counts (11 counts too
+  many in tb/top ``bin_reset_in_ctrl_recovery``). From release 1.2 ctrl loads
+  the banks with ``recover`` set while that clear has not finished, and sends
+  REMARK and the clear again.
 
 * The link FIFO in the frozen shell takes a commit offered in the first write
   cycle after its reset, while its ready is still low. The framer commits only

@@ -350,6 +350,58 @@ into the sorter only when the post-collapse window buffer has a free slot, so
 the sorter and the collapse never stall. The stall point is the assembler,
 behind it the link FIFO, and behind that the pause pair.
 
+The assembler starts with four credits, one for each slot of the window
+buffer. It spends one in the cycle its held window fires, and the link path
+returns one in the cycle after a window leaves the head (``credit_return``, a
+register beside the head). The assembler registers that return once more
+before it counts it, because the head and the assembler are placed up to 16
+rows apart and the return used to reach the credit count, the held window's
+free flag and the load enables of all its groups in one cycle. A credit
+therefore comes back one cycle later than before, and the count can only be
+low, never high, so the window buffer still never overflows.
+
+A window fired in cycle a loops back to its credit as follows, where D is the
+number of cycles the head takes to drain (one a pair in the busiest bank, at
+least one):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Step
+     - COUNT
+     - SUM
+   * - sort network leaves (``sorted_valid``)
+     - a + 10
+     - a + 7
+   * - collapse leaves (log2 W + 1 stages)
+     - a + 15
+     - a + 11
+   * - window buffer written, read ahead, head loaded
+     - a + 18
+     - a + 14
+   * - head idle, then ``credit_return``
+     - a + 19 + D
+     - a + 15 + D
+   * - return register, then counted
+     - a + 21 + D
+     - a + 17 + D
+
+With one pair a bank (D = 1) the loop is 22 cycles for COUNT and 18 for SUM,
+so four credits cover a window every 5.5 or 4.5 cycles. The fastest input
+gives a window every 8 cycles, so the credits do not set the rate. A window
+whose pairs all go to one bank drains in at least 16 cycles (COUNT) or 8
+(SUM), and that drain sets the rate. Over it a loop of 37 or 25 cycles needs
+2.3 or 3.1 credits, fewer than four.
+
+Two flags of the credit decision are kept in registers instead of being
+decoded from the count: ``credit_ok`` (the count is not zero) and
+``held_free`` (no window is held, or the held window fires in this cycle).
+Both are loaded with the value that the decode of the next state would give,
+so they equal the old decode in every cycle, and the close and consume
+decisions start at a flip-flop. Both reset to 1, as the decode of the reset
+state (four credits, no held window) gives.
+
 The sorter is a bitonic network with one compare-exchange level per pipeline
 stage. COUNT has 10 levels of 8 compare-exchanges on 16-bit keys, and a
 window leaves 10 cycles after it enters. SUM has 6 levels of 4
@@ -399,18 +451,38 @@ pair an entry).
 Each link path selects every bank's lowest pending pair from its head window
 and registers it, so only one payload a bank and link reaches the distributor,
 which writes a taken pair into its lane queue a cycle after the take. Each
-arbiter registers the pair it sends, so neither the pair multiplexer nor the
-FIFO write enable crosses the core in the same cycle as its decision. Each
-queue therefore keeps two counts, one of its space from the take on and one of
+arbiter registers the pair it sends, and the bank FIFO registers it once more
+before the write, so the pair multiplexer, the write enable and the full flag
+each cross the core from one register to the next and the arbiter's decision
+stays beside the distributor. Each
+queue keeps two counts, one of its space from the take on and one of
 the pairs that can be sent. The space count frees a slot a cycle after its pop,
 so the space flag has no input from the arbiter's decision. A slot then returns
 four cycles after its take, which four entries still cover at one pair a
 cycle. Whether a bank's current head pair is its last is also kept in a
 register, found as the head loads and at each take, so a take reaches the
-head's idle flag through the AND of the eight banks alone. Because of the write register, up to three writes
-can land after the wrapper samples the FIFO level, so the wrapper's registered
-full flag rises two entries early, at 1,022 pairs for COUNT and 510 for SUM.
-Full can only be early, never late, and the FIFO never refuses a write.
+head's idle flag through the AND of the eight banks alone. The bank FIFO's full flag is a register in the FIFO wrapper, and the
+distributor keeps its own registered copy of it, which the arbiter reads. A
+pair sent in cycle t is in the arbiter's register in cycle t + 1, in the FIFO's
+write register in t + 2, written at the end of t + 2, counted in the FIFO level
+from t + 3, in the wrapper's full flag from t + 4 and in the distributor's copy
+from t + 5. The copy that the arbiter reads in cycle s therefore counts the
+sends up to cycle s - 5, and up to five sends (s - 4 to s) are not yet in it.
+The wrapper raises full at a level of DEPTH - 4, 1,020 pairs for COUNT and 508
+for SUM. When the copy shows not full the level was at most DEPTH - 5, and
+five more writes fill the FIFO at most exactly. Full can only be early, never
+late, and the FIFO never refuses a write. Both flags are set during their own
+domain's reset, so the arbiter sends nothing until the first real flag has
+arrived. The four entries given up cost nothing at the rates of
+`Bank load`_, because a full bank FIFO is only reached by a stride, and then
+the bin side's pop rate sets the rate.
+
+The FIFO's write register is reset with the write side's own reset copy.
+A bin reset flushes the bank FIFOs. The async FIFO refuses writes while
+either side is in reset, and up to four pairs are then lost in flight with
+everything else the reset flushes (see `Reset plan`_): the two in the
+arbiter's and the write registers, and up to two that the arbiter sends before
+its copy of the full flag shows the reset.
 
 Bin bank
 ~~~~~~~~
@@ -895,8 +967,10 @@ FIFO depths
      - 32 bytes
      - covers the credit round trip at one byte a tx cycle
    * - request FIFO (rx to ctrl)
-     - whole requests, committed per frame
-     - a request that finds it full is dropped and the host retries
+     - 8 whole requests, committed per frame
+     - a request that finds it full is dropped and the host retries. The host
+       keeps at most four requests in flight, because the replay store holds
+       four saved responses (`Replay rule`_)
 
 Pause and skid
 ~~~~~~~~~~~~~~
@@ -1362,9 +1436,16 @@ bin count, so a READ with the reset values reads the whole table.
 Commands to the sort and bin domains
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Ctrl drives both key extracts through one command handshake and takes one
+Ctrl drives both key extracts with one command and takes one
 acknowledgement handshake per link. It waits for both acknowledgements before
-it issues the next command.
+it issues the next command. The command crosses to each link in a handshake
+of its own, and ctrl starts both in the same ctrl cycle once both are ready.
+Key extract compares a RELOAD with the command still pending there (the RELOAD
+that leaves a waiting SWAP in place), and one destination register for both
+links was placed beside one of them, so the other link's compare crossed the
+core twice in one cycle. The two links may take a command one sort cycle
+apart, which no rule depends on, because each link switches at its own frame
+boundary and acknowledges alone.
 
 .. list-table::
    :header-rows: 1
@@ -1445,8 +1526,12 @@ named against the rule that removed it.
      - C8. A bank sealed two batches before ctrl had taken the first report.
    * - After a bin reset the banks clear both tables and stay not ready until
        ctrl's LOAD ``{active epoch, recover}``, with ``recover`` set when a
-       batch is sealing. A recovering bank drops pairs of the other epoch
-       until both links' markers have passed. If a batch is sealing, ctrl
+       batch is sealing or when the clear of a ctrl-reset recovery has not
+       finished, because old-epoch pairs may then still be on their way. A
+       recovering bank drops pairs of the other epoch
+       until both links' markers have passed. In the second case ctrl also
+       sends REMARK again, so that the banks stop dropping, and issues the
+       recovery's clear again, because the bin reset lost it. If a batch is sealing, ctrl
        clears its bank seal bits and sends REMARK, unless the SWAP itself is
        still to be sent. The lost batch reads as clearing until the banks have
        sealed and then ends clean. If no batch is sealing, the retired table
@@ -1766,7 +1851,7 @@ The bounds follow from the kind of synchronizer.
      - tx to ctrl
      - ``cdc_handshake``
      - data minus toggle below 20 ns, acknowledge below 8 ns
-   * - SWAP, reload and remark commands
+   * - SWAP, reload and remark commands (2, one a link)
      - ctrl to sort
      - ``cdc_handshake``
      - data minus toggle below 8 ns, acknowledge below 20 ns

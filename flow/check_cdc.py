@@ -92,7 +92,7 @@ CROSSINGS = [
     *fifo("request FIFO", r"u_shell\.u_host_if\.u_request_fifo", "rx", "ctrl", 1, 8.0, 8.0),
     *fifo("response FIFO", r"u_shell\.u_host_if\.u_response_fifo", "ctrl", "tx", 1, 8.0, 8.0),
     *fifo("ARP FIFO", r"u_shell\.u_host_if\.u_arp_fifo", "rx", "tx", 1, 8.0, 8.0),
-    handshake("sort commands", r"u_core\.u_extract_cmd", "ctrl", "sort", 1, 8.0, 20.0),
+    handshake("sort commands", r"u_core\.g_extract_cmd\[\d\]\.u_handshake", "ctrl", "sort", 2, 8.0, 20.0),
     handshake("sort acknowledgements and records", r"u_core\.g_ack\[\d+\]\.u_ack", "sort", "ctrl", 2, 20.0, 8.0),
     handshake("bin commands", r"u_core\.u_bin_cmd", "ctrl", "bin", 1, 10.67, 20.0),
     handshake("bin completion", r"u_core\.u_bin_done", "bin", "ctrl", 1, 20.0, 10.67),

@@ -43,6 +43,8 @@ GROUPS = [
     Group("seal crossing ctrl reset", "rtl/core/core.sv", output="u_core.g_seal[{bank}].ctrl_rst_copy"),
     Group("extract command epoch", "rtl/core/key_extract.sv", output=f"{EXTRACT}.pending_epoch", copies=("a", "b")),
     Group("extract command copy", "rtl/core/key_extract.sv", output=f"{EXTRACT}.copy_epoch", copies=("a", "b")),
+    Group("sort command crossing", "rtl/core/core.sv", output="u_core.g_extract_cmd[{bank}].u_handshake.dst_valid",
+          copies=(0, 1)),
 ]
 
 

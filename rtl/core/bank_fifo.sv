@@ -45,20 +45,31 @@ module bank_fifo
     if (rd_rst) rd_rst_copy <= 1'b1;
     else        rd_rst_copy <= 1'b0;
 
+  // write register, so the pair crosses from the distributor in a cycle of its own
+  logic                 write_en;
+  logic [PAIR_BITS-1:0] write_data;
+
+  always_ff @(posedge wr_clk or posedge wr_rst_copy)
+    if (wr_rst_copy) write_en <= 1'b0;
+    else             write_en <= wr_en;
+
+  always_ff @(posedge wr_clk)
+    write_data <= wr_data;
+
   async_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2)) u_fifo (
-    .wr_clk, .wr_rst(wr_rst_copy), .wr_en, .wr_data(WIDTH'(wr_data)), .wr_full(fifo_full), .wr_used,
+    .wr_clk, .wr_rst(wr_rst_copy), .wr_en(write_en), .wr_data(WIDTH'(write_data)), .wr_full(fifo_full), .wr_used,
     .rd_clk, .rd_rst(rd_rst_copy), .rd_en, .rd_empty, .rd_data(stored), .rd_valid, .rd_avail
   );
 
   assign rd_data = stored[PAIR_BITS-1:0];
 
-  // Full is registered and raised two entries early, so the writer's
-  // decision starts at a flip-flop instead of the pointer decode. The writer
-  // registers its write, so up to two writes land between the sample and the
-  // write it gates, and no write is refused. Writes on their way when a bin
-  // reset starts are lost, like everything the reset flushes.
+  // Full is registered and raised four entries early. The writer reads its
+  // own copy of this flag and both sides register the write, so up to five
+  // sends are not yet in the level that the copy shows, and no write is
+  // refused. Writes on their way when a bin reset starts are lost, like
+  // everything the reset flushes.
   always_ff @(posedge wr_clk or posedge wr_rst_copy)
     if (wr_rst_copy) wr_full <= 1'b1;
-    else             wr_full <= fifo_full || wr_used >= (DEPTH_LOG2+1)'((1 << DEPTH_LOG2) - 2);
+    else             wr_full <= fifo_full || wr_used >= (DEPTH_LOG2+1)'((1 << DEPTH_LOG2) - 4);
 
 endmodule

@@ -246,7 +246,7 @@ module batch_ctrl
 
   assign bin_kind    = bin_request_kind;
   assign bin_epoch   = bin_request_kind == BIN_LOAD ? epoch : ~epoch;
-  assign bin_recover = state == SEALING;
+  assign bin_recover = state == SEALING || seal_unknown;
   assign bin_batch   = retired_number;
   assign bin_first   = request_first;
   assign bin_count   = request_count;
@@ -457,8 +457,15 @@ module batch_ctrl
         load_pending <= 1'b1;
       end
 
+      // A ctrl-reset recovery that has not finished its clear cannot tell
+      // whether old-epoch pairs are still on their way. The banks are then
+      // loaded to drop them, the markers are sent again so that the banks
+      // stop dropping, and the clear that the bin reset lost is issued again.
       if (bin_edge) begin
-        seal_unknown <= 1'b0;
+        if (seal_unknown) begin
+          remark_pending     <= 1'b1;
+          ctrl_clear_pending <= 1'b1;
+        end
         if (retired_valid && state != CLEAN) retired_table_lost <= 1'b1;
         if (state == SEALING) begin
           seal_lost   <= 1'b1;

@@ -78,13 +78,13 @@ module core
   sync_bit u_lost_b (.clk(clk_ctrl), .rst(rst_ctrl), .d(link_b_lost), .q(lost_at_ctrl[1]));
 
   // sort domain
-  logic                             cmd_valid;
-  logic [1:0]                       cmd_kind;
-  logic                             cmd_epoch;
-  logic [4:0]                       cmd_shift;
-  logic [14:0]                      cmd_mask;
-  filter_t                          cmd_filter;
-  logic [15:0]                      cmd_batch;
+  logic [1:0]                       cmd_valid;
+  logic [1:0][1:0]                  cmd_kind;
+  logic [1:0]                       cmd_epoch;
+  logic [1:0][4:0]                  cmd_shift;
+  logic [1:0][14:0]                 cmd_mask;
+  filter_t [1:0]                    cmd_filter;
+  logic [1:0][15:0]                 cmd_batch;
   logic [1:0]                       ack_valid_sort;
   logic [1:0][15:0]                 ack_batch_sort;
   link_record_t                     record_a, record_b;
@@ -105,8 +105,10 @@ module core
     .bank_rd_en, .bank_rd_data, .bank_rd_valid, .bank_rd_empty
   );
 
-  // extract commands, ctrl to sort. The sort domain takes one command for
-  // both links, so one handshake carries it and each link acknowledges alone.
+  // extract commands, ctrl to sort, one handshake a link. The handshake's
+  // destination register feeds key extract's compare with its pending
+  // command, so each link has its own, placed beside it. Both take a command
+  // in the same ctrl cycle, and each link acknowledges alone.
   localparam int EXTRACT_BITS = 2 + 1 + 5 + 15 + $bits(filter_t) + 16;
 
   logic        extract_valid, extract_ready, extract_epoch;
@@ -115,14 +117,19 @@ module core
   logic [14:0] extract_mask;
   filter_t     extract_filter;
   logic [15:0] extract_batch;
+  logic [1:0]  extract_link_ready;
 
-  cdc_handshake #(.WIDTH(EXTRACT_BITS)) u_extract_cmd (
-    .src_clk(clk_ctrl), .src_rst(rst_ctrl), .src_valid(extract_valid),
-    .src_data({extract_kind, extract_epoch, extract_shift, extract_mask, extract_filter, extract_batch}),
-    .src_ready(extract_ready),
-    .dst_clk(clk_sort), .dst_rst(rst_sort), .dst_valid(cmd_valid),
-    .dst_data({cmd_kind, cmd_epoch, cmd_shift, cmd_mask, cmd_filter, cmd_batch})
-  );
+  assign extract_ready = &extract_link_ready;
+
+  for (genvar link = 0; link < 2; link++) begin : g_extract_cmd
+    cdc_handshake #(.WIDTH(EXTRACT_BITS)) u_handshake (
+      .src_clk(clk_ctrl), .src_rst(rst_ctrl), .src_valid(extract_valid && extract_ready),
+      .src_data({extract_kind, extract_epoch, extract_shift, extract_mask, extract_filter, extract_batch}),
+      .src_ready(extract_link_ready[link]),
+      .dst_clk(clk_sort), .dst_rst(rst_sort), .dst_valid(cmd_valid[link]),
+      .dst_data({cmd_kind[link], cmd_epoch[link], cmd_shift[link], cmd_mask[link], cmd_filter[link], cmd_batch[link]})
+    );
+  end
 
   // acknowledgements with the finished epoch's record, sort to ctrl
   localparam int ACK_BITS = 16 + LINK_RECORD_BITS;

@@ -129,8 +129,15 @@ module pair_distributor
     end
 
   // round robin per bank, into a register in front of each bank FIFO
-  logic [BANKS-1:0]                last_grant, send;
+  logic [BANKS-1:0]                last_grant, send, full_copy;
   logic [BANKS-1:0][PAIR_BITS-1:0] send_pair;
+
+  // The bank FIFOs lie far from the distributor, so each full flag is
+  // registered here and the send decision waits only on local flip-flops.
+  // The FIFO raises full early enough to cover the extra cycle.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) full_copy <= '1;
+    else     full_copy <= fifo_full;
 
   always_comb
     for (int bank = 0; bank < BANKS; bank++) begin
@@ -139,7 +146,7 @@ module pair_distributor
       ready_b = lane_fill[1][bank] != '0;
       grant_b = ready_b && (!ready_a || !last_grant[bank]);
 
-      send[bank]        = (ready_a || ready_b) && !fifo_full[bank];
+      send[bank]        = (ready_a || ready_b) && !full_copy[bank];
       send_pair[bank]   = grant_b ? lane_store[1][bank][lane_read[1][bank]]
                                   : lane_store[0][bank][lane_read[0][bank]];
       lane_pop[0][bank] = send[bank] && !grant_b;

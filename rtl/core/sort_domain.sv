@@ -22,13 +22,13 @@ module sort_domain
   input  logic         link_b_lost,
 
   // extract commands, to both links
-  input  logic         cmd_valid,
-  input  logic [1:0]   cmd_kind,
-  input  logic         cmd_epoch,
-  input  logic [4:0]   cmd_shift,
-  input  logic [14:0]  cmd_mask,
-  input  filter_t      cmd_filter,
-  input  logic [15:0]  cmd_batch,
+  input  logic [1:0]        cmd_valid,
+  input  logic [1:0][1:0]   cmd_kind,
+  input  logic [1:0]        cmd_epoch,
+  input  logic [1:0][4:0]   cmd_shift,
+  input  logic [1:0][14:0]  cmd_mask,
+  input  filter_t [1:0]     cmd_filter,
+  input  logic [1:0][15:0]  cmd_batch,
   output logic         ack_a_valid,
   output logic [15:0]  ack_a_batch,
   output link_record_t record_a,
@@ -57,7 +57,8 @@ module sort_domain
   link_path #(.VARIANT(VARIANT), .FRAME_WORDS(FRAME_WORDS)) u_path_a (
     .clk(clk_sort), .rst(rst_sort),
     .link_valid(link_a_valid), .link_data(link_a_data), .link_credit(link_a_credit), .link_lost(link_a_lost),
-    .cmd_valid, .cmd_kind, .cmd_epoch, .cmd_shift, .cmd_mask, .cmd_filter, .cmd_batch,
+    .cmd_valid(cmd_valid[0]), .cmd_kind(cmd_kind[0]), .cmd_epoch(cmd_epoch[0]), .cmd_shift(cmd_shift[0]),
+    .cmd_mask(cmd_mask[0]), .cmd_filter(cmd_filter[0]), .cmd_batch(cmd_batch[0]),
     .ack_valid(ack_a_valid), .ack_batch(ack_a_batch), .record(record_a), .overflow(link_overflow[0]),
     .head_owed(head_owed[0]), .head_meta(head_meta[0]), .marker_tag(marker_tag[0]),
     .head_pairs(head_pairs[0]), .head_take(head_take[0])
@@ -66,7 +67,8 @@ module sort_domain
   link_path #(.VARIANT(VARIANT), .FRAME_WORDS(FRAME_WORDS)) u_path_b (
     .clk(clk_sort), .rst(rst_sort),
     .link_valid(link_b_valid), .link_data(link_b_data), .link_credit(link_b_credit), .link_lost(link_b_lost),
-    .cmd_valid, .cmd_kind, .cmd_epoch, .cmd_shift, .cmd_mask, .cmd_filter, .cmd_batch,
+    .cmd_valid(cmd_valid[1]), .cmd_kind(cmd_kind[1]), .cmd_epoch(cmd_epoch[1]), .cmd_shift(cmd_shift[1]),
+    .cmd_mask(cmd_mask[1]), .cmd_filter(cmd_filter[1]), .cmd_batch(cmd_batch[1]),
     .ack_valid(ack_b_valid), .ack_batch(ack_b_batch), .record(record_b), .overflow(link_overflow[1]),
     .head_owed(head_owed[1]), .head_meta(head_meta[1]), .marker_tag(marker_tag[1]),
     .head_pairs(head_pairs[1]), .head_take(head_take[1])

@@ -46,8 +46,14 @@ module window_assembler
   logic [$clog2(CREDITS+1)-1:0]     credits;
   logic                             fire, held_free;
 
-  assign fire      = held_valid && credits != '0;
-  assign held_free = !held_valid || fire;
+  // The credit return comes from the head, placed far from here, so it is
+  // registered once more and counted a cycle late. The two flags below are
+  // what the decode of this cycle's count and held window would give, kept
+  // in registers so that the close decisions start at a flip-flop.
+  logic credit_back, credit_ok, held_free_flag;
+
+  assign fire      = held_valid && credit_ok;
+  assign held_free = held_free_flag;
 
   assign out_valid    = fire;
   assign out_meta     = held_meta;
@@ -124,8 +130,8 @@ module window_assembler
     if (flush || close_full || place_marker) held_valid_next = 1'b1;
 
     credits_next = credits;
-    if (fire && !credit_return)      credits_next = credits - 1'b1;
-    else if (!fire && credit_return) credits_next = credits + 1'b1;
+    if (fire && !credit_back)      credits_next = credits - 1'b1;
+    else if (!fire && credit_back) credits_next = credits + 1'b1;
 
     held_free_next = !held_valid_next || credits_next != '0;
 
@@ -174,11 +180,17 @@ module window_assembler
       held_valid <= 1'b0;
       held_meta  <= '0;
       credits    <= ($clog2(CREDITS+1))'(CREDITS);
+      credit_back    <= 1'b0;
+      credit_ok      <= 1'b1;
+      held_free_flag <= 1'b1;
     end else begin
       filled     <= filled_next;
       open_epoch <= open_epoch_next;
       held_valid <= held_valid_next;
       credits    <= credits_next;
+      credit_back    <= credit_return;
+      credit_ok      <= credits_next != '0;
+      held_free_flag <= held_free_next;
 
       if (flush || close_full)
         held_meta <= {1'b0, flush ? open_epoch : next_epoch};

@@ -79,7 +79,7 @@ def run_script(tmp_path, netlist):
 def test_good_netlist_passes(tmp_path):
     result = run_script(tmp_path, good_netlist())
     assert result.returncode == 0, result.stderr
-    assert "PASS, 12 groups of separate flip-flops" in result.stdout
+    assert "PASS, 13 groups of separate flip-flops" in result.stdout
 
 
 def test_two_merged_copies_fail(tmp_path):

@@ -28,7 +28,7 @@ module datapath_tb;
   localparam int UNIFORM = 0, HOT = 1, STRIDE = 2, SWAP_FULL_LANE = 3, STRIDE_AGAINST_UNIFORM = 4, GAP_LOST_REMARK = 5,
                  CREDIT_RESET = 6, SHORT_FLUSH = 7, MEET_SWAP = 8, MEET_REMARK = 9, RECORD_SATURATION = 10,
                  FILTER_SWITCH = 11, REMOVED_SATURATION = 12, FILTER_FLOW = 13, FILTER_BOUNDS = 14,
-                 COMMAND_TAKE = 15, FILTER_SORT_RESET = 16;
+                 COMMAND_TAKE = 15, FILTER_SORT_RESET = 16, RELOAD_KEEPS_SWAP = 17, NINE_MARKERS = 18;
 
   localparam filter_t         NO_FILTER     = '{low: 32'd0, high: 32'hFFFF_FFFF, mode: FILTER_OFF};
   localparam longint unsigned REMOVED_LIMIT = 64'hF_FFFF_FFFF;
@@ -64,7 +64,12 @@ module datapath_tb;
   logic [BANKS-1:0][PAIR_BITS-1:0] bank_rd_data;
   logic [BANKS-1:0]                bank_rd_valid, bank_rd_empty;
 
-  sort_domain #(.VARIANT(VARIANT), .FRAME_WORDS(FRAME_WORDS)) dut (.*);
+  // each link has its own command crossing, and both get every command
+  sort_domain #(.VARIANT(VARIANT), .FRAME_WORDS(FRAME_WORDS)) dut (
+    .*,
+    .cmd_valid({2{cmd_valid}}), .cmd_kind({2{cmd_kind}}), .cmd_epoch({2{cmd_epoch}}), .cmd_shift({2{cmd_shift}}),
+    .cmd_mask({2{cmd_mask}}), .cmd_filter({2{cmd_filter}}), .cmd_batch({2{cmd_batch}})
+  );
 
   // results
   int failures = 0, checks = 0;
@@ -452,12 +457,17 @@ module datapath_tb;
   // command waits from the cycle after the one that carried it, which is
   // sampled on the rising edge, because the negative-edge probe would race
   // with the task that drives the command. The filter in force may change
-  // only at the end of a cycle without a take.
+  // only at the end of a cycle without a take. A RELOAD of the epoch and tag
+  // of a SWAP still waiting for its frame boundary leaves the SWAP waiting.
   localparam int RELOAD_WAIT = 0, REMARK_WAIT = 1, AFTER_SWAP = 2, AFTER_REMARK = 3;
 
   int         hold_cycles [4][2], hold_beats [4][2], hold_takes [4][2];
   logic [1:0] arrived_kind = 2'd0;
+  logic       arrived_epoch = 1'b0;
+  logic [15:0] arrived_batch = '0;
   logic [1:0] waiting_kind [2] = '{2'd0, 2'd0};
+  logic       waiting_epoch [2] = '{1'b0, 1'b0};
+  logic [15:0] waiting_batch [2] = '{16'd0, 16'd0};
   logic [1:0] acted_kind [2] = '{2'd0, 2'd0};
   filter_t    filter_before [2] = '{NO_FILTER, NO_FILTER};
   bit         take_before [2] = '{1'b0, 1'b0};
@@ -471,7 +481,16 @@ module datapath_tb;
         hold_takes[hold][link]  = 0;
       end
 
-  always @(posedge clk_sort) arrived_kind <= cmd_valid ? cmd_kind : 2'd0;
+  always @(posedge clk_sort) begin
+    arrived_kind  <= cmd_valid ? cmd_kind : 2'd0;
+    arrived_epoch <= cmd_epoch;
+    arrived_batch <= cmd_batch;
+  end
+
+  function automatic bit keeps_swap(int link);
+    return arrived_kind == EXTRACT_RELOAD && waiting_kind[link] == EXTRACT_SWAP
+        && arrived_epoch == waiting_epoch[link] && arrived_batch == waiting_batch[link];
+  endfunction
 
   function automatic void note_hold(int hold, int link, bit beat, bit taken);
     hold_cycles[hold][link]++;
@@ -480,16 +499,19 @@ module datapath_tb;
   endfunction
 
   // extract and assembler probes
-  // Windows leaving each assembler, what each extract does in the cycle after
-  // it sends a marker, and how full the assembler's input skid is at each early
-  // close. Windows and markers are counted per link in the order they leave.
+  // Windows leaving each assembler, what each extract does in the cycle it
+  // sends a marker and the cycle after, and how full the assembler's input
+  // skid is at each early close. Windows and markers are counted per link in
+  // the order they leave. A marker is in the path from the cycle its extract
+  // sends it until its window has been taken into all eight lane queues.
   typedef struct {
     bit marker, epoch;
     int valid;
   } window_t;
 
   typedef struct {
-    bit remark, waiting, head, taken;
+    bit         remark, head_at_act, waiting, head, taken;
+    logic [1:0] arrived_in_act;
   } act_t;
 
   typedef struct {
@@ -502,6 +524,20 @@ module datapath_tb;
   int      entries [2] = '{0, 0};
   int      marker_windows [2] = '{0, 0};
   bit      settling [2] = '{1'b0, 1'b0};
+  int      markers_sent [2] = '{0, 0};
+  int      marker_takes [2][BANKS];
+  int      peak_held = 0;
+
+  initial
+    for (int link = 0; link < 2; link++)
+      for (int bank = 0; bank < BANKS; bank++) marker_takes[link][bank] = 0;
+
+  function automatic int markers_held(int link);
+    int left = marker_takes[link][0];
+    for (int bank = 1; bank < BANKS; bank++)
+      if (marker_takes[link][bank] < left) left = marker_takes[link][bank];
+    return markers_sent[link] - left;
+  endfunction
 
   always @(negedge clk_sort) begin
     bit                        do_swap [2], do_remark [2], do_reload [2], in_valid [2], in_head [2], take [2], entry [2],
@@ -518,11 +554,10 @@ module datapath_tb;
     in_valid[0]     = dut.u_path_a.u_extract.in_valid;
     in_head[0]      = dut.u_path_a.u_extract.in_kind == BEAT_HEAD;
     take[0]         = dut.u_path_a.u_extract.take;
-    entry[0]        = dut.u_path_a.u_assembler.in_valid && dut.u_path_a.u_assembler.in_ready
-                      && !dut.u_path_a.u_assembler.in_marker;
-    out_valid[0]    = dut.u_path_a.u_assembler.out_valid;
-    out_meta[0]     = dut.u_path_a.u_assembler.out_meta;
-    out_elements[0] = dut.u_path_a.u_assembler.out_elements;
+    entry[0]        = dut.u_path_a.key_valid && dut.u_path_a.key_ready && !dut.u_path_a.key_marker;
+    out_valid[0]    = dut.u_path_a.window_valid;
+    out_meta[0]     = dut.u_path_a.window_meta;
+    out_elements[0] = dut.u_path_a.window_elements;
     flush[0]        = dut.u_path_a.u_assembler.flush;
     skid[0]         = int'(dut.u_path_a.u_assembler.skid_count);
 
@@ -533,25 +568,32 @@ module datapath_tb;
     in_valid[1]     = dut.u_path_b.u_extract.in_valid;
     in_head[1]      = dut.u_path_b.u_extract.in_kind == BEAT_HEAD;
     take[1]         = dut.u_path_b.u_extract.take;
-    entry[1]        = dut.u_path_b.u_assembler.in_valid && dut.u_path_b.u_assembler.in_ready
-                      && !dut.u_path_b.u_assembler.in_marker;
-    out_valid[1]    = dut.u_path_b.u_assembler.out_valid;
-    out_meta[1]     = dut.u_path_b.u_assembler.out_meta;
-    out_elements[1] = dut.u_path_b.u_assembler.out_elements;
+    entry[1]        = dut.u_path_b.key_valid && dut.u_path_b.key_ready && !dut.u_path_b.key_marker;
+    out_valid[1]    = dut.u_path_b.window_valid;
+    out_meta[1]     = dut.u_path_b.window_meta;
+    out_elements[1] = dut.u_path_b.window_elements;
     flush[1]        = dut.u_path_b.u_assembler.flush;
     skid[1]         = int'(dut.u_path_b.u_assembler.skid_count);
 
     for (int link = 0; link < 2; link++) begin
       if (settling[link]) begin
         act_t act;
-        act         = acts[link].pop_back();
-        act.waiting = in_valid[link];
-        act.head    = in_valid[link] && in_head[link];
-        act.taken   = take[link];
+        act                = acts[link].pop_back();
+        act.arrived_in_act = arrived_kind;
+        act.waiting        = in_valid[link];
+        act.head           = in_valid[link] && in_head[link];
+        act.taken          = take[link];
         acts[link].push_back(act);
       end
       settling[link] = do_swap[link] || do_remark[link];
-      if (settling[link]) acts[link].push_back('{do_remark[link], 1'b0, 1'b0, 1'b0});
+      if (settling[link]) begin
+        acts[link].push_back('{do_remark[link], in_valid[link] && in_head[link], 1'b0, 1'b0, 1'b0, 2'd0});
+        markers_sent[link]++;
+      end
+      if (dut.head_meta[link][1])
+        for (int bank = 0; bank < BANKS; bank++)
+          if (dut.head_take[link][bank]) marker_takes[link][bank]++;
+      if (markers_held(link) > peak_held) peak_held = markers_held(link);
 
       if (entry[link]) entries[link]++;
 
@@ -569,7 +611,11 @@ module datapath_tb;
       if (flush[link]) flushes[link].push_back('{marker_windows[link], skid[link]});
 
       if (rst_sort) waiting_kind[link] = 2'd0;
-      else if (arrived_kind != 2'd0) waiting_kind[link] = arrived_kind;
+      else if (arrived_kind != 2'd0 && !keeps_swap(link)) begin
+        waiting_kind[link]  = arrived_kind;
+        waiting_epoch[link] = arrived_epoch;
+        waiting_batch[link] = arrived_batch;
+      end
 
       if (acted_kind[link] == EXTRACT_SWAP) note_hold(AFTER_SWAP, link, in_valid[link], take[link]);
       if (acted_kind[link] == EXTRACT_REMARK) note_hold(AFTER_REMARK, link, in_valid[link], take[link]);
@@ -691,6 +737,18 @@ module datapath_tb;
 
   function automatic bit acts_taken(int marker);
     return acts[0].size() <= marker || acts[1].size() <= marker || acts[0][marker].taken || acts[1][marker].taken;
+  endfunction
+
+  // Both links sent the marker with the next head waiting in the input
+  // buffer, so the command acted at a frame boundary and not at once.
+  function automatic bit heads_at_act(int marker);
+    return acts[0].size() > marker && acts[1].size() > marker && acts[0][marker].head_at_act
+        && acts[1][marker].head_at_act;
+  endfunction
+
+  function automatic bit arrived_in_act(int marker, logic [1:0] kind);
+    return acts[0].size() > marker && acts[1].size() > marker && acts[0][marker].arrived_in_act == kind
+        && acts[1][marker].arrived_in_act == kind;
   endfunction
 
   function automatic bit head_waiting(int link, int marker);
@@ -1250,6 +1308,15 @@ module datapath_tb;
     end
   endtask
 
+  // acknowledgements, records, markers and counts of one case, from where each list stood
+  task automatic case_checks(input string name, input int from, from_a, from_b, frames_a, frames_b, errors);
+    check(acks_match(from, from_a, from_b), {name, "_acks"});
+    check(handed_records_match(from, from_a, from_b), {name, "_records"});
+    check(marker_errors == errors && markers_exact(), {name, "_markers"});
+    check(compare_counts(frames_a, frames_b) == 0, {name, "_counts"});
+    clear_seen();
+  endtask
+
   // Commands meeting a SWAP or REMARK in the cycle it acts or the next, each
   // case between two stretches of frames and closed by a SWAP once the
   // markers before it have passed. A late command marked as replaced must
@@ -1324,11 +1391,7 @@ module datapath_tb;
       end else begin
         check(met, {names[i], "_met"});
       end
-      check(acks_match(from, from_a, from_b), {names[i], "_acks"});
-      check(handed_records_match(from, from_a, from_b), {names[i], "_records"});
-      check(marker_errors == errors && markers_exact(), {names[i], "_markers"});
-      check(compare_counts(frames_a, frames_b) == 0, {names[i], "_counts"});
-      clear_seen();
+      case_checks(names[i], from, from_a, from_b, frames_a, frames_b, errors);
     end
     check(order_errors == 0, "epoch_order");
     check(link_overflow == '0, "no_overflow");
@@ -1471,7 +1534,7 @@ module datapath_tb;
     do begin
       @(negedge clk_sort);
       waited++;
-      stalled = !dut.u_path_a.u_assembler.in_ready && !dut.u_path_b.u_assembler.in_ready;
+      stalled = !dut.u_path_a.key_ready && !dut.u_path_b.key_ready;
     end while (!stalled && waited < 200000);
     repeat (20) @(negedge clk_sort);
   endtask
@@ -1704,7 +1767,9 @@ module datapath_tb;
   // no beat taken around commands while beats wait
   // RELOADs of the contents in force inside frames, a RELOAD and a REMARK
   // each in the cycle a SWAP acts at a frame's end, and a REMARK and a RELOAD
-  // inside a frame while the path stalls behind bank 0.
+  // inside a frame while the path stalls behind bank 0. The stalled REMARK's
+  // waiting beats are counted on their own, because the late REMARK also
+  // waits with a head waiting while the SWAP before it settles.
   task automatic command_take();
     localparam int LATE = 2;
     filter_t    half = '{low: 32'h0, high: 32'h7FFF_FFFF, mode: FILTER_INSIDE};
@@ -1712,7 +1777,7 @@ module datapath_tb;
     string      late_names [LATE] = '{"reload", "remark"};
     bit         met [LATE], on_time [LATE], stalled [2];
     command_t   c, late [$];
-    int         delay [$], base, reload_beats;
+    int         delay [$], base, reload_beats, remark_beats, swap_marker [LATE];
 
     send_filtered(EXTRACT_RELOAD, half);
     queue_both(2);
@@ -1740,6 +1805,7 @@ module datapath_tb;
         c.shift = 5'(SHIFT);
         c.mask  = FULL_MASK;
       end
+      swap_marker[i] = marker_plan.size();
       expect_command(c);
       late = '{next_command(late_kinds[i])};
       delay = '{0};
@@ -1755,9 +1821,11 @@ module datapath_tb;
     stride_keys     = 1'b1;
     queue_both(64);
     wait_stalled(stalled[0]);
+    remark_beats = held(hold_beats, REMARK_WAIT);
     c = next_command(EXTRACT_REMARK);
     expect_command(c);
     send_command(c);
+    remark_beats = held(hold_beats, REMARK_WAIT) - remark_beats;
     wait_stalled(stalled[1]);
     c = reload_in_force();
     expect_command(c);
@@ -1768,12 +1836,14 @@ module datapath_tb;
     send_filtered(EXTRACT_SWAP, NO_FILTER);
 
     for (int i = 0; i < LATE; i++)
-      check(on_time[i] && met[i], {late_names[i], "_in_swap_act_cycle_met"});
+      check(on_time[i] && met[i] && heads_at_act(swap_marker[i]) && arrived_in_act(swap_marker[i], late_kinds[i]),
+            {late_names[i], "_in_swap_act_cycle_met"});
     check(stalled[0] && stalled[1], "path_stalled_at_remark_and_reload");
     closing_checks(1'b1);
     take_checks();
     check(reload_beats >= 6, "reloads_inside_frames_met_waiting_beats");
-    check(held(hold_beats, REMARK_WAIT) != 0, "remark_waited_with_beats_waiting");
+    $display("note: stalled remark waited with %0d beats waiting", remark_beats);
+    check(remark_beats != 0, "remark_waited_with_beats_waiting");
     check(held(hold_beats, AFTER_SWAP) != 0, "beats_waiting_after_swap");
     check(held(hold_beats, AFTER_REMARK) != 0, "beats_waiting_after_remark");
   endtask
@@ -1827,6 +1897,143 @@ module datapath_tb;
     take_checks();
   endtask
 
+  // RELOAD of a waiting SWAP's epoch and tag
+  // As after a ctrl reset soon after an accepted SWAP, the SWAP is driven
+  // inside a frame and not waited for, and the recovery's RELOAD, a copy of
+  // it, follows while the SWAP still waits. It comes two cycles later in the
+  // first case and in the cycle of the frame's last take in the second. The
+  // SWAP must act at the boundary and hand over the record of the whole
+  // frame, and its acknowledgement is the only one.
+  task automatic reload_keeps_swap();
+    localparam int CASES = 2;
+    string    names [CASES] = '{"inside_frame", "at_last_take"};
+    command_t c;
+
+    c = next_command(EXTRACT_RELOAD);
+    expect_command(c);
+    send_command(c);
+
+    foreach (names[i]) begin
+      command_t swap, reload, close;
+      int       from = expected_acks.size(), from_a = acks_a.size(), from_b = acks_b.size();
+      int       frames_a = sent_a.size(), frames_b = sent_b.size(), errors = marker_errors, marker, waited = 0;
+      int       acted_a, acted_b;
+      bit       on_time, waiting;
+
+      queue_both(2);
+      swap   = next_command(EXTRACT_SWAP);
+      marker = marker_plan.size();
+      expect_command(swap);
+      reload      = swap;
+      reload.kind = EXTRACT_RELOAD;
+      queue_both(2);
+
+      wait_inside_frame(sent_a.size() - 3, on_time);
+      @(negedge clk_sort);
+      acted_a = acts[0].size();
+      acted_b = acts[1].size();
+      drive(swap);
+      @(negedge clk_sort);
+      cmd_valid <= 1'b0;
+      if (names[i] == "inside_frame") begin
+        repeat (2) @(negedge clk_sort);
+      end else begin
+        while (!(dut.u_path_a.u_extract.take_payload
+                 && int'(dut.u_path_a.u_extract.payload_count) == PAYLOAD_BEATS - 1) && waited < 1000) begin
+          @(negedge clk_sort);
+          waited++;
+        end
+      end
+      waiting = acts[0].size() == acted_a && acts[1].size() == acted_b
+             && !dut.u_path_a.u_extract.do_swap && !dut.u_path_b.u_extract.do_swap;
+      drive(reload);
+      @(negedge clk_sort);
+      cmd_valid <= 1'b0;
+
+      wait_acks((from_a > from_b ? from_a : from_b) + 1, 2000);
+      wait_idle();
+      repeat (200) @(negedge clk_sort);
+      close = next_command(EXTRACT_SWAP);
+      expect_command(close);
+      send_command(close);
+      wait_markers(marker_plan.size(), 100000);
+
+      check(on_time && waiting, {names[i], "_swap_waiting_at_reload"});
+      check(heads_at_act(marker), {names[i], "_swap_acts_at_boundary"});
+      case_checks(names[i], from, from_a, from_b, frames_a, frames_b, errors);
+    end
+    closing_checks(1'b1, 1'b0);
+    take_checks();
+  endtask
+
+  // nine markers held in a stalled path
+  // Bank 0 is not read. Stride frames of the first batch fill most of its
+  // FIFO, and SWAPs between frames then fill the rest of it, each link's lane
+  // queue for bank 0 and the path behind. A stalled path holds nine markers
+  // (four windows with a credit and five places ahead of the assembler), so
+  // the SWAP after the ninth must wait. Nothing is sent behind it, because a
+  // command would replace it. Bank 0 is then read again, and every marker
+  // must reach every bank with its own tag, in order.
+  task automatic nine_markers();
+    localparam int MOST = 9, SWAP_LIMIT = 400;
+    command_t c;
+    int       data_frames = 12, swaps = 0, quiet = 0, waited = 0, held_at_stall [2], acks_at_stall [2];
+    bit       acked [2], held_back;
+
+    if ($value$plusargs("data_frames=%d", data_frames)) $display("note: %0d data frames a link", data_frames);
+    c = next_command(EXTRACT_RELOAD);
+    c.shift  = 5'(SHIFT);
+    c.mask   = FULL_MASK;
+    c.filter = NO_FILTER;
+    expect_command(c);
+    send_command(c);
+
+    read_percent[0] = 0;
+    stride_keys     = 1'b1;
+    queue_both(data_frames);
+    wait_sent();
+    while (quiet < 50 && waited < 20000) begin
+      @(negedge clk_sort);
+      waited++;
+      quiet = dut.head_owed == '0 ? quiet + 1 : 0;
+    end
+
+    do begin
+      int from_a = acks_a.size(), from_b = acks_b.size();
+      c = next_command(EXTRACT_SWAP);
+      expect_command(c);
+      @(negedge clk_sort);
+      drive(c);
+      @(negedge clk_sort);
+      cmd_valid <= 1'b0;
+      wait_acks((from_a > from_b ? from_a : from_b) + 1, 300);
+      acked[0] = acks_a.size() > from_a;
+      acked[1] = acks_b.size() > from_b;
+      swaps++;
+    end while (acked[0] && acked[1] && swaps < SWAP_LIMIT);
+
+    acks_at_stall[0] = acks_a.size();
+    acks_at_stall[1] = acks_b.size();
+    repeat (2000) @(negedge clk_sort);
+    held_at_stall[0] = markers_held(0);
+    held_at_stall[1] = markers_held(1);
+    held_back        = acks_a.size() == acks_at_stall[0] && acks_b.size() == acks_at_stall[1];
+    $display("note: %0d SWAPs sent, the last acknowledged on a %0d and b %0d, %0d and %0d markers held", swaps,
+             acked[0], acked[1], held_at_stall[0], held_at_stall[1]);
+
+    read_percent[0] = 100;
+    stride_keys     = 1'b0;
+    wait_acks(expected_acks.size(), 20000);
+    if (acks_a.size() < expected_acks.size() || acks_b.size() < expected_acks.size()) unacknowledged++;
+    $display("note: at most %0d markers held on a link", peak_held);
+
+    check(quiet == 50, "data_left_the_heads");
+    check(!(acked[0] && acked[1]) && swaps < SWAP_LIMIT && held_back, "swap_after_the_ninth_waits");
+    check(held_at_stall[0] == MOST && held_at_stall[1] == MOST, "nine_markers_held");
+    check(peak_held == MOST, "never_more_than_nine_held");
+    closing_checks(1'b1);
+  endtask
+
   // stimulus
   initial begin
     int unsigned split_a, split_b;
@@ -1851,7 +2058,9 @@ module datapath_tb;
       FILTER_FLOW:            label = "filter_flow";
       FILTER_BOUNDS:          label = "filter_bounds";
       COMMAND_TAKE:           label = "command_take";
-      default:                label = "filter_sort_reset";
+      FILTER_SORT_RESET:      label = "filter_sort_reset";
+      RELOAD_KEEPS_SWAP:      label = "reload_keeps_swap";
+      default:                label = "nine_markers";
     endcase
 
     for (int bank = 0; bank < BANKS; bank++) begin
@@ -1881,6 +2090,8 @@ module datapath_tb;
         FILTER_BOUNDS:      filter_bounds();
         COMMAND_TAKE:       command_take();
         FILTER_SORT_RESET:  filter_sort_reset();
+        RELOAD_KEEPS_SWAP:  reload_keeps_swap();
+        NINE_MARKERS:       nine_markers();
         default:            meet_scenario(scenario == MEET_SWAP ? EXTRACT_SWAP : EXTRACT_REMARK);
       endcase
       check(unacknowledged == 0, "commands_acknowledged");

@@ -13,6 +13,23 @@ sources=(
   "$rtl/core/link_path.sv" "$rtl/core/sort_domain.sv" "$root/tb/unit/datapath/datapath_tb.sv"
 )
 
+# REPLACE lists files that stand in for the sources of the same name, for
+# example an RTL copy with a fault made for a check
+for file in ${REPLACE:-}; do
+  found=0
+  for i in "${!sources[@]}"; do
+    if [ "$(basename "${sources[$i]}")" = "$(basename "$file")" ]; then
+      sources[i]=$file
+      found=1
+    fi
+  done
+  if [ ! -f "$file" ] || [ "$found" -eq 0 ]; then
+    echo "FAIL datapath_replace_$(basename "$file") ($file is missing or replaces no source)"
+    exit 1
+  fi
+  echo "note: $(basename "$file") taken from $file"
+done
+
 passed=0
 failed=0
 known=0
@@ -30,7 +47,7 @@ for variant in 0 1; do
     failed=$((failed + 1))
     continue
   fi
-  for scenario in $(seq 0 16); do
+  for scenario in $(seq 0 18); do
     log="$out/variant$variant-scenario$scenario.log"
     timeout 60 "$out/obj$variant/datapath_tb" +scenario=$scenario +verilator+seed+$((scenario + 7)) > "$log" 2>&1
     status=$?

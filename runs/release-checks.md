@@ -64,3 +64,93 @@ check_ebr: FAIL, 2 problems
 `make synth VARIANT=count` and `make synth VARIANT=sum` ran the new check in the flow and passed, and their netlists hold the same cells as the ones we copied. `tests/flow/test_check_ebr.py` (16 tests, in the `flow-tests` stage) builds small netlists with the real memory names. Its link FIFO test adds two EBR to link B's FIFO in SUM and expects exactly the two lines above. On a copy of the check that skipped the link FIFO counts, that test and the one with a one-EBR link FIFO failed (2 failed, 14 passed). `tests/flow` passed 52 of 52.
 
 Not checked here: the full CI run with the new check, and an EBR in no group or a wrong bank FIFO in a real netlist (both were seen failing only on the small netlists of the tests). The planted-fault table has no row on this check.
+
+## Data-path bench: three checks seen failing and two rules driven
+
+Three checks of tb/unit/datapath had passed on every fault tried, and two rules of key extract and the link path were driven only by top-level cases. Each check below was run on a bad input. The faults are copies of one RTL file with one or two lines changed, kept in the build folder and compiled in place of the committed file through `REPLACE` in `tb/unit/datapath/run.sh`, for example
+
+```
+BUILD_DIR=build/faults/run-f1 JOBS=2 REPLACE=build/faults/f1/key_extract.sv bash tb/unit/datapath/run.sh
+```
+
+No file in `rtl/` was changed.
+
+| Fault | File | Change |
+|---|---|---|
+| E1 | `key_extract.sv` | `!in_frame` taken out of `do_swap`, so a SWAP acts at once inside a frame |
+| E2 | `key_extract.sv` | `can_load` taken out of `do_swap` and `do_remark`, so a marker is made while the skid entry is full and is lost |
+| E3 | `key_extract.sv` | `keep_swap` tied to 0, so a RELOAD replaces a waiting SWAP of its own epoch and tag |
+| E4 | `link_path.sv` | `TAGS = 8`, a marker tag queue one entry short |
+
+### The two `*_in_swap_act_cycle_met` checks
+
+The check asked only that the SWAP act on both links in the same cycle within 100 cycles. The previous bench, built on E1, passed both checks in scenario 15 although the SWAP acted inside the frame with a payload beat waiting, so neither late command met a SWAP at a frame's end. The probe now records, for every marker, whether a head beat waited in the extract's input buffer in the cycle the marker was sent and which command arrived in that cycle. The check requires a head on both links and the late RELOAD or REMARK. On E1 it fails in both variants:
+
+```
+FAIL datapath_count_command_take_reload_in_swap_act_cycle_met
+FAIL datapath_count_command_take_remark_in_swap_act_cycle_met
+```
+
+### `remark_waited_with_beats_waiting`
+
+The check summed the REMARK waiting cycles of the whole scenario. The REMARK sent in the cycle a SWAP acts waits out the SWAP's two settling cycles with the next head waiting, so the sum could not be zero while that case ran. The previous bench on E2 printed `note: remark_waits 4 cycles, 4 with a beat waiting, 0 taken` and passed, although the REMARK sent into the stalled path acted at once. The stalled REMARK is now counted alone. On the committed RTL it waits with 37 beats waiting in COUNT and 5 in SUM, and on E2
+
+```
+note: stalled remark waited with 0 beats waiting
+FAIL datapath_count_command_take_remark_waited_with_beats_waiting
+```
+
+### RELOAD with a waiting SWAP (scenario 17, `reload_keeps_swap`)
+
+A SWAP is driven inside a frame and not waited for, as happens when ctrl is reset soon after a SWAP. A RELOAD with the same epoch, tag, map and filter follows, two cycles later in the first case and in the cycle of the frame's last take in the second. Each case checks that the SWAP still waited when the RELOAD arrived, that it acted with the next head waiting on both links, one acknowledgement per SWAP, the handed records split at that boundary, the markers and the counts. The take probe follows the same rule, so a RELOAD that leaves a SWAP in place is not counted as a waiting RELOAD. The committed RTL passes all 23 checks in both variants.
+
+On E3 the RELOAD acts inside the frame, no marker is sent and the acknowledgement hands over no record:
+
+```
+note: link a got seq 0 to 0, any 0, accepted 0, dropped 0, crc 0, retrains 0, overflow 0, removed 0, gap 0, incomplete 0, saturated 000000
+note: link a expected seq 100 to 101, any 1, accepted 2, dropped 2, crc 1, retrains 0, overflow 1, removed 18, gap 0, incomplete 0, saturated 000000
+FAIL datapath_count_reload_keeps_swap_inside_frame_records
+FAIL datapath_count_reload_keeps_swap_inside_frame_markers
+FAIL datapath_count_reload_keeps_swap_inside_frame_counts
+```
+
+The `_acks` checks pass on E3, because the RELOAD's own acknowledgement carries the same batch. On E1 the SWAP has acted before the RELOAD arrives, so the RELOAD acts and is acknowledged as well, and `_swap_waiting_at_reload`, `_swap_acts_at_boundary` and `_acks` fail with `note: acknowledged batches a: 2 2 3 b: 2 2 3, expected 2 3`.
+
+### Nine markers held (scenario 18, `nine_markers`)
+
+Bank 0 is not read. Twelve stride frames a link put 720 pairs (COUNT) or 360 (SUM) into its FIFO, and SWAPs between frames then fill the rest of it, each link's lane queue for bank 0 and the path. A marker counts as held from the cycle its extract sends it until its window has been taken into all eight lane queues (`head_meta` and `head_take` in `sort_domain`). The SWAP after the ninth must stay unacknowledged for 2,000 cycles, and once bank 0 is read again every marker must reach every bank with its own tag, in order (the `markers` check). On the committed RTL all 11 checks pass:
+
+```
+note: 165 SWAPs sent, the last acknowledged on a 0 and b 0, 9 and 9 markers held      (COUNT)
+note: 89 SWAPs sent, the last acknowledged on a 0 and b 0, 9 and 9 markers held       (SUM)
+```
+
+On E2 every SWAP acts and the markers made while the skid entry is full are lost. The count of sent markers still grows, so `swap_after_the_ninth_waits`, `nine_markers_held`, `never_more_than_nine_held` and `markers` fail:
+
+```
+note: 400 SWAPs sent, the last acknowledged on a 1 and b 1, 245 and 245 markers held
+note: bank 1 link 1 marker 156 closes epoch 0 with tag 400, expected epoch 0 tag 157
+```
+
+On E4 nine markers are still held, but the ninth tag overwrites the oldest one and only `markers` fails:
+
+```
+note: bank 0 link 1 marker 155 closes epoch 1 with tag 164, expected epoch 1 tag 156
+FAIL datapath_count_nine_markers_markers
+```
+
+`data_left_the_heads` was seen failing with 40 data frames a link (`build/unit-datapath/obj0/datapath_tb +scenario=18 +verilator+seed+25 +data_frames=40`, and `obj1` for SUM). These frames overfill the FIFO, so data windows stay at the heads and the first SWAP waits inside a frame.
+
+### Runs
+
+| Bench | RTL | Result |
+|---|---|---|
+| previous, scenario 15 only | E1 | both `*_in_swap_act_cycle_met` pass |
+| previous, scenario 15 only | E2 | `remark_waited_with_beats_waiting` passes |
+| current | as committed | 782 passed, 0 failed, 0 known misses |
+| current | E1 | 724 passed, 58 failed |
+| current | E2 | 768 passed, 14 failed |
+| current | E3 | 762 passed, 20 failed |
+| current | E4 | 780 passed, 2 failed (`nine_markers_markers` in both variants) |
+
+The bench has 782 checks, 68 more than before (23 and 11 a variant in scenarios 17 and 18). Not driven: a RELOAD arriving in the SWAP's act cycle or its two settling cycles, and a held set that contains REMARK markers. The previous bench was run on E1 and E2 in scenario 15 only.
