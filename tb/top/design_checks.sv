@@ -1,4 +1,4 @@
-// Assertions on internal signals of the RTL, bound into the top-level testbench
+// Assertions and probes on internal signals of the RTL, bound into the top-level testbench
 `timescale 1ns / 1ps
 
 // The synthesized netlist has no hierarchy for these paths, so its runs get an
@@ -85,7 +85,134 @@ module marker_count_check #(
 
 endmodule
 
-module design_checks;
+// Markers on their way to the banks, per link and bank. A marker is counted
+// from key extract until its bank FIFO write (sort side) and from there until
+// the bank pops it (bank side). A sort reset flushes both parts and a bank's
+// reset its own bank side. At every rise of the bin reset the counts are
+// written to the log, because the sort side survives that reset and reaches
+// banks that have just been cleared.
+module marker_flight_probe (
+  input logic             clk_sort,
+  input logic             rst_sort,
+  input logic             rst_bin,
+  input logic [1:0]       made,
+  input logic [1:0]       made_epoch,
+  input logic [7:0]       write_en,
+  input logic [7:0]       write_marker,
+  input logic [7:0]       write_link,
+  input logic [7:0]       bank_clk,
+  input logic [7:0]       bank_rst,
+  input logic [7:0]       pop_marker,
+  input logic [7:0]       pop_link,
+  input logic [7:0]       pop_epoch,
+  input logic [7:0]       pop_duplicate,
+  input logic [7:0][14:0] pop_tag,
+  input logic             ctrl_recovering
+);
+
+  int sort_side [2][8];
+  int bank_side [2][8];
+
+  initial
+    for (int l = 0; l < 2; l++)
+      for (int b = 0; b < 8; b++) begin
+        sort_side[l][b] = 0;
+        bank_side[l][b] = 0;
+      end
+
+  always @(posedge clk_sort)
+    if (rst_sort !== 1'b0) begin
+      for (int l = 0; l < 2; l++)
+        for (int b = 0; b < 8; b++) begin
+          sort_side[l][b] = 0;
+          bank_side[l][b] = 0;
+        end
+    end else begin
+      for (int l = 0; l < 2; l++)
+        if (made[l] === 1'b1) begin
+          for (int b = 0; b < 8; b++) sort_side[l][b]++;
+          $fdisplay(tb_top.observed_fd, "marker made %s %0d %0t", l == 0 ? "a" : "b", made_epoch[l], $time);
+        end
+      for (int b = 0; b < 8; b++)
+        if (write_en[b] === 1'b1 && write_marker[b] === 1'b1) begin
+          sort_side[write_link[b]][b]--;
+          bank_side[write_link[b]][b]++;
+        end
+    end
+
+  for (genvar b = 0; b < 8; b++) begin : g_bank
+    always @(posedge bank_clk[b])
+      if (bank_rst[b] !== 1'b0) begin
+        bank_side[0][b] = 0;
+        bank_side[1][b] = 0;
+      end else if (pop_marker[b] === 1'b1) begin
+        bank_side[pop_link[b]][b]--;
+        $fdisplay(tb_top.observed_fd, "marker pop %0d %s %0d %04h %0d %0t", b, pop_link[b] ? "b" : "a",
+                  pop_epoch[b], pop_tag[b], pop_duplicate[b], $time);
+      end
+  end
+
+  always @(posedge rst_bin) begin
+    string counts;
+    counts = "";
+    for (int l = 0; l < 2; l++) begin
+      counts = {counts, l == 0 ? " a sort" : " b sort"};
+      for (int b = 0; b < 8; b++) counts = {counts, $sformatf(" %0d", sort_side[l][b])};
+      counts = {counts, " bank"};
+      for (int b = 0; b < 8; b++) counts = {counts, $sformatf(" %0d", bank_side[l][b])};
+    end
+    $fdisplay(tb_top.observed_fd, "markers bin_reset %0t recovering %0d%s", $time, ctrl_recovering === 1'b1, counts);
+  end
+
+endmodule
+
+// Every frame as key extract takes it: its sequence number, the batch tag and
+// epoch in force at its head, and how many of its keys (SUM records) the
+// filter removed. One line a frame, written after its last payload beat.
+module extract_frame_probe #(
+  parameter string LINK = ""
+) (
+  input logic        clk,
+  input logic        rst,
+  input logic        take_head,
+  input logic        take_payload,
+  input logic [15:0] seq,
+  input logic [14:0] tag,
+  input logic        epoch,
+  input logic [1:0]  removed
+);
+
+  bit          open = 1'b0;
+  int          beats;
+  int          count;
+  logic [15:0] frame_seq;
+  logic [14:0] frame_tag;
+  logic        frame_epoch;
+
+  always @(posedge clk)
+    if (rst !== 1'b0) open = 1'b0;
+    else if (take_head === 1'b1) begin
+      open        = 1'b1;
+      beats       = 0;
+      count       = 0;
+      frame_seq   = seq;
+      frame_tag   = tag;
+      frame_epoch = epoch;
+    end else if (take_payload === 1'b1 && open) begin
+      for (int lane = 0; lane < (tb_top.VARIANT == 1 ? 1 : 2); lane++) count += int'(removed[lane] === 1'b1);
+      beats++;
+      if (beats == tb_top.FRAME_WORDS / 2 - 1) begin
+        $fdisplay(tb_top.observed_fd, "extract %s %04h %04h %0d %0d %0t", LINK, frame_seq, frame_tag,
+                  frame_epoch, count, $time);
+        open = 1'b0;
+      end
+    end
+
+endmodule
+
+module design_checks #(
+  parameter int VARIANT = 0
+);
 
   `define LINK_FIFO(link) tb_top.dut.u_shell.u_link_``link.u_logic.u_fifo
   `define LINK_PATH(link) tb_top.dut.u_core.u_sort.u_path_``link
@@ -122,6 +249,77 @@ module design_checks;
     .tags    (`LINK_PATH(b).TAGS)
   );
 
+  // frames and markers at key extract, both links
+  `define EXTRACT(link) `LINK_PATH(link).u_extract
+
+  extract_frame_probe #(.LINK("a")) u_frames_a (
+    .clk          (`LINK_PATH(a).clk),
+    .rst          (`LINK_PATH(a).rst),
+    .take_head    (`EXTRACT(a).take_head),
+    .take_payload (`EXTRACT(a).take_payload),
+    .seq          (`EXTRACT(a).in_first[15:0]),
+    .tag          (`EXTRACT(a).batch_tag),
+    .epoch        (`EXTRACT(a).epoch),
+    .removed      (2'(`EXTRACT(a).removed))
+  );
+
+  extract_frame_probe #(.LINK("b")) u_frames_b (
+    .clk          (`LINK_PATH(b).clk),
+    .rst          (`LINK_PATH(b).rst),
+    .take_head    (`EXTRACT(b).take_head),
+    .take_payload (`EXTRACT(b).take_payload),
+    .seq          (`EXTRACT(b).in_first[15:0]),
+    .tag          (`EXTRACT(b).batch_tag),
+    .epoch        (`EXTRACT(b).epoch),
+    .removed      (2'(`EXTRACT(b).removed))
+  );
+
+  // markers on their way to the banks
+  `define SORT tb_top.dut.u_core.u_sort
+  `define BANK(b) tb_top.dut.u_core.g_bank[b].u_bank
+
+  localparam int MARKER_BIT = gisors_pkg::pair_bits(VARIANT) - 1;
+
+  logic [7:0]       write_marker, write_link, bank_clk, bank_rst;
+  logic [7:0]       pop_marker, pop_link, pop_epoch, pop_duplicate;
+  logic [7:0][14:0] pop_tag;
+
+  for (genvar b = 0; b < 8; b++) begin : g_bank
+    assign write_marker[b]  = `SORT.fifo_wr_data[b][MARKER_BIT];
+    assign write_link[b]    = `SORT.fifo_wr_data[b][MARKER_BIT - 2];
+    assign bank_clk[b]      = `BANK(b).clk_bin;
+    assign bank_rst[b]      = `BANK(b).rst_bin;
+    assign pop_marker[b]    = `BANK(b).p_valid && `BANK(b).p_marker && `BANK(b).p_take;
+    assign pop_link[b]      = `BANK(b).p_link;
+    assign pop_epoch[b]     = `BANK(b).p_epoch;
+    assign pop_duplicate[b] = `BANK(b).marker_duplicate;
+    assign pop_tag[b]       = `BANK(b).p_batch;
+  end
+
+  marker_flight_probe u_flight (
+    .clk_sort        (`SORT.clk_sort),
+    .rst_sort        (`SORT.rst_sort),
+    .rst_bin         (`SORT.rst_bin),
+    .made            ({`EXTRACT(b).made_marker, `EXTRACT(a).made_marker}),
+    .made_epoch      ({`EXTRACT(b).made_epoch, `EXTRACT(a).made_epoch}),
+    .write_en        (`SORT.fifo_wr_en),
+    .write_marker    (write_marker),
+    .write_link      (write_link),
+    .bank_clk        (bank_clk),
+    .bank_rst        (bank_rst),
+    .pop_marker      (pop_marker),
+    .pop_link        (pop_link),
+    .pop_epoch       (pop_epoch),
+    .pop_duplicate   (pop_duplicate),
+    .pop_tag         (pop_tag),
+    .ctrl_recovering (tb_top.dut.u_core.u_batch.recovering || tb_top.dut.u_core.u_batch.ctrl_clear_pending
+                      || tb_top.dut.u_core.u_batch.seal_unknown)
+  );
+
+  `undef SORT
+  `undef BANK
+  `undef EXTRACT
+
   `undef LINK_FIFO
   `undef LINK_PATH
 
@@ -129,7 +327,9 @@ endmodule
 
 `else
 
-module design_checks;
+module design_checks #(
+  parameter int VARIANT = 0
+);
 
   initial $display("design checks: not run on a netlist");
 
@@ -139,5 +339,5 @@ endmodule
 
 // Only one top is kept by Verilator, so the checks are bound into the bench there.
 `ifdef VERILATOR
-bind tb_top design_checks u_design_checks ();
+bind tb_top design_checks #(.VARIANT(VARIANT)) u_design_checks ();
 `endif

@@ -23,7 +23,8 @@ LINK_DEFAULTS = {
           "reaction_words": 64, "ignore_pause": False, "seed": 23},
 }
 HARNESS_KEYS = {"links", "host_ppm", "osc_ppm", "timeout_us", "sealed_poll", "expect_pause", "expect_flash",
-                "expect_reboot", "phy_int", "first_access_cycles", "preload_pause", "expect_record_bits"}
+                "expect_reboot", "phy_int", "first_access_cycles", "preload_pause", "expect_record_bits",
+                "expect_markers_at_bin_reset", "expect_split", "reset_fillers"}
 
 
 def crc32_msb_first(words):
@@ -61,7 +62,7 @@ def write_link(path, frames, variant, frame_words):
             out.write("\n")
 
 
-def write_steps(path, scenario):
+def write_steps(path, scenario, fillers):
     frames = {link: scenario["links"][link]["frames"] for link in ("a", "b")}
     queued = {"a": 0, "b": 0}
     transmitted = {"a": 0, "b": 0}
@@ -81,7 +82,7 @@ def write_steps(path, scenario):
             elif kind == "command":
                 out.write(f"{index} command {command_word(step['op'], step['batch']):x}\n")
             elif kind == "reset":
-                out.write(f"{index} reset {DOMAINS.index(step['domain'])}\n")
+                out.write(f"{index} reset {DOMAINS.index(step['domain'])} {fillers.get(index, 8)}\n")
             elif kind == "link_loss":
                 out.write(f"{index} link_loss {step['link']} {LOSS_KINDS[step['kind']]}\n")
             elif kind == "wait":
@@ -166,7 +167,8 @@ def main(argv=None):
     for link in ("a", "b"):
         write_link(os.path.join(out_dir, f"link_{link}.txt"), scenario["links"][link]["frames"],
                    scenario["variant"], scenario["frame_words"])
-    write_steps(os.path.join(out_dir, "steps.txt"), scenario)
+    fillers = {step: count for step, count in harness.get("reset_fillers", [])}
+    write_steps(os.path.join(out_dir, "steps.txt"), scenario, fillers)
     with open(os.path.join(out_dir, "plusargs.txt"), "w") as handle:
         handle.write("\n".join(plusargs(harness, out_dir)) + "\n")
     with open(os.path.join(out_dir, "harness.json"), "w") as handle:

@@ -2,8 +2,18 @@
 """Turn the testbench's observation log into observed.json for the model's checker."""
 
 import argparse
+import copy
 import json
+import os
 import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.abspath(os.path.join(HERE, "..", ".."))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+from gisors_model import device, packets, record  # noqa: E402
+from gisors_model.bins import Filter, removed, variant_code  # noqa: E402
+from gisors_model.scenario import expand  # noqa: E402
 
 # program and erase are refused from the golden image up, which takes in the top sector
 GOLDEN_ADDR = 0x800000
@@ -20,6 +30,19 @@ BUTTON_RELEASE_NS = 1000
 DOMAINS = ("linka", "linkb", "sort", "bin", "rx", "tx", "ctrl")
 FILLER_TAG = 0xD000
 FIRST_ACCESS_NS = 5000
+
+
+def parse_flight(fields):
+    """Markers in flight at a bin reset: {t, recovering, a: {sort, bank}, b: {...}}, eight counts each."""
+    if len(fields) != 43 or fields[1] != "bin_reset" or fields[3] != "recovering" \
+            or fields[5:7] != ["a", "sort"] or fields[15] != "bank" or fields[24:26] != ["b", "sort"] \
+            or fields[34] != "bank":
+        raise ValueError("bad markers line")
+    entry = {"t": int(fields[2]), "recovering": fields[4] == "1"}
+    for link, first in (("a", 7), ("b", 26)):
+        entry[link] = {"sort": [int(v) for v in fields[first:first + 8]],
+                       "bank": [int(v) for v in fields[first + 9:first + 17]]}
+    return entry
 
 
 def parse(lines, scenario, harness):
@@ -41,6 +64,8 @@ def parse(lines, scenario, harness):
     reset_edges = []
     event_times = {}
     replies = []
+    extract = {"a": [], "b": []}
+    flight = []
 
     for number, line in enumerate(lines, 1):
         fields = line.split()
@@ -103,6 +128,16 @@ def parse(lines, scenario, harness):
                 if fields[1] not in paused or fields[2] not in ("0", "1", "x", "z"):
                     raise ValueError("bad pause line")
                 paused[fields[1]] |= fields[2] == "1" and committed[fields[1]]
+            elif kind == "extract":
+                if fields[1] not in ("a", "b") or len(fields) != 7:
+                    raise ValueError("bad extract line")
+                extract[fields[1]].append({"seq": int(fields[2], 16), "tag": int(fields[3], 16),
+                                           "epoch": int(fields[4]), "removed": int(fields[5]), "t": int(fields[6])})
+            elif kind == "marker":
+                if fields[1] not in ("made", "pop") or len(fields) != (5 if fields[1] == "made" else 8):
+                    raise ValueError("bad marker line")
+            elif kind == "markers":
+                flight.append(parse_flight(fields))
             elif kind == "error":
                 errors.append(f"line {number}: {' '.join(fields[1:])}")
             elif kind == "done":
@@ -145,7 +180,407 @@ def parse(lines, scenario, harness):
         if paused[link] != wanted:
             seen = "asserted" if paused[link] else "never asserted"
             errors.append(f"link {link}: pause was {seen}, the case expects otherwise")
-    return observed, errors, notes
+    return observed, errors, notes, extract, flight
+
+
+# Batch checks on the tables, records and the bench's view of key extract
+
+# Why a batch cannot satisfy the table identity, in the order they are tried
+IDENTITY_RULES = [
+    ("no final record", "no record was read after the batch sealed, so its counts may still move"),
+    ("sort reset", "a sort reset drops the pairs in flight and restarts the record counters"),
+    ("bin reset", "a bin reset clears the tables and the bank FIFOs"),
+    ("table lost", "the table was cleared before it was read"),
+    ("saturation", "a saturated bin, frame count or removed count no longer holds its true total"),
+    ("table not read whole", "some bins the batch's map can reach, or a preloaded bin, were never read"),
+]
+RULE_TEXT = dict(IDENTITY_RULES)
+
+
+def keys_per_frame(scenario):
+    words = scenario["frame_words"] - 2
+    return words if scenario["variant"] == "COUNT" else words // 2
+
+
+def retired_batches(observed, scenario):
+    """Every batch retired by an accepted SWAP, with its records read after the
+    seal, the bins read from it and the bins preloaded while it was active."""
+    responses = {r["step"]: r for r in observed["responses"]}
+    records = {r["step"]: r for r in observed["records"]}
+    events = {e["step"]: e for e in observed["events"]}
+    batches = []
+    current = None
+    preloads = []
+    for index, step in enumerate(scenario["steps"]):
+        kind = step["do"]
+        answer = responses.get(index)
+        if kind == "command" and answer is not None and answer["status"] == 0:
+            if step["op"] == "SWAP":
+                current = {"number": step["batch"], "swap_step": index, "start": answer["t"], "end": None,
+                           "final": False, "records": [], "bins": {}, "preloads": preloads}
+                if batches and batches[-1]["end"] is None:
+                    batches[-1]["end"] = answer["t"]
+                batches.append(current)
+                preloads = []
+            elif current is not None:
+                current["final"] = True
+        elif kind == "wait_sealed" and current is not None:
+            current["final"] = True
+        elif kind == "read_record" and current is not None and index in records:
+            entry = records[index]
+            if "words" in entry and any(entry["words"]) and current["final"]:
+                try:
+                    fields = record.decode(entry["words"])
+                except ValueError:
+                    continue
+                if fields["batch"] == current["number"]:
+                    current["records"].append((index, fields))
+        elif kind == "preload" and index in events:
+            preloads += [(b, c) for b, c, _ in step["bins"]]
+        elif kind == "reset" and index in events:
+            if step["domain"] == "ctrl" and current is not None:
+                current["end"] = events[index]["t"]
+                current = None
+            elif step["domain"] == "bin":
+                preloads = []
+
+    # Whole packet series only, because a reset can cut one short or pad its
+    # last packet. Each goes to the batch retired when it arrived.
+    variant = variant_code(scenario["variant"])
+    series = []
+    for entry in observed["payloads"]:
+        try:
+            head, values = packets.parse_payload(variant, bytes.fromhex(entry["hex"]))
+        except ValueError:
+            continue
+        if head["packet_index"] == 0 or not series:
+            series.append([])
+        series[-1].append((entry["t"], head, values))
+    for packets_of in series:
+        t, head, _ = packets_of[0]
+        if [h["packet_index"] for _, h, _ in packets_of] != list(range(head["packet_total"])):
+            continue
+        owner = next((b for b in batches if b["start"] <= t and (b["end"] is None or t < b["end"])
+                      and b["number"] == head["batch"]), None)
+        if owner is None:
+            continue
+        for _, part, values in packets_of:
+            for offset, value in enumerate(values):
+                owner["bins"].setdefault(part["first_bin"] + offset, []).append(value[0])
+    return batches
+
+
+def identity_check(observed, scenario):
+    """The identity between table, removed counts and accepted frames in every
+    batch where it must hold, and the rule that skips each other batch."""
+    mismatches, notes = [], []
+    per_frame = keys_per_frame(scenario)
+    checked = 0
+    for batch in retired_batches(observed, scenario):
+        name = f"batch {batch['number']} of the SWAP in step {batch['swap_step']}"
+        rule = None
+        fields = batch["records"][-1][1] if batch["records"] else None
+        if fields is None:
+            rule = "no final record"
+        elif fields["sort_reset"]:
+            rule = "sort reset"
+        elif fields["bin_reset"]:
+            rule = "bin reset"
+        elif fields["table_lost"]:
+            rule = "table lost"
+        elif fields["count_saturated"] or fields["sum_saturated"] or any(
+                fields[f"saturated_{link}"] & 0x41 for link in "ab"):
+            rule = "saturation"
+        else:
+            mask = fields["mask"] & ((1 << (15 if scenario["variant"] == "COUNT" else 13)) - 1)
+            reachable = {b for b in range(mask + 1) if b & ~mask == 0} | {b for b, _ in batch["preloads"]}
+            if not reachable <= batch["bins"].keys():
+                rule = "table not read whole"
+        if rule is not None:
+            notes.append(f"identity {name}: skipped by rule '{rule}', {RULE_TEXT[rule]}")
+            continue
+
+        for bin_number, counts in batch["bins"].items():
+            if len(set(counts)) > 1:
+                mismatches.append(f"identity {name}: bin {bin_number} read as {sorted(set(counts))}")
+        table = sum(counts[0] for counts in batch["bins"].values())
+        frames = fields["frames_accepted_a"] + fields["frames_accepted_b"]
+        taken = fields["removed_a"] + fields["removed_b"]
+        preloaded = sum(c for _, c in batch["preloads"])
+        text = (f"table {table} + removed {taken} = {table + taken}, {per_frame} x {frames} frames"
+                + (f" + {preloaded} preloaded" if preloaded else "") + f" = {per_frame * frames + preloaded}")
+        checked += 1
+        if table + taken == per_frame * frames + preloaded:
+            notes.append(f"identity {name}: {text}")
+        else:
+            mismatches.append(f"identity {name}: {text} does not hold")
+    return mismatches, notes, checked
+
+
+def sent_frames(scenario, link):
+    """The link's frames that the sender puts on the wire, each with its send step
+    and its place in the link's list."""
+    frames = scenario["links"][link]["frames"]
+    sent, queued = [], 0
+    for index, step in enumerate(scenario["steps"]):
+        if step["do"] == "send" and step["link"] == link:
+            for position in range(queued, queued + step["count"]):
+                if not frames[position].get("dropped"):
+                    sent.append(dict(frames[position], step=index, position=position))
+            queued += step["count"]
+    return sent
+
+
+def match_sent(stream, sent):
+    """The sent frame of each extract frame, found by sequence number in order."""
+    matched, position = [], 0
+    for frame in stream:
+        index = next((i for i in range(position, len(sent)) if sent[i]["seq"] == frame["seq"]), None)
+        matched.append(None if index is None else sent[index])
+        if index is not None:
+            position = index + 1
+    return matched
+
+
+def boundary_check(observed, extract, scenario, harness):
+    """Each batch's frames in key extract's stream: the record's range must be
+    exactly one run of frames under one batch tag, and every frame's removed
+    keys must be those of its own batch's filter. A boundary that the case
+    wants inside its traffic and that falls outside is an error of the case."""
+    mismatches, errors, notes = [], [], []
+    variant = variant_code(scenario["variant"])
+    checked = 0
+    located = {}
+    for link in "ab":
+        stream = extract[link]
+        sent = match_sent(stream, sent_frames(scenario, link))
+        cursor = 0
+        for batch in retired_batches(observed, scenario):
+            if not batch["records"]:
+                continue
+            step, fields = batch["records"][-1]
+            name = f"link {link} batch {batch['number']} (record of step {step})"
+            accepted = fields[f"frames_accepted_{link}"]
+            if fields["sort_reset"] or accepted == 0:
+                continue
+            first, last = fields[f"first_seq_{link}"], fields[f"last_seq_{link}"]
+            start = next((i for i in range(cursor, len(stream)) if stream[i]["seq"] == first), None)
+            if start is None or start + accepted > len(stream) or stream[start + accepted - 1]["seq"] != last:
+                mismatches.append(f"{name}: seq {first:#06x} to {last:#06x}, {accepted} frames, is not a run "
+                                  "of key extract's frames")
+                continue
+            run = stream[start:start + accepted]
+            tag = run[0]["tag"]
+            checked += 1
+            if any(f["tag"] != tag for f in run):
+                mismatches.append(f"{name}: the record's range holds frames of more than one batch tag")
+            for side, neighbour in (("before", start - 1), ("after", start + accepted)):
+                if 0 <= neighbour < len(stream) and stream[neighbour]["tag"] == tag:
+                    mismatches.append(f"{name}: frame seq {stream[neighbour]['seq']:#06x} just {side} the range "
+                                      f"was taken under the batch's own tag {tag}")
+            key_filter = Filter(fields["filter_low"], fields["filter_high"], fields["filter_mode"])
+            total = 0
+            for frame, match in zip(run, sent[start:start + accepted]):
+                total += frame["removed"]
+                if match is None:
+                    notes.append(f"{name}: frame seq {frame['seq']:#06x} matches no sent frame, not judged")
+                    continue
+                own = removed(variant, match["payload"], key_filter)
+                if frame["removed"] != own:
+                    mismatches.append(f"{name}: frame seq {frame['seq']:#06x} lost {frame['removed']} keys to the "
+                                      f"filter at key extract, the batch's filter removes {own}")
+            if not fields[f"saturated_{link}"] & 0x40 and total != fields[f"removed_{link}"]:
+                mismatches.append(f"{name}: key extract removed {total} keys, the record says "
+                                  f"{fields[f'removed_{link}']}")
+            located[(link, step)] = (start, start + accepted - 1, key_filter)
+            cursor = start + accepted
+
+    # Boundaries that the case requires inside one burst of traffic
+    for old_step, new_step in harness.get("expect_split", []):
+        for link in "ab":
+            stream = extract[link]
+            sent = match_sent(stream, sent_frames(scenario, link))
+            old, new = located.get((link, old_step)), located.get((link, new_step))
+            where = f"link {link} boundary between the records of steps {old_step} and {new_step}"
+            if old is None or new is None:
+                errors.append(f"{where}: a batch has no located frames on this link")
+                continue
+            if new[0] != old[1] + 1:
+                mismatches.append(f"{where}: the batches' frames are not adjacent in key extract's stream")
+                continue
+            before, after = stream[old[1]], stream[new[0]]
+            ends = [sent[old[1]], sent[new[0]]]
+            if None in ends or ends[0]["step"] != ends[1]["step"]:
+                errors.append(f"{where}: seq {before['seq']:#06x} and {after['seq']:#06x} are not from one "
+                              "send step, so the switch fell outside the traffic")
+                continue
+            judged = []
+            for frame, entry, own, other in ((before, ends[0], old[2], new[2]), (after, ends[1], new[2], old[2])):
+                by_own = removed(variant, entry["payload"], own)
+                by_other = removed(variant, entry["payload"], other)
+                if by_own == by_other:
+                    notes.append(f"{where}: seq {frame['seq']:#06x} loses {by_own} keys under both filters, so "
+                                 "only the batch tags place it")
+                judged.append(f"seq {frame['seq']:#06x} (frame {entry['position']}) removed {frame['removed']}, "
+                              f"{by_own} under its own filter and {by_other} under the other")
+            notes.append(f"{where}: in send step {ends[0]['step']}, " + ", ".join(judged))
+    return mismatches, errors, notes, checked
+
+
+def flight_check(observed, flight, harness):
+    """Old markers on their way to the banks when a bin reset lands. Without
+    them the case does not test what it is meant to, so a miss is an error."""
+    errors, notes = [], []
+    events = {e["step"]: e["t"] for e in observed["events"]}
+    for step, least in harness.get("expect_markers_at_bin_reset", []):
+        seen = next((f for f in flight if step in events and abs(f["t"] - events[step]) <= 100), None)
+        if seen is None:
+            errors.append(f"step {step}: no marker count was logged at this bin reset")
+            continue
+        sort_side = sum(sum(seen[link]["sort"]) for link in "ab")
+        bank_side = sum(sum(seen[link]["bank"]) for link in "ab")
+        counts = "; ".join(f"link {link} sort side {seen[link]['sort']}, bank side {seen[link]['bank']}"
+                           for link in "ab")
+        notes.append(f"step {step}: markers in flight at the bin reset ({seen['t']} ns): {counts}, "
+                     f"ctrl recovery {'running' if seen['recovering'] else 'not running'}")
+        if sort_side < least:
+            errors.append(f"step {step}: {sort_side} markers on the sort side at the bin reset, "
+                              f"the case needs at least {least}")
+        if not seen["recovering"]:
+            errors.append(f"step {step}: the ctrl recovery was not running at the bin reset")
+    return errors, notes
+
+
+def batch_checks(observed, extract, flight, scenario, harness):
+    """Mismatches of the design, errors of the case, and notes."""
+    identity = identity_check(observed, scenario)
+    boundary = boundary_check(observed, extract, scenario, harness)
+    markers = flight_check(observed, flight, harness)
+    notes = identity[1] + boundary[2] + markers[1]
+    notes.append(f"batch checks: {identity[2]} identities and {boundary[3]} record ranges checked")
+    return identity[0] + boundary[0], boundary[1] + markers[0], notes
+
+
+# Self-test of the batch checks
+
+def ideal_extract(observed, scenario):
+    """Key extract's frames as a correct device takes them, from the ideal
+    device's commits and records, each batch under a tag of its own."""
+    variant = variant_code(scenario["variant"])
+    batches = [b for b in retired_batches(observed, scenario) if b["records"]]
+    extract = {}
+    for link in "ab":
+        sent = sent_frames(scenario, link)
+        commits = observed["commits"][link]
+        owner = [None] * len(commits)
+        cursor = 0
+        for tag, batch in enumerate(batches, 1):
+            fields = batch["records"][-1][1]
+            accepted = fields[f"frames_accepted_{link}"]
+            start = next((k for k in range(cursor, len(commits)) if commits[k]["seq"] == fields[f"first_seq_{link}"]),
+                         None)
+            if not accepted or start is None:
+                continue
+            key_filter = Filter(fields["filter_low"], fields["filter_high"], fields["filter_mode"])
+            for k in range(start, start + accepted):
+                owner[k] = (tag, key_filter)
+            cursor = start + accepted
+        extract[link] = [{"seq": commit["seq"], "t": commit["t"]} for commit in commits]
+        for k, frame in enumerate(match_sent(extract[link], sent)):
+            tag, key_filter = owner[k] or (100 + k, Filter())
+            extract[link][k].update(tag=tag, epoch=tag & 1, removed=removed(variant, frame["payload"], key_filter))
+    return extract
+
+
+def self_test():
+    """The batch checks on the ideal device's run of filter_swap, which they
+    must pass, and on doctored copies of it, each of which they must reject."""
+    with open(os.path.join(ROOT, "tests", "cases", "top", "filter_swap.json")) as handle:
+        case = json.load(handle)
+    scenario = expand(case["scenario"])
+    harness = case["harness"]
+    variant = variant_code(scenario["variant"])
+
+    # The SWAP after 4 us falls behind frame 29 of 60, as the bench sees it
+    observed = device.run(scenario, "lost", defer={link: set(range(30, 64)) for link in "ab"})
+    extract = ideal_extract(observed, scenario)
+    old_step, new_step = harness["expect_split"][0]
+    failures = []
+
+    mismatches, errors, notes = batch_checks(observed, extract, [], scenario, harness)
+    if mismatches or errors or not any("3 identities and 6 record ranges" in n for n in notes):
+        failures.append(f"the ideal run gives {mismatches + errors or notes}")
+
+    def record_of(data, step):
+        return next(r for r in data["records"] if r["step"] == step)
+
+    def doctor_record(data, step, changes):
+        entry = record_of(data, step)
+        fields = record.decode(entry["words"])
+        for name, delta in changes.items():
+            fields[name] += delta
+        entry["words"] = record.encode(fields)
+
+    def doctor_bin(data, batch):
+        numbers = [n for n, p in enumerate(data["payloads"])
+                   if packets.parse_payload(variant, bytes.fromhex(p["hex"]))[0]["batch"] == batch]
+        parsed = [packets.parse_payload(variant, bytes.fromhex(data["payloads"][n]["hex"])) for n in numbers]
+        values = [list(v) for _, chunk in parsed for v in chunk]
+        hit = next(i for i, v in enumerate(values) if v[0])
+        values[hit][0] += 1
+        remade = packets.result_payloads(variant, batch, parsed[0][0]["first_bin"], [tuple(v) for v in values])
+        for n, payload in zip(numbers, remade):
+            data["payloads"][n]["hex"] = payload.hex()
+
+    # batch 2 runs under tag 1 and batch 3 under tag 2
+    def one_off(stream, late):
+        tags = [f["tag"] for f in stream]
+        first = next(i for i in range(1, len(tags)) if tags[i - 1] == 1 and tags[i] == 2)
+        if late:
+            stream[first]["tag"] = stream[first - 1]["tag"]
+        else:
+            stream[first - 1]["tag"] = stream[first]["tag"]
+
+    cases = []
+    data = copy.deepcopy(observed)
+    doctor_bin(data, 3)
+    cases.append(("a bin of batch 3 one count high", data, extract, [], harness, "identity batch 3"))
+    data = copy.deepcopy(observed)
+    doctor_record(data, new_step, {"removed_a": 1})
+    cases.append(("batch 3's removed_a one high", data, extract, [], harness, "identity batch 3"))
+    for late in (True, False):
+        stream = copy.deepcopy(extract)
+        one_off(stream["a"], late)
+        cases.append((f"link a's switch one frame {'late' if late else 'early'} at key extract", observed,
+                      stream, [], harness, "link a batch"))
+    data = copy.deepcopy(observed)
+    doctor_record(data, old_step, {"last_seq_a": 1, "frames_accepted_a": 1})
+    doctor_record(data, new_step, {"first_seq_a": 1, "frames_accepted_a": -1})
+    cases.append(("the records' boundary on link a one frame late", data, extract, [], harness, "link a batch"))
+    events = [{"step": 13, "t": 5000}]
+    quiet = {"t": 5000, "recovering": True, "a": {"sort": [0] * 8, "bank": [1] * 8},
+             "b": {"sort": [0] * 8, "bank": [1] * 8}}
+    markers = {"expect_markers_at_bin_reset": [[13, 1]]}
+    cases.append(("no marker on the sort side at the bin reset", dict(observed, events=events), extract,
+                  [quiet], markers, "markers on the sort side"))
+    cases.append(("no marker count at the bin reset", dict(observed, events=events), extract, [], markers,
+                  "no marker count"))
+    busy = dict(quiet, recovering=False, a={"sort": [1] * 8, "bank": [0] * 8})
+    cases.append(("a bin reset outside the ctrl recovery", dict(observed, events=events), extract, [busy],
+                  markers, "recovery was not running"))
+
+    for name, data, stream, flight, settings, wanted in cases:
+        mismatches, errors, _ = batch_checks(data, stream, flight, scenario, settings)
+        found = [m for m in mismatches + errors if wanted in m]
+        if not found:
+            failures.append(f"{name}: not rejected ({mismatches + errors or 'no mismatch'})")
+        else:
+            print(f"rejected, {name}: {found[0]}")
+    for failure in failures:
+        print(f"self-test: {failure}")
+    print(f"self-test: {len(cases) - len(failures)} of {len(cases)} doctored inputs rejected"
+          + (f", {len(failures)} failures" if failures else ", and the ideal run passes"))
+    return 1 if failures else 0
 
 
 def check_first_access(releases, accesses, replies, harness, notes):
@@ -221,11 +656,16 @@ def check_reboot(edges, requests, answered, harness):
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--log", required=True)
-    parser.add_argument("--scenario", required=True)
+    parser.add_argument("--self-test", action="store_true", help="run the batch checks on doctored inputs")
+    parser.add_argument("--log")
+    parser.add_argument("--scenario")
     parser.add_argument("--harness", help="the case's harness settings, for expectations on the pins")
-    parser.add_argument("-o", "--output", required=True)
+    parser.add_argument("-o", "--output")
     args = parser.parse_args(argv)
+    if args.self_test:
+        return self_test()
+    if not (args.log and args.scenario and args.output):
+        parser.error("--log, --scenario and --output are needed")
 
     try:
         with open(args.scenario) as handle:
@@ -240,19 +680,24 @@ def main(argv=None):
         print(f"error: {error}", file=sys.stderr)
         return 2
     try:
-        observed, errors, notes = parse(lines, scenario, harness)
+        observed, errors, notes, extract, flight = parse(lines, scenario, harness)
+        expanded = expand(scenario)
     except SystemExit as error:
         print(error, file=sys.stderr)
         return 2
+    mismatches, case_errors, batch_notes = batch_checks(observed, extract, flight, expanded, harness)
+    errors += case_errors
 
     with open(args.output, "w") as handle:
         json.dump(observed, handle, indent=1)
-    # 1 marks a run with harness errors, 2 (above) a log we cannot read
-    for note in notes:
+    # 1 marks a run with harness errors, 3 one whose batch checks failed, 2 (above) a log we cannot read
+    for note in notes + batch_notes:
         print(f"note: {note}")
     for error in errors:
         print(f"harness: {error}")
-    return 1 if errors else 0
+    for mismatch in mismatches:
+        print(f"mismatch: {mismatch}")
+    return 1 if errors else 3 if mismatches else 0
 
 
 if __name__ == "__main__":

@@ -59,7 +59,7 @@ def build(sim, sources, variant, frame_words, defines, work, coverage=False, wat
         command = ["iverilog", "-g2012", "-s", "tb_top", "-s", "design_checks"] + \
                   (["-s", "control_watch"] if watch else []) + [
                    f"-Ptb_top.VARIANT={variant}",
-                   f"-Ptb_top.FRAME_WORDS={frame_words}", "-o", binary]
+                   f"-Ptb_top.FRAME_WORDS={frame_words}", f"-Pdesign_checks.VARIANT={variant}", "-o", binary]
     command += [f"+define+{d}" if sim == "verilator" else f"-D{d}" for d in defines]
     command += [f"-I{d}" for d in incdirs]
     command += sources + bench
@@ -102,31 +102,36 @@ def run_case(case, args, sources, work):
     with open(os.path.join(out, "build.txt")) as handle:
         variant, frame_words = (int(v) for v in handle.read().split())
 
-    binary, failed_log = build(args.sim, sources, variant, frame_words, args.define, work, args.coverage,
-                               args.watch, args.incdir)
-    if binary is None:
-        return "error", f"build failed, see {failed_log}"
-
-    with open(os.path.join(out, "plusargs.txt")) as handle:
-        plusargs = handle.read().split()
-    command = [binary] + plusargs if args.sim == "verilator" else ["vvp", "-n", binary] + plusargs
-    if args.coverage:
-        command.append(f"+verilator+coverage+file+{os.path.join(out, 'coverage.dat')}")
     log_path = os.path.join(out, "observed.log")
-    if os.path.exists(log_path):
-        os.remove(log_path)
-    started = time.time()
-    try:
-        with open(os.path.join(out, "sim.log"), "w") as sim_log:
-            simulated = subprocess.run(command, stdout=sim_log, stderr=subprocess.STDOUT, cwd=out,
-                                       timeout=args.wall_limit)
-    except subprocess.TimeoutExpired:
-        return "error", f"simulation passed the wall-clock limit of {args.wall_limit} s"
-    except OSError as error:
-        return "error", f"simulator did not start: {error}"
-    seconds = time.time() - started
-    if simulated.returncode != 0:
-        return "error", f"simulator exit {simulated.returncode}, see {out}/sim.log"
+    if args.checks_only:
+        if not os.path.exists(log_path):
+            return "error", f"--checks-only needs an earlier run's {log_path}"
+        seconds = 0.0
+    else:
+        binary, failed_log = build(args.sim, sources, variant, frame_words, args.define, work, args.coverage,
+                                   args.watch, args.incdir)
+        if binary is None:
+            return "error", f"build failed, see {failed_log}"
+
+        with open(os.path.join(out, "plusargs.txt")) as handle:
+            plusargs = handle.read().split()
+        command = [binary] + plusargs if args.sim == "verilator" else ["vvp", "-n", binary] + plusargs
+        if args.coverage:
+            command.append(f"+verilator+coverage+file+{os.path.join(out, 'coverage.dat')}")
+        if os.path.exists(log_path):
+            os.remove(log_path)
+        started = time.time()
+        try:
+            with open(os.path.join(out, "sim.log"), "w") as sim_log:
+                simulated = subprocess.run(command, stdout=sim_log, stderr=subprocess.STDOUT, cwd=out,
+                                           timeout=args.wall_limit)
+        except subprocess.TimeoutExpired:
+            return "error", f"simulation passed the wall-clock limit of {args.wall_limit} s"
+        except OSError as error:
+            return "error", f"simulator did not start: {error}"
+        seconds = time.time() - started
+        if simulated.returncode != 0:
+            return "error", f"simulator exit {simulated.returncode}, see {out}/sim.log"
 
     observed = os.path.join(out, "observed.json")
     scenario = os.path.join(out, "scenario.json")
@@ -134,15 +139,19 @@ def run_case(case, args, sources, work):
                                 "--scenario", scenario, "--harness", os.path.join(out, "harness.json"),
                                 "-o", observed], capture_output=True, text=True)
     notes = converted.stdout.strip().splitlines() + converted.stderr.strip().splitlines()
+    with open(os.path.join(out, "observations.log"), "w") as handle:
+        handle.write(converted.stdout + converted.stderr)
 
     checked = subprocess.run([sys.executable, "-m", "gisors_model.check", "--scenario", scenario,
                               "--observed", observed], capture_output=True, text=True, env=env)
     with open(os.path.join(out, "check.log"), "w") as handle:
         handle.write(checked.stdout + checked.stderr)
     notes += [line for line in (checked.stdout + checked.stderr).strip().splitlines()][:20]
+    # observations exit 3 when the bench's batch checks found a mismatch, which
+    # is a verdict on the design like the model checker's exit 1
     if converted.returncode == 0 and checked.returncode == 0:
         verdict = "pass"
-    elif converted.returncode == 0 and checked.returncode == 1:
+    elif converted.returncode in (0, 3) and checked.returncode in (0, 1):
         verdict = "mismatch"
     else:
         verdict = "error"
@@ -221,6 +230,8 @@ def main(argv=None):
     parser.add_argument("--coverage", action="store_true", help="Verilator line coverage of the design")
     parser.add_argument("--watch", action="store_true",
                         help="fail on an unknown control output from 16 cycles after each reset (control_watch.sv)")
+    parser.add_argument("--checks-only", action="store_true",
+                        help="judge the observation logs of an earlier run of the cases again, without simulating")
     parser.add_argument("--report-only", action="store_true",
                         help="with --coverage, merge the data of earlier runs of the cases without running them")
     args = parser.parse_args(argv)
@@ -248,6 +259,14 @@ def main(argv=None):
     # passes, or that fails to build or run, is a failure of the run.
     listed = known_failures()
     passed = failed = missed = 0
+
+    # the bench's batch checks must reject every doctored input before they judge a run
+    tested = subprocess.run([sys.executable, os.path.join(HERE, "observed.py"), "--self-test"],
+                            capture_output=True, text=True)
+    summary = (tested.stdout + tested.stderr).strip().splitlines()
+    print(f"{'PASS' if tested.returncode == 0 else 'FAIL'} batch check self-test: "
+          f"{summary[-1] if summary else 'no output'}", flush=True)
+    failed += tested.returncode != 0
     for case in [] if args.report_only else args.cases:
         verdict, detail = run_case(case, args, sources, args.work)
         name = os.path.basename(case)

@@ -478,9 +478,10 @@ module tb_top;
         if (status == 0) log_line($sformatf("record %0d %0t%s", step, $time, words));
         else             log_line($sformatf("record_status %0d %0t %0d", step, $time, status));
       end else if (kind == "reset") begin
-        count = $fscanf(fd, " %d", number);
-        if (count != 1) $fatal(1, "bad reset step %0d", step);
-        reset_domain(step, number);
+        int fillers;
+        count = $fscanf(fd, " %d %d", number, fillers);
+        if (count != 2) $fatal(1, "bad reset step %0d", step);
+        reset_domain(step, number, fillers);
       end else if (kind == "link_loss") begin
         count = $fscanf(fd, " %s %d", text, number);
         if (count != 2) $fatal(1, "bad link_loss step %0d", step);
@@ -537,7 +538,7 @@ module tb_top;
   // The reset request goes out as a register write. The event is the rising
   // edge of the domain's reset, and the next step starts once the reset is
   // released.
-  task automatic reset_domain(int step, int domain);
+  task automatic reset_domain(int step, int domain, int fillers);
     bit          seen;
     real         asserted;
     int          rises_before;
@@ -549,8 +550,9 @@ module tb_top;
     // Back-to-back reads of a register of the domain follow the request, so
     // that one of them is taken close to the release and its answer shows the
     // reset values. The rx and ctrl ports also see requests only when a frame
-    // arrives.
-    host.send_filler(8, filler_addr(domain));
+    // arrives. Sending them takes about 4 us, so a case that needs the next
+    // step sooner can ask for fewer.
+    host.send_filler(fillers, filler_addr(domain));
 
     for (int waited = 0; waited < 20_000 && reset_rises[domain] == rises_before; waited += 10) #10;
     seen     = reset_rises[domain] != rises_before;

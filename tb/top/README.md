@@ -19,8 +19,10 @@ A case in `tests/cases/top/<case>.json` holds two objects. `scenario` is a refer
 
 1. `gen_scenario.py` expands the scenario with the model's own generator and writes `link_a.txt` and `link_b.txt` (one frame a line, CRC included), `steps.txt` (one step a line) and the plusargs of the run. The frame CRC is computed twice, by the model and by a bit-serial routine in the generator, and the run stops if they differ.
 2. `run.py` builds the bench once per variant and frame length and runs it. A run that passes its simulated watchdog (`timeout_us`) or its wall-clock limit fails.
-3. The bench writes `observed.log`, with every time in ns. `observed.py` turns it into `observed.json` in the model's format and fails the case if the log holds a harness error or no `done` line. It exits 2 on a line it cannot parse.
-4. `python3 -m gisors_model.check` decides the result.
+3. The bench writes `observed.log`, with every time in ns. `observed.py` turns it into `observed.json` in the model's format and fails the case if the log holds a harness error or no `done` line. It exits 2 on a line it cannot parse. It also runs the batch checks below on the records, the tables and the bench's view of key extract, and exits 3 when one of them finds a mismatch.
+4. `python3 -m gisors_model.check` decides the result together with the batch checks. A case passes only when both pass.
+
+Before the first case, `run.py` runs `observed.py --self-test`, and the run fails unless the batch checks pass the ideal device's run of `filter_swap` and reject each of eight doctored inputs made from it: a bin one count high, a removed count one high, the switch one frame early and one frame late at key extract, the records' boundary one frame late, and three marker counts at a bin reset that miss the case's aim. `run.py --checks-only` judges the logs of an earlier run again without simulating, which is meant for a change of the checks alone.
 
 ## Harness settings
 
@@ -44,6 +46,9 @@ A case in `tests/cases/top/<case>.json` holds two objects. `scenario` is a refer
 | `phy_int` | false | hold `phy_int_n` low for the whole run |
 | `preload_pause` | none | `[step, link, value]`: before that step, set the link's pause counter of the active batch to the value |
 | `expect_record_bits` | none | list of `[step, word, mask, value]`: the record read by that step must hold the value under the mask at core word `word` |
+| `reset_fillers` | 8 | list of `[step, count]`: the number of reads sent after that reset step (see Limits). Sending the eight takes about 4 us. |
+| `expect_markers_at_bin_reset` | none | list of `[step, count]`: at the bin reset of that step at least `count` markers must be on the sort side, and the ctrl recovery must be running |
+| `expect_split` | none | list of `[step, step]`: the two record reads name adjacent batches whose boundary falls between two frames of one `send` step on each link |
 
 ## Models
 
@@ -89,19 +94,41 @@ The commit log is taken from the frame-head beats at the shell to core port (`li
 | sum_stride | long | SUM with both links striding into bank 0, 149 M pairs/s against its 93.75 M/s, so both must be paused and no key lost |
 | sum_reset_linka ... sum_reset_ctrl | long | the seven domain resets of the COUNT cases on the SUM variant |
 | filter_modes | CI | the core release word and a refused mode 3, then five filtered batches read out: inside 0 to 0x7FFF (about half the keys pass), outside 1 to 0xFFFFFFFE (only 0 and 0xFFFFFFFF pass), inside 0xFFFFFFFF alone, inside with low above high (none pass) and off with low above high (all pass). Link B's keys run from 0xFFFFFFF0 through 0xF, so every bound key is sent |
-| filter_swap | CI | a SWAP 4 us into 60 frames a link between complementary filters, so the frames around the switch are judged by the filter of their own batch, and a filter written right after the SWAP that only batch 4 may use |
+| filter_swap | CI | a SWAP 4 us into 60 frames a link between complementary filters, and a filter written right after the SWAP that only batch 4 may use. The batch checks find the first frame of batch 3 on each link and judge the frames on both sides by their own batch's filter, and `expect_split` fails the case if the switch falls outside the 60 frames |
 | filter_reset_sort | CI | sort reset in mid-traffic of a filtered batch with another next filter written, so the RELOAD must carry the active filter and restart the removed counts |
 | filter_reset_ctrl | long | ctrl reset in mid-traffic: the renumbered batch keeps its filter, the next filter reads as off and the batch after runs unfiltered |
 | filter_reset_bin | long | bin reset in a filtered batch, with the removed counts exact while the bins are bounded |
 | filter_reset_linka | long | link A reset in a filtered batch, where the keys of the lost frames are not counted as removed |
 | sum_filter | long | SUM with inside and outside filters and link B's hot key on a bound, so its records pass whole in one batch and are dropped whole in the next, where its frames still count as accepted and carry a CRC error |
 | f2_ctrl_reset_swap | long | both links stride on 256-word frames so a SWAP waits a long time for its frame boundary, and a ctrl reset lands in that wait; release 1.0 fails it (design review row F2) and release 1.1 passes it |
+| bin_reset_in_ctrl_recovery | long | as `f2_ctrl_reset_swap`, with no filler reads after the ctrl reset and a bin reset about 3 us after it, while the recovery runs and the SWAP's and the REMARK's markers of the old epoch are still on the sort side of every bank (`expect_markers_at_bin_reset`). Batch 1 after the recovery must show `ctrl_reset`, `bin_reset` and both incomplete flags, and batch 2, the first on the old epoch's table, must hold only its own 8 frames. A listed miss |
 
 ## Design checks
 
 `design_checks.sv` is bound into every case (Verilator) or run as a second root (Icarus). It fails the case with an `error` line in `observed.log` when the framer offers a link FIFO commit while `wr_ready` is low outside a write reset, or when a link path holds more epoch markers than its tag queue (nine), and when either check never saw a clock edge. Each run prints the most markers it saw in flight. The netlist run gets an empty module under the same name, because the netlist has no hierarchy.
 
+The same module logs what the batch checks need. Every frame that key extract takes gives an `extract` line with its sequence number, the batch tag and epoch in force at its head and the number of its keys (SUM records) that the filter removed. Every marker that key extract makes and every marker that a bank pops gives a `marker` line, and every rise of the bin reset gives a `markers` line with the markers of each link on their way to each bank, split into those before the bank FIFO write (sort side, which survive a bin reset) and those in the bank FIFO. The probes use these internal names, which a change of the RTL must keep or update here: `u_extract.take_head`, `take_payload`, `in_first`, `batch_tag`, `epoch`, `removed`, `made_marker` and `made_epoch` in each link path, `fifo_wr_en` and `fifo_wr_data` in `u_sort`, `p_valid`, `p_marker`, `p_take`, `p_link`, `p_epoch`, `p_batch` and `marker_duplicate` in each `u_bank`, and `recovering`, `ctrl_clear_pending` and `seal_unknown` in `u_batch`.
+
 A case listed in `tests/cases/top/known_failures.txt` must be rejected by the model's checker. It is then printed as `LISTED MISS` and does not fail the run, and it fails the run when it passes or cannot be built or run.
+
+## Batch checks
+
+These checks run in every case. Each batch retired by an accepted SWAP is followed through its record reads and the result packets that arrive while it is retired.
+
+Every accepted frame brings `frame_words - 2` keys (COUNT) or half as many records (SUM), and each one is either counted in a bin or removed by the filter. So, in a batch whose table was read whole, the sum of the counts of all bins plus `removed_a` and `removed_b` must equal that number times `frames_accepted_a + frames_accepted_b`, plus the counts that a `preload` step wrote while the batch was active. With 256-word frames that is 254 (or 127) a frame. A batch is skipped only by one of these rules, and the skip is printed with its rule:
+
+| rule | why the identity cannot hold |
+|---|---|
+| no final record | no record was read after a `wait_sealed` or an accepted READ, READ-AND-CLEAR or CLEAR, so the counts may still move |
+| sort reset | the reset drops the pairs in flight and restarts the record counters |
+| bin reset | the reset clears the tables and the bank FIFOs |
+| table lost | the table was cleared before it was read |
+| saturation | a bin, `frames_accepted` or `removed` saturated (word 0x014, or bits 0 and 6 of each half of word 0x015) |
+| table not read whole | a bin that the batch's mask can reach, or a preloaded bin, was never read |
+
+Note that a link reset, a link loss and a ctrl reset do not skip a batch. Frames cut or lost by them never reach key extract, so they are not in `frames_accepted` either, and a ctrl reset keeps the active batch's contents.
+
+For each record read after the seal and each link, the record's range (`first_seq` to `last_seq`, `frames_accepted` frames) must be one run of frames in key extract's stream under one batch tag, and the frames just before and after the run must carry another tag. Each frame in the run must have lost exactly the keys that the record's filter removes from it, and the run's removals must add up to `removed_x`. A batch with `sort_reset` is left out, because the extract restarts its counts at the reset. Where `expect_split` names two batches, their boundary frames are printed with the keys each filter removes from them.
 
 ## End-to-end runs of the host utility
 
@@ -115,4 +142,4 @@ The smoke run adds `control_watch.sv` (`run.py --watch`). It watches the pause, 
 
 ## Limits
 
-A register access travels as an Ethernet frame, so the bench cannot place it in a given cycle. Every reset step is followed by eight back-to-back reads of a register of that domain (link status for a link, batch status for sort, bin and ctrl, the ID for rx and tx). The bench logs every request the shell takes from its request FIFO, and the case fails if none is taken within 5 us of the release, if the first one is answered with an error, or if it does not show the reset values (a link not up, batch 1 after a ctrl reset). The distance in ctrl cycles is printed as a note. It is a few cycles, not exactly the first cycle, and `first_access_cycles` turns it into a limit. Link traffic runs through every reset, so the first cycle after a reset of a link, sort or bin domain always meets a word or a beat. The `t` of a reset event is the rising edge of the domain's reset inside the shell, and of a link loss the start of the disturbance at the sender. After a bin, tx or ctrl reset, `wait_read` gives the series 200 us and then polls the status word until the retired table is sealed or clean, because a cut READ-AND-CLEAR goes on clearing without sending. `wait_idle` waits until every queued frame is sent, then for 5 us without a commit on either link and 10 us more, so it does not prove that the banks are empty. The preload backdoor depends on the bank's internal names.
+A register access travels as an Ethernet frame, so the bench cannot place it in a given cycle. Every reset step is followed by eight back-to-back reads of a register of that domain (link status for a link, batch status for sort, bin and ctrl, the ID for rx and tx), or by as many as `reset_fillers` gives. The bench logs every request the shell takes from its request FIFO, and the case fails if none is taken within 5 us of the release, if the first one is answered with an error, or if it does not show the reset values (a link not up, batch 1 after a ctrl reset). The distance in ctrl cycles is printed as a note. It is a few cycles, not exactly the first cycle, and `first_access_cycles` turns it into a limit. Link traffic runs through every reset, so the first cycle after a reset of a link, sort or bin domain always meets a word or a beat. The `t` of a reset event is the rising edge of the domain's reset inside the shell, and of a link loss the start of the disturbance at the sender. After a bin, tx or ctrl reset, `wait_read` gives the series 200 us and then polls the status word until the retired table is sealed or clean, because a cut READ-AND-CLEAR goes on clearing without sending. `wait_idle` waits until every queued frame is sent, then for 5 us without a commit on either link and 10 us more, so it does not prove that the banks are empty. The preload backdoor depends on the bank's internal names.
