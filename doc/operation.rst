@@ -225,7 +225,7 @@ state.
        The link is lost outside 336 to 432, and 0 means no clock.
    * - core release
      - core 0x006
-     - 1.1 (the word reads 0x0101, major in bits 15:8 and minor in 7:0)
+     - 1.2 (the word reads 0x0102, major in bits 15:8 and minor in 7:0)
    * - batch status
      - core 0x001
      - retired state clean, active batch 1
@@ -629,8 +629,15 @@ by the time the flash is busy. We use these figures.
      - 64 KB block erase, typical for a 128 Mbit SPI NOR flash
      - 150 ms, ASSUMED
 
-d = DEVICE_TIME_PER_REQUEST (placeholder, to be measured in the RTL). The
-figures below take d = 0.
+The device time d was measured in the end-to-end runs against the RTL top
+level (*Host utility against the top level in simulation*, Release 1.2), from the last byte of
+a request at the RGMII receive pins to the first byte of its response at the
+transmit pins. Every shell request, page-buffer writes, program, erase and
+status reads among them, took 351 to 367 ns (357 ns on average), and a core
+request 426 to 450 ns. A status read sent while a READ streams waits behind
+the result packets, up to 11.8 us. The device time is therefore well below a
+microsecond, and the figures below take d = 0.4 us, which adds 0.5 s at W = 1
+and 0.14 s at W = 4 to the totals.
 
 Each programmed page takes 64 / W round trips to fill the buffer, three for
 the length, write enable and program, and one status read once the flash is

@@ -91,7 +91,7 @@ In one golden run the bench's log lost whole 4 KB blocks in four places between 
 - The configuration engine is not simulated, so only the PROGRAMN pulse is seen, not the image it would load. The PROGRAMN window assumes the nominal 20 ns ctrl period, as the top-level bench does.
 - No utility bug was found in these runs. Link status reads 0x8 (bit 3) while a link trains, a bit that the specification's register table does not list and that `info` does not show.
 
-## Release 1.1: range filter, bridge faults and an update from a running image
+## Release 1.2: range filter, bridge faults and an update from a running image
 
 We added five cases to the two of release 1.0. Both variants now run a batch cycle with the range filter set, each of them once more with the bridge losing, duplicating, delaying and reordering datagrams, and the field update now starts from a running COUNT image. Every case is a file in `tests/cases/e2e/` with a make target of its own, so the whole set can be repeated at any commit with one command:
 
