@@ -1,6 +1,6 @@
 # Batch checks of the top-level testbench
 
-The top-level bench now checks three things in every case that the model's checker left open. The table identity holds the sum of a batch's table counts plus both removed counts against the keys that its accepted frames brought. The record ranges are compared with the bench's view of key extract, so the first frame of each batch is known exactly and every frame is judged by its own batch's filter. A marker probe counts the old-epoch markers on their way to each bank when a bin reset lands. The checks are in `tb/top/observed.py` and the probes in `tb/top/design_checks.sv`, and *Top-level testbench* (`tb/top/README.md`) describes them. A new case, `bin_reset_in_ctrl_recovery`, puts a bin reset into a ctrl reset's recovery with markers in flight, and it fails on the design.
+The top-level bench now checks three things in every case that the model's checker left open. The table identity holds the sum of a batch's table counts plus both removed counts against the keys that its accepted frames brought. The record ranges are compared with the bench's view of key extract, so the first frame of each batch is known exactly and every frame is judged by its own batch's filter. A marker probe counts the old-epoch markers on their way to each bank when a bin reset lands. The checks are in `tb/top/observed.py` and the probes in `tb/top/design_checks.sv`, and *Top-level testbench* (`tb/top/README.md`) describes them. A new case, `bin_reset_in_ctrl_recovery`, puts a bin reset into a ctrl reset's recovery with markers in flight. It failed on the design and passes with the fix below.
 
 ## Checks and their bad inputs
 
@@ -60,7 +60,17 @@ A probe build (the bench with an extra module that prints bank 0 and `batch_ctrl
 | 310260 | ctrl state clean |
 | 310311, 310321 | the old markers of links A and B reach bank 0, which seals epoch 0 at 310353, and ctrl drops the report |
 
-Our reading of the cause is in `batch_ctrl.sv`. The LOAD after a bin reset sets `bin_recover` from `state == SEALING`, and after a ctrl reset the state is clearing, although `seal_unknown` says that the retired epoch may still be sealing. The bin reset edge also clears `seal_unknown`, and `ctrl_clear_pending` is not set again, so the CLEAR that the readout was holding is lost. The banks therefore load with recover clear and write the old epoch's late pairs into the retired table, and ctrl reports that table clean. One fix would be to load with recover set while `seal_unknown` is set and to keep `seal_unknown`, or to send the recovery's CLEAR again after the LOAD. The RTL was not changed, and the case is listed in `tests/cases/top/known_failures.txt`.
+Our reading of the cause is in `batch_ctrl.sv`. The LOAD after a bin reset sets `bin_recover` from `state == SEALING`, and after a ctrl reset the state is clearing, although `seal_unknown` says that the retired epoch may still be sealing. The bin reset edge also clears `seal_unknown`, and `ctrl_clear_pending` is not set again, so the CLEAR that the readout was holding is lost. The banks therefore load with recover clear and write the old epoch's late pairs into the retired table, and ctrl reports that table clean. One fix would be to load with recover set while `seal_unknown` is set and to keep `seal_unknown`, or to send the recovery's CLEAR again after the LOAD. The runs below were made on the RTL before any fix, with the case listed in `tests/cases/top/known_failures.txt`.
+
+### Fix
+
+Commit 6795415 does both. While `seal_unknown` is set, `bin_recover` is set, so the banks drop old-epoch pairs until both links' markers have passed, and the bin reset edge keeps `seal_unknown`, sets `remark_pending` so that markers are sure to come, and sets `ctrl_clear_pending` again, because the bin reset dropped the held CLEAR. With the fix the case passes and batch 2 holds exactly its own frames:
+
+```
+note: identity batch 2 of the SWAP in step 34: table 2032 + removed 0 = 2032, 254 x 8 frames = 2032
+```
+
+The case was taken off the known failures. `reset_ctrl`, `reset_bin`, `f2_ctrl_reset_swap`, `filter_reset_ctrl`, `sum_reset_bin`, `sum_reset_ctrl`, `filter_reset_bin`, `basic_count` and `filter_swap` passed with the fix. The whole set was run again at the release commit (*Release run of 1.2*).
 
 ## Runs
 

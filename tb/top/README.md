@@ -101,7 +101,7 @@ The commit log is taken from the frame-head beats at the shell to core port (`li
 | filter_reset_linka | long | link A reset in a filtered batch, where the keys of the lost frames are not counted as removed |
 | sum_filter | long | SUM with inside and outside filters and link B's hot key on a bound, so its records pass whole in one batch and are dropped whole in the next, where its frames still count as accepted and carry a CRC error |
 | f2_ctrl_reset_swap | long | both links stride on 256-word frames so a SWAP waits a long time for its frame boundary, and a ctrl reset lands in that wait; release 1.0 fails it (design review row F2) and release 1.1 passes it |
-| bin_reset_in_ctrl_recovery | long | as `f2_ctrl_reset_swap`, with no filler reads after the ctrl reset and a bin reset about 3 us after it, while the recovery runs and the SWAP's and the REMARK's markers of the old epoch are still on the sort side of every bank (`expect_markers_at_bin_reset`). Batch 1 after the recovery must show `ctrl_reset`, `bin_reset` and both incomplete flags, and batch 2, the first on the old epoch's table, must hold only its own 8 frames. A listed miss |
+| bin_reset_in_ctrl_recovery | long | as `f2_ctrl_reset_swap`, with no filler reads after the ctrl reset and a bin reset about 3 us after it, while the recovery runs and the SWAP's and the REMARK's markers of the old epoch are still on the sort side of every bank (`expect_markers_at_bin_reset`). Batch 1 after the recovery must show `ctrl_reset`, `bin_reset` and both incomplete flags, and batch 2, the first on the old epoch's table, must hold only its own 8 frames |
 
 ## Design checks
 
@@ -132,7 +132,7 @@ For each record read after the seal and each link, the record's range (`first_se
 
 ## End-to-end runs of the host utility
 
-`make -C tb/top e2e` runs `host/gisors_host.py` against the top level through a UDP socket on 127.0.0.1 (`udp_bridge.cpp`, polled by `bridge_host.sv` every 250 ns of simulated time). `tb_e2e.sv` is the bench top, and `e2e.py` builds it, runs the utility's commands and checks the outcome. The COUNT run holds its link frames until SWAP 1 is answered, then binds them into batch 2 with a new map and reads it with READ-AND-CLEAR. The golden run updates the flash from a whole flash image and checks the PROGRAMN pulse and the flash contents. `runs/host-e2e.md` has the results.
+`make -C tb/top e2e` runs `host/gisors_host.py` against the top level through a UDP socket on 127.0.0.1 (`udp_bridge.cpp`, polled by `bridge_host.sv` every 250 ns of simulated time), every case of `tests/cases/e2e/` three side by side, and `make -C tb/top e2e-<case>` runs one. `tb_e2e.sv` is the bench top, and `e2e.py` builds it, runs the utility's commands and checks the outcome. A batch case (`count`, `count_filter`, `sum_filter`) binds its link frames into batch 2 with a new map and filter and reads it with READ-AND-CLEAR, and the table and record must equal the model's. The fault cases (`count_faults`, `sum_faults`) do the same while the bridge loses, duplicates, delays and reorders datagrams both ways on a seeded schedule (`E2E_FLAGS="--fault-seed N"` changes the seed). The golden case updates the flash from a whole flash image, and `update_count` starts the update from a running COUNT image, reboots through the golden image and back, and checks each PROGRAMN pulse, the boot ID and the flash contents. The bench also times every request from the receive pins to the response at the transmit pins. *Host utility against the top level in simulation* (`runs/host-e2e.md`) has the results.
 
 ## Unknown values and the netlist run
 
