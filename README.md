@@ -64,16 +64,17 @@ COUNT, checks the pins against the netlist and packs for the device. It ends wit
 | `make flash VARIANT=count`, `make flash-check-test` | the multiboot flash image with its layout check, and the check on twelve bad images |
 | `make -C tb/top smoke`, `make -C tb/top netlist-smoke VARIANT=count` | the four-state Icarus run, and the smoke case on the synthesized netlist |
 | `python3 -m pytest host/tests` | the host utility against its stand-in device (in CI) |
-| `make -C tb/top e2e` | the host utility against the RTL top level through a UDP bridge: a COUNT batch cycle and a field update from the golden image (outside CI) |
+| `make -C tb/top e2e` | the host utility against the RTL top level through a UDP bridge, every case of `tests/cases/e2e/`: COUNT and SUM batch cycles with the range filter, each also with the bridge losing, duplicating, delaying and reordering datagrams on a seeded schedule, a field update from the golden image and one started from a running COUNT image (outside CI; `make -C tb/top e2e-<case>` runs one) |
 | `python3 tb/rate/rates.py` | the full-rate runs of both variants (outside CI) |
 | `bash formal/run.sh` | the bank forwarding, head state and lane queue proofs (outside CI) |
 | `make full` | synthesis and place and route on the committed seed and three others, with a summary (`LOCK` and `FLOORPLAN` as for `make pnr`) |
-| `make release` | every release result from committed files: `make full` for COUNT and SUM side by side, the golden image, `make flash` for both variants, and the SHA-256 of the five images in `build/release/SHA256SUMS`. It fails unless the golden image equals that of release 1.0 |
+| `make release` | every release result from committed files: `make full` for COUNT and SUM side by side, the golden image, `make flash` for both variants, and the SHA-256 of the five images in `build/release/SHA256SUMS`. It fails unless the golden image equals that of release 1.0. No two of its jobs write one file (*gisors-hist specification*, Runs side by side) |
 | `make ooc UNIT=<module>` | out-of-context place and route of one module, wrapped in registers (`OOC_MHZ` for a plain `clk`) |
 
 Every stage writes under `build/<variant>/` (the shell under `build/shell/`) and reruns when the content of its inputs changes.
-The block-RAM check fails when a COUNT bin table takes other than eight EBR per bank and
-buffer, or when the total exceeds 146. The clock check fails when any clock misses its target.
+The block-RAM check counts every EBR in one of five groups (link FIFOs, bank FIFOs, bin tables,
+readout, MAC buffers) and fails when a group, or any one link FIFO, bank FIFO or table, holds
+other than the variant's number, when an EBR falls in no group, or when the total exceeds 146. The clock check fails when any clock misses its target.
 The routing is never run with `--timing-allow-fail` or `--lpf-allow-unconstrained`.
 
 ## Clocks
