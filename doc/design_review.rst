@@ -750,8 +750,9 @@ return arrives and reset among them.
      - The loop table of the specification gives the measured steps. Four
        credits then cover a window every 5.5 (COUNT) or 4.5 (SUM) cycles,
        still faster than the fastest input.
-     - tb/unit/datapath ``credit_loop``
-     - open
+     - tb/unit/datapath ``credit_loop``, which measures 22 and 18 cycles
+       for every window
+     - covered by a passing test
    * - T2
      - A COUNT window whose 16 pairs go to one bank has a loop of 37 cycles,
        so four credits admit one only every 9.25 cycles, not every 8 as the
@@ -761,16 +762,17 @@ return arrives and reset among them.
      - The specification says that the drain (at least 16 or 8 cycles a
        window) sets the rate of such windows, and that the loop needs 2.3
        or 3.1 credits at that rate.
-     - tb/unit/datapath ``credit_loop``, its one-bank windows
-     - open
+     - tb/unit/datapath ``credit_loop``, its one-bank windows (loops of 37
+       and 25 cycles)
+     - covered by a passing test
    * - T3
      - The draft said the credit comes back a cycle after the window's slot
        is freed. The slot is freed when the head loads the next window
        (cycle 249 above), ten cycles before the credit is counted.
      - low
      - "One cycle later than before."
-     - tb/unit/datapath ``credit_loop``
-     - open
+     - tb/unit/datapath ``credit_loop`` (``return_registered_once``)
+     - covered by a passing test
    * - T4
      - A bin reset reaches the write side while bank 0 is written every
        cycle. The draft said the four pairs lost are those in the arbiter's
@@ -780,8 +782,22 @@ return arrives and reset among them.
      - The specification names both sources of the four lost pairs. The
        batch is already inexact after a bin reset and the marker is sent
        again, so nothing else changes.
-     - tb/top ``reset_bin_mid_stride``
-     - open
+     - tb/top ``reset_bin_mid_stride``, where bank 0 loses exactly four
+       pairs, and the bank write check of ``tb/top/design_checks.sv`` in
+       every case, which fails on more than four pairs lost in one reset, on
+       any loss outside a reset and on a write accepted during a reset
+     - covered by a passing test
+   * - T5
+     - ``credit_loop`` as first written expected one-bank windows every 16
+       (COUNT) and 8 (SUM) cycles, from the text's "drains in at least 16
+       cycles", and measured 17 and 9. Between two windows the head spends one
+       cycle idle, in which it returns the credit and loads the next window.
+     - low
+     - The specification gives W + 1 cycles a one-bank window. The bin side
+       takes one pair a bin cycle, so a stride is limited there and the rate
+       does not change.
+     - tb/unit/datapath ``credit_loop`` (``one_bank_head_period``)
+     - covered by a passing test
 
 Known gaps
 ----------

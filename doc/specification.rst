@@ -390,9 +390,12 @@ least one):
 With one pair a bank (D = 1) the loop is 22 cycles for COUNT and 18 for SUM,
 so four credits cover a window every 5.5 or 4.5 cycles. The fastest input
 gives a window every 8 cycles, so the credits do not set the rate. A window
-whose pairs all go to one bank drains in at least 16 cycles (COUNT) or 8
-(SUM), and that drain sets the rate. Over it a loop of 37 or 25 cycles needs
-2.3 or 3.1 credits, fewer than four.
+whose pairs all go to one bank holds the head for W + 1 cycles, W to drain and
+one in which the head is idle and loads the next window, so such windows leave
+every 17 cycles (COUNT) or 9 (SUM), and the head then sets the rate. Over it
+a loop of 37 or 25 cycles needs 2.2 or 2.8 credits, fewer than four. The bank
+takes one pair a bin cycle, so a stride is still limited by the bin side and
+not by the head.
 
 Two flags of the credit decision are kept in registers instead of being
 decoded from the count: ``credit_ok`` (the count is not zero) and

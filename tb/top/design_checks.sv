@@ -210,6 +210,110 @@ module extract_frame_probe #(
 
 endmodule
 
+// Pairs that leave the distributor's lane queues and never reach their bank
+// FIFO, and writes that a bank FIFO accepts while either of its sides is in
+// reset. A sent pair moves through the arbiter's register and the FIFO's write
+// register, so the sends before a cycle that are neither in those two
+// registers nor among the accepted writes have been lost. A reset may lose up
+// to four pairs a bank, counted from a rise of the sort or bin reset until
+// every bank FIFO has been out of reset on both sides for 16 sort cycles.
+// Outside those stretches no pair may be lost.
+module bank_write_check (
+  input logic       clk,
+  input logic       rst_sort,
+  input logic       rst_bin,
+  input logic [7:0] send,
+  input logic [7:0] in_arbiter,
+  input logic [7:0] in_write,
+  input logic [7:0] accept,
+  input logic [7:0] write_side_reset,
+  input logic [7:0] read_side_reset
+);
+
+  localparam int MOST_LOST = 4;
+
+  longint cycles = 0;
+  int     failures = 0;
+  bit     in_reset = 1'b1, power_up = 1'b1;
+  int     quiet = 0;
+  longint started = 0;
+  int     sent [8], accepted [8], lost [8], lost_in_reset [8], written_in_row [8], row_at_reset [8];
+  int     resets = 0, most_lost = 0;
+
+  initial
+    for (int b = 0; b < 8; b++) begin
+      sent[b]           = 0;
+      accepted[b]       = 0;
+      lost[b]           = 0;
+      lost_in_reset[b]  = 0;
+      written_in_row[b] = 0;
+      row_at_reset[b]   = 0;
+    end
+
+  task automatic fail(string text);
+    failures++;
+    if (failures <= 8) $fdisplay(tb_top.observed_fd, "error bank FIFO write %s at %0t", text, $time);
+  endtask
+
+  always @(posedge clk) begin
+    bit resetting;
+    cycles++;
+    resetting = rst_sort !== 1'b0 || rst_bin !== 1'b0 || write_side_reset != 8'h00 || read_side_reset != 8'h00;
+
+    if (!in_reset && (rst_sort !== 1'b0 || rst_bin !== 1'b0)) begin
+      in_reset = 1'b1;
+      started  = $time;
+      for (int b = 0; b < 8; b++) begin
+        lost_in_reset[b] = 0;
+        row_at_reset[b]  = written_in_row[b];
+      end
+    end
+
+    for (int b = 0; b < 8; b++) begin
+      int now_lost;
+      now_lost = sent[b] - accepted[b] - int'(in_arbiter[b] === 1'b1) - int'(in_write[b] === 1'b1) - lost[b];
+      if (now_lost != 0) begin
+        lost[b] += now_lost;
+        if (in_reset) lost_in_reset[b] += now_lost;
+        else          fail($sformatf("bank %0d lost %0d pairs outside a reset", b, now_lost));
+      end
+      if (accept[b] === 1'b1 && (write_side_reset[b] !== 1'b0 || read_side_reset[b] !== 1'b0))
+        fail($sformatf("bank %0d accepted a write while its FIFO is in reset", b));
+      sent[b]     += int'(send[b] === 1'b1);
+      accepted[b] += int'(accept[b] === 1'b1);
+      written_in_row[b] = accept[b] === 1'b1 ? written_in_row[b] + 1 : 0;
+    end
+
+    quiet = resetting ? 0 : quiet + 1;
+    if (in_reset && quiet == 16) begin
+      string counts;
+      in_reset = 1'b0;
+      counts   = "";
+      for (int b = 0; b < 8; b++) begin
+        counts = {counts, $sformatf(" %0d/%0d", lost_in_reset[b], row_at_reset[b])};
+        if (lost_in_reset[b] > most_lost) most_lost = lost_in_reset[b];
+        if (lost_in_reset[b] > MOST_LOST)
+          fail($sformatf("bank %0d lost %0d pairs in the reset from %0t, more than %0d", b, lost_in_reset[b], started,
+                         MOST_LOST));
+      end
+      if (!power_up) begin
+        resets++;
+        $fdisplay(tb_top.observed_fd, "note bank FIFO writes in the reset from %0t, pairs lost/cycles written in a row before it, banks 0 to 7:%s",
+                  started, counts);
+      end
+      power_up = 1'b0;
+    end
+  end
+
+  final begin
+    if (cycles == 0) $fdisplay(tb_top.observed_fd, "error bank FIFO write check never saw a sort clock edge");
+    $fflush(tb_top.observed_fd);
+    $display("bank FIFO write check: %0d resets after power-up, at most %0d pairs lost a bank in one, %0d failures",
+             resets, most_lost, failures);
+  end
+
+endmodule
+
 module design_checks #(
   parameter int VARIANT = 0
 );
@@ -314,6 +418,28 @@ module design_checks #(
     .pop_tag         (pop_tag),
     .ctrl_recovering (tb_top.dut.u_core.u_batch.recovering || tb_top.dut.u_core.u_batch.ctrl_clear_pending
                       || tb_top.dut.u_core.u_batch.seal_unknown)
+  );
+
+  // bank FIFO writes, lost pairs and writes in reset
+  logic [7:0] in_write, write_accept, write_side_reset, read_side_reset;
+
+  for (genvar b = 0; b < 8; b++) begin : g_write
+    assign in_write[b]         = `SORT.g_bank[b].u_fifo.write_en;
+    assign write_accept[b]     = `SORT.g_bank[b].u_fifo.u_fifo.wr_accept;
+    assign write_side_reset[b] = `SORT.g_bank[b].u_fifo.u_fifo.wr_side_rst;
+    assign read_side_reset[b]  = `SORT.g_bank[b].u_fifo.u_fifo.rd_side_rst;
+  end
+
+  bank_write_check u_bank_writes (
+    .clk              (`SORT.clk_sort),
+    .rst_sort         (`SORT.rst_sort),
+    .rst_bin          (`SORT.rst_bin),
+    .send             (`SORT.u_distributor.send),
+    .in_arbiter       (`SORT.fifo_wr_en),
+    .in_write         (in_write),
+    .accept           (write_accept),
+    .write_side_reset (write_side_reset),
+    .read_side_reset  (read_side_reset)
   );
 
   `undef SORT

@@ -19,6 +19,7 @@ module datapath_tb;
   localparam int SHIFT         = 2;
   localparam int LANE_DEPTH    = 4;
   localparam int PAUSE_BEATS   = PAUSE_ON_WORDS / 2;
+  localparam int CREDITS       = 4;
 
   localparam logic [14:0] FULL_MASK = 15'((1 << BIN_BITS) - 1);
 
@@ -28,7 +29,8 @@ module datapath_tb;
   localparam int UNIFORM = 0, HOT = 1, STRIDE = 2, SWAP_FULL_LANE = 3, STRIDE_AGAINST_UNIFORM = 4, GAP_LOST_REMARK = 5,
                  CREDIT_RESET = 6, SHORT_FLUSH = 7, MEET_SWAP = 8, MEET_REMARK = 9, RECORD_SATURATION = 10,
                  FILTER_SWITCH = 11, REMOVED_SATURATION = 12, FILTER_FLOW = 13, FILTER_BOUNDS = 14,
-                 COMMAND_TAKE = 15, FILTER_SORT_RESET = 16, RELOAD_KEEPS_SWAP = 17, NINE_MARKERS = 18;
+                 COMMAND_TAKE = 15, FILTER_SORT_RESET = 16, RELOAD_KEEPS_SWAP = 17, NINE_MARKERS = 18,
+                 CREDIT_LOOP = 19;
 
   localparam filter_t         NO_FILTER     = '{low: 32'd0, high: 32'hFFFF_FFFF, mode: FILTER_OFF};
   localparam longint unsigned REMOVED_LIMIT = 64'hF_FFFF_FFFF;
@@ -133,6 +135,10 @@ module datapath_tb;
   bit          bank_full_seen = 1'b0;
   int          sort_cycles = 0;
 
+  localparam int ONE_PAIR_A_BANK = 1, ONE_BANK = 2;
+
+  int loop_pattern = 0;
+
   function automatic logic [31:0] key_for(int unsigned bin);
     logic [31:0] field = ((32'd1 << BIN_BITS) - 1) << SHIFT;
     return ($urandom & ~field) | (32'(bin) << SHIFT);
@@ -148,6 +154,12 @@ module datapath_tb;
         // link A strides into bank 0 in the lower half, link B is uniform in the upper half
         if (link == 0) return (8 * index) & (top - 1);
         else           return top | ($urandom & (top - 1));
+      // Slot s of a window goes to bank s % 8, so COUNT's second half repeats
+      // the first and every bank gets one pair. A one-bank window holds W
+      // distinct addresses of bank 0.
+      CREDIT_LOOP:
+        if (loop_pattern == ONE_PAIR_A_BANK) return ((index / W) % (1 << ADDR_BITS)) * BANKS + index % BANKS;
+        else                                 return (index % (1 << ADDR_BITS)) * BANKS;
       default: return $urandom & ((1 << BIN_BITS) - 1);
     endcase
   endfunction
@@ -1528,15 +1540,23 @@ module datapath_tb;
     end
   endtask
 
-  // both assemblers refuse the extracts' output
+  // Both assemblers refuse the extracts' output, both extracts hold an
+  // element in their skid entry and a beat in their input, and bank 0 shows
+  // full, all for 50 cycles in a row. A refusal alone also comes and goes
+  // each time the credits run out, which is no stall to send a command into.
   task automatic wait_stalled(output bit stalled);
-    int waited = 0;
+    int waited = 0, held_for = 0;
     do begin
       @(negedge clk_sort);
       waited++;
-      stalled = !dut.u_path_a.key_ready && !dut.u_path_b.key_ready;
-    end while (!stalled && waited < 200000);
-    repeat (20) @(negedge clk_sort);
+      if (!dut.u_path_a.key_ready && !dut.u_path_b.key_ready && dut.u_path_a.u_extract.skid_valid
+          && dut.u_path_b.u_extract.skid_valid && dut.u_path_a.u_extract.in_valid && dut.u_path_b.u_extract.in_valid
+          && dut.fifo_full[0])
+        held_for++;
+      else
+        held_for = 0;
+    end while (held_for < 50 && waited < 200000);
+    stalled = held_for == 50;
   endtask
 
   task automatic wait_drained();
@@ -1770,7 +1790,10 @@ module datapath_tb;
   // inside a frame while the path stalls behind bank 0. The stalled REMARK's
   // waiting beats are counted on their own, because the late REMARK also
   // waits with a head waiting while the SWAP before it settles.
+  // Bank 0 is not read while each stalled command is sent, and it is read
+  // again only after the REMARK has waited STALL_CYCLES.
   task automatic command_take();
+    localparam int STALL_CYCLES = 200;
     localparam int LATE = 2;
     filter_t    half = '{low: 32'h0, high: 32'h7FFF_FFFF, mode: FILTER_INSIDE};
     logic [1:0] late_kinds [LATE] = '{EXTRACT_RELOAD, EXTRACT_REMARK};
@@ -1817,15 +1840,22 @@ module datapath_tb;
       wait_idle();
     end
 
-    read_percent[0] = 10;
+    read_percent[0] = 0;
     stride_keys     = 1'b1;
     queue_both(64);
     wait_stalled(stalled[0]);
     remark_beats = held(hold_beats, REMARK_WAIT);
     c = next_command(EXTRACT_REMARK);
     expect_command(c);
+    fork
+      begin
+        repeat (STALL_CYCLES) @(negedge clk_sort);
+        read_percent[0] = 10;
+      end
+    join_none
     send_command(c);
     remark_beats = held(hold_beats, REMARK_WAIT) - remark_beats;
+    read_percent[0] = 0;
     wait_stalled(stalled[1]);
     c = reload_in_force();
     expect_command(c);
@@ -2034,6 +2064,194 @@ module datapath_tb;
     closing_checks(1'b1);
   endtask
 
+  // credit loop probes, link A
+  // Windows leave the head in the order they fire, so the n-th credit return
+  // belongs to the n-th fire. A credit counts as back in the cycle after the
+  // assembler's return register shows it, and the count is checked against
+  // that in every cycle.
+  typedef struct {
+    int cycle, phase, burst;
+  } fire_t;
+
+  int    loop_phase = 0, loop_burst = 0, loop_cycle = 0;
+  fire_t fires [$];
+  int    returns [$], backs [$], drains [$];
+  int    sorted_at [$], collapsed_at [$], read_at [$], owed_at [$];
+  int    lowest_credits [3] = '{CREDITS, CREDITS, CREDITS};
+  int    count_errors = 0, owing = 0;
+  bit    was_owing = 1'b0;
+
+  always @(negedge clk_sort)
+    if (scenario == CREDIT_LOOP && !rst_sort) begin
+      int credits;
+      bit owes;
+      loop_cycle++;
+      credits = int'(dut.u_path_a.u_assembler.credits);
+      owes    = dut.u_path_a.head_valid && !dut.u_path_a.head_idle;
+      if (credits != CREDITS - fires.size() + backs.size()) count_errors++;
+      if (credits < lowest_credits[loop_phase]) lowest_credits[loop_phase] = credits;
+
+      if (dut.u_path_a.u_assembler.fire) fires.push_back('{loop_cycle, loop_phase, loop_burst});
+      if (dut.u_path_a.u_assembler.credit_back) backs.push_back(loop_cycle);
+      if (dut.u_path_a.credit_return) begin
+        returns.push_back(loop_cycle);
+        drains.push_back(owing);
+        owing = 0;
+      end
+      if (dut.u_path_a.sorted_valid) sorted_at.push_back(loop_cycle);
+      if (dut.u_path_a.collapsed_valid) collapsed_at.push_back(loop_cycle);
+      if (dut.u_path_a.load_next) read_at.push_back(loop_cycle);
+      if (owes && !was_owing) owed_at.push_back(loop_cycle);
+      if (owes) owing++;
+      was_owing = owes;
+    end
+
+  function automatic int first_from(int events [$], int cycle);
+    foreach (events[i])
+      if (events[i] >= cycle) return events[i] - cycle;
+    return -1;
+  endfunction
+
+  // the steps of the first window of a phase, which finds the path empty
+  function automatic void show_steps(string name, int phase);
+    foreach (fires[k])
+      if (fires[k].phase == phase) begin
+        int a = fires[k].cycle;
+        if (k >= returns.size() || k >= backs.size() || k >= drains.size()) return;
+        $display("note: %s window fired in cycle %0d: sorted +%0d, collapsed +%0d, read ahead +%0d, head owes +%0d for %0d cycles, credit_return +%0d, return register +%0d, counted +%0d",
+                 name, a, first_from(sorted_at, a), first_from(collapsed_at, a), first_from(read_at, a),
+                 first_from(owed_at, a), drains[k], returns[k] - a, backs[k] - a, backs[k] + 1 - a);
+        return;
+      end
+  endfunction
+
+  // every credit back and no window held, for 50 cycles
+  task automatic wait_loop_empty();
+    int quiet = 0;
+    repeat (100000) begin
+      @(negedge clk_sort);
+      if (dut.u_path_a.u_assembler.credits != CREDITS || dut.u_path_a.u_assembler.held_valid) quiet = 0;
+      else if (++quiet == 50) break;
+    end
+  endtask
+
+  function automatic int lowest(int values [$]);
+    int result = values.size() == 0 ? -1 : values[0];
+    foreach (values[i]) if (values[i] < result) result = values[i];
+    return result;
+  endfunction
+
+  function automatic int highest(int values [$]);
+    int result = -1;
+    foreach (values[i]) if (values[i] > result) result = values[i];
+    return result;
+  endfunction
+
+  function automatic string listed(int values [$]);
+    string text = "";
+    foreach (values[i]) text = {text, i == 0 ? "" : " ", $sformatf("%0d", values[i])};
+    return text;
+  endfunction
+
+  // how often each value occurs, as "value x count"
+  function automatic string tally(int values [$]);
+    int    counts [int];
+    string text = "";
+    foreach (values[i]) counts[values[i]] = counts.exists(values[i]) ? counts[values[i]] + 1 : 1;
+    foreach (counts[value]) text = {text, text == "" ? "" : ", ", $sformatf("%0d x %0d", value, counts[value])};
+    return text;
+  endfunction
+
+  function automatic bit all_equal(int values [$], int value);
+    return values.size() != 0 && lowest(values) == value && highest(values) == value;
+  endfunction
+
+  // credit loop of link A with link B idle
+  // First a stream of windows with one pair a bank (D = 1) at the fastest
+  // input. Then bursts of one-bank windows, each into an empty path, so that
+  // the first window of a burst shows the loop with nothing to wait for and
+  // the later ones show the period once the window buffer has filled.
+  task automatic credit_loop();
+    localparam int STREAM_FRAMES = 32, BURSTS = 4, BURST_FRAMES = 8, SETTLED = 5;
+    localparam int FIXED = VARIANT == VARIANT_SUM ? 17 : 21, FILL = W / LANES;
+    localparam int STREAM_WINDOWS = STREAM_FRAMES * PAYLOAD_BEATS * LANES / W;
+    int pair_loops [$], pair_drains [$], spacings [$];
+    int bank_loops [$], bank_drains [$], first_loops [$], periods [$], head_periods [$];
+    int matched, late_backs = 0, total = 0;
+
+    command(EXTRACT_RELOAD, 1'b0, 16'd1);
+
+    loop_pattern = ONE_PAIR_A_BANK;
+    loop_phase   = ONE_PAIR_A_BANK;
+    queue_frames(0, STREAM_FRAMES);
+    wait_sent();
+    wait_loop_empty();
+
+    loop_pattern = ONE_BANK;
+    loop_phase   = ONE_BANK;
+    for (int burst = 0; burst < BURSTS; burst++) begin
+      loop_burst = burst;
+      queue_frames(0, BURST_FRAMES);
+      wait_sent();
+      wait_loop_empty();
+      wait_drained();
+    end
+
+    loop_phase = 0;
+    command(EXTRACT_SWAP, 1'b1, 16'd2);
+    wait_markers(marker_plan.size(), 100000);
+    wait_loop_empty();
+
+    // each fire against its return, in order
+    matched = fires.size();
+    if (returns.size() < matched) matched = returns.size();
+    if (backs.size() < matched) matched = backs.size();
+    for (int k = 0; k < matched; k++) begin
+      int loop, order;
+      loop  = backs[k] + 1 - fires[k].cycle;
+      order = 0;
+      for (int j = k - 1; j >= 0 && fires[j].phase == fires[k].phase && fires[j].burst == fires[k].burst; j--) order++;
+      if (backs[k] != returns[k] + 1) late_backs++;
+      if (fires[k].phase == ONE_PAIR_A_BANK) begin
+        pair_loops.push_back(loop);
+        pair_drains.push_back(drains[k]);
+        if (order > 0) begin
+          spacings.push_back(fires[k].cycle - fires[k-1].cycle);
+          total += fires[k].cycle - fires[k-1].cycle;
+        end
+      end else if (fires[k].phase == ONE_BANK) begin
+        bank_loops.push_back(loop);
+        bank_drains.push_back(drains[k]);
+        if (order == 0) first_loops.push_back(loop);
+        if (order >= SETTLED) begin
+          periods.push_back(fires[k].cycle - fires[k-1].cycle);
+          head_periods.push_back(returns[k] - returns[k-1]);
+        end
+      end
+    end
+
+    show_steps("one pair a bank", ONE_PAIR_A_BANK);
+    show_steps("one bank", ONE_BANK);
+    $display("note: one pair a bank, %0d windows, loops %s, drains %s, spacings %s (mean %.2f), lowest credit count %0d",
+             pair_loops.size(), tally(pair_loops), tally(pair_drains), tally(spacings),
+             spacings.size() == 0 ? 0.0 : real'(total) / real'(spacings.size()), lowest_credits[ONE_PAIR_A_BANK]);
+    $display("note: one bank, %0d windows, first loops of the bursts %s, loops %0d to %0d, drains %s, lowest credit count %0d",
+             bank_loops.size(), listed(first_loops), lowest(bank_loops), highest(bank_loops), tally(bank_drains),
+             lowest_credits[ONE_BANK]);
+    $display("note: one bank, settled periods %s, credit returns apart by %s", tally(periods), tally(head_periods));
+
+    check(pair_loops.size() == STREAM_WINDOWS && all_equal(pair_drains, 1), "one_pair_a_bank_windows_drain_in_1");
+    check(all_equal(pair_loops, FIXED + 1), $sformatf("one_pair_a_bank_loop_%0d", FIXED + 1));
+    check(lowest(spacings) == FILL, $sformatf("one_pair_a_bank_window_every_%0d_cycles", FILL));
+    check(lowest_credits[ONE_PAIR_A_BANK] > 0, "one_pair_a_bank_credits_never_0");
+    check(all_equal(bank_drains, W), $sformatf("one_bank_windows_drain_in_%0d", W));
+    check(first_loops.size() == BURSTS && all_equal(first_loops, FIXED + W), $sformatf("one_bank_loop_%0d", FIXED + W));
+    check(all_equal(head_periods, W + 1) && lowest(periods) >= W, $sformatf("one_bank_head_period_%0d", W + 1));
+    check(count_errors == 0 && fires.size() == backs.size(), "credit_count_follows_fires_and_returns");
+    check(matched == fires.size() && late_backs == 0, "return_registered_once");
+    closing_checks(1'b1);
+  endtask
+
   // stimulus
   initial begin
     int unsigned split_a, split_b;
@@ -2060,7 +2278,8 @@ module datapath_tb;
       COMMAND_TAKE:           label = "command_take";
       FILTER_SORT_RESET:      label = "filter_sort_reset";
       RELOAD_KEEPS_SWAP:      label = "reload_keeps_swap";
-      default:                label = "nine_markers";
+      NINE_MARKERS:           label = "nine_markers";
+      default:                label = "credit_loop";
     endcase
 
     for (int bank = 0; bank < BANKS; bank++) begin
@@ -2092,6 +2311,7 @@ module datapath_tb;
         FILTER_SORT_RESET:  filter_sort_reset();
         RELOAD_KEEPS_SWAP:  reload_keeps_swap();
         NINE_MARKERS:       nine_markers();
+        CREDIT_LOOP:        credit_loop();
         default:            meet_scenario(scenario == MEET_SWAP ? EXTRACT_SWAP : EXTRACT_REMARK);
       endcase
       check(unacknowledged == 0, "commands_acknowledged");

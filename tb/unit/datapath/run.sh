@@ -47,7 +47,7 @@ for variant in 0 1; do
     failed=$((failed + 1))
     continue
   fi
-  for scenario in $(seq 0 18); do
+  for scenario in $(seq 0 19); do
     log="$out/variant$variant-scenario$scenario.log"
     timeout 60 "$out/obj$variant/datapath_tb" +scenario=$scenario +verilator+seed+$((scenario + 7)) > "$log" 2>&1
     status=$?

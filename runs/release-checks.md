@@ -154,3 +154,74 @@ FAIL datapath_count_nine_markers_markers
 | current | E4 | 780 passed, 2 failed (`nine_markers_markers` in both variants) |
 
 The bench has 782 checks, 68 more than before (23 and 11 a variant in scenarios 17 and 18). Not driven: a RELOAD arriving in the SWAP's act cycle or its two settling cycles, and a held set that contains REMARK markers. The previous bench was run on E1 and E2 in scenario 15 only.
+
+## Sort-domain loops: credit loop, stalled REMARK and a bin reset mid-stride
+
+Rows T1 to T4 of *Review of the sort-domain timing change* (*gisors-hist design review*) named three tests, and one check of the data-path bench had become a listed miss with the change. The faults below are copies of one file with a few lines changed, kept in the build folder and compiled in place of the committed file (`REPLACE` in `tb/unit/datapath/run.sh`, `--dut` in `tb/top/run.py`). No file in `rtl/` was changed.
+
+| Fault | File | Change |
+|---|---|---|
+| L1 | `window_assembler.sv` | the credit return registered twice before it is counted |
+| L2 | `link_path.sv` | the assembler given three credits instead of four |
+| L3 | `pair_distributor.sv` | lane queues of two entries |
+| B1 | `datapath_tb.sv` | one-pair windows with two pairs in each of their banks, and link A at line rate |
+| W1 | `async_fifo.sv` | `full_q` reset to 0, so the write port takes writes during a reset |
+| W2 | `pair_distributor.sv` | the arbiter reads a second register of the full flag |
+
+### Credit loop (tb/unit/datapath scenario 19, `credit_loop`)
+
+Link A sends 32 frames whose windows hold one pair a bank, then four bursts of 8 frames whose windows hold W distinct bins of bank 0, each burst into an empty path. Link B is idle and every bank is read in every bin cycle. The probes are link A's `u_assembler.fire`, `credits`, `credit_back` and `held_valid`, and `sorted_valid`, `collapsed_valid`, `load_next`, `head_valid`, `head_idle` and `credit_return` in `u_path_a`. The n-th credit return is paired with the n-th fire. A credit counts from the cycle after `credit_back`, and the bench checks the count against that in every cycle. The first window of each part shows the steps of the loop table in *gisors-hist specification* (Window assembly and bitonic sort):
+
+```
+note: one pair a bank window fired in cycle 31: sorted +10, collapsed +15, read ahead +16, head owes +18 for 1 cycles, credit_return +20, return register +21, counted +22
+note: one bank window fired in cycle 621: sorted +10, collapsed +15, read ahead +16, head owes +18 for 16 cycles, credit_return +35, return register +36, counted +37
+```
+
+SUM gives +7, +11, +12, +14, and counts at +18 and +25. All 60 one-pair windows loop in 22 cycles (COUNT) or 18 (SUM). They fire 8 or 9 cycles apart (mean 8.53, because a frame head takes one beat in 16), and the credit count never falls below 1 (COUNT) or 2 (SUM). The first one-bank window of every burst loops in 37 or 25 cycles.
+
+The period check fails in both variants and is listed in `tb/unit/datapath/known_misses.txt`. Once the window buffer has filled, COUNT's one-bank windows fire 17 cycles apart instead of 16, and SUM's credits come back 9 cycles apart instead of 8:
+
+```
+note: one bank, settled periods 17 x 40, credit returns apart by 17 x 40          (COUNT)
+note: one bank, settled periods 8 x 20, 9 x 20, credit returns apart by 9 x 40    (SUM)
+FAIL datapath_count_credit_loop_one_bank_window_period_16
+FAIL datapath_sum_credit_loop_one_bank_window_period_8
+```
+
+The head spends one cycle with `head_idle` set between two windows. That cycle raises `credit_return` and loads the next window, so a window whose pairs all go to one bank holds the head for D + 1 cycles. The specification says such a window drains in at least 16 cycles (COUNT) or 8 (SUM) and that the drain sets the rate. The rate argument still holds at 17 and 9 cycles, because the loop then needs 37 / 17 = 2.2 or 25 / 9 = 2.8 credits. The miss stayed listed until the text gave D + 1 cycles. The specification now says that a one-bank window holds the head for W + 1 cycles (design review row T5), and the check became `one_bank_head_period_17` and `_9`: the credit returns must come exactly W + 1 cycles apart and no two fires closer than W. Both pass, nothing is listed, and the bench then gave 814 passed, 0 failed, 0 known misses. L3 still fails it.
+
+Each new check was seen failing on a bad input. L1 fails the three loop checks of each variant and `return_registered_once` (loops of 23, 38, 19 and 26). L2 fails `credit_count_follows_fires_and_returns` in both variants and `one_pair_a_bank_credits_never_0` in COUNT (SUM's 18-cycle loop needs fewer than three credits). L3 fails `one_bank_windows_drain_in_16` and `_8` and both one-bank loops (a COUNT window then drains in 30 or 31 cycles, a SUM window in 14). B1 fails `one_pair_a_bank_windows_drain_in_1`, the one-pair loops and `one_pair_a_bank_window_every_8_cycles` in both variants.
+
+### Stalled REMARK (scenario 15, `command_take`)
+
+`remark_waited_with_beats_waiting` failed on SUM with `note: stalled remark waited with 0 beats waiting`. The cause is the stimulus, not the RTL. Bank 0 was read at 10 %, and the REMARK was sent 20 cycles after both assemblers first refused the extracts' output. That refusal came from the credits running out while the first stride windows drained, long before bank 0's FIFO was full, and it ended at the next credit return. A probe showed the SUM REMARK arriving in cycle 494 with both `key_ready` high and the extract's skid entry free, so it acted at once in cycle 495 without a take, as key extract must. On the RTL before the change the same REMARK arrived three cycles before a credit came back, so it waited a few cycles and the check passed by that margin alone.
+
+The scenario now stops reading bank 0 and waits until the stall has held for 50 cycles: both `key_ready` low, `skid_valid` and `in_valid` set in both extracts and bank 0's full flag set. It then sends the REMARK and reads bank 0 again 200 cycles later. The RELOAD after it goes into a stall made the same way. The REMARK now waits with 479 beats waiting (COUNT) and 865 (SUM), and the check is off the list. On E2 (`can_load` taken out of `do_swap` and `do_remark`, see above) it fails in both variants with `stalled remark waited with 0 beats waiting`.
+
+### Bin reset mid-stride (tb/top `reset_bin_mid_stride`)
+
+Both links stride into bank 0 on 32-word COUNT frames. The bin reset lands 4.9 us after the 100 frames a link are released, while bank 0's FIFO is still filling and is written every cycle. `bank_write_check` in `tb/top/design_checks.sv` runs in every case. Per bank it counts the pairs sent from the lane queues (`u_distributor.send`) that are neither in the arbiter's register (`fifo_wr_en`) or the write register (`write_en`) nor accepted by the FIFO (`wr_accept`). It fails a case when one reset loses more than four pairs in a bank, when a pair is lost outside a reset, or when a write is accepted while `wr_side_rst` or `rd_side_rst` is set. A reset runs from a rise of the sort or bin reset until both sides of every bank FIFO have been out of reset for 16 sort cycles. The case passes, and batch 3, the first after the recovery, is exact:
+
+```
+note bank FIFO writes in the reset from 208404, pairs lost/cycles written in a row before it, banks 0 to 7: 4/524 0/0 0/0 0/0 0/0 0/0 0/0 0/0
+bank FIFO write check: 1 resets after power-up, at most 4 pairs lost a bank in one, 0 failures
+note: identity batch 3 of the SWAP in step 25: table 1200 + removed 0 = 1200, 30 x 40 frames = 1200
+```
+
+On W1 the case fails with `bank FIFO write bank 0 accepted a write while its FIFO is in reset at 208404` and seven more such lines, while the model's checker passes it, because the reset flushes those writes anyway. On W2 it fails with `bank 0 lost 5 pairs in the reset from 208404, more than 4` and, once the FIFO fills during the recovery, `bank 0 lost 1 pairs outside a reset`. With the check bound in, the CI set, `reset_bin`, `filter_reset_bin`, `bin_reset_in_ctrl_recovery` (4 pairs lost in bank 0), `busy_commands`, `sum_reset_bin` (at most 1 a bank), `sum_reset_sort`, `sum_stride` and `sum_basic` pass.
+
+### Runs
+
+| Bench | RTL | Result |
+|---|---|---|
+| datapath, before | as committed | 781 passed, 0 failed, 1 known miss |
+| datapath, now | as committed | 812 passed, 0 failed, 2 known misses |
+| datapath, now | E2 | 798 passed, 14 failed, 2 known misses |
+| datapath, now | L1 | 806 passed, 6 failed, 2 known misses |
+| datapath, now | L2 | 805 passed, 7 failed, 2 known misses |
+| datapath, now | L3 | 806 passed, 6 failed, 2 known misses |
+| datapath, B1 | as committed | 806 passed, 6 failed, 2 known misses |
+| tb/top `reset_bin_mid_stride` | as committed | PASS, 3587 items checked |
+| tb/top `reset_bin_mid_stride` | W1, W2 | FAIL, observations exit 1 |
+
+The bench has 814 checks, 32 more than before (16 a variant in scenario 19). Not checked: the aim of `reset_bin_mid_stride` (bank 0 written in every cycle before the reset) is read from its note line, because no harness setting can require it. The case runs on COUNT only, the Icarus smoke run was not repeated with `bank_write_check` (the bench compiles with it in Icarus), and the long set was not run whole.
