@@ -717,6 +717,20 @@ two registered flags through the new arithmetic, cycle by cycle, with the
 loop cycle counts measured on the RTL before the change. It found the faults
 below, all in the text, which was fixed before the RTL was written.
 
+A second change registers two flags of the assembler's input skid head
+(``head_marker`` and ``head_same``) from the values the assembler already
+forms for the next cycle. A review worked the empty skid with an entry written
+past it, a consume and a write in one cycle, two entries and a consume, a
+marker followed by new-epoch data, a flush at an epoch change, a full close as
+the next entry arrives, the cycle after reset and a full skid, and found no
+fault. It proved by k-induction, for both variants, that on the previous RTL
+the next-cycle values equal the decode of the head entry whenever the skid
+holds one and that no decision is taken from an empty skid. The proof failed at
+step 2 on two broken predictions (without the bypass of the written entry, and
+against the current instead of the next open epoch). The harness was not
+committed, so the committed RTL is covered by the unit and top-level benches
+only.
+
 The review found these sound: the write path from send to the distributor's
 copy (t + 1 to t + 5), five sends not yet in the copy and full at DEPTH - 4
 (1,020 COUNT, 508 SUM), a threshold that is also tight (at DEPTH - 3 a model

@@ -405,6 +405,20 @@ so they equal the old decode in every cycle, and the close and consume
 decisions start at a flip-flop. Both reset to 1, as the decode of the reset
 state (four credits, no held window) gives.
 
+Two flags of the input skid's head entry are kept the same way:
+``head_marker`` (the head entry is a marker) and ``head_same`` (it is not a
+marker and its epoch equals the open window's). The assembler already forms
+both for the next cycle, from the entry that will be at the head after this
+cycle's consume and write and from the open window's next epoch, to make the
+last group's load decision a cycle early. Registering them gives in every
+cycle the value that the decode of the head entry and the open epoch would
+give, whenever the skid holds an entry, and the flush, close, append and
+marker decisions then start at flip-flops instead of the skid's read
+multiplexer. With the skid empty the flags can be stale, and every decision
+that reads them is qualified by the skid holding an entry. The flags do not
+change when or what the assembler consumes, so the credit and ready arithmetic
+above is unchanged.
+
 The sorter is a bitonic network with one compare-exchange level per pipeline
 stage. COUNT has 10 levels of 8 compare-exchanges on 16-bit keys, and a
 window leaves 10 cycles after it enters. SUM has 6 levels of 4

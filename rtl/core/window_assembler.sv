@@ -66,12 +66,12 @@ module window_assembler
   logic [ENTRY-1:0]              skid [2];
   logic                          skid_write, skid_read;
   logic [1:0]                    skid_count;
-  logic                          next_valid, next_marker, next_epoch;
+  logic                          next_valid, next_epoch;
   logic [LANES-1:0][ELEMENT-1:0] next_elements;
   logic                          consume;
 
   assign in_ready = skid_count != 2'd2;
-  assign {next_marker, next_epoch, next_elements} = skid[skid_read];
+  assign {next_epoch, next_elements} = skid[skid_read][ENTRY-2:0];
   assign next_valid = skid_count != 2'd0;
 
   always_ff @(posedge clk)
@@ -90,14 +90,18 @@ module window_assembler
     end
 
   // what the next entry does this cycle
-  logic ends_open, same_epoch, flush, close_full, append, place_marker;
+  // The head entry's flags are registers loaded with the next cycle's head
+  // (head_marker_next, same_epoch_next below), so these decisions do not wait
+  // on the skid's read multiplexer. They are stale only with the skid empty,
+  // and every decision is qualified by next_valid.
+  logic ends_open, flush, close_full, append, place_marker;
+  logic head_marker, head_same;
 
-  assign same_epoch   = !next_marker && next_epoch == open_epoch;
-  assign ends_open    = filled[0] && !same_epoch;
+  assign ends_open    = filled[0] && !head_same;
   assign flush        = next_valid && held_free && ends_open;
-  assign place_marker = next_valid && held_free && !filled[0] && next_marker;
-  assign close_full   = next_valid && held_free && filled[GROUPS-2] && same_epoch;
-  assign append       = next_valid && !ends_open && !next_marker && !filled[GROUPS-2];
+  assign place_marker = next_valid && held_free && !filled[0] && head_marker;
+  assign close_full   = next_valid && held_free && filled[GROUPS-2] && head_same;
+  assign append       = next_valid && !ends_open && !head_marker && !filled[GROUPS-2];
   assign consume      = place_marker || close_full || append;
 
   // The free group of the open window is written whether or not the entry is
@@ -142,6 +146,11 @@ module window_assembler
   end
 
   assign keep_next = {filled_next[GROUPS-2] && same_epoch_next, filled_next};
+
+  always_ff @(posedge clk) begin
+    head_marker <= head_marker_next;
+    head_same   <= same_epoch_next;
+  end
 
   // The held window loads whenever it is free, and its empty groups are
   // cleared instead. A held window loaded without a close is never valid.
