@@ -152,7 +152,8 @@ SHELL_LOCK     := flow/shell_lock.txt
 # out only of the tiles that hold a locked shell cell, the weaker rule that
 # the floorplans before the extract fix needed (runs/pnr-floorplan-1.1.md).
 # SUM stays in the strict legalizer with the link path fronts, so only COUNT
-# has them.
+# has them. SUM legalizes with reserved bank regions (--reserve-banks) but
+# routes far more slowly, so it keeps its banks free (runs/pnr-sum-regions.md).
 KEEP_OUT       ?= regions
 FLOORPLAN_CMD  ?= $(PYTHON) flow/floorplan.py $(OUT)/gisors.json --layout middle --bank-fill $(if $(filter sum,$(VARIANT)),0,0.25) \
   --keep-out $(KEEP_OUT) $(if $(filter count,$(VARIANT)),--link-fronts) \

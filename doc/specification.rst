@@ -3120,10 +3120,17 @@ On seed 1 of the floorplan before (commit e4d6749), which kept no core cell out
 of the shell, the check found 4,840 COUNT and 4,646 SUM core cells in the shell
 regions, and 227 and 211 in tiles that hold a shell cell.
 
-SUM does not legalize with bank regions. The strict legalizer stopped with
-"Unable to find legal placement for all cells" in both layouts tried, so SUM
-is placed with ``--bank-fill 0``, which leaves its banks free in the core
-region beside their RAM runs (*SUM place and route*).
+SUM is placed with ``--bank-fill 0``, which leaves its banks free in the core
+region beside their RAM runs. With bank regions the strict legalizer stopped
+with "Unable to find legal placement for all cells", because the core region
+covers the bank boxes. The static placer's solver ignores regions, so core
+cells legalize into the boxes first and close their tiles to the bank's single
+flip-flops, since a tile takes flip-flops of one clock and reset only. SUM's
+banks have 6,191 such flip-flops against COUNT's 2,594, so only SUM ran out of
+tiles. ``--reserve-banks`` takes the bank boxes out of the core region and
+legalizes SUM in minutes, but every SUM run with reserved boxes routed far
+more slowly than without bank regions, and none had finished when release 1.2
+was made, so SUM keeps ``--bank-fill 0`` (*SUM place and route with bank regions*).
 
 Placer
 ~~~~~~
