@@ -189,7 +189,7 @@ def main(argv=None):
     os.makedirs(work, exist_ok=True)
     sources = top_run.design_sources()
     options = types.SimpleNamespace(sim="verilator", variant=None, frame_words=None, define=[], incdir=[],
-                                    coverage=False, watch=False, wall_limit=args.wall_limit)
+                                    coverage=False, watch=False, checks_only=False, wall_limit=args.wall_limit)
     loaded = {}
     for case in cases:
         with open(case) as handle:
