@@ -749,13 +749,17 @@ def fault_text(summary):
 def recovery_text(lines, results, summary):
     """What the utility did about the faults. A lost request must have been
     sent again, except a READ or READ-AND-CLEAR, which the utility never
-    resends, and a lost result packet must have been read again."""
+    resends, or answered through an earlier copy, and a lost result packet
+    must have been read again."""
     requests = [d for d in summary["datagrams"] if d["direction"] == "to_device" and d["sort"] == "register"]
+    answered = {(d["tag"], d["port"]) for d in summary["datagrams"]
+                if d["direction"] == "to_host" and d["sort"] == "register" and d["decision"] != "loss"}
     for index, lost in enumerate(requests):
         if lost["decision"] != "loss":
             continue
         read_command = lost["op"] == 2 and lost["addr"] == 0x1000 and lost["data"] >> 28 in (2, 3)
         again = any(later["tag"] == lost["tag"] and later["port"] == lost["port"] for later in requests[index + 1:])
+        again = again or (lost["tag"], lost["port"]) in answered
         if not again and not read_command:
             raise RunFailed(f"the request with tag {lost['tag']} to 0x{lost['addr']:04x} was lost and never sent again")
     sent = {}
