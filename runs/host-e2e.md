@@ -195,7 +195,7 @@ Every shell request takes the same 351 to 367 ns, whatever it does, because a fl
 
 ### Windowed page-buffer writes
 
-The windowed field update was an uncommitted version of `host/gisors_host.py` from another working copy, with `update --window N` (1 to 4, default 4). We copied it beside a copy of its `model/` (utility SHA-1 d69c172b) and ran copies of `update_count.json` named `update_window1.json` and `update_window4.json` side by side, with everything else as above:
+The windowed field update was then a version of `host/gisors_host.py` not yet committed, with `update --window N` (1 to 4, default 4). We copied it beside a copy of its `model/` (utility SHA-1 d69c172b) and ran copies of `update_count.json` named `update_window1.json` and `update_window4.json` side by side, with everything else as above:
 
 ```
 python3 tb/top/e2e.py <cases>/update_window1.json --utility <copy>/host/gisors_host.py --update-option=--window --update-option=1
@@ -248,5 +248,38 @@ The runner's parser of fault items on the command line was tightened after the f
 - Only one seed of each fault case was run to the end. The fault counts differ between runs of one seed once the first resend has happened.
 - `update` from a running SUM image, `--no-reboot`, `reboot` on its own and `read` with `--first` and `--count` were not run.
 - The load of an image, its CRC and the fallback through the jump table are chosen by the runner, not simulated, and the PROGRAMN window assumes the nominal 20 ns ctrl period.
-- The windowed utility is an uncommitted version from another worktree, run once per window size. Its figures must be measured again once it is committed.
-- `tb/top/README.md` still describes the end-to-end runs of release 1.0 only.
+- The windowed utility was a version not yet committed, run once per window size. The committed one was run again at the release (below).
+
+## At the release
+
+Every case was run again in a clean clone of 94bbe63, whose RTL, utility and bench are those of the release commit, with `make -C tb/top e2e`, and `update_count` once more with a window of 1 (`python3 tb/top/e2e.py --utility host/gisors_host.py --work build/e2e_window1 --update-option=--window=1 update_count`). The machine ran the release run and CI beside it (load average 16 to 37).
+
+```
+PASS count: 2400 keys, 0 removed by the filter, in 1119 bins equal the model, record, info and commits checked, 1731 us simulated, 219 s
+PASS count_filter: 2400 keys, 794 removed by the filter, in 1323 bins equal the model, record, info and commits checked, 1836 us simulated, 232 s
+FAIL count_faults: the request with tag ed27 to 0x1001 was lost and never sent again, 305 s
+PASS sum_filter: 1200 records, 702 removed by the filter, in 370 bins equal the model, record, info and commits checked, 1312 us simulated, 163 s
+FAIL sum_faults: the request with tag 9a4c to 0x1001 was lost and never sent again, 244 s
+PASS golden: 5000-byte image, 1 block erase and 19 page programs, flash equal over 131072 bytes, PROGRAMN 65581 ctrl cycles after the write and 1024 low, page-buffer requests 698 ns apart with at most 3 in flight, 68940 us simulated, 416 s
+PASS update_count: COUNT to golden to COUNT, ..., 1521 + 72463 + 507 us simulated, page-buffer requests 694 ns apart with at most 3 in flight, 340 s
+```
+
+The two fault cases failed on the runner's check and not on the device. The bridge log of `count_faults` shows the batch status read with tag ed27 sent three times. The first copy's answer was held back by a reorder, the third copy was lost, and the held answer then reached the utility, which had no reason to send the request again:
+
+```
+to_device 130 pass register tag ed27 op 01 addr 1001 ...
+to_host 145 reorder register tag ed27 op 81 addr 1001 data 30000003 ...
+to_device 131 pass register tag ed27 op 01 addr 1001 ...
+to_device 132 loss register tag ed27 op 01 addr 1001 ...
+to_host 145 released behind register tag ed27 op 81 addr 1001 data 30000003 ...
+to_host 147 pass register tag ed27 op 81 addr 1001 data 30000003 ...
+```
+
+The check now also accepts a lost request whose tag was answered (commit 6faca16). Both cases then passed on their own logs with `--check-only`, their tables equal to the model's, with 20 requests lost towards the device in `sum_faults` and the result ranges read again in both. A bridge log of `count_faults` with every answer to ed27 removed still fails with the message above. The fault cases were not run live again after that change.
+
+| Update from COUNT | Golden run (simulated) | Page-buffer requests apart | In flight at most | Whole run (wall clock) |
+|---|---|---|---|---|
+| window 1 | 92,413 us | 1,894 ns | 1 | 515 s |
+| window 4 (default) | 72,463 us | 694 ns | 3 | 340 s |
+
+The device times of `update_count` at window 4 were 350.7 to 366.7 ns (mean 357.1 ns) for the 3,663 flash status reads, 274 length writes, 256 read commands, 19 write enables, 18 page programs and the block erase, 430.7 ns for core reads, and 350.7 to 870.7 ns (mean 544 and 565 ns) for page-buffer writes and reads, which wait behind the response before them.
