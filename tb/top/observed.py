@@ -351,6 +351,11 @@ def boundary_check(observed, extract, scenario, harness):
     variant = variant_code(scenario["variant"])
     checked = 0
     located = {}
+    # The netlist build has no probes, so key extract logs no frame at all
+    if not extract["a"] and not extract["b"]:
+        notes.append("record ranges: skipped by rule 'no key extract probe', the build logged no frame of "
+                     "key extract on either link (the netlist has no probes)")
+        return mismatches, errors, notes, checked
     for link in "ab":
         stream = extract[link]
         sent = match_sent(stream, sent_frames(scenario, link))
