@@ -20,13 +20,13 @@ test that covers the case as the row describes it. A tb/top case ``name`` is
 the file ``tests/cases/top/name.json``, and a unit case is a scenario or check
 of the testbench under ``tb/unit`` that the row names.
 
-The table gives the state of release 1.1, commit ab3ed96. The unit
-testbenches, the golden bench, the top-level CI set, the model tests and the
-host utility tests below were run by the CI run of ab3ed96 in a clean clone
-(``bash .ci/run``, 21 stages passed), each unit testbench with its ``run.sh``
-script. The long top-level set was run at ab3ed96 with line coverage (*Release
-run of 1.1*). The link seed sweep was run at commit 7f72345, and the shell
-that it tests has not changed since.
+The table gives the state of release 1.2, commit 79897de. The unit
+testbenches, the golden bench, the top-level CI set, the model tests, the
+host utility tests and the flow tests below were run by the CI run of 79897de
+in a clean clone (``bash .ci/run``, 21 stages passed), each unit testbench
+with its ``run.sh`` script. The long top-level set was run on the release RTL
+with line coverage (*Release run of 1.2*). The link seed sweep was run at
+commit 7f72345, and the shell that it tests has not changed since.
 
 .. list-table::
    :header-rows: 1
@@ -51,7 +51,7 @@ that it tests has not changed since.
    * - tb/unit/sort (both variants)
      - 8 passed, 0 failed
    * - tb/unit/datapath (both variants)
-     - 714 passed, 0 failed
+     - 814 passed, 0 failed, no listed miss
    * - tb/unit/ebr (DP16KD model)
      - 66 passed, 0 failed
    * - tb/unit/crossing
@@ -63,13 +63,13 @@ that it tests has not changed since.
    * - tb/top CI set (``make -C tb/top test``)
      - 8 passed, 0 failed
    * - tb/top long set (``make -C tb/top long``)
-     - 39 passed, 0 failed
+     - 41 passed, 0 failed
    * - model/tests (``python3 -m pytest -q model/tests``)
      - 357 passed
    * - host/tests (``python3 -m pytest -q host/tests``)
-     - 155 passed
+     - 181 passed
    * - tests/flow (``python3 -m pytest -q tests/flow``)
-     - 36 passed
+     - 56 passed
 
 The following were not run again for this table. Both Murphi models passed
 at commit 8379c53 with the state counts of their run records (*Bank pipeline
@@ -793,7 +793,8 @@ return arrives and reset among them.
        and the write registers, which hold two. The copy of the full flag
        shows the reset two cycles late, so two more are sent and lost.
      - low
-     - The specification names both sources of the four lost pairs. The
+     - The specification names both sources of the four lost pairs (three
+       in SUM, which has no write register, row T6). The
        batch is already inexact after a bin reset and the marker is sent
        again, so nothing else changes.
      - tb/top ``reset_bin_mid_stride``, where bank 0 loses exactly four
@@ -811,6 +812,25 @@ return arrives and reset among them.
        takes one pair a bin cycle, so a stride is limited there and the rate
        does not change.
      - tb/unit/datapath ``credit_loop`` (``one_bank_head_period``)
+     - covered by a passing test
+   * - T6
+     - SUM leaves the bank FIFO's write register out (release 1.2, after its
+       first release run). In SUM the FIFO's ``write_en`` is then the
+       arbiter's register, and the bank write check of
+       ``tb/top/design_checks.sv``, which subtracts the pairs in both
+       registers, counted each SUM pair in flight twice: ``lost -1 pairs
+       outside a reset`` at a stream's first write and ``lost 1`` when it
+       stopped, in every SUM case with bank traffic. Its limit of four pairs
+       a reset would also pass a SUM fault that lost a fourth.
+     - medium
+     - The check counts the write register in COUNT only and allows four
+       pairs a reset in COUNT and three in SUM. A review of the change found
+       the SUM FIFO sound: level at most 511 of 512 with no pop and 508 with
+       pops, no write refused, three pairs lost in a bin reset mid-stride,
+       none written after it, and no send before the first real flag after
+       a sort reset.
+     - tb/top ``sum_stride``, ``sum_reset_bin`` and every SUM case, with the
+       bank write check
      - covered by a passing test
 
 Known gaps

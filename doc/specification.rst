@@ -468,10 +468,14 @@ pair an entry).
 Each link path selects every bank's lowest pending pair from its head window
 and registers it, so only one payload a bank and link reaches the distributor,
 which writes a taken pair into its lane queue a cycle after the take. Each
-arbiter registers the pair it sends, and the bank FIFO registers it once more
-before the write, so the pair multiplexer, the write enable and the full flag
-each cross the core from one register to the next and the arbiter's decision
-stays beside the distributor. Each
+arbiter registers the pair it sends, and in COUNT the bank FIFO registers it
+once more before the write, so the pair multiplexer, the write enable and the
+full flag each cross the core from one register to the next and the arbiter's
+decision stays beside the distributor. SUM leaves the FIFO's write register
+out. Its 52-bit pairs made it 416 sort flip-flops among the bin-clock bank
+logic, a tile takes flip-flops of one clock and reset only, and with them
+SUM's routes took half as many router iterations again and its committed seed
+missed both sort and bin. Each
 queue keeps two counts, one of its space from the take on and one of
 the pairs that can be sent. The space count frees a slot a cycle after its pop,
 so the space flag has no input from the arbiter's decision. A slot then returns
@@ -487,19 +491,21 @@ from t + 5. The copy that the arbiter reads in cycle s therefore counts the
 sends up to cycle s - 5, and up to five sends (s - 4 to s) are not yet in it.
 The wrapper raises full at a level of DEPTH - 4, 1,020 pairs for COUNT and 508
 for SUM. When the copy shows not full the level was at most DEPTH - 5, and
-five more writes fill the FIFO at most exactly. Full can only be early, never
+five more writes fill the FIFO at most exactly. Without the write register
+(SUM) every step from the write on comes a cycle earlier, four sends are not
+yet in the copy, and the same threshold leaves one entry spare. Full can only be early, never
 late, and the FIFO never refuses a write. Both flags are set during their own
 domain's reset, so the arbiter sends nothing until the first real flag has
 arrived. The four entries given up cost nothing at the rates of
 `Bank load`_, because a full bank FIFO is only reached by a stride, and then
 the bin side's pop rate sets the rate.
 
-The FIFO's write register is reset with the write side's own reset copy.
+COUNT's write register is reset with the write side's own reset copy.
 A bin reset flushes the bank FIFOs. The async FIFO refuses writes while
-either side is in reset, and up to four pairs are then lost in flight with
-everything else the reset flushes (see `Reset plan`_): the two in the
-arbiter's and the write registers, and up to two that the arbiter sends before
-its copy of the full flag shows the reset.
+either side is in reset, and up to four pairs (three in SUM) are then lost in
+flight with everything else the reset flushes (see `Reset plan`_): the two in
+the arbiter's and the write registers (one in SUM), and up to two that the
+arbiter sends before its copy of the full flag shows the reset.
 
 Bin bank
 ~~~~~~~~

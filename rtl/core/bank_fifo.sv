@@ -45,16 +45,24 @@ module bank_fifo
     if (rd_rst) rd_rst_copy <= 1'b1;
     else        rd_rst_copy <= 1'b0;
 
-  // write register, so the pair crosses from the distributor in a cycle of its own
+  // COUNT registers the write once more, so the pair crosses from the
+  // distributor in a cycle of its own. SUM leaves it out, because its 52-bit
+  // pairs put 416 more sort flip-flops among the bin-clock bank logic and its
+  // routes no longer converged. The full flag below covers both.
   logic                 write_en;
   logic [PAIR_BITS-1:0] write_data;
 
-  always_ff @(posedge wr_clk or posedge wr_rst_copy)
-    if (wr_rst_copy) write_en <= 1'b0;
-    else             write_en <= wr_en;
+  if (VARIANT == VARIANT_COUNT) begin : g_write_register
+    always_ff @(posedge wr_clk or posedge wr_rst_copy)
+      if (wr_rst_copy) write_en <= 1'b0;
+      else             write_en <= wr_en;
 
-  always_ff @(posedge wr_clk)
-    write_data <= wr_data;
+    always_ff @(posedge wr_clk)
+      write_data <= wr_data;
+  end else begin : g_write_direct
+    assign write_en   = wr_en;
+    assign write_data = wr_data;
+  end
 
   async_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2)) u_fifo (
     .wr_clk, .wr_rst(wr_rst_copy), .wr_en(write_en), .wr_data(WIDTH'(write_data)), .wr_full(fifo_full), .wr_used,
@@ -64,9 +72,9 @@ module bank_fifo
   assign rd_data = stored[PAIR_BITS-1:0];
 
   // Full is registered and raised four entries early. The writer reads its
-  // own copy of this flag and both sides register the write, so up to five
-  // sends are not yet in the level that the copy shows, and no write is
-  // refused. Writes on their way when a bin reset starts are lost, like
+  // own copy of this flag and registers its write, and COUNT registers it
+  // once more, so up to five sends (four in SUM) are not yet in the level
+  // that the copy shows, and no write is refused. Writes on their way when a bin reset starts are lost, like
   // everything the reset flushes.
   always_ff @(posedge wr_clk or posedge wr_rst_copy)
     if (wr_rst_copy) wr_full <= 1'b1;

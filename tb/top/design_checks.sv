@@ -212,13 +212,15 @@ endmodule
 
 // Pairs that leave the distributor's lane queues and never reach their bank
 // FIFO, and writes that a bank FIFO accepts while either of its sides is in
-// reset. A sent pair moves through the arbiter's register and the FIFO's write
-// register, so the sends before a cycle that are neither in those two
+// reset. A sent pair moves through the arbiter's register and, in COUNT, the
+// FIFO's write register, so the sends before a cycle that are neither in those
 // registers nor among the accepted writes have been lost. A reset may lose up
-// to four pairs a bank, counted from a rise of the sort or bin reset until
-// every bank FIFO has been out of reset on both sides for 16 sort cycles.
-// Outside those stretches no pair may be lost.
-module bank_write_check (
+// to four pairs a bank in COUNT and three in SUM, counted from a rise of the
+// sort or bin reset until every bank FIFO has been out of reset on both sides
+// for 16 sort cycles. Outside those stretches no pair may be lost.
+module bank_write_check #(
+  parameter int MOST_LOST = 4
+) (
   input logic       clk,
   input logic       rst_sort,
   input logic       rst_bin,
@@ -229,8 +231,6 @@ module bank_write_check (
   input logic [7:0] write_side_reset,
   input logic [7:0] read_side_reset
 );
-
-  localparam int MOST_LOST = 4;
 
   longint cycles = 0;
   int     failures = 0;
@@ -424,13 +424,18 @@ module design_checks #(
   logic [7:0] in_write, write_accept, write_side_reset, read_side_reset;
 
   for (genvar b = 0; b < 8; b++) begin : g_write
-    assign in_write[b]         = `SORT.g_bank[b].u_fifo.write_en;
+    // SUM has no write register, and its write_en is the arbiter's register
+    if (VARIANT == 0) begin : g_register
+      assign in_write[b] = `SORT.g_bank[b].u_fifo.write_en;
+    end else begin : g_direct
+      assign in_write[b] = 1'b0;
+    end
     assign write_accept[b]     = `SORT.g_bank[b].u_fifo.u_fifo.wr_accept;
     assign write_side_reset[b] = `SORT.g_bank[b].u_fifo.u_fifo.wr_side_rst;
     assign read_side_reset[b]  = `SORT.g_bank[b].u_fifo.u_fifo.rd_side_rst;
   end
 
-  bank_write_check u_bank_writes (
+  bank_write_check #(.MOST_LOST(VARIANT == 0 ? 4 : 3)) u_bank_writes (
     .clk              (`SORT.clk_sort),
     .rst_sort         (`SORT.rst_sort),
     .rst_bin          (`SORT.rst_bin),

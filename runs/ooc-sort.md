@@ -447,3 +447,14 @@ SUM seed 2:   7.95 ns (7.38 routing), u_distributor.g_link[1].marker -> u_distri
 ```
 
 On the device COUNT meets the 125 MHz sort clock on every seed of the release run and SUM on its committed seed and seed 2 (*Release run of 1.1*).
+
+## Rerun for release 1.2
+
+The sort-domain data path was placed and routed again out of context with the release 1.2 RTL (`flow/ooc/ooc_datapath.sh <variant> <seed>`, 166 MHz on both clocks, in a clean clone of 94bbe63, beside the release run at a lower priority).
+
+| Variant | Seed 1 clk_sort | Seed 2 clk_sort | Release 1.1 (c6f3343) |
+|---|---|---|---|
+| COUNT | 154.73 (fail) | 136.41 (fail) | 152.72, 140.21 |
+| SUM | 116.10 (fail) | 119.83 (fail) | 122.70, 125.72 |
+
+The aim stays missed, and this is the third release in which it has. COUNT seed 1 ends on link A's window buffer read-ahead (`read_ptr` to `next_last`, 6.46 ns, 5.16 ns of it routing) and seed 2 on link A's record hand-over flag `hand_seen` into the wide `open` record (7.33 ns, 6.76 ns routing), the two paths of release 1.1. SUM seed 1 ends on link A's take loop in key extract (`take_payload` back to its own clock enable, 8.61 ns, 7.32 ns routing). Every one of these is a short path stretched by the placer: out of context the data path has no floorplan and no shell to hold it, and the release 1.2 changes cut the two loops that limited SUM on the device, not these. On the device both variants meet the 125 MHz sort clock on the seeds given in *Release run of 1.2*.
