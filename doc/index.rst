@@ -20,6 +20,9 @@ SystemVerilog source. The documents are:
   with their runs, the errata and the known issues
 * *gisors-hist release 1.1*, the range filter release, with its commit, image
   hashes, figures, the errata of 1.0 that it fixes and the known issues
+* *gisors-hist release 1.2*, SUM's timing loops, a release run without shared
+  outputs and the end-to-end runs with datagram faults, with its commit, image
+  hashes, figures, the faults it fixes and the known issues
 
 The run records in ``runs`` hold the figures that the specification quotes,
 and the notes kept with the Murphi models are in ``murphi``.

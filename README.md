@@ -91,72 +91,75 @@ The routing is never run with `--timing-allow-fail` or `--lpf-allow-unconstraine
 
 ## Status
 
-Release 1.1 is commit 9aa5eb4 (9aa5eb4f58b83c6f9de3f95819218dd51c5d1ca3). It adds the programmable range filter to key extract in both variants and fixes the two errata of release 1.0, with the shell netlist (hash a4d22139) and its locked placement unchanged. Its release notes, with the SHA-256 of the five images, are *gisors-hist release 1.1* (`doc/release_1.1.rst`), and the run that made them is `runs/release-1.1.md`. Its tree differs from ab3ed96 only in the Makefile's default for `KEEP_OUT`, and the release figures and images come from a clean clone of ab3ed96 run with `KEEP_OUT=regions`, which gives the same commands and inputs. The commits after 9aa5eb4 change only documents and run records. Release 1.0 is commit 73b2ebe, and *gisors-hist release 1.0* (`doc/release_1.0.rst`) keeps its figures and hashes. Figures below name the run record in `runs/` that made them and the commit they were made at.
+Release 1.2 is commit 03deea0 (03deea09542cf7385d69f17710e71567cdffd44f). It cuts the sort-domain loops that limited SUM in release 1.1, gives each link its own command crossing, fixes a fault of a bin reset during a ctrl-reset recovery, lets `make release` run from a clean checkout without two jobs writing one file, and runs the host utility against the RTL with datagrams lost, duplicated, delayed and reordered. The shell netlist (hash a4d22139) and its locked placement are unchanged, and the golden image is that of release 1.0. Its release notes, with the SHA-256 of the five images, are *gisors-hist release 1.2* (`doc/release_1.2.rst`), and the runs that made them are in `runs/release-1.2.md`. Releases 1.1 (9aa5eb4) and 1.0 (73b2ebe) keep their notes. Figures below name the run record in `runs/` that made them and the commit they were made at.
 
 ### Met
 
-Both variants meet every clock, hold included, with the shell locked from the committed placement and no core cell in a shell region, on the committed seed and on at least one of the three others: COUNT on all four seeds and SUM on seeds 1 and 2 (`make full` and `make flash` with `KEEP_OUT=regions` in a clean clone of ab3ed96, `runs/release-1.1.md`). SUM seeds 3 and 4 miss sort (known issues). On every seed the lock check found all 17,172 shell cells on their locked BELs and none of the core cells in the link A, link B or host region, the crossing check passed (129 crossings) and nextpnr listed no hold violation.
+COUNT meets every clock, hold included, on all four seeds with the shell locked from the committed placement and no core cell in a shell region. SUM meets every clock on seeds 3 and 4 and misses sort on seed 2; its committed seed 1 had not finished routing when this was written, so the requirements' bar (the committed seed and one other) is not yet shown for SUM at this commit (`make release` in a clean clone of 03deea0, and run C of `runs/release-1.2.md` for SUM). On every seed the lock check found all 17,172 shell cells on their locked BELs and no core cell in the link A, link B or host region, the crossing check passed (130 crossings) and nextpnr listed no hold violation.
 
-| Clock | Target (MHz) | COUNT 1 (committed) | COUNT 2 | COUNT 3 | COUNT 4 | SUM 1 (committed) | SUM 2 | SUM 3 | SUM 4 |
+| Clock | Target (MHz) | COUNT 1 | COUNT 2 | COUNT 3 | COUNT 4 | SUM 1 | SUM 2 | SUM 3 | SUM 4 |
 |---|---|---|---|---|---|---|---|---|---|
-| sort | 125 | 129.30 | 132.17 | 132.78 | 126.81 | 138.22 | 134.99 | **124.25** | **116.92** |
-| bin | 93.75 | 116.40 | 127.06 | 125.63 | 127.67 | 122.96 | 121.20 | 104.50 | 106.97 |
-| ctrl | 50 | 76.70 | 75.49 | 75.56 | 77.34 | 74.49 | 74.23 | 77.28 | 77.27 |
-| tx | 125 | 133.67 | 134.73 | 134.10 | 136.87 | 134.64 | 134.37 | 136.78 | 137.46 |
-| rx | 125 | 170.01 | 185.60 | 180.15 | 173.70 | 176.06 | 176.49 | 174.40 | 171.00 |
-| link A SCLK | 150 | 205.63 | 205.00 | 203.29 | 205.63 | 205.63 | 205.63 | 205.63 | 205.63 |
-| link B SCLK | 150 | 182.32 | 178.16 | 182.32 | 182.32 | 178.03 | 179.82 | 179.73 | 184.64 |
+| sort | 125 | 130.34 | 136.80 | 133.17 | 135.04 | n/a | **115.15** | 128.17 | 134.12 |
+| bin | 93.75 | 126.04 | 125.06 | 131.13 | 119.35 | n/a | 116.12 | 121.97 | 123.06 |
+| ctrl | 50 | 75.08 | 76.37 | 75.15 | 77.20 | n/a | 76.32 | 75.51 | 77.32 |
+| tx | 125 | 140.00 | 133.24 | 136.69 | 140.00 | n/a | 136.78 | 132.52 | 134.46 |
+| rx | 125 | 173.58 | 175.47 | 171.94 | 173.97 | n/a | 185.19 | 174.06 | 173.16 |
+| link A SCLK | 150 | 205.63 | 205.63 | 205.63 | 205.63 | n/a | 205.63 | 203.29 | 205.63 |
+| link B SCLK | 150 | 186.95 | 180.90 | 186.53 | 175.38 | n/a | 178.79 | 185.19 | 179.44 |
 
-With the weaker rule (core cells kept out only of the tiles that hold a shell cell) the same commit met every clock on all eight seeds (`make release` in a clean clone of ab3ed96, run C in `runs/release-1.1.md`).
+COUNT is from the release run at 03deea0 and SUM from run C, a clean worktree of the same tree (the release run gave the same figures on SUM seeds 3 and 4, the two it had finished). n/a marks a seed that had not finished routing.
 
-COUNT uses 29,607 LUT4, 30,742 flip-flops and 144 block RAMs in synthesis and 40,790 LUT cells after packing. SUM uses 33,731 LUT4, 39,021 flip-flops and 120 block RAMs, and 44,486 LUT cells after packing.
+COUNT uses 29,623 LUT4, 31,127 flip-flops and 144 block RAMs in synthesis and 40,806 LUT cells after packing. SUM uses 33,718 LUT4, 39,666 flip-flops and 120 block RAMs, and 44,469 LUT cells after packing.
 
 | Item | Evidence |
 |---|---|
-| CI (`bash .ci/run`) | 21 passed, 0 failed in a clean clone of ab3ed96 with an empty HOME, 1,141 s beside run C of `runs/release-1.1.md` (unit testbenches 186 s, top-level 288 s, planted faults 374 s, synthesis 159 s) |
-| Clean-checkout release run | `make release` in a fresh clone of 9aa5eb4 in 30 minutes: every figure and all five hashes equal those of the first build (`make full` and `make flash` with `KEEP_OUT=regions` in a clean clone of ab3ed96), both flash images pass the layout check, and the golden image is byte-identical to that of release 1.0 (`runs/release-1.1.md`); CI at 802d481 passed 21 of 21 in 1,133 s beside it |
-| Range filter | every mode at the bounds 0, 2^32 - 1, low = high and low > high, SUM records dropped whole, a filter change at a SWAP with the boundary keys on both sides of the bounds (design review row F1), the copy at SWAP accept and its travel with RELOAD, each domain reset in a filtered batch, and removed counts at their maximum and one past from a preset (row F4): tb/unit/datapath scenarios 11 to 16, tb/unit/batch, and the tb/top cases `filter_modes`, `filter_swap`, `filter_reset_sort`, `filter_reset_ctrl`, `filter_reset_bin`, `filter_reset_linka` and `sum_filter` against the reference model |
-| Top-level cases | all 47 Verilator cases of the CI and long sets pass against the reference model at ab3ed96, `f2_ctrl_reset_swap` (design review row F2) among them, with the link FIFO commit and marker checks active in all (`runs/release-1.1.md`) |
-| Unit testbenches | bank 50, batch 378, crossing 236 (and 16 listed misses, below), data path 714, DP16KD model 66, host 97, link 44, readout 64 and sort 8 checks and the clock and reset bench pass (CI run of ab3ed96); the link bench's seed sweep passes 279 of 280 (`runs/ooc-link-rx.md`, release 1.0, shell unchanged) |
-| Reference model | 357 tests pass (CI run of ab3ed96) |
-| Host utility | 155 tests against a stand-in device built on the reference model, with the filter commands, the record's filter and removed counts, release detection and lost, late and duplicated responses (CI run of ab3ed96); the end-to-end runs against the RTL top level were made for release 1.0 at 4e0801b (`runs/host-e2e.md`) and not repeated |
-| Full-rate runs | both variants at 148.8 M keys/s a link (SUM 74.4 M records/s) on uniform, Zipf and hot-key streams with pause never asserted, with the filter off, passing about half the keys and passing none, and strides that pause without a lost or miscounted key, every table checked against the model (`runs/rates.md`, commit c6f3343, whose key extract logic is that of ab3ed96) |
-| Line coverage | 96.4 % of the RTL's lines (2,726 of 2,829) over all 47 top-level cases at ab3ed96, every case passing (`runs/release-1.1.md`); every new line of the filter in key extract, the batch controller and the core registers is covered, and the 103 uncovered lines are of the kinds that `runs/coverage.md` explains (packing functions that Verilator never marks, the 32-bit `frames_accepted` saturation, the sealing-batch reset branches) |
-| Four-state run | `make -C tb/top smoke` in Icarus passes with no unknown value on the control outputs after each reset, at ab3ed96 (`runs/release-1.1.md`) |
-| Netlist smoke test | the smoke case passes on the synthesized COUNT and SUM netlists of ab3ed96 with Yosys's ECP5 cell models (`runs/release-1.1.md`); the release netlists are the same, because `KEEP_OUT` acts only after synthesis |
-| Bank forwarding, head state and lane queue proofs | unbounded by k-induction on smtbmc z3 for both variants at ab3ed96 (`bash formal/run.sh`; `runs/release-1.1.md`), the head-state harness now clearing `keep` before it prunes the path in front of the head |
-| Protocol models | `make model` (`runs/model-bank-pipeline.md`, `runs/model-batch-messages.md`, commit 8379c53); the filter adds no message and was not modelled |
-| Planted faults | 8 of 8 caught in the CI run of ab3ed96 (`runs/planted-faults.md`) |
-| Frozen shell | the shell netlist (hash a4d22139 in `flow/shell_frozen.txt`) joins COUNT, SUM and the golden image unchanged (`make shell-check` in CI), and the lock check found its 17,172 cells on their locked BELs on every seed of the release run |
-| Golden image | byte-identical to release 1.0 in the release run (SHA-256 b7050b8e...), every clock met; its smoke bench passes 24 of 24 (CI run of ab3ed96) |
-| Clock crossings | every listed synchronizer group (129) found and within its routed-delay bounds on every seed of the release run (`flow/check_cdc.py`) |
-| Block RAM | COUNT 144 of 208 with exactly eight per bank table, SUM 120 with six (`make synth`) |
+| CI (`bash .ci/run`) | 21 passed, 0 failed in a clean clone of 03deea0 with an empty HOME, 1,299 s beside the release run (unit testbenches 288 s, top-level 328 s, planted faults 382 s, synthesis 139 s), above the twenty-minute aim (known issues) |
+| Clean-checkout release run | `make release` in a clean clone of 03deea0 with an empty build folder, both variants side by side with no shared output; COUNT's four seeds were done, every clock met and every check passed, and SUM was still routing when this was written. The same target in a clean clone of 94bbe63 (SUM with the bank FIFO write register) ran without a race and gave COUNT's figures to the last digit (`runs/release-1.2.md`) |
+| Release run without shared outputs | `tests/flow/test_release_outputs.py` (in CI) fails if the dry runs of `make full` for the two variants name one build path outside the locked shell folder, and it fails on a shared pin folder; the clean-checkout release runs above passed on their first try |
+| SUM loops of release 1.1 | both cut at their cause (the distributor's send reads its own copy of the full flag, the assembler's decisions start at registers), written into the specification first and worked through by a review before the RTL (design review rows T1 to T5, each covered by a passing test: data-path `credit_loop`, top-level `reset_bin_mid_stride` and the bank write check in every case) |
+| Top-level cases | all 49 Verilator cases of the CI and long sets pass against the reference model on the release RTL (`runs/release-1.2.md`), `bin_reset_in_ctrl_recovery` (which found the recovery fault) and `reset_bin_mid_stride` among them, with the table identity, the record ranges at key extract, the bank write, link FIFO commit and marker checks in every case |
+| Unit testbenches | data path 814 checks with no listed miss (the two `*_in_swap_act_cycle_met` checks and `remark_waited_with_beats_waiting` each seen failing on a bad input, the RELOAD that keeps a waiting SWAP and nine held markers driven), batch 378, crossing 236 (and 16 listed misses, below), bank 50, DP16KD model 66, host 97, link 44, readout 64 and sort 8 checks and the clock and reset bench (CI of the release commit) |
+| Reference model | 357 tests pass (CI) |
+| Host utility | 181 tests against a stand-in device, with the window of four page-buffer accesses under lost, duplicated and reordered datagrams, and seven broken copies caught (CI) |
+| End-to-end runs | COUNT and SUM batch cycles with the range filter inside and outside, one of each with the bridge losing, duplicating, delaying and reordering datagrams on a seeded schedule, a field update from the golden image and one started from a running COUNT image (reboot to golden, erase, program, read back, reboot with the PROGRAMN pulse, boot ID checked), every table and record equal to the model's; device time 351 to 367 ns a shell request; the window of four takes the update's golden stage from 92.4 to 72.5 ms simulated (`runs/host-e2e.md`, at 94bbe63 with the fault check of 6faca16) |
+| Field update time | 82 s on a board for the COUNT image with a window of four and 253 s without, from the measured device time, a stated 200 us round trip and ASSUMED flash times (*gisors-hist operation guide*, Time of an update) |
+| Full-rate runs | both variants at 148.8 M keys/s a link (SUM 74.4 M records/s) on uniform, Zipf and hot-key streams with pause never asserted, with the filter off, passing about half the keys and passing none, and strides that pause without a lost or miscounted key, every table checked against the model and the identity (`runs/release-1.2.md`, commit f72930c) |
+| Line coverage | 96.4 % of the RTL's lines (2,745 of 2,848) over all 49 top-level cases on the release RTL (`runs/release-1.2.md`) |
+| Four-state run | `make -C tb/top smoke` in Icarus passes with no unknown value on the control outputs after each reset (`runs/release-1.2.md`, 94bbe63) |
+| Netlist smoke test | the smoke case passes on the synthesized COUNT and SUM netlists (`runs/release-1.2.md`) |
+| Bank forwarding, head state and lane queue proofs | 12 of 12 tasks, unbounded by k-induction on smtbmc z3 for both variants (`bash formal/run.sh`, 94bbe63) |
+| Protocol models | `make model` (`runs/model-bank-pipeline.md`, `runs/model-batch-messages.md`, commit 8379c53); the release adds no message |
+| Planted faults | 8 of 8 caught (M1 to M8, renamed so that no design review row shares an ID) in CI |
+| Frozen shell | the shell netlist (hash a4d22139 in `flow/shell_frozen.txt`) joins COUNT, SUM and the golden image unchanged (`make shell-check` in CI), and the lock check found its 17,172 cells on their locked BELs on every seed |
+| Golden image | byte-identical to release 1.0 in the release run (SHA-256 b7050b8e...), every clock met; its smoke bench passes 24 of 24 (CI) |
+| Clock crossings | every listed synchronizer group (130) found and within its routed-delay bounds on every seed (`flow/check_cdc.py`) |
+| Block RAM | COUNT 144 of 208 and SUM 120, every group (link FIFOs 4, bank FIFOs 8 or 16, bin tables 128 or 96, readout 2, MAC 2) at its expected number (`make synth`); the check fails on a link FIFO of the wrong size |
 | Pin plan | every port has a ball and I/O standard, one VCCIO per bank (`make pins-check`, `flow/check_constraints.py`) |
 
 ### Open
 
-Nothing of the range filter release is unbuilt. SUM misses sort on two of its four seeds with the core kept out of the shell regions (below).
+SUM's committed seed has not yet been shown to meet its clocks at the release commit (known issues), so the release run and the hashes of the release notes are not final. The sort-domain data path misses its 166 MHz out-of-context aim after a third release of attempts (known issues).
 
 ### Known issues
 
 | Item | Reason |
 |---|---|
-| SUM misses sort on seeds 3 and 4 with the core out of the shell regions | 124.25 and 116.92 MHz against 125, while the committed seed and seed 2 meet (138.22 and 134.99). Seed 3 ends on link A's window assembler credit and held-window loop, stretched along the edge of the link A strip (X 20 to 21, Y 52 to 65), and seed 4 on the distributor's bank 7 send and lane pop loop, from beside link B (X 106, Y 44) to bank 7's RAM run in the far corner (X 121, Y 87). Three floorplans under this rule on the netlist of release 1.0 had missed a seed of both variants (`runs/pnr-floorplan-1.1.md`), before the two extracts' command registers were kept apart. With core cells kept out only of the 1,858 tiles that hold a shell cell (`KEEP_OUT=tiles`) every seed of both variants meets, the worst sort at 134.50 MHz (run C) |
+| SUM closes with little margin, and not on every seed | at 03deea0 SUM meets sort on seeds 3 and 4 (128.17 and 134.12 MHz) and misses it on seed 2 (115.15 MHz); its committed seed 1 had not finished routing after 55 minutes of router1 when this was written. Every SUM netlist of this release routed with 400,000 to 675,000 router iterations against 400,000 to 453,000 in release 1.1, and each failing seed ended on a different short path that the placer had spread over the core (`runs/release-1.2.md`). Attempts: the two loops of release 1.1 cut at their cause (seeds 3 and 4 of release 1.1 now meet), each link's own command crossing, the skid head flags, the bank FIFO write register left out of SUM, each sort path held to its link's half of the die (99.12 to 135.83 MHz, committed seed worse), reserved bank regions (legal, but routing far slower) and router2 (overuse rising) |
+| CI takes longer than twenty minutes beside a release run | 1,299 s at 03deea0 with the release run and simulation checks on the same machine (load average 12 to 17), against 1,133 s at 802d481; the data-path bench grew by three scenarios and the top-level set by two cases. CI was not timed on an idle machine |
+| The sort-domain data path misses its 166 MHz out-of-context aim | three releases of attempts: at release 1.2 COUNT reaches 154.73 and 136.41 MHz on seeds 1 and 2 and SUM 116.10 and 119.83 MHz (`runs/ooc-sort.md`, 94bbe63). Each run ends on a short path that the placer stretches with no floorplan to hold it (the window buffer read-ahead and the record hand-over of link A in COUNT, key extract's take loop in SUM). On the device both variants meet the 125 MHz sort clock on the seeds given above |
+| SUM places its banks without regions | with bank regions the strict legaliser stopped because core cells closed the bank boxes' tiles to the banks' single flip-flops (6,191 in SUM against COUNT's 2,594). `--reserve-banks` takes the boxes out of the core region and legalises SUM in minutes, but every SUM run with it routed far more slowly than without bank regions (`runs/pnr-sum-regions.md`), so it is not used |
 | The golden image's core is not kept out of the shell | the golden image is that of release 1.0, so 5 of its 118 golden-core cells are in shell regions and 6 in tiles that hold a shell cell. Its lock check reports them with `--keep-out none` and does not fail, because rebuilding the image to move them would change it |
-| Some data-path checks were never seen failing | the two `*_in_swap_act_cycle_met` checks and `remark_waited_with_beats_waiting` of tb/unit/datapath passed on every planted fault tried; the RELOAD that leaves a waiting SWAP in place and the nine-entry tag queue are exercised only by the top-level cases (`f2_ctrl_reset_swap` and the marker check in every case, which never saw more than one marker in flight) |
-| `filter_swap` cannot show where its SWAP landed | the checker accepts any frame boundary between the last frame sent before the SWAP's answer and the first after it, so the case shows the boundary frames judged by their own batch's filter only when the SWAP falls inside the traffic; the data-path bench's `filter_switch` places the SWAP between two chosen frames |
-| A bin reset during a ctrl-reset recovery with old markers still on their way | behaves as in release 1.0 and is not covered by a case |
+| The skid head flags are proved on the previous RTL only | the review's k-induction proof that the registered `head_marker` and `head_same` equal the decode of the skid head ran on a harness of the RTL before the change, and the harness was not committed; the committed assembler is covered by the unit and top-level benches |
 | A register access cannot reach the core in the first cycle after a reset from the pins | two request frames arrive at least 25 ctrl cycles apart and a domain reset lasts 16, so the first access after each reset lands 12 to 15 ctrl cycles after the release (49 for rx); tb/unit/crossing makes the first-cycle accesses on every crossing instead |
-| The link FIFO takes a commit offered before its write side is ready | in the first write cycle after a link FIFO reset a commit is counted while `wr_ready` is still low, and the read side then gets a frame of stale RAM words. The framer commits only a cycle after it sees ready, and `tb/top/design_checks.sv` (every top-level case) and tb/unit/link fail any run in which it offers one outside a write reset; none of the 40 top-level cases did. The fix is in the frozen shell and is not taken, and the 16 checks of tb/unit/crossing that fail on it are listed in `tb/unit/crossing/known_misses.txt` |
-| A bank FIFO write in the first sort cycle of a bin reset is lost | the registered full flag still shows room in that cycle, and the write is dropped, as the specification allows for writes on their way when a bin reset starts (tb/unit/crossing exempts that one flag check) |
-| The sort-domain data path misses its 166 MHz out-of-context aim | at c6f3343, with the filter and before the extract's command registers were kept apart, COUNT reaches 152.7 and 140.2 MHz on seeds 1 and 2 and SUM 122.7 and 125.7 MHz (`runs/ooc-sort.md`); release 1.0 reached 150.8 and 171.6 (COUNT) and 132.9 and 146.2 MHz (SUM). On the device COUNT meets the 125 MHz sort clock on every seed and SUM on the committed seed and seed 2 (release run) |
+| The link FIFO takes a commit offered before its write side is ready | in the first write cycle after a link FIFO reset a commit is counted while `wr_ready` is still low. The framer commits only a cycle after it sees ready, and `tb/top/design_checks.sv` (every top-level case) and tb/unit/link fail any run in which it offers one outside a write reset. The fix is in the frozen shell and is not taken, and the 16 checks of tb/unit/crossing that fail on it are listed in `tb/unit/crossing/known_misses.txt` |
+| Bank FIFO writes on their way when a bin reset starts are lost | up to four pairs a bank in COUNT and three in SUM, as the specification allows; the bank write check of every top-level case fails on more, or on any loss outside a reset |
+| The end-to-end fault cases were judged again, not run again, after their check was corrected | the check had failed an answered request as never resent; both cases pass on their own logs, and no live run followed the change. Faults were not run on the update cases or with READ-AND-CLEAR, an update from a running SUM image was not run, and each fault case ran one seed |
+| `reset_bin_mid_stride` runs on COUNT only | its aim (bank 0 written in every cycle before the reset) is read from a note line, because no harness setting can require it |
+| The SUM table identity checks counts only | the identity of the top-level checker adds counts, not sums |
 | The link receiver's SCLK misses its 200 MHz out-of-context aim on three of four seeds | 185.6 to 200.5 MHz; on the device it reaches 175 to 206 MHz against 150 (`runs/ooc-link-rx.md`) |
 | Link bench seed closedeye 7 | the bench's closed lane is clean for a whole window by chance, so the scan runs and the case's expectation fails; the same on the old aligner |
-| The end-to-end runs lose no datagram | the UDP bridge of `make -C tb/top e2e` passes every datagram, so the utility's resends, replayed writes and recovery of lost result packets are tested only against the stand-in device of `host/tests`; SUM, an update started from a variant image and the wait for the new image are not run end to end (`runs/host-e2e.md`) |
-| A field update is slow | the utility moves the flash through the 64-word page buffer one register request at a time, about 70 requests per 256-byte page for the program and as many for the read-back, so a 2.2 MB variant image takes about 1.2 million requests; its time on a board is not measured (minutes at a round trip of 100 us) |
-| The configuration engine is not simulated | which image a power-up or PROGRAMN loads follows the multiboot description and cannot be checked here (review row R5) |
+| The configuration engine is not simulated | which image a power-up or PROGRAMN loads follows the multiboot description and cannot be checked here (review row R5); the end-to-end update case chooses the next image by that description |
 | The register tag is 8 bits | an answer delayed by exactly a multiple of 256 requests would still match |
 | ecpmulti crashes with `--golden` and no `--address` list | the flash rule runs it twice and keeps only the jump table of the second run |
-| SUM does not legalise with bank regions | the strict legaliser stops with "Unable to find legal placement for all cells" (again on run 4's netlist), so SUM places its banks without regions; its clocks meet without them |
 
 The machine has no vendor tools and no board, so nothing here has run on silicon.
