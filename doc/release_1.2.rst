@@ -1,8 +1,8 @@
 gisors-hist release 1.2
 =======================
 
-Release 1.2 gives SUM timing margin on the device, makes ``make release`` safe
-to run from a clean checkout, and runs the host utility against the RTL with
+Release 1.2 cuts the two sort-domain loops that limited SUM on the device,
+makes ``make release`` safe to run from a clean checkout, and runs the host utility against the RTL with
 datagrams lost, duplicated, delayed and reordered. It also settles the
 weaknesses that release 1.1 listed, and fixes one fault of the batch
 controller that a new case found. The functions and register map of both
@@ -64,7 +64,8 @@ Contents
    * - COUNT bitstream
      - ``make full VARIANT=count``, seed 1, ``build/count/seed1/gisors.bit``
    * - SUM bitstream
-     - ``make full VARIANT=sum``, seed 1, ``build/sum/seed1/gisors.bit``
+     - ``make full VARIANT=sum``, seed 1, ``build/sum/seed1/gisors.bit``,
+       not built, because seed 1 misses sort (Timing)
    * - golden bitstream (shell only, variant 0xF, boot ID 1)
      - ``make golden``, ``build/golden/seed1/gisors.bit``, identical to
        release 1.0
@@ -79,11 +80,13 @@ Contents
        guide* and *gisors-hist design review*
 
 No image is committed. ``make release`` in a clean checkout of the release
-commit builds all five, writes their SHA-256 to ``build/release/SHA256SUMS``
+commit builds all five when both variants meet their clocks, writes their SHA-256 to ``build/release/SHA256SUMS``
 and fails unless the golden image is byte-identical to that of release 1.0.
-The run of the release commit had not finished when these notes were
-written (*Release run of 1.2*), so the table gives the hashes of the images it
-had made.
+``make release`` ran in a clean clone of the release commit (*Release run of
+1.2*). It built the COUNT bitstream, the golden image and the COUNT flash image,
+and failed because SUM missed on its committed seed, so it wrote no SUM
+image. The COUNT bitstream is byte-identical to the one of the same run at
+94bbe63, and the golden image to that of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -91,9 +94,16 @@ had made.
 
    * - Image
      - SHA-256
+   * - COUNT bitstream
+     - ``bb5e645c6c8c0ebba1b50bc75a9f0cebca5f49e4bc0194ed982bfe24a6e071e0``
+   * - SUM bitstream
+     - not built
    * - golden bitstream
      - ``b7050b8ec3927667856a877de32612d76cdfa501764a51d4752343e73d44dca1``
-       (release 1.0)
+   * - COUNT flash image
+     - ``59dd306ced2967bddc115d047ffc264a4337591b8822f6468c7095fae8962712``
+   * - SUM flash image
+     - not built
 
 The flash layout is that of release 1.0: the variant image at 0x000000, the
 golden image at 0x800000 and the jump table at 0xFFFF00. A board running
@@ -105,18 +115,23 @@ Timing
 ------
 
 COUNT meets every clock, hold included, on all four seeds, with the shell
-locked from the committed placement and no core cell in a shell region, and
-on every seed the lock check found the 17,172 shell cells on their locked BELs,
+locked from the committed placement and no core cell in a shell region. On
+every seed the lock check found the 17,172 shell cells on their locked BELs,
 the crossing check passed on all 130 listed crossings, and nextpnr listed no
-hold violation. SUM meets every clock on seeds 3 and 4 and misses sort on seed
-2. SUM's committed seed 1 had not finished routing when these notes were
-written, so the requirements' bar is not yet shown for SUM, and the SUM
-bitstream, the SUM flash image and the release run's hashes are not final. No
-run used ``--timing-allow-fail`` or ``--lpf-allow-unconstrained``. COUNT's
-figures are from ``make release`` in a clean clone of the release commit, and
-SUM's from run C of the run record, a clean worktree of the same tree, which
-the release run matched on the seeds it had finished. n/a marks a seed that had
-not finished.
+hold violation. SUM meets every clock on seeds 3 and 4, where release 1.1
+missed, but misses sort on its committed seed 1 (120.83 MHz) and on seed 2
+(115.15 MHz), so the requirements' bar is not met for SUM in this release
+and the release run built no SUM image. Seed 1 ends on bank 7's send and lane
+pop loop, whose send logic the placer put beside bank 7's RAM run in the far
+corner, and seed 2 on the acknowledgement crossing's held register. Every SUM
+netlist of this release routed with 400,000 to 675,000 router iterations,
+against about 420,000 in release 1.1 (*Release run of 1.2*). A SUM image that
+meets every clock is built with ``make full VARIANT=sum SEED=4`` and ``make
+flash VARIANT=sum SEED=4``, and its hash is not part of this release. No run
+used ``--timing-allow-fail`` or ``--lpf-allow-unconstrained``. COUNT's figures
+are from ``make release`` in a clean clone of the release commit, and SUM's
+from run C of the run record, a clean worktree of the same tree, which the
+release run matched on all four seeds.
 
 .. list-table::
    :header-rows: 1
@@ -138,7 +153,7 @@ not finished.
      - 136.80
      - 133.17
      - 135.04
-     - n/a
+     - 120.83
      - 115.15
      - 128.17
      - 134.12
@@ -148,7 +163,7 @@ not finished.
      - 125.06
      - 131.13
      - 119.35
-     - n/a
+     - 113.93
      - 116.12
      - 121.97
      - 123.06
@@ -158,7 +173,7 @@ not finished.
      - 76.37
      - 75.15
      - 77.20
-     - n/a
+     - 76.08
      - 76.32
      - 75.51
      - 77.32
@@ -168,7 +183,7 @@ not finished.
      - 133.24
      - 136.69
      - 140.00
-     - n/a
+     - 139.82
      - 136.78
      - 132.52
      - 134.46
@@ -178,7 +193,7 @@ not finished.
      - 175.47
      - 171.94
      - 173.97
-     - n/a
+     - 175.47
      - 185.19
      - 174.06
      - 173.16
@@ -188,7 +203,7 @@ not finished.
      - 205.63
      - 205.63
      - 205.63
-     - n/a
+     - 205.63
      - 205.63
      - 203.29
      - 205.63
@@ -198,7 +213,7 @@ not finished.
      - 180.90
      - 186.53
      - 175.38
-     - n/a
+     - 178.57
      - 178.79
      - 185.19
      - 179.44
@@ -256,7 +271,7 @@ Verification
    * - planted faults
      - 8 of 8 caught (M1 to M8) in CI
    * - flash layout
-     - both flash images pass the layout check in ``make flash``
+     - the COUNT flash image passes the layout check in ``make flash``
 
 
 Faults fixed here
@@ -279,9 +294,9 @@ Known issues
 The README's known-issues list is the full list, each with its reason. In
 short:
 
-* SUM's committed seed was still routing when these notes were written, SUM
-  misses sort on seed 2, and every SUM netlist of this release routed with
-  far more router iterations than release 1.1's.
+* SUM misses sort on its committed seed 1 (120.83 MHz) and on seed 2, so the
+  requirements' bar is not met for SUM, and every SUM netlist of this release
+  routed with far more router iterations than release 1.1's.
 * The sort-domain data path still misses its 166 MHz out-of-context aim.
 * SUM places its banks without regions. ``--reserve-banks`` legalises them
   but routes far more slowly.

@@ -91,30 +91,30 @@ The routing is never run with `--timing-allow-fail` or `--lpf-allow-unconstraine
 
 ## Status
 
-Release 1.2 is commit 03deea0 (03deea09542cf7385d69f17710e71567cdffd44f). It cuts the sort-domain loops that limited SUM in release 1.1, gives each link its own command crossing, fixes a fault of a bin reset during a ctrl-reset recovery, lets `make release` run from a clean checkout without two jobs writing one file, and runs the host utility against the RTL with datagrams lost, duplicated, delayed and reordered. The shell netlist (hash a4d22139) and its locked placement are unchanged, and the golden image is that of release 1.0. Its release notes, with the SHA-256 of the five images, are *gisors-hist release 1.2* (`doc/release_1.2.rst`), and the runs that made them are in `runs/release-1.2.md`. Releases 1.1 (9aa5eb4) and 1.0 (73b2ebe) keep their notes. Figures below name the run record in `runs/` that made them and the commit they were made at.
+Release 1.2 is commit 03deea0 (03deea09542cf7385d69f17710e71567cdffd44f). It cuts the sort-domain loops that limited SUM in release 1.1, gives each link its own command crossing, fixes a fault of a bin reset during a ctrl-reset recovery, lets `make release` run from a clean checkout without two jobs writing one file, and runs the host utility against the RTL with datagrams lost, duplicated, delayed and reordered. The shell netlist (hash a4d22139) and its locked placement are unchanged, and the golden image is that of release 1.0. Its release notes, with the SHA-256 of the images it built, are *gisors-hist release 1.2* (`doc/release_1.2.rst`), and the runs that made them are in `runs/release-1.2.md`. Releases 1.1 (9aa5eb4) and 1.0 (73b2ebe) keep their notes. Figures below name the run record in `runs/` that made them and the commit they were made at.
 
 ### Met
 
-COUNT meets every clock, hold included, on all four seeds with the shell locked from the committed placement and no core cell in a shell region. SUM meets every clock on seeds 3 and 4 and misses sort on seed 2; its committed seed 1 had not finished routing when this was written, so the requirements' bar (the committed seed and one other) is not yet shown for SUM at this commit (`make release` in a clean clone of 03deea0, and run C of `runs/release-1.2.md` for SUM). On every seed the lock check found all 17,172 shell cells on their locked BELs and no core cell in the link A, link B or host region, the crossing check passed (130 crossings) and nextpnr listed no hold violation.
+COUNT meets every clock, hold included, on all four seeds with the shell locked from the committed placement and no core cell in a shell region. SUM meets every clock on seeds 3 and 4 and misses sort on seed 2; its committed seed 1 misses sort at 120.83 MHz, so the requirements' bar (the committed seed and one other) is not met for SUM at this commit (`make release` in a clean clone of 03deea0, and run C of `runs/release-1.2.md` for SUM). On every seed the lock check found all 17,172 shell cells on their locked BELs and no core cell in the link A, link B or host region, the crossing check passed (130 crossings) and nextpnr listed no hold violation.
 
 | Clock | Target (MHz) | COUNT 1 | COUNT 2 | COUNT 3 | COUNT 4 | SUM 1 | SUM 2 | SUM 3 | SUM 4 |
 |---|---|---|---|---|---|---|---|---|---|
-| sort | 125 | 130.34 | 136.80 | 133.17 | 135.04 | n/a | **115.15** | 128.17 | 134.12 |
-| bin | 93.75 | 126.04 | 125.06 | 131.13 | 119.35 | n/a | 116.12 | 121.97 | 123.06 |
-| ctrl | 50 | 75.08 | 76.37 | 75.15 | 77.20 | n/a | 76.32 | 75.51 | 77.32 |
-| tx | 125 | 140.00 | 133.24 | 136.69 | 140.00 | n/a | 136.78 | 132.52 | 134.46 |
-| rx | 125 | 173.58 | 175.47 | 171.94 | 173.97 | n/a | 185.19 | 174.06 | 173.16 |
-| link A SCLK | 150 | 205.63 | 205.63 | 205.63 | 205.63 | n/a | 205.63 | 203.29 | 205.63 |
-| link B SCLK | 150 | 186.95 | 180.90 | 186.53 | 175.38 | n/a | 178.79 | 185.19 | 179.44 |
+| sort | 125 | 130.34 | 136.80 | 133.17 | 135.04 | **120.83** | **115.15** | 128.17 | 134.12 |
+| bin | 93.75 | 126.04 | 125.06 | 131.13 | 119.35 | 113.93 | 116.12 | 121.97 | 123.06 |
+| ctrl | 50 | 75.08 | 76.37 | 75.15 | 77.20 | 76.08 | 76.32 | 75.51 | 77.32 |
+| tx | 125 | 140.00 | 133.24 | 136.69 | 140.00 | 139.82 | 136.78 | 132.52 | 134.46 |
+| rx | 125 | 173.58 | 175.47 | 171.94 | 173.97 | 175.47 | 185.19 | 174.06 | 173.16 |
+| link A SCLK | 150 | 205.63 | 205.63 | 205.63 | 205.63 | 205.63 | 205.63 | 203.29 | 205.63 |
+| link B SCLK | 150 | 186.95 | 180.90 | 186.53 | 175.38 | 178.57 | 178.79 | 185.19 | 179.44 |
 
-COUNT is from the release run at 03deea0 and SUM from run C, a clean worktree of the same tree (the release run gave the same figures on SUM seeds 3 and 4, the two it had finished). n/a marks a seed that had not finished routing.
+COUNT is from the release run at 03deea0. SUM is from run C, a clean worktree of the same tree, and the release run gave the same figures on all four SUM seeds. Bold marks a miss.
 
 COUNT uses 29,623 LUT4, 31,127 flip-flops and 144 block RAMs in synthesis and 40,806 LUT cells after packing. SUM uses 33,718 LUT4, 39,666 flip-flops and 120 block RAMs, and 44,469 LUT cells after packing.
 
 | Item | Evidence |
 |---|---|
 | CI (`bash .ci/run`) | 21 passed, 0 failed in a clean clone of 03deea0 with an empty HOME, 1,299 s beside the release run (unit testbenches 288 s, top-level 328 s, planted faults 382 s, synthesis 139 s), above the twenty-minute aim (known issues) |
-| Clean-checkout release run | `make release` in a clean clone of 03deea0 with an empty build folder, both variants side by side with no shared output; COUNT's four seeds were done, every clock met and every check passed, and SUM was still routing when this was written. The same target in a clean clone of 94bbe63 (SUM with the bank FIFO write register) ran without a race and gave COUNT's figures to the last digit (`runs/release-1.2.md`) |
+| Clean-checkout release run | `make release` in a clean clone of 03deea0 with an empty build folder, both variants side by side with no shared output; COUNT met every clock on all four seeds with every check passing, and its flash image and the golden image were built; SUM gave the figures of run C, missed on its committed seed, so `make full VARIANT=sum` and the release target failed and no SUM image was made. The same target in a clean clone of 94bbe63 (SUM with the bank FIFO write register) ran without a race and gave COUNT's figures to the last digit (`runs/release-1.2.md`) |
 | Release run without shared outputs | `tests/flow/test_release_outputs.py` (in CI) fails if the dry runs of `make full` for the two variants name one build path outside the locked shell folder, and it fails on a shared pin folder; the clean-checkout release runs above passed on their first try |
 | SUM loops of release 1.1 | both cut at their cause (the distributor's send reads its own copy of the full flag, the assembler's decisions start at registers), written into the specification first and worked through by a review before the RTL (design review rows T1 to T5, each covered by a passing test: data-path `credit_loop`, top-level `reset_bin_mid_stride` and the bank write check in every case) |
 | Top-level cases | all 49 Verilator cases of the CI and long sets pass against the reference model on the release RTL (`runs/release-1.2.md`), `bin_reset_in_ctrl_recovery` (which found the recovery fault) and `reset_bin_mid_stride` among them, with the table identity, the record ranges at key extract, the bank write, link FIFO commit and marker checks in every case |
@@ -131,20 +131,20 @@ COUNT uses 29,623 LUT4, 31,127 flip-flops and 144 block RAMs in synthesis and 40
 | Protocol models | `make model` (`runs/model-bank-pipeline.md`, `runs/model-batch-messages.md`, commit 8379c53); the release adds no message |
 | Planted faults | 8 of 8 caught (M1 to M8, renamed so that no design review row shares an ID) in CI |
 | Frozen shell | the shell netlist (hash a4d22139 in `flow/shell_frozen.txt`) joins COUNT, SUM and the golden image unchanged (`make shell-check` in CI), and the lock check found its 17,172 cells on their locked BELs on every seed |
-| Golden image | byte-identical to release 1.0 in the release run (SHA-256 b7050b8e...), every clock met; its smoke bench passes 24 of 24 (CI) |
+| Golden image | byte-identical to release 1.0 in the release run (SHA-256 b7050b8e...), every clock met; its smoke bench passes 24 of 24 (CI). The COUNT flash image passes the layout check |
 | Clock crossings | every listed synchronizer group (130) found and within its routed-delay bounds on every seed (`flow/check_cdc.py`) |
 | Block RAM | COUNT 144 of 208 and SUM 120, every group (link FIFOs 4, bank FIFOs 8 or 16, bin tables 128 or 96, readout 2, MAC 2) at its expected number (`make synth`); the check fails on a link FIFO of the wrong size |
 | Pin plan | every port has a ball and I/O standard, one VCCIO per bank (`make pins-check`, `flow/check_constraints.py`) |
 
 ### Open
 
-SUM's committed seed has not yet been shown to meet its clocks at the release commit (known issues), so the release run and the hashes of the release notes are not final. The sort-domain data path misses its 166 MHz out-of-context aim after a third release of attempts (known issues).
+SUM misses sort on its committed seed 1 (120.83 MHz) and on seed 2, so the requirements' bar is not met for SUM at the release commit (known issues); seeds 3 and 4 meet every clock. The sort-domain data path misses its 166 MHz out-of-context aim after a third release of attempts (known issues).
 
 ### Known issues
 
 | Item | Reason |
 |---|---|
-| SUM closes with little margin, and not on every seed | at 03deea0 SUM meets sort on seeds 3 and 4 (128.17 and 134.12 MHz) and misses it on seed 2 (115.15 MHz); its committed seed 1 had not finished routing after 55 minutes of router1 when this was written. Every SUM netlist of this release routed with 400,000 to 675,000 router iterations against 400,000 to 453,000 in release 1.1, and each failing seed ended on a different short path that the placer had spread over the core (`runs/release-1.2.md`). Attempts: the two loops of release 1.1 cut at their cause (seeds 3 and 4 of release 1.1 now meet), each link's own command crossing, the skid head flags, the bank FIFO write register left out of SUM, each sort path held to its link's half of the die (99.12 to 135.83 MHz, committed seed worse), reserved bank regions (legal, but routing far slower) and router2 (overuse rising) |
+| SUM misses sort on its committed seed and on seed 2 | at 03deea0 SUM meets sort on seeds 3 and 4 (128.17 and 134.12 MHz) and misses it on seed 2 (115.15 MHz); its committed seed 1 misses sort at 120.83 MHz on bank 7's send and lane pop loop, whose send logic the placer put beside bank 7's RAM run in the far corner (X 120, Y 81) again, 7.16 ns of its 8.28 ns routing, and seed 2 on the enable of the acknowledgement crossing's held register (7.93 ns routing). Seeds 3 and 4 meet every clock, and `make full VARIANT=sum SEED=4` followed by `make flash VARIANT=sum SEED=4` builds a SUM image that does. Every SUM netlist of this release routed with 400,000 to 675,000 router iterations against 400,000 to 453,000 in release 1.1, and each failing seed ended on a different short path that the placer had spread over the core (`runs/release-1.2.md`). Attempts: the two loops of release 1.1 cut at their cause (seeds 3 and 4 of release 1.1 now meet), each link's own command crossing, the skid head flags, the bank FIFO write register left out of SUM, each sort path held to its link's half of the die (99.12 to 135.83 MHz, committed seed worse), reserved bank regions (legal, but routing far slower) and router2 (overuse rising) |
 | CI takes longer than twenty minutes beside a release run | 1,299 s at 03deea0 with the release run and simulation checks on the same machine (load average 12 to 17), against 1,133 s at 802d481; the data-path bench grew by three scenarios and the top-level set by two cases. CI was not timed on an idle machine |
 | The sort-domain data path misses its 166 MHz out-of-context aim | three releases of attempts: at release 1.2 COUNT reaches 154.73 and 136.41 MHz on seeds 1 and 2 and SUM 116.10 and 119.83 MHz (`runs/ooc-sort.md`, 94bbe63). Each run ends on a short path that the placer stretches with no floorplan to hold it (the window buffer read-ahead and the record hand-over of link A in COUNT, key extract's take loop in SUM). On the device both variants meet the 125 MHz sort clock on the seeds given above |
 | SUM places its banks without regions | with bank regions the strict legaliser stopped because core cells closed the bank boxes' tiles to the banks' single flip-flops (6,191 in SUM against COUNT's 2,594). `--reserve-banks` takes the boxes out of the core region and legalises SUM in minutes, but every SUM run with it routed far more slowly than without bank regions (`runs/pnr-sum-regions.md`), so it is not used |

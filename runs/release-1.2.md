@@ -56,26 +56,46 @@ The largest addition to SUM since release 1.1 was the bank FIFO's write register
 
 ## Release run
 
-The release run at 03deea0, with the figures it had when this was written (n/a: not finished):
+`make release` at 03deea0 and run C (SUM only, a clean worktree of the same tree, started 35 minutes earlier) gave the same figures on every seed, and COUNT gave those of the run at 94bbe63 to the last digit, with a byte-identical bitstream (SHA-256 bb5e645c...), because its netlist did not change. The release run's own summary gave SUM seed 1 the same 120.83 MHz sort as run C.
 
 | Clock | Target (MHz) | COUNT 1 | COUNT 2 | COUNT 3 | COUNT 4 | SUM 1 | SUM 2 | SUM 3 | SUM 4 |
 |---|---|---|---|---|---|---|---|---|---|
-| sort | 125 | 130.34 | 136.80 | 133.17 | 135.04 | n/a | n/a | 128.17 | 134.12 |
-| bin | 93.75 | 126.04 | 125.06 | 131.13 | 119.35 | n/a | n/a | 121.97 | 123.06 |
-| ctrl | 50 | 75.08 | 76.37 | 75.15 | 77.20 | n/a | n/a | 75.51 | 77.32 |
-| tx | 125 | 140.00 | 133.24 | 136.69 | 140.00 | n/a | n/a | 132.52 | 134.46 |
-| rx | 125 | 173.58 | 175.47 | 171.94 | 173.97 | n/a | n/a | 174.06 | 173.16 |
-| link A SCLK | 150 | 205.63 | 205.63 | 205.63 | 205.63 | n/a | n/a | 203.29 | 205.63 |
-| link B SCLK | 150 | 186.95 | 180.90 | 186.53 | 175.38 | n/a | n/a | 185.19 | 179.44 |
+| sort | 125 | 130.34 | 136.80 | 133.17 | 135.04 | **120.83** | **115.15** | 128.17 | 134.12 |
+| bin | 93.75 | 126.04 | 125.06 | 131.13 | 119.35 | 113.93 | 116.12 | 121.97 | 123.06 |
+| ctrl | 50 | 75.08 | 76.37 | 75.15 | 77.20 | 76.08 | 76.32 | 75.51 | 77.32 |
+| tx | 125 | 140.00 | 133.24 | 136.69 | 140.00 | 139.82 | 136.78 | 132.52 | 134.46 |
+| rx | 125 | 173.58 | 175.47 | 171.94 | 173.97 | 175.47 | 185.19 | 174.06 | 173.16 |
+| link A SCLK | 150 | 205.63 | 205.63 | 205.63 | 205.63 | 205.63 | 205.63 | 203.29 | 205.63 |
+| link B SCLK | 150 | 186.95 | 180.90 | 186.53 | 175.38 | 178.57 | 178.79 | 185.19 | 179.44 |
 
-COUNT met every clock on all four seeds with exactly the figures of the run at 94bbe63, because its netlist did not change. On every COUNT seed the lock check found the 17,172 shell cells on their locked BELs and no core cell in a shell region, the crossing check passed on 130 crossings and nextpnr listed no hold violation. SUM seeds 3 and 4 gave run C's figures. SUM seeds 1 and 2 were still routing (run C's seed 2 ended at 115.15 MHz sort, and its seed 1 had 16,890 arcs left after 519,000 router iterations and 3,364 s of routing).
+COUNT met every clock on all four seeds. SUM met on seeds 3 and 4, where release 1.1 missed, and missed sort on its committed seed 1 and on seed 2, so `make full VARIANT=sum` failed its summary and the release target built no SUM image. Seed 1 ends on bank 7's send and lane pop loop again, the distributor's send logic for bank 7 placed beside that bank's RAM run (X 120, Y 81), 7.16 ns of routing in 8.28 ns, and seed 2 on the enable of the held register of link A's acknowledgement crossing (7.93 ns of routing in 8.68 ns). The full-flag copy removed the far input of the send decision, but its outputs (the arbiter's output registers, which the placer puts beside the RAMs) still pull it there on some seeds.
 
 ```
-check_cdc: PASS (130 crossings measured, 0 problems)                       (COUNT, 4 of 4 seeds)
-hold: nextpnr lists no hold violation                                       (COUNT, 4 of 4 seeds)
+check_cdc: PASS (130 crossings measured, 0 problems)                       (COUNT 4 of 4 seeds)
+hold: nextpnr lists no hold violation                                       (COUNT 4 of 4 seeds)
 shell_lock: 17172 shell cells of build/count/seed1/routed.json on their locked BELs
 shell_lock: none of 55424 core cells of build/count/seed1/routed.json is placed in a shell region
+seeds met: build/count/seed1/report.json=yes, build/count/seed2/report.json=yes, build/count/seed3/report.json=yes, build/count/seed4/report.json=yes
 ```
+
+| Stage | Start (UTC) | End (UTC) | Time |
+|---|---|---|---|
+| COUNT synthesis and four seeds | 01:21:47 | 01:43:49 | 22 min 2 s |
+| SUM synthesis and four seeds (side by side with COUNT) | 01:21:47 | 02:57:16 | 95 min 29 s |
+| golden image and COUNT flash image | 02:57:16 | 02:58 | about 1 min |
+
+`make flash VARIANT=sum` then found no routed SUM seed 1 and placed it again. That run was stopped, and the target ended with `rc=2`:
+
+```
+bb5e645c6c8c0ebba1b50bc75a9f0cebca5f49e4bc0194ed982bfe24a6e071e0  build/count/seed1/gisors.bit
+b7050b8ec3927667856a877de32612d76cdfa501764a51d4752343e73d44dca1  build/golden/seed1/gisors.bit
+59dd306ced2967bddc115d047ffc264a4337591b8822f6468c7095fae8962712  build/count/flash/gisors_count_flash.bin
+build/golden/seed1/gisors.bit: OK
+check_flash_image: PASS                                                     (COUNT)
+seeds met: build/sum/seed1/report.json=no, build/sum/seed2/report.json=no, build/sum/seed3/report.json=yes, build/sum/seed4/report.json=yes
+```
+
+Both variants ran side by side from an empty build folder and neither wrote a file of the other (the shell was built once, under its lock).
 
 The placement of COUNT's committed seed is `release-1.2-count.png`, and those of run A's SUM seed 3 and run B's COUNT seed 1 are `release-1.2-run-a-sum.png` and `release-1.2-run-b-count.png`.
 
