@@ -2,6 +2,7 @@
 """Planted-fault runs: draw fault rows into a table, then apply each to a copy of the tree and expect its check to fail."""
 import argparse
 import csv
+from concurrent.futures import ThreadPoolExecutor
 import random
 import re
 import shutil
@@ -150,38 +151,50 @@ def run(args):
     work.mkdir(parents=True, exist_ok=True)
     rows = [row for row in rows if not args.only or row["id"] in args.only]
 
-    # A check only counts when it passes on the unchanged tree, so a check that cannot run never catches
-    baseline = {}
-    for number, command in enumerate(sorted({row["check"] for row in rows}), 1):
+    # A check only counts when it passes on the unchanged tree, so a check that cannot run never catches.
+    # Every run has a tree of its own, so the baselines and the rows all run side by side, and the
+    # verdicts are printed afterwards in table order.
+    commands = sorted({row["check"] for row in rows})
+
+    def baseline_run(number, command):
         tree = work / f"baseline{number}"
         copy_tree(tree)
-        status = run_check(command, tree, work / f"baseline{number}.log", args.timeout)
-        baseline[command] = status == 0
-        print(f"baseline{number} {'passes' if status == 0 else 'FAILS'}: {command}")
+        return run_check(command, tree, work / f"baseline{number}.log", args.timeout)
 
-    caught = missed = 0
-    for row in rows:
-        if not baseline[row["check"]]:
-            print(f"{row['id']} ERROR its check fails on the unchanged tree")
-            missed += 1
-            continue
+    def fault_run(row):
+        """Exit status of the row's check on its changed copy, with the changed line or the error."""
         tree = work / row["id"]
         copy_tree(tree)
         try:
             mutated = apply(row, tree)
         except RuntimeError as error:
-            print(f"{row['id']} ERROR {error}")
-            missed += 1
-            continue
-        status = run_check(row["check"], tree, work / f"{row['id']}.log", args.timeout)
-        if status is None:
+            return "error", str(error)
+        return run_check(row["check"], tree, work / f"{row['id']}.log", args.timeout), mutated
+
+    with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        baseline_jobs = [pool.submit(baseline_run, number, command) for number, command in enumerate(commands, 1)]
+        fault_jobs = [pool.submit(fault_run, row) for row in rows]
+        statuses = [job.result() for job in baseline_jobs]
+        outcomes = [job.result() for job in fault_jobs]
+
+    baseline = {}
+    for number, (command, status) in enumerate(zip(commands, statuses), 1):
+        baseline[command] = status == 0
+        print(f"baseline{number} {'passes' if status == 0 else 'FAILS'}: {command}")
+
+    caught = missed = 0
+    for row, (status, text) in zip(rows, outcomes):
+        if not baseline[row["check"]]:
+            print(f"{row['id']} ERROR its check fails on the unchanged tree")
+        elif status == "error":
+            print(f"{row['id']} ERROR {text}")
+        elif status is None:
             print(f"{row['id']} ERROR check timed out")
-            missed += 1
+        else:
+            print(f"{row['id']} {'caught' if status != 0 else 'MISSED'} {row['operator']} {row['file']}: {text}")
+            caught += status != 0
             continue
-        verdict = "caught" if status != 0 else "MISSED"
-        caught += status != 0
-        missed += status == 0
-        print(f"{row['id']} {verdict} {row['operator']} {row['file']}: {mutated}")
+        missed += 1
     print(f"planted faults: {caught} caught, {missed} missed")
     return 0 if missed == 0 else 1
 
@@ -198,6 +211,7 @@ def main():
     r.add_argument("--work", default=str(ROOT / "build/faults"))
     r.add_argument("--timeout", type=int, default=900)
     r.add_argument("--only", nargs="*")
+    r.add_argument("--jobs", type=int, default=8, help="checks run side by side")
     args = parser.parse_args()
     if args.command == "draw":
         draw(args)

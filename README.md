@@ -42,9 +42,11 @@ The whole CI run is
 
     bash .ci/run
 
-It lints, runs the model tests, the host utility tests, the unit testbenches and the top-level testbench, synthesizes
-COUNT, checks the pins against the netlist and packs for the device. It ends with a line
-`N passed, M failed` and exits non-zero on any failure.
+It lints, runs the model tests, the host utility tests, the unit testbenches and the top-level testbench, plants
+the listed faults, synthesizes COUNT, checks the pins against the netlist and packs for the device. After the pins
+and lint, five lanes of stages run side by side (checks, unit testbenches, top-level testbench, planted faults,
+synthesis), and the report lists every stage in a fixed order. It ends with a line `N passed, M failed, T s in all`
+and exits non-zero on any failure.
 
 | Target | What it does |
 |---|---|
