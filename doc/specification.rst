@@ -480,7 +480,17 @@ queue keeps two counts, one of its space from the take on and one of
 the pairs that can be sent. The space count frees a slot a cycle after its pop,
 so the space flag has no input from the arbiter's decision. A slot then returns
 four cycles after its take, which four entries still cover at one pair a
-cycle. Whether a bank's current head pair is its last is also kept in a
+cycle. In SUM, whether a queue holds a pair is a register of its own
+(``lane_ready``), set from the queue's next fill, so the arbiter decides from
+flip-flops beside it, and the bank FIFO's write enable is not the arbiter's
+decision registered. Each bank has a second flag (``write_ready``), set when
+either of its two queues will hold a pair, and the enable is that flag with
+the full copy, registered, which equals the arbiter's send of the cycle
+before. When SUM's enable was the registered send, its flip-flop was packed
+with the send LUT, the FIFO's write logic pulled both to the RAM, and bank 7's
+pop loop crossed the core twice (*Release run of 1.2*). COUNT's enable feeds
+the FIFO's write register, which nothing pulls to the RAM, and COUNT keeps the
+registered send. Whether a bank's current head pair is its last is also kept in a
 register, found as the head loads and at each take, so a take reaches the
 head's idle flag through the AND of the eight banks alone. The bank FIFO's full flag is a register in the FIFO wrapper, and the
 distributor keeps its own registered copy of it, which the arbiter reads. A
@@ -2609,7 +2619,9 @@ whole link path.
 ``formal/lane_queue.sby`` drives the pair distributor with free head and
 FIFO-full inputs. It proves that no lane queue is written while it holds four
 pairs, that ``lane_fill`` never exceeds four and that ``lane_count`` never
-falls below it, although the count frees a slot a cycle after its pop. One
+falls below it, although the count frees a slot a cycle after its pop. In SUM
+the ``lane_ready`` and ``write_ready`` flags are asserted equal to the fills
+that they stand for in every cycle. One
 freely chosen pair in a freely chosen lane is followed from its push to the
 bank FIFO's write register, and it must arrive after exactly the pairs queued
 ahead of it, so no pair is lost or reordered. The pair format, the full-flag
@@ -2908,6 +2920,13 @@ cells now (``u_shell.rst_bin_TRELLIS_FF_Q`` and
 ``u_shell.rst_sort_TRELLIS_FF_Q``), and the core reset rule matches no cell of
 either variant.
 
+A flip-flop whose output net loses its name in synthesis is named from a
+neighbour instead, and the vote cannot correct a name that matches a bank
+rule. When COUNT had SUM's lane and write flags, they came out named after
+bank 0's FIFO full flag, the floorplan held them in bank 0's region at the top
+of the core, and the lane pop loop crossed the core twice on every seed
+(*Release run of 1.2*).
+
 Block RAM sites
 ~~~~~~~~~~~~~~~
 
@@ -3057,11 +3076,11 @@ the shell. At 35 % the strict legalizer failed on two of four COUNT seeds, and
 without bank regions a bank's pop logic could split across the core and miss
 the bin clock (*COUNT place and route*, runs 7 to 9).
 
-.. list-table::
+.. list-table:: Regions of COUNT with ``KEEP_OUT=regions``
    :header-rows: 1
    :widths: 25 25 25 25
 
-   * - Region (COUNT)
+   * - Region
      - X
      - Y
      - Fill
@@ -3079,38 +3098,41 @@ the bin clock (*COUNT place and route*, runs 7 to 9).
      - 38 %
    * - link path A front
      - 20 to 39
-     - 34 to 62
-     - 34 %
+     - 30 to 64
+     - 35 %
    * - link path B front
      - 87 to 106
-     - 33 to 62
-     - 34 %
-   * - bank 0, bank 1
-     - run, 62 to 101
-     - 41 to 51
+     - 30 to 64
+     - 35 %
+   * - bank 0
+     - 69 to 106
+     - 23 to 33
      - 23 %
-   * - banks 2 to 4
-     - run (bank 2 from 6, bank 4 to 121)
-     - 65 to 75 (bank 2 to 77)
-     - 23 to 24 %
+   * - bank 1, bank 2
+     - 24 to 61, 62 to 101
+     - 41 to 51
+     - 24 %, 23 %
+   * - bank 3, bank 4
+     - 24 to 61, 62 to 101
+     - 65 to 75
+     - 24 %, 23 %
    * - banks 5 to 7
-     - run (bank 5 from 6, bank 7 to 121)
-     - 77 to 87 (bank 5 to 88)
+     - 6 to 43, 44 to 83, 84 to 121
+     - 77 to 88 (banks 6 and 7 to 87)
      - 23 to 24 %
    * - core
-     - 2 to 124, without the kept-out tiles
+     - 2 to 124, without the shell regions
      - 2 to 93
-     - 29 %
+     - 34 %
 
-The table and these fill figures are those of ``KEEP_OUT=tiles``. Everything
-placed in the core fills 41 % of its 8,638 tiles for COUNT and 47 % for SUM. The generator stops if two groups are given one EBR site, if a
+The fill of the core region counts only the cells that no other region takes.
+Everything placed in the core, the bank and front regions included, fills 48 %
+of its 7,651 tiles for COUNT, and SUM, whose core cells all take the core
+region, fills 54 %. With ``KEEP_OUT=tiles`` the core has 8,638 tiles (41 % and
+47 %) and the banks take the rows given in `Block RAM sites`_. The generator stops if two groups are given one EBR site, if a
 core RAM site is kept out, if a bank run would be split, if a row has no run
 of free sites for its banks, or if any region other than the core would be
-more than 80 % full. Each row's banks take the block of free sites whose middle
-is nearest the centre column. With ``KEEP_OUT=regions`` only 37 sites of rows
-46 and 70 lie between the link strips, so the banks take rows 22, 46, 70 and 82
-(one, two, two and three banks) and bank 0 sits below the host. The core then
-has 7,651 tiles, filled 48 % by COUNT and 54 % by SUM.
+more than 80 % full.
 
 After routing, ``flow/shell_lock.py check`` reads the tile of every placed core
 cell from its BEL and fails the seed if any lies in a kept-out tile, printing

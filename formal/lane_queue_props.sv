@@ -76,6 +76,15 @@ module lane_queue_props
           assert (LANE_LOG2'(dut.lane_write[link][bank] - dut.lane_read[link][bank]) == LANE_LOG2'(held[link][bank]));
         end
 
+  // SUM's lane and write flags follow the lanes exactly
+  always_comb
+    if (!rst && VARIANT == VARIANT_SUM)
+      for (int bank = 0; bank < BANKS; bank++) begin
+        assert (dut.lane_ready[0][bank] == (held[0][bank] != '0));
+        assert (dut.lane_ready[1][bank] == (held[1][bank] != '0));
+        assert (dut.write_ready[bank] == (held[0][bank] != '0 || held[1][bank] != '0));
+      end
+
   // The watched lane is latched in reset and then held, which makes it an
   // arbitrary constant. One pair pushed into it is then followed, after any
   // number of others, from its push to its write into the bank FIFO.

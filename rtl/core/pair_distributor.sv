@@ -31,6 +31,10 @@ module pair_distributor
   localparam int PAYLOAD    = payload_bits(VARIANT);
   localparam int LANE_LOG2  = $clog2(LANE_DEPTH);
 
+  // SUM writes its bank FIFOs without the FIFO's write register (see
+  // bank_fifo), so its write enable gets flags of its own, below
+  localparam bit OWN_WRITE_FLAGS = VARIANT == VARIANT_SUM;
+
   function automatic logic [PAIR_BITS-1:0] make_pair(logic marker, logic epoch, logic [CNT1_BITS-1:0] cnt1,
                                                      logic [ADDR_BITS-1:0] addr, logic [PSUM_W-1:0] psum);
     if (VARIANT == VARIANT_SUM) return PAIR_BITS'({marker, epoch, cnt1, addr, psum, 1'b0});
@@ -52,6 +56,7 @@ module pair_distributor
   logic [PAIR_BITS-1:0]  lane_pair  [2][BANKS];
   logic [1:0]            taken_meta [2];
   logic [14:0]           taken_tag  [2];
+  logic [1:0][BANKS-1:0] lane_ready;
 
   // Scatter, the lowest pending pair of each bank a cycle. The link path
   // selects the pair and registers it, and it is written into its lane a
@@ -129,7 +134,7 @@ module pair_distributor
     end
 
   // round robin per bank, into a register in front of each bank FIFO
-  logic [BANKS-1:0]                last_grant, send, full_copy;
+  logic [BANKS-1:0]                last_grant, send, full_copy, write_ready;
   logic [BANKS-1:0][PAIR_BITS-1:0] send_pair;
 
   // The bank FIFOs lie far from the distributor, so each full flag is
@@ -139,11 +144,40 @@ module pair_distributor
     if (rst) full_copy <= '1;
     else     full_copy <= fifo_full;
 
+  // SUM's flags. Whether a lane holds a pair is a register, and the write
+  // enable has a ready flag of its own. Fed from send, the enable flip-flop
+  // was packed with the send LUT, and the FIFO's write logic pulled both to
+  // the bank's RAM, so the lane pop loop crossed the die twice. COUNT's enable
+  // feeds the FIFO's write register instead, and nothing pulls it there.
+  if (OWN_WRITE_FLAGS) begin : g_write_flags
+    logic [LANE_LOG2:0] fill_next [2][BANKS];
+
+    always_comb
+      for (int link = 0; link < 2; link++)
+        for (int bank = 0; bank < BANKS; bank++)
+          fill_next[link][bank] = lane_fill[link][bank] + (LANE_LOG2+1)'(lane_load[link][bank])
+                                - (LANE_LOG2+1)'(lane_pop[link][bank]);
+
+    always_ff @(posedge clk or posedge rst)
+      if (rst) begin
+        lane_ready  <= '0;
+        write_ready <= '0;
+      end else
+        for (int bank = 0; bank < BANKS; bank++) begin
+          lane_ready[0][bank] <= fill_next[0][bank] != '0;
+          lane_ready[1][bank] <= fill_next[1][bank] != '0;
+          write_ready[bank]   <= fill_next[0][bank] != '0 || fill_next[1][bank] != '0;
+        end
+  end else begin : g_send_flags
+    assign lane_ready  = '0;
+    assign write_ready = '0;
+  end
+
   always_comb
     for (int bank = 0; bank < BANKS; bank++) begin
       logic ready_a, ready_b, grant_b;
-      ready_a = lane_fill[0][bank] != '0;
-      ready_b = lane_fill[1][bank] != '0;
+      ready_a = OWN_WRITE_FLAGS ? lane_ready[0][bank] : lane_fill[0][bank] != '0;
+      ready_b = OWN_WRITE_FLAGS ? lane_ready[1][bank] : lane_fill[1][bank] != '0;
       grant_b = ready_b && (!ready_a || !last_grant[bank]);
 
       send[bank]        = (ready_a || ready_b) && !full_copy[bank];
@@ -158,7 +192,7 @@ module pair_distributor
       last_grant <= '0;
       fifo_wr_en <= '0;
     end else begin
-      fifo_wr_en <= send;
+      fifo_wr_en <= OWN_WRITE_FLAGS ? write_ready & ~full_copy : send;
       for (int bank = 0; bank < BANKS; bank++)
         if (send[bank]) last_grant[bank] <= lane_pop[1][bank];
     end
