@@ -20,12 +20,12 @@ test that covers the case as the row describes it. A tb/top case ``name`` is
 the file ``tests/cases/top/name.json``, and a unit case is a scenario or check
 of the testbench under ``tb/unit`` that the row names.
 
-The table gives the state of release 1.2, commit 79897de. The unit
+The table gives the state of release 1.2, commit 81857b3. The unit
 testbenches, the golden bench, the top-level CI set, the model tests, the
-host utility tests and the flow tests below were run by the CI run of 79897de
+host utility tests and the flow tests below were run by the CI run of 81857b3
 in a clean clone (``bash .ci/run``, 21 stages passed), each unit testbench
-with its ``run.sh`` script. The long top-level set was run on the release RTL
-with line coverage (*Release run of 1.2*). The link seed sweep was run at
+with its ``run.sh`` script. The long top-level set was run at 81857b3 with
+line coverage (*Release run of 1.2*). The link seed sweep was run at
 commit 7f72345, and the shell that it tests has not changed since.
 
 .. list-table::
@@ -71,15 +71,14 @@ commit 7f72345, and the shell that it tests has not changed since.
    * - tests/flow (``python3 -m pytest -q tests/flow``)
      - 56 passed
 
-The following were not run again for this table. Both Murphi models passed
-at commit 8379c53 with the state counts of their run records (*Bank pipeline
-model run* and *Batch message model run*), and the range filter adds no message
-to them. The forwarding, head state and lane queue proofs were run again at
-ab3ed96 and hold for every depth in both variants by k-induction (*Release run
-of 1.1*). The full-rate runs of ``tb/rate`` pass on both variants at commit
-c6f3343, whose key extract logic is that of ab3ed96 (*Full-rate runs of both
-variants*). Synthesis, place and route and the flash images are those of the
-release run (*Release run of 1.1*).
+Both Murphi models were not run again for this table. They passed at commit
+8379c53 with the state counts of their run records (*Bank pipeline model run*
+and *Batch message model run*), and no later change adds a message to them.
+The forwarding, head state and lane queue proofs hold for every depth in both
+variants by k-induction at 81857b3 (12 of 12 tasks), and the lane proofs were
+run again with the assertion of row T7. The full-rate runs of ``tb/rate`` pass
+on both variants at 81857b3. Synthesis, place and route and the flash images
+are those of the release run (*Release run of 1.2*).
 
 .. list-table::
    :header-rows: 1
@@ -731,6 +730,19 @@ against the current instead of the next open epoch). The harness was not
 committed, so the committed RTL is covered by the unit and top-level benches
 only.
 
+A third change, after the first release run, gives SUM's arbiter registered
+lane flags and its bank FIFO write enable a ready flag of its own. It moves no
+count or latency, and it was written before this review. The review compared
+the new and the previous distributor cycle by cycle on a stride into one bank
+with and without bin pops, both links into one bank, a bin reset mid-window, a
+SWAP mid-stride and a sort reset mid-traffic with the first cycle after it, in
+a lockstep simulation of 500,090 sort cycles behind eight SUM bank FIFOs, and
+by a sequential equivalence check in Yosys (``equiv_induct``, 5,346 points).
+Every output matched in every cycle, the FIFO level stayed at most 511 of 512,
+and no write was refused outside a reset. The simulation and the equivalence
+check each failed on a planted fault (a flag set from the current fill). The
+review's one finding is row T7.
+
 The review found these sound: the write path from send to the distributor's
 copy (t + 1 to t + 5), five sends not yet in the copy and full at DEPTH - 4
 (1,020 COUNT, 508 SUM), a threshold that is also tight (at DEPTH - 3 a model
@@ -831,6 +843,17 @@ return arrives and reset among them.
        a sort reset.
      - tb/top ``sum_stride``, ``sum_reset_bin`` and every SUM case, with the
        bank write check
+     - covered by a passing test
+   * - T7
+     - SUM's write enable has logic of its own, but the lane proof checked it
+       only in the cycle after the watched pair's send, where it must be set.
+       An enable without the full copy (``write_ready`` alone), which writes
+       stale pairs into a full FIFO, still passed ``lane_sum_prove``.
+     - low
+     - The harness asserts that every bank FIFO is written exactly in the
+       cycle after a send (``fifo_wr_en == sent``). The planted enable then
+       fails the base case at step 5.
+     - ``formal/lane_queue.sby``, ``lane_count_prove`` and ``lane_sum_prove``
      - covered by a passing test
 
 Known gaps

@@ -630,7 +630,7 @@ by the time the flash is busy. We use these figures.
      - 150 ms, ASSUMED
 
 The device time d was measured in the end-to-end runs against the RTL top
-level (*Host utility against the top level in simulation*, Release 1.2), from the last byte of
+level (*Host utility against the top level in simulation*, At the release), from the last byte of
 a request at the RGMII receive pins to the first byte of its response at the
 transmit pins. Every shell request, page-buffer writes, program, erase and
 status reads among them, took 351 to 367 ns (357 ns on average), and a core

@@ -1,17 +1,20 @@
 gisors-hist release 1.2
 =======================
 
-Release 1.2 cuts the two sort-domain loops that limited SUM on the device,
+Release 1.2 cuts the sort-domain loops that limited SUM on the device,
 makes ``make release`` safe to run from a clean checkout, and runs the host utility against the RTL with
 datagrams lost, duplicated, delayed and reordered. It also settles the
 weaknesses that release 1.1 listed, and fixes one fault of the batch
 controller that a new case found. The functions and register map of both
 products are those of release 1.1, and the core release word reads 0x0102.
 
-The release is commit 03deea09542cf7385d69f17710e71567cdffd44f (03deea0). The shell netlist (hash
-a4d22139 in ``flow/shell_frozen.txt``) and the shell placement
-(``flow/shell_lock.txt``, 17,172 cells) are those of release 1.0, unchanged,
-and the golden image is that of release 1.0, byte for byte.
+The release is commit 81857b34067d139632c9afc60832e97a9abb35fc (81857b3). A
+first release run at 03deea0 missed SUM's committed seed and built no SUM
+image, and the SUM change that followed moved the release commit (*Release run
+of 1.2*). The shell netlist (hash a4d22139 in ``flow/shell_frozen.txt``) and
+the shell placement (``flow/shell_lock.txt``, 17,172 cells) are those of
+release 1.0, unchanged, and the golden image is that of release 1.0, byte for
+byte.
 
 
 What changed
@@ -24,8 +27,12 @@ What changed
    * - Change
      - Where it is specified
    * - the distributor reads its own registered copy of each bank FIFO's full
-       flag, the bank FIFO registers the write once more, and full rises at
-       1,020 pairs (COUNT) and 508 (SUM)
+       flag, COUNT's bank FIFO registers the write once more, and full rises
+       at 1,020 pairs (COUNT) and 508 (SUM)
+     - *gisors-hist specification*, Pair distributor and bank FIFOs
+   * - SUM's arbiter decides from registered lane flags, and its bank FIFO
+       write enable comes from a ready flag of its own, so the send logic has
+       no load at the bank's RAM
      - *gisors-hist specification*, Pair distributor and bank FIFOs
    * - the window assembler registers the credit return and keeps
        ``credit_ok``, ``held_free`` and its skid head's marker and same-epoch
@@ -50,6 +57,9 @@ What changed
        during a field update, and takes flash files of any length from 8 to
        16 MB
      - *gisors-hist operation guide*, Field update
+   * - CI runs its stages in five lanes side by side, and the planted faults
+       run side by side
+     - README, Building and testing
 
 
 Contents
@@ -64,8 +74,7 @@ Contents
    * - COUNT bitstream
      - ``make full VARIANT=count``, seed 1, ``build/count/seed1/gisors.bit``
    * - SUM bitstream
-     - ``make full VARIANT=sum``, seed 1, ``build/sum/seed1/gisors.bit``,
-       not built, because seed 1 misses sort (Timing)
+     - ``make full VARIANT=sum``, seed 1, ``build/sum/seed1/gisors.bit``
    * - golden bitstream (shell only, variant 0xF, boot ID 1)
      - ``make golden``, ``build/golden/seed1/gisors.bit``, identical to
        release 1.0
@@ -80,13 +89,10 @@ Contents
        guide* and *gisors-hist design review*
 
 No image is committed. ``make release`` in a clean checkout of the release
-commit builds all five when both variants meet their clocks, writes their SHA-256 to ``build/release/SHA256SUMS``
+commit builds all five, writes their SHA-256 to ``build/release/SHA256SUMS``
 and fails unless the golden image is byte-identical to that of release 1.0.
-``make release`` ran in a clean clone of the release commit (*Release run of
-1.2*). It built the COUNT bitstream, the golden image and the COUNT flash image,
-and failed because SUM missed on its committed seed, so it wrote no SUM
-image. The COUNT bitstream is byte-identical to the one of the same run at
-94bbe63, and the golden image to that of release 1.0.
+It ran in a clean clone of 81857b3 with an empty build folder and passed on
+its first try in 53 minutes (*Release run of 1.2*).
 
 .. list-table::
    :header-rows: 1
@@ -95,15 +101,15 @@ image. The COUNT bitstream is byte-identical to the one of the same run at
    * - Image
      - SHA-256
    * - COUNT bitstream
-     - ``bb5e645c6c8c0ebba1b50bc75a9f0cebca5f49e4bc0194ed982bfe24a6e071e0``
+     - ``1eae78c0e53896d4252bb46bd148ddc8097989c63f382fbfceb9178b6404993d``
    * - SUM bitstream
-     - not built
+     - ``897dcbb514cb478bf8e1a5708b21dafb50bb485922a520539d891959d49b09f8``
    * - golden bitstream
      - ``b7050b8ec3927667856a877de32612d76cdfa501764a51d4752343e73d44dca1``
    * - COUNT flash image
-     - ``59dd306ced2967bddc115d047ffc264a4337591b8822f6468c7095fae8962712``
+     - ``07f169608f066e0f7045ff1ca2ccf6eec8c789cf79d82068c0832af2be23f93a``
    * - SUM flash image
-     - not built
+     - ``32ca15c28e15ce1762deceb205688699611ce6c7c8314bca7281b55c9c75ad0e``
 
 The flash layout is that of release 1.0: the variant image at 0x000000, the
 golden image at 0x800000 and the jump table at 0xFFFF00. A board running
@@ -114,24 +120,17 @@ describes, and ``info`` then shows core release 1.2.
 Timing
 ------
 
-COUNT meets every clock, hold included, on all four seeds, with the shell
-locked from the committed placement and no core cell in a shell region. On
-every seed the lock check found the 17,172 shell cells on their locked BELs,
-the crossing check passed on all 130 listed crossings, and nextpnr listed no
-hold violation. SUM meets every clock on seeds 3 and 4, where release 1.1
-missed, but misses sort on its committed seed 1 (120.83 MHz) and on seed 2
-(115.15 MHz), so the requirements' bar is not met for SUM in this release
-and the release run built no SUM image. Seed 1 ends on bank 7's send and lane
-pop loop, whose send logic the placer put beside bank 7's RAM run in the far
-corner, and seed 2 on the acknowledgement crossing's held register. Every SUM
-netlist of this release routed with 400,000 to 675,000 router iterations,
-against about 420,000 in release 1.1 (*Release run of 1.2*). A SUM image that
-meets every clock is built with ``make full VARIANT=sum SEED=4`` and ``make
-flash VARIANT=sum SEED=4``, and its hash is not part of this release. No run
-used ``--timing-allow-fail`` or ``--lpf-allow-unconstrained``. COUNT's figures
-are from ``make release`` in a clean clone of the release commit, and SUM's
-from run C of the run record, a clean worktree of the same tree, which the
-release run matched on all four seeds.
+Both variants meet every clock, hold included, on their committed seed with
+the shell locked from the committed placement and no core cell in a shell
+region. COUNT meets on all four seeds and SUM on seeds 1, 3 and 4, so the
+requirements' bar (the committed seed and at least one of three others) holds
+for both. On every seed the lock check found the 17,172 shell cells on their
+locked BELs, the crossing check passed on all 130 listed crossings, and
+nextpnr listed no hold violation. SUM's seed 2 misses sort at 79.96 MHz on
+bank 7's lane flags, whose fill logic and grant were drawn towards that bank's
+RAM by the data multiplexer and the write enable (*Release run of 1.2*). No
+run used ``--timing-allow-fail`` or ``--lpf-allow-unconstrained``. The figures
+are from ``make release`` in a clean clone of the release commit.
 
 .. list-table::
    :header-rows: 1
@@ -149,81 +148,78 @@ release run matched on all four seeds.
      - SUM 4
    * - sort
      - 125
-     - 130.34
-     - 136.80
-     - 133.17
-     - 135.04
-     - 120.83
-     - 115.15
-     - 128.17
-     - 134.12
+     - 128.97
+     - 133.24
+     - 128.22
+     - 132.56
+     - 142.15
+     - 79.96
+     - 129.45
+     - 141.82
    * - bin
      - 93.75
-     - 126.04
-     - 125.06
-     - 131.13
-     - 119.35
-     - 113.93
-     - 116.12
-     - 121.97
-     - 123.06
+     - 128.62
+     - 126.25
+     - 120.44
+     - 126.25
+     - 117.95
+     - 121.62
+     - 118.26
+     - 110.17
    * - ctrl
      - 50
-     - 75.08
-     - 76.37
-     - 75.15
-     - 77.20
-     - 76.08
-     - 76.32
-     - 75.51
-     - 77.32
+     - 75.53
+     - 77.04
+     - 76.01
+     - 74.31
+     - 74.56
+     - 77.64
+     - 76.13
+     - 75.45
    * - tx
      - 125
      - 140.00
-     - 133.24
-     - 136.69
-     - 140.00
-     - 139.82
+     - 136.84
+     - 134.70
      - 136.78
-     - 132.52
+     - 136.78
+     - 139.63
      - 134.46
+     - 131.58
    * - rx
      - 125
-     - 173.58
      - 175.47
-     - 171.94
-     - 173.97
+     - 176.06
+     - 173.70
+     - 183.86
+     - 178.03
      - 175.47
-     - 185.19
+     - 176.43
      - 174.06
-     - 173.16
    * - link A SCLK
      - 150
      - 205.63
      - 205.63
      - 205.63
      - 205.63
+     - 206.70
      - 205.63
      - 205.63
-     - 203.29
      - 205.63
    * - link B SCLK
      - 150
-     - 186.95
-     - 180.90
-     - 186.53
-     - 175.38
-     - 178.57
-     - 178.79
-     - 185.19
-     - 179.44
+     - 184.67
+     - 177.37
+     - 180.51
+     - 179.21
+     - 184.64
+     - 182.32
+     - 179.73
+     - 184.67
 
 Seed 1 is the committed seed and gives the released bitstreams. COUNT packs to
-40,806 LUT cells, 31,127 flip-flops and 144 block RAMs, and SUM to 44,469 LUT
-cells, 39,666 flip-flops and 120 block RAMs, of the device's 83,640 and 208.
-The release adds 16 LUT4 and 385 flip-flops to COUNT, and 645 flip-flops (and 13 LUT4 fewer) to SUM,
-in synthesis, most of them the bank FIFOs' write registers and the second
-command crossing.
+40,752 LUT cells, 31,127 flip-flops and 144 block RAMs, and SUM to 44,551 LUT
+cells, 39,274 flip-flops and 120 block RAMs, of the device's 83,640 and 208.
 
 
 Verification
@@ -236,10 +232,10 @@ Verification
    * - Check
      - Result, and the run that made it
    * - CI (``bash .ci/run``)
-     - 21 of 21 stages in a clean clone of 03deea0 with an empty HOME,
-       1,299 s beside the release run, above the twenty-minute aim
+     - 21 of 21 stages in a clean clone of 81857b3 with an empty HOME, in
+       371 s, with the five lanes side by side for 364 s
    * - top-level cases against the reference model
-     - all 49 pass on the release RTL, ``bin_reset_in_ctrl_recovery`` and
+     - all 49 pass at the release commit, ``bin_reset_in_ctrl_recovery`` and
        ``reset_bin_mid_stride`` among them, with the table identity, the
        record ranges at key extract and the bank write check in every case
        (*Release run of 1.2*)
@@ -249,18 +245,19 @@ Verification
    * - host utility
      - 181 tests against a stand-in device, seven broken copies caught (CI)
    * - end-to-end runs
-     - COUNT and SUM batch cycles with the range filter, one of each with
-       datagrams lost, duplicated, delayed and reordered, a field update from
-       the golden image and one started from a running COUNT image, the
-       table and record equal to the model's (*Host utility against the top
-       level in simulation*, At the release)
+     - all seven cases at the release commit: COUNT and SUM batch cycles with
+       the range filter, one of each with datagrams lost, duplicated, delayed
+       and reordered, a field update from the golden image and one started
+       from a running COUNT image, every table and record equal to the
+       model's (*Host utility against the top level in simulation*, At the
+       release)
    * - full-rate runs
-     - all thirteen cases: line rate on uniform, Zipf and hot keys with the
-       filter off, passing half and passing none, pause never asserted, and
-       strides that pause without a lost or miscounted key (*Release run of
-       1.2*)
+     - all thirteen cases at the release commit: line rate on uniform, Zipf
+       and hot keys with the filter off, passing half and passing none, pause
+       never asserted, and strides that pause without a lost or miscounted
+       key (*Release run of 1.2*)
    * - line coverage
-     - 96.4 % of the RTL's lines (2,745 of 2,848) over all 49 top-level cases
+     - 96.4 % of the RTL's lines (2,758 of 2,861) over all 49 top-level cases
    * - netlist smoke test
      - the smoke case passes on the synthesized COUNT and SUM netlists
    * - four-state run
@@ -271,7 +268,7 @@ Verification
    * - planted faults
      - 8 of 8 caught (M1 to M8) in CI
    * - flash layout
-     - the COUNT flash image passes the layout check in ``make flash``
+     - both flash images pass the layout check in ``make flash``
 
 
 Faults fixed here
@@ -294,18 +291,14 @@ Known issues
 The README's known-issues list is the full list, each with its reason. In
 short:
 
-* SUM misses sort on its committed seed 1 (120.83 MHz) and on seed 2, so the
-  requirements' bar is not met for SUM, and every SUM netlist of this release
-  routed with far more router iterations than release 1.1's.
+* SUM misses sort on seed 2 (79.96 MHz), so not every seed meets, although
+  the requirements' bar holds.
 * The sort-domain data path still misses its 166 MHz out-of-context aim.
 * SUM places its banks without regions. ``--reserve-banks`` legalises them
   but routes far more slowly.
-* CI took 1,299 s beside the release run, above its twenty-minute aim.
 * The golden image keeps its release 1.0 placement, with 6 golden-core cells
   in tiles of the shell. Its lock check reports them and does not fail.
 * The frozen shell's link FIFO would take a commit offered before its write
   side is ready. The framer never offers one, and a check in every top-level
   case and in the link bench fails if it does.
-* The end-to-end fault cases were judged again on their logs, not run again,
-  after their check was corrected.
 * The configuration engine is not simulated, and nothing has run on a board.

@@ -473,10 +473,9 @@ once more before the write, so the pair multiplexer, the write enable and the
 full flag each cross the core from one register to the next and the arbiter's
 decision stays beside the distributor. SUM leaves the FIFO's write register
 out. Its 52-bit pairs made it 416 sort flip-flops among the bin-clock bank
-logic, a tile takes flip-flops of one clock and reset only, and with them
-SUM's routes took half as many router iterations again and its committed seed
-missed both sort and bin. Each
-queue keeps two counts, one of its space from the take on and one of
+logic, where a tile takes flip-flops of one clock and reset only, and with
+them SUM's committed seed missed both sort and bin on detours around
+congestion (*Release run of 1.2*). Each queue keeps two counts, one of its space from the take on and one of
 the pairs that can be sent. The space count frees a slot a cycle after its pop,
 so the space flag has no input from the arbiter's decision. A slot then returns
 four cycles after its take, which four entries still cover at one pair a

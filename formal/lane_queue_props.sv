@@ -151,6 +151,17 @@ module lane_queue_props
         default: ;
       endcase
 
+  // A bank FIFO is written exactly in the cycle after a send. The watched
+  // pair above only shows that its own write happens, not that no other
+  // write does, and SUM's enable has logic of its own.
+  logic [BANKS-1:0] sent;
+
+  always_ff @(posedge clk)
+    sent <= rst ? '0 : dut.send;
+
+  always_comb
+    if (!rst) assert (fifo_wr_en == sent);
+
   // reachable cases
   always_comb begin
     cover (!rst && watch_state == SENT && watch_link);

@@ -93,69 +93,68 @@ The routing is never run with `--timing-allow-fail` or `--lpf-allow-unconstraine
 
 ## Status
 
-Release 1.2 is commit 03deea0 (03deea09542cf7385d69f17710e71567cdffd44f). It cuts the sort-domain loops that limited SUM in release 1.1, gives each link its own command crossing, fixes a fault of a bin reset during a ctrl-reset recovery, lets `make release` run from a clean checkout without two jobs writing one file, and runs the host utility against the RTL with datagrams lost, duplicated, delayed and reordered. The shell netlist (hash a4d22139) and its locked placement are unchanged, and the golden image is that of release 1.0. Its release notes, with the SHA-256 of the images it built, are *gisors-hist release 1.2* (`doc/release_1.2.rst`), and the runs that made them are in `runs/release-1.2.md`. Releases 1.1 (9aa5eb4) and 1.0 (73b2ebe) keep their notes. Figures below name the run record in `runs/` that made them and the commit they were made at.
+Release 1.2 is commit 81857b3 (81857b34067d139632c9afc60832e97a9abb35fc). It cuts the sort-domain loops that limited SUM in release 1.1, gives SUM's bank FIFO write enable a flag of its own so that its send logic stays beside the lanes, gives each link its own command crossing, fixes a fault of a bin reset during a ctrl-reset recovery, lets `make release` run from a clean checkout without two jobs writing one file, and runs the host utility against the RTL with datagrams lost, duplicated, delayed and reordered. The shell netlist (hash a4d22139) and its locked placement are unchanged, and the golden image is that of release 1.0. Its release notes, with the SHA-256 of the five images, are *gisors-hist release 1.2* (`doc/release_1.2.rst`), and the runs that made them are in `runs/release-1.2.md`. A first release run at 03deea0 missed SUM's committed seed and is kept in that record. Releases 1.1 (9aa5eb4) and 1.0 (73b2ebe) keep their notes. Figures below name the run record in `runs/` that made them and the commit they were made at.
 
 ### Met
 
-COUNT meets every clock, hold included, on all four seeds with the shell locked from the committed placement and no core cell in a shell region. SUM meets every clock on seeds 3 and 4 and misses sort on seed 2; its committed seed 1 misses sort at 120.83 MHz, so the requirements' bar (the committed seed and one other) is not met for SUM at this commit (`make release` in a clean clone of 03deea0, and run C of `runs/release-1.2.md` for SUM). On every seed the lock check found all 17,172 shell cells on their locked BELs and no core cell in the link A, link B or host region, the crossing check passed (130 crossings) and nextpnr listed no hold violation.
+Both variants meet every clock, hold included, on their committed seed with the shell locked from the committed placement and no core cell in a shell region, COUNT on all four seeds and SUM on seeds 1, 3 and 4, so the requirements' bar (the committed seed and at least one of three others, all four reported) holds for both (`make release` in a clean clone of 81857b3, which passed on its first try and built all five images). On every seed the lock check found all 17,172 shell cells on their locked BELs and no core cell in the link A, link B or host region, the crossing check passed (130 crossings) and nextpnr listed no hold violation. SUM's seed 2 misses sort (known issues).
 
 | Clock | Target (MHz) | COUNT 1 | COUNT 2 | COUNT 3 | COUNT 4 | SUM 1 | SUM 2 | SUM 3 | SUM 4 |
 |---|---|---|---|---|---|---|---|---|---|
-| sort | 125 | 130.34 | 136.80 | 133.17 | 135.04 | **120.83** | **115.15** | 128.17 | 134.12 |
-| bin | 93.75 | 126.04 | 125.06 | 131.13 | 119.35 | 113.93 | 116.12 | 121.97 | 123.06 |
-| ctrl | 50 | 75.08 | 76.37 | 75.15 | 77.20 | 76.08 | 76.32 | 75.51 | 77.32 |
-| tx | 125 | 140.00 | 133.24 | 136.69 | 140.00 | 139.82 | 136.78 | 132.52 | 134.46 |
-| rx | 125 | 173.58 | 175.47 | 171.94 | 173.97 | 175.47 | 185.19 | 174.06 | 173.16 |
-| link A SCLK | 150 | 205.63 | 205.63 | 205.63 | 205.63 | 205.63 | 205.63 | 203.29 | 205.63 |
-| link B SCLK | 150 | 186.95 | 180.90 | 186.53 | 175.38 | 178.57 | 178.79 | 185.19 | 179.44 |
+| sort | 125 | 128.97 | 133.24 | 128.22 | 132.56 | 142.15 | **79.96** | 129.45 | 141.82 |
+| bin | 93.75 | 128.62 | 126.25 | 120.44 | 126.25 | 117.95 | 121.62 | 118.26 | 110.17 |
+| ctrl | 50 | 75.53 | 77.04 | 76.01 | 74.31 | 74.56 | 77.64 | 76.13 | 75.45 |
+| tx | 125 | 140.00 | 136.84 | 134.70 | 136.78 | 136.78 | 139.63 | 134.46 | 131.58 |
+| rx | 125 | 175.47 | 176.06 | 173.70 | 183.86 | 178.03 | 175.47 | 176.43 | 174.06 |
+| link A SCLK | 150 | 205.63 | 205.63 | 205.63 | 205.63 | 206.70 | 205.63 | 205.63 | 205.63 |
+| link B SCLK | 150 | 184.67 | 177.37 | 180.51 | 179.21 | 184.64 | 182.32 | 179.73 | 184.67 |
 
-COUNT is from the release run at 03deea0. SUM is from run C, a clean worktree of the same tree, and the release run gave the same figures on all four SUM seeds. Bold marks a miss.
+All figures are from the release run at 81857b3. Bold marks a miss.
 
-COUNT uses 29,623 LUT4, 31,127 flip-flops and 144 block RAMs in synthesis and 40,806 LUT cells after packing. SUM uses 33,718 LUT4, 39,666 flip-flops and 120 block RAMs, and 44,469 LUT cells after packing.
+COUNT uses 29,585 LUT4, 31,127 flip-flops and 144 block RAMs in synthesis and 40,752 LUT cells after packing. SUM uses 33,802 LUT4, 39,274 flip-flops and 120 block RAMs, and 44,551 LUT cells after packing.
 
 | Item | Evidence |
 |---|---|
-| CI (`bash .ci/run`) | 21 passed, 0 failed in a clean clone of 03deea0 with an empty HOME, 1,299 s beside the release run (unit testbenches 288 s, top-level 328 s, planted faults 382 s, synthesis 139 s), above the twenty-minute aim (known issues) |
-| Clean-checkout release run | `make release` in a clean clone of 03deea0 with an empty build folder, both variants side by side with no shared output; COUNT met every clock on all four seeds with every check passing, and its flash image and the golden image were built; SUM gave the figures of run C, missed on its committed seed, so `make full VARIANT=sum` and the release target failed and no SUM image was made. The same target in a clean clone of 94bbe63 (SUM with the bank FIFO write register) ran without a race and gave COUNT's figures to the last digit (`runs/release-1.2.md`) |
+| CI (`bash .ci/run`) | 21 passed, 0 failed in a clean clone of 81857b3 with an empty HOME, in 371 s (load average 7 to 9 from other runs), the five lanes side by side for 364 s (unit testbenches 319 s, top-level 347 s, planted faults 264 s, synthesis 215 s). With the stages in turn it took 1,299 s at 03deea0 |
+| Clean-checkout release run | `make release` in a clean clone of 81857b3 with an empty build folder passed on its first try in 53 minutes, both variants side by side with no shared output, and built both bitstreams, the golden image (byte-identical to release 1.0) and both flash images with their SHA-256. The first release run at 03deea0 built the COUNT images and failed on SUM's committed seed (`runs/release-1.2.md`) |
 | Release run without shared outputs | `tests/flow/test_release_outputs.py` (in CI) fails if the dry runs of `make full` for the two variants name one build path outside the locked shell folder, and it fails on a shared pin folder; the clean-checkout release runs above passed on their first try |
-| SUM loops of release 1.1 | both cut at their cause (the distributor's send reads its own copy of the full flag, the assembler's decisions start at registers), written into the specification first and worked through by a review before the RTL (design review rows T1 to T5, each covered by a passing test: data-path `credit_loop`, top-level `reset_bin_mid_stride` and the bank write check in every case) |
-| Top-level cases | all 49 Verilator cases of the CI and long sets pass against the reference model on the release RTL (`runs/release-1.2.md`), `bin_reset_in_ctrl_recovery` (which found the recovery fault) and `reset_bin_mid_stride` among them, with the table identity, the record ranges at key extract, the bank write, link FIFO commit and marker checks in every case |
+| SUM loops of release 1.1 and 1.2 | both loops of release 1.1 cut at their cause (the distributor's send reads its own copy of the full flag, the assembler's decisions start at registers), written into the specification first and worked through by a review before the RTL (design review rows T1 to T5, each covered by a passing test: data-path `credit_loop`, top-level `reset_bin_mid_stride` and the bank write check in every case). SUM's bank 7 send loop of the first release run was cut by lane flags and a write flag of its own, which a review found cycle-equivalent in a lockstep simulation and an equivalence check (row T7) |
+| Top-level cases | all 49 Verilator cases of the CI and long sets pass against the reference model at 81857b3 (`runs/release-1.2.md`), `bin_reset_in_ctrl_recovery` (which found the recovery fault) and `reset_bin_mid_stride` among them, with the table identity, the record ranges at key extract, the bank write, link FIFO commit and marker checks in every case |
 | Unit testbenches | data path 814 checks with no listed miss (the two `*_in_swap_act_cycle_met` checks and `remark_waited_with_beats_waiting` each seen failing on a bad input, the RELOAD that keeps a waiting SWAP and nine held markers driven), batch 378, crossing 236 (and 16 listed misses, below), bank 50, DP16KD model 66, host 97, link 44, readout 64 and sort 8 checks and the clock and reset bench (CI of the release commit) |
 | Reference model | 357 tests pass (CI) |
 | Host utility | 181 tests against a stand-in device, with the window of four page-buffer accesses under lost, duplicated and reordered datagrams, and seven broken copies caught (CI) |
-| End-to-end runs | COUNT and SUM batch cycles with the range filter inside and outside, one of each with the bridge losing, duplicating, delaying and reordering datagrams on a seeded schedule, a field update from the golden image and one started from a running COUNT image (reboot to golden, erase, program, read back, reboot with the PROGRAMN pulse, boot ID checked), every table and record equal to the model's; device time 351 to 367 ns a shell request; the window of four takes the update's golden stage from 92.4 to 72.5 ms simulated (`runs/host-e2e.md`, at 94bbe63 with the fault check of 6faca16) |
+| End-to-end runs | at 81857b3, COUNT and SUM batch cycles with the range filter inside and outside, one of each with the bridge losing, duplicating, delaying and reordering datagrams on a seeded schedule, a field update from the golden image and one started from a running COUNT image (reboot to golden, erase, program, read back, reboot with the PROGRAMN pulse, boot ID checked), every table and record equal to the model's, 7 of 7 live; device time 351 to 367 ns a shell request; the window of four takes the update's golden stage from 92.9 to 70.9 ms simulated (`runs/host-e2e.md`, At the release) |
 | Field update time | 82 s on a board for the COUNT image with a window of four and 253 s without, from the measured device time, a stated 200 us round trip and ASSUMED flash times (*gisors-hist operation guide*, Time of an update) |
-| Full-rate runs | both variants at 148.8 M keys/s a link (SUM 74.4 M records/s) on uniform, Zipf and hot-key streams with pause never asserted, with the filter off, passing about half the keys and passing none, and strides that pause without a lost or miscounted key, every table checked against the model and the identity (`runs/release-1.2.md`, commit f72930c) |
-| Line coverage | 96.4 % of the RTL's lines (2,745 of 2,848) over all 49 top-level cases on the release RTL (`runs/release-1.2.md`) |
-| Four-state run | `make -C tb/top smoke` in Icarus passes with no unknown value on the control outputs after each reset (`runs/release-1.2.md`, 94bbe63) |
-| Netlist smoke test | the smoke case passes on the synthesized COUNT and SUM netlists (`runs/release-1.2.md`) |
-| Bank forwarding, head state and lane queue proofs | 12 of 12 tasks, unbounded by k-induction on smtbmc z3 for both variants (`bash formal/run.sh`, 94bbe63) |
+| Full-rate runs | both variants at 148.8 M keys/s a link (SUM 74.4 M records/s) on uniform, Zipf and hot-key streams with pause never asserted, with the filter off, passing about half the keys and passing none, and strides that pause without a lost or miscounted key, every table checked against the model and the identity, 13 of 13 (`runs/release-1.2.md`, 81857b3) |
+| Line coverage | 96.4 % of the RTL's lines (2,758 of 2,861) over all 49 top-level cases at 81857b3 (`runs/release-1.2.md`) |
+| Four-state run | `make -C tb/top smoke` in Icarus passes with no unknown value on the control outputs after each reset (`runs/release-1.2.md`, 81857b3) |
+| Netlist smoke test | the smoke case passes on the synthesized COUNT and SUM netlists (`runs/release-1.2.md`, 81857b3) |
+| Bank forwarding, head state and lane queue proofs | 12 of 12 tasks, unbounded by k-induction on smtbmc z3 for both variants (`bash formal/run.sh`, 81857b3); the lane proofs pass again with the write assertion of design review row T7 (COUNT 238 s, SUM 1,443 s), which fails at step 5 on an enable without the full copy |
 | Protocol models | `make model` (`runs/model-bank-pipeline.md`, `runs/model-batch-messages.md`, commit 8379c53); the release adds no message |
 | Planted faults | 8 of 8 caught (M1 to M8, renamed so that no design review row shares an ID) in CI |
 | Frozen shell | the shell netlist (hash a4d22139 in `flow/shell_frozen.txt`) joins COUNT, SUM and the golden image unchanged (`make shell-check` in CI), and the lock check found its 17,172 cells on their locked BELs on every seed |
-| Golden image | byte-identical to release 1.0 in the release run (SHA-256 b7050b8e...), every clock met; its smoke bench passes 24 of 24 (CI). The COUNT flash image passes the layout check |
+| Golden image | byte-identical to release 1.0 in the release run (SHA-256 b7050b8e...), every clock met; its smoke bench passes 24 of 24 (CI). Both flash images pass the layout check |
 | Clock crossings | every listed synchronizer group (130) found and within its routed-delay bounds on every seed (`flow/check_cdc.py`) |
 | Block RAM | COUNT 144 of 208 and SUM 120, every group (link FIFOs 4, bank FIFOs 8 or 16, bin tables 128 or 96, readout 2, MAC 2) at its expected number (`make synth`); the check fails on a link FIFO of the wrong size |
 | Pin plan | every port has a ball and I/O standard, one VCCIO per bank (`make pins-check`, `flow/check_constraints.py`) |
 
 ### Open
 
-SUM misses sort on its committed seed 1 (120.83 MHz) and on seed 2, so the requirements' bar is not met for SUM at the release commit (known issues); seeds 3 and 4 meet every clock. The sort-domain data path misses its 166 MHz out-of-context aim after a third release of attempts (known issues).
+SUM misses sort on seed 2 (79.96 MHz), so not every seed meets, although the requirements' bar holds (known issues). The sort-domain data path misses its 166 MHz out-of-context aim after a third release of attempts (known issues).
 
 ### Known issues
 
 | Item | Reason |
 |---|---|
-| SUM misses sort on its committed seed and on seed 2 | at 03deea0 SUM meets sort on seeds 3 and 4 (128.17 and 134.12 MHz) and misses it on seed 2 (115.15 MHz); its committed seed 1 misses sort at 120.83 MHz on bank 7's send and lane pop loop, whose send logic the placer put beside bank 7's RAM run in the far corner (X 120, Y 81) again, 7.16 ns of its 8.28 ns routing, and seed 2 on the enable of the acknowledgement crossing's held register (7.93 ns routing). Seeds 3 and 4 meet every clock, and `make full VARIANT=sum SEED=4` followed by `make flash VARIANT=sum SEED=4` builds a SUM image that does. Every SUM netlist of this release routed with 400,000 to 675,000 router iterations against 400,000 to 453,000 in release 1.1, and each failing seed ended on a different short path that the placer had spread over the core (`runs/release-1.2.md`). Attempts: the two loops of release 1.1 cut at their cause (seeds 3 and 4 of release 1.1 now meet), each link's own command crossing, the skid head flags, the bank FIFO write register left out of SUM, each sort path held to its link's half of the die (99.12 to 135.83 MHz, committed seed worse), reserved bank regions (legal, but routing far slower) and router2 (overuse rising) |
-| CI takes longer than twenty minutes beside a release run | 1,299 s at 03deea0 with the release run and simulation checks on the same machine (load average 12 to 17), against 1,133 s at 802d481; the data-path bench grew by three scenarios and the top-level set by two cases. CI was not timed on an idle machine |
-| The sort-domain data path misses its 166 MHz out-of-context aim | three releases of attempts: at release 1.2 COUNT reaches 154.73 and 136.41 MHz on seeds 1 and 2 and SUM 116.10 and 119.83 MHz (`runs/ooc-sort.md`, 94bbe63). Each run ends on a short path that the placer stretches with no floorplan to hold it (the window buffer read-ahead and the record hand-over of link A in COUNT, key extract's take loop in SUM). On the device both variants meet the 125 MHz sort clock on the seeds given above |
+| SUM misses sort on seed 2 | at 81857b3 SUM meets every clock on its committed seed 1 and on seeds 3 and 4 (142.15, 129.45 and 141.82 MHz) and misses sort on seed 2 at 79.96 MHz, on bank 7's lane flags. The arbiter's grant also selects the data multiplexer in front of the FIFO, and the write flag's input shares the fill logic with the loop, so the placer drew both to bank 7's RAM (11.03 ns of routing in 12.51 ns). A registered data select per bank and a write flag found from the lane flags of the cycle before would be the next step, and were not made. Attempts over this release: the two loops of release 1.1 cut at their cause, each link's own command crossing, the skid head flags, the bank FIFO write register left out of SUM, each sort path held to its link's half of the die (99.12 to 135.83 MHz, committed seed worse), reserved bank regions (legal, but routing far slower), router2 (overuse rising), and the lane and write flags, which closed the committed seed (`runs/release-1.2.md`) |
+| The sort-domain data path misses its 166 MHz out-of-context aim | three releases of attempts. At 94bbe63 COUNT reached 154.73 and 136.41 MHz on seeds 1 and 2 and SUM 116.10 and 119.83 MHz, and at the release commit 81857b3 COUNT 129.89 and 141.40 MHz and SUM 104.48 and 115.37 MHz (`runs/ooc-sort.md`). Each run ends on a short path that the placer stretches with no floorplan to hold it (the window buffer read-ahead and the record hand-over of link A in COUNT, key extract's take loop and SWAP decision in SUM). On the device both variants meet the 125 MHz sort clock on the seeds given above |
 | SUM places its banks without regions | with bank regions the strict legaliser stopped because core cells closed the bank boxes' tiles to the banks' single flip-flops (6,191 in SUM against COUNT's 2,594). `--reserve-banks` takes the boxes out of the core region and legalises SUM in minutes, but every SUM run with it routed far more slowly than without bank regions (`runs/pnr-sum-regions.md`), so it is not used |
 | The golden image's core is not kept out of the shell | the golden image is that of release 1.0, so 5 of its 118 golden-core cells are in shell regions and 6 in tiles that hold a shell cell. Its lock check reports them with `--keep-out none` and does not fail, because rebuilding the image to move them would change it |
 | The skid head flags are proved on the previous RTL only | the review's k-induction proof that the registered `head_marker` and `head_same` equal the decode of the skid head ran on a harness of the RTL before the change, and the harness was not committed; the committed assembler is covered by the unit and top-level benches |
 | A register access cannot reach the core in the first cycle after a reset from the pins | two request frames arrive at least 25 ctrl cycles apart and a domain reset lasts 16, so the first access after each reset lands 12 to 15 ctrl cycles after the release (49 for rx); tb/unit/crossing makes the first-cycle accesses on every crossing instead |
 | The link FIFO takes a commit offered before its write side is ready | in the first write cycle after a link FIFO reset a commit is counted while `wr_ready` is still low. The framer commits only a cycle after it sees ready, and `tb/top/design_checks.sv` (every top-level case) and tb/unit/link fail any run in which it offers one outside a write reset. The fix is in the frozen shell and is not taken, and the 16 checks of tb/unit/crossing that fail on it are listed in `tb/unit/crossing/known_misses.txt` |
 | Bank FIFO writes on their way when a bin reset starts are lost | up to four pairs a bank in COUNT and three in SUM, as the specification allows; the bank write check of every top-level case fails on more, or on any loss outside a reset |
-| The end-to-end fault cases were judged again, not run again, after their check was corrected | the check had failed an answered request as never resent; both cases pass on their own logs, and no live run followed the change. Faults were not run on the update cases or with READ-AND-CLEAR, an update from a running SUM image was not run, and each fault case ran one seed |
+| Parts of the host utility were run without faults | the fault cases ran live at 81857b3 and passed, but faults were not run on the update cases or with READ-AND-CLEAR, an update from a running SUM image was not run, and each fault case ran one seed (`runs/host-e2e.md`) |
 | `reset_bin_mid_stride` runs on COUNT only | its aim (bank 0 written in every cycle before the reset) is read from a note line, because no harness setting can require it |
 | The SUM table identity checks counts only | the identity of the top-level checker adds counts, not sums |
 | The link receiver's SCLK misses its 200 MHz out-of-context aim on three of four seeds | 185.6 to 200.5 MHz; on the device it reaches 175 to 206 MHz against 150 (`runs/ooc-link-rx.md`) |

@@ -252,7 +252,24 @@ The runner's parser of fault items on the command line was tightened after the f
 
 ## At the release
 
-Every case was run again in a clean clone of 94bbe63, whose RTL, utility and bench are those of the release commit, with `make -C tb/top e2e`, and `update_count` once more with a window of 1 (`python3 tb/top/e2e.py --utility host/gisors_host.py --work build/e2e_window1 --update-option=--window=1 update_count`). The machine ran the release run and CI beside it (load average 16 to 37).
+At the release commit 81857b3 every case ran again, live, in a clean clone with `make -C tb/top e2e`, and `update_count` once more with a window of 1. All seven cases and the window-1 update passed, the fault cases included, on the seeded schedules written above:
+
+```
+PASS count: 2400 keys, 0 removed by the filter, in 1119 bins equal the model, record, info and commits checked, 1786 us simulated, 129 s
+PASS count_filter: 2400 keys, 794 removed by the filter, in 1323 bins equal the model, record, info and commits checked, 1745 us simulated, 131 s
+PASS count_faults: 2400 keys, 794 removed by the filter, in 1323 bins equal the model, ...; 33 requests sent more than once, 3 writes answered twice under one device tag, 1 of them a SWAP or CLEAR answered 0 both times; ... (2 duplicate packets ignored, bins 0-319, 6720-7039, 32320-32767 read again); batch 2 cleared, 2196 us simulated, 179 s
+PASS sum_filter: 1200 records, 702 removed by the filter, in 370 bins equal the model, record, info and commits checked, 1269 us simulated, 115 s
+PASS sum_faults: 1200 records, 702 removed by the filter, in 370 bins equal the model, ...; 39 requests sent more than once, 5 writes answered twice under one device tag, ...; (4 duplicate packets ignored, bins 3248-3359, 5040-5151, 5264-5375, 6496-6607, 7504-7615, 7728-8191 read again); batch 2 cleared, 1779 us simulated, 184 s
+PASS golden: 5000-byte image, 1 block erase and 19 page programs, flash equal over 131072 bytes, PROGRAMN 65581 ctrl cycles after the write and 1024 low, page-buffer requests 697 ns apart with at most 3 in flight, 71176 us simulated, 320 s
+PASS update_count: COUNT to golden to COUNT, ..., boot ID 0 at the end, 1527 + 70859 + 177 us simulated, page-buffer requests 695 ns apart with at most 3 in flight, 326 s
+PASS update_count (--window=1): ..., 1534 + 92930 + 519 us simulated, page-buffer requests 1893 ns apart with at most 1 in flight, 451 s
+```
+
+In `count_faults` the bridge lost 8 requests and 14 answers (12 register answers and 2 result packets) and duplicated, delayed and reordered others, and in `sum_faults` it lost 18 requests and 10 answers. The utility sent 33 and 39 requests again and read the lost result ranges again, and both tables equal the model's. The device times at window 1 were 350.7 to 366.7 ns (mean 357.0 ns) for the 3,578 flash status reads and every other shell request, and 430.7 to 446.7 ns for core reads, as at 94bbe63. The machine ran the release run beside it (load average 10 to 22).
+
+### The run at 94bbe63
+
+Every case was run in a clean clone of 94bbe63, whose utility and bench are those of the release commit and whose RTL differs from it only in the SUM distributor and bank FIFO, with `make -C tb/top e2e`, and `update_count` once more with a window of 1 (`python3 tb/top/e2e.py --utility host/gisors_host.py --work build/e2e_window1 --update-option=--window=1 update_count`). The machine ran the release run and CI beside it (load average 16 to 37).
 
 ```
 PASS count: 2400 keys, 0 removed by the filter, in 1119 bins equal the model, record, info and commits checked, 1731 us simulated, 219 s

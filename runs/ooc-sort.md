@@ -458,3 +458,12 @@ The sort-domain data path was placed and routed again out of context with the re
 | SUM | 116.10 (fail) | 119.83 (fail) | 122.70, 125.72 |
 
 The aim stays missed, and this is the third release in which it has. COUNT seed 1 ends on link A's window buffer read-ahead (`read_ptr` to `next_last`, 6.46 ns, 5.16 ns of it routing) and seed 2 on link A's record hand-over flag `hand_seen` into the wide `open` record (7.33 ns, 6.76 ns routing), the two paths of release 1.1. SUM seed 1 ends on link A's take loop in key extract (`take_payload` back to its own clock enable, 8.61 ns, 7.32 ns routing). Every one of these is a short path stretched by the placer: out of context the data path has no floorplan and no shell to hold it, and the release 1.2 changes cut the two loops that limited SUM on the device, not these. On the device both variants meet the 125 MHz sort clock on the seeds given in *Release run of 1.2*.
+
+SUM was placed and routed again at the release commit 81857b3, whose SUM distributor has the registered lane flags, in a clean clone at a lower priority beside the release run. It reached 104.48 and 115.37 MHz on seeds 1 and 2, both on link A's SWAP decision in key extract, whose command register the placer put at the corner of the die (`cmd_epoch_..._TRELLIS_FF_CE_Q[2] (15,14) -> (62,37)`, 8.28 ns of routing on seed 1). Out of context the command input has no pin or neighbour to hold it. COUNT, whose distributor logic is that of 94bbe63 but whose netlist synthesis maps a little differently, reached 129.89 and 141.40 MHz on seeds 1 and 2 at 81857b3, both on link A's record hand-over flag `hand_seen` into the wide `open` record (7.12 and 6.50 ns of routing), the path of seed 2 at 94bbe63.
+
+| Variant | Seed 1 clk_sort | Seed 2 clk_sort | Commit |
+|---|---|---|---|
+| COUNT | 129.89 (fail) | 141.40 (fail) | 81857b3 |
+| SUM | 104.48 (fail) | 115.37 (fail) | 81857b3 |
+
+The best figures of release 1.2 stay those of 94bbe63 (COUNT 154.73, SUM 119.83 MHz).
