@@ -75,8 +75,9 @@ Both Murphi models were not run again for this table. They passed at commit
 8379c53 with the state counts of their run records (*Bank pipeline model run*
 and *Batch message model run*), and no later change adds a message to them.
 The forwarding, head state and lane queue proofs hold for every depth in both
-variants by k-induction at 81857b3 (12 of 12 tasks), and the lane proofs were
-run again with the assertion of row T7. The full-rate runs of ``tb/rate`` pass
+variants by k-induction at 81857b3 (12 of 12 tasks), the lane proofs were
+run again with the assertion of row T7, and the skid head proof was added
+after the release commit and passes on its RTL. The full-rate runs of ``tb/rate`` pass
 on both variants at 81857b3. Synthesis, place and route and the flash images
 are those of the release run (*Release run of 1.2*).
 
@@ -726,9 +727,13 @@ fault. It proved by k-induction, for both variants, that on the previous RTL
 the next-cycle values equal the decode of the head entry whenever the skid
 holds one and that no decision is taken from an empty skid. The proof failed at
 step 2 on two broken predictions (without the bypass of the written entry, and
-against the current instead of the next open epoch). The harness was not
-committed, so the committed RTL is covered by the unit and top-level benches
-only.
+against the current instead of the next open epoch). That harness was not
+committed. A harness of the committed RTL (``formal/assembler_head.sby``)
+now proves, for both variants, that the flags equal the decode of the skid
+head whenever the skid holds an entry, that the four decisions equal those of
+the decode before the change, and that no decision is taken from an empty
+skid. It fails on ten planted faults, the two above among them (*Head state
+and lane queue proofs*, Skid head flags).
 
 A third change, after the first release run, gives SUM's arbiter registered
 lane flags and its bank FIFO write enable a ready flag of its own. It moves no

@@ -2630,6 +2630,20 @@ Both close by k-induction on ``smtbmc`` with z3 for COUNT and SUM
 (``head_*_prove`` and ``lane_*_prove`` in ``formal/run.sh``). Each assertion
 fails on a planted fault in a copy of the RTL.
 
+``formal/assembler_head.sby`` proves the window assembler's registered skid
+head flags. In every cycle in which the skid holds an entry, ``head_marker``
+equals the marker bit of the entry at ``skid_read``, and ``head_same`` is set
+exactly when that entry is not a marker and its epoch equals ``open_epoch``.
+No flush, close, append or marker placement is taken while the skid is empty,
+and in every cycle the four decisions equal those decoded from the head entry
+directly, as they were before the flags were registered. The held window's
+free flag is cut to a free input, so the decisions can stall in any cycle and
+the credit count, the held window and the elements drop out. The proof
+therefore does not cover ``credit_ok`` and ``held_free``, the held window's
+load and clear registers or what a window holds. It closes by k-induction on
+``smtbmc`` with z3 for COUNT and SUM (``skid_*_prove``), and each assertion
+fails on a planted fault in a copy of the RTL.
+
 
 Frozen shell
 ------------

@@ -129,7 +129,7 @@ COUNT uses 29,585 LUT4, 31,127 flip-flops and 144 block RAMs in synthesis and 40
 | Line coverage | 96.4 % of the RTL's lines (2,758 of 2,861) over all 49 top-level cases at 81857b3 (`runs/release-1.2.md`) |
 | Four-state run | `make -C tb/top smoke` in Icarus passes with no unknown value on the control outputs after each reset (`runs/release-1.2.md`, 81857b3) |
 | Netlist smoke test | the smoke case passes on the synthesized COUNT and SUM netlists (`runs/release-1.2.md`, 81857b3) |
-| Bank forwarding, head state and lane queue proofs | 12 of 12 tasks, unbounded by k-induction on smtbmc z3 for both variants (`bash formal/run.sh`, 81857b3); the lane proofs pass again with the write assertion of design review row T7 (COUNT 238 s, SUM 1,443 s), which fails at step 5 on an enable without the full copy |
+| Bank forwarding, head state, lane queue and skid head proofs | 12 of 12 tasks, unbounded by k-induction on smtbmc z3 for both variants (`bash formal/run.sh`, 81857b3); the lane proofs pass again with the write assertion of design review row T7 (COUNT 238 s, SUM 1,443 s), which fails at step 5 on an enable without the full copy; the skid head proof of the committed assembler (`formal/assembler_head.sby`, four tasks) passes and fails on ten planted faults (`runs/formal-sort.md`, Skid head flags) |
 | Protocol models | `make model` (`runs/model-bank-pipeline.md`, `runs/model-batch-messages.md`, commit 8379c53); the release adds no message |
 | Planted faults | 8 of 8 caught (M1 to M8, renamed so that no design review row shares an ID) in CI |
 | Frozen shell | the shell netlist (hash a4d22139 in `flow/shell_frozen.txt`) joins COUNT, SUM and the golden image unchanged (`make shell-check` in CI), and the lock check found its 17,172 cells on their locked BELs on every seed |
@@ -150,7 +150,6 @@ SUM misses sort on seed 2 (79.96 MHz), so not every seed meets, although the req
 | The sort-domain data path misses its 166 MHz out-of-context aim | three releases of attempts. At 94bbe63 COUNT reached 154.73 and 136.41 MHz on seeds 1 and 2 and SUM 116.10 and 119.83 MHz, and at the release commit 81857b3 COUNT 129.89 and 141.40 MHz and SUM 104.48 and 115.37 MHz (`runs/ooc-sort.md`). Each run ends on a short path that the placer stretches with no floorplan to hold it (the window buffer read-ahead and the record hand-over of link A in COUNT, key extract's take loop and SWAP decision in SUM). On the device both variants meet the 125 MHz sort clock on the seeds given above |
 | SUM places its banks without regions | with bank regions the strict legaliser stopped because core cells closed the bank boxes' tiles to the banks' single flip-flops (6,191 in SUM against COUNT's 2,594). `--reserve-banks` takes the boxes out of the core region and legalises SUM in minutes, but every SUM run with it routed far more slowly than without bank regions (`runs/pnr-sum-regions.md`), so it is not used |
 | The golden image's core is not kept out of the shell | the golden image is that of release 1.0, so 5 of its 118 golden-core cells are in shell regions and 6 in tiles that hold a shell cell. Its lock check reports them with `--keep-out none` and does not fail, because rebuilding the image to move them would change it |
-| The skid head flags are proved on the previous RTL only | the review's k-induction proof that the registered `head_marker` and `head_same` equal the decode of the skid head ran on a harness of the RTL before the change, and the harness was not committed; the committed assembler is covered by the unit and top-level benches |
 | A register access cannot reach the core in the first cycle after a reset from the pins | two request frames arrive at least 25 ctrl cycles apart and a domain reset lasts 16, so the first access after each reset lands 12 to 15 ctrl cycles after the release (49 for rx); tb/unit/crossing makes the first-cycle accesses on every crossing instead |
 | The link FIFO takes a commit offered before its write side is ready | in the first write cycle after a link FIFO reset a commit is counted while `wr_ready` is still low. The framer commits only a cycle after it sees ready, and `tb/top/design_checks.sv` (every top-level case) and tb/unit/link fail any run in which it offers one outside a write reset. The fix is in the frozen shell and is not taken, and the 16 checks of tb/unit/crossing that fail on it are listed in `tb/unit/crossing/known_misses.txt` |
 | Bank FIFO writes on their way when a bin reset starts are lost | up to four pairs a bank in COUNT and three in SUM, as the specification allows; the bank write check of every top-level case fails on more, or on any loss outside a reset |

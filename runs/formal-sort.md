@@ -47,3 +47,52 @@ Each fault was put in a copy of the RTL and the script run on it. Every run fail
 The lane proof does not cover the pair format, that no pair is sent while `fifo_full` is set, progress, other lane depths, or the full-flag margin. The head proof does not cover the pair select, `head_meta`, the marker tag queue or the credit return. A freeing one cycle early (the previous design) breaks only a helper invariant, not the requested properties, and a late free costs throughput only. Both harnesses name internal signals, so a rename fails elaboration, which fails the task.
 
 The bank forwarding harness declares its free FIFO inputs as `(* anyseq *)` variables, and read_slang leaves each reader of such a variable with a value of its own, so the harness's `fifo_empty` and the bank's are independent there. That proof stays sound, because its model is looser than the design, but its FIFO model is not the one the bank sees. The new harnesses take their free inputs as ports.
+
+## Skid head flags
+
+The window assembler keeps two flags of its input skid's head entry in registers, `head_marker` and `head_same`, loaded from the next-cycle values that it already forms for the last group's load decision. The flush, close, append and marker decisions read the registers instead of the skid's read multiplexer. The flags had been proved equal to the decode of the head entry only on the RTL before that change, with a harness that was not kept. `formal/assembler_head.sby` now proves it on the assembler of commit 81857b3 for COUNT and SUM, unbounded, by k-induction on smtbmc z3. The specification's section on the head state and lane queue proofs says what it asserts.
+
+```
+BUILD_DIR=build/formal bash formal/run.sh skid_count_prove skid_sum_prove skid_count_cover skid_sum_cover
+```
+
+The harness drives `window_assembler` from free ports, resets it for two cycles and then at any time. We cut the held window's free flag (`held_free_flag`) to a free input with a Yosys `cutpoint`, so the decisions can stall or go on in any cycle. The credit count, the held window and the elements then drop out, and a `select -assert-none` line fails unless only the skid, `filled`, `open_epoch`, the two flags and the reset counter remain. With the cutpoint removed it fails and lists `credit_back`, `credit_ok`, `credits`, `held_free` and `held_valid`. Without the cut and the register check, the four tasks pass as well.
+
+| Task | Depth | Result | Time |
+|---|---|---|---|
+| `skid_count_prove` | 12 | PASS, induction succeeds at step 11 | under 1 s |
+| `skid_sum_prove` | 12 | PASS, induction succeeds at step 11 | under 1 s |
+| `skid_count_cover`, `skid_sum_cover` | 12 | PASS, all seven covers reached at steps 2 to 10 | under 1 s |
+
+The four tasks took 3.2 to 3.6 s in all. The covers reach a marker placed from the head, a flush on an epoch change, a full window closed (step 10), an append that opens a window of a new epoch, a write into an empty skid, a write that bypasses into the head as the last entry leaves, and a consume from a full skid. Both prove tasks also pass at depth 2. The depth of 12 lets the base case reach a full open window, which the close fault below needs. At depth 8 that fault gave a failed induction with a passing base case (UNKNOWN).
+
+The whole default list of `formal/run.sh`, now 16 tasks, passed 16 of 16 in 28 min 54 s on a shared machine. `lane_sum_prove` took 1,207 s of that, against 476 s in the first table, and 1,443 s with the write assertion of design review row T7, so the script's time-out was raised from 1,800 s to 3,600 s.
+
+The flags also equal the decode while the skid is empty. With the `next_valid` guard taken off the two flag assertions, both prove tasks still pass, because the registers follow whatever entry sits under the read pointer. The specification allows them to be stale there, and the harness asserts only that weaker claim.
+
+### Planted faults
+
+Each fault was put in a copy of the `formal` and `rtl` folders, and both prove tasks were run there with sby. Every fault failed in COUNT and SUM alike.
+
+| Fault | Result, both variants | First failing step |
+|---|---|---|
+| write bypass removed from the next-flag logic | base case, `head_marker`, `head_same`, `place_marker`, `append` | 3 |
+| `same_epoch_next` compared with `open_epoch` instead of `open_epoch_next` | base case, `head_same`, `flush`, `append` | 4 |
+| flag pointer advanced on an append only | base case, both flags, `place_marker`, `append` | 4 |
+| bypass tested against `skid_read` instead of `read_next` | base case, `head_same` (and `head_marker` in SUM), `flush`, `append` | 4 |
+| `append` without `next_valid` | base case, no decision from an empty skid, `append` | 2 |
+| `place_marker` without `next_valid` | base case, no decision from an empty skid, `place_marker` | 2 |
+| marker term dropped from `same_epoch_next` | base case, `head_same` | 3 |
+| `close_full` from `!head_marker` instead of `head_same` | base case, `close_full` | 10 |
+| `in_ready` tied high | base case, skid count below 3 | 5 |
+| `skid_write` toggled on `in_valid` alone | base case, write pointer invariant | 5 |
+| flag pointer held at `skid_read` (consume ignored) | register check error, not an assertion | |
+| cutpoint line removed | register check error, five registers listed | |
+
+The consume-ignored fault makes the flag pointer an alias of `skid_read`, and the register check lists the alias `dut.read_next` before any assertion runs. The task fails, but not on the property. The register check matches wire names, so any such alias ends the run in an error.
+
+The cover tasks were run on a copy whose skid takes a write only when empty. Both failed with three covers unreached (the full-window close within depth 12, the bypass as the last entry leaves, and the full skid), while both prove tasks passed on it.
+
+### Not covered
+
+The credit flags `credit_ok` and `held_free` are cut away, so the proof does not show that they equal the decode of the count and the held window. The held window's load and clear registers read the next-cycle values (`keep_next`, `same_epoch_next`) directly and are not checked, nor are `held_meta`, the elements or the window contents. The harness names internal signals, so a rename fails elaboration, which fails the task.
