@@ -93,7 +93,7 @@ The routing is never run with `--timing-allow-fail` or `--lpf-allow-unconstraine
 
 ## Status
 
-Release 1.2 is commit 81857b3 (81857b34067d139632c9afc60832e97a9abb35fc). It cuts the sort-domain loops that limited SUM in release 1.1, gives SUM's bank FIFO write enable a flag of its own so that its send logic stays beside the lanes, gives each link its own command crossing, fixes a fault of a bin reset during a ctrl-reset recovery, lets `make release` run from a clean checkout without two jobs writing one file, and runs the host utility against the RTL with datagrams lost, duplicated, delayed and reordered. The shell netlist (hash a4d22139) and its locked placement are unchanged, and the golden image is that of release 1.0. Its release notes, with the SHA-256 of the five images, are *gisors-hist release 1.2* (`doc/release_1.2.rst`), and the runs that made them are in `runs/release-1.2.md`. A first release run at 03deea0 missed SUM's committed seed and is kept in that record. Releases 1.1 (9aa5eb4) and 1.0 (73b2ebe) keep their notes. Figures below name the run record in `runs/` that made them and the commit they were made at.
+Release 1.2 is commit 81857b3 (81857b34067d139632c9afc60832e97a9abb35fc). It cuts the sort-domain loops that limited SUM in release 1.1, gives SUM's bank FIFO write enable a flag of its own so that its send logic stays beside the lanes, gives each link its own command crossing, fixes a fault of a bin reset during a ctrl-reset recovery, lets `make release` run from a clean checkout without two jobs writing one file, and runs the host utility against the RTL with datagrams lost, duplicated, delayed and reordered. The shell netlist (hash a4d22139) and its locked placement are unchanged, and the golden image is that of release 1.0. Its release notes, with the SHA-256 of the five images, are *gisors-hist release 1.2* (`doc/release_1.2.rst`), and the runs that made them are in `runs/release-1.2.md`. A first release run at 03deea0 missed SUM's committed seed and is kept in that record. Releases 1.1 (9aa5eb4) and 1.0 (73b2ebe) keep their notes. Figures below name the run record in `runs/` that made them and the commit they were made at. The commits after 81857b3 change documents, run records, proof harnesses and the proof script's time-out only, so no image or figure of the release depends on them, and CI passed 21 of 21 at 039d388 (299 s) and 47717c7 (397 s) as well.
 
 ### Met
 
