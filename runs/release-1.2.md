@@ -51,6 +51,8 @@ Commit 94bbe63 (run B, the skid head flags, the reserve option of the floorplan)
 | run A | 673,904, 629,813, 401,102, 614,773 |
 | run B | 648,000 (stopped), 425,885, 530,619, 623,812 |
 | 94bbe63 | 576,094, 454,506, 611,877, 624,000 (stopped) |
+| 03deea0 (run C) | 604,370, 521,477, 497,296, 417,963 |
+| 81857b3 (release) | 491,257, 475,747, 471,356, 497,940 |
 
 The largest addition to SUM since release 1.1 was the bank FIFO's write register, 52 bits and an enable in each of eight banks, 416 sort flip-flops among the bin-clock bank logic. An ECP5 tile takes flip-flops of one clock and reset only (*SUM place and route with bank regions*), and the distributor's own output registers were already placed beside the RAMs (X 39 to 117, Y 42 to 93 in run A's seed 3), so the write register bought SUM no shorter route. Commit 03deea0 keeps it for COUNT only. Without it four sends are not yet in the distributor's copy of the full flag, one fewer, and the threshold of DEPTH - 4 leaves one entry spare. A review worked the SUM FIFO through a fill without and with pops, a bin reset mid-stride and a sort reset and found it sound, and found that the bank write check of the top-level bench counted each SUM pair in flight twice (design review row T6), which was fixed with it. The change was placed and routed (run C, four SUM seeds in a clean worktree of its tree) while the review ran, and committed after it.
 
@@ -142,7 +144,7 @@ routing   2.50 12.21 Net u_core.u_sort.g_bank[7].u_fifo.wr_full_TRELLIS_FF_DI_Q_
 1.48 ns logic, 11.03 ns routing                                            (release run, SUM seed 2, 79.96 MHz)
 ```
 
-A next step would be a registered data select for each bank and a `write_ready` found from the lane flags of the cycle before. It was not made in this release. Every SUM netlist of the release routed with 471,000 to 498,000 router iterations, against 576,000 to 675,000 at 03deea0.
+A next step would be a registered data select for each bank and a `write_ready` found from the lane flags of the cycle before. It was not made in this release. SUM's release netlist routed with 471,000 to 498,000 router iterations on its four seeds, against 418,000 to 604,000 at 03deea0 (run C).
 
 ## Release run at 81857b3
 
