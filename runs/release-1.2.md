@@ -182,7 +182,7 @@ build/golden/seed1/gisors.bit: OK
 | SUM synthesis and four seeds (side by side with COUNT) | 04:32:23 | 05:24:29 | 52 min 6 s |
 | golden image and both flash images | 05:24:29 | 05:25:48 | 1 min 19 s |
 
-The machine also ran the simulation checks below, two out-of-context runs and the tail of runs D and E (load average 10 to 22). The placements of the committed seeds are `release-1.2-count.png` and `release-1.2-sum.png`, and that of run D's COUNT seed 1, with the flags held in bank 0's region, is `release-1.2-run-d-count.png`.
+The machine also ran the simulation checks below, two out-of-context runs and the tail of runs D and E (load average 10 to 22). The placements of the committed seeds are `release-1.2-count.png` and `release-1.2-sum.png`, those of run D's COUNT seed 1, with the flags held in bank 0's region, and run E's COUNT seed 1 are `release-1.2-run-d-count.png` and `release-1.2-run-e-count.png`.
 
 ## Checks at the release
 
