@@ -92,7 +92,9 @@ No image is committed. ``make release`` in a clean checkout of the release
 commit builds all five, writes their SHA-256 to ``build/release/SHA256SUMS``
 and fails unless the golden image is byte-identical to that of release 1.0.
 It ran in a clean clone of 81857b3 with an empty build folder and passed on
-its first try in 53 minutes (*Release run of 1.2*).
+its first try in 53 minutes, and again in a fresh clone of 1d7852e, whose
+later changes are documents and proof harnesses, with every figure and all
+five hashes the same (*Release run of 1.2*).
 
 .. list-table::
    :header-rows: 1

@@ -116,7 +116,7 @@ COUNT uses 29,585 LUT4, 31,127 flip-flops and 144 block RAMs in synthesis and 40
 | Item | Evidence |
 |---|---|
 | CI (`bash .ci/run`) | 21 passed, 0 failed in a clean clone of 81857b3 with an empty HOME, in 371 s (load average 7 to 9 from other runs), the five lanes side by side for 364 s (unit testbenches 319 s, top-level 347 s, planted faults 264 s, synthesis 215 s). With the stages in turn it took 1,299 s at 03deea0 |
-| Clean-checkout release run | `make release` in a clean clone of 81857b3 with an empty build folder passed on its first try in 53 minutes, both variants side by side with no shared output, and built both bitstreams, the golden image (byte-identical to release 1.0) and both flash images with their SHA-256. The first release run at 03deea0 built the COUNT images and failed on SUM's committed seed (`runs/release-1.2.md`) |
+| Clean-checkout release run | `make release` in a clean clone of 81857b3 with an empty build folder passed on its first try in 53 minutes, both variants side by side with no shared output, and built both bitstreams, the golden image (byte-identical to release 1.0) and both flash images with their SHA-256. A second run in a fresh clone of 1d7852e gave every figure and all five hashes again. The first release run at 03deea0 built the COUNT images and failed on SUM's committed seed (`runs/release-1.2.md`) |
 | Release run without shared outputs | `tests/flow/test_release_outputs.py` (in CI) fails if the dry runs of `make full` for the two variants name one build path outside the locked shell folder, and it fails on a shared pin folder; the clean-checkout release runs above passed on their first try |
 | SUM loops of release 1.1 and 1.2 | both loops of release 1.1 cut at their cause (the distributor's send reads its own copy of the full flag, the assembler's decisions start at registers), written into the specification first and worked through by a review before the RTL (design review rows T1 to T5, each covered by a passing test: data-path `credit_loop`, top-level `reset_bin_mid_stride` and the bank write check in every case). SUM's bank 7 send loop of the first release run was cut by lane flags and a write flag of its own, which a review found cycle-equivalent in a lockstep simulation and an equivalence check (row T7) |
 | Top-level cases | all 49 Verilator cases of the CI and long sets pass against the reference model at 81857b3 (`runs/release-1.2.md`), `bin_reset_in_ctrl_recovery` (which found the recovery fault) and `reset_bin_mid_stride` among them, with the table identity, the record ranges at key extract, the bank write, link FIFO commit and marker checks in every case |

@@ -182,7 +182,9 @@ build/golden/seed1/gisors.bit: OK
 | SUM synthesis and four seeds (side by side with COUNT) | 04:32:23 | 05:24:29 | 52 min 6 s |
 | golden image and both flash images | 05:24:29 | 05:25:48 | 1 min 19 s |
 
-The machine also ran the simulation checks below, two out-of-context runs and the tail of runs D and E (load average 10 to 22). The placements of the committed seeds are `release-1.2-count.png` and `release-1.2-sum.png`, those of run D's COUNT seed 1, with the flags held in bank 0's region, and run E's COUNT seed 1 are `release-1.2-run-d-count.png` and `release-1.2-run-e-count.png`.
+The machine also ran the simulation checks below, two out-of-context runs and the tail of runs D and E (load average 10 to 22).
+
+`make release` ran a second time in a fresh clone of 1d7852e, whose changes after the release commit are documents, run records and proof harnesses, from 06:39:30 to 07:27:04 UTC on a quieter machine (load average 5 to 7). All eight seeds gave the figures above to the last digit, and all five SHA-256 were the same. The placements of the committed seeds are `release-1.2-count.png` and `release-1.2-sum.png`, those of run D's COUNT seed 1, with the flags held in bank 0's region, and run E's COUNT seed 1 are `release-1.2-run-d-count.png` and `release-1.2-run-e-count.png`.
 
 ## Checks at the release
 
