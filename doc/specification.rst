@@ -481,40 +481,67 @@ so the space flag has no input from the arbiter's decision. A slot then returns
 four cycles after its take, which four entries still cover at one pair a
 cycle. In SUM, whether a queue holds a pair is a register of its own
 (``lane_ready``), set from the queue's next fill, so the arbiter decides from
-flip-flops beside it, and the bank FIFO's write enable is not the arbiter's
-decision registered. Each bank has a second flag (``write_ready``), set when
-either of its two queues will hold a pair, and the enable is that flag with
-the full copy, registered, which equals the arbiter's send of the cycle
-before. When SUM's enable was the registered send, its flip-flop was packed
-with the send LUT, the FIFO's write logic pulled both to the RAM, and bank 7's
-pop loop crossed the core twice (*Release run of 1.2*). COUNT's enable feeds
-the FIFO's write register, which nothing pulls to the RAM, and COUNT keeps the
-registered send. Whether a bank's current head pair is its last is also kept in a
+flip-flops beside it.
+
+Where COUNT has the FIFO's write register, SUM has a register stage of its
+own in the distributor, so that no LUT of the send and lane pop loop drives
+anything at the bank's RAM. In the cycle after a decision each bank holds copies of what the arbiter
+read in the decision's cycle (both ``lane_ready`` flags, the full copy, the
+last grant and both queues' read indices). From these copies alone it forms
+the decision again (``write_valid``, the send, and ``write_grant``, the queue
+it took from) and selects that queue's pair at the copied read index. Both go
+into the write registers (``fifo_wr_en`` and ``fifo_wr_data``), which feed the
+FIFO directly. The arbiter's LUTs therefore
+load only flip-flops, and the multiplexer of 52-bit pairs and the enable are
+placed with the write registers at the RAM, with nothing of the loop among
+them. Two earlier forms failed on this. When SUM's enable was the registered
+send, its flip-flop was packed with the send LUT and the FIFO's write logic
+pulled both to the RAM. With an enable flag found from the queues' next fill,
+the fill logic and the grant's load at the multiplexer pulled bank 7's lane
+flags to the RAM on one seed, and its pop loop crossed the core (*Release run
+of 1.2*). COUNT's enable feeds the FIFO's write register, which nothing pulls
+to the RAM, and COUNT keeps the registered send.
+
+The copied read index is still valid when the multiplexer reads it. A slot
+popped in cycle t is freed in the space count at the end of t + 1, taken again
+in t + 2 at the earliest and written in t + 3, while the multiplexer reads it
+in t + 1. The queue that was not granted is not read. A pair sent in cycle t
+is therefore in SUM's copies in t + 1 and in the write registers in t + 2, as
+COUNT's is in the arbiter's register and the FIFO's write register. Both
+variants then write at the end of t + 2, and the full-flag arithmetic below is
+one for both.
+
+Whether a bank's current head pair is its last is also kept in a
 register, found as the head loads and at each take, so a take reaches the
 head's idle flag through the AND of the eight banks alone. The bank FIFO's full flag is a register in the FIFO wrapper, and the
 distributor keeps its own registered copy of it, which the arbiter reads. A
 pair sent in cycle t is in the arbiter's register in cycle t + 1, in the FIFO's
 write register in t + 2, written at the end of t + 2, counted in the FIFO level
 from t + 3, in the wrapper's full flag from t + 4 and in the distributor's copy
-from t + 5. The copy that the arbiter reads in cycle s therefore counts the
-sends up to cycle s - 5, and up to five sends (s - 4 to s) are not yet in it.
-The wrapper raises full at a level of DEPTH - 4, 1,020 pairs for COUNT and 508
-for SUM. When the copy shows not full the level was at most DEPTH - 5, and
-five more writes fill the FIFO at most exactly. Without the write register
-(SUM) every step from the write on comes a cycle earlier, four sends are not
-yet in the copy, and the same threshold leaves one entry spare. Full can only be early, never
-late, and the FIFO never refuses a write. Both flags are set during their own
+from t + 5. In SUM the copies and the write registers take the places of the arbiter's
+register and the FIFO's write register, with the same cycles. The copy that
+the arbiter reads in cycle s therefore counts the sends up to cycle s - 5, and
+up to five sends (s - 4 to s) are not yet in it. The wrapper raises full at a
+level of DEPTH - 4, 1,020 pairs for COUNT and 508 for SUM. When the copy shows
+not full the level was at most DEPTH - 5, and five more writes fill the FIFO at
+most exactly. For example a SUM bank FIFO at 507 pairs whose copy still shows
+not full takes the five sends s - 4 to s and holds 512, and the send of s + 1
+already sees full. Full can only be early, never late, and the FIFO never
+refuses a write. In release 1.2 SUM's write came a cycle earlier and left one
+entry spare. Both flags are set during their own
 domain's reset, so the arbiter sends nothing until the first real flag has
 arrived. The four entries given up cost nothing at the rates of
 `Bank load`_, because a full bank FIFO is only reached by a stride, and then
 the bin side's pop rate sets the rate.
 
-COUNT's write register is reset with the write side's own reset copy.
-A bin reset flushes the bank FIFOs. The async FIFO refuses writes while
-either side is in reset, and up to four pairs (three in SUM) are then lost in
-flight with everything else the reset flushes (see `Reset plan`_): the two in
-the arbiter's and the write registers (one in SUM), and up to two that the
-arbiter sends before its copy of the full flag shows the reset.
+COUNT's write register is reset with the write side's own reset copy, and
+SUM's copies and write registers with the sort reset, the copies of the flags
+to the values that send nothing (no lane ready, full). A bin reset flushes the
+bank FIFOs. The async FIFO refuses writes while either side is in reset, and
+up to four pairs a bank are then lost in flight with everything else the reset
+flushes (see `Reset plan`_): the two in the arbiter's and the write registers
+(the copies and the write registers in SUM), and up to two that the arbiter
+sends before its copy of the full flag shows the reset.
 
 Bin bank
 ~~~~~~~~
