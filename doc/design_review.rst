@@ -861,6 +861,70 @@ return arrives and reset among them.
      - ``formal/lane_queue.sby``, ``lane_count_prove`` and ``lane_sum_prove``
      - covered by a passing test
 
+Review of SUM's write stage
+---------------------------
+
+For release 1.3 SUM's distributor forms each bank FIFO write a cycle after the
+arbiter's decision, from copies of the flags that the arbiter read, so that
+no LUT of the send and lane pop loop drives logic at the bank's RAM
+(*gisors-hist specification*, Pair distributor and bank FIFOs). The text was
+written first, and a review that had no part in it worked a stride into one
+bank with and without bin pops, both links into one bank, a bin reset
+mid-window, a SWAP mid-stride and a sort reset with the first cycle after it
+through the text, cycle by cycle, with the RTL of release 1.2 for the parts
+that do not change, and checked the same cases on a cycle model of the text.
+The design held in every case. Every write is the decision of two cycles
+before, the copied read index points at the sent slot (it is written again at
+the earliest two cycles after the read), a SUM bank FIFO fills to 512 at most
+with no write refused, a bin reset mid-stride loses four pairs with none
+written twice or after it, and after a sort reset the first send is in the
+fourth cycle and its write in the sixth. A cycle model of the text lost a pair
+when its stage read the live full copy, and broke the order when it read the
+live read index. The faults found were in the text and in the checks that
+still described release 1.2, and both were fixed before the RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 25 22 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - U1
+     - The checks still followed release 1.2. The lane proof asserted SUM's
+       ``write_ready`` flag and the watched pair in the write register one
+       cycle after its pop, and ``fifo_wr_en == sent`` one cycle after a
+       send. The bank write check of ``tb/top/design_checks.sv`` counted no
+       second register in SUM and allowed three pairs a reset. A SUM send in
+       cycle 100 is written at the end of 102, so the check would report
+       ``lost 1 pairs outside a reset`` at the end of 101 in every SUM case
+       with bank traffic, and a bin reset, which now loses four, would fail.
+     - medium
+     - The specification gives the registers of a pair in flight in both
+       variants in one table (t + 1 and t + 2), and the proof and the check
+       follow it. The check subtracts both registers and allows four pairs a
+       reset in both variants. The proof asserts that the copies equal what
+       the arbiter read a cycle before and that ``fifo_wr_en`` is the send
+       of two cycles before.
+     - ``formal/lane_queue.sby`` (``lane_sum_prove``, k-induction at step
+       9), tb/top ``sum_stride``, ``sum_reset_bin`` and every SUM case with
+       the bank write check, and tb/unit/datapath
+       (``write_register_holds_pop_delayed_2``,
+       ``fifo_written_with_pop_delayed_2``, ``no_refused_fifo_write``)
+     - covered by a passing test
+   * - U2
+     - The paragraph before the new text still said that each arbiter
+       registers the pair it sends, which SUM's no longer does. The pair is
+       selected from the lane store a cycle after the decision.
+     - low
+     - The text says that each pair passes two registers, names them for
+       both variants and gives the cycle table.
+     - the proof and checks of row U1
+     - covered by a passing test
+
 Known gaps
 ----------
 

@@ -468,14 +468,18 @@ pair an entry).
 Each link path selects every bank's lowest pending pair from its head window
 and registers it, so only one payload a bank and link reaches the distributor,
 which writes a taken pair into its lane queue a cycle after the take. Each
-arbiter registers the pair it sends, and in COUNT the bank FIFO registers it
-once more before the write, so the pair multiplexer, the write enable and the
-full flag each cross the core from one register to the next and the arbiter's
-decision stays beside the distributor. SUM leaves the FIFO's write register
-out. Its 52-bit pairs made it 416 sort flip-flops among the bin-clock bank
-logic, where a tile takes flip-flops of one clock and reset only, and with
-them SUM's committed seed missed both sort and bin on detours around
-congestion (*Release run of 1.2*). Each queue keeps two counts, one of its space from the take on and one of
+pair passes two registers between the arbiter's decision and its write, so the
+pair multiplexer, the write enable and the full flag each cross the core from
+one register to the next and the arbiter's decision stays beside the
+distributor. In COUNT the arbiter registers the pair it sends and the bank
+FIFO registers it once more before the write. SUM leaves the FIFO's write
+register out and has a second stage in the distributor instead, described
+below. A write register in SUM's FIFO made its 52-bit pairs 416 more sort
+flip-flops among the bin-clock bank logic, where a tile takes flip-flops of one
+clock and reset only, and with them SUM's committed seed missed both sort and
+bin on detours around congestion (*Release run of 1.2*).
+
+Each queue keeps two counts, one of its space from the take on and one of
 the pairs that can be sent. The space count frees a slot a cycle after its pop,
 so the space flag has no input from the arbiter's decision. A slot then returns
 four cycles after its take, which four entries still cover at one pair a
@@ -483,65 +487,93 @@ cycle. In SUM, whether a queue holds a pair is a register of its own
 (``lane_ready``), set from the queue's next fill, so the arbiter decides from
 flip-flops beside it.
 
-Where COUNT has the FIFO's write register, SUM has a register stage of its
-own in the distributor, so that no LUT of the send and lane pop loop drives
-anything at the bank's RAM. In the cycle after a decision each bank holds copies of what the arbiter
-read in the decision's cycle (both ``lane_ready`` flags, the full copy, the
-last grant and both queues' read indices). From these copies alone it forms
-the decision again (``write_valid``, the send, and ``write_grant``, the queue
-it took from) and selects that queue's pair at the copied read index. Both go
-into the write registers (``fifo_wr_en`` and ``fifo_wr_data``), which feed the
-FIFO directly. The arbiter's LUTs therefore
-load only flip-flops, and the multiplexer of 52-bit pairs and the enable are
-placed with the write registers at the RAM, with nothing of the loop among
-them. Two earlier forms failed on this. When SUM's enable was the registered
-send, its flip-flop was packed with the send LUT and the FIFO's write logic
-pulled both to the RAM. With an enable flag found from the queues' next fill,
-the fill logic and the grant's load at the multiplexer pulled bank 7's lane
-flags to the RAM on one seed, and its pop loop crossed the core (*Release run
-of 1.2*). COUNT's enable feeds the FIFO's write register, which nothing pulls
-to the RAM, and COUNT keeps the registered send.
+SUM's second stage keeps every LUT of the send and lane pop loop away from the
+bank's RAM. In the cycle after a decision each bank holds copies of what the
+arbiter read in the decision's cycle (both ``lane_ready`` flags, the full copy,
+the last grant and both queues' read indices). From these copies alone it
+forms the decision again (``write_valid``, the send, and ``write_grant``, the
+queue it took from) and selects that queue's pair from its lane store at the
+copied read index. Both go into the write registers (``fifo_wr_en`` and
+``fifo_wr_data``), which feed the FIFO directly. Outside the loop's own
+registers nothing loads the arbiter's LUTs but the copies, and the multiplexer
+of 52-bit pairs and the enable can be placed with the write registers at the
+RAM with nothing of the loop among them. The stage costs eight flip-flops a
+bank for the copies, beside the 416 of ``fifo_wr_data`` that SUM already had.
 
-The copied read index is still valid when the multiplexer reads it. A slot
-popped in cycle t is freed in the space count at the end of t + 1, taken again
-in t + 2 at the earliest and written in t + 3, while the multiplexer reads it
-in t + 1. The queue that was not granted is not read. A pair sent in cycle t
-is therefore in SUM's copies in t + 1 and in the write registers in t + 2, as
-COUNT's is in the arbiter's register and the FIFO's write register. Both
-variants then write at the end of t + 2, and the full-flag arithmetic below is
-one for both.
+Two earlier forms failed on this. When SUM's enable was the registered send,
+its flip-flop was packed with the send LUT and the FIFO's write logic pulled
+both to the RAM. With an enable flag found from the queues' next fill, the fill
+logic and the grant's load at the multiplexer pulled bank 7's lane flags to the
+RAM on one seed, and its pop loop crossed the core (*Release run of 1.2*).
+COUNT's enable feeds the FIFO's write register, which nothing pulls to the RAM,
+and COUNT keeps the registered send.
+
+The copied read index still points at the sent pair when the multiplexer reads
+it. A slot popped in cycle t is freed in the space count at the end of t + 1,
+taken again in t + 2 at the earliest and written at the end of t + 3, while the
+multiplexer reads it in t + 1. The queue that was not granted is not read, and
+a stale slot after a sort reset is read only when its copied ready flag is set,
+which takes a write after the reset.
 
 Whether a bank's current head pair is its last is also kept in a
 register, found as the head loads and at each take, so a take reaches the
-head's idle flag through the AND of the eight banks alone. The bank FIFO's full flag is a register in the FIFO wrapper, and the
+head's idle flag through the AND of the eight banks alone.
+
+The bank FIFO's full flag is a register in the FIFO wrapper, and the
 distributor keeps its own registered copy of it, which the arbiter reads. A
-pair sent in cycle t is in the arbiter's register in cycle t + 1, in the FIFO's
-write register in t + 2, written at the end of t + 2, counted in the FIFO level
-from t + 3, in the wrapper's full flag from t + 4 and in the distributor's copy
-from t + 5. In SUM the copies and the write registers take the places of the arbiter's
-register and the FIFO's write register, with the same cycles. The copy that
-the arbiter reads in cycle s therefore counts the sends up to cycle s - 5, and
-up to five sends (s - 4 to s) are not yet in it. The wrapper raises full at a
-level of DEPTH - 4, 1,020 pairs for COUNT and 508 for SUM. When the copy shows
-not full the level was at most DEPTH - 5, and five more writes fill the FIFO at
-most exactly. For example a SUM bank FIFO at 507 pairs whose copy still shows
-not full takes the five sends s - 4 to s and holds 512, and the send of s + 1
-already sees full. Full can only be early, never late, and the FIFO never
-refuses a write. In release 1.2 SUM's write came a cycle earlier and left one
-entry spare. Both flags are set during their own
-domain's reset, so the arbiter sends nothing until the first real flag has
-arrived. The four entries given up cost nothing at the rates of
-`Bank load`_, because a full bank FIFO is only reached by a stride, and then
-the bin side's pop rate sets the rate.
+pair sent in cycle t moves as follows, the same in both variants from t + 2 on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Cycle
+     - COUNT
+     - SUM
+   * - t
+     - arbiter's decision (``send``)
+     - arbiter's decision (``send``)
+   * - t + 1
+     - arbiter's register (``fifo_wr_en``, ``fifo_wr_data``)
+     - copies, ``write_valid`` and ``write_grant``, pair read from the lane
+       store
+   * - t + 2
+     - FIFO's write register (``write_en``), written at the end of the cycle
+     - write registers (``fifo_wr_en``, ``fifo_wr_data``), written at the end
+       of the cycle
+   * - t + 3
+     - counted in the FIFO level (``wr_used``)
+     - counted in the FIFO level (``wr_used``)
+   * - t + 4
+     - in the wrapper's full flag (``wr_full``)
+     - in the wrapper's full flag (``wr_full``)
+   * - t + 5
+     - in the distributor's copy (``full_copy``)
+     - in the distributor's copy (``full_copy``)
+
+The copy that the arbiter reads in cycle s therefore shows the level of cycle
+s - 2, which counts the sends up to cycle s - 5, and up to five sends (s - 4 to
+s) are not yet in it. The wrapper raises full at a level of DEPTH - 4, 1,020
+pairs for COUNT and 508 for SUM. When the copy in s shows not full, the level
+in s - 2 was at most DEPTH - 5, and five more writes fill the FIFO at most
+exactly. For example a SUM bank FIFO that holds 507 pairs in cycle s - 2 and
+is not popped from then on takes the five sends s - 4 to s and holds 512, and
+the send of s + 1 already sees full. Full can only be early, never late, and
+the FIFO never refuses a write. Both flags are set during their own domain's
+reset, so the arbiter sends nothing until the first real flag has arrived. The
+early flag costs nothing at the rates of `Bank load`_, because a full bank FIFO
+is only reached by a stride, and then the bin side's pop rate sets the rate. In
+release 1.2 SUM wrote a cycle earlier, and its flag left one entry spare.
 
 COUNT's write register is reset with the write side's own reset copy, and
-SUM's copies and write registers with the sort reset, the copies of the flags
-to the values that send nothing (no lane ready, full). A bin reset flushes the
-bank FIFOs. The async FIFO refuses writes while either side is in reset, and
-up to four pairs a bank are then lost in flight with everything else the reset
-flushes (see `Reset plan`_): the two in the arbiter's and the write registers
-(the copies and the write registers in SUM), and up to two that the arbiter
-sends before its copy of the full flag shows the reset.
+SUM's copies and write registers with the sort reset, the copied flags to the
+values that send nothing (no queue ready, full). A bin reset flushes the bank
+FIFOs. The async FIFO refuses writes while either side is in reset, and up to
+four pairs a bank are then lost in flight with everything else the reset
+flushes (see `Reset plan`_): the two in the registers of t + 1 and t + 2 in the
+table above, and up to two that the arbiter sends before its copy of the full
+flag shows the reset. A refused write is not tried again, so no pair is
+written twice.
 
 Bin bank
 ~~~~~~~~
@@ -2646,12 +2678,20 @@ whole link path.
 FIFO-full inputs. It proves that no lane queue is written while it holds four
 pairs, that ``lane_fill`` never exceeds four and that ``lane_count`` never
 falls below it, although the count frees a slot a cycle after its pop. In SUM
-the ``lane_ready`` and ``write_ready`` flags are asserted equal to the fills
-that they stand for in every cycle. One
-freely chosen pair in a freely chosen lane is followed from its push to the
-bank FIFO's write register, and it must arrive after exactly the pairs queued
-ahead of it, so no pair is lost or reordered. The pair format, the full-flag
-margin and progress while a FIFO stays full are not covered.
+the ``lane_ready`` flags are asserted equal to the fills that they stand for
+in every cycle. Every copy of the second stage must equal what the arbiter
+read in the cycle before (both ``lane_ready`` flags, ``full_copy``,
+``last_grant`` and both read indices), ``write_valid`` must equal that cycle's
+send, and ``write_grant`` the queue it popped.
+
+One freely chosen pair in a freely chosen lane is followed from its push. If
+it is popped in cycle t, it must be in ``fifo_wr_data`` with ``fifo_wr_en``
+set in t + 1 in COUNT and in t + 2 in SUM, after exactly the pairs queued
+ahead of it, so no pair is lost or reordered. In SUM it must also be the pair
+that the stage selects in t + 1. ``fifo_wr_en`` must equal the send of one
+cycle before in COUNT and of two cycles before in SUM, unless a sort reset
+came in between and lost that send. The pair format, the full-flag margin and
+progress while a FIFO stays full are not covered.
 
 Both close by k-induction on ``smtbmc`` with z3 for COUNT and SUM
 (``head_*_prove`` and ``lane_*_prove`` in ``formal/run.sh``). Each assertion

@@ -76,14 +76,47 @@ module lane_queue_props
           assert (LANE_LOG2'(dut.lane_write[link][bank] - dut.lane_read[link][bank]) == LANE_LOG2'(held[link][bank]));
         end
 
-  // SUM's lane and write flags follow the lanes exactly
-  always_comb
-    if (!rst && VARIANT == VARIANT_SUM)
+  // arbiter state of the cycle before
+  logic [1:0][BANKS-1:0] ready_before, popped_before;
+  logic [BANKS-1:0]      full_before, last_before, sent, sent_twice;
+  logic [LANE_LOG2-1:0]  read_before [2][BANKS];
+
+  always_ff @(posedge clk) begin
+    ready_before <= dut.lane_ready;
+    full_before  <= dut.full_copy;
+    last_before  <= dut.last_grant;
+    for (int link = 0; link < 2; link++)
       for (int bank = 0; bank < BANKS; bank++) begin
-        assert (dut.lane_ready[0][bank] == (held[0][bank] != '0));
-        assert (dut.lane_ready[1][bank] == (held[1][bank] != '0));
-        assert (dut.write_ready[bank] == (held[0][bank] != '0 || held[1][bank] != '0));
+        read_before[link][bank]   <= dut.lane_read[link][bank];
+        popped_before[link][bank] <= rst ? 1'b0 : dut.lane_pop[link][bank];
       end
+  end
+
+  // A reset in between loses the send, so it clears these two.
+  always_ff @(posedge clk) begin
+    sent       <= rst ? '0 : dut.send;
+    sent_twice <= rst ? '0 : sent;
+  end
+
+  // SUM's lane flags follow the lanes, and its write stage holds copies
+  if (VARIANT == VARIANT_SUM) begin : g_sum_stage
+    always_comb
+      if (!rst)
+        for (int bank = 0; bank < BANKS; bank++) begin
+          assert (dut.lane_ready[0][bank] == (held[0][bank] != '0));
+          assert (dut.lane_ready[1][bank] == (held[1][bank] != '0));
+
+          assert (dut.g_write_stage.copy_ready_a[bank] == ready_before[0][bank]);
+          assert (dut.g_write_stage.copy_ready_b[bank] == ready_before[1][bank]);
+          assert (dut.g_write_stage.copy_full[bank] == full_before[bank]);
+          assert (dut.g_write_stage.copy_last[bank] == last_before[bank]);
+          assert (dut.copy_read[0][bank] == read_before[0][bank]);
+          assert (dut.copy_read[1][bank] == read_before[1][bank]);
+
+          assert (dut.write_valid[bank] == sent[bank]);
+          if (dut.write_valid[bank]) assert (dut.write_grant[bank] == popped_before[1][bank]);
+        end
+  end
 
   // The watched lane is latched in reset and then held, which makes it an
   // arbitrary constant. One pair pushed into it is then followed, after any
@@ -97,10 +130,11 @@ module lane_queue_props
       watch_bank <= any_bank;
     end
 
-  // The pair is formed in the cycle after its push (TAKEN), waits in the
-  // queue with watch_ahead pairs in front of it (QUEUED), and is in the bank
-  // FIFO's write register one cycle after it leaves the queue (SENT).
-  typedef enum logic [1:0] {IDLE, TAKEN, QUEUED, SENT} watch_state_t;
+  // The pair is formed in the cycle after its push (TAKEN) and waits in the
+  // queue with watch_ahead pairs in front of it (QUEUED). SUM reads it from
+  // the store in the cycle after its pop (STAGED), and it is in fifo_wr_data
+  // one cycle later (SENT). COUNT goes from the pop straight to SENT.
+  typedef enum logic [2:0] {IDLE, TAKEN, QUEUED, STAGED, SENT} watch_state_t;
 
   watch_state_t         watch_state;
   logic [LANE_LOG2:0]   watch_ahead;
@@ -125,10 +159,15 @@ module lane_queue_props
         end
         QUEUED:
           if (pop) begin
-            if (watch_ahead == '0) watch_state <= SENT;
-            else                   watch_ahead <= watch_ahead - 1'b1;
+            if (watch_ahead != '0)             watch_ahead <= watch_ahead - 1'b1;
+            else if (VARIANT == VARIANT_SUM) watch_state <= STAGED;
+            else                               watch_state <= SENT;
           end
+        STAGED:
+          watch_state <= SENT;
         SENT:
+          watch_state <= IDLE;
+        default:
           watch_state <= IDLE;
       endcase
 
@@ -139,28 +178,28 @@ module lane_queue_props
         TAKEN:
           assert (load);
         QUEUED: begin
-          if (pop && watch_ahead == '0) assert (dut.send_pair[watch_bank] == watch_pair);
+          if (pop && watch_ahead == '0 && VARIANT != VARIANT_SUM)
+            assert (dut.send_pair[watch_bank] == watch_pair);
 
           // induction invariants
           assert (watch_ahead < held[watch_link][watch_bank]);
           assert (dut.lane_store[watch_link][watch_bank][LANE_LOG2'(dut.lane_read[watch_link][watch_bank] + watch_ahead)]
                   == watch_pair);
         end
+        STAGED: begin
+          assert (dut.write_valid[watch_bank] && dut.write_grant[watch_bank] == watch_link);
+          assert (dut.send_pair[watch_bank] == watch_pair);
+        end
         SENT:
           assert (fifo_wr_en[watch_bank] && fifo_wr_data[watch_bank] == watch_pair);
         default: ;
       endcase
 
-  // A bank FIFO is written exactly in the cycle after a send. The watched
-  // pair above only shows that its own write happens, not that no other
-  // write does, and SUM's enable has logic of its own.
-  logic [BANKS-1:0] sent;
-
-  always_ff @(posedge clk)
-    sent <= rst ? '0 : dut.send;
-
+  // Every bank FIFO write is the send of one cycle before in COUNT and of
+  // two in SUM. The watched pair above only shows that its own write
+  // happens, not that no other write does.
   always_comb
-    if (!rst) assert (fifo_wr_en == sent);
+    if (!rst) assert (fifo_wr_en == (VARIANT == VARIANT_SUM ? sent_twice : sent));
 
   // reachable cases
   always_comb begin

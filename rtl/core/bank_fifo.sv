@@ -48,7 +48,7 @@ module bank_fifo
   // COUNT registers the write once more, so the pair crosses from the
   // distributor in a cycle of its own. SUM leaves it out, because its 52-bit
   // pairs put 416 more sort flip-flops among the bin-clock bank logic and its
-  // routes no longer converged. The full flag below covers both.
+  // routes no longer converged, and has a second stage in the distributor.
   logic                 write_en;
   logic [PAIR_BITS-1:0] write_data;
 
@@ -72,10 +72,10 @@ module bank_fifo
   assign rd_data = stored[PAIR_BITS-1:0];
 
   // Full is registered and raised four entries early. The writer reads its
-  // own copy of this flag and registers its write, and COUNT registers it
-  // once more, so up to five sends (four in SUM) are not yet in the level
-  // that the copy shows, and no write is refused. Writes on their way when a bin reset starts are lost, like
-  // everything the reset flushes.
+  // own copy of this flag, and a send passes two registers before its write
+  // (one here in COUNT), so up to five sends are not yet in the level that
+  // the copy shows, and no write is refused. Writes on their way when a bin
+  // reset starts are lost, like everything the reset flushes.
   always_ff @(posedge wr_clk or posedge wr_rst_copy)
     if (wr_rst_copy) wr_full <= 1'b1;
     else             wr_full <= fifo_full || wr_used >= (DEPTH_LOG2+1)'((1 << DEPTH_LOG2) - 4);

@@ -134,7 +134,7 @@ module pair_distributor
     end
 
   // round robin per bank, into a register in front of each bank FIFO
-  logic [BANKS-1:0]                last_grant, send, full_copy, write_ready;
+  logic [BANKS-1:0]                last_grant, send, full_copy;
   logic [BANKS-1:0][PAIR_BITS-1:0] send_pair;
 
   // The bank FIFOs lie far from the distributor, so each full flag is
@@ -144,13 +144,19 @@ module pair_distributor
     if (rst) full_copy <= '1;
     else     full_copy <= fifo_full;
 
-  // SUM's flags. Whether a lane holds a pair is a register, and the write
-  // enable has a ready flag of its own. Fed from send, the enable flip-flop
-  // was packed with the send LUT, and the FIFO's write logic pulled both to
-  // the bank's RAM, so the lane pop loop crossed the die twice. COUNT's enable
-  // feeds the FIFO's write register instead, and nothing pulls it there.
-  if (OWN_WRITE_FLAGS) begin : g_write_flags
+  // SUM's lane flags and write stage. Whether a lane holds a pair is a
+  // register, and the FIFO write is formed a cycle after the decision from
+  // copies of what the arbiter read. Any LUT of the send and lane pop loop
+  // that also fed the write was pulled to the bank's RAM by the FIFO's write
+  // logic or the pair multiplexer, and the loop then crossed the die. COUNT
+  // writes through the FIFO's write register instead, and nothing pulls its
+  // send there.
+  logic [BANKS-1:0]     write_valid, write_grant;
+  logic [LANE_LOG2-1:0] copy_read [2][BANKS];
+
+  if (OWN_WRITE_FLAGS) begin : g_write_stage
     logic [LANE_LOG2:0] fill_next [2][BANKS];
+    logic [BANKS-1:0]   copy_ready_a, copy_ready_b, copy_full, copy_last;
 
     always_comb
       for (int link = 0; link < 2; link++)
@@ -160,17 +166,40 @@ module pair_distributor
 
     always_ff @(posedge clk or posedge rst)
       if (rst) begin
-        lane_ready  <= '0;
-        write_ready <= '0;
-      end else
+        lane_ready   <= '0;
+        copy_ready_a <= '0;
+        copy_ready_b <= '0;
+        copy_full    <= '1;
+      end else begin
         for (int bank = 0; bank < BANKS; bank++) begin
           lane_ready[0][bank] <= fill_next[0][bank] != '0;
           lane_ready[1][bank] <= fill_next[1][bank] != '0;
-          write_ready[bank]   <= fill_next[0][bank] != '0 || fill_next[1][bank] != '0;
         end
-  end else begin : g_send_flags
-    assign lane_ready  = '0;
-    assign write_ready = '0;
+        copy_ready_a <= lane_ready[0];
+        copy_ready_b <= lane_ready[1];
+        copy_full    <= full_copy;
+      end
+
+    // Nothing is written while the copied flags hold their reset values, so
+    // the copied grant and read indices need no reset.
+    always_ff @(posedge clk) begin
+      copy_last <= last_grant;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        copy_read[0][bank] <= lane_read[0][bank];
+        copy_read[1][bank] <= lane_read[1][bank];
+      end
+    end
+
+    always_comb
+      for (int bank = 0; bank < BANKS; bank++) begin
+        write_grant[bank] = copy_ready_b[bank] && (!copy_ready_a[bank] || !copy_last[bank]);
+        write_valid[bank] = (copy_ready_a[bank] || copy_ready_b[bank]) && !copy_full[bank];
+      end
+  end else begin : g_send_register
+    assign lane_ready   = '0;
+    assign write_valid  = '0;
+    assign write_grant  = '0;
+    always_comb copy_read = '{default: '{default: '0}};
   end
 
   always_comb
@@ -181,10 +210,15 @@ module pair_distributor
       grant_b = ready_b && (!ready_a || !last_grant[bank]);
 
       send[bank]        = (ready_a || ready_b) && !full_copy[bank];
-      send_pair[bank]   = grant_b ? lane_store[1][bank][lane_read[1][bank]]
-                                  : lane_store[0][bank][lane_read[0][bank]];
       lane_pop[0][bank] = send[bank] && !grant_b;
       lane_pop[1][bank] = send[bank] && grant_b;
+
+      if (OWN_WRITE_FLAGS)
+        send_pair[bank] = write_grant[bank] ? lane_store[1][bank][copy_read[1][bank]]
+                                            : lane_store[0][bank][copy_read[0][bank]];
+      else
+        send_pair[bank] = grant_b ? lane_store[1][bank][lane_read[1][bank]]
+                                  : lane_store[0][bank][lane_read[0][bank]];
     end
 
   always_ff @(posedge clk or posedge rst)
@@ -192,7 +226,7 @@ module pair_distributor
       last_grant <= '0;
       fifo_wr_en <= '0;
     end else begin
-      fifo_wr_en <= OWN_WRITE_FLAGS ? write_ready & ~full_copy : send;
+      fifo_wr_en <= OWN_WRITE_FLAGS ? write_valid : send;
       for (int bank = 0; bank < BANKS; bank++)
         if (send[bank]) last_grant[bank] <= lane_pop[1][bank];
     end

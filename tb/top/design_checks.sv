@@ -212,12 +212,14 @@ endmodule
 
 // Pairs that leave the distributor's lane queues and never reach their bank
 // FIFO, and writes that a bank FIFO accepts while either of its sides is in
-// reset. A sent pair moves through the arbiter's register and, in COUNT, the
-// FIFO's write register, so the sends before a cycle that are neither in those
-// registers nor among the accepted writes have been lost. A reset may lose up
-// to four pairs a bank in COUNT and three in SUM, counted from a rise of the
-// sort or bin reset until every bank FIFO has been out of reset on both sides
-// for 16 sort cycles. Outside those stretches no pair may be lost.
+// reset. A pair sent in cycle t is held in a register in t + 1 and in t + 2,
+// and the FIFO writes it at the end of t + 2. COUNT holds it in the arbiter's
+// register and the FIFO's write register, SUM in the write stage's copies
+// (seen as write_valid) and the write register. The sends before a cycle that
+// are in neither register nor among the accepted writes have been lost. A
+// reset may lose up to four pairs a bank in both variants, counted from a rise
+// of the sort or bin reset until every bank FIFO has been out of reset on both
+// sides for 16 sort cycles. Outside those stretches no pair may be lost.
 module bank_write_check #(
   parameter int MOST_LOST = 4
 ) (
@@ -225,8 +227,8 @@ module bank_write_check #(
   input logic       rst_sort,
   input logic       rst_bin,
   input logic [7:0] send,
-  input logic [7:0] in_arbiter,
-  input logic [7:0] in_write,
+  input logic [7:0] first_register,
+  input logic [7:0] second_register,
   input logic [7:0] accept,
   input logic [7:0] write_side_reset,
   input logic [7:0] read_side_reset
@@ -271,7 +273,8 @@ module bank_write_check #(
 
     for (int b = 0; b < 8; b++) begin
       int now_lost;
-      now_lost = sent[b] - accepted[b] - int'(in_arbiter[b] === 1'b1) - int'(in_write[b] === 1'b1) - lost[b];
+      now_lost = sent[b] - accepted[b] - int'(first_register[b] === 1'b1) - int'(second_register[b] === 1'b1)
+               - lost[b];
       if (now_lost != 0) begin
         lost[b] += now_lost;
         if (in_reset) lost_in_reset[b] += now_lost;
@@ -421,27 +424,28 @@ module design_checks #(
   );
 
   // bank FIFO writes, lost pairs and writes in reset
-  logic [7:0] in_write, write_accept, write_side_reset, read_side_reset;
+  logic [7:0] first_register, second_register, write_accept, write_side_reset, read_side_reset;
 
   for (genvar b = 0; b < 8; b++) begin : g_write
-    // SUM has no write register, and its write_en is the arbiter's register
     if (VARIANT == 0) begin : g_register
-      assign in_write[b] = `SORT.g_bank[b].u_fifo.write_en;
-    end else begin : g_direct
-      assign in_write[b] = 1'b0;
+      assign first_register[b]  = `SORT.fifo_wr_en[b];
+      assign second_register[b] = `SORT.g_bank[b].u_fifo.write_en;
+    end else begin : g_stage
+      assign first_register[b]  = `SORT.u_distributor.write_valid[b];
+      assign second_register[b] = `SORT.fifo_wr_en[b];
     end
     assign write_accept[b]     = `SORT.g_bank[b].u_fifo.u_fifo.wr_accept;
     assign write_side_reset[b] = `SORT.g_bank[b].u_fifo.u_fifo.wr_side_rst;
     assign read_side_reset[b]  = `SORT.g_bank[b].u_fifo.u_fifo.rd_side_rst;
   end
 
-  bank_write_check #(.MOST_LOST(VARIANT == 0 ? 4 : 3)) u_bank_writes (
+  bank_write_check #(.MOST_LOST(4)) u_bank_writes (
     .clk              (`SORT.clk_sort),
     .rst_sort         (`SORT.rst_sort),
     .rst_bin          (`SORT.rst_bin),
     .send             (`SORT.u_distributor.send),
-    .in_arbiter       (`SORT.fifo_wr_en),
-    .in_write         (in_write),
+    .first_register   (first_register),
+    .second_register  (second_register),
     .accept           (write_accept),
     .write_side_reset (write_side_reset),
     .read_side_reset  (read_side_reset)

@@ -83,6 +83,7 @@ module datapath_tb;
   endtask
 
   task automatic finish();
+    write_checks();
     $display("note: done, %0d checks, %0d failed", checks, failures);
     $finish;
     @(negedge clk_sort);
@@ -369,6 +370,96 @@ module datapath_tb;
     if (measuring && fifo_a.size() > backlog_a) backlog_a = fifo_a.size();
     if (measuring && fifo_b.size() > backlog_b) backlog_b = fifo_b.size();
   end
+
+  // bank FIFO writes against the arbiter's pops
+  // Each lane queue is modelled from its loads, so a pop names the pair it
+  // takes. The distributor's write register must hold that pair one sort
+  // cycle later in COUNT and two in SUM, and the FIFO's RAM is written with
+  // it at the end of the second cycle in both. A sort reset drops what is in
+  // flight, so the model starts again empty.
+  localparam int REGISTER_DELAY = VARIANT == VARIANT_SUM ? 2 : 1;
+  localparam int FIFO_DELAY     = 2;
+
+  logic [BANKS-1:0]                fifo_write, fifo_write_full, fifo_in_reset;
+  logic [BANKS-1:0][PAIR_BITS-1:0] fifo_write_data;
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_fifo_probe
+    assign fifo_write[bank]      = dut.g_bank[bank].u_fifo.u_fifo.wr_en;
+    assign fifo_write_full[bank] = dut.g_bank[bank].u_fifo.u_fifo.wr_full;
+    assign fifo_write_data[bank] = PAIR_BITS'(dut.g_bank[bank].u_fifo.u_fifo.wr_data);
+    assign fifo_in_reset[bank]   = dut.g_bank[bank].u_fifo.u_fifo.wr_side_rst
+                                || dut.g_bank[bank].u_fifo.u_fifo.rd_side_rst;
+  end
+
+  logic [PAIR_BITS-1:0] lane_model [2][BANKS][$];
+  logic [PAIR_BITS-1:0] popped_pair [BANKS][FIFO_DELAY+1];
+  bit                   popped [BANKS][FIFO_DELAY+1];
+  longint               pops = 0, register_writes = 0, ram_writes = 0;
+  int                   empty_pops = 0, register_errors = 0, ram_errors = 0, refused = 0;
+
+  initial
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int age = 0; age <= FIFO_DELAY; age++) popped[bank][age] = 1'b0;
+
+  function automatic void note_write_error(ref int errors, input string where, input int bank);
+    if (register_errors + ram_errors < 4)
+      $display("note: bank %0d %s write at %0t does not hold the pop of its cycle", bank, where, $time);
+    errors++;
+  endfunction
+
+  always @(negedge clk_sort)
+    if (rst_sort) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        lane_model[0][bank].delete();
+        lane_model[1][bank].delete();
+        for (int age = 0; age <= FIFO_DELAY; age++) popped[bank][age] = 1'b0;
+      end
+    end else
+      for (int bank = 0; bank < BANKS; bank++) begin
+        for (int age = FIFO_DELAY; age > 0; age--) begin
+          popped[bank][age]      = popped[bank][age-1];
+          popped_pair[bank][age] = popped_pair[bank][age-1];
+        end
+        popped[bank][0] = 1'b0;
+
+        // a pair loaded in this cycle can be popped in the next at the earliest
+        for (int link = 0; link < 2; link++)
+          if (dut.u_distributor.lane_pop[link][bank]) begin
+            pops++;
+            popped[bank][0] = 1'b1;
+            if (lane_model[link][bank].size() == 0) empty_pops++;
+            else popped_pair[bank][0] = lane_model[link][bank].pop_front();
+          end
+        for (int link = 0; link < 2; link++)
+          if (dut.u_distributor.lane_load[link][bank])
+            lane_model[link][bank].push_back(dut.u_distributor.lane_pair[link][bank]);
+
+        if (dut.fifo_wr_en[bank]) register_writes++;
+        if (dut.fifo_wr_en[bank] != popped[bank][REGISTER_DELAY]
+            || (popped[bank][REGISTER_DELAY] && dut.fifo_wr_data[bank] != popped_pair[bank][REGISTER_DELAY]))
+          note_write_error(register_errors, "register", bank);
+
+        if (fifo_write[bank]) ram_writes++;
+        if (fifo_write[bank] != popped[bank][FIFO_DELAY]
+            || (popped[bank][FIFO_DELAY] && fifo_write_data[bank] != popped_pair[bank][FIFO_DELAY]))
+          note_write_error(ram_errors, "RAM", bank);
+
+        // The full flag is early by design, so a refused write outside a reset is a lost pair.
+        if (fifo_write[bank] && fifo_write_full[bank] && !rst_bin && !fifo_in_reset[bank]) begin
+          if (refused < 4) $display("note: bank %0d FIFO refused a write at %0t", bank, $time);
+          refused++;
+        end
+      end
+
+  task automatic write_checks();
+    $display("note: %0d pops, %0d register writes, %0d RAM writes, %0d refused outside a reset",
+             pops, register_writes, ram_writes, refused);
+    check(pops != 0 && empty_pops == 0 && register_errors == 0,
+          $sformatf("write_register_holds_pop_delayed_%0d", REGISTER_DELAY));
+    check(pops != 0 && empty_pops == 0 && ram_errors == 0,
+          $sformatf("fifo_written_with_pop_delayed_%0d", FIFO_DELAY));
+    check(refused == 0, "no_refused_fifo_write");
+  endtask
 
   // markers every link must deliver to every bank, in order
   typedef struct packed {

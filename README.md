@@ -152,7 +152,7 @@ SUM misses sort on seed 2 (79.96 MHz), so not every seed meets, although the req
 | The golden image's core is not kept out of the shell | the golden image is that of release 1.0, so 5 of its 118 golden-core cells are in shell regions and 6 in tiles that hold a shell cell. Its lock check reports them with `--keep-out none` and does not fail, because rebuilding the image to move them would change it |
 | A register access cannot reach the core in the first cycle after a reset from the pins | two request frames arrive at least 25 ctrl cycles apart and a domain reset lasts 16, so the first access after each reset lands 12 to 15 ctrl cycles after the release (49 for rx); tb/unit/crossing makes the first-cycle accesses on every crossing instead |
 | The link FIFO takes a commit offered before its write side is ready | in the first write cycle after a link FIFO reset a commit is counted while `wr_ready` is still low. The framer commits only a cycle after it sees ready, and `tb/top/design_checks.sv` (every top-level case) and tb/unit/link fail any run in which it offers one outside a write reset. The fix is in the frozen shell and is not taken, and the 16 checks of tb/unit/crossing that fail on it are listed in `tb/unit/crossing/known_misses.txt` |
-| Bank FIFO writes on their way when a bin reset starts are lost | up to four pairs a bank in COUNT and three in SUM, as the specification allows; the bank write check of every top-level case fails on more, or on any loss outside a reset |
+| Bank FIFO writes on their way when a bin reset starts are lost | up to four pairs a bank in both variants, as the specification allows; the bank write check of every top-level case fails on more, or on any loss outside a reset |
 | Parts of the host utility were run without faults | the fault cases ran live at 81857b3 and passed, but faults were not run on the update cases or with READ-AND-CLEAR, an update from a running SUM image was not run, and each fault case ran one seed (`runs/host-e2e.md`) |
 | `reset_bin_mid_stride` runs on COUNT only | its aim (bank 0 written in every cycle before the reset) is read from a note line, because no harness setting can require it |
 | The SUM table identity checks counts only | the identity of the top-level checker adds counts, not sums |

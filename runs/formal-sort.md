@@ -96,3 +96,63 @@ The cover tasks were run on a copy whose skid takes a write only when empty. Bot
 ### Not covered
 
 The credit flags `credit_ok` and `held_free` are cut away, so the proof does not show that they equal the decode of the count and the held window. The held window's load and clear registers read the next-cycle values (`keep_next`, `same_epoch_next`) directly and are not checked, nor are `held_meta`, the elements or the window contents. The harness names internal signals, so a rename fails elaboration, which fails the task.
+
+## SUM's write stage
+
+SUM's distributor now forms the bank FIFO write a cycle after the arbiter's decision, from copies of what the arbiter read (`copy_ready_a`, `copy_ready_b`, `copy_full`, `copy_last` and `copy_read`). A pair sent in cycle t is in `fifo_wr_data` in t + 2, where COUNT has it in t + 1. SUM's `write_ready` flag is gone, so we took its assertion out of `formal/lane_queue_props.sv` and added these for SUM:
+
+| Assertion | Line |
+|---|---|
+| `copy_ready_a` and `copy_ready_b` equal both `lane_ready` flags of the cycle before | 109, 110 |
+| `copy_full` equals `full_copy` of the cycle before | 111 |
+| `copy_last` equals `last_grant` of the cycle before | 112 |
+| `copy_read` equals both `lane_read` indices of the cycle before | 113, 114 |
+| `write_valid` equals the send of the cycle before | 116 |
+| while `write_valid` is set, `write_grant` equals that cycle's pop of link B | 117 |
+| the watched pair, one cycle after its pop, has `write_valid` and the grant of its link | 190 |
+| the watched pair, one cycle after its pop, is the pair the stage selects (`send_pair`) | 191 |
+| the watched pair, two cycles after its pop, is in `fifo_wr_data` with `fifo_wr_en` set | 194 |
+| `fifo_wr_en` equals the send of two cycles before (one in COUNT), cleared by a reset in between | 202 |
+
+The watched pair now passes a state of its own (`STAGED`) in SUM between its pop and `SENT`, so the state takes three bits. Every other assertion is kept as it was. The send register that the old enable assertion used is now followed by a second one (`sent_twice`), and both are cleared by a reset, because a sort reset in flight loses the send.
+
+```
+BUILD_DIR=build/formal bash formal/run.sh lane_sum_prove
+BUILD_DIR=build/formal bash formal/run.sh lane_count_prove lane_count_cover lane_sum_cover
+BUILD_DIR=build/formal-all bash formal/run.sh lane_count_prove lane_sum_prove lane_count_cover lane_sum_cover
+```
+
+We first ran the SUM proof on its own, beside the other three, because it is the long one, and then all four in one call. The machine was shared with place-and-route and simulation jobs at a load of 20 to 40, so the times are longer than an idle machine gives.
+
+| Task | Depth | Result | Time, split runs | Time, one call |
+|---|---|---|---|---|
+| `lane_count_prove` | 10 | PASS, induction at step 9 | 438 s | 238 s |
+| `lane_sum_prove` | 10 | PASS, induction at step 9 | 1,593 s | 1,221 s |
+| `lane_count_cover` | 10 | PASS, three covers at steps 5 to 7 | 5 s | 5 s |
+| `lane_sum_cover` | 10 | PASS, three covers at steps 6 to 7 | 13 s | 10 s |
+
+The call of all four printed `4 passed, 0 failed` after 24 min 37 s. In the first `lane_sum_prove` the induction passed after 172 s, and the base case took the rest, with 6 to 8 minutes for each of steps 7 to 9. Before the stage the task took 1,443 s, so the script's limit of 3,600 s still leaves room.
+
+### Planted faults
+
+Each fault was put in a copy of the `formal` and `rtl` folders under `build/`, and `lane_sum_prove` was run there with that copy's `run.sh`. Every run ended with a base-case counterexample within 33 to 155 s.
+
+| Fault in `pair_distributor.sv` | Failed assertion (line) | Step |
+|---|---|---|
+| `copy_ready_a` and `copy_ready_b` loaded from the other link's flag | 109, 110 | 5 |
+| `copy_full` loaded from the input `fifo_full` instead of `full_copy` | 111 | 3 |
+| `copy_last` loaded with the next grant on a send instead of `last_grant` | 112 | 2 |
+| link A's `copy_read` one ahead on a pop | 113 | 5 |
+| link B's `copy_read` one ahead on a pop | 114 | 5 |
+| `write_valid` from the live `full_copy` instead of `copy_full` | 116, 117 | 5 |
+| `copy_last` dropped from `write_grant` | 117 | 5 |
+| the stage selects the pair at the live `lane_read` instead of `copy_read` | 191 | 5 |
+| `fifo_wr_data` registered once more | 194 | 6 |
+| `fifo_wr_en` taken from `send`, a cycle early | 202 | 5 |
+| link A's `lane_ready` set from `lane_fill` instead of the next fill | 106 | 4 |
+
+Line 190 is implied by lines 116 and 117, so no RTL fault reaches it first. With those two lines deleted from a copy of the harness, the `copy_last` fault and the live `full_copy` fault each failed at that assertion (line 188 of the copy) in step 5.
+
+### Not covered
+
+The harness still leaves out the pair format, the full-flag margin and progress while a FIFO stays full. The copies are named by their paths in `g_write_stage`, so a rename there fails elaboration and with it the task.

@@ -225,3 +225,25 @@ On W1 the case fails with `bank FIFO write bank 0 accepted a write while its FIF
 | tb/top `reset_bin_mid_stride` | W1, W2 | FAIL, observations exit 1 |
 
 The bench has 814 checks, 32 more than before (16 a variant in scenario 19). Not checked: the aim of `reset_bin_mid_stride` (bank 0 written in every cycle before the reset) is read from its note line, because no harness setting can require it. The case runs on COUNT only, the Icarus smoke run was not repeated with `bank_write_check` (the bench compiles with it in Icarus), and the long set was not run whole.
+
+## Bank FIFO writes with SUM's write stage
+
+SUM's distributor now writes its bank FIFOs through a second stage, so a pair sent in cycle t is in the stage's copies (seen as `write_valid`) in t + 1 and in the write register (`fifo_wr_en`) in t + 2. `bank_write_check` counted SUM's pair in `fifo_wr_en` alone and allowed three lost pairs a reset. It now takes the registers of t + 1 and t + 2 in both variants (COUNT: `fifo_wr_en` and the FIFO's `write_en`, SUM: `write_valid` and `fifo_wr_en`) and allows four lost pairs a reset in both. The data-path bench got three checks in every scenario. The distributor's write register must hold the pair popped one sort cycle before in COUNT and two in SUM, the FIFO's RAM must be written with the pair popped two cycles before in both, and no write may reach a full FIFO outside a reset. The popped pair comes from a model of each lane queue built from its loads, so the checks do not read the RTL's read indices.
+
+| Check | Bad input | Seen failing |
+|---|---|---|
+| `bank_write_check`, SUM wiring | the committed bench wiring, `sum_basic` | `bank 0 lost 1 pairs outside a reset at 55540` on every bank, 940 failures |
+| `bank_write_check`, lost write | an RTL copy that drops the tenth stage write of bank 3, `sum_basic` | `bank 3 lost 1 pairs outside a reset at 137996`, and the model finds bin 251 of payload 2 empty |
+| `write_register_holds_pop_delayed_2`, `fifo_written_with_pop_delayed_2` | SUM's stage selects the pair at the live `lane_read` | both fail in all 20 SUM scenarios (796 passed, 138 failed) |
+| the same two | SUM's `fifo_wr_en` taken from `send`, a cycle early | both fail in all 20 SUM scenarios (803 passed, 131 failed) |
+| `fifo_written_with_pop_delayed_2` alone | COUNT's FIFO write register left out for the data only | fails in all 20 COUNT scenarios, the register check passes (813 passed, 121 failed) |
+| `no_refused_fifo_write` | the FIFO's full flag raised at DEPTH - 3 | fails in the four scenarios that fill a bank FIFO, both variants (918 passed, 16 failed) |
+
+With the fix, the bench gives 934 passed, 0 failed, 0 known misses, of which 120 are the new checks (three in each of 20 scenarios and two variants). These top-level cases pass with the check bound in: the CI set, `sum_basic`, `sum_stride`, `sum_reset_bin` (at most 1 pair a bank), `sum_reset_sort`, `sum_read_clear`, `sum_reset_linka`, `sum_reset_ctrl`, `sum_saturate`, `sum_filter`, `reset_bin`, `reset_bin_mid_stride` and `bin_reset_in_ctrl_recovery` (4 pairs in bank 0 each). `reset_bin_mid_stride` run as SUM (`run.py --variant SUM`) writes bank 0 in every cycle before the bin reset and loses exactly four pairs, which the old limit of three would have failed:
+
+```
+note bank FIFO writes in the reset from 141388, pairs lost/cycles written in a row before it, banks 0 to 7: 4/507 0/0 0/0 0/0 0/0 0/0 0/0 0/0
+bank FIFO write check: 1 resets after power-up, at most 4 pairs lost a bank in one, 0 failures
+```
+
+`bin_reset_in_ctrl_recovery` run as SUM fails its own aim (`0 markers on the sort side at the bin reset`), because its timing is set for COUNT's 256-word frames, while the model's check and `bank_write_check` pass. The Icarus smoke run and the long set were not run.
