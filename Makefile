@@ -171,14 +171,20 @@ $(OUT)/floorplan_place.py: $(OUT)/floorplan.inputs $(OUT)/gisors.json
 $(PNR_OUT)/pnr.inputs: $(OUT)/gisors.json $(PREPLACE_PARTS) FORCE
 	$(call stamp,$(OUT)/gisors.json $(LPF) $(PREPLACE_FILES),$(SEED) $(PLACER) $(ROUTER) lock=$(LOCK) floorplan=$(FLOORPLAN))
 
+# The static placer's strict legalizer can stay for hours on a cell held in a
+# region (runs/release-1.3.md), so a seed that runs past PNR_TIMEOUT is
+# stopped and fails. A finished seed takes 15 to 60 minutes.
+PNR_TIMEOUT ?= 5400
+
 $(PNR_OUT)/gisors.config: $(PNR_OUT)/pnr.inputs $(OUT)/gisors.json
 	rm -f $(PNR_OUT)/report.json $(PNR_OUT)/gisors.config.tmp $(PNR_OUT)/routed.json
 	$(if $(PREPLACE_PARTS),$(PYTHON) flow/shell_lock.py chain --out $(PNR_OUT)/preplace.py --lock $(SHELL_LOCK) $(PREPLACE_PARTS))
-	nextpnr-ecp5 $(DEVICE_FLAGS) --json $(OUT)/gisors.json --lpf $(LPF) \
+	timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(DEVICE_FLAGS) --json $(OUT)/gisors.json --lpf $(LPF) \
 	  --placer $(PLACER) --router $(ROUTER) --seed $(SEED) --report $(PNR_OUT)/report.json \
 	  $(if $(PREPLACE_PARTS),--pre-place $(PNR_OUT)/preplace.py) \
 	  --write $(PNR_OUT)/routed.json --textcfg $(PNR_OUT)/gisors.config.tmp --log $(PNR_OUT)/pnr.log; \
 	status=$$?; \
+	if [ $$status -eq 124 ]; then echo "FAIL nextpnr seed $(SEED) stopped after $(PNR_TIMEOUT) s"; fi; \
 	if [ -f $(PNR_OUT)/routed.json ]; then $(PYTHON) tools/placement_png.py $(PNR_OUT)/routed.json $(PNR_OUT)/placement.png; fi; \
 	$(PYTHON) flow/check_timing.py $(PNR_OUT)/report.json --log $(PNR_OUT)/pnr.log || status=1; \
 	if [ -f $(PNR_OUT)/routed.json ]; then $(PYTHON) flow/check_cdc.py --routed $(PNR_OUT)/routed.json --out $(PNR_OUT)/cdc || status=1; \
