@@ -529,8 +529,10 @@ command or failed step.
    program sent. The utility waits for the flash to finish after each
    program and erase.
 3. It reads the whole covered range back, a page at a time through the page
-   buffer with the same window, and compares it with the content. Any
-   difference stops the update without a reboot.
+   buffer with the same window, and compares it with the content. A block
+   that differs is erased and programmed again, and the whole range is then
+   read back once more. A difference that is still there after two such
+   repairs stops the update with exit 1 and no reboot.
 4. It reboots with 0x5A01 (boot ID 1) and waits until the device answers
    with boot ID 0 from the new image. If it comes back golden instead, the
    new image failed to load, and the update ends with exit 1.
@@ -591,9 +593,19 @@ The specification gives no depth for the request FIFO. The shell's FIFO
 resends, and a request dropped at a full FIFO is sent again like a lost one.
 
 Note that a copy of a write that the network delays behind four newer saved
-writes is run again. If it arrives while the next page is being filled, it
-changes a word of that page, and the read-back then finds the difference and
-stops the update with exit 1 and no reboot. The update can be run again.
+writes is run again, and no choice of window or tag prevents it. A late
+page-buffer write changes a word of the page being filled. A late program or
+erase is ignored by the flash while its write enable is clear, which is most
+of the time, but one that arrives right behind the write enable of a later
+page is carried out. A program then writes its old page a second time with
+the new page's data, an erase wipes its block again, and in both cases the
+program that the enable was meant for is ignored. The read-back finds every
+one of these, and the utility writes the block again (step 3 above), so the
+update still ends with the flash equal to the file. What the utility cannot
+undo is the extra program itself. A page can be programmed twice with no
+erase between before the repair erases it. The end-to-end runs show each of
+these cases (*Host utility against the top level in simulation*, Release 1.3:
+field operations under faults).
 
 Time of an update
 ~~~~~~~~~~~~~~~~~
@@ -659,7 +671,10 @@ which is while W d is below R + d. The polls of the flash status back off
 from 0.2 ms, doubling up to a twentieth of ``--timeout``, so the last poll
 can come a little after the flash is done. With these figures that adds
 about 0.13 ms a page and up to 10 ms a block, which we leave out, as we leave
-out the two reboots (the configuration time and the PHY's link-up).
+out the two reboots (the configuration time and the PHY's link-up). A block
+repaired after the read-back adds its erase, its programs and a second
+read-back of the whole range, about 35 s at W = 4 for the image below, and
+happens only when a difference is found.
 
 In the release 1.1 COUNT flash image the variant content ends at 0x228308.
 Every page but the first, which holds the 256 bytes of 0xFF, is programmed,
@@ -771,6 +786,13 @@ the network drops packets, use ``read N --out FILE --clear`` instead, at the
 cost of a second pass over the table. A READ command whose answer was lost is
 judged from batch status and the packets, and READ-AND-CLEAR is never sent
 twice.
+
+The network can still deliver a READ-AND-CLEAR twice. The copy is run again
+by the device and meets either the read that the first one started (status 3)
+or the clean table it left behind (status 1). If the first answer is lost,
+the copy's answer is the only one the utility sees. The utility therefore
+takes a status 1 answer to READ-AND-CLEAR as a refusal only when no packet of
+the read arrives, and otherwise writes the table as usual.
 
 A link that does not come up
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -69,6 +69,7 @@ FLASH_POLL = 0.0002
 # and a write of the window must still find its own when it is resent.
 REPLAY_ENTRIES = 4
 WINDOW = 4
+REPAIRS = 2
 
 RECEIVE_BUFFER = 4 << 20
 TABLE_FORMAT = "gisors-table/1"
@@ -722,7 +723,11 @@ class Device:
         except NoAnswer:
             status = None
             self.say(f"no answer to {op} {collector.batch}, deciding from batch status")
-        if status in (REFUSED, BAD_ADDRESS):
+        # A copy of a READ-AND-CLEAR that the network delivered twice is
+        # refused by the read it meets, and its answer can take the place of
+        # a lost first answer. The packets decide whether the read ran.
+        refused = status in (REFUSED, BAD_ADDRESS)
+        if refused and (op != "READ_AND_CLEAR" or status == BAD_ADDRESS):
             raise Refused(status, CORE_COMMAND, f"{op.replace('_', '-')} {collector.batch} answered "
                                                 f"status {status} ({STATUS_NAMES[status]})")
         busy = ("read_clearing", "clearing") if op == "READ_AND_CLEAR" else ("reading",)
@@ -734,6 +739,12 @@ class Device:
                 collector.add(payload)
             self.results.clear()
             if settled:
+                if refused and not collector.accepted:
+                    raise Refused(status, CORE_COMMAND, f"READ-AND-CLEAR {collector.batch} answered status "
+                                                        f"{status} ({STATUS_NAMES[status]}) and no packet came")
+                if refused:
+                    self.say(f"READ-AND-CLEAR {collector.batch} answered status {status}, but its packets came, "
+                             "so the answer was that of a copy")
                 return status, state
             state, _ = self.batch_status()
             settled = state not in busy
@@ -894,37 +905,67 @@ class Device:
                               "not the golden image")
 
         # Erase and program
-        for addr in range(0, covered, BLOCK_BYTES):
-            self.say(f"erase 0x{addr:06x}")
-            self.flash_erase_block(addr)
-        pages = 0
-        for addr in range(0, len(content), PAGE_BYTES):
-            chunk = content[addr:addr + PAGE_BYTES]
-            if chunk.count(0xFF) == len(chunk):
-                continue
-            self.flash_program(addr, chunk)
-            pages += 1
-            if addr % BLOCK_BYTES == 0:
-                self.say(f"program 0x{addr:06x}")
+        blocks = range(0, covered, BLOCK_BYTES)
+        pages = self._write_blocks(content, blocks)
 
-        # Read back
+        # Read back. A late copy of an erase or program that the device runs
+        # again after a write enable leaves a block wrong, so a block that
+        # differs is erased and programmed again and the whole range is read
+        # once more.
         expected = content + b"\xff" * (covered - len(content))
-        for addr in range(0, covered, PAGE_BYTES):
-            got = self.flash_read(addr, PAGE_BYTES)
-            want = expected[addr:addr + PAGE_BYTES]
-            if got != want:
-                offset = next(i for i in range(PAGE_BYTES) if got[i] != want[i])
-                raise CheckFailed(f"flash read back 0x{got[offset]:02x} at 0x{addr + offset:06x}, "
-                                  f"image has 0x{want[offset]:02x}")
-            if addr % BLOCK_BYTES == 0:
-                self.say(f"verified 0x{addr:06x}")
+        repaired = []
+        for attempt in range(REPAIRS + 1):
+            wrong = self._verify(expected, blocks)
+            if not wrong:
+                break
+            addr, got, want = wrong[0]
+            difference = f"flash read back 0x{got:02x} at 0x{addr:06x}, image has 0x{want:02x}"
+            if attempt == REPAIRS:
+                raise CheckFailed(f"{difference}, after {REPAIRS} repairs")
+            for addr, got, want in wrong:
+                block = addr & ~(BLOCK_BYTES - 1)
+                self.say(f"flash read back 0x{got:02x} at 0x{addr:06x}, image has 0x{want:02x}, "
+                         f"so block 0x{block:06x} is written again")
+                self._write_blocks(content, [block])
+                repaired.append(addr)
 
         summary = {"stage": "verified", "bytes": len(content), "blocks": covered // BLOCK_BYTES,
-                   "pages": pages}
+                   "pages": pages, "repaired": repaired}
         if reboot:
             self.reboot(wait=wait)
             summary["stage"] = "running" if wait else "rebooted"
         return summary
+
+
+    def _write_blocks(self, content, blocks):
+        """Erases each block and programs its pages that are not all 0xFF.
+        Returns the number of pages programmed."""
+        pages = 0
+        for block in blocks:
+            self.say(f"erase 0x{block:06x}")
+            self.flash_erase_block(block)
+            for addr in range(block, min(block + BLOCK_BYTES, len(content)), PAGE_BYTES):
+                chunk = content[addr:addr + PAGE_BYTES]
+                if chunk.count(0xFF) == len(chunk):
+                    continue
+                self.flash_program(addr, chunk)
+                pages += 1
+        return pages
+
+    def _verify(self, expected, blocks):
+        """(address, read, image) of the first difference in each block that differs."""
+        wrong = []
+        for block in blocks:
+            for addr in range(block, block + BLOCK_BYTES, PAGE_BYTES):
+                got = self.flash_read(addr, PAGE_BYTES)
+                want = expected[addr:addr + PAGE_BYTES]
+                if got != want:
+                    offset = next(i for i in range(PAGE_BYTES) if got[i] != want[i])
+                    wrong.append((addr + offset, got[offset], want[offset]))
+                    break
+            else:
+                self.say(f"verified 0x{block:06x}")
+        return wrong
 
 
 def is_flash_image(image):
@@ -1239,6 +1280,9 @@ def _run(device, args):
         if summary["stage"] == "golden reboot":
             print("rebooting into the golden image, run the update again once it answers")
         else:
+            for addr in summary["repaired"]:
+                print(f"block 0x{addr & ~(BLOCK_BYTES - 1):06x} written again after a read-back difference "
+                      f"at 0x{addr:06x}")
             print(f"{summary['bytes']} bytes written and verified in {summary['blocks']} blocks "
                   f"({summary['pages']} pages)")
             if summary["stage"] == "running":

@@ -11,7 +11,8 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
 UTILITY = ROOT / "host" / "gisors_host.py"
-TESTS = ["host/tests/test_gisors_host_window.py", "host/tests/test_gisors_host_update.py"]
+TESTS = ["host/tests/test_gisors_host_window.py", "host/tests/test_gisors_host_update.py",
+         "host/tests/test_gisors_host_tables.py"]
 
 COPIES = {
     "program sent while the last write is unanswered": [
@@ -41,6 +42,12 @@ COPIES = {
     ],
     "window of 8, past the replay store": [
         ("\nREPLAY_ENTRIES = 4\nWINDOW = 4\n", "\nREPLAY_ENTRIES = 8\nWINDOW = 8\n"),
+    ],
+    "no repair after a read-back difference": [
+        ("\nREPAIRS = 2\n", "\nREPAIRS = 0\n"),
+    ],
+    "refused copy of a READ-AND-CLEAR taken as its outcome": [
+        ('if refused and (op != "READ_AND_CLEAR" or status == BAD_ADDRESS):', "if refused:"),
     ],
 }
 

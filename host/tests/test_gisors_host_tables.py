@@ -163,6 +163,33 @@ def test_read_clear_with_its_response_lost(sealed, connect):
     assert len(sealed.arrived(CORE, command="READ_AND_CLEAR")) == 1
 
 
+# A copy of the READ-AND-CLEAR meets the read that the first one started, or
+# the clean table it left, and only the copy's answer reaches the host.
+
+@pytest.mark.parametrize("delay", [0.005, 0.1], ids=["running", "finished"])
+def test_read_clear_answered_only_by_its_copy(sealed, variant, cli, tmp_path, delay):
+    expected = sealed.expected()
+    sealed.drop_response(CORE, command="READ_AND_CLEAR")
+    sealed.duplicate_request(CORE, command="READ_AND_CLEAR", delay=delay)
+    out = tmp_path / "table.csv"
+    code, _, err = cli(sealed, "read-clear", "1", "--out", out)
+    assert code == 0, err
+    assert out.read_bytes().decode() == table_text(variant, 1, 0, expected, clear=True)
+    assert len(sealed.arrived(CORE, command="READ_AND_CLEAR")) == 1
+    assert sealed.count(CORE, command="READ_AND_CLEAR") == 1 + (delay > 0.05)
+    assert sealed.count(CORE, command="CLEAR") == 0
+    assert sealed.state() == (State.CLEAN, 2)
+
+
+def test_read_clear_refused_with_no_packets_fails(sealed, cli, tmp_path):
+    sealed.refuse(CORE, command="READ_AND_CLEAR")
+    out = tmp_path / "table.csv"
+    code, _, err = cli(sealed, "read-clear", "1", "--out", out)
+    assert code == 1 and "no packet came" in err
+    assert not out.exists()
+    assert sealed.state() == (State.SEALED, 2)
+
+
 def test_read_clear_lost_on_the_way_is_not_issued_again(sealed, cli, tmp_path):
     sealed.drop_request(CORE, command="READ_AND_CLEAR")
     out = tmp_path / "table.csv"

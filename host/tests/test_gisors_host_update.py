@@ -152,15 +152,47 @@ def test_update_stops_on_refused_command(make_standin, image, image_file, cli):
     assert standin.flash_log[-1].opcode == PAGE_PROGRAM and standin.flash_log[-1].status == 1
 
 
-def test_update_stops_on_read_back_mismatch(make_standin, image, image_file, cli):
+def test_update_stops_when_a_block_stays_wrong(make_standin, image, image_file, cli):
+    # The cell at 0x345 takes the wrong value on every program
     standin = make_standin(image="golden")
     prepare(standin, image)
     standin.corrupt_flash(0x345, xor=0x20)
     code, _, err = cli(standin, "update", "--raw", image_file)
-    assert code == 1 and err.strip()
+    assert code == 1 and "0x000345" in err and "after 2 repairs" in err
     assert standin.reboots == []
-    first_read = next(i for i, entry in enumerate(standin.flash_log) if entry.opcode == READ_DATA)
-    assert not [entry for entry in standin.flash_log[first_read:] if entry.opcode in FLASH_WRITES]
+    erases = [entry for entry in writes(standin) if entry.opcode == ERASE_64K]
+    assert [entry.address for entry in erases] == [0, 0, 0]
+    last_read = max(i for i, entry in enumerate(standin.flash_log) if entry.opcode == READ_DATA)
+    last_write = max(i for i, entry in enumerate(standin.flash_log) if entry.opcode in FLASH_WRITES)
+    assert last_write < last_read
+
+
+# A copy of a program or erase that the network holds back until four newer
+# writes have replaced its saved response runs again, here right behind the
+# write enable of the next page.
+
+def test_update_repairs_a_block_after_a_late_program(make_standin, image, image_file, cli):
+    standin = make_standin(image="golden")
+    golden = prepare(standin, image)
+    standin.duplicate_request(FLASH_COMMAND, data=lambda word: word >> 24 == PAGE_PROGRAM, skip=1,
+                              release="same")
+    code, out, err = cli(standin, "update", "--raw", image_file)
+    assert code == 0, err
+    assert "block 0x000000 written again after a read-back difference at 0x0002" in out
+    check_programmed(standin, image, golden)
+    assert [entry.address for entry in writes(standin) if entry.opcode == ERASE_64K] == [0, 0]
+    assert standin.reboots == [(1, 0x5A01)]
+
+
+def test_update_repairs_a_block_after_a_late_erase(make_standin, image, image_file, cli):
+    standin = make_standin(image="golden")
+    golden = prepare(standin, image)
+    standin.duplicate_request(FLASH_COMMAND, data=lambda word: word >> 24 == ERASE_64K, release="same")
+    code, out, err = cli(standin, "update", "--raw", image_file)
+    assert code == 0, err
+    assert "block 0x000000 written again after a read-back difference at 0x0001" in out
+    check_programmed(standin, image, golden)
+    assert standin.reboots == [(1, 0x5A01)]
 
 
 def test_update_refuses_a_file_of_the_variant_range_without_raw(make_standin, image, cli, tmp_path):

@@ -249,14 +249,16 @@ def test_program_waits_for_the_last_write_of_its_page(golden, connect):
     assert check_programs(standin) == len(pages_to_program(placed(image)))
 
 
-def test_late_duplicate_past_the_replay_store_is_caught_by_the_read_back(golden, cli, tmp_path):
+def test_late_duplicate_past_the_replay_store_is_repaired_after_the_read_back(golden, cli, tmp_path):
     # A copy of a write to word 7 that arrives behind the next page's write to
     # word 7 finds its saved response replaced and runs again
     image = short_page_image()
-    standin, _ = golden(image)
+    standin, saved = golden(image)
     standin.duplicate_request(PAGE_FIRST + 7, release="same", times=1)
     path = tmp_path / "variant.bit"
     path.write_bytes(image)
-    code, _, err = cli(standin, "update", "--raw", path)
-    assert code == 1 and "read back" in err
-    assert standin.reboots == []
+    code, out, err = cli(standin, "update", "--raw", path)
+    assert code == 0, err
+    assert "written again after a read-back difference" in out
+    check_programmed(standin, image, saved)
+    assert standin.reboots == [(1, 0x5A01)]

@@ -60,11 +60,12 @@ netlist-smoke:
 	  --dut $(NETLIST_SIM) -- $(CASES)/smoke.json
 
 # The host utility against the top level through a UDP bridge, outside CI.
-# make e2e runs every case in tests/cases/e2e, three side by side, and
-# make e2e-<case> runs one. E2E_FLAGS goes to the runner, for example
-# E2E_FLAGS="--fault-seed 5".
+# make e2e runs every case in tests/cases/e2e, every seed of a case with a
+# seed list as a run of its own, E2E_JOBS side by side. make e2e-<case> runs
+# the seeds of one case. E2E_FLAGS goes to the runner, for example
+# E2E_FLAGS="--fault-seed 5". Each run holds one core for its simulation.
 E2E_UTILITY ?= $(ROOT)/host/gisors_host.py
-E2E_JOBS    ?= 3
+E2E_JOBS    ?= 12
 E2E_CASES   := $(sort $(basename $(notdir $(wildcard $(ROOT)/tests/cases/e2e/*.json))))
 E2E         := python3 $(ROOT)/tb/top/e2e.py --utility $(E2E_UTILITY) --work $(ROOT)/build/e2e $(E2E_FLAGS)
 
@@ -73,4 +74,4 @@ e2e:
 	$(E2E) --jobs $(E2E_JOBS) $(E2E_CASES)
 
 $(addprefix e2e-,$(E2E_CASES)): e2e-%:
-	$(E2E) $*
+	$(E2E) --jobs $(E2E_JOBS) $*

@@ -22,6 +22,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import gen_scenario  # noqa: E402
 from gisors_model.bins import FILTER_RESET, Filter, bin_count, full_mask, removed, table, variant_code  # noqa: E402
+from gisors_model.packets import BINS_PER_PACKET  # noqa: E402
 from gisors_model.scenario import XorShift, expand  # noqa: E402
 
 CASES = os.path.join(ROOT, "tests", "cases", "e2e")
@@ -47,7 +48,15 @@ BLOCK = 1 << 16
 GOLDEN_HEAD = bytes.fromhex("ffffbdb347434f4c44454e3100000001")
 
 FAULT_KEYS = ("loss", "duplicate", "delay", "reorder", "delay_min_ms", "delay_max_ms", "hold_ms")
+KIND_KEYS = ("aim", "spare")
 DIRECTIONS = ("to_device", "to_host")
+
+# Kinds of datagram as the bridge names them (udp_bridge.cpp)
+DATAGRAM_KINDS = ("page_write", "page_read", "program", "erase", "write_enable", "flash_read", "flash_command",
+                  "length", "flash_status", "reboot", "swap", "read", "read_clear", "clear", "command", "core_read",
+                  "core_write", "shell_read", "shell_write", "result", "other")
+LATE_ACTIONS = ("late_writes", "late_answered", "late_results")
+EVENT_ACTIONS = ("loss", "duplicate") + LATE_ACTIONS
 
 
 class RunFailed(Exception):
@@ -65,12 +74,23 @@ CASE_KEYS = {
 }
 
 
+def split_name(name):
+    """A run is a case name or file, with @SEED for one seed of its list."""
+    base, _, seed = name.rpartition("@") if "@" in os.path.basename(name) else (name, "", "")
+    if seed and not seed.isdigit():
+        raise RunFailed(f"run {name!r}: the seed after @ must be a number")
+    return base, (int(seed) if seed else None)
+
+
 def case_path(name):
-    return name if name.endswith(".json") else os.path.join(CASES, f"{name}.json")
+    base, _ = split_name(name)
+    return base if base.endswith(".json") else os.path.join(CASES, f"{base}.json")
 
 
 def case_name(name):
-    return os.path.splitext(os.path.basename(name))[0]
+    base, seed = split_name(name)
+    stem = os.path.splitext(os.path.basename(base))[0]
+    return stem if seed is None else f"{stem}@{seed}"
 
 
 def load_case(name):
@@ -90,7 +110,34 @@ def load_case(name):
         raise RunFailed(f"case file {path}: missing keys {sorted(missing)}, unknown keys {sorted(unknown)}")
     if kind == "batch" and case["read"] not in ("read-clear", "read-then-clear"):
         raise RunFailed(f"case file {path}: read must be read-clear or read-then-clear")
+
+    # One seed of the case's list, or its only seed
+    faults = case.get("faults")
+    _, seed = split_name(name)
+    if faults is not None:
+        seeds = faults.pop("seeds", None)
+        if seeds is not None and ("seed" in faults or not seeds or not all(isinstance(s, int) for s in seeds)):
+            raise RunFailed(f"case file {path}: give either seed or a list of seeds")
+        if seed is not None and seed not in (seeds or [faults.get("seed")]):
+            raise RunFailed(f"case file {path}: {seed} is not one of its seeds")
+        if seeds is not None:
+            faults["seed"] = seed if seed is not None else seeds[0]
+            case["seeds"] = seeds
+    elif seed is not None:
+        raise RunFailed(f"case file {path} has no fault schedule for seed {seed}")
     return case
+
+
+def expand_names(names):
+    """Every seed of a case with a seed list is a run of its own."""
+    runs = []
+    for name in names:
+        case = load_case(name)
+        if split_name(name)[1] is None and len(case.get("seeds", [])) > 1:
+            runs += [f"{name}@{seed}" for seed in case["seeds"]]
+        else:
+            runs.append(name)
+    return runs
 
 
 def builds_of(case):
@@ -108,10 +155,31 @@ def key_filter(case):
     return Filter(given["low"], given["high"], FILTER_MODES[given["mode"]])
 
 
-# Fault schedule: the case's, with the command line's items on top
+# Fault schedule: the case's, with the command line's items on top. Random
+# faults can be aimed at kinds of datagram (aim) or kept off them (spare), and
+# an event aims one fault at the n-th datagram of a kind.
+
+def parse_event(value):
+    parts = value.split(":") if isinstance(value, str) else [str(part) for part in value]
+    late = len(parts) == 5 and parts[3] in LATE_ACTIONS
+    if (len(parts) not in (4, 5) or parts[0] not in DIRECTIONS or parts[1] not in DATAGRAM_KINDS
+            or not parts[2].isdigit() or int(parts[2]) < 1 or parts[3] not in EVENT_ACTIONS
+            or late != (len(parts) == 5) or (late and (parts[0] != "to_device" or not parts[4].isdigit()))):
+        raise RunFailed(f"fault event {value!r}: expected <direction>:<kind>:<n>:<loss|duplicate> or "
+                        f"to_device:<kind>:<n>:<{'|'.join(LATE_ACTIONS)}>:<count>")
+    return ":".join(parts)
+
+
+def parse_kinds(name, value):
+    names = value.split("+") if isinstance(value, str) else list(value)
+    if not names or any(kind not in DATAGRAM_KINDS for kind in names):
+        raise RunFailed(f"fault item {name}: kinds {value!r}, expected some of {', '.join(DATAGRAM_KINDS)}")
+    return "+".join(names)
+
 
 def parse_fault_items(text):
     items = {}
+    events = []
     for item in filter(None, text.split(",")):
         name, _, value = item.partition("=")
         direction, _, key = name.partition(".")
@@ -119,13 +187,20 @@ def parse_fault_items(text):
             if name == "seed":
                 items["seed"] = int(value)
                 continue
+            if name == "event":
+                events.append(parse_event(value))
+                continue
+            if direction in DIRECTIONS and key in KIND_KEYS:
+                items[name] = parse_kinds(name, value)
+                continue
             if direction in DIRECTIONS and key in FAULT_KEYS:
                 items[name] = float(value)
                 continue
         except ValueError:
             pass
-        raise RunFailed(f"fault item {item!r}: expected seed=N or <to_device|to_host>.<{'|'.join(FAULT_KEYS)}>=X")
-    return items
+        raise RunFailed(f"fault item {item!r}: expected seed=N, event=..., or "
+                        f"<to_device|to_host>.<{'|'.join(FAULT_KEYS + KIND_KEYS)}>=X")
+    return items, events
 
 
 def fault_schedule(case, args):
@@ -133,27 +208,37 @@ def fault_schedule(case, args):
     if args.no_faults:
         return None
     items = {}
+    events = []
     given = case.get("faults")
     if given:
-        if set(given) - {"seed", *DIRECTIONS} or "seed" not in given:
-            raise RunFailed(f"case faults: keys {sorted(given)}, expected seed and {' or '.join(DIRECTIONS)}")
+        if set(given) - {"seed", "events", *DIRECTIONS} or "seed" not in given:
+            raise RunFailed(f"case faults: keys {sorted(given)}, expected seed, events and {' or '.join(DIRECTIONS)}")
         items["seed"] = given["seed"]
         for direction in DIRECTIONS:
             for key, value in given.get(direction, {}).items():
                 if key == "delay_ms":
                     items[f"{direction}.delay_min_ms"], items[f"{direction}.delay_max_ms"] = value
+                elif key in KIND_KEYS:
+                    items[f"{direction}.{key}"] = parse_kinds(f"{direction}.{key}", value)
                 elif key in FAULT_KEYS:
                     items[f"{direction}.{key}"] = value
                 else:
                     raise RunFailed(f"case faults: unknown key {direction}.{key}")
-    items.update(parse_fault_items(args.faults or ""))
+        events += [parse_event(event) for event in given.get("events", [])]
+    extra, extra_events = parse_fault_items(args.faults or "")
+    items.update(extra)
+    events += extra_events
     if args.fault_seed is not None:
         items["seed"] = args.fault_seed
-    if not items:
+    if not items and not events:
         return None
     if "seed" not in items:
         raise RunFailed("a fault schedule needs a seed")
-    return ",".join(f"{name}={value}" for name, value in items.items())
+    return ",".join([f"{name}={value}" for name, value in items.items()] + [f"event={e}" for e in events])
+
+
+def schedule_events(schedule):
+    return [item[len("event="):].split(":") for item in (schedule or "").split(",") if item.startswith("event=")]
 
 
 # Build
@@ -330,6 +415,8 @@ class Utility:
         seconds = time.time() - started
         self.note(command, result.returncode, seconds, result.stdout + result.stderr)
         print(f"  {' '.join(words)}: exit {result.returncode}, {seconds:.1f} s", flush=True)
+        if expect is None:
+            return result
         if result.returncode != expect:
             last = (result.stderr.strip().splitlines() or ["no message"])[-1]
             raise RunFailed(f"utility {' '.join(words)} exit {result.returncode}, expected {expect}: {last}")
@@ -544,14 +631,19 @@ def load_results(out):
         raise RunFailed(f"no results of the run: {error}")
 
 
-def log_of(out):
+# A late copy of a program or erase that reaches the flash after its write
+# enable has been used is ignored by the flash, and the flash model says so.
+LATE_FLASH_ERRORS = ("error flash program without write enable", "error flash block erase without write enable")
+
+
+def log_of(out, excused=()):
     """The bench log, which must hold no error line and end with done."""
     try:
         with open(os.path.join(out, "observed.log")) as handle:
             lines = handle.read().splitlines()
     except OSError as error:
         raise RunFailed(f"no log of the run: {error}")
-    errors = [line for line in lines if line.startswith("error")]
+    errors = [line for line in lines if line.startswith("error") and line not in excused]
     if errors:
         raise RunFailed(f"{len(errors)} error lines in the log, first: {errors[0]}")
     if not lines or not lines[-1].startswith("done "):
@@ -568,7 +660,7 @@ def log_of(out):
 
 
 def simulated_us(out):
-    return int(log_of(out)[-1].split()[1]) / 1000.0
+    return int(log_of(out, LATE_FLASH_ERRORS)[-1].split()[1]) / 1000.0
 
 
 def remove(*paths):
@@ -684,7 +776,7 @@ def print_times(merged, unanswered):
 
 # Fault log
 
-FAULT_DECISIONS = ("loss", "duplicate", "delay", "reorder")
+FAULT_DECISIONS = ("loss", "duplicate", "delay", "reorder", "late")
 
 
 def fault_summary(out, schedule):
@@ -727,6 +819,9 @@ def fault_summary(out, schedule):
             at = fields.index("register")
             entry.update(tag=fields[at + 2], op=int(fields[at + 4], 16), addr=int(fields[at + 6], 16),
                          data=int(fields[at + 8], 16))
+        elif sort == "result":
+            at = fields.index("result")
+            entry.update(batch=int(fields[at + 2]), packet=int(fields[at + 4]), first_bin=int(fields[at + 8]))
         datagrams.append(entry)
         if fields[2] in FAULT_DECISIONS:
             key = f"{fields[2]} {sort}"
@@ -840,7 +935,12 @@ def batch_live(args, case, out):
         results["record"] = utility.json("record")
         save_results(out, results)
         table_path = os.path.join(out, "table.txt")
-        if case["read"] == "read-clear":
+        if case["read"] == "read-clear" and schedule:
+            # Under faults a READ-AND-CLEAR may fail by design, so its outcome is judged afterwards
+            outcome = utility.run("read-clear", "2", "--out", table_path, expect=None)
+            results["read_output"] = outcome.stdout
+            results["read_clear"] = {"exit": outcome.returncode, "stderr": outcome.stderr}
+        elif case["read"] == "read-clear":
             results["read_output"] = utility.run("read-clear", "2", "--out", table_path)
         else:
             results["read_output"] = utility.run("read", "2", "--out", table_path, "--clear")
@@ -894,6 +994,15 @@ def batch_check(case, out):
     expected = table(variant_name, shift, mask, payloads, keys)
     empty = (0, 0) if variant_name == "SUM" else (0,)
     clear = case["read"] == "read-clear"
+    summary = fault_summary(out, results.get("schedule"))
+    clears = clear_commands(lines, clear)
+    if summary and clear:
+        clears += f", READ-AND-CLEAR answered {read_clear_answers(lines, summary)}"
+        outcome = read_clear_outcome(results, summary, variant_name, os.path.join(out, "table.txt"))
+        if outcome:
+            records = sum(len(p) for p in payloads) // (2 if variant_name == "SUM" else 1)
+            return (f"{records} {'records' if variant_name == 'SUM' else 'keys'}, {outcome}, "
+                    f"{clears}{fault_text(summary)}"), save_times(out, [lines])
     values = read_table(os.path.join(out, "table.txt"), variant_name, 2, bin_count(variant_name), clear)
     want = [expected.get(b, (0, 0))[:len(empty)] for b in range(len(values))]
     wrong = [b for b in range(len(values)) if values[b] != want[b]]
@@ -902,15 +1011,102 @@ def batch_check(case, out):
         raise RunFailed(f"{len(wrong)} bins differ from the model, first bin {first}: "
                         f"{','.join(map(str, values[first]))}, expected {','.join(map(str, want[first]))}")
 
-    summary = fault_summary(out, results.get("schedule"))
     detail = ""
     if summary:
         detail = recovery_text(lines, results, summary)
     records = sum(len(p) for p in payloads) // (2 if variant_name == "SUM" else 1)
     times = save_times(out, [lines])
     return (f"{records} {'records' if variant_name == 'SUM' else 'keys'}, {sum(removals.values())} removed by the "
-            f"filter, in {len(expected)} bins equal the model, record, info and commits checked"
+            f"filter, in {len(expected)} bins equal the model, record, info and commits checked, {clears}"
             f"{fault_text(summary)}{detail}"), times
+
+
+def clear_commands(lines, read_clear):
+    """Checks that batch 2 was cleared once. The utility sends exactly one
+    READ-AND-CLEAR or one CLEAR of it (copies under one device tag are the
+    same request), and the device accepts one READ-AND-CLEAR at most, because
+    it never saves one for replay."""
+    requests = {}
+    accepted = []
+    for line in lines:
+        fields = line.split()
+        if line.startswith("bridge request ") and int(fields[3], 16) == 2 and int(fields[4], 16) == 0x1000:
+            data = int(fields[5], 16)
+            if data >> 28 in (3, 4) and data & 0xFFFF == 2:
+                requests.setdefault(fields[2], data >> 28)
+        elif line.startswith("reply ") and fields[1] in requests and int(fields[3], 16) == 0:
+            accepted.append(requests[fields[1]])
+    sent = sorted(requests.values())
+    wanted = [3] if read_clear else [4]
+    if sent != wanted or accepted.count(3) > 1:
+        names = {3: "READ-AND-CLEAR", 4: "CLEAR"}
+        raise RunFailed(f"batch 2 cleared more than once or not as the case reads it: the utility sent "
+                        f"{[names[c] for c in sent] or 'nothing'}, and {accepted.count(3)} READ-AND-CLEAR were "
+                        f"accepted")
+    return "batch 2 cleared once"
+
+
+def read_clear_answers(lines, summary):
+    """The device's answers to the READ-AND-CLEAR and its copies, in order,
+    each with what the bridge did with it on the way to the host."""
+    statuses = []
+    tags = set()
+    for line in lines:
+        fields = line.split()
+        if (line.startswith("bridge request ") and fields[3] == "02" and int(fields[4], 16) == 0x1000
+                and int(fields[5], 16) >> 28 == 3):
+            tags.add(fields[2])
+        elif line.startswith("reply ") and fields[1] in tags:
+            statuses.append(int(fields[3], 16))
+    host_tags = {d["tag"] for d in summary["datagrams"] if d["direction"] == "to_device" and d["sort"] == "register"
+                 and d["addr"] == 0x1000 and d["op"] == 2 and d["data"] >> 28 == 3}
+    fates = [d["decision"] for d in summary["datagrams"] if d["direction"] == "to_host" and d["sort"] == "register"
+             and d["tag"] in host_tags and d["addr"] == 0x1000]
+    fates += ["?"] * (len(statuses) - len(fates))
+    names = {"loss": "lost", "pass": "passed"}
+    return ", ".join(f"{status} {names.get(fate, fate)}" for status, fate in zip(statuses, fates))
+
+
+def lost_result_bins(summary, variant_name):
+    """Bins of the result packets of batch 2 that the bridge lost, as (first, count) runs."""
+    per_packet = BINS_PER_PACKET[variant_code(variant_name)]
+    total = bin_count(variant_name)
+    lost = set()
+    for datagram in summary["datagrams"]:
+        if datagram["direction"] == "to_host" and datagram["sort"] == "result" and datagram["decision"] == "loss":
+            first = datagram["first_bin"]
+            lost.update(range(first, min(first + per_packet, total)))
+    runs = []
+    for number in sorted(lost):
+        if runs and runs[-1][0] + runs[-1][1] == number:
+            runs[-1][1] += 1
+        else:
+            runs.append([number, 1])
+    return [tuple(run) for run in runs]
+
+
+def read_clear_outcome(results, summary, variant_name, table_path):
+    """A READ-AND-CLEAR under faults must write the whole table, or, when the
+    bridge lost result packets, write no file, name exactly the lost bins and
+    exit nonzero. Returns the outcome when the run failed as it must, and
+    None when the table is to be checked against the model."""
+    outcome = results.get("read_clear")
+    if not outcome:
+        raise RunFailed("no outcome of the READ-AND-CLEAR in the results")
+    lost = lost_result_bins(summary, variant_name)
+    message = (outcome["stderr"].strip().splitlines() or ["no message"])[-1]
+    if not lost:
+        if outcome["exit"] != 0:
+            raise RunFailed(f"every result packet reached the utility, but read-clear exit {outcome['exit']}: "
+                            f"{message}")
+        return None
+    named = ", ".join(str(first) if count == 1 else f"{first}-{first + count - 1}" for first, count in lost)
+    if outcome["exit"] == 0 or os.path.exists(table_path):
+        raise RunFailed(f"the bridge lost result packets of bins {named}, but read-clear exit {outcome['exit']} "
+                        f"and {'a' if os.path.exists(table_path) else 'no'} table file was written")
+    if f"lost bins {named}," not in message:
+        raise RunFailed(f"read-clear exit {outcome['exit']} without naming the lost bins {named}: {message}")
+    return f"bins {named} lost on the wire, read-clear exit {outcome['exit']} naming them and no table file"
 
 
 # Field update from the golden image, ending in its PROGRAMN pulse
@@ -948,7 +1144,7 @@ def reboot_pulse(lines, key):
     65,538, and stayed low 1,024 cycles. The write executes between its request
     and its answer, and the pin is one register behind."""
     requests = {}
-    accepted = []
+    accepted = {}
     edges = []
     for line in lines:
         fields = line.split()
@@ -956,10 +1152,13 @@ def reboot_pulse(lines, key):
             requests[fields[2]] = (int(fields[3], 16), int(fields[4], 16), int(fields[5], 16), int(fields[6]))
         elif line.startswith("reply ") and fields[1] in requests:
             op, addr, data, sent = requests.pop(fields[1])
+
+            # A resend under the same device tag is answered from the replay store
             if op == 2 and addr == REBOOT_ADDR and int(fields[3], 16) == 0:
-                accepted.append((data, sent, int(fields[6])))
+                accepted.setdefault(fields[1], (data, sent, int(fields[6])))
         elif line.startswith("pin reboot_n "):
             edges.append((fields[2], int(fields[3])))
+    accepted = list(accepted.values())
     falls = [t for value, t in edges if value == "0" and t > 1000]
     rises = [t for value, t in edges if value == "1" and falls and t > falls[0]]
     if len(accepted) != 1 or accepted[0][0] != key or len(falls) != 1 or len(rises) != 1:
@@ -981,6 +1180,73 @@ def flash_writes(lines):
             if int(f[1], 16) in (0x02, 0x20, 0xD8)]
 
 
+def flash_effects(lines):
+    """Programs and erases that the flash carried out (write enabled, not
+    busy), and the pages programmed twice with no erase of their block in
+    between."""
+    programmed = set()
+    twice = []
+    done = {"program": 0, "erase": 0}
+    for line in lines:
+        if not line.startswith("flash "):
+            continue
+        fields = line.split()
+        opcode, addr, enabled, busy = int(fields[1], 16), int(fields[2], 16), fields[4], fields[5]
+        if enabled != "1" or busy != "0":
+            continue
+        if opcode == 0x02:
+            done["program"] += 1
+            if addr & ~0xFF in programmed:
+                twice.append((addr & ~0xFF, int(fields[6])))
+            programmed.add(addr & ~0xFF)
+        elif opcode in (0xD8, 0x20):
+            done["erase"] += 1
+            size = BLOCK if opcode == 0xD8 else 0x1000
+            programmed = {page for page in programmed if page & ~(size - 1) != addr & ~(size - 1)}
+    return done, twice
+
+
+def late_copies(schedule, out):
+    """The late copies that the bridge released to the device, from its log."""
+    if not any(event[3] in LATE_ACTIONS for event in schedule_events(schedule)):
+        return []
+    try:
+        with open(os.path.join(out, "bridge.log")) as handle:
+            lines = handle.read().splitlines()
+    except OSError:
+        return []
+
+    # each with the request it followed to the device
+    released = []
+    previous = "nothing"
+    for line in lines:
+        if " released late " in line:
+            released.append((line, previous))
+        elif (line.startswith("to_device ") and " register " in line
+              and line.split()[2] in ("pass", "duplicate", "released", "late")):
+            previous = line.split(" register ")[1].split(" port ")[0]
+    return released
+
+
+def flash_hazards(lines, schedule, out):
+    """What a late copy did. The flash model's complaint of a program or erase
+    without write enable is excused only in a run that released a late copy,
+    because the utility itself always enables the write first. A page
+    programmed twice without an erase is a failure in every run."""
+    released = late_copies(schedule, out)
+    ignored = [line for line in lines if line in LATE_FLASH_ERRORS]
+    _, twice = flash_effects(lines)
+    if ignored and not released:
+        raise RunFailed(f"{ignored[0]}, and no late copy was released")
+    notes = []
+    if released:
+        copy, behind = released[0]
+        notes.append(f"{len(released)} late copy released ({copy.split(' register ')[1].split(' port ')[0]}) "
+                     f"behind {behind}, {len(ignored)} program or erase ignored by the flash for want of a "
+                     f"write enable")
+    return twice, notes
+
+
 def check_writes_covered(lines, image):
     content_end = 0x100 + len(image.rstrip(b"\xff"))
     covered = -(-content_end // BLOCK) * BLOCK
@@ -988,7 +1254,10 @@ def check_writes_covered(lines, image):
     stray = [(op, addr) for op, addr in writes if addr >= covered]
     if stray:
         raise RunFailed(f"flash opcode {stray[0][0]:02x} at 0x{stray[0][1]:06x}, past the covered 0x{covered:06x}")
-    return sum(1 for op, _ in writes if op == 0xD8), sum(1 for op, _ in writes if op == 0x02)
+
+    # counted as carried out, so a late copy that the flash ignored is left out
+    done, _ = flash_effects(lines)
+    return done["erase"], done["program"]
 
 
 # The golden image alone: an update with --no-wait
@@ -1025,7 +1294,8 @@ def golden_check(case, out):
     results = load_results(out)
     expect_fields("info of the golden image", results.get("info", {}),
                   {"id": ID_WORD, "variant": GOLDEN_VARIANT, "boot_id": 1})
-    lines = log_of(out)
+    lines = log_of(out, LATE_FLASH_ERRORS)
+    twice, notes = flash_hazards(lines, results.get("schedule"), out)
     after, low = reboot_pulse(lines, 0x5A01)
     erases, programs = check_writes_covered(lines, image)
 
@@ -1041,10 +1311,19 @@ def golden_check(case, out):
     summary = fault_summary(out, results.get("schedule"))
     times = save_times(out, [lines])
     spacing, most = page_buffer_flow(lines)
-    return (f"{len(image)}-byte image, {erases} block erase and {programs} page programs, flash equal over "
-            f"{dump_bytes} bytes, PROGRAMN {after:.0f} ctrl cycles after the write and {low:.0f} low, "
-            f"page-buffer requests {spacing:.0f} ns apart with at most {most} in flight"
-            f"{fault_text(summary)}"), times
+    detail = (f"{len(image)}-byte image, {erases} block erase and {programs} page programs, flash equal over "
+              f"{dump_bytes} bytes, PROGRAMN {after:.0f} ctrl cycles after the write and {low:.0f} low, "
+              f"page-buffer requests {spacing:.0f} ns apart with at most {most} in flight"
+              f"{''.join('; ' + note for note in notes)}{fault_text(summary)}")
+    refuse_twice(twice, detail)
+    return detail, times
+
+
+def refuse_twice(twice, detail):
+    if twice:
+        page, when = twice[0]
+        raise RunFailed(f"page 0x{page:06x} programmed twice with no erase between, the second time at "
+                        f"{when} ns ({len(twice)} such programs); the other checks passed: {detail}")
 
 
 # Field update from a running variant image: variant, golden, variant again.
@@ -1137,7 +1416,9 @@ def update_check(case, out):
     if not output or output[-1] != "variant image running":
         raise RunFailed(f"the utility did not end with 'variant image running': {output[-2:]!r}")
 
-    logs = [log_of(os.path.join(out, phase["dir"])) for phase in phases]
+    logs = [log_of(os.path.join(out, phase["dir"]), LATE_FLASH_ERRORS) for phase in phases]
+    schedule = results.get("schedule")
+    hazards = [flash_hazards(lines, schedule, os.path.join(out, phase["dir"])) for lines, phase in zip(logs, phases)]
     first_after, _ = reboot_pulse(logs[0], 0x5A00)
     if flash_writes(logs[0]):
         raise RunFailed("the variant image's run programmed or erased the flash")
@@ -1155,17 +1436,19 @@ def update_check(case, out):
         raise RunFailed(f"flash after the update differs from the image in {len(differ)} bytes, first at "
                         f"0x{first:06x}: 0x{flash.get(first, 0xFF):02x}, expected 0x{expected.get(first, 0xFF):02x}")
 
-    schedule = results.get("schedule")
     faults = [fault_summary(os.path.join(out, phase["dir"]), schedule) for phase in phases]
     times = save_times(out, logs)
     simulated = [int(lines[-1].split()[1]) / 1000.0 for lines in logs]
     spacing, most = page_buffer_flow(logs[1])
-    text = "; ".join(fault_text(f)[2:] for f in faults if f)
-    return (f"{' to '.join(order)}, PROGRAMN {first_after:.0f} and {second_after:.0f} ctrl cycles after the "
-            f"reboot writes and {low:.0f} low, {erases} block erase and {programs} page programs, whole flash "
-            f"equal to the image and the golden head, boot ID 0 at the end, "
-            f"{' + '.join(f'{us:.0f}' for us in simulated)} us simulated, page-buffer requests "
-            f"{spacing:.0f} ns apart with at most {most} in flight{'; faults ' + text if text else ''}"), times
+    text = " | ".join(fault_text(f)[2:] for f in faults if f)
+    notes = "".join(f"; {note}" for _, phase_notes in hazards for note in phase_notes)
+    detail = (f"{' to '.join(order)}, PROGRAMN {first_after:.0f} and {second_after:.0f} ctrl cycles after the "
+              f"reboot writes and {low:.0f} low, {erases} block erase and {programs} page programs, whole flash "
+              f"equal to the image and the golden head, boot ID 0 at the end, "
+              f"{' + '.join(f'{us:.0f}' for us in simulated)} us simulated, page-buffer requests "
+              f"{spacing:.0f} ns apart with at most {most} in flight{notes}{'; ' + text if text else ''}")
+    refuse_twice([page for twice, _ in hazards for page in twice], detail)
+    return detail, times
 
 
 KINDS = {"batch": (batch_live, batch_check), "golden": (golden_live, golden_check),
@@ -1205,7 +1488,10 @@ def run_side_by_side(args, names):
     as its own runner process."""
     for variant, frame_words in sorted({b for name in names for b in builds_of(load_case(name))}):
         build(variant, frame_words, args.work)
-    pending = list(names)
+
+    # The longest runs start first, so that none of them starts last
+    order = {"update": 0, "golden": 1, "batch": 2}
+    pending = sorted(names, key=lambda name: (order[load_case(name)["kind"]], "faults" not in load_case(name)))
     running = {}
     verdicts = []
     while pending or running:
@@ -1255,6 +1541,12 @@ def main(argv=None):
                         help="check the outputs of an earlier run again, without simulating")
     args = parser.parse_args(argv)
     names = args.cases or sorted(case_name(path) for path in glob.glob(os.path.join(CASES, "*.json")))
+    if args.fault_seed is None:
+        try:
+            names = expand_names(names)
+        except RunFailed as error:
+            print(f"FAIL cases: {error}")
+            return 1
     args.utility = os.path.abspath(args.utility)
     args.work = os.path.abspath(args.work)
 

@@ -30,6 +30,7 @@ const char *const DIRECTION_NAMES[2] = {"to_device", "to_host"};
 struct TagEntry {
   sockaddr_in peer;
   uint16_t    host_tag;
+  int         kind;
   bool        used;
 };
 
@@ -38,6 +39,47 @@ struct Datagram {
   sockaddr_in          peer;
   long                 number;
   double               due_ms;
+  int                  kind;
+};
+
+// Kinds of datagram that a schedule can aim at. An answer takes the kind of
+// the request it answers.
+enum Kind {
+  PAGE_WRITE, PAGE_READ, PROGRAM, ERASE, WRITE_ENABLE, FLASH_READ, FLASH_COMMAND, LENGTH, FLASH_STATUS,
+  REBOOT, SWAP, READ, READ_CLEAR, CLEAR, COMMAND, CORE_READ, CORE_WRITE, SHELL_READ, SHELL_WRITE, RESULT,
+  OTHER, KINDS
+};
+const char *const KIND_NAMES[KINDS] = {
+  "page_write", "page_read", "program", "erase", "write_enable", "flash_read", "flash_command", "length",
+  "flash_status", "reboot", "swap", "read", "read_clear", "clear", "command", "core_read", "core_write",
+  "shell_read", "shell_write", "result", "other"};
+const uint32_t EVERY_KIND = (1u << KINDS) - 1;
+
+enum Action { LOSS, DUPLICATE, LATE_WRITES, LATE_ANSWERED, LATE_RESULTS, ACTIONS };
+const char *const ACTION_NAMES[ACTIONS] = {"loss", "duplicate", "late_writes", "late_answered", "late_results"};
+
+// One fault aimed at the n-th datagram of a kind in one direction. A late
+// copy is held until `after` newer writes have gone to the device after its
+// original (each request counted once, however often it is sent) or `after`
+// result packets have gone to the host, and then goes to the device right
+// behind them. With late_answered it waits on until the last of those writes
+// has been answered, so that it reaches a flash controller that is idle again.
+struct Event {
+  int  direction;
+  int  kind;
+  long occurrence;
+  int  action;
+  long after;
+  long seen;
+  bool done;
+};
+
+struct LateCopy {
+  Datagram datagram;
+  int      action;
+  long     left;
+  bool     armed;
+  int      answer_tag;
 };
 
 struct Rates {
@@ -48,6 +90,8 @@ struct Rates {
   double delay_min_ms = 20.0;
   double delay_max_ms = 200.0;
   double hold_ms      = 1000.0;
+  uint32_t aim        = EVERY_KIND;
+  uint32_t spare      = 0;
 };
 
 int         socket_fd = -1;
@@ -72,23 +116,83 @@ double               sim_ns    = 0.0;
 std::deque<Datagram> ready;
 std::deque<Datagram> delayed[2];
 std::deque<Datagram> held[2];
+std::vector<Event>   events;
+std::vector<LateCopy> late_copies;
 
 bool same_peer(const sockaddr_in &a, const sockaddr_in &b) {
   return a.sin_addr.s_addr == b.sin_addr.s_addr && a.sin_port == b.sin_port;
 }
 
-uint16_t device_tag_for(const sockaddr_in &peer, uint16_t host_tag) {
+uint16_t device_tag_for(const sockaddr_in &peer, uint16_t host_tag, int kind, bool &fresh) {
   // newest first, so a tag the host has wrapped round to is a new request
+  fresh = false;
   for (int back = 1; back <= 4096; back++) {
     uint16_t tag = uint16_t(next_device_tag - back);
     const TagEntry &entry = by_device_tag[tag];
     if (entry.used && entry.host_tag == host_tag && same_peer(entry.peer, peer)) return tag;
   }
+  fresh = true;
   uint16_t tag = next_device_tag++;
   by_device_tag[tag].peer     = peer;
   by_device_tag[tag].host_tag = host_tag;
+  by_device_tag[tag].kind     = kind;
   by_device_tag[tag].used     = true;
   return tag;
+}
+
+int request_kind(const std::vector<uint8_t> &bytes) {
+  if (bytes.size() != 12 || uint16_t(bytes[0] << 8 | bytes[1]) != REGISTER_MAGIC) return OTHER;
+  uint8_t  op     = bytes[4];
+  uint16_t addr   = uint16_t(bytes[6] << 8 | bytes[7]);
+  uint8_t  opcode = bytes[8];
+  bool     write  = op == 2;
+  if (addr >= 0x020 && addr <= 0x05F) return write ? PAGE_WRITE : PAGE_READ;
+  if (write && addr == 0x010) {
+    switch (opcode) {
+      case 0x02: return PROGRAM;
+      case 0x20:
+      case 0xD8: return ERASE;
+      case 0x06: return WRITE_ENABLE;
+      case 0x03: return FLASH_READ;
+      default: return FLASH_COMMAND;
+    }
+  }
+  if (write && addr == 0x011) return LENGTH;
+  if (!write && addr == 0x012) return FLASH_STATUS;
+  if (write && addr == 0x060) return REBOOT;
+  if (write && addr == 0x1000) {
+    switch (opcode >> 4) {
+      case 1: return SWAP;
+      case 2: return READ;
+      case 3: return READ_CLEAR;
+      case 4: return CLEAR;
+      default: return COMMAND;
+    }
+  }
+  if (addr >= 0x1000) return write ? CORE_WRITE : CORE_READ;
+  return write ? SHELL_WRITE : SHELL_READ;
+}
+
+int kind_of_name(const std::string &name) {
+  for (int k = 0; k < KINDS; k++)
+    if (name == KIND_NAMES[k]) return k;
+  return -1;
+}
+
+// a set of kinds written as page_write+program+erase
+bool kind_set(const std::string &text, uint32_t &set) {
+  set = 0;
+  size_t start = 0;
+  while (start <= text.size()) {
+    size_t plus = text.find('+', start);
+    std::string name = text.substr(start, plus == std::string::npos ? std::string::npos : plus - start);
+    int kind = kind_of_name(name);
+    if (kind < 0) return false;
+    set |= 1u << kind;
+    if (plus == std::string::npos) break;
+    start = plus + 1;
+  }
+  return true;
 }
 
 // wall-clock milliseconds since the schedule was read
@@ -152,8 +256,48 @@ bool send_now(const Datagram &datagram) {
   return true;
 }
 
+void log_fault(int direction, const Datagram &datagram, const char *what);
+
+// Counts one newer write or result packet against every late copy, and sends
+// the copies that are due to the device.
+void count_for_late(int action, int tag) {
+  for (auto copy = late_copies.begin(); copy != late_copies.end();) {
+    bool counts = copy->action == action || (action == LATE_WRITES && copy->action == LATE_ANSWERED);
+    if (!counts || !copy->armed || copy->left <= 0 || --copy->left > 0) {
+      ++copy;
+      continue;
+    }
+    if (copy->action == LATE_ANSWERED) {
+      copy->answer_tag = tag;
+      ++copy;
+      continue;
+    }
+    log_fault(TO_DEVICE, copy->datagram, "released late");
+    if (action == LATE_WRITES) ready.push_front(copy->datagram);
+    else ready.push_back(copy->datagram);
+    copy = late_copies.erase(copy);
+  }
+}
+
+// Sends the copies that waited for the device's answer with this tag.
+void answered_for_late(int tag) {
+  for (auto copy = late_copies.begin(); copy != late_copies.end();) {
+    if (copy->left > 0 || copy->answer_tag != tag) {
+      ++copy;
+      continue;
+    }
+    log_fault(TO_DEVICE, copy->datagram, "released late");
+    ready.push_back(copy->datagram);
+    copy = late_copies.erase(copy);
+  }
+}
+
 bool deliver(int direction, const Datagram &datagram) {
-  if (direction == TO_HOST) return send_now(datagram);
+  if (direction == TO_HOST) {
+    bool ok = send_now(datagram);
+    if (datagram.kind == RESULT) count_for_late(LATE_RESULTS, -1);
+    return ok;
+  }
   ready.push_back(datagram);
   return true;
 }
@@ -175,8 +319,37 @@ bool pass_on(int direction, const Datagram &datagram) {
 bool schedule(int direction, Datagram datagram) {
   if (!faults_on) return deliver(direction, datagram);
 
+  // Every event counts the datagrams of its kind, and the first one due acts
   datagram.number = ++counted[direction];
+  Event *due      = nullptr;
+  for (Event &event : events) {
+    if (event.done || event.direction != direction || event.kind != datagram.kind) continue;
+    if (++event.seen != event.occurrence) continue;
+    event.done = true;
+    if (!due) due = &event;
+  }
+  if (due) {
+    const Event &event = *due;
+    if (event.action == LOSS) {
+      log_fault(direction, datagram, "loss");
+      return true;
+    }
+    if (event.action == DUPLICATE) {
+      log_fault(direction, datagram, "duplicate");
+      bool ok = pass_on(direction, datagram);
+      return pass_on(direction, datagram) && ok;
+    }
+    log_fault(direction, datagram, "late");
+    late_copies.push_back({datagram, event.action, event.after, event.action == LATE_RESULTS, -1});
+    return pass_on(direction, datagram);
+  }
+
   const Rates &rate = rates[direction];
+  uint32_t     bit  = 1u << datagram.kind;
+  if (!(rate.aim & bit) || (rate.spare & bit)) {
+    log_fault(direction, datagram, "pass");
+    return pass_on(direction, datagram);
+  }
   double choice = draw(direction, datagram.number, 0);
   double edge   = rate.loss;
   if (choice < edge) {
@@ -236,25 +409,69 @@ bool release_due() {
   return ok;
 }
 
-bool set_rate(const std::string &name, double value) {
+// direction of a setting named "<direction>.<key>", or -1
+int setting_direction(const std::string &name, std::string &key) {
   size_t dot = name.find('.');
-  if (dot == std::string::npos) return false;
-  std::string direction = name.substr(0, dot);
-  std::string key       = name.substr(dot + 1);
-  for (int d = 0; d < 2; d++) {
-    if (direction != DIRECTION_NAMES[d]) continue;
-    Rates &rate = rates[d];
-    if (key == "loss") rate.loss = value;
-    else if (key == "duplicate") rate.duplicate = value;
-    else if (key == "delay") rate.delay = value;
-    else if (key == "reorder") rate.reorder = value;
-    else if (key == "delay_min_ms") rate.delay_min_ms = value;
-    else if (key == "delay_max_ms") rate.delay_max_ms = value;
-    else if (key == "hold_ms") rate.hold_ms = value;
-    else return false;
-    return true;
-  }
+  if (dot == std::string::npos) return -1;
+  key = name.substr(dot + 1);
+  for (int d = 0; d < 2; d++)
+    if (name.substr(0, dot) == DIRECTION_NAMES[d]) return d;
+  return -1;
+}
+
+bool set_kinds(const std::string &name, const std::string &value) {
+  std::string key;
+  int d = setting_direction(name, key);
+  if (d < 0) return false;
+  if (key == "aim") return kind_set(value, rates[d].aim);
+  if (key == "spare") return kind_set(value, rates[d].spare);
   return false;
+}
+
+// event=to_device:program:2:late_writes:66, event=to_host:result:5:loss
+bool add_event(const std::string &value) {
+  std::vector<std::string> parts;
+  size_t start = 0;
+  for (;;) {
+    size_t colon = value.find(':', start);
+    parts.push_back(value.substr(start, colon == std::string::npos ? std::string::npos : colon - start));
+    if (colon == std::string::npos) break;
+    start = colon + 1;
+  }
+  if (parts.size() < 4 || parts.size() > 5) return false;
+  Event event = {-1, kind_of_name(parts[1]), 0, -1, 0, 0, false};
+  for (int d = 0; d < 2; d++)
+    if (parts[0] == DIRECTION_NAMES[d]) event.direction = d;
+  for (int a = 0; a < ACTIONS; a++)
+    if (parts[3] == ACTION_NAMES[a]) event.action = a;
+  char *end = nullptr;
+  event.occurrence = strtol(parts[2].c_str(), &end, 10);
+  if (event.direction < 0 || event.kind < 0 || event.action < 0 || *end != '\0' || event.occurrence < 1)
+    return false;
+  bool late = event.action >= LATE_WRITES;
+  if (late != (parts.size() == 5) || (late && event.direction != TO_DEVICE)) return false;
+  if (late) {
+    event.after = strtol(parts[4].c_str(), &end, 10);
+    if (*end != '\0' || event.after < 1) return false;
+  }
+  events.push_back(event);
+  return true;
+}
+
+bool set_rate(const std::string &name, double value) {
+  std::string key;
+  int d = setting_direction(name, key);
+  if (d < 0) return false;
+  Rates &rate = rates[d];
+  if (key == "loss") rate.loss = value;
+  else if (key == "duplicate") rate.duplicate = value;
+  else if (key == "delay") rate.delay = value;
+  else if (key == "reorder") rate.reorder = value;
+  else if (key == "delay_min_ms") rate.delay_min_ms = value;
+  else if (key == "delay_max_ms") rate.delay_max_ms = value;
+  else if (key == "hold_ms") rate.hold_ms = value;
+  else return false;
+  return true;
 }
 
 // Takes one datagram from the socket into the schedule. Returns 1 when one
@@ -285,6 +502,7 @@ int take_from_socket() {
   datagram.peer   = peer;
   datagram.number = 0;
   datagram.due_ms = 0.0;
+  datagram.kind   = request_kind(datagram.bytes);
   return schedule(TO_DEVICE, datagram) ? 1 : -1;
 }
 
@@ -340,6 +558,13 @@ int udp_bridge_faults(const char *spec, const char *log_path) {
     if (name == "seed") {
       fault_seed = strtoull(value.c_str(), &end, 10);
       seeded     = true;
+    } else if (name == "event" || name.find(".aim") != std::string::npos ||
+               name.find(".spare") != std::string::npos) {
+      if (name == "event" ? !add_event(value) : !set_kinds(name, value)) {
+        snprintf(note, sizeof note, "fault schedule item '%s' is unknown", item.c_str());
+        return -1;
+      }
+      continue;
     } else {
       double number = strtod(value.c_str(), &end);
       if (number < 0.0 || !set_rate(name, number)) {
@@ -373,9 +598,21 @@ int udp_bridge_faults(const char *spec, const char *log_path) {
   fprintf(fault_log, "schedule seed %llu\n", static_cast<unsigned long long>(fault_seed));
   for (int d = 0; d < 2; d++) {
     const Rates &rate = rates[d];
-    fprintf(fault_log, "schedule %s loss %g duplicate %g delay %g reorder %g delay_ms %g-%g hold_ms %g\n",
+    fprintf(fault_log, "schedule %s loss %g duplicate %g delay %g reorder %g delay_ms %g-%g hold_ms %g",
             DIRECTION_NAMES[d], rate.loss, rate.duplicate, rate.delay, rate.reorder, rate.delay_min_ms,
             rate.delay_max_ms, rate.hold_ms);
+    if (rate.aim != EVERY_KIND || rate.spare) {
+      fprintf(fault_log, " on");
+      for (int k = 0; k < KINDS; k++)
+        if ((rate.aim & (1u << k)) && !(rate.spare & (1u << k))) fprintf(fault_log, " %s", KIND_NAMES[k]);
+    }
+    fprintf(fault_log, "\n");
+  }
+  for (const Event &event : events) {
+    fprintf(fault_log, "schedule event %s %s %ld %s", DIRECTION_NAMES[event.direction], KIND_NAMES[event.kind],
+            event.occurrence, ACTION_NAMES[event.action]);
+    if (event.after) fprintf(fault_log, " %ld", event.after);
+    fprintf(fault_log, "\n");
   }
   fflush(fault_log);
   scheduled = true;
@@ -409,9 +646,16 @@ int udp_bridge_receive() {
   last_peer = datagram.peer;
   have_peer = true;
   if (length == 12 && (received[0] << 8 | received[1]) == REGISTER_MAGIC) {
-    uint16_t tag    = device_tag_for(datagram.peer, uint16_t(received[2] << 8 | received[3]));
+    bool     fresh  = false;
+    uint16_t tag    = device_tag_for(datagram.peer, uint16_t(received[2] << 8 | received[3]), datagram.kind, fresh);
     uint16_t addr   = uint16_t(received[6] << 8 | received[7]);
     uint8_t  opcode = received[8] >> 4;
+    if (fresh && received[4] == 2) count_for_late(LATE_WRITES, tag);
+
+    // a late copy counts the writes that follow its original
+    for (LateCopy &copy : late_copies)
+      if (!copy.armed && same_peer(copy.datagram.peer, datagram.peer) && copy.datagram.bytes == datagram.bytes)
+        copy.armed = true;
 
     // results follow the host that started the read, as the device's
     // result destination does
@@ -444,14 +688,18 @@ int udp_bridge_send(int length) {
   if (socket_fd < 0 || length < 2) return -1;
   uint16_t          magic = uint16_t(outgoing[0] << 8 | outgoing[1]);
   const sockaddr_in *to   = nullptr;
+  int                kind = OTHER;
   if (magic == REGISTER_MAGIC && length >= 4) {
     TagEntry &entry = by_device_tag[outgoing[2] << 8 | outgoing[3]];
     if (!entry.used) return 1;
+    answered_for_late(outgoing[2] << 8 | outgoing[3]);
     outgoing[2] = uint8_t(entry.host_tag >> 8);
     outgoing[3] = uint8_t(entry.host_tag);
     to          = &entry.peer;
+    kind        = entry.kind;
   } else if (have_result && magic == RESULT_MAGIC) {
-    to = &result_peer;
+    to   = &result_peer;
+    kind = RESULT;
   } else if (have_peer) {
     to = &last_peer;
   } else {
@@ -462,6 +710,7 @@ int udp_bridge_send(int length) {
   datagram.peer   = *to;
   datagram.number = 0;
   datagram.due_ms = 0.0;
+  datagram.kind   = kind;
   return schedule(TO_HOST, datagram) ? 0 : -1;
 }
 
@@ -480,6 +729,8 @@ void udp_bridge_close() {
   }
   for (const Datagram &datagram : ready) log_fault(TO_DEVICE, datagram, "dropped at close");
   ready.clear();
+  for (const LateCopy &copy : late_copies) log_fault(TO_DEVICE, copy.datagram, "dropped at close");
+  late_copies.clear();
   if (fault_log) {
     fprintf(fault_log, "closed sim %.0f wall %.1f, %ld to_device and %ld to_host scheduled\n", sim_ns, wall_ms(),
             counted[TO_DEVICE], counted[TO_HOST]);

@@ -66,7 +66,7 @@ and exits non-zero on any failure.
 | `make flash VARIANT=count`, `make flash-check-test` | the multiboot flash image with its layout check, and the check on twelve bad images |
 | `make -C tb/top smoke`, `make -C tb/top netlist-smoke VARIANT=count` | the four-state Icarus run, and the smoke case on the synthesized netlist |
 | `python3 -m pytest host/tests` | the host utility against its stand-in device (in CI) |
-| `make -C tb/top e2e` | the host utility against the RTL top level through a UDP bridge, every case of `tests/cases/e2e/`: COUNT and SUM batch cycles with the range filter, each also with the bridge losing, duplicating, delaying and reordering datagrams on a seeded schedule, a field update from the golden image and one started from a running COUNT image (outside CI; `make -C tb/top e2e-<case>` runs one) |
+| `make -C tb/top e2e` | the host utility against the RTL top level through a UDP bridge, every case of `tests/cases/e2e/` and every seed of a case with a seed list, `E2E_JOBS` (12) side by side: COUNT and SUM batch cycles with the range filter, read with READ then CLEAR and with READ-AND-CLEAR while the bridge loses, duplicates, delays and reorders datagrams on a seeded schedule, field updates from the golden image and from running COUNT and SUM images with and without faults, and late copies of a page program and a block erase (outside CI; `make -C tb/top e2e-<case>` runs the seeds of one case) |
 | `python3 tb/rate/rates.py` | the full-rate runs of both variants (outside CI) |
 | `bash formal/run.sh` | the bank forwarding, head state and lane queue proofs (outside CI) |
 | `make full` | synthesis and place and route on the committed seed and three others, with a summary (`LOCK` and `FLOORPLAN` as for `make pnr`) |
@@ -153,7 +153,8 @@ SUM misses sort on seed 2 (79.96 MHz), so not every seed meets, although the req
 | A register access cannot reach the core in the first cycle after a reset from the pins | two request frames arrive at least 25 ctrl cycles apart and a domain reset lasts 16, so the first access after each reset lands 12 to 15 ctrl cycles after the release (49 for rx); tb/unit/crossing makes the first-cycle accesses on every crossing instead |
 | The link FIFO takes a commit offered before its write side is ready | in the first write cycle after a link FIFO reset a commit is counted while `wr_ready` is still low. The framer commits only a cycle after it sees ready, and `tb/top/design_checks.sv` (every top-level case) and tb/unit/link fail any run in which it offers one outside a write reset. The fix is in the frozen shell and is not taken, and the 16 checks of tb/unit/crossing that fail on it are listed in `tb/unit/crossing/known_misses.txt` |
 | Bank FIFO writes on their way when a bin reset starts are lost | up to four pairs a bank in both variants, as the specification allows; the bank write check of every top-level case fails on more, or on any loss outside a reset |
-| Parts of the host utility were run without faults | the fault cases ran live at 81857b3 and passed, but faults were not run on the update cases or with READ-AND-CLEAR, an update from a running SUM image was not run, and each fault case ran one seed (`runs/host-e2e.md`) |
+| Parts of the host utility run only against the stand-in device | the field update (from the golden image and from running COUNT and SUM images) and READ-AND-CLEAR now run against the RTL under seeded faults on two seeds each, and so do the fault cases of release 1.2. `update --no-reboot`, `reboot` on its own and `read --first --count` are run only against the stand-in device of the host tests. The image that a PROGRAMN pulse loads is chosen by the runner, because the configuration engine is not simulated (*Host utility against the top level in simulation*, Release 1.3: field operations under faults) |
+| A late copy of a page program can program a page twice | the device runs a copy of a program or erase again once four newer writes have replaced its saved response (*gisors-hist interface*, Retried and late commands). A copy that arrives right behind the write enable of a later page programs its old page a second time with the new page's data, or erases its block again. The utility finds the block wrong in the read-back and writes it again, so the flash ends equal to the file, but it cannot keep the device from running the copy. `golden_late_program` fails on this on both seeds. A late copy of the reboot write that starts an update, delivered to the new variant image, would likewise send the board back to the golden image, which was not run. A fix needs the device to tell a copy from a new request, which the frozen shell does not |
 | `reset_bin_mid_stride` runs on COUNT only | its aim (bank 0 written in every cycle before the reset) is read from a note line, because no harness setting can require it |
 | The SUM table identity checks counts only | the identity of the top-level checker adds counts, not sums |
 | The link receiver's SCLK misses its 200 MHz out-of-context aim on three of four seeds | 185.6 to 200.5 MHz; on the device it reaches 175 to 206 MHz against 150 (`runs/ooc-link-rx.md`) |

@@ -300,3 +300,226 @@ The check now also accepts a lost request whose tag was answered (commit 6faca16
 | window 4 (default) | 72,463 us | 694 ns | 3 | 340 s |
 
 The device times of `update_count` at window 4 were 350.7 to 366.7 ns (mean 357.1 ns) for the 3,663 flash status reads, 274 length writes, 256 read commands, 19 write enables, 18 page programs and the block erase, 430.7 ns for core reads, and 350.7 to 870.7 ns (mean 544 and 565 ns) for page-buffer writes and reads, which wait behind the response before them.
+
+## Release 1.3: field operations under faults
+
+The field update and READ-AND-CLEAR are the two operations that can least afford a lost datagram, so we ran both against the RTL with the bridge's faults aimed at them. An update from a running SUM image joins `update_count`, the update runs from the golden image and from both running variants under faults, two cases hold back a copy of a program or an erase until the device runs it a second time, and eight cases read with READ-AND-CLEAR while the bridge loses or copies the command, its answer or a result packet. Every fault case runs on two seeds. The runs found one fault of the utility, one hazard of the protocol that the utility can repair but not prevent, and one fault of the runner's own checks.
+
+### Bridge
+
+The bridge now sorts every datagram into a kind before it decides its fate. An answer takes the kind of the request it answers, which the bridge keeps with the request's device tag.
+
+| Kind | Datagrams |
+|---|---|
+| `page_write`, `page_read` | writes and reads of 0x020 to 0x05F |
+| `program`, `erase`, `write_enable`, `flash_read`, `flash_command` | writes of 0x010 by opcode (0x02, 0xD8 or 0x20, 0x06, 0x03, any other) |
+| `length`, `flash_status`, `reboot` | writes of 0x011, reads of 0x012, writes of 0x060 |
+| `swap`, `read`, `read_clear`, `clear`, `command` | writes of core 0x000 by opcode |
+| `core_read`, `core_write`, `shell_read`, `shell_write` | every other request |
+| `result` | result packets |
+
+A schedule can aim its random faults at some kinds (`aim`) or keep them off some (`spare`), and an event aims one fault at the n-th datagram of a kind in one direction. Every event counts every datagram of its kind, whether another event acted on it or not, so one event never shifts another.
+
+| Event | Effect |
+|---|---|
+| `loss` | the datagram is lost |
+| `duplicate` | the datagram is passed on twice at once |
+| `late_writes:N` | the datagram is passed on, and a copy is held until N newer writes have reached the device, then sent right behind the last of them |
+| `late_answered:N` | as `late_writes`, but the copy waits until the device has answered the N-th write |
+| `late_results:N` | the datagram is passed on, and a copy is held until N result packets have gone to the host |
+
+A newer write counts once however often the utility resends it, so the place where a late copy lands depends only on the utility's order of requests. The schedule and every decision go to `bridge.log` as before, for example for the late copy of `golden_late_program`:
+
+```
+schedule event to_device program 2 late_answered 66
+to_device 201 late register tag a5ab op 02 addr 0010 data 02000200 port 49425 sim 4866221 wall 17850.5
+to_device 293 pass register tag a601 op 02 addr 0010 data 06000000 port 49425 sim 6366091 wall 23425.6
+to_device 201 released late register tag a5ab op 02 addr 0010 data 02000200 port 49425 sim 6367722 wall 23431.7
+```
+
+A case file can give `"seeds": [a, b]` in place of one seed, and the runner makes a run of each, named `case@seed` with its outputs in `build/e2e/<case>@<seed>/`. `make -C tb/top e2e` runs every run of every case, `E2E_JOBS` (12 by default) side by side with the update cases first, and `make -C tb/top e2e-<case>` runs the seeds of one case.
+
+### Cases
+
+| Case | Image at the start | Operation | Faults | Seeds |
+|---|---|---|---|---|
+| `update_sum` | SUM | `update` | none | |
+| `golden_faults` | golden | `update --no-wait` | update schedule | 2101, 2102 |
+| `update_count_faults` | COUNT | `update` | update schedule | 2201, 2202 |
+| `update_sum_faults` | SUM | `update` | update schedule | 2501, 2502 |
+| `golden_late_program` | golden | `update --no-wait` | update schedule, and a copy of the second program request held back for 66 newer writes and until the last is answered | 2301, 2302 |
+| `golden_late_erase` | golden | `update --no-wait` | update schedule, and a copy of the second erase request held back for 200 newer writes and until the last is answered | 2401, 2402 |
+| `count_faults`, `sum_faults` | COUNT, SUM | READ, then CLEAR | as in release 1.2 | 1101, 1103 and 1202, 1204 |
+| `count_rac_answer`, `sum_rac_answer` | COUNT, SUM | READ-AND-CLEAR | READ-AND-CLEAR schedule, and the command's answer lost | 3101, 3102 and 3201, 3202 |
+| `count_rac_packet`, `sum_rac_packet` | COUNT, SUM | READ-AND-CLEAR | READ-AND-CLEAR schedule, and the 40th result packet lost | 3111, 3112 and 3211, 3212 |
+| `count_rac_copy`, `sum_rac_copy` | COUNT, SUM | READ-AND-CLEAR | READ-AND-CLEAR schedule, the command sent twice and the first answer lost | 3121, 3122 and 3221, 3222 |
+| `count_rac_late_copy`, `sum_rac_late_copy` | COUNT, SUM | READ-AND-CLEAR | READ-AND-CLEAR schedule, a copy of the command held back until the last result packet (103 in COUNT, 74 in SUM) and the first answer lost | 3131, 3132 and 3231, 3232 |
+
+The update cases use the image and flash contents of `golden` and `update_count` (`update_sum` a SUM image of its own, seed 67 with pages 2 and 9 blank), and the batch cases the frames, map and filter of `count_filter` and `sum_filter`. The update schedule keeps the rates of release 1.2 in both directions (loss 0.04, duplicate 0.03, delay 0.03 and reorder 0.03, delays of 20 to 600 ms toward the device and 20 to 1,500 ms toward the host, hold 1,500 ms) and aims them at `page_write`, `program`, `erase`, `write_enable`, `length` and `reboot`. Its events lose the first erase request and the first erase answer, send the third program request twice, lose the fifth program answer and lose the first reboot request and the first reboot answer. Each image of an update from a running image runs with a bridge of its own, so the reboot events act on both reboots. The READ-AND-CLEAR schedule keeps the same rates on every kind but `read_clear` and `result`, so that only its events touch the read. The utility runs with `--timeout 1` in every fault case.
+
+The late copies are placed where they do harm. In `golden_late_program` the copy is of the second program datagram, normally the program of page 0x200. The 66 newer writes after it are then the 64 page-buffer writes, the length and the write enable of page 0x300, and the copy reaches the device once the write enable is done and before the utility's own program. In `golden_late_erase` the first erase request is lost, so the second is the one that runs, and the 200 newer writes take the copy past the programs of pages 0x100 and 0x200 to the write enable of page 0x300.
+
+The late copy of a READ-AND-CLEAR must arrive while the utility still waits for the command's answer. On a board the whole table streams in about 1.2 ms and the utility waits 2.2 s (the default `--timeout 0.2` and `--retries 10`), but on the bench the utility's `read-clear` took 67 to 105 s of wall clock, nearly all of it the stream. The two `*_rac_late_copy` cases therefore run the utility with `--retries 200`, which restores the board's order.
+
+### Checks
+
+A READ-AND-CLEAR under faults must end in one of two ways. If the bridge lost no result packet of the batch, the utility must exit 0 and write the model's table. If it lost one, the utility must exit with a nonzero status, write no table file and name exactly the lost bins, which the runner works out from the packets' first bins in `bridge.log`. In every batch case the utility must send exactly one READ-AND-CLEAR or exactly one CLEAR of batch 2 (copies under one device tag are one request), and the device must accept at most one READ-AND-CLEAR. The result line lists the device's answers to the command and its copies with what the bridge did to each.
+
+The update cases keep every check of `golden` and `update_count` and add three. A reboot write that is resent under its device tag and answered from the replay store counts as one reboot. A page that the flash model programmed twice (write enabled and not busy) with no erase of its block in between fails the run, whatever the flash holds at the end. The flash model's complaint of a program or erase without a write enable fails the run unless the bridge released a late copy, because the utility always enables the write first. A run that ends with the flash equal to the file after a page was programmed twice therefore still fails, and its line says that the other checks passed.
+
+### Results
+
+Verilator 5.046 and Python 3.11.7, on commit 089adb5 with the changes of this section in the working tree and `rtl/` unchanged (utility SHA-1 e2a41969, runner ee84aa90, bridge 558bbc08). `make -C tb/top e2e` ran all 36 runs of the 21 cases, 12 side by side, twice. The first time, with a runner (fc4f0f0a) whose result text differed only in wording, it took 14 min 6 s, and the second, with the files as they stand, 16 min 59 s. Other jobs shared the machine both times, and its load average was 23 to 26 during a rehearsal run just before the first and 28.8 halfway through the second. Both runs gave 34 passes and the same two failures. The second printed these lines, which we shorten at the fault counts (given in the table below) and at the table file's path:
+
+```
+PASS count: 2400 keys, 0 removed by the filter, in 1119 bins equal the model, record, info and commits checked, batch 2 cleared once, 1803 us simulated, 137 s
+PASS count_faults@1101: 2400 keys, 794 removed by the filter, in 1323 bins equal the model, record, info and commits checked, batch 2 cleared once; faults ...; 70 requests sent more than once, 8 writes answered twice under one device tag, 1 of them a SWAP or CLEAR answered 0 both times; read: table.txt: 32768 bins of batch 2 (1 duplicate packets ignored, bins 0-319, 8960-9279, 17600-17919, 19520-19839, 20800-21119, 26240-26559, 31680-32767 read again); batch 2 cleared, 2279 us simulated, 266 s
+PASS count_faults@1103: 2400 keys, 794 removed by the filter, in 1323 bins equal the model, record, info and commits checked, batch 2 cleared once; faults ...; 72 requests sent more than once, 8 writes answered twice under one device tag, 0 of them a SWAP or CLEAR answered 0 both times; read: table.txt: 32768 bins of batch 2 (4 duplicate packets ignored, bins 17600-17919, 19200-19519, 21760-22079, 24960-25279, 29440-29759, 31680-32767, 32640-32767 read again); batch 2 cleared, 2146 us simulated, 314 s
+PASS count_filter: 2400 keys, 794 removed by the filter, in 1323 bins equal the model, record, info and commits checked, batch 2 cleared once, 1821 us simulated, 135 s
+PASS count_rac_answer@3101: 2400 keys, 794 removed by the filter, in 1323 bins equal the model, record, info and commits checked, batch 2 cleared once, READ-AND-CLEAR answered 0 lost; faults ...; 62 requests sent more than once, 1 writes answered twice under one device tag, 1 of them a SWAP or CLEAR answered 0 both times; read: table.txt: 32768 bins of batch 2, 1873 us simulated, 272 s
+PASS count_rac_answer@3102: 2400 keys, 794 removed by the filter, in 1323 bins equal the model, record, info and commits checked, batch 2 cleared once, READ-AND-CLEAR answered 0 lost; faults ...; 60 requests sent more than once, 1 writes answered twice under one device tag, 0 of them a SWAP or CLEAR answered 0 both times; read: table.txt: 32768 bins of batch 2, 1888 us simulated, 267 s
+PASS count_rac_copy@3121: 2400 keys, 794 removed by the filter, in 1323 bins equal the model, record, info and commits checked, batch 2 cleared once, READ-AND-CLEAR answered 0 lost, 3 passed; faults ...; 61 requests sent more than once, 5 writes answered twice under one device tag, 3 of them a SWAP or CLEAR answered 0 both times; read: table.txt: 32768 bins of batch 2, 1877 us simulated, 266 s
+PASS count_rac_copy@3122: 2400 keys, 794 removed by the filter, in 1323 bins equal the model, record, info and commits checked, batch 2 cleared once, READ-AND-CLEAR answered 0 lost, 3 passed; faults ...; 62 requests sent more than once, 1 writes answered twice under one device tag, 0 of them a SWAP or CLEAR answered 0 both times; read: table.txt: 32768 bins of batch 2, 1892 us simulated, 277 s
+PASS count_rac_late_copy@3131: 2400 keys, 794 removed by the filter, in 1323 bins equal the model, record, info and commits checked, batch 2 cleared once, READ-AND-CLEAR answered 0 lost, 1 passed; faults ...; 17 requests sent more than once, 2 writes answered twice under one device tag, 1 of them a SWAP or CLEAR answered 0 both times; read: table.txt: 32768 bins of batch 2, 1830 us simulated, 257 s
+PASS count_rac_late_copy@3132: 2400 keys, 794 removed by the filter, in 1323 bins equal the model, record, info and commits checked, batch 2 cleared once, READ-AND-CLEAR answered 0 lost, 1 passed; faults ...; 14 requests sent more than once, 1 writes answered twice under one device tag, 0 of them a SWAP or CLEAR answered 0 both times; read: table.txt: 32768 bins of batch 2, 1843 us simulated, 253 s
+PASS count_rac_packet@3111: 2400 keys, bins 12480-12799 lost on the wire, read-clear exit 1 naming them and no table file, batch 2 cleared once, READ-AND-CLEAR answered 0 passed; faults ..., 2004 us simulated, 238 s
+PASS count_rac_packet@3112: 2400 keys, bins 12480-12799 lost on the wire, read-clear exit 1 naming them and no table file, batch 2 cleared once, READ-AND-CLEAR answered 0 passed; faults ..., 2014 us simulated, 240 s
+PASS golden: 5000-byte image, 1 block erase and 19 page programs, flash equal over 131072 bytes, PROGRAMN 65581 ctrl cycles after the write and 1024 low, page-buffer requests 691 ns apart with at most 3 in flight, 68226 us simulated, 429 s
+PASS golden_faults@2101: 5000-byte image, 1 block erase and 19 page programs, flash equal over 131072 bytes, PROGRAMN 65580 ctrl cycles after the write and 1024 low, page-buffer requests 2388 ns apart with at most 3 in flight; faults ..., 113026 us simulated, 460 s
+PASS golden_faults@2102: 5000-byte image, 1 block erase and 19 page programs, flash equal over 131072 bytes, PROGRAMN 65580 ctrl cycles after the write and 1024 low, page-buffer requests 2291 ns apart with at most 3 in flight; faults ..., 105846 us simulated, 406 s
+PASS golden_late_erase@2401: 5000-byte image, 3 block erase and 37 page programs, flash equal over 131072 bytes, PROGRAMN 65581 ctrl cycles after the write and 1024 low, page-buffer requests 4179 ns apart with at most 3 in flight; 1 late copy released (tag e30b op 02 addr 0010 data d8000000) behind tag e408 op 02 addr 0010 data 06000000, 1 program or erase ignored by the flash for want of a write enable; faults ..., 149089 us simulated, 682 s
+PASS golden_late_erase@2402: 5000-byte image, 3 block erase and 37 page programs, flash equal over 131072 bytes, PROGRAMN 65581 ctrl cycles after the write and 1024 low, page-buffer requests 3974 ns apart with at most 3 in flight; 1 late copy released (tag 9135 op 02 addr 0010 data d8000000) behind tag 9236 op 02 addr 0010 data 06000000, 1 program or erase ignored by the flash for want of a write enable; faults ..., 147927 us simulated, 672 s
+FAIL golden_late_program@2301: page 0x000200 programmed twice with no erase between, the second time at 6535300 ns (1 such programs); the other checks passed: 5000-byte image, 2 block erase and 38 page programs, flash equal over 131072 bytes, PROGRAMN 65581 ctrl cycles after the write and 1024 low, page-buffer requests 4059 ns apart with at most 3 in flight; 1 late copy released (tag a5ab op 02 addr 0010 data 02000200) behind tag a601 op 02 addr 0010 data 06000000, 1 program or erase ignored by the flash for want of a write enable; faults ..., 699 s
+FAIL golden_late_program@2302: page 0x000100 programmed twice with no erase between, the second time at 6299880 ns (1 such programs); the other checks passed: 5000-byte image, 2 block erase and 38 page programs, flash equal over 131072 bytes, PROGRAMN 65581 ctrl cycles after the write and 1024 low, page-buffer requests 4127 ns apart with at most 3 in flight; 1 late copy released (tag 7c53 op 02 addr 0010 data 02000100) behind tag 7c96 op 02 addr 0010 data 06000000, 1 program or erase ignored by the flash for want of a write enable; faults ..., 697 s
+PASS sum_faults@1202: 1200 records, 702 removed by the filter, in 370 bins equal the model, record, info and commits checked, batch 2 cleared once; faults ...; 40 requests sent more than once, 4 writes answered twice under one device tag, 0 of them a SWAP or CLEAR answered 0 both times; read: table.txt: 8192 bins of batch 2 (2 duplicate packets ignored, bins 2240-2351, 3024-3135, 6720-6831, 7840-8191, 3024-3135 read again); batch 2 cleared, 1691 us simulated, 206 s
+PASS sum_faults@1204: 1200 records, 702 removed by the filter, in 370 bins equal the model, record, info and commits checked, batch 2 cleared once; faults ...; 28 requests sent more than once, 3 writes answered twice under one device tag, 0 of them a SWAP or CLEAR answered 0 both times; read: table.txt: 8192 bins of batch 2 (1 duplicate packets ignored, bins 1680-1791, 3696-3807, 6832-6943, 7504-7615, 7728-8191 read again); batch 2 cleared, 1523 us simulated, 181 s
+PASS sum_filter: 1200 records, 702 removed by the filter, in 370 bins equal the model, record, info and commits checked, batch 2 cleared once, 1340 us simulated, 102 s
+PASS sum_rac_answer@3201: 1200 records, 702 removed by the filter, in 370 bins equal the model, record, info and commits checked, batch 2 cleared once, READ-AND-CLEAR answered 0 lost; faults ...; 29 requests sent more than once, 2 writes answered twice under one device tag, 2 of them a SWAP or CLEAR answered 0 both times; read: table.txt: 8192 bins of batch 2, 1379 us simulated, 177 s
+PASS sum_rac_answer@3202: 1200 records, 702 removed by the filter, in 370 bins equal the model, record, info and commits checked, batch 2 cleared once, READ-AND-CLEAR answered 0 lost; faults ...; 17 requests sent more than once, 0 writes answered twice under one device tag, 0 of them a SWAP or CLEAR answered 0 both times; read: table.txt: 8192 bins of batch 2, 1314 us simulated, 157 s
+PASS sum_rac_copy@3221: 1200 records, 702 removed by the filter, in 370 bins equal the model, record, info and commits checked, batch 2 cleared once, READ-AND-CLEAR answered 0 lost, 3 passed; faults ...; 31 requests sent more than once, 3 writes answered twice under one device tag, 0 of them a SWAP or CLEAR answered 0 both times; read: table.txt: 8192 bins of batch 2, 1434 us simulated, 169 s
+PASS sum_rac_copy@3222: 1200 records, 702 removed by the filter, in 370 bins equal the model, record, info and commits checked, batch 2 cleared once, READ-AND-CLEAR answered 0 lost, 3 passed; faults ...; 26 requests sent more than once, 2 writes answered twice under one device tag, 0 of them a SWAP or CLEAR answered 0 both times; read: table.txt: 8192 bins of batch 2, 1365 us simulated, 161 s
+PASS sum_rac_late_copy@3231: 1200 records, 702 removed by the filter, in 370 bins equal the model, record, info and commits checked, batch 2 cleared once, READ-AND-CLEAR answered 0 lost, 1 passed; faults ...; 17 requests sent more than once, 3 writes answered twice under one device tag, 0 of them a SWAP or CLEAR answered 0 both times; read: table.txt: 8192 bins of batch 2, 1381 us simulated, 159 s
+PASS sum_rac_late_copy@3232: 1200 records, 702 removed by the filter, in 370 bins equal the model, record, info and commits checked, batch 2 cleared once, READ-AND-CLEAR answered 0 lost, 1 passed; faults ...; 9 requests sent more than once, 3 writes answered twice under one device tag, 2 of them a SWAP or CLEAR answered 0 both times; read: table.txt: 8192 bins of batch 2, 1337 us simulated, 149 s
+PASS sum_rac_packet@3211: 1200 records, bins 4368-4479 lost on the wire, read-clear exit 1 naming them and no table file, batch 2 cleared once, READ-AND-CLEAR answered 0 passed; faults ..., 1535 us simulated, 166 s
+PASS sum_rac_packet@3212: 1200 records, bins 4368-4479 lost on the wire, read-clear exit 1 naming them and no table file, batch 2 cleared once, READ-AND-CLEAR answered 0 passed; faults ..., 1541 us simulated, 140 s
+PASS update_count: COUNT to golden to COUNT, PROGRAMN 65581 and 65581 ctrl cycles after the reboot writes and 1024 low, 1 block erase and 18 page programs, whole flash equal to the image and the golden head, boot ID 0 at the end, 1531 + 74375 + 346 us simulated, page-buffer requests 690 ns apart with at most 3 in flight, 299 s
+PASS update_count_faults@2201: COUNT to golden to COUNT, PROGRAMN 65581 and 65581 ctrl cycles after the reboot writes and 1024 low, 1 block erase and 18 page programs, whole flash equal to the image and the golden head, boot ID 0 at the end, 1593 + 107726 + 176 us simulated, page-buffer requests 2410 ns apart with at most 3 in flight; faults ..., 471 s
+PASS update_count_faults@2202: COUNT to golden to COUNT, PROGRAMN 65581 and 65581 ctrl cycles after the reboot writes and 1024 low, 1 block erase and 18 page programs, whole flash equal to the image and the golden head, boot ID 0 at the end, 1596 + 104475 + 181 us simulated, page-buffer requests 2288 ns apart with at most 3 in flight; faults ..., 451 s
+PASS update_sum: SUM to golden to SUM, PROGRAMN 65581 and 65581 ctrl cycles after the reboot writes and 1024 low, 1 block erase and 18 page programs, whole flash equal to the image and the golden head, boot ID 0 at the end, 1464 + 73686 + 327 us simulated, page-buffer requests 690 ns apart with at most 3 in flight, 297 s
+PASS update_sum_faults@2501: SUM to golden to SUM, PROGRAMN 65581 and 65581 ctrl cycles after the reboot writes and 1024 low, 1 block erase and 18 page programs, whole flash equal to the image and the golden head, boot ID 0 at the end, 1523 + 110957 + 139 us simulated, page-buffer requests 2815 ns apart with at most 3 in flight; faults ..., 495 s
+PASS update_sum_faults@2502: SUM to golden to SUM, PROGRAMN 65581 and 65580 ctrl cycles after the reboot writes and 1024 low, 1 block erase and 18 page programs, whole flash equal to the image and the golden head, boot ID 0 at the end, 1577 + 102447 + 109 us simulated, page-buffer requests 2217 ns apart with at most 3 in flight; faults ..., 424 s
+34 passed, 2 failed
+```
+
+Both failures are `golden_late_program`, and they are the hazard described under Findings, not a fault of the utility that it could fix. On seed 2301 the late copy was of the program of page 0x200, as planned. On seed 2302 the answer to the program of page 0x100 was held back by a reorder and the utility sent that program again, so the second program datagram was the resend, and its copy programmed page 0x100 a second time behind the write enable of page 0x200.
+
+The bridge's decisions in the second run, summed over the images of an update:
+
+| Run | Lost toward the device | Duplicated | Delayed | Reordered | Lost toward the host | Duplicated | Delayed | Reordered |
+|---|---|---|---|---|---|---|---|---|
+| `count_faults@1101` | 11 | 7 | 4 | 7 | 21 | 11 | 19 | 7 |
+| `count_faults@1103` | 8 | 9 | 9 | 4 | 21 | 11 | 10 | 14 |
+| `count_rac_answer@3101` | 13 | 11 | 5 | 10 | 8 | 11 | 9 | 9 |
+| `count_rac_answer@3102` | 9 | 2 | 7 | 9 | 9 | 12 | 6 | 11 |
+| `count_rac_copy@3121` | 2 | 8 | 8 | 8 | 10 | 6 | 8 | 5 |
+| `count_rac_copy@3122` | 8 | 8 | 6 | 6 | 11 | 9 | 6 | 7 |
+| `count_rac_late_copy@3131` | 6 | 3 | 2 | 3 | 3 | 2 | 5 | 7 |
+| `count_rac_late_copy@3132` | 3 | 3 | 2 | 4 | 4 | 8 | 5 | 6 |
+| `count_rac_packet@3111` | 7 | 8 | 9 | 8 | 10 | 5 | 10 | 7 |
+| `count_rac_packet@3112` | 6 | 7 | 7 | 9 | 14 | 7 | 6 | 6 |
+| `golden_faults@2101` | 80 | 52 | 45 | 50 | 63 | 43 | 52 | 53 |
+| `golden_faults@2102` | 51 | 54 | 50 | 40 | 69 | 51 | 45 | 45 |
+| `golden_late_erase@2401` | 130 | 100 | 96 | 95 | 129 | 87 | 95 | 73 |
+| `golden_late_erase@2402` | 141 | 92 | 86 | 88 | 121 | 86 | 92 | 96 |
+| `golden_late_program@2301` | 130 | 116 | 88 | 83 | 137 | 97 | 86 | 96 |
+| `golden_late_program@2302` | 120 | 84 | 102 | 97 | 132 | 107 | 87 | 78 |
+| `sum_faults@1202` | 18 | 8 | 4 | 6 | 10 | 12 | 8 | 10 |
+| `sum_faults@1204` | 4 | 7 | 8 | 6 | 9 | 9 | 7 | 9 |
+| `sum_rac_answer@3201` | 9 | 6 | 9 | 6 | 12 | 4 | 5 | 2 |
+| `sum_rac_answer@3202` | 6 | 5 | 4 | 6 | 3 | 7 | 4 | 4 |
+| `sum_rac_copy@3221` | 8 | 6 | 9 | 8 | 12 | 9 | 1 | 10 |
+| `sum_rac_copy@3222` | 7 | 6 | 4 | 2 | 10 | 6 | 2 | 5 |
+| `sum_rac_late_copy@3231` | 7 | 6 | 1 | 5 | 6 | 1 | 1 | 4 |
+| `sum_rac_late_copy@3232` | 4 | 2 | 3 | 1 | 5 | 4 | 4 | 2 |
+| `sum_rac_packet@3211` | 13 | 6 | 2 | 7 | 9 | 8 | 3 | 9 |
+| `sum_rac_packet@3212` | 12 | 9 | 5 | 2 | 6 | 5 | 3 | 2 |
+| `update_count_faults@2201` | 70 | 45 | 56 | 49 | 62 | 50 | 41 | 45 |
+| `update_count_faults@2202` | 63 | 41 | 51 | 46 | 52 | 47 | 50 | 46 |
+| `update_sum_faults@2501` | 79 | 47 | 49 | 48 | 80 | 32 | 48 | 41 |
+| `update_sum_faults@2502` | 64 | 48 | 46 | 57 | 60 | 47 | 43 | 45 |
+
+Every update under faults took between 406 and 699 s against 297 to 429 s without, and the golden image's stage between 102 and 149 ms of simulated time against 68 to 74 ms, because each lost page-buffer access costs a one-second time-out of the utility while the simulation runs on. The late-copy cases take longest because the repair programs and reads the block a second time.
+
+### Findings
+
+**A refused copy of a READ-AND-CLEAR was taken as its outcome.** When the network delivers a READ-AND-CLEAR twice and loses the first answer, the copy's answer is the only one the utility gets. A copy that arrives after the read has finished finds the table clean and is refused with status 1, and the utility as committed (d69c172b) then stopped with exit 1 although every result packet had arrived, so the table was cleared and lost. The committed utility failed all four `*_rac_late_copy` runs with the final bridge:
+
+```
+FAIL count_rac_late_copy@3131: every result packet reached the utility, but read-clear exit 1: gisors_host: refused: READ-AND-CLEAR 2 answered status 1 (refused), 133 s
+FAIL count_rac_late_copy@3132: every result packet reached the utility, but read-clear exit 1: gisors_host: refused: READ-AND-CLEAR 2 answered status 1 (refused), 133 s
+FAIL sum_rac_late_copy@3231: every result packet reached the utility, but read-clear exit 1: gisors_host: refused: READ-AND-CLEAR 2 answered status 1 (refused), 99 s
+FAIL sum_rac_late_copy@3232: every result packet reached the utility, but read-clear exit 1: gisors_host: refused: READ-AND-CLEAR 2 answered status 1 (refused), 92 s
+```
+
+The utility now takes a status 1 answer to READ-AND-CLEAR as a refusal only when no packet of the read arrives, and otherwise collects the packets and writes the table. A status 2 answer, and a refused READ, still stop at once. All four runs pass with the change (above). A copy that meets the running read is answered status 3, which the utility already treated as a read that may have run, and the `*_rac_copy` runs pass with and without the change. Two host tests (`test_read_clear_answered_only_by_its_copy`, running and finished, on both variants) and one for a refusal without packets cover this against the stand-in device.
+
+**A late copy of a program or erase that lands behind a write enable changes the flash.** The device runs a copy again once four newer writes have replaced its saved response (*gisors-hist interface*, Retried and late commands), and the flash carries it out whenever its write enable is set. In `golden_late_program` the copy of the program of page 0x200 reaches the device just after the write enable of page 0x300. The flash programs page 0x200 a second time with page 0x300's data, clears its write enable, and ignores the utility's own program of page 0x300, which arrives while the copy's program is busy and is run once busy clears. The flash model's log of seed 2301 in the second final run:
+
+```
+flash 06 000000 1 0 0 4865960
+flash 02 000200 260 1 0 5033580
+flash 06 000000 1 0 0 6367700
+flash 02 000200 260 1 0 6535300
+flash 02 000300 260 0 0 6800780
+error flash program without write enable
+```
+
+In `golden_late_erase` the copy of the block erase lands behind the write enable of page 0x300 and wipes pages 0x100 and 0x200, and page 0x300 is ignored in the same way. The committed utility found the difference in its read-back and stopped with exit 1 and no reboot, with the flash wrong and the golden image running, on all four runs:
+
+```
+FAIL golden_late_program@2301: utility update .../flash.bin --no-wait exit 1, expected 0: gisors_host: flash read back 0x30 at 0x000200, image has 0x31, 162 s
+FAIL golden_late_program@2302: utility update .../flash.bin --no-wait exit 1, expected 0: gisors_host: flash read back 0x30 at 0x000200, image has 0x31, 164 s
+FAIL golden_late_erase@2401: utility update .../flash.bin --no-wait exit 1, expected 0: gisors_host: flash read back 0xff at 0x000102, image has 0xbd, 152 s
+FAIL golden_late_erase@2402: utility update .../flash.bin --no-wait exit 1, expected 0: gisors_host: flash read back 0xff at 0x000102, image has 0xbd, 143 s
+```
+
+No choice of window, tag or order keeps the device from running the copy, because it is the same datagram as the original. The utility now repairs what the copy did. A block that differs in the read-back is erased and programmed again, and the whole range is read back once more, up to two repairs, before the update reboots. It prints `block 0x000000 written again after a read-back difference at 0x000200`. Both `golden_late_erase` runs now pass with the flash equal to the file. Both `golden_late_program` runs end with the flash equal to the file as well, but they still fail, because page 0x200 was programmed twice with no erase between before the repair, and that cannot be fixed in the utility. We keep the case failing. A fix needs the device to tell a late copy from a new request for longer than four writes, and the shell is frozen. The three host tests `test_update_repairs_a_block_after_a_late_program`, `..._after_a_late_erase` and `test_update_stops_when_a_block_stays_wrong` cover the repair against the stand-in device.
+
+The same change alters two host tests of release 1.2 whose expectation was the old stop on a read-back difference. `test_update_stops_on_read_back_mismatch` (a cell that is wrong on every program) became `test_update_stops_when_a_block_stays_wrong`, which now expects two repairs before the stop, and `test_late_duplicate_past_the_replay_store_is_caught_by_the_read_back` (a late page-buffer write) became `..._is_repaired_after_the_read_back`, which now expects the repair and a reboot.
+
+**The runner counted a replayed reboot answer as a second reboot.** With the first reboot request lost and the first answer lost, the utility's third send reaches the device under the same device tag and is answered from the replay store. The runner's PROGRAMN check counted both status 0 answers as accepted reboots. Run through the check of commit 089adb5, the log of `golden_faults@2101` of our first run of the set gives
+
+```
+FAIL expected one accepted reboot write of 0x5a01 and one PROGRAMN pulse, saw ['0x5a01', '0x5a01'] accepted, 1 falls and 1 rises
+```
+
+The check now counts one accepted reboot per device tag.
+
+**Where a late copy lands on the bench.** Three earlier versions of the late copy did not reach the flash with its write enable set, and their runs passed without showing the hazard. In our first run of the set, which we stopped part way (`late_writes`, which then counted the original among the newer writes), the copy came one write early, behind the length write, and the flash ignored it for want of a write enable. In the rehearsal run before the final one the copy came right behind the write enable, while the controller was still sending it, and was answered status 3 and not run. A third version sent it 20 us of simulated time after the write enable, where the program's copy met the utility's own program and was answered status 3 as well, and we stopped those two runs. On the bench the utility's own program follows the write enable's answer within about 250 ns of simulated time, so the copy must arrive in that gap. `late_answered` sends it when the device answers the write enable, ahead of the utility's program. On a board the gap is a whole round trip (200 us), so a late copy has far more room there than on the bench.
+
+### Checks seen failing
+
+The first four rows are live runs with the committed utility or a broken copy of it (`tb/top/broken_utility.py`). The broken copies ran with the bridge of our first run of the set, whose losses of an answer or a result packet work as they do now. The others rerun the checks (`--check-only --work <copy>`) on an edited copy of the outputs of `golden_faults@2101` from our first run of the set, or call the runner directly.
+
+| Bad input | Result |
+|---|---|
+| committed utility, `count_rac_late_copy@3131` | `FAIL count_rac_late_copy@3131: every result packet reached the utility, but read-clear exit 1: gisors_host: refused: READ-AND-CLEAR 2 answered status 1 (refused)` |
+| `lost_bins_as_zero` (writes the lost bins as zeros and exits 0), `count_rac_packet@3111` | `FAIL count_rac_packet@3111: the bridge lost result packets of bins 12480-12799, but read-clear exit 0 and a table file was written` |
+| `lost_bins_misnamed` (names the lost bins one bin off), `count_rac_packet@3111` | `FAIL count_rac_packet@3111: read-clear exit 1 without naming the lost bins 12480-12799: gisors_host: READ-AND-CLEAR 2 lost bins 12481-12800, which cannot be read again because the table is clean` |
+| `clear_after_read_clear` (sends CLEAR after its READ-AND-CLEAR), `count_rac_answer@3101` | `FAIL count_rac_answer@3101: batch 2 cleared more than once or not as the case reads it: the utility sent ['READ-AND-CLEAR', 'CLEAR'], and 1 READ-AND-CLEAR were accepted` |
+| log with a fourth program repeated 30 us later | `FAIL golden_faults@2101: page 0x000400 programmed twice with no erase between, the second time at 5756400 ns (1 such programs); the other checks passed: ...` |
+| log with the flash model's complaint of a program without write enable | `FAIL golden_faults@2101: error flash program without write enable, and no late copy was released` |
+| log with a second accepted reboot write under another device tag | `FAIL golden_faults@2101: expected one accepted reboot write of 0x5a01 and one PROGRAMN pulse, saw ['0x5a01', '0x5a01'] accepted, 1 falls and 1 rises` |
+| `python3 tb/top/e2e.py --check-only count_faults@9999` | `FAIL cases: case file .../count_faults.json: 9999 is not one of its seeds` |
+
+The check that a READ-AND-CLEAR must exit 0 when no packet was lost is the one that the committed utility fails in the first row, and the double-program check fails live in both `golden_late_program` runs. The new and changed host tests fail on the committed utility, 8 of the 10 (the two refusals without packets only on the wording of their message, and the copy that meets the running read passes on both utilities, as it should), and `python3 host/tests/broken_copies.py` now makes nine broken copies, the two new ones being a utility without the repair and one that takes a refused READ-AND-CLEAR as its outcome. It caught all nine and passed the unchanged utility.
+
+### Not run or not checked
+
+- A late copy of a reboot write was not run. Each image runs with a bridge of its own, so nothing crosses a reboot. A copy of the 0x5A00 that starts an update, delivered to the new variant image after the update, would find boot ID 0 again, an empty replay store, and a key that matches, and would send the board back to the golden image. The utility cannot prevent that either.
+- One late copy a run, placed behind a write enable, was the only late copy of a flash request that we ran. A late page-buffer write runs only against the stand-in device, and a late flash read command was not run at all.
+- A READ-AND-CLEAR under random faults on its result packets was not run, because it fails by design. The `*_rac_*` cases lose one chosen packet.
+- The utility ran with its default window of four in every case, and no fault case ran with `--window 1`.
+- `update --no-reboot`, `reboot` on its own and `read --first --count` were not run against the RTL.
+- Each seed ran once in the final run. As in release 1.2, two runs of one seed drift apart once the first resend has happened.
+- The image that a PROGRAMN pulse loads is still chosen by the runner, and the configuration engine is not simulated.

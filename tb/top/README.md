@@ -132,7 +132,7 @@ For each record read after the seal and each link, the record's range (`first_se
 
 ## End-to-end runs of the host utility
 
-`make -C tb/top e2e` runs `host/gisors_host.py` against the top level through a UDP socket on 127.0.0.1 (`udp_bridge.cpp`, polled by `bridge_host.sv` every 250 ns of simulated time), every case of `tests/cases/e2e/` three side by side, and `make -C tb/top e2e-<case>` runs one. `tb_e2e.sv` is the bench top, and `e2e.py` builds it, runs the utility's commands and checks the outcome. A batch case (`count`, `count_filter`, `sum_filter`) binds its link frames into batch 2 with a new map and filter and reads it with READ-AND-CLEAR, and the table and record must equal the model's. The fault cases (`count_faults`, `sum_faults`) do the same while the bridge loses, duplicates, delays and reorders datagrams both ways on a seeded schedule (`E2E_FLAGS="--fault-seed N"` changes the seed). The golden case updates the flash from a whole flash image, and `update_count` starts the update from a running COUNT image, reboots through the golden image and back, and checks each PROGRAMN pulse, the boot ID and the flash contents. The bench also times every request from the receive pins to the response at the transmit pins. *Host utility against the top level in simulation* (`runs/host-e2e.md`) has the results.
+`make -C tb/top e2e` runs `host/gisors_host.py` against the top level through a UDP socket on 127.0.0.1 (`udp_bridge.cpp`, polled by `bridge_host.sv` every 250 ns of simulated time), every case of `tests/cases/e2e/`, each seed of a case with a seed list as a run of its own, `E2E_JOBS` (12) side by side, and `make -C tb/top e2e-<case>` runs the seeds of one case. `tb_e2e.sv` is the bench top, and `e2e.py` builds it, runs the utility's commands and checks the outcome. A batch case (`count`, `count_filter`, `sum_filter`) binds its link frames into batch 2 with a new map and filter and reads it with READ-AND-CLEAR, and the table and record must equal the model's. The fault cases (`count_faults`, `sum_faults`) do the same while the bridge loses, duplicates, delays and reorders datagrams both ways on a seeded schedule (`E2E_FLAGS="--fault-seed N"` changes the seed). The `*_rac_*` cases read with READ-AND-CLEAR under faults, and each loses or copies the command, its answer or one result packet on purpose. The golden case updates the flash from a whole flash image, and `update_count` and `update_sum` start the update from a running variant image, reboot through the golden image and back, and check each PROGRAMN pulse, the boot ID and the flash contents. Their `*_faults` forms aim the random faults at the page-buffer writes, the flash commands and the reboot, and `golden_late_program` and `golden_late_erase` hold a copy of a program or erase back until the device runs it again. The bridge can aim random faults at kinds of datagram (`aim`, `spare`) and aim single faults at the n-th datagram of a kind (`events`), and it logs each of them as it logs the seeded schedule. `broken_utility.py` writes broken copies of the utility (a READ-AND-CLEAR that writes lost bins as zeros, one that names them wrongly, one that clears twice) for seeing the runner's own checks fail. The bench also times every request from the receive pins to the response at the transmit pins. *Host utility against the top level in simulation* (`runs/host-e2e.md`) has the results.
 
 ## Unknown values and the netlist run
 
