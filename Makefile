@@ -154,8 +154,11 @@ SHELL_LOCK     := flow/shell_lock.txt
 # SUM stays in the strict legalizer with the link path fronts, so only COUNT
 # has them. SUM legalizes with reserved bank regions (--reserve-banks) but
 # routes far more slowly, so it keeps its banks free (runs/pnr-sum-regions.md).
+# COUNT's bank regions are sized for a fill of 20 %. Each holds 13 flip-flop
+# control sets, and at 25 % the strict legalizer did not finish on two seeds
+# that 20 % legalized at once (runs/release-1.3.md).
 KEEP_OUT       ?= regions
-FLOORPLAN_CMD  ?= $(PYTHON) flow/floorplan.py $(OUT)/gisors.json --layout middle --bank-fill $(if $(filter sum,$(VARIANT)),0,0.25) \
+FLOORPLAN_CMD  ?= $(PYTHON) flow/floorplan.py $(OUT)/gisors.json --layout middle --bank-fill $(if $(filter sum,$(VARIANT)),0,0.2) \
   --keep-out $(KEEP_OUT) $(if $(filter count,$(VARIANT)),--link-fronts) \
   --out $(OUT)/floorplan_place.py --report $(OUT)/floorplan.txt --grid $(OUT)/floorplan_grid.json
 PREPLACE_PARTS := $(if $(filter 1,$(FLOORPLAN)),$(OUT)/floorplan_place.py) $(if $(filter 1,$(LOCK)),flow/shell_lock.py)
@@ -171,9 +174,9 @@ $(OUT)/floorplan_place.py: $(OUT)/floorplan.inputs $(OUT)/gisors.json
 $(PNR_OUT)/pnr.inputs: $(OUT)/gisors.json $(PREPLACE_PARTS) FORCE
 	$(call stamp,$(OUT)/gisors.json $(LPF) $(PREPLACE_FILES),$(SEED) $(PLACER) $(ROUTER) lock=$(LOCK) floorplan=$(FLOORPLAN))
 
-# The static placer's strict legalizer can stay for hours on a cell held in a
-# region (runs/release-1.3.md), so a seed that runs past PNR_TIMEOUT is
-# stopped and fails. A finished seed takes 15 to 60 minutes.
+# The static placer's strict legalizer can stay on a cell held in a region
+# for over an hour, so a seed that runs past PNR_TIMEOUT is stopped and fails. A
+# finished seed takes 15 to 60 minutes.
 PNR_TIMEOUT ?= 5400
 
 $(PNR_OUT)/gisors.config: $(PNR_OUT)/pnr.inputs $(OUT)/gisors.json

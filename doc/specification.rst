@@ -2887,7 +2887,7 @@ Floorplan
 Every placement starts from a pre-place script that ``flow/floorplan.py``
 writes from the synthesized netlist::
 
-   python3 flow/floorplan.py $(OUT)/gisors.json --layout middle --bank-fill 0.25 --out $(OUT)/floorplan_place.py --report $(OUT)/floorplan.txt
+   python3 flow/floorplan.py $(OUT)/gisors.json --layout middle --bank-fill 0.2 --out $(OUT)/floorplan_place.py --report $(OUT)/floorplan.txt
 
 SUM uses ``--bank-fill 0`` instead (see Regions). nextpnr runs the script with
 ``--pre-place``, ahead of the shell lock when both are used. The script
@@ -3150,11 +3150,16 @@ held-window load then ran over 40 to 80 columns. SUM stays in the strict
 legalizer with the boxes, as it does with bank regions, so it has none.
 
 Each bank region spans the columns of its RAM run and straddles its row, sized
-for 25 % fill of the larger of the LUT and flip-flop counts (a DPR16X4 counts
+for 20 % fill of the larger of the LUT and flip-flop counts (a DPR16X4 counts
 as four LUTs, a CCU2C as two), and grows downwards for the tiles it loses to
-the shell. At 35 % the strict legalizer failed on two of four COUNT seeds, and
-without bank regions a bank's pop logic could split across the core and miss
-the bin clock (*COUNT place and route*, runs 7 to 9).
+the shell. A bank region holds 13 flip-flop control sets (bin and sort clock,
+each with several resets and synchronous clears), which cannot share a slice.
+At 35 % the strict legalizer failed on two of four COUNT seeds. At 25 % it
+stayed in it until stopped (20 and 54 minutes) on one seed in each of two
+release 1.3 netlists, and both legalized at once at 20 % (*Release run of
+1.3*). Without bank regions a
+bank's pop logic could split across the core and miss the bin clock (*COUNT
+place and route*, runs 7 to 9).
 
 .. list-table:: Regions of COUNT with ``KEEP_OUT=regions``
    :header-rows: 1
@@ -3186,20 +3191,20 @@ the bin clock (*COUNT place and route*, runs 7 to 9).
      - 35 %
    * - bank 0
      - 69 to 106
-     - 23 to 33
-     - 23 %
+     - 23 to 35
+     - 20 %
    * - bank 1, bank 2
      - 24 to 61, 62 to 101
-     - 41 to 51
-     - 24 %, 23 %
+     - 40 to 53 (bank 2 to 52)
+     - 19 %
    * - bank 3, bank 4
      - 24 to 61, 62 to 101
-     - 65 to 75
-     - 24 %, 23 %
+     - 64 to 77 (bank 4 to 76)
+     - 19 %
    * - banks 5 to 7
      - 6 to 43, 44 to 83, 84 to 121
-     - 77 to 88 (banks 6 and 7 to 87)
-     - 23 to 24 %
+     - 76 to 90 (bank 6 to 88)
+     - 19 %
    * - core
      - 2 to 124, without the shell regions
      - 2 to 93
