@@ -176,8 +176,8 @@ $(PNR_OUT)/pnr.inputs: $(OUT)/gisors.json $(PREPLACE_PARTS) FORCE
 
 # The static placer's strict legalizer can stay on a cell held in a region
 # for over an hour, so a seed that runs past PNR_TIMEOUT is stopped and fails. A
-# finished seed takes 15 to 60 minutes.
-PNR_TIMEOUT ?= 5400
+# finished seed takes 15 to 70 minutes on a loaded machine.
+PNR_TIMEOUT ?= 7200
 
 $(PNR_OUT)/gisors.config: $(PNR_OUT)/pnr.inputs $(OUT)/gisors.json
 	rm -f $(PNR_OUT)/report.json $(PNR_OUT)/gisors.config.tmp $(PNR_OUT)/routed.json
