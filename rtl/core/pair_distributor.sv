@@ -199,7 +199,11 @@ module pair_distributor
     assign lane_ready   = '0;
     assign write_valid  = '0;
     assign write_grant  = '0;
-    always_comb copy_read = '{default: '{default: '0}};
+    for (genvar link = 0; link < 2; link++) begin : g_link_read
+      for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank_read
+        assign copy_read[link][bank] = '0;
+      end
+    end
   end
 
   always_comb
