@@ -175,9 +175,10 @@ $(PNR_OUT)/pnr.inputs: $(OUT)/gisors.json $(PREPLACE_PARTS) FORCE
 	$(call stamp,$(OUT)/gisors.json $(LPF) $(PREPLACE_FILES),$(SEED) $(PLACER) $(ROUTER) lock=$(LOCK) floorplan=$(FLOORPLAN))
 
 # The static placer's strict legalizer can stay on a cell held in a region
-# for over an hour, so a seed that runs past PNR_TIMEOUT is stopped and fails. A
-# finished seed takes 15 to 70 minutes on a loaded machine.
-PNR_TIMEOUT ?= 7200
+# for over an hour, so a seed that runs past PNR_TIMEOUT is stopped and fails.
+# Most seeds take 15 to 70 minutes, but SUM's committed seed of the 1.3
+# candidate was still routing, and converging, after two hours.
+PNR_TIMEOUT ?= 14400
 
 $(PNR_OUT)/gisors.config: $(PNR_OUT)/pnr.inputs $(OUT)/gisors.json
 	rm -f $(PNR_OUT)/report.json $(PNR_OUT)/gisors.config.tmp $(PNR_OUT)/routed.json

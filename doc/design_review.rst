@@ -20,12 +20,12 @@ test that covers the case as the row describes it. A tb/top case ``name`` is
 the file ``tests/cases/top/name.json``, and a unit case is a scenario or check
 of the testbench under ``tb/unit`` that the row names.
 
-The table gives the state of release 1.2, commit 81857b3. The unit
+The table gives the state of commit c4e58dd, the release 1.3 candidate. The unit
 testbenches, the golden bench, the top-level CI set, the model tests, the
-host utility tests and the flow tests below were run by the CI run of 81857b3
+host utility tests and the flow tests below were run by the CI run of c4e58dd
 in a clean clone (``bash .ci/run``, 21 stages passed), each unit testbench
-with its ``run.sh`` script. The long top-level set was run at 81857b3 with
-line coverage (*Release run of 1.2*). The link seed sweep was run at
+with its ``run.sh`` script. The long top-level set was run at c4e58dd with
+line coverage (*Release runs of 1.3*). The link seed sweep was run at
 commit 7f72345, and the shell that it tests has not changed since.
 
 .. list-table::
@@ -74,12 +74,11 @@ commit 7f72345, and the shell that it tests has not changed since.
 Both Murphi models were not run again for this table. They passed at commit
 8379c53 with the state counts of their run records (*Bank pipeline model run*
 and *Batch message model run*), and no later change adds a message to them.
-The forwarding, head state and lane queue proofs hold for every depth in both
-variants by k-induction at 81857b3 (12 of 12 tasks), the lane proofs were
-run again with the assertion of row T7, and the skid head proof was added
-after the release commit and passes on its RTL. The full-rate runs of ``tb/rate`` pass
-on both variants at 81857b3. Synthesis, place and route and the flash images
-are those of the release run (*Release run of 1.2*).
+The forwarding, head state, lane queue and skid head proofs hold for every
+depth in both variants by k-induction at c4e58dd (16 of 16 tasks), the lane
+proofs with the assertions of rows T7 and U1. The full-rate runs of
+``tb/rate`` pass on both variants at c4e58dd. Synthesis, place and route and
+the flash images are those of the release candidate's run (*Release runs of 1.3*).
 
 .. list-table::
    :header-rows: 1
@@ -811,7 +810,8 @@ return arrives and reset among them.
        shows the reset two cycles late, so two more are sent and lost.
      - low
      - The specification names both sources of the four lost pairs (three
-       in SUM, which has no write register, row T6). The
+       in SUM in release 1.2, row T6, and four again from release 1.3, row
+       U1). The
        batch is already inexact after a bin reset and the marker is sent
        again, so nothing else changes.
      - tb/top ``reset_bin_mid_stride``, where bank 0 loses exactly four

@@ -3156,7 +3156,7 @@ the shell. A bank region holds 13 flip-flop control sets (bin and sort clock,
 each with several resets and synchronous clears), which cannot share a slice.
 At 35 % the strict legalizer failed on two of four COUNT seeds. At 25 % it
 stayed in it until stopped (20 and 54 minutes) on one seed in each of two
-release 1.3 netlists, and both legalized at once at 20 % (*Release run of
+release 1.3 netlists, and both legalized at once at 20 % (*Release runs of
 1.3*). Without bank regions a
 bank's pop logic could split across the core and miss the bin clock (*COUNT
 place and route*, runs 7 to 9).

@@ -93,61 +93,63 @@ The routing is never run with `--timing-allow-fail` or `--lpf-allow-unconstraine
 
 ## Status
 
-Release 1.2 is commit 81857b3 (81857b34067d139632c9afc60832e97a9abb35fc). It cuts the sort-domain loops that limited SUM in release 1.1, gives SUM's bank FIFO write enable a flag of its own so that its send logic stays beside the lanes, gives each link its own command crossing, fixes a fault of a bin reset during a ctrl-reset recovery, lets `make release` run from a clean checkout without two jobs writing one file, and runs the host utility against the RTL with datagrams lost, duplicated, delayed and reordered. The shell netlist (hash a4d22139) and its locked placement are unchanged, and the golden image is that of release 1.0. Its release notes, with the SHA-256 of the five images, are *gisors-hist release 1.2* (`doc/release_1.2.rst`), and the runs that made them are in `runs/release-1.2.md`. A first release run at 03deea0 missed SUM's committed seed and is kept in that record. Releases 1.1 (9aa5eb4) and 1.0 (73b2ebe) keep their notes. Figures below name the run record in `runs/` that made them and the commit they were made at. The commits after 81857b3 change documents, run records, proof harnesses and the proof script's time-out only, so no image or figure of the release depends on them, and CI passed 21 of 21 at 039d388 (299 s) and 47717c7 (397 s) as well.
+Release 1.2 is commit 81857b3 (81857b34067d139632c9afc60832e97a9abb35fc) and stays the current release, with its notes *gisors-hist release 1.2* (`doc/release_1.2.rst`) and the SHA-256 of its five images. Releases 1.1 (9aa5eb4) and 1.0 (73b2ebe) keep their notes. The release 1.3 candidate is commit c4e58dd (c4e58dd6c59da3f90987124eb1be0ba2e60f2155). It gives SUM's distributor a bank FIFO write stage of its own, so that no logic of the send and lane pop loop is drawn to the bank's RAM, sizes COUNT's bank regions for a fill of 20 %, because at 25 % the placer's strict legaliser stayed on COUNT's committed seed, stops a place-and-route seed after `PNR_TIMEOUT`, and runs the field update from a running SUM image, the updates under datagram faults with late copies of a program and an erase, and READ-AND-CLEAR under faults against the RTL, with two fixes to the host utility that they found. `make release` in a clean clone of c4e58dd met every clock on all four COUNT seeds and on SUM seeds 2 to 4, but SUM's committed seed was still routing when the time-out stopped it, so the run failed and release 1.3 is not made (`runs/release-1.3.md`). The shell netlist (hash a4d22139) and its locked placement are unchanged. Figures below name the run record in `runs/` that made them and the commit they were made at. The commits after c4e58dd change documents and run records only.
 
 ### Met
 
-Both variants meet every clock, hold included, on their committed seed with the shell locked from the committed placement and no core cell in a shell region, COUNT on all four seeds and SUM on seeds 1, 3 and 4, so the requirements' bar (the committed seed and at least one of three others, all four reported) holds for both (`make release` in a clean clone of 81857b3, which passed on its first try and built all five images). On every seed the lock check found all 17,172 shell cells on their locked BELs and no core cell in the link A, link B or host region, the crossing check passed (130 crossings) and nextpnr listed no hold violation. SUM's seed 2 misses sort (known issues).
+At the candidate c4e58dd, COUNT meets every clock, hold included, on all four seeds, and SUM on seeds 2 to 4, each with the shell locked from the committed placement and no core cell in a shell region (`make release` in a clean clone of c4e58dd, `runs/release-1.3.md`). On the seven seeds that routed the lock check found all 17,172 shell cells on their locked BELs and no core cell in the link A, link B or host region, the crossing check passed (130 crossings) and nextpnr listed no hold violation. SUM's committed seed did not finish routing within `PNR_TIMEOUT` (known issues), so the requirements' bar holds for COUNT at c4e58dd and for SUM only at the release 1.2 commit 81857b3, whose SUM images were built and met on seeds 1, 3 and 4 (*gisors-hist release 1.2*).
 
 | Clock | Target (MHz) | COUNT 1 | COUNT 2 | COUNT 3 | COUNT 4 | SUM 1 | SUM 2 | SUM 3 | SUM 4 |
 |---|---|---|---|---|---|---|---|---|---|
-| sort | 125 | 128.97 | 133.24 | 128.22 | 132.56 | 142.15 | **79.96** | 129.45 | 141.82 |
-| bin | 93.75 | 128.62 | 126.25 | 120.44 | 126.25 | 117.95 | 121.62 | 118.26 | 110.17 |
-| ctrl | 50 | 75.53 | 77.04 | 76.01 | 74.31 | 74.56 | 77.64 | 76.13 | 75.45 |
-| tx | 125 | 140.00 | 136.84 | 134.70 | 136.78 | 136.78 | 139.63 | 134.46 | 131.58 |
-| rx | 125 | 175.47 | 176.06 | 173.70 | 183.86 | 178.03 | 175.47 | 176.43 | 174.06 |
-| link A SCLK | 150 | 205.63 | 205.63 | 205.63 | 205.63 | 206.70 | 205.63 | 205.63 | 205.63 |
-| link B SCLK | 150 | 184.67 | 177.37 | 180.51 | 179.21 | 184.64 | 182.32 | 179.73 | 184.67 |
+| sort | 125 | 127.32 | 129.57 | 132.33 | 128.55 | **stopped** | 138.35 | 139.70 | 139.31 |
+| bin | 93.75 | 120.35 | 121.15 | 122.73 | 119.16 | **stopped** | 119.35 | 120.19 | 128.55 |
+| ctrl | 50 | 75.56 | 76.71 | 75.43 | 77.35 | **stopped** | 76.09 | 75.37 | 75.64 |
+| tx | 125 | 134.64 | 134.64 | 137.48 | 134.64 | **stopped** | 137.61 | 140.00 | 127.94 |
+| rx | 125 | 171.94 | 175.47 | 171.20 | 177.90 | **stopped** | 171.94 | 182.08 | 175.84 |
+| link A SCLK | 150 | 203.29 | 205.63 | 205.63 | 205.63 | **stopped** | 203.25 | 205.00 | 205.63 |
+| link B SCLK | 150 | 181.46 | 185.08 | 186.53 | 184.64 | **stopped** | 179.69 | 180.57 | 182.68 |
 
-All figures are from the release run at 81857b3. Bold marks a miss.
+All figures are from the candidate run at c4e58dd. Bold marks a miss. Run F, with the same SUM write stage and the release word of 1.2, met every clock on all four SUM seeds (sort 128.40, 133.92, 137.12 and 137.42 MHz, `runs/release-1.3.md`).
 
-COUNT uses 29,585 LUT4, 31,127 flip-flops and 144 block RAMs in synthesis and 40,752 LUT cells after packing. SUM uses 33,802 LUT4, 39,274 flip-flops and 120 block RAMs, and 44,551 LUT cells after packing.
+At c4e58dd COUNT uses 29,671 LUT4, 31,127 flip-flops and 144 block RAMs in synthesis and 40,838 LUT cells after packing. SUM uses 33,819 LUT4, 39,330 flip-flops and 120 block RAMs, and 44,568 LUT cells after packing.
 
 | Item | Evidence |
 |---|---|
-| CI (`bash .ci/run`) | 21 passed, 0 failed in a clean clone of 81857b3 with an empty HOME, in 371 s (load average 7 to 9 from other runs), the five lanes side by side for 364 s (unit testbenches 319 s, top-level 347 s, planted faults 264 s, synthesis 215 s). With the stages in turn it took 1,299 s at 03deea0 |
-| Clean-checkout release run | `make release` in a clean clone of 81857b3 with an empty build folder passed on its first try in 53 minutes, both variants side by side with no shared output, and built both bitstreams, the golden image (byte-identical to release 1.0) and both flash images with their SHA-256. A second run in a fresh clone of 1d7852e gave every figure and all five hashes again. The first release run at 03deea0 built the COUNT images and failed on SUM's committed seed (`runs/release-1.2.md`) |
+| CI (`bash .ci/run`) | 21 passed, 0 failed in a clean clone of c4e58dd with an empty HOME, in 638 s (load average about 37 from the candidate run and the checks beside it), the five lanes side by side for 629 s. 21 of 21 also at 570557e (582 s) and e7fa35b (593 s) |
+| Clean-checkout release run | `make release` in a clean clone of c4e58dd with an empty build folder met every clock on all eight seeds but SUM seed 1, which was still routing after 7,200 s and was stopped, so the run failed and built no SUM image. A first run at 30d5c65 was stopped when COUNT seed 1 stayed in the strict legaliser (`runs/release-1.3.md`). The release run of 1.2 at 81857b3 passed on its first try and was reproduced (`runs/release-1.2.md`) |
 | Release run without shared outputs | `tests/flow/test_release_outputs.py` (in CI) fails if the dry runs of `make full` for the two variants name one build path outside the locked shell folder, and it fails on a shared pin folder; the clean-checkout release runs above passed on their first try |
-| SUM loops of release 1.1 and 1.2 | both loops of release 1.1 cut at their cause (the distributor's send reads its own copy of the full flag, the assembler's decisions start at registers), written into the specification first and worked through by a review before the RTL (design review rows T1 to T5, each covered by a passing test: data-path `credit_loop`, top-level `reset_bin_mid_stride` and the bank write check in every case). SUM's bank 7 send loop of the first release run was cut by lane flags and a write flag of its own, which a review found cycle-equivalent in a lockstep simulation and an equivalence check (row T7) |
-| Top-level cases | all 49 Verilator cases of the CI and long sets pass against the reference model at 81857b3 (`runs/release-1.2.md`), `bin_reset_in_ctrl_recovery` (which found the recovery fault) and `reset_bin_mid_stride` among them, with the table identity, the record ranges at key extract, the bank write, link FIFO commit and marker checks in every case |
-| Unit testbenches | data path 814 checks with no listed miss (the two `*_in_swap_act_cycle_met` checks and `remark_waited_with_beats_waiting` each seen failing on a bad input, the RELOAD that keeps a waiting SWAP and nine held markers driven), batch 378, crossing 236 (and 16 listed misses, below), bank 50, DP16KD model 66, host 97, link 44, readout 64 and sort 8 checks and the clock and reset bench (CI of the release commit) |
+| SUM loops of release 1.1 and 1.2 | both loops of release 1.1 cut at their cause and SUM's bank 7 send loop of release 1.2 cut by lane flags (design review rows T1 to T7). For release 1.3 SUM forms each bank FIFO write a cycle after the arbiter's decision from copies of its flags, written into the specification first and worked through by a review that had no part in it before the RTL (rows U1 and U2, each covered by a passing test: `lane_sum_prove`, the bank write check of every SUM case and three data-path checks, each assertion seen failing on a planted fault). Run F then met every clock on all four SUM seeds, seed 2 at 133.92 MHz against 79.96 (`runs/release-1.3.md`) |
+| Top-level cases | all 49 Verilator cases of the CI and long sets pass against the reference model at c4e58dd (`runs/release-1.3.md`), with the table identity, the record ranges at key extract, the bank write check (two registers of a pair in flight and four pairs a reset in both variants), link FIFO commit and marker checks in every case |
+| Unit testbenches | data path 934 checks with no listed miss (the three write-stage checks each seen failing on a planted fault), batch 378, crossing 236 (and 16 listed misses, below), bank 50, DP16KD model 66, host 97, link 44, readout 64 and sort 8 checks and the clock and reset bench (CI of c4e58dd) |
 | Reference model | 357 tests pass (CI) |
-| Host utility | 181 tests against a stand-in device, with the window of four page-buffer accesses under lost, duplicated and reordered datagrams, and seven broken copies caught (CI) |
-| End-to-end runs | at 81857b3, COUNT and SUM batch cycles with the range filter inside and outside, one of each with the bridge losing, duplicating, delaying and reordering datagrams on a seeded schedule, a field update from the golden image and one started from a running COUNT image (reboot to golden, erase, program, read back, reboot with the PROGRAMN pulse, boot ID checked), every table and record equal to the model's, 7 of 7 live; device time 351 to 367 ns a shell request; the window of four takes the update's golden stage from 92.9 to 70.9 ms simulated (`runs/host-e2e.md`, At the release) |
+| Host utility | 190 tests against a stand-in device, with the window of four page-buffer accesses under lost, duplicated and reordered datagrams, the block repair after a read-back difference and the READ-AND-CLEAR copy rule, and nine broken copies caught (CI) |
+| End-to-end runs | at c4e58dd, `make -C tb/top e2e` ran 36 runs of 21 cases live and 34 passed: COUNT and SUM batch cycles with the range filter, read with READ then CLEAR and with READ-AND-CLEAR while the bridge loses the answer, a result packet or sends a copy that meets the running read, field updates from the golden image and from running COUNT and SUM images with and without seeded faults, a late copy of an erase, every fault case on two seeds. Both runs of `golden_late_program` fail on the listed hazard with the flash equal to the file. The update at a window of 1 passes (`runs/host-e2e.md`, Release 1.3) |
 | Field update time | 82 s on a board for the COUNT image with a window of four and 253 s without, from the measured device time, a stated 200 us round trip and ASSUMED flash times (*gisors-hist operation guide*, Time of an update) |
-| Full-rate runs | both variants at 148.8 M keys/s a link (SUM 74.4 M records/s) on uniform, Zipf and hot-key streams with pause never asserted, with the filter off, passing about half the keys and passing none, and strides that pause without a lost or miscounted key, every table checked against the model and the identity, 13 of 13 (`runs/release-1.2.md`, 81857b3) |
-| Line coverage | 96.4 % of the RTL's lines (2,758 of 2,861) over all 49 top-level cases at 81857b3 (`runs/release-1.2.md`) |
-| Four-state run | `make -C tb/top smoke` in Icarus passes with no unknown value on the control outputs after each reset (`runs/release-1.2.md`, 81857b3) |
-| Netlist smoke test | the smoke case passes on the synthesized COUNT and SUM netlists (`runs/release-1.2.md`, 81857b3) |
-| Bank forwarding, head state, lane queue and skid head proofs | 12 of 12 tasks, unbounded by k-induction on smtbmc z3 for both variants (`bash formal/run.sh`, 81857b3); the lane proofs pass again with the write assertion of design review row T7 (COUNT 238 s, SUM 1,443 s), which fails at step 5 on an enable without the full copy; the skid head proof of the committed assembler (`formal/assembler_head.sby`, four tasks) passes and fails on ten planted faults (`runs/formal-sort.md`, Skid head flags) |
+| Full-rate runs | both variants at 148.8 M keys/s a link (SUM 74.4 M records/s) on uniform, Zipf and hot-key streams with pause never asserted, with the filter off, passing about half the keys and passing none, and strides that pause without a lost or miscounted key, every table checked against the model and the identity, 13 of 13 (`runs/release-1.3.md`, c4e58dd) |
+| Line coverage | 96.4 % of the RTL's lines (2,775 of 2,878) over all 49 top-level cases at c4e58dd (`runs/release-1.3.md`) |
+| Four-state run | `make -C tb/top smoke` in Icarus passes with no unknown value on the control outputs after each reset (`runs/release-1.3.md`, c4e58dd) |
+| Netlist smoke test | the smoke case passes on the synthesized COUNT and SUM netlists (`runs/release-1.3.md`, c4e58dd) |
+| Bank forwarding, head state, lane queue and skid head proofs | 16 of 16 tasks, unbounded by k-induction on smtbmc z3 for both variants (`bash formal/run.sh` at c4e58dd, `lane_sum_prove` 1,518 s). The lane proofs assert the write stage's copies, its re-formed send and grant and a write two cycles after the send in SUM, and each new assertion fails on one of eleven planted faults (`runs/formal-sort.md`, SUM's write stage) |
 | Protocol models | `make model` (`runs/model-bank-pipeline.md`, `runs/model-batch-messages.md`, commit 8379c53); the release adds no message |
 | Planted faults | 8 of 8 caught (M1 to M8, renamed so that no design review row shares an ID) in CI |
-| Frozen shell | the shell netlist (hash a4d22139 in `flow/shell_frozen.txt`) joins COUNT, SUM and the golden image unchanged (`make shell-check` in CI), and the lock check found its 17,172 cells on their locked BELs on every seed |
-| Golden image | byte-identical to release 1.0 in the release run (SHA-256 b7050b8e...), every clock met; its smoke bench passes 24 of 24 (CI). Both flash images pass the layout check |
-| Clock crossings | every listed synchronizer group (130) found and within its routed-delay bounds on every seed (`flow/check_cdc.py`) |
+| Frozen shell | the shell netlist (hash a4d22139 in `flow/shell_frozen.txt`) joins COUNT, SUM and the golden image unchanged (`make shell-check` in CI), and the lock check found its 17,172 cells on their locked BELs on every seed that routed |
+| Golden image | byte-identical to release 1.0 in the release run of 1.2 and again in the candidate run of 1.3 (SHA-256 b7050b8e...), every clock met; its smoke bench passes 24 of 24 (CI of c4e58dd). COUNT's flash image of the candidate passes the layout check |
+| Clock crossings | every listed synchronizer group (130) found and within its routed-delay bounds on the seven seeds of the candidate run that routed (`flow/check_cdc.py`) |
 | Block RAM | COUNT 144 of 208 and SUM 120, every group (link FIFOs 4, bank FIFOs 8 or 16, bin tables 128 or 96, readout 2, MAC 2) at its expected number (`make synth`); the check fails on a link FIFO of the wrong size |
 | Pin plan | every port has a ball and I/O standard, one VCCIO per bank (`make pins-check`, `flow/check_constraints.py`) |
 
 ### Open
 
-SUM misses sort on seed 2 (79.96 MHz), so not every seed meets, although the requirements' bar holds (known issues). The sort-domain data path misses its 166 MHz out-of-context aim after a third release of attempts (known issues).
+Release 1.3 is not made: SUM's committed seed of the candidate c4e58dd did not finish routing within `PNR_TIMEOUT`, so the candidate run built no SUM image and gave no image hashes (known issues). The sort-domain data path misses its 166 MHz out-of-context aim after four releases of attempts (known issues). The late copy of a page program that the device runs again is a hazard of the frozen shell that the utility repairs but cannot prevent (known issues).
 
 ### Known issues
 
 | Item | Reason |
 |---|---|
-| SUM misses sort on seed 2 | at 81857b3 SUM meets every clock on its committed seed 1 and on seeds 3 and 4 (142.15, 129.45 and 141.82 MHz) and misses sort on seed 2 at 79.96 MHz, on bank 7's lane flags. The arbiter's grant also selects the data multiplexer in front of the FIFO, and the write flag's input shares the fill logic with the loop, so the placer drew both to bank 7's RAM (11.03 ns of routing in 12.51 ns). A registered data select per bank and a write flag found from the lane flags of the cycle before would be the next step, and were not made. Attempts over this release: the two loops of release 1.1 cut at their cause, each link's own command crossing, the skid head flags, the bank FIFO write register left out of SUM, each sort path held to its link's half of the die (99.12 to 135.83 MHz, committed seed worse), reserved bank regions (legal, but routing far slower), router2 (overuse rising), and the lane and write flags, which closed the committed seed (`runs/release-1.2.md`) |
-| The sort-domain data path misses its 166 MHz out-of-context aim | three releases of attempts. At 94bbe63 COUNT reached 154.73 and 136.41 MHz on seeds 1 and 2 and SUM 116.10 and 119.83 MHz, and at the release commit 81857b3 COUNT 129.89 and 141.40 MHz and SUM 104.48 and 115.37 MHz (`runs/ooc-sort.md`). Each run ends on a short path that the placer stretches with no floorplan to hold it (the window buffer read-ahead and the record hand-over of link A in COUNT, key extract's take loop and SWAP decision in SUM). On the device both variants meet the 125 MHz sort clock on the seeds given above |
+| SUM misses sort on seed 2 | at 81857b3 SUM met every clock on seeds 1, 3 and 4 and missed sort on seed 2 at 79.96 MHz, on bank 7's lane flags drawn to the RAM. The write stage of release 1.3 removed that cause, and run F met every clock on all four SUM seeds (`runs/release-1.3.md`). In the candidate run at c4e58dd SUM seeds 2 to 4 met (138.35 to 139.70 MHz) and seed 1 is the open item below. This row stays until a release run shows all four |
+| SUM's committed seed of c4e58dd did not finish routing | the placer was done at about 11:15 and the router had come down from 85,000 overused wires to about 18,000 at 555,000 iterations, but slowed to 30 to 60 s a thousand iterations, and `PNR_TIMEOUT` (7,200 s) stopped it at 12:53. SUM keeps its banks without regions, and in release 1.2 two SUM seeds were lost to slow routing the same way. The placement of that seed was not analysed for the cause. `PNR_TIMEOUT` is 14,400 s from the commit after c4e58dd, and no release run has been made with it (`runs/release-1.3.md`) |
+| COUNT's strict legaliser could stay on a bank region | at a bank fill of 25 % the static placer's strict legaliser did not finish on COUNT seed 1 of 30d5c65 and seed 3 of run F (and seed 3 of run E in release 1.2). COUNT now sizes its bank regions for 20 %, which legalised both at once and every seed of the candidate run, and any seed past `PNR_TIMEOUT` fails instead of holding the run. The legaliser is nextpnr's, so a later netlist can meet it again |
+| The sort-domain data path misses its 166 MHz out-of-context aim | four releases of attempts. At 94bbe63 COUNT reached 154.73 and 136.41 MHz on seeds 1 and 2 and SUM 116.10 and 119.83 MHz. For release 1.3 COUNT reached 145.92 and 136.82 MHz at c4e58dd and 161.63 and 114.74 MHz at 30d5c65 (the best COUNT figure so far), and SUM 110.04 MHz on seed 2 with seed 1 stopped after two hours of routing (`runs/ooc-sort.md`). Each run ends on a short path that the placer stretches with no floorplan to hold it (the window buffer read-ahead and the record hand-over and removed count of key extract). On the device both variants meet the 125 MHz sort clock on every seed that routed |
 | SUM places its banks without regions | with bank regions the strict legaliser stopped because core cells closed the bank boxes' tiles to the banks' single flip-flops (6,191 in SUM against COUNT's 2,594). `--reserve-banks` takes the boxes out of the core region and legalises SUM in minutes, but every SUM run with it routed far more slowly than without bank regions (`runs/pnr-sum-regions.md`), so it is not used |
 | The golden image's core is not kept out of the shell | the golden image is that of release 1.0, so 5 of its 118 golden-core cells are in shell regions and 6 in tiles that hold a shell cell. Its lock check reports them with `--keep-out none` and does not fail, because rebuilding the image to move them would change it |
 | A register access cannot reach the core in the first cycle after a reset from the pins | two request frames arrive at least 25 ctrl cycles apart and a domain reset lasts 16, so the first access after each reset lands 12 to 15 ctrl cycles after the release (49 for rx); tb/unit/crossing makes the first-cycle accesses on every crossing instead |

@@ -523,3 +523,26 @@ The check that a READ-AND-CLEAR must exit 0 when no packet was lost is the one t
 - `update --no-reboot`, `reboot` on its own and `read --first --count` were not run against the RTL.
 - Each seed ran once in the final run. As in release 1.2, two runs of one seed drift apart once the first resend has happened.
 - The image that a PROGRAMN pulse loads is still chosen by the runner, and the configuration engine is not simulated.
+
+### At the release
+
+At the release commit c4e58dd every case ran again, live, in a clean clone with `make -C tb/top e2e E2E_JOBS=5` (five side by side, beside the release run, load average 12 to 38), and `update_count` once more with a window of 1. The set took 41.6 minutes and printed 34 passed and 2 failed, the same verdicts as above. Both failures are again `golden_late_program`, with the flash equal to the file at the end. On both seeds this time the late copy programmed page 0x200 a second time, at 4,578,560 and 4,106,120 ns. The lines, cut at the fault counts:
+
+```
+PASS update_sum: SUM to golden to SUM, PROGRAMN 65581 and 65581 ctrl cycles after the reboot writes and 1024 low, 1 block erase and 18 page programs, whole flash equal to the image and the golden head, boot ID 0 at the end, ...
+PASS update_count_faults@2201, @2202, update_sum_faults@2501, @2502: whole flash equal to the image and the golden head, boot ID 0 at the end
+PASS golden_faults@2101, @2102: 1 block erase and 19 page programs, flash equal over 131072 bytes
+PASS golden_late_erase@2401, @2402: 3 block erase and 37 page programs, flash equal over 131072 bytes, 1 late copy released
+FAIL golden_late_program@2301: page 0x000200 programmed twice with no erase between, the second time at 4578560 ns (1 such programs); the other checks passed: ... flash equal over 131072 bytes ...
+FAIL golden_late_program@2302: page 0x000200 programmed twice with no erase between, the second time at 4106120 ns (1 such programs); the other checks passed: ... flash equal over 131072 bytes ...
+PASS count_rac_answer@3101, @3102, sum_rac_answer@3201, @3202: tables equal the model, batch 2 cleared once, READ-AND-CLEAR answered 0 lost
+PASS count_rac_packet@3111, @3112: bins 12480-12799 lost on the wire, read-clear exit 1 naming them and no table file, batch 2 cleared once
+PASS sum_rac_packet@3211, @3212: bins 4368-4479 lost on the wire, read-clear exit 1 naming them and no table file, batch 2 cleared once
+PASS count_rac_copy@3121, @3122, sum_rac_copy@3221, @3222: tables equal the model, batch 2 cleared once, READ-AND-CLEAR answered 0 lost, 3 passed
+PASS count_rac_late_copy@3131, @3132, sum_rac_late_copy@3231, @3232: tables equal the model, batch 2 cleared once, READ-AND-CLEAR answered 0 lost, 1 passed
+PASS count, count_filter, sum_filter, count_faults@1101, @1103, sum_faults@1202, @1204, golden, update_count
+34 passed, 2 failed
+PASS update_count (--window=1): COUNT to golden to COUNT, ..., 1542 + 97314 + 324 us simulated, page-buffer requests 1864 ns apart
+```
+
+The lines above are grouped by case here, and each run printed a line of its own. The bridge's own client read the ID and variant before every run, as before.
