@@ -23,7 +23,8 @@ of the testbench under ``tb/unit`` that the row names.
 The table gives the state of commit c4e58dd, the release 1.3 candidate. The unit
 testbenches, the golden bench, the top-level CI set, the model tests, the
 host utility tests and the flow tests below were run by the CI run of c4e58dd
-in a clean clone (``bash .ci/run``, 21 stages passed), each unit testbench
+in a clean clone (``bash .ci/run``, 21 stages passed, and again at 9606f6d,
+whose RTL differs from it only in the core release word), each unit testbench
 with its ``run.sh`` script. The long top-level set was run at c4e58dd with
 line coverage (*Release runs of 1.3*). The link seed sweep was run at
 commit 7f72345, and the shell that it tests has not changed since.

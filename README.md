@@ -93,30 +93,30 @@ The routing is never run with `--timing-allow-fail` or `--lpf-allow-unconstraine
 
 ## Status
 
-Release 1.2 is commit 81857b3 (81857b34067d139632c9afc60832e97a9abb35fc) and stays the current release, with its notes *gisors-hist release 1.2* (`doc/release_1.2.rst`) and the SHA-256 of its five images. Releases 1.1 (9aa5eb4) and 1.0 (73b2ebe) keep their notes. The release 1.3 candidate is commit c4e58dd (c4e58dd6c59da3f90987124eb1be0ba2e60f2155). It gives SUM's distributor a bank FIFO write stage of its own, so that no logic of the send and lane pop loop is drawn to the bank's RAM, sizes COUNT's bank regions for a fill of 20 %, because at 25 % the placer's strict legaliser stayed on COUNT's committed seed, stops a place-and-route seed after `PNR_TIMEOUT`, and runs the field update from a running SUM image, the updates under datagram faults with late copies of a program and an erase, and READ-AND-CLEAR under faults against the RTL, with two fixes to the host utility that they found. `make release` in a clean clone of c4e58dd met every clock on all four COUNT seeds and on SUM seeds 2 to 4, but SUM's committed seed was still routing when the time-out stopped it, so the run failed and release 1.3 is not made (`runs/release-1.3.md`). The shell netlist (hash a4d22139) and its locked placement are unchanged. Figures below name the run record in `runs/` that made them and the commit they were made at. The commits after c4e58dd change documents and run records only.
+Release 1.2 is commit 81857b3 (81857b34067d139632c9afc60832e97a9abb35fc) and stays the current release, with its notes *gisors-hist release 1.2* (`doc/release_1.2.rst`) and the SHA-256 of its five images. Releases 1.1 (9aa5eb4) and 1.0 (73b2ebe) keep their notes. Release 1.3 is not made. Its candidate c4e58dd (c4e58dd6c59da3f90987124eb1be0ba2e60f2155) gives SUM's distributor a bank FIFO write stage of its own, so that no logic of the send and lane pop loop is drawn to the bank's RAM, sizes COUNT's bank regions for a fill of 20 %, because at 25 % the placer's strict legaliser stayed on COUNT's committed seed, stops a place-and-route seed after `PNR_TIMEOUT`, raises the core release word to 0x0103, and runs the field update from a running SUM image, the updates under datagram faults with late copies of a program and an erase, and READ-AND-CLEAR under faults against the RTL, with two fixes to the host utility that they found. `make release` in a clean clone of c4e58dd met every clock on all four COUNT seeds and on SUM seeds 2 to 4, but SUM's committed seed was still routing when the time-out stopped it. The head keeps all of it but returns the core release word to 0x0102 while 1.3 is not made, which returns SUM's netlist to that of run F, and `make release` in a clean clone of 9606f6d met every clock on all eight seeds (`runs/release-1.3.md`). The shell netlist (hash a4d22139) and its locked placement are unchanged. Figures below name the run record in `runs/` that made them and the commit they were made at.
 
 ### Met
 
-At the candidate c4e58dd, COUNT meets every clock, hold included, on all four seeds, and SUM on seeds 2 to 4, each with the shell locked from the committed placement and no core cell in a shell region (`make release` in a clean clone of c4e58dd, `runs/release-1.3.md`). On the seven seeds that routed the lock check found all 17,172 shell cells on their locked BELs and no core cell in the link A, link B or host region, the crossing check passed (130 crossings) and nextpnr listed no hold violation. SUM's committed seed did not finish routing within `PNR_TIMEOUT` (known issues), so the requirements' bar holds for COUNT at c4e58dd and for SUM only at the release 1.2 commit 81857b3, whose SUM images were built and met on seeds 1, 3 and 4 (*gisors-hist release 1.2*).
+At 9606f6d both variants meet every clock, hold included, on all four seeds, with the shell locked from the committed placement and no core cell in a shell region, so the requirements' bar (the committed seed and at least one of three others, all four reported) holds for both (`make release` in a clean clone of 9606f6d, `runs/release-1.3.md`). On every seed the lock check found all 17,172 shell cells on their locked BELs and no core cell in the link A, link B or host region, the crossing check passed (130 crossings) and nextpnr listed no hold violation. The release candidate c4e58dd, whose only RTL difference is the core release word, left SUM's committed seed unrouted (known issues).
 
 | Clock | Target (MHz) | COUNT 1 | COUNT 2 | COUNT 3 | COUNT 4 | SUM 1 | SUM 2 | SUM 3 | SUM 4 |
 |---|---|---|---|---|---|---|---|---|---|
-| sort | 125 | 127.32 | 129.57 | 132.33 | 128.55 | **stopped** | 138.35 | 139.70 | 139.31 |
-| bin | 93.75 | 120.35 | 121.15 | 122.73 | 119.16 | **stopped** | 119.35 | 120.19 | 128.55 |
-| ctrl | 50 | 75.56 | 76.71 | 75.43 | 77.35 | **stopped** | 76.09 | 75.37 | 75.64 |
-| tx | 125 | 134.64 | 134.64 | 137.48 | 134.64 | **stopped** | 137.61 | 140.00 | 127.94 |
-| rx | 125 | 171.94 | 175.47 | 171.20 | 177.90 | **stopped** | 171.94 | 182.08 | 175.84 |
-| link A SCLK | 150 | 203.29 | 205.63 | 205.63 | 205.63 | **stopped** | 203.25 | 205.00 | 205.63 |
-| link B SCLK | 150 | 181.46 | 185.08 | 186.53 | 184.64 | **stopped** | 179.69 | 180.57 | 182.68 |
+| sort | 125 | 134.93 | 127.81 | 127.29 | 134.63 | 128.40 | 133.92 | 137.12 | 137.42 |
+| bin | 93.75 | 120.79 | 124.05 | 119.05 | 118.68 | 123.00 | 117.25 | 125.87 | 120.88 |
+| ctrl | 50 | 77.01 | 76.10 | 74.56 | 76.10 | 75.01 | 76.09 | 75.38 | 77.26 |
+| tx | 125 | 134.64 | 137.74 | 136.69 | 137.12 | 136.87 | 125.66 | 140.00 | 133.33 |
+| rx | 125 | 181.26 | 174.06 | 182.92 | 173.58 | 171.44 | 179.08 | 183.86 | 183.18 |
+| link A SCLK | 150 | 205.63 | 205.63 | 205.63 | 205.63 | 203.29 | 205.63 | 205.00 | 205.63 |
+| link B SCLK | 150 | 184.71 | 179.79 | 182.68 | 177.02 | 186.50 | 186.99 | 176.68 | 186.50 |
 
-All figures are from the candidate run at c4e58dd. Bold marks a miss. Run F, with the same SUM write stage and the release word of 1.2, met every clock on all four SUM seeds (sort 128.40, 133.92, 137.12 and 137.42 MHz, `runs/release-1.3.md`).
+All figures are from the run at 9606f6d. SUM's four seeds are those of run F, whose SUM netlist is the same. In the candidate run at c4e58dd COUNT reached sort 127.32, 129.57, 132.33 and 128.55 MHz and SUM 138.35, 139.70 and 139.31 on seeds 2 to 4.
 
-At c4e58dd COUNT uses 29,671 LUT4, 31,127 flip-flops and 144 block RAMs in synthesis and 40,838 LUT cells after packing. SUM uses 33,819 LUT4, 39,330 flip-flops and 120 block RAMs, and 44,568 LUT cells after packing.
+At 9606f6d COUNT uses 29,681 LUT4, 31,127 flip-flops and 144 block RAMs in synthesis and 40,848 LUT cells after packing. SUM uses 33,775 LUT4, 39,330 flip-flops and 120 block RAMs, and 44,524 LUT cells after packing.
 
 | Item | Evidence |
 |---|---|
-| CI (`bash .ci/run`) | 21 passed, 0 failed in a clean clone of c4e58dd with an empty HOME, in 638 s (load average about 37 from the candidate run and the checks beside it), the five lanes side by side for 629 s. 21 of 21 also at 570557e (582 s) and e7fa35b (593 s) |
-| Clean-checkout release run | `make release` in a clean clone of c4e58dd with an empty build folder met every clock on all eight seeds but SUM seed 1, which was still routing after 7,200 s and was stopped, so the run failed and built no SUM image. A first run at 30d5c65 was stopped when COUNT seed 1 stayed in the strict legaliser (`runs/release-1.3.md`). The release run of 1.2 at 81857b3 passed on its first try and was reproduced (`runs/release-1.2.md`) |
+| CI (`bash .ci/run`) | 21 passed, 0 failed in a clean clone of 9606f6d with an empty HOME, in 415 s beside a release run, and at c4e58dd in 638 s (load average about 37), the five lanes side by side |
+| Clean-checkout release run | `make release` in a clean clone of 9606f6d with an empty build folder met every clock on all eight seeds and built both bitstreams, the golden image (byte-identical to release 1.0) and both flash images (it passed in 67 minutes, and its images report core release 1.2, so they are not a release). At the candidate c4e58dd SUM seed 1 was still routing after 7,200 s and was stopped, so that run failed, and a first run at 30d5c65 was stopped when COUNT seed 1 stayed in the strict legaliser (`runs/release-1.3.md`) |
 | Release run without shared outputs | `tests/flow/test_release_outputs.py` (in CI) fails if the dry runs of `make full` for the two variants name one build path outside the locked shell folder, and it fails on a shared pin folder; the clean-checkout release runs above passed on their first try |
 | SUM loops of release 1.1 and 1.2 | both loops of release 1.1 cut at their cause and SUM's bank 7 send loop of release 1.2 cut by lane flags (design review rows T1 to T7). For release 1.3 SUM forms each bank FIFO write a cycle after the arbiter's decision from copies of its flags, written into the specification first and worked through by a review that had no part in it before the RTL (rows U1 and U2, each covered by a passing test: `lane_sum_prove`, the bank write check of every SUM case and three data-path checks, each assertion seen failing on a planted fault). Run F then met every clock on all four SUM seeds, seed 2 at 133.92 MHz against 79.96 (`runs/release-1.3.md`) |
 | Top-level cases | all 49 Verilator cases of the CI and long sets pass against the reference model at c4e58dd (`runs/release-1.3.md`), with the table identity, the record ranges at key extract, the bank write check (two registers of a pair in flight and four pairs a reset in both variants), link FIFO commit and marker checks in every case |
@@ -133,21 +133,21 @@ At c4e58dd COUNT uses 29,671 LUT4, 31,127 flip-flops and 144 block RAMs in synth
 | Protocol models | `make model` (`runs/model-bank-pipeline.md`, `runs/model-batch-messages.md`, commit 8379c53); the release adds no message |
 | Planted faults | 8 of 8 caught (M1 to M8, renamed so that no design review row shares an ID) in CI |
 | Frozen shell | the shell netlist (hash a4d22139 in `flow/shell_frozen.txt`) joins COUNT, SUM and the golden image unchanged (`make shell-check` in CI), and the lock check found its 17,172 cells on their locked BELs on every seed that routed |
-| Golden image | byte-identical to release 1.0 in the release run of 1.2 and again in the candidate run of 1.3 (SHA-256 b7050b8e...), every clock met; its smoke bench passes 24 of 24 (CI of c4e58dd). COUNT's flash image of the candidate passes the layout check |
+| Golden image | byte-identical to release 1.0 in the release run of 1.2, in the candidate run of 1.3 and in the run at 9606f6d (SHA-256 b7050b8e...), every clock met; its smoke bench passes 24 of 24 (CI). Both flash images of 9606f6d pass the layout check |
 | Clock crossings | every listed synchronizer group (130) found and within its routed-delay bounds on the seven seeds of the candidate run that routed (`flow/check_cdc.py`) |
 | Block RAM | COUNT 144 of 208 and SUM 120, every group (link FIFOs 4, bank FIFOs 8 or 16, bin tables 128 or 96, readout 2, MAC 2) at its expected number (`make synth`); the check fails on a link FIFO of the wrong size |
 | Pin plan | every port has a ball and I/O standard, one VCCIO per bank (`make pins-check`, `flow/check_constraints.py`) |
 
 ### Open
 
-Release 1.3 is not made: SUM's committed seed of the candidate c4e58dd did not finish routing within `PNR_TIMEOUT`, so the candidate run built no SUM image and gave no image hashes (known issues). The sort-domain data path misses its 166 MHz out-of-context aim after four releases of attempts (known issues). The late copy of a page program that the device runs again is a hazard of the frozen shell that the utility repairs but cannot prevent (known issues).
+Release 1.3 is not made: with the core release word at 0x0103 (the candidate c4e58dd) SUM's committed seed did not finish routing within `PNR_TIMEOUT`, so that run built no SUM image, and a release needs that word (known issues). The head meets every clock on all eight seeds with the word of 1.2. The sort-domain data path misses its 166 MHz out-of-context aim after four releases of attempts (known issues). The late copy of a page program that the device runs again is a hazard of the frozen shell that the utility repairs but cannot prevent (known issues).
 
 ### Known issues
 
 | Item | Reason |
 |---|---|
-| SUM misses sort on seed 2 | at 81857b3 SUM met every clock on seeds 1, 3 and 4 and missed sort on seed 2 at 79.96 MHz, on bank 7's lane flags drawn to the RAM. The write stage of release 1.3 removed that cause, and run F met every clock on all four SUM seeds (`runs/release-1.3.md`). In the candidate run at c4e58dd SUM seeds 2 to 4 met (138.35 to 139.70 MHz) and seed 1 is the open item below. This row stays until a release run shows all four |
-| SUM's committed seed of c4e58dd did not finish routing | the placer was done at about 11:15 and the router had come down from 85,000 overused wires to about 18,000 at 555,000 iterations, but slowed to 30 to 60 s a thousand iterations, and `PNR_TIMEOUT` (7,200 s) stopped it at 12:53. SUM keeps its banks without regions, and in release 1.2 two SUM seeds were lost to slow routing the same way. The placement of that seed was not analysed for the cause. `PNR_TIMEOUT` is 14,400 s from the commit after c4e58dd, and no release run has been made with it (`runs/release-1.3.md`) |
+| SUM misses sort on seed 2 | at 81857b3 SUM met every clock on seeds 1, 3 and 4 and missed sort on seed 2 at 79.96 MHz, on bank 7's lane flags drawn to the RAM. The write stage of release 1.3 removed that cause, and run F met every clock on all four SUM seeds (`runs/release-1.3.md`). In the candidate run at c4e58dd SUM seeds 2 to 4 met (138.35 to 139.70 MHz) and seed 1 is the open item below. At 9606f6d, whose SUM netlist is run F's, all four meet. This row stays until a release shows all four |
+| SUM's committed seed of the 1.3 candidate c4e58dd did not finish routing | with the core release word at 0x0103 SUM's netlist is another than run F's, and its committed seed left the placer at about 11:15 and the router had come down from 85,000 overused wires to about 18,000 at 555,000 iterations, but slowed to 30 to 60 s a thousand iterations, and `PNR_TIMEOUT` (7,200 s) stopped it at 12:53. SUM keeps its banks without regions, and in release 1.2 two SUM seeds were lost to slow routing the same way. The placement of that seed was not analysed for the cause. `PNR_TIMEOUT` is 14,400 s from the commit after c4e58dd, and no release run has been made with it (`runs/release-1.3.md`) |
 | COUNT's strict legaliser could stay on a bank region | at a bank fill of 25 % the static placer's strict legaliser did not finish on COUNT seed 1 of 30d5c65 and seed 3 of run F (and seed 3 of run E in release 1.2). COUNT now sizes its bank regions for 20 %, which legalised both at once and every seed of the candidate run, and any seed past `PNR_TIMEOUT` fails instead of holding the run. The legaliser is nextpnr's, so a later netlist can meet it again |
 | The sort-domain data path misses its 166 MHz out-of-context aim | four releases of attempts. At 94bbe63 COUNT reached 154.73 and 136.41 MHz on seeds 1 and 2 and SUM 116.10 and 119.83 MHz. For release 1.3 COUNT reached 145.92 and 136.82 MHz at c4e58dd and 161.63 and 114.74 MHz at 30d5c65 (the best COUNT figure so far), and SUM 110.04 MHz on seed 2 with seed 1 stopped after two hours of routing (`runs/ooc-sort.md`). Each run ends on a short path that the placer stretches with no floorplan to hold it (the window buffer read-ahead and the record hand-over and removed count of key extract). On the device both variants meet the 125 MHz sort clock on every seed that routed |
 | SUM places its banks without regions | with bank regions the strict legaliser stopped because core cells closed the bank boxes' tiles to the banks' single flip-flops (6,191 in SUM against COUNT's 2,594). `--reserve-banks` takes the boxes out of the core region and legalises SUM in minutes, but every SUM run with it routed far more slowly than without bank regions (`runs/pnr-sum-regions.md`), so it is not used |

@@ -1,6 +1,6 @@
 # Release runs of 1.3
 
-Release 1.3 is not made yet. The candidate is commit c4e58dd (c4e58dd6c59da3f90987124eb1be0ba2e60f2155), and `make release` in a clean clone of it with an empty build folder met every clock on all four COUNT seeds and on SUM seeds 2 to 4, but SUM's committed seed was still routing when `PNR_TIMEOUT` stopped it after 7,200 s, so the run failed (*The release candidate run*). Two runs before it decided what went into the candidate: run F, which placed SUM's write stage, and a first release run at 30d5c65, stopped when COUNT's committed seed stayed in the placer's strict legaliser. CI and the simulation checks ran in further clean clones of c4e58dd. All runs used the installed Yosys 0.69+, nextpnr-ecp5 0.11.1 and ecppack on the 15-core machine, which they shared (load average 3 to 38).
+Release 1.3 is not made yet. The candidate is commit c4e58dd (c4e58dd6c59da3f90987124eb1be0ba2e60f2155), and `make release` in a clean clone of it with an empty build folder met every clock on all four COUNT seeds and on SUM seeds 2 to 4, but SUM's committed seed was still routing when `PNR_TIMEOUT` stopped it after 7,200 s, so the run failed (*The release candidate run*). The head 9606f6d returns the core release word to 0x0102 while the release is not made, and `make release` in a clean clone of it met every clock on all eight seeds (*The head after the candidate*). Two runs before it decided what went into the candidate: run F, which placed SUM's write stage, and a first release run at 30d5c65, stopped when COUNT's committed seed stayed in the placer's strict legaliser. CI and the simulation checks ran in further clean clones of c4e58dd. All runs used the installed Yosys 0.69+, nextpnr-ecp5 0.11.1 and ecppack on the 15-core machine, which they shared (load average 3 to 38).
 
 ## SUM's write stage (run F)
 
@@ -12,8 +12,8 @@ Run F placed and routed the change on its own, in a clean clone of 089adb5 with 
 |---|---|---|---|---|---|---|---|---|---|
 | sort | 125 | 133.94 | 135.23 | stopped | 131.25 | 128.40 | 133.92 | 137.12 | 137.42 |
 | bin | 93.75 | 126.95 | 132.50 | stopped | 126.57 | 123.00 | 117.25 | 125.87 | 120.88 |
-| ctrl | 50 | 75.53 | 75.08 | stopped | 75.15 | 75.01 | n/a | 75.38 | 77.26 |
-| tx | 125 | 136.78 | 139.51 | stopped | 140.00 | 136.87 | n/a | 140.00 | 133.33 |
+| ctrl | 50 | 75.53 | 75.08 | stopped | 75.15 | 75.01 | 76.09 | 75.38 | 77.26 |
+| tx | 125 | 136.78 | 139.51 | stopped | 140.00 | 136.87 | 125.66 | 140.00 | 133.33 |
 
 SUM met every clock on all four seeds, seed 2 included (79.96 MHz at 81857b3, 133.92 MHz here). Before routing, nextpnr's estimate for SUM seed 2's sort clock was 90.61 MHz, against 56.04 MHz at 81857b3, so the loop that the placer stretched is gone before the router starts. The worst sort paths of the four SUM seeds are all outside the distributor's write:
 
@@ -84,6 +84,33 @@ build/golden/seed1/gisors.bit: OK
 ```
 
 The COUNT flash image passed its layout check. No SUM bitstream or flash image of the candidate exists. The SUM netlist differs from run F's in the release word only, so the placement of seed 1, not the write stage, decides whether it routes. SUM keeps its banks without regions, and release 1.2 lost seeds the same way (run B's seed 1 after 650,000 iterations, 94bbe63's seed 4 after 624,000).
+
+## The head after the candidate
+
+Release 1.3 needs the core release word 0x0103, and with it SUM's committed seed did not route. Until the release is made the word stays 0x0102, which returns SUM's netlist to that of run F: the synthesized SUM netlist of 9606f6d equals run F's once the source line attributes are left out, and every SUM seed's placement matched run F's to the last digit of the HPWL after legalisation (471,642, 518,261, 465,650 and 461,282 on seeds 1 to 4). COUNT's netlist differs from both run F's and the candidate's (29,681 LUT4), because the tie-off of the copied read indices changed its mapping. `make release` ran in a clean clone of 9606f6d from 12:57 UTC, with CI beside it (21 of 21 in 415 s).
+
+| Clock | Target (MHz) | COUNT 1 | COUNT 2 | COUNT 3 | COUNT 4 | SUM 1 | SUM 2 | SUM 3 | SUM 4 |
+|---|---|---|---|---|---|---|---|---|---|
+| sort | 125 | 134.93 | 127.81 | 127.29 | 134.63 | 128.40 | 133.92 | 137.12 | 137.42 |
+| bin | 93.75 | 120.79 | 124.05 | 119.05 | 118.68 | 123.00 | 117.25 | 125.87 | 120.88 |
+| ctrl | 50 | 77.01 | 76.10 | 74.56 | 76.10 | 75.01 | 76.09 | 75.38 | 77.26 |
+| tx | 125 | 134.64 | 137.74 | 136.69 | 137.12 | 136.87 | 125.66 | 140.00 | 133.33 |
+| rx | 125 | 181.26 | 174.06 | 182.92 | 173.58 | 171.44 | 179.08 | 183.86 | 183.18 |
+| link A SCLK | 150 | 205.63 | 205.63 | 205.63 | 205.63 | 203.29 | 205.63 | 205.00 | 205.63 |
+| link B SCLK | 150 | 184.71 | 179.79 | 182.68 | 177.02 | 186.50 | 186.99 | 176.68 | 186.50 |
+
+COUNT met every clock on all four seeds, seeds 1 and 4 ending on the shell's `rst_sort` net (6.73 and 6.75 ns of routing) and seeds 2 and 3 on the window buffer read-ahead of link A and link B (6.53 and 6.56 ns). On every COUNT seed the lock check found all 17,172 shell cells on their locked BELs and none of the 55,466 core cells in a shell region, `check_cdc` passed on all 130 crossings and nextpnr listed no hold violation. SUM reproduced run F on every seed, every clock figure to the last digit, and took the same 432,334, 569,744, 471,192 and 425,669 router iterations, so nextpnr's result does not depend on the source line attributes. On every SUM seed too the lock check, `check_cdc` (130 crossings) and the hold check passed, with none of the 67,415 core cells in a shell region. The run then built the golden image, byte-identical to release 1.0, and both flash images, which passed their layout checks, and it passed in 67 minutes:
+
+```
+678c837d575d70d1c130c152e41a15575fb11dc534796fa14c743e1d1d832cd8  build/count/seed1/gisors.bit
+c8226161f6f78c1cb71350dc0539ff2c844d664dc6778cb197f911623bc7a2dc  build/sum/seed1/gisors.bit
+b7050b8ec3927667856a877de32612d76cdfa501764a51d4752343e73d44dca1  build/golden/seed1/gisors.bit
+930e1312dd8ac7831250aa8be072eab5573d38a91fde05e424ff3386636a05ed  build/count/flash/gisors_count_flash.bin
+f696622bf7359e4b5778ce213c7f02e0b1bcf28e808f459fa510478809d1b97a  build/sum/flash/gisors_sum_flash.bin
+build/golden/seed1/gisors.bit: OK
+```
+
+These images report core release 1.2 and are not a release. The simulation checks of the next section ran at c4e58dd, whose RTL differs from 9606f6d in the release word only, and were not repeated at 9606f6d. CI passed at 9606f6d.
 
 ## Checks at the candidate commit
 
