@@ -63,7 +63,13 @@ SHELL_PREFIXES = ("u_shell.", "seam_tie.u_shell.")
 BANK_ROWS = {"regions": "22:1,46:2,70:2,82:3", "tiles": "46:2,70:3,82:3"}
 MIDDLE_BANK_FILL = 0.35
 SORT_OVERLAP = 10
+# With --back-halves each link path's collapse, window buffer and head select
+BACK_RULES = [
+    (r"u_core\.u_sort\.u_path_a\.(?!u_sort\.)", "back_a"),
+    (r"u_core\.u_sort\.u_path_b\.(?!u_sort\.)", "back_b"),
+]
 RESET_BOX = (6, 4)
+DISTRIBUTOR_FILL = 0.35
 FRONT_WIDTH = 20
 FRONT_FILL = 0.35
 
@@ -260,6 +266,16 @@ def plan_middle(grid, usage, banks, args, keep_out):
     if args.centre_resets:
         middle = (ebr_rows[1] + ebr_rows[-1]) // 2
         regions["core_reset"] = (centre - RESET_BOX[0], middle - RESET_BOX[1], centre + RESET_BOX[0], middle + RESET_BOX[1])
+    # The distributor takes both links' pairs and feeds every bank, so it is
+    # held at the centre of the bank rows. Left free, it was drawn towards one
+    # side and pulled the other link's collapse and window buffer across the die.
+    if args.distributor_box:
+        middle = (ebr_rows[1] + ebr_rows[-1]) // 2
+        side = math.ceil(math.sqrt(tiles_for(usage["distributor"], DISTRIBUTOR_FILL)))
+        box = [centre - side // 2, middle - side // 2, centre + side - side // 2, middle + side - side // 2]
+        while region_tiles(grid, box, keep_out) < tiles_for(usage["distributor"], DISTRIBUTOR_FILL):
+            box = [box[0] - 1, box[1], box[2] + 1, box[3]]
+        regions["distributor"] = tuple(box)
     # Each link path's input, key extract and window assembler beside its
     # link strip, centred on the link FIFO row
     if args.link_fronts:
@@ -270,6 +286,12 @@ def plan_middle(grid, usage, banks, args, keep_out):
             while region_tiles(grid, box, keep_out) < need_tiles:
                 box[3] += 1
             regions[f"front_{path}"] = tuple(box)
+    # A back end left free was drawn across the die into the other link's
+    # sort network, whose wide compare-exchange nets it then crossed.
+    if args.back_halves:
+        low, high = top_row + 1, last_row
+        regions["back_a"] = (first, low, centre + SORT_OVERLAP, high)
+        regions["back_b"] = (centre - SORT_OVERLAP, low, last, high)
     if args.sort_halves:
         low, high = args.sort_rows or (top_row + 1, last_row)
         regions["sort_a"] = (first, low, centre + SORT_OVERLAP, high)
@@ -490,6 +512,11 @@ def main():
     parser.add_argument("--link-fronts", action="store_true",
                         help="middle layout: keep each link path's input, key extract and window assembler "
                              "beside its link strip")
+    parser.add_argument("--back-halves", action="store_true",
+                        help="middle layout: keep each link path's collapse, window buffer and head select "
+                             "in its link's half of the core")
+    parser.add_argument("--distributor-box", action="store_true",
+                        help="middle layout: keep the pair distributor at the centre of the bank rows")
     parser.add_argument("--centre-resets", action="store_true",
                         help="middle layout: keep the bin and sort reset flops at the centre of the bank rows")
     parser.add_argument("--bank-fill", type=float, default=MIDDLE_BANK_FILL,
@@ -498,6 +525,11 @@ def main():
                         help="middle layout: leave the bank regions out of the core region, so that only "
                              "the bank's own cells are placed in them")
     args = parser.parse_args()
+    if args.back_halves and args.sort_halves:
+        parser.error("--back-halves and --sort-halves both hold the back ends")
+    if args.back_halves:
+        at = next(i for i, (_, group) in enumerate(GROUP_RULES) if group == "sort_a")
+        GROUP_RULES[at:at] = BACK_RULES
     if args.reserve_banks and args.bank_fill <= 0:
         parser.error("--reserve-banks needs bank regions (--bank-fill above 0)")
 
@@ -535,7 +567,7 @@ def main():
         sys.exit(f"floorplan: {len(in_shell)} core block RAMs have a site kept out for the shell, for example {in_shell[0]}")
 
     loose_groups = {n: groups[n] for n in sorted(loose) if groups[n] is not None and groups[n] != group_of(n)}
-    merged = {g: "core" for g in ("distributor", "returns")}
+    merged = {g: "core" for g in ("returns",) + (() if args.distributor_box else ("distributor",))}
     if not args.centre_resets:
         merged["core_reset"] = "core"
     if not args.sort_halves:

@@ -16,7 +16,9 @@ REGIONS = [
     ("u_shell.u_host_if", (60, 140, 230)),
     ("u_shell", (150, 150, 150)),
     ("u_core.g_bank", (60, 180, 90)),
-    ("u_core.u_sort", (170, 90, 200)),
+    ("u_core.u_sort.u_path_a", (120, 110, 255)),
+    ("u_core.u_sort.u_path_b", (255, 110, 190)),
+    ("u_core.u_sort", (235, 225, 90)),
     ("u_core", (40, 200, 200)),
 ]
 OTHER = (90, 90, 90)

@@ -114,11 +114,13 @@ def device_grid():
             "columns": list(range(2, 125))}
 
 
-def plan(ebr_per_bank, bank_fill, keep_out="regions"):
+def plan(ebr_per_bank, bank_fill, keep_out="regions", distributor_box=False, back_halves=False):
     grid = device_grid()
     usage = {f"bank{bank}": {"comb": 730, "ff": 600, "ebr": ebr_per_bank} for bank in range(8)}
+    usage["distributor"] = {"comb": 3705, "ff": 4165, "ebr": 0}
     args = argparse.Namespace(link_row=46, bank_rows=None, bank_fill=bank_fill, keep_out=keep_out,
-                              centre_resets=False, sort_halves=False, sort_rows=None, link_fronts=False)
+                              centre_resets=False, sort_halves=False, sort_rows=None, link_fronts=False,
+                              distributor_box=distributor_box, back_halves=back_halves)
     tiles = floorplan.shell_tiles(keep_out, ROOT / "flow" / "shell_lock.txt")
     return grid, tiles, floorplan.plan_middle(grid, usage, list(range(8)), args, tiles)
 
@@ -136,6 +138,17 @@ def test_floorplan_keeps_core_sites_and_regions_clear():
             elif name.startswith("bank"):
                 assert floorplan.region_tiles(grid, box, tiles) >= floorplan.tiles_for({"comb": 730, "ff": 600}, bank_fill)
         assert floorplan.region_tiles(grid, regions["core"], tiles) == 10455 - 2 * 756 - 1292
+
+
+def test_floorplan_distributor_box_and_back_halves():
+    grid, tiles, (regions, _) = plan(14, 0, distributor_box=True, back_halves=True)
+    x0, y0, x1, y1 = regions["distributor"]
+    assert x0 <= 63 <= x1 and y0 <= 64 <= y1
+    assert floorplan.region_tiles(grid, regions["distributor"], tiles) >= floorplan.tiles_for({"comb": 3705, "ff": 4165}, 0.35)
+    assert not [box for name, box in regions.items() if name in ("distributor", "back_a", "back_b")
+                and floorplan.region_tiles(grid, box, tiles) == 0]
+    assert regions["back_a"][2] < regions["back_b"][2] and regions["back_a"][0] < regions["back_b"][0]
+    assert "distributor" not in plan(14, 0)[2][0]
 
 
 def test_floorplan_keeps_locked_tiles_clear():
