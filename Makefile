@@ -156,12 +156,10 @@ SHELL_LOCK     := flow/shell_lock.txt
 # routes far more slowly, so it keeps its banks free (runs/pnr-sum-regions.md).
 # COUNT's bank regions are sized for a fill of 20 %. Each holds 13 flip-flop
 # control sets, and at 25 % the strict legalizer did not finish on two seeds
-# that 20 % legalized at once (runs/release-1.3.md). SUM holds its pair
-# distributor at the centre of the bank rows, because left free it pulled
-# link A's collapse into link B's sort network and one seed did not route.
+# that 20 % legalized at once (runs/release-1.3.md).
 KEEP_OUT       ?= regions
 FLOORPLAN_CMD  ?= $(PYTHON) flow/floorplan.py $(OUT)/gisors.json --layout middle --bank-fill $(if $(filter sum,$(VARIANT)),0,0.2) \
-  --keep-out $(KEEP_OUT) $(if $(filter count,$(VARIANT)),--link-fronts,--distributor-box) \
+  --keep-out $(KEEP_OUT) $(if $(filter count,$(VARIANT)),--link-fronts) \
   --out $(OUT)/floorplan_place.py --report $(OUT)/floorplan.txt --grid $(OUT)/floorplan_grid.json
 PREPLACE_PARTS := $(if $(filter 1,$(FLOORPLAN)),$(OUT)/floorplan_place.py) $(if $(filter 1,$(LOCK)),flow/shell_lock.py)
 # The floorplan script imports the shell regions and cell names from flow/shell_lock.py

@@ -476,7 +476,7 @@ module batch_tb;
     read_next_filter(filter);
     check(filter == RESET_FILTER, $sformatf("next filter resets to %s", filter_text(filter)));
     access(1'b0, 12'h006, 0, st, rd);
-    check(st == STATUS_OK && rd == 32'h0000_0103, $sformatf("core release word 0x%08x, status %0d", rd, st));
+    check(st == STATUS_OK && rd == 32'h0000_0102, $sformatf("core release word 0x%08x, status %0d", rd, st));
     access(1'b1, 12'h006, 32'h0000_0202, st, rd);
     check(st == STATUS_BAD_ADDR, "write to the core release word answers 2");
     for (int addr = 12'h043; addr <= 12'h047; addr++) begin
