@@ -2937,9 +2937,17 @@ floorplan command makes of each group in each variant.
        ``u_core.u_sort.u_path_a`` and ``u_core.u_sort.u_path_b``
      - link path A front, link path B front
      - core
-   * - sort A, sort B, distributor
-     - the rest of ``u_core.u_sort.u_path_a`` and ``u_core.u_sort.u_path_b``,
-       and ``u_core.u_sort.u_distributor``
+   * - back A, back B (only with ``--back-halves``)
+     - ``u_core.u_sort.u_path_a`` and ``u_core.u_sort.u_path_b`` without the
+       front and the sort network ``u_sort``
+     - not formed
+     - not formed
+   * - sort A, sort B
+     - the rest of ``u_core.u_sort.u_path_a`` and ``u_core.u_sort.u_path_b``
+     - core
+     - core
+   * - distributor
+     - ``u_core.u_sort.u_distributor``
      - core
      - core
    * - returns
@@ -2964,9 +2972,10 @@ floorplan command makes of each group in each variant.
 A group keeps a region of its own only when an option asks for one. The front
 boxes come with ``--link-fronts`` and the bank regions with a bank fill above
 0, and the Makefile gives both to COUNT only. ``--sort-halves`` would give
-sort A and sort B a half of the die each and ``--centre-resets`` would give the
-core reset a box at the centre of the bank rows, but neither variant uses
-them. Every group without a region is merged into the core, except that the
+sort A and sort B a half of the die each, ``--back-halves`` would hold only
+the back ends in those halves, ``--distributor-box`` would hold the
+distributor at the centre of the bank rows and ``--centre-resets`` would give
+the core reset a box there too, but neither variant uses them. Every group without a region is merged into the core, except that the
 fronts without ``--link-fronts`` are merged into their sort path first. The
 link control groups are shell cells and have no region, so they stay
 unconstrained. With them stay the shell cells that neither match a rule nor
@@ -3244,6 +3253,19 @@ tiles. ``--reserve-banks`` takes the bank boxes out of the core region and
 legalizes SUM in minutes, but every SUM run with reserved boxes routed far
 more slowly than without bank regions, and none had finished when release 1.2
 was made, so SUM keeps ``--bank-fill 0`` (*SUM place and route with bank regions*).
+
+SUM also leaves its link paths and its distributor free. With the core
+release word of release 1.3 the committed seed's distributor was drawn towards
+link B's side and pulled link A's collapse and window buffer across the die
+into link B's sort network, where the router stopped converging with about
+17,500 arcs left. Holding the paths in halves, whole or only their back ends,
+routed every seed but missed sort and tx on all of them, because synthesis
+merges the two links' acknowledgement crossings' reset logic into one LUT,
+whose net then spans the die, and the result framer was pushed along the host
+strip. A distributor box at the centre of the bank rows (X 43 to 84, Y 45 to
+84, 35 % fill) met every clock on the committed seed but missed tx on two
+others, on the same framer paths (*Release runs of 1.3*, Attempts with the
+release word 0x0103).
 
 Placer
 ~~~~~~

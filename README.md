@@ -93,11 +93,11 @@ The routing is never run with `--timing-allow-fail` or `--lpf-allow-unconstraine
 
 ## Status
 
-Release 1.2 is commit 81857b3 (81857b34067d139632c9afc60832e97a9abb35fc) and stays the current release, with its notes *gisors-hist release 1.2* (`doc/release_1.2.rst`) and the SHA-256 of its five images. Releases 1.1 (9aa5eb4) and 1.0 (73b2ebe) keep their notes. Release 1.3 is not made. Its candidate c4e58dd (c4e58dd6c59da3f90987124eb1be0ba2e60f2155) gives SUM's distributor a bank FIFO write stage of its own, so that no logic of the send and lane pop loop is drawn to the bank's RAM, sizes COUNT's bank regions for a fill of 20 %, because at 25 % the placer's strict legaliser stayed on COUNT's committed seed, stops a place-and-route seed after `PNR_TIMEOUT`, raises the core release word to 0x0103, and runs the field update from a running SUM image, the updates under datagram faults with late copies of a program and an erase, and READ-AND-CLEAR under faults against the RTL, with two fixes to the host utility that they found. `make release` in a clean clone of c4e58dd met every clock on all four COUNT seeds and on SUM seeds 2 to 4, but SUM's committed seed was still routing when the time-out stopped it. The head keeps all of it but returns the core release word to 0x0102 while 1.3 is not made, which returns SUM's netlist to that of run F, and `make release` in a clean clone of 9606f6d met every clock on all eight seeds (`runs/release-1.3.md`). The shell netlist (hash a4d22139) and its locked placement are unchanged. Figures below name the run record in `runs/` that made them and the commit they were made at.
+Release 1.2 is commit 81857b3 (81857b34067d139632c9afc60832e97a9abb35fc) and stays the current release, with its notes *gisors-hist release 1.2* (`doc/release_1.2.rst`) and the SHA-256 of its five images. Releases 1.1 (9aa5eb4) and 1.0 (73b2ebe) keep their notes. Release 1.3 is not made. Everything meant for it is at the head except the core release word: SUM's distributor writes each bank FIFO from a stage of its own, so that no logic of the send and lane pop loop is drawn to the bank's RAM, COUNT's bank regions are sized for a fill of 20 %, because at 25 % the placer's strict legaliser stayed on COUNT's committed seed, a place-and-route seed is stopped after `PNR_TIMEOUT`, and the field update from a running SUM image, the updates under datagram faults with late copies of a program and an erase, and READ-AND-CLEAR under faults run against the RTL, with two fixes to the host utility that they found. With the core release word 0x0103 that the release needs, SUM's committed seed did not route, and four attempts (more router time, sort halves, back halves and a distributor box) each missed the requirements' bar for SUM, so the head keeps the word 0x0102 (`runs/release-1.3.md`, Attempts with the release word 0x0103). Its netlists and pre-place scripts are those of 9606f6d, and `make release` in a clean clone of 9606f6d met every clock on all eight seeds. The shell netlist (hash a4d22139) and its locked placement are unchanged. Figures below name the run record in `runs/` that made them and the commit they were made at.
 
 ### Met
 
-At 9606f6d both variants meet every clock, hold included, on all four seeds, with the shell locked from the committed placement and no core cell in a shell region, so the requirements' bar (the committed seed and at least one of three others, all four reported) holds for both (`make release` in a clean clone of 9606f6d, `runs/release-1.3.md`). On every seed the lock check found all 17,172 shell cells on their locked BELs and no core cell in the link A, link B or host region, the crossing check passed (130 crossings) and nextpnr listed no hold violation. The release candidate c4e58dd, whose only RTL difference is the core release word, left SUM's committed seed unrouted (known issues).
+At 9606f6d both variants meet every clock, hold included, on all four seeds, with the shell locked from the committed placement and no core cell in a shell region, so the requirements' bar (the committed seed and at least one of three others, all four reported) holds for both (`make release` in a clean clone of 9606f6d, `runs/release-1.3.md`). On every seed the lock check found all 17,172 shell cells on their locked BELs and no core cell in the link A, link B or host region, the crossing check passed (130 crossings) and nextpnr listed no hold violation. The head synthesizes to the same COUNT and SUM netlists as 9606f6d (equal without source line attributes) and writes the same pre-place scripts, so its place-and-route inputs are that run's (`runs/release-1.3.md`, The head after the attempts). With the core release word 0x0103 COUNT met every clock on all four seeds in each of five runs, and SUM did not meet the bar in any (known issues).
 
 | Clock | Target (MHz) | COUNT 1 | COUNT 2 | COUNT 3 | COUNT 4 | SUM 1 | SUM 2 | SUM 3 | SUM 4 |
 |---|---|---|---|---|---|---|---|---|---|
@@ -116,20 +116,20 @@ At 9606f6d COUNT uses 29,681 LUT4, 31,127 flip-flops and 144 block RAMs in synth
 | Item | Evidence |
 |---|---|
 | CI (`bash .ci/run`) | 21 passed, 0 failed in a clean clone of 9606f6d with an empty HOME, in 415 s beside a release run, and at c4e58dd in 638 s (load average about 37), the five lanes side by side |
-| Clean-checkout release run | `make release` in a clean clone of 9606f6d with an empty build folder met every clock on all eight seeds and built both bitstreams, the golden image (byte-identical to release 1.0) and both flash images (it passed in 67 minutes, and its images report core release 1.2, so they are not a release). At the candidate c4e58dd SUM seed 1 was still routing after 7,200 s and was stopped, so that run failed, and a first run at 30d5c65 was stopped when COUNT seed 1 stayed in the strict legaliser (`runs/release-1.3.md`) |
+| Clean-checkout release run | `make release` in a clean clone of 9606f6d with an empty build folder met every clock on all eight seeds and built both bitstreams, the golden image (byte-identical to release 1.0) and both flash images (it passed in 67 minutes, and its images report core release 1.2, so they are not a release). At the candidate c4e58dd SUM seed 1 was still routing after 7,200 s and was stopped, so that run failed, as did the four attempts with the word 0x0103 that followed (three of them `make release` in clean clones of 1501b44, 94ee75e and a commit holding the back ends, one a four-seed SUM run in a worktree), and a first run at 30d5c65 was stopped when COUNT seed 1 stayed in the strict legaliser (`runs/release-1.3.md`) |
 | Release run without shared outputs | `tests/flow/test_release_outputs.py` (in CI) fails if the dry runs of `make full` for the two variants name one build path outside the locked shell folder, and it fails on a shared pin folder; the clean-checkout release runs above passed on their first try |
 | SUM loops of release 1.1 and 1.2 | both loops of release 1.1 cut at their cause and SUM's bank 7 send loop of release 1.2 cut by lane flags (design review rows T1 to T7). For release 1.3 SUM forms each bank FIFO write a cycle after the arbiter's decision from copies of its flags, written into the specification first and worked through by a review that had no part in it before the RTL (rows U1 and U2, each covered by a passing test: `lane_sum_prove`, the bank write check of every SUM case and three data-path checks, each assertion seen failing on a planted fault). Run F then met every clock on all four SUM seeds, seed 2 at 133.92 MHz against 79.96 (`runs/release-1.3.md`) |
-| Top-level cases | all 49 Verilator cases of the CI and long sets pass against the reference model at c4e58dd (`runs/release-1.3.md`), with the table identity, the record ranges at key extract, the bank write check (two registers of a pair in flight and four pairs a reset in both variants), link FIFO commit and marker checks in every case |
-| Unit testbenches | data path 934 checks with no listed miss (the three write-stage checks each seen failing on a planted fault), batch 378, crossing 236 (and 16 listed misses, below), bank 50, DP16KD model 66, host 97, link 44, readout 64 and sort 8 checks and the clock and reset bench (CI of c4e58dd) |
+| Top-level cases | all 49 Verilator cases of the CI and long sets pass against the reference model at c4e58dd and again at 1501b44 and 94ee75e (RTL of the head but for the core release word) (`runs/release-1.3.md`), with the table identity, the record ranges at key extract, the bank write check (two registers of a pair in flight and four pairs a reset in both variants), link FIFO commit and marker checks in every case |
+| Unit testbenches | data path 934 checks with no listed miss (the three write-stage checks each seen failing on a planted fault), batch 378, crossing 236 (and 16 listed misses, below), bank 50, DP16KD model 66, host 97, link 44, readout 64 and sort 8 checks and the clock and reset bench (CI of c4e58dd and of the head) |
 | Reference model | 357 tests pass (CI) |
 | Host utility | 190 tests against a stand-in device, with the window of four page-buffer accesses under lost, duplicated and reordered datagrams, the block repair after a read-back difference and the READ-AND-CLEAR copy rule, and nine broken copies caught (CI) |
-| End-to-end runs | at c4e58dd, `make -C tb/top e2e` ran 36 runs of 21 cases live and 34 passed: COUNT and SUM batch cycles with the range filter, read with READ then CLEAR and with READ-AND-CLEAR while the bridge loses the answer, a result packet or sends a copy that meets the running read, field updates from the golden image and from running COUNT and SUM images with and without seeded faults, a late copy of an erase, every fault case on two seeds. Both runs of `golden_late_program` fail on the listed hazard with the flash equal to the file. The update at a window of 1 passes (`runs/host-e2e.md`, Release 1.3) |
+| End-to-end runs | at c4e58dd and again at 1501b44 and 94ee75e (RTL of the head but for the core release word), `make -C tb/top e2e` ran 36 runs of 21 cases live and 34 passed: COUNT and SUM batch cycles with the range filter, read with READ then CLEAR and with READ-AND-CLEAR while the bridge loses the answer, a result packet or sends a copy that meets the running read, field updates from the golden image and from running COUNT and SUM images with and without seeded faults, a late copy of an erase, every fault case on two seeds. Both runs of `golden_late_program` fail on the listed hazard with the flash equal to the file. The update at a window of 1 passes (`runs/host-e2e.md`, Release 1.3) |
 | Field update time | 82 s on a board for the COUNT image with a window of four and 253 s without, from the measured device time, a stated 200 us round trip and ASSUMED flash times (*gisors-hist operation guide*, Time of an update) |
-| Full-rate runs | both variants at 148.8 M keys/s a link (SUM 74.4 M records/s) on uniform, Zipf and hot-key streams with pause never asserted, with the filter off, passing about half the keys and passing none, and strides that pause without a lost or miscounted key, every table checked against the model and the identity, 13 of 13 (`runs/release-1.3.md`, c4e58dd) |
-| Line coverage | 96.4 % of the RTL's lines (2,775 of 2,878) over all 49 top-level cases at c4e58dd (`runs/release-1.3.md`) |
-| Four-state run | `make -C tb/top smoke` in Icarus passes with no unknown value on the control outputs after each reset (`runs/release-1.3.md`, c4e58dd) |
-| Netlist smoke test | the smoke case passes on the synthesized COUNT and SUM netlists (`runs/release-1.3.md`, c4e58dd) |
-| Bank forwarding, head state, lane queue and skid head proofs | 16 of 16 tasks, unbounded by k-induction on smtbmc z3 for both variants (`bash formal/run.sh` at c4e58dd, `lane_sum_prove` 1,518 s). The lane proofs assert the write stage's copies, its re-formed send and grant and a write two cycles after the send in SUM, and each new assertion fails on one of eleven planted faults (`runs/formal-sort.md`, SUM's write stage) |
+| Full-rate runs | both variants at 148.8 M keys/s a link (SUM 74.4 M records/s) on uniform, Zipf and hot-key streams with pause never asserted, with the filter off, passing about half the keys and passing none, and strides that pause without a lost or miscounted key, every table checked against the model and the identity, 13 of 13 (`runs/release-1.3.md`, c4e58dd, 1501b44 and 94ee75e, RTL of the head but for the core release word) |
+| Line coverage | 96.4 % of the RTL's lines (2,775 of 2,878) over all 49 top-level cases at c4e58dd and again at 1501b44 and 94ee75e (RTL of the head but for the core release word) (`runs/release-1.3.md`) |
+| Four-state run | `make -C tb/top smoke` in Icarus passes with no unknown value on the control outputs after each reset (`runs/release-1.3.md`, c4e58dd, 1501b44 and 94ee75e, RTL of the head but for the core release word) |
+| Netlist smoke test | the smoke case passes on the synthesized COUNT and SUM netlists (`runs/release-1.3.md`, c4e58dd, 1501b44 and 94ee75e, RTL of the head but for the core release word) |
+| Bank forwarding, head state, lane queue and skid head proofs | 16 of 16 tasks, unbounded by k-induction on smtbmc z3 for both variants (`bash formal/run.sh` at c4e58dd and again at 1501b44 and 94ee75e (RTL of the head but for the core release word), `lane_sum_prove` 1,518 s). The lane proofs assert the write stage's copies, its re-formed send and grant and a write two cycles after the send in SUM, and each new assertion fails on one of eleven planted faults (`runs/formal-sort.md`, SUM's write stage) |
 | Protocol models | `make model` (`runs/model-bank-pipeline.md`, `runs/model-batch-messages.md`, commit 8379c53); the release adds no message |
 | Planted faults | 8 of 8 caught (M1 to M8, renamed so that no design review row shares an ID) in CI |
 | Frozen shell | the shell netlist (hash a4d22139 in `flow/shell_frozen.txt`) joins COUNT, SUM and the golden image unchanged (`make shell-check` in CI), and the lock check found its 17,172 cells on their locked BELs on every seed that routed |
@@ -140,14 +140,14 @@ At 9606f6d COUNT uses 29,681 LUT4, 31,127 flip-flops and 144 block RAMs in synth
 
 ### Open
 
-Release 1.3 is not made: with the core release word at 0x0103 (the candidate c4e58dd) SUM's committed seed did not finish routing within `PNR_TIMEOUT`, so that run built no SUM image, and a release needs that word (known issues). The head meets every clock on all eight seeds with the word of 1.2. The sort-domain data path misses its 166 MHz out-of-context aim after four releases of attempts (known issues). The late copy of a page program that the device runs again is a hazard of the frozen shell that the utility repairs but cannot prevent (known issues).
+Release 1.3 is not made: with the core release word 0x0103 that it needs, no SUM placement of five runs met the requirements' bar (the committed seed and one other), so there is no release 1.3 image and the head keeps the word of 1.2 (known issues). The head meets every clock on all eight seeds with that word. The sort-domain data path misses its 166 MHz out-of-context aim after four releases of attempts (known issues). The late copy of a page program that the device runs again is a hazard of the frozen shell that the utility repairs but cannot prevent (known issues).
 
 ### Known issues
 
 | Item | Reason |
 |---|---|
-| SUM misses sort on seed 2 | at 81857b3 SUM met every clock on seeds 1, 3 and 4 and missed sort on seed 2 at 79.96 MHz, on bank 7's lane flags drawn to the RAM. The write stage of release 1.3 removed that cause, and run F met every clock on all four SUM seeds (`runs/release-1.3.md`). In the candidate run at c4e58dd SUM seeds 2 to 4 met (138.35 to 139.70 MHz) and seed 1 is the open item below. At 9606f6d, whose SUM netlist is run F's, all four meet. This row stays until a release shows all four |
-| SUM's committed seed of the 1.3 candidate c4e58dd did not finish routing | with the core release word at 0x0103 SUM's netlist is another than run F's, and its committed seed left the placer at about 11:15 and the router had come down from 85,000 overused wires to about 18,000 at 555,000 iterations, but slowed to 30 to 60 s a thousand iterations, and `PNR_TIMEOUT` (7,200 s) stopped it at 12:53. SUM keeps its banks without regions, and in release 1.2 two SUM seeds were lost to slow routing the same way. The placement of that seed was not analysed for the cause. `PNR_TIMEOUT` is 14,400 s from the commit after c4e58dd, and no release run has been made with it (`runs/release-1.3.md`) |
+| SUM misses sort on seed 2 | at 81857b3 SUM met every clock on seeds 1, 3 and 4 and missed sort on seed 2 at 79.96 MHz, on bank 7's lane flags drawn to the RAM. The write stage of release 1.3 removed that cause, and run F met every clock on all four SUM seeds (`runs/release-1.3.md`), as did the run at 9606f6d, whose SUM netlist is run F's and the head's. This row stays until a release shows all four |
+| Release 1.3 is not made, because SUM with the core release word 0x0103 met the requirements' bar in none of five runs | the word changes SUM's netlist and so its placement. At the candidate c4e58dd and again with `PNR_TIMEOUT` at 14,400 s (1501b44) SUM seeds 2 to 4 met every clock (138.35 to 139.70 MHz), but the committed seed's distributor pulled link A's collapse and window buffer across the die into link B's sort network and the router stopped converging at about 17,500 arcs. Holding the link paths in halves (whole, or only their back ends) routed every seed and missed sort and tx on all four (sort 96.72 to 129.38, tx 107.76 to 118.62 MHz), on the two links' acknowledgement crossings, whose reset logic synthesis merges into one LUT, and on the result framer's byte select along the host strip. A distributor box met every clock on the committed seed (sort 130.33, tx 126.94 MHz) and missed tx on seeds 2 and 4 (119.25 and 118.18) on the same framer paths, and seed 3 stopped converging. Each seed's best figure and the cause are in `runs/release-1.3.md` (Attempts with the release word 0x0103). A fix of the merged reset or the framer path is a core change that needs its own run. The head keeps the word 0x0102 and reproduces the 9606f6d run, which met every clock on all eight seeds |
 | COUNT's strict legaliser could stay on a bank region | at a bank fill of 25 % the static placer's strict legaliser did not finish on COUNT seed 1 of 30d5c65 and seed 3 of run F (and seed 3 of run E in release 1.2). COUNT now sizes its bank regions for 20 %, which legalised both at once and every seed of the candidate run, and any seed past `PNR_TIMEOUT` fails instead of holding the run. The legaliser is nextpnr's, so a later netlist can meet it again |
 | The sort-domain data path misses its 166 MHz out-of-context aim | four releases of attempts. At 94bbe63 COUNT reached 154.73 and 136.41 MHz on seeds 1 and 2 and SUM 116.10 and 119.83 MHz. For release 1.3 COUNT reached 145.92 and 136.82 MHz at c4e58dd and 161.63 and 114.74 MHz at 30d5c65 (the best COUNT figure so far), and SUM 110.04 MHz on seed 2 with seed 1 stopped after two hours of routing (`runs/ooc-sort.md`). Each run ends on a short path that the placer stretches with no floorplan to hold it (the window buffer read-ahead and the record hand-over and removed count of key extract). On the device both variants meet the 125 MHz sort clock on every seed that routed |
 | SUM places its banks without regions | with bank regions the strict legaliser stopped because core cells closed the bank boxes' tiles to the banks' single flip-flops (6,191 in SUM against COUNT's 2,594). `--reserve-banks` takes the boxes out of the core region and legalises SUM in minutes, but every SUM run with it routed far more slowly than without bank regions (`runs/pnr-sum-regions.md`), so it is not used |

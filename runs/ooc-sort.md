@@ -470,11 +470,11 @@ The best figures of release 1.2 stay those of 94bbe63 (COUNT 154.73, SUM 119.83 
 
 ## Rerun for release 1.3
 
-The sort-domain data path was placed and routed out of context again for release 1.3 (`flow/ooc/ooc_datapath.sh <variant> <seed>`, 166 MHz on both clocks, at a lower priority beside the release run). COUNT ran in a clean clone of the release commit c4e58dd. SUM ran in a clean clone of 30d5c65, whose SUM logic is that of the release commit: the one RTL change between them ties off COUNT's copied read indices, and the synthesized SUM data path of both commits is the same netlist once the source line attributes are left out.
+The sort-domain data path was placed and routed out of context again for release 1.3 (`flow/ooc/ooc_datapath.sh <variant> <seed>`, 166 MHz on both clocks, at a lower priority beside the candidate run). COUNT ran in a clean clone of the release 1.3 candidate c4e58dd, whose RTL differs from the head's only in the core release word. SUM ran in a clean clone of 30d5c65, whose SUM logic is that of the candidate: the one RTL change between them ties off COUNT's copied read indices, and the synthesized SUM data path of both commits is the same netlist once the source line attributes are left out.
 
 | Variant | Seed 1 clk_sort | Seed 2 clk_sort | Commit |
 |---|---|---|---|
 | COUNT | 145.92 (fail) | 136.82 (fail) | c4e58dd |
 | SUM | stopped after 2 hours of routing | 110.04 (fail) | 30d5c65 |
 
-The aim stays missed, and it is not asked for again in this release. COUNT seed 1 ends on link B's removed count in key extract, a carry chain into the clock enable of the wide `open` record (6.85 ns, 4.64 ns of it routing), and seed 2 on link A's window buffer read-ahead (`read_ptr` to the buffer's distributed RAM, 7.31 ns, 6.00 ns routing), the paths of releases 1.1 and 1.2. The COUNT netlist of 30d5c65, whose logic is the same but which synthesis maps a little differently, reached 161.63 and 114.74 MHz, the best and the worst COUNT figures so far, seed 2 on link B's record hand-over flag `hand_seen` routed across the die (3.28 and 4.86 ns on two hops). SUM seed 2 ends on link B's `hand_seen` too, routed from X 100 to X 8 and back into the `open` record (9.09 ns, 8.51 ns of it routing). SUM seed 1 still had 19,622 overused wires after 441,000 router iterations and 6,278 s, when it was stopped. On the device COUNT meets the 125 MHz sort clock on all four seeds of the release candidate and SUM on the three that routed, and both meet it on all four seeds at 9606f6d (*Release runs of 1.3*).
+The aim stays missed, and it is not asked for again in this release. COUNT seed 1 ends on link B's removed count in key extract, a carry chain into the clock enable of the wide `open` record (6.85 ns, 4.64 ns of it routing), and seed 2 on link A's window buffer read-ahead (`read_ptr` to the buffer's distributed RAM, 7.31 ns, 6.00 ns routing), the paths of releases 1.1 and 1.2. The COUNT netlist of 30d5c65, whose logic is the same but which synthesis maps a little differently, reached 161.63 and 114.74 MHz, the best and the worst COUNT figures so far, seed 2 on link B's record hand-over flag `hand_seen` routed across the die (3.28 and 4.86 ns on two hops). SUM seed 2 ends on link B's `hand_seen` too, routed from X 100 to X 8 and back into the `open` record (9.09 ns, 8.51 ns of it routing). SUM seed 1 still had 19,622 arcs to route after 441,000 router iterations and 6,278 s, when it was stopped. On the device COUNT meets the 125 MHz sort clock on all four seeds of the release candidate and SUM on the three that routed, and both meet it on all four seeds at 9606f6d (*Release runs of 1.3*).

@@ -1,6 +1,6 @@
 # Release runs of 1.3
 
-Release 1.3 is not made yet. The candidate is commit c4e58dd (c4e58dd6c59da3f90987124eb1be0ba2e60f2155), and `make release` in a clean clone of it with an empty build folder met every clock on all four COUNT seeds and on SUM seeds 2 to 4, but SUM's committed seed was still routing when `PNR_TIMEOUT` stopped it after 7,200 s, so the run failed (*The release candidate run*). The head 9606f6d returns the core release word to 0x0102 while the release is not made, and `make release` in a clean clone of it met every clock on all eight seeds (*The head after the candidate*). Two runs before it decided what went into the candidate: run F, which placed SUM's write stage, and a first release run at 30d5c65, stopped when COUNT's committed seed stayed in the placer's strict legaliser. CI and the simulation checks ran in further clean clones of c4e58dd. All runs used the installed Yosys 0.69+, nextpnr-ecp5 0.11.1 and ecppack on the 15-core machine, which they shared (load average 3 to 38).
+Release 1.3 is not made. The candidate c4e58dd (c4e58dd6c59da3f90987124eb1be0ba2e60f2155) met every clock on all four COUNT seeds and on SUM seeds 2 to 4 in `make release` from a clean clone, but SUM's committed seed was still routing when `PNR_TIMEOUT` stopped it (*The release candidate run*). The congestion that held it was found afterwards: link A's collapse and window buffer were placed across the die in link B's sort network (*Cause of the committed seed's slow routing*). Four attempts with the release word 0x0103 followed, more router time, sort halves, back halves and a distributor box, and none met the requirements' bar for SUM (*Attempts with the release word 0x0103*), so the head keeps the word 0x0102 and the netlists of 9606f6d, whose release run met every clock on all eight seeds (*The head after the candidate*, *The head after the attempts*). Two runs before the candidate decided what went into it: run F, which placed SUM's write stage, and a first release run at 30d5c65, stopped when COUNT's committed seed stayed in the placer's strict legaliser. CI and the simulation checks ran in further clean clones. All runs used the installed Yosys 0.69+, nextpnr-ecp5 0.11.1 and ecppack on the 15-core machine, which they shared (load average 3 to 40).
 
 ## SUM's write stage (run F)
 
@@ -74,7 +74,7 @@ COUNT met every clock, hold included, on all four seeds, with the bank regions a
 | COUNT 4 | a distributor flip-flop to itself through Y 39 to 89 | 6.66 of 7.78 ns |
 | SUM 2 to 4 | the shell's `rst_sort` to a distributor flip-flop near (120,85) | 6.48 to 6.55 of 7.16 to 7.23 ns |
 
-SUM seeds 2 to 4 took 438,750, 441,830 and 416,063 router iterations. SUM seed 1, the committed seed, left the placer at about 11:15 and was still routing at 12:53, when `PNR_TIMEOUT` stopped it after 586,000 iterations and 5,628 s of routing, with 17,387 wires still overused (`FAIL nextpnr seed 1 stopped after 7200 s`). Its router had come down from 85,000 overused wires at 290,000 iterations to 18,579 at 555,000, but each thousand iterations then took 30 to 60 s against 5 to 10 s earlier. Run F's SUM seed 2 had ended at 569,744 iterations after 3,127 s of routing. `make release` therefore failed on SUM's committed seed. It went on to the golden image and COUNT's flash image, and we stopped it when its SUM flash step began to place and route seed 1 again. The hashes below were then taken by hand with `sha256sum`, and the golden image checked against release 1.0 as the release target does:
+SUM seeds 2 to 4 took 438,750, 441,830 and 416,063 router iterations. SUM seed 1, the committed seed, left the placer at about 11:15 and was still routing at 12:53, when `PNR_TIMEOUT` stopped it after 586,000 iterations and 5,628 s of routing, with 17,387 arcs still to route (`FAIL nextpnr seed 1 stopped after 7200 s`). Its router had come down from 85,000 arcs to route at 290,000 iterations to 18,579 at 555,000, but each thousand iterations then took 30 to 60 s against 5 to 10 s earlier. Run F's SUM seed 2 had ended at 569,744 iterations after 3,127 s of routing. `make release` therefore failed on SUM's committed seed. It went on to the golden image and COUNT's flash image, and we stopped it when its SUM flash step began to place and route seed 1 again. The hashes below were then taken by hand with `sha256sum`, and the golden image checked against release 1.0 as the release target does:
 
 ```
 04de662b6912f1aa18b25e9384d7fe2e636edb773620a94de6bb37b18831c2c1  build/count/seed1/gisors.bit
@@ -112,6 +112,90 @@ build/golden/seed1/gisors.bit: OK
 
 These images report core release 1.2 and are not a release. The simulation checks of the next section ran at c4e58dd, whose RTL differs from 9606f6d in the release word only, and were not repeated at 9606f6d. CI passed at 9606f6d.
 
+## Cause of the committed seed's slow routing
+
+SUM's committed seed of c4e58dd was placed again on its own from the candidate's netlist and placement inputs, and routed with router2 for its congestion maps (`--router2-heatmap`, a diagnosis only), beside seed 4 of the same netlist, which had routed in 416,063 router1 iterations. Both placements were the candidate's (HPWL after legalisation 500,496 and 465,900, as in the candidate run and in attempt 1 below). Seed 1 still had 13,839 overused wires after ten router2 iterations and then rose again (14,282 at the twelfth), where seed 4 came down faster (12,051 against 19,034 after six) and was stopped at 8,048 after 37.
+
+| Router2 iteration 6 | Seed 1 | Seed 4 |
+|---|---|---|
+| overused wires | 19,034 | 12,051 |
+| congestion, whole die | 38,602 | 24,247 |
+| congestion, X 91 to 106 | 14,227 | 6,520 |
+| worst 6 by 6 window | 1,518 at X 96 to 101, Y 50 to 55 | 665 at X 93 to 98, Y 64 to 69 |
+
+Seed 1's congestion lies in one band at X 91 to 106, and its worst nets are both sort networks and both collapses. Link A's collapse and window buffer were placed across the die, into link B's sort network (median X 69 and 80 for link A's collapse and buffer against 48 and 59 on seed 4), so the widest nets of the two paths crossed there. The wire-demand estimate from net boxes (*Not run or not checked*) had not shown this band. Counting the cells of each sort path past the middle shows the same order on every routed SUM seed of run F and the candidate:
+
+| Seed | Link A sort path cells right of X 73 | Link B sort path cells left of X 53 | Router1 iterations |
+|---|---|---|---|
+| candidate 1 | 3,273 | 673 | over 586,000, stopped |
+| run F 2 | 1,275 | 71 | 569,744 |
+| run F 1, 3, 4 | 604, 591, 663 | 19, 35, 1 | 432,334, 471,192, 425,669 |
+| candidate 2, 3, 4 | 588, 622, 310 | 1, 21, 1 | 438,750, 441,830, 416,063 |
+
+(The link path's input, key extract and window assembler are not counted.) SUM gives its sort paths no region, so nothing holds link A's end of the path on its own side when the distributor pulls it.
+
+The picture shows the candidate's SUM seed 1 (`runs/release-1.3-cand-sum-seed1.png`), with link A's path in blue, link B's in pink and the distributor and bank FIFOs in yellow. Link A's back end runs as a band across the middle of the die to link B's strip.
+
+## Attempts with the release word 0x0103
+
+Commit 1501b44 returned the core release word to 0x0103, which returns the RTL to that of the candidate c4e58dd. Each attempt below ran in a clean clone or a clean worktree, on the same machine, and is listed with its figures.
+
+**Attempt 1, more time (1501b44).** `make release` ran from 14:25 UTC with `PNR_TIMEOUT` at 14,400 s, on a machine far less loaded than the candidate's (load average 9 to 21). COUNT reproduced the candidate on every seed, every figure to the last digit, and SUM seeds 2 to 4 did so too. SUM's committed seed took the candidate's path through the router, faster: 25,361 arcs left at 520,000 iterations, 18,206 at 560,000 and 17,505 at 583,000, when each thousand iterations took 60 to 75 s. It had stopped converging, so we stopped the run at 16:00, after 4,791 s of routing.
+
+| Router1 iterations | 375,000 | 467,000 | 520,000 | 560,000 | 583,000 |
+|---|---|---|---|---|---|
+| arcs left to route | 55,569 | 33,986 | 25,361 | 18,206 | 17,505 |
+
+**Attempt 2, sort halves (1501b44 with `--sort-halves` for SUM, SUM's four seeds only).** Each link path was held in its link's half of the die with a strip of 20 columns in the middle that both may use (*Sort halves for SUM* in the record of release 1.2). All four seeds routed, in 631,306, 617,724, 607,170 and 608,908 iterations, more than any SUM seed of run F, and all four missed:
+
+| Clock | Target (MHz) | SUM 1 | SUM 2 | SUM 3 | SUM 4 |
+|---|---|---|---|---|---|
+| sort | 125 | 117.41 | 109.00 | 129.38 | 121.52 |
+| bin | 93.75 | 120.08 | 110.11 | 106.92 | 121.86 |
+| tx | 125 | 116.59 | 115.98 | 114.12 | 107.76 |
+
+The halves cover every row below the host, so the core logic that belongs to neither path was pushed about them. SUM seed 2's sort path runs from the source side reset of the acknowledgement crossings at (28,15) to (52,41), (70,57) and back to (28,16), 8.42 ns of routing, and the tx paths of seeds 1 and 4 run through the result framer between X 69 and X 108 in rows 13 to 23 (6.63 and 7.80 ns of routing). Holding whole paths gives up more than it gains, so the next two attempts hold only the part that the cause names.
+
+**Attempt 3, back halves (94ee75e with `--back-halves` for SUM in place of `--distributor-box`, in a clean clone).** Only each path's collapse, window buffer and head select, the part that crossed the die on the committed seed, were held in their link's half, and the fronts and sort networks were left free. Attempts 3 and 4 ran side by side from 16:00. COUNT, whose floorplan is unchanged, reproduced attempt 1 on every seed. All four SUM seeds routed in normal time (458,191 to 503,278 iterations), so the back ends no longer crossed, but every seed missed sort and tx:
+
+| Clock | Target (MHz) | SUM 1 | SUM 2 | SUM 3 | SUM 4 |
+|---|---|---|---|---|---|
+| sort | 125 | 102.64 | 96.72 | 113.56 | 104.42 |
+| tx | 125 | 111.04 | 113.60 | 118.62 | 114.73 |
+
+The sort paths all end on the acknowledgement crossings from the sort domain to ctrl. Synthesis merges the two links' identical source-side reset logic (`src_side_rst`, the sort reset or the synchronized ctrl reset) into one LUT, and with each link's crossing drawn to its own half that net spans the die: seed 3 runs (89,62) to (38,35) and back to (86,74), 8.05 ns of routing. The tx paths run through the result framer's byte select along the lower edge of the host strip, X 70 to 97 in rows 12 to 27 (6.78 and 7.06 ns of routing on seeds 3 and 4). The run failed on SUM, and we stopped it when its SUM flash step began to place seed 1 again.
+
+**Attempt 4, a distributor box (94ee75e, `--distributor-box` for SUM).** The distributor takes both links' pairs and feeds every bank, so it was held in a box at the centre of the bank rows (X 43 to 84, Y 45 to 84, sized for 35 % fill), where its pull on each link's back end is even. `make release` ran in a clean clone. COUNT again reproduced attempt 1. SUM's committed seed met every clock, hold included (sort 130.33, bin 115.71, tx 126.94 MHz), with the lock check, the crossing check (130 crossings) and no core cell in a shell region. SUM seeds 1 and 4 routed in 603,803 and 590,826 iterations and seed 2 in 664,379 (4,371 s). Seeds 4 and 2 missed tx at 118.18 and 119.25 MHz on the same framer byte select, (98,28) to (98,13) and (90,27) to (98,15), 6.81 and 6.73 ns of routing. Seed 3 stopped converging as attempt 1's seed 1 had, with 7,003 arcs left at 600,000 iterations and 7,836 at 606,000, each thousand iterations taking 111 to 139 s. With seeds 2 and 4 missed the run could pass only if seed 3 routed and met, so we stopped it at 17:48.
+
+| Clock | Target (MHz) | SUM 1 | SUM 2 | SUM 3 | SUM 4 |
+|---|---|---|---|---|---|
+| sort | 125 | 130.33 | 126.10 | stopped | 130.62 |
+| bin | 93.75 | 115.71 | 121.30 | stopped | 105.44 |
+| ctrl | 50 | 76.33 | 76.59 | stopped | 76.08 |
+| tx | 125 | 126.94 | 119.25 | stopped | 118.18 |
+| rx | 125 | 182.92 | 175.84 | stopped | 175.84 |
+| link A SCLK | 150 | 203.29 | 205.63 | stopped | 205.63 |
+| link B SCLK | 150 | 171.88 | 180.12 | stopped | 184.74 |
+
+The distributor box gave the only placement of the 0x0103 netlist in which the committed seed met every clock, but it cost the tx clock on two of the three seeds that routed.
+
+### Best figure of each SUM seed with the word 0x0103
+
+Four attempts missed the aim, and none of them met the requirements' bar for SUM, which needs the committed seed and one other. The best result of each seed and the cause of its miss:
+
+| Seed | Best result | Attempt | Cause of the miss in the others |
+|---|---|---|---|
+| 1 | every clock met (sort 130.33, tx 126.94 MHz) | 4, distributor box | free: link A's back end drawn into link B's sort network, router stops converging; halves: shared acknowledgement reset across the die and the framer along the host strip |
+| 2 | every clock met (sort 138.35 MHz) | 1 (as the candidate) | halves and the box: the same two structures, tx 113.60 to 119.25 MHz |
+| 3 | every clock met (sort 139.70 MHz) | 1 (as the candidate) | halves: the same two structures; box: router stopped converging |
+| 4 | every clock met (sort 139.31 MHz) | 1 (as the candidate) | halves and the box: the same two structures, tx 107.76 to 118.18 MHz |
+
+No single placement rule gave both the committed seed and another seed. The two structures that the regions expose are in the core's RTL (the merged reset of the acknowledgement crossings) and in the result framer's byte select, and a fix of either is a core change that needs its own run. COUNT met every clock on all four seeds in every attempt, with the same figures as the candidate.
+
+## The head after the attempts
+
+None of the four attempts met the requirements' bar for SUM with the word 0x0103, so commit 2fd22b4 returns the core release word to 0x0102 and SUM's floorplan to that of 9606f6d (no distributor box). The new floorplan options of attempts 3 and 4 stay in `flow/floorplan.py` unused, and without them it writes the same pre-place script as before, byte for byte. In a clean clone of 2fd22b4, `make shell`, `make synth` and the floorplan step gave the shell netlist of hash a4d22139, COUNT and SUM netlists equal to those of the 9606f6d run once the source line attributes are left out, and pre-place scripts equal to that run's but for the line that names the clone's flow folder. nextpnr gave the same result for the same netlist and pre-place script in every case we compared (*The head after the candidate*), so the head's place-and-route figures are those of the 9606f6d run. Place and route itself was not repeated at the head.
+
 ## Checks at the candidate commit
 
 Every simulation check of the release ran at c4e58dd in a clean clone, beside the candidate run, and CI ran in another.
@@ -127,12 +211,16 @@ Every simulation check of the release ran at c4e58dd in a clean clone, beside th
 | end-to-end runs | `make -C tb/top e2e E2E_JOBS=5` | 34 of 36, the two `golden_late_program` runs failing on the listed hazard (*Host utility against the top level in simulation*, At the release) |
 | update at a window of 1 | `tb/top/e2e.py ... --update-option=--window=1 update_count` | passes |
 
+The same commands ran again in clean clones of 1501b44 (from 14:49, beside attempt 1) and 94ee75e (from 16:01, beside attempts 3 and 4), whose RTL, testbenches and host utility are those of c4e58dd, with the same results: full-rate runs 13 of 13, line coverage 96.4 % (2,775 of 2,878) over 49 of 49 cases, netlist smoke of both variants, the four-state run, proofs 16 of 16 (`lane_sum_prove` in 894 and 1,829 s), end-to-end runs 34 of 36 with the two `golden_late_program` runs failing on the listed hazard, and the update at a window of 1. The head's RTL differs from these commits only in the core release word, and these checks were not repeated at the head.
+
 The first four-state run, at 570557e, failed to build. Icarus rejected the nested assignment pattern that tied off COUNT's copied read indices (`pair_distributor.sv:202: syntax error`), which Verilator, Yosys and CI had accepted, and c4e58dd ties them off with continuous assignments. That change moved COUNT's netlist, so the candidate run was started again from c4e58dd.
 
 ## Not run or not checked
 
-- SUM's committed seed of c4e58dd did not finish routing, so no SUM bitstream or flash image of release 1.3 exists and no SHA-256 of it is given.
+- No SUM bitstream or flash image with the core release word 0x0103 met the requirements' bar, so release 1.3 has no images and no SHA-256 is given. The images of attempts 3 and 4 were not built, because both runs failed or were stopped in SUM's place and route.
 - A second `make release` in a fresh clone of c4e58dd was started and stopped after an hour, to give the first one the machine.
-- Out of context, SUM seed 1 was stopped after two hours of routing (19,622 overused wires at 441,000 iterations), so only seed 2 gives a SUM figure (*Out-of-context runs of the sort network*, Rerun for release 1.3).
-- The cause of SUM seed 1's slow routing is not found. A placement of that seed alone (`--no-route`, the same as the candidate's) gave a wire-demand estimate from its net boxes whose worst 6 by 6 window (4,779 at X 98 to 103, Y 59 to 64, most of it from boxes of link A's collapse, window buffer and head-select nets that cross it) is no worse than that of seed 4, which routed in 416,063 iterations (4,954), so the estimate does not show the congestion that the router met.
-- After the candidate run `PNR_TIMEOUT` was raised to 14,400 s, because the seed it stopped was still converging. No release run has been made with it.
+- Out of context, SUM seed 1 was stopped after two hours of routing (19,622 arcs still to route at 441,000 iterations), so only seed 2 gives a SUM figure (*Out-of-context runs of the sort network*, Rerun for release 1.3).
+- A placement of the candidate's SUM seed 1 alone (`--no-route`) gave a wire-demand estimate from its net boxes no worse than that of seed 4 (worst 6 by 6 window 4,779 against 4,954), so that estimate missed the band that router2's congestion map showed (*Cause of the committed seed's slow routing*).
+- Attempt 1 ran with `PNR_TIMEOUT` at 14,400 s, and we stopped it by hand at 16:00, after 4,791 s of routing, because its committed seed had stopped converging. Attempt 4's seed 3 was stopped by hand the same way. Neither was left to reach the time-out.
+- Attempt 2 was one four-seed SUM run in a worktree of 1501b44 with the Makefile changed, not a `make release`, and built no images.
+- The merged reset of the two acknowledgement crossings and the result framer's byte select, which the region attempts exposed, were not changed. Both are core changes that need their own run.
