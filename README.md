@@ -115,8 +115,8 @@ At 9606f6d COUNT uses 29,681 LUT4, 31,127 flip-flops and 144 block RAMs in synth
 
 | Item | Evidence |
 |---|---|
-| CI (`bash .ci/run`) | 21 passed, 0 failed in a clean clone of 9606f6d with an empty HOME, in 415 s beside a release run, and at c4e58dd in 638 s (load average about 37), the five lanes side by side |
-| Clean-checkout release run | `make release` in a clean clone of 9606f6d with an empty build folder met every clock on all eight seeds and built both bitstreams, the golden image (byte-identical to release 1.0) and both flash images (it passed in 67 minutes, and its images report core release 1.2, so they are not a release). At the candidate c4e58dd SUM seed 1 was still routing after 7,200 s and was stopped, so that run failed, as did the four attempts with the word 0x0103 that followed (three of them `make release` in clean clones of 1501b44, 94ee75e and a commit holding the back ends, one a four-seed SUM run in a worktree), and a first run at 30d5c65 was stopped when COUNT seed 1 stayed in the strict legaliser (`runs/release-1.3.md`) |
+| CI (`bash .ci/run`) | 21 passed, 0 failed in a clean clone of 8913c0b (the head but for two README rows) with an empty HOME in 464 s, at 9606f6d in 415 s beside a release run and at c4e58dd in 638 s (load average about 37), the five lanes side by side |
+| Clean-checkout release run | `make release` in a clean clone of 9606f6d with an empty build folder met every clock on all eight seeds and built both bitstreams, the golden image (byte-identical to release 1.0) and both flash images (it passed in 67 minutes, and its images report core release 1.2, so they are not a release). At the candidate c4e58dd SUM seed 1 was still routing after 7,200 s and was stopped, so that run failed, and none of the four attempts with the word 0x0103 that followed met the bar for SUM (three of them `make release` in clean clones of 1501b44, of 94ee75e and of 94ee75e with the back ends held instead, two of these stopped by hand once a SUM seed had stopped converging, and one a four-seed SUM run in a worktree), and a first run at 30d5c65 was stopped when COUNT seed 1 stayed in the strict legaliser (`runs/release-1.3.md`) |
 | Release run without shared outputs | `tests/flow/test_release_outputs.py` (in CI) fails if the dry runs of `make full` for the two variants name one build path outside the locked shell folder, and it fails on a shared pin folder; the clean-checkout release runs above passed on their first try |
 | SUM loops of release 1.1 and 1.2 | both loops of release 1.1 cut at their cause and SUM's bank 7 send loop of release 1.2 cut by lane flags (design review rows T1 to T7). For release 1.3 SUM forms each bank FIFO write a cycle after the arbiter's decision from copies of its flags, written into the specification first and worked through by a review that had no part in it before the RTL (rows U1 and U2, each covered by a passing test: `lane_sum_prove`, the bank write check of every SUM case and three data-path checks, each assertion seen failing on a planted fault). Run F then met every clock on all four SUM seeds, seed 2 at 133.92 MHz against 79.96 (`runs/release-1.3.md`) |
 | Top-level cases | all 49 Verilator cases of the CI and long sets pass against the reference model at c4e58dd and again at 1501b44 and 94ee75e (RTL of the head but for the core release word) (`runs/release-1.3.md`), with the table identity, the record ranges at key extract, the bank write check (two registers of a pair in flight and four pairs a reset in both variants), link FIFO commit and marker checks in every case |
