@@ -200,8 +200,8 @@ response. UDP checksums are not checked.
        bit 1.
    * - flash command while the controller is busy or a reboot is pending
      - status 3, nothing changes
-   * - flash length or page buffer access while the flash controller is busy,
-       or MDIO command while the MDIO master is busy
+   * - a flash length write or page buffer access while the flash controller
+       is busy, or MDIO command while the MDIO master is busy
      - status 3, nothing changes
 
 A status 3 answer is never saved, so a retry of the same request is executed.
@@ -287,8 +287,11 @@ Retried and late commands
      - executed again. Batch commands are then refused by their batch number,
        and plain register writes are idempotent. A repeated flash erase or
        program is executed, so a host must use a fresh tag for every request.
-   * - a request after an rx or ctrl reset with a tag seen before it
+   * - a request after an rx reset or a system reset with a tag seen before
+       it
      - executed, because the reset cleared every saved entry
+   * - a write after a core ctrl reset with the tag of a saved response
+     - the saved response is sent, and the write is not executed
    * - same tag from two hosts, or from two ports of one host
      - separate entries, each executed once
    * - retry of a reboot after the device has rebooted

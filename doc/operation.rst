@@ -182,10 +182,11 @@ First power-up checks
 
 With power on, the oscillator running and both senders sending training, the
 variant image configures from the flash, the PHY comes out of reset after
-10.5 ms and negotiates, and each link trains within about 100 us once its
-clock is good. The LEDs show links A and B up (``led[0]``, ``led[1]``), register
-traffic (``led[2]``) and the golden image (``led[3]``, off in normal
-operation).
+10.5 ms and negotiates, and each link trains and releases pause within about
+100 us once its clock is good. A link reads up, with its LED lit (``led[0]``
+for link A, ``led[1]`` for link B), once its sender has sent a frame. The other
+LEDs show register traffic (``led[2]``) and the golden image (``led[3]``, off in
+normal operation).
 
 ``info`` reads the identity, the links, the core release and the batch
 state.
@@ -215,9 +216,11 @@ state.
      - 0, the variant image
    * - link A and B status
      - shell 0x004, 0x005
-     - up 1, lost 0, pause 0, clock_ok 1. The retrain count is 0 when the
-       sender was sending training before the FPGA configured, and every
-       alignment that failed for want of training adds one. It must not
+     - up 1, lost 0, pause 0, clock_ok 1 once the sender has sent a frame.
+       With training alone the link reads 0x8 (clock_ok 1, pause 0, up 0).
+       The retrain count is 0 when the sender was sending training before
+       the FPGA configured, and every alignment that failed for want of
+       training adds one. It must not
        grow while the link is up.
    * - clock monitor counts
      - shell 0x006, 0x007
@@ -646,10 +649,13 @@ level (*Host utility against the top level in simulation*, At the release), from
 a request at the RGMII receive pins to the first byte of its response at the
 transmit pins. Every shell request, page-buffer writes, program, erase and
 status reads among them, took 351 to 367 ns (357 ns on average), and a core
-request 426 to 450 ns. A status read sent while a READ streams waits behind
-the result packets, up to 11.8 us. The device time is therefore well below a
-microsecond, and the figures below take d = 0.4 us, which adds 0.5 s at W = 1
-and 0.14 s at W = 4 to the totals.
+request 426 to 450 ns. A status read sent while a READ streams waits at most
+for the one result frame on the wire, so it is answered within one full
+result frame plus the device time after it arrives, about 12.6 us in COUNT. A
+full COUNT result frame is 1,522 bytes with preamble and gap (12.2 us) and a
+full SUM frame 1,482 bytes (11.9 us). Otherwise the device time is well below
+a microsecond, and the figures below take d = 0.4 us, which adds 0.5 s at
+W = 1 and 0.14 s at W = 4 to the totals.
 
 Each programmed page takes 64 / W round trips to fill the buffer, three for
 the length, write enable and program, and one status read once the flash is
@@ -799,11 +805,13 @@ A link that does not come up
 
 The clock monitor count tells a missing or wrong clock from a data problem.
 A count of 0 means no forwarded clock, and a count outside 336 to 432 a clock
-at the wrong frequency. With a good count and no ``up``, the sender is not
-sending training or the lanes cannot be aligned, and the retrain count climbs
-by one for every alignment that fails. Shell register 0x009 requests a
-retrain (bit 0 link A, bit 1 link B) once the sender is fixed, although a
-link with a good clock keeps retrying by itself.
+at the wrong frequency. With a good count and ``pause`` still set the link has
+not trained, because the sender is not sending training or the lanes cannot be
+aligned, and the retrain count climbs by one for every alignment that fails.
+With ``pause`` clear and no ``up`` the link has trained and waits for the
+first frame from its sender. Shell register 0x009 requests a retrain (bit 0
+link A, bit 1 link B) once the sender is fixed, although a link with a good
+clock keeps retrying by itself.
 
 Resets
 ~~~~~~
@@ -811,10 +819,10 @@ Resets
 The reset button restarts the whole design. The links retrain, the PHY is
 reset and negotiates again, the tables are lost and the batch numbers restart
 at 1, so the host reads batch status before it sends another batch command.
-Shell register 0x008 pulses the reset of one domain alone, and what each one
-loses is in *gisors-hist specification* (Reset plan). While a recovery runs
-batch commands answer status 3, and the utility retries them until
-``--wait-limit``.
+Shell register 0x008 pulses the resets of the domains whose bits are set,
+together, and what each one loses is in *gisors-hist specification* (Reset
+plan). While a recovery runs batch commands answer status 3, and the utility
+retries them until ``--wait-limit``.
 
 No answer
 ~~~~~~~~~

@@ -171,7 +171,8 @@ saturates at 255.
    * - ``dropped``
      - every frame lost before its commit: CRC failed, cut by a loss or
        reset, overflowed, or arriving while the FIFO was not ready, and the
-       partial frame at a retrain
+       partial frame at a retrain. A word with a bad sync code where a header
+       is expected is a loss, not a dropped frame.
    * - ``crc_errors``
      - frames whose CRC failed
    * - ``retrains``
@@ -705,9 +706,11 @@ The MAC runs RGMII at 1 Gb/s full duplex, with IDDRX1F on the receive side and
 ODDRX1F on the transmit side. The receive filter answers ARP for our address,
 checks the IPv4 header and its checksum and the UDP header, and turns a
 well-formed request to the register port into one entry of the request FIFO (rx
-to ctrl). UDP checksums of incoming datagrams are not checked. The register bus
-in the ctrl domain executes one request at a time, keeps the replay cache and
-queues a 12-byte response for the transmitter. The result buffer collects each
+to ctrl). A request whose IPv4 header has options (IHL above 5) is dropped.
+UDP checksums of incoming datagrams are not checked. The receiver takes a frame
+after one or more preamble bytes before the SFD. The register bus in the
+ctrl domain executes one request at a time, keeps the replay cache and queues
+a 12-byte response for the transmitter. The result buffer collects each
 payload from the core and sends it as one datagram once its last byte is in, so
 the IP and UDP lengths are known before the header goes out. The result
 destination is fetched from ctrl each time a payload is complete. A payload
@@ -1249,8 +1252,9 @@ whose bin matches under the map of batch N.
   are cleared with the table.
 * The keys of batch N are those of every frame committed on either link whose
   sequence number lies in that link's ``[first_seq, last_seq]`` in the batch
-  record. A dropped frame (CRC error, cut, overflow, bad header) contributes
-  nothing.
+  record. A dropped frame (CRC error, cut, overflow) contributes nothing, and
+  neither does a committed frame that the read side skips for a bad stored
+  header.
 * The epoch switches only at a frame boundary of each link's stream, so a frame
   is never split between two batches.
 * Both links bin a batch with the same map. The map registers are copied at
@@ -1399,7 +1403,8 @@ the true count is unknown and the record counter saturates as well.
    * - 0x01F
      - 31:0
      - ``pause_us_a``
-     - time with pause asserted, in microseconds
+     - time with pause asserted, in microseconds, sampled once a
+       microsecond
    * - 0x020-0x027
      -
      - ``..._b``
@@ -1447,7 +1452,10 @@ The batch controller in the core's ctrl domain owns the batch numbers. It moves
 only on acknowledgements from the sort and bin domains, and every command names
 the batch it acts on, so a late or duplicated command is refused by what it
 says. After reset the active batch is 1, the retired batch is 0 and the retired
-table is clean. Batch 1 uses shift 0, a mask of all ones and the filter off.
+table is clean. After a system reset batch 1 uses shift 0, a mask of all ones
+and the filter off. It carries no reset flag and a pause time from 0, and its
+link flags follow the link rules. After a core ctrl reset the renumbered batch 1
+keeps its map, filter, flags and pause time (`Reset plan`_).
 
 Batch status (core word 0x001) holds the retired state code in bits 31:28 and
 the active batch number in bits 15:0. The other bits read 0.
@@ -1515,12 +1523,13 @@ replay, so the host retries. Status 3 is decided before the opcode and the
 batch number are judged, so during a recovery every command word gets it, and
 while a read or clear runs a READ, READ-AND-CLEAR or CLEAR of any number gets
 it. A SWAP during a read or clear is refused, because the retired table is not
-clean. The recovery after a bin or ctrl reset includes the internal clear and
-ends when batch status leaves clearing. A batch that a bin reset lost while
-sealing still reads as clearing after its recovery, until the banks have
-sealed, and commands are then judged as for a sealing batch. The state moves to sealing the moment SWAP
-is accepted, so a second SWAP can never pass on a stale status. At most two
-epochs are in flight, so one epoch bit is enough. Batch numbers are 16 bits
+clean. The recovery after a bin or ctrl reset includes the internal clear. It
+ends when batch status leaves clearing, except that for a batch that a bin
+reset lost while sealing it ends when the banks are loaded. That batch reads
+clearing until the banks have sealed, and commands are then judged as for a
+sealing batch. The state moves to sealing the moment SWAP is accepted, so a
+second SWAP can never pass on a stale status. At most two epochs are in
+flight, so one epoch bit is enough. Batch numbers are 16 bits
 and wrap from 65,535 to 0. ``read_first`` and ``read_count`` reset to 0 and the
 bin count, so a READ with the reset values reads the whole table.
 
@@ -1556,12 +1565,11 @@ boundary and acknowledges alone.
      - after a sort or bin reset while sealing, send the marker again
 
 Markers and seal reports carry a 15-bit tag that ctrl steps on every accepted
-SWAP. The tag is not the host's batch number. It survives a ctrl reset, and so
-do the epoch, the active map and filter, the active batch's flags and its pause
-counters,
-because the extracts and banks go on using them. Towards the bin side ctrl
-sends READ, READ-AND-CLEAR and CLEAR to the readout, and LOAD ``{epoch,
-recover}`` to the banks after a bin reset.
+SWAP. The tag is not the host's batch number. It survives a core ctrl reset,
+and so do the epoch, the active map and filter, the active batch's flags and
+its pause counters, because the extracts and banks go on using them. Towards
+the bin side ctrl sends READ, READ-AND-CLEAR and CLEAR to the readout, and
+LOAD ``{epoch, recover}`` to the banks after a bin reset.
 
 The map registers (0x002, 0x003) and the filter registers (0x040 to 0x042) are
 copied at SWAP accept into the active map and filter, which the SWAP command
@@ -1738,10 +1746,11 @@ Every domain has an active-high reset ``rst_<domain>`` that is asserted
 asynchronously and released on its own clock through ``reset_sync``. The
 power-on count, the reset button and both PLL locks form one system reset in
 the osc domain, which resets every domain. The shell's domain reset register
-pulses the reset of one domain alone, held for 16 ctrl cycles so that the
-slowest domain sees several of its own edges. Bit 6 of that register resets
-the core's ctrl logic only. The shell's own ctrl logic is reset by the system
-reset alone.
+pulses the resets of the domains whose bits are set, together, each as its row
+below gives, and the batch record carries the flags of each. A pulse is held
+for 16 ctrl cycles so that the slowest domain sees several of its own edges.
+Bit 6 of that register resets the core's ctrl logic only. The shell's own ctrl
+logic is reset by the system reset alone.
 
 Every crossing takes both sides' resets. While either side is in reset, both
 pointers are flushed and the other side's port shows empty or full, so no port
@@ -1831,11 +1840,12 @@ letting synthesis merge them into one shared net.
        retired batch
      - the recovery in `Rules of the batch protocol`_ runs, and core accesses
        get status 3 until it has ended. The active batch keeps its contents,
-       map and filter, is renumbered 1 and gets ``ctrl_reset``. The next
-       filter registers read as off again. A SWAP accepted just before the
-       reset still acts at its frame boundary (`Key extract and bin map`_). The retired table is
-       cleared (state clearing, then clean), a retired batch that was not
-       clean gets ``table_lost``, and the record reads 0.
+       map, filter, flags and pause time, is renumbered 1 and gets
+       ``ctrl_reset``. The next filter registers read as off again. A SWAP
+       accepted just before the reset still acts at its frame boundary
+       (`Key extract and bin map`_). The retired table is cleared (state
+       clearing, then clean), a retired batch that was not clean gets
+       ``table_lost``, and the record reads 0.
    * - ctrl (shell)
      - the request and response FIFOs' contents, the replay cache, the result
        destination, the shell registers, SPI and MDIO transfers in progress,
@@ -2087,6 +2097,8 @@ A link is lost on any of these events:
 * four CRC errors in a row
 * eight CRC errors among the last 64 frames
 
+Both counts restart at every alignment.
+
 The clock monitor works ahead of the edge-clock gating. A gray counter on the
 forwarded clock runs free, with no reset, so it restarts by itself whenever the
 clock returns. It steps once every eight edges, which is slower than the ctrl
@@ -2235,9 +2247,10 @@ output skew between data and TXC (ASSUMED +/-0.3 ns) and the board skew
 Host interface
 --------------
 
-The host talks to the device over UDP. Register requests go to port 18249 and
-results come from port 18250. The device MAC is 02:00:00:47:48:00 and its IP is
-fixed at 192.168.1.50. It answers ARP for its own IP.
+The host talks to the device over UDP. Register requests go to port 18249,
+responses come from port 18249 and results come from port 18250. The device
+MAC is 02:00:00:47:48:00 and its IP is fixed at 192.168.1.50. It answers ARP
+for its own IP.
 
 Register requests and responses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2283,8 +2296,9 @@ not executed again. Reads are executed every time and never saved, and neither
 are core writes answered with ``creg_replay`` = 0 (READ and READ-AND-CLEAR) or
 any answer with status 3, because those must run again when retried. A
 request with an unknown op is answered with status 1 and not saved. A new
-saved response replaces the oldest entry. An rx or ctrl reset clears the
-valid bits, so tag 0 after reset does not match an empty entry.
+saved response replaces the oldest entry. An rx reset or a system reset clears
+the valid bits, so tag 0 after reset does not match an empty entry. A core ctrl
+reset keeps them, so a host keeps its tags fresh across it.
 
 Register map
 ~~~~~~~~~~~~
@@ -2316,7 +2330,8 @@ read-only address and a read of the command register answer 2.
      - boot ID (0 variant image, 1 golden), from the core's ``boot_id``
    * - 0x004, 0x005
      - ro
-     - link A, link B status: bit 0 up, bit 1 lost, bit 2 pause, bit 3
+     - link A, link B status: bit 0 up, set by the first frame committed
+       after alignment and cleared by a loss, bit 1 lost, bit 2 pause, bit 3
        forwarded clock seen at its frequency by the clock monitor, bits 15:8
        retrain count (see `Loss detection`_)
    * - 0x006, 0x007
@@ -2334,7 +2349,10 @@ read-only address and a read of the command register answer 2.
      - flash command ``{opcode[7:0], addr[23:0]}``
    * - 0x011
      - rw
-     - flash length in bytes, at most 256 (a larger value answers 1)
+     - flash length in bytes, the bytes that a read, read ID, read status or
+       page program moves through the page buffer, at most 256 (a larger value
+       answers 1). A length of 0 sends the opcode and the address alone, a
+       page program included.
    * - 0x012
      - ro
      - flash status: bit 0 busy, bit 1 last command refused
@@ -2450,10 +2468,11 @@ and the last packet is padded with zero bits to a byte.
 
 The result port has no way to withdraw a payload. If a bin, tx or ctrl reset
 cuts a read while a packet is being framed, the framer completes that packet
-with zero bins and sends no further packets of the read. The host sees a
-series that stops before its last-packet flag. Bit 2 was planned as an
-abandoned flag, but the header has already left when the reset is seen, so it
-is never set.
+with zero bins and sends no further packets of the read. In SUM the cut can
+fall between the two halves of a bin, whose sum bits 49:0 then read 0. The
+host sees a series that stops before its last-packet flag. Bit 2 was planned
+as an abandoned flag, but the header has already left when the reset is seen,
+so it is never set.
 
 
 Flash and reboot
