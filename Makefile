@@ -161,9 +161,13 @@ KEEP_OUT       ?= regions
 FLOORPLAN_CMD  ?= $(PYTHON) flow/floorplan.py $(OUT)/gisors.json --layout middle --bank-fill $(if $(filter sum,$(VARIANT)),0,0.2) \
   --keep-out $(KEEP_OUT) $(if $(filter count,$(VARIANT)),--link-fronts) \
   --out $(OUT)/floorplan_place.py --report $(OUT)/floorplan.txt --grid $(OUT)/floorplan_grid.json
-PREPLACE_PARTS := $(if $(filter 1,$(FLOORPLAN)),$(OUT)/floorplan_place.py) $(if $(filter 1,$(LOCK)),flow/shell_lock.py)
+# LOCK=partial is only for the run that makes a new lock after a new freeze.
+# It binds the listed cells that kept their name and type and leaves the rest
+# of the shell to the placer, inside the floorplan's shell regions.
+LOCKED         := $(filter 1 partial,$(LOCK))
+PREPLACE_PARTS := $(if $(filter 1,$(FLOORPLAN)),$(OUT)/floorplan_place.py) $(if $(LOCKED),flow/shell_lock.py)
 # The floorplan script imports the shell regions and cell names from flow/shell_lock.py
-PREPLACE_FILES := $(sort $(PREPLACE_PARTS) $(if $(filter 1,$(FLOORPLAN)),flow/shell_lock.py) $(if $(filter 1,$(LOCK)),$(SHELL_LOCK)))
+PREPLACE_FILES := $(sort $(PREPLACE_PARTS) $(if $(filter 1,$(FLOORPLAN)),flow/shell_lock.py) $(if $(LOCKED),$(SHELL_LOCK)))
 
 $(OUT)/floorplan.inputs: FORCE
 	$(call stamp,$(OUT)/gisors.json flow/floorplan.py flow/shell_lock.py,$(FLOORPLAN_CMD))
@@ -182,7 +186,8 @@ PNR_TIMEOUT ?= 14400
 
 $(PNR_OUT)/gisors.config: $(PNR_OUT)/pnr.inputs $(OUT)/gisors.json
 	rm -f $(PNR_OUT)/report.json $(PNR_OUT)/gisors.config.tmp $(PNR_OUT)/routed.json
-	$(if $(PREPLACE_PARTS),$(PYTHON) flow/shell_lock.py chain --out $(PNR_OUT)/preplace.py --lock $(SHELL_LOCK) $(PREPLACE_PARTS))
+	$(if $(PREPLACE_PARTS),$(PYTHON) flow/shell_lock.py chain --out $(PNR_OUT)/preplace.py --lock $(SHELL_LOCK) \
+	  $(if $(filter partial,$(LOCK)),--partial) $(PREPLACE_PARTS))
 	timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(DEVICE_FLAGS) --json $(OUT)/gisors.json --lpf $(LPF) \
 	  --placer $(PLACER) --router $(ROUTER) --seed $(SEED) --report $(PNR_OUT)/report.json \
 	  $(if $(PREPLACE_PARTS),--pre-place $(PNR_OUT)/preplace.py) \
@@ -193,7 +198,8 @@ $(PNR_OUT)/gisors.config: $(PNR_OUT)/pnr.inputs $(OUT)/gisors.json
 	$(PYTHON) flow/check_timing.py $(PNR_OUT)/report.json --log $(PNR_OUT)/pnr.log || status=1; \
 	if [ -f $(PNR_OUT)/routed.json ]; then $(PYTHON) flow/check_cdc.py --routed $(PNR_OUT)/routed.json --out $(PNR_OUT)/cdc || status=1; \
 	else echo "check_cdc: no routed design"; status=1; fi; \
-	$(if $(filter 1,$(LOCK)),$(PYTHON) flow/shell_lock.py check $(PNR_OUT)/routed.json --lock $(SHELL_LOCK) --keep-out $(KEEP_OUT) || status=1;) \
+	$(if $(LOCKED),$(PYTHON) flow/shell_lock.py check $(PNR_OUT)/routed.json --lock $(SHELL_LOCK) --keep-out $(KEEP_OUT) \
+	  $(if $(filter partial,$(LOCK)),--partial) || status=1;) \
 	if [ $$status -eq 0 ]; then mv $(PNR_OUT)/gisors.config.tmp $@; else exit 1; fi
 
 pnr: pins pnr-only

@@ -228,7 +228,7 @@ state.
        The link is lost outside 336 to 432, and 0 means no clock.
    * - core release
      - core 0x006
-     - 1.2 (the word reads 0x0102, major in bits 15:8 and minor in 7:0)
+     - 1.3 (the word reads 0x0103, major in bits 15:8 and minor in 7:0)
    * - batch status
      - core 0x001
      - retired state clean, active batch 1

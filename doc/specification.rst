@@ -2399,7 +2399,7 @@ read-only address and a read of the command register answer 2.
      - ``read_count``, number of bins of a READ
    * - 0x006
      - ro
-     - core release, 0x0102 in release 1.2 and 0x0101 in release 1.1 (major
+     - core release, 0x0103 in release 1.3, 0x0102 in release 1.2 and 0x0101 in release 1.1 (major
        in bits 15:8, minor in 7:0). Release 1.0 answers status 2 here, so a host tells the two
        releases apart by this word, because the shell's version word is
        frozen at 1.0.

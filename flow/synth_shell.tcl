@@ -9,6 +9,10 @@ source [file join [file dirname [info script]] synth_cells.tcl]
 read_slang {*}$library_args --top shell {*}$sources
 
 synth_ecp5 -nowidelut -top shell
+
+# nextpnr routes nothing into an input tied to x, so the pin reads whatever the
+# unrouted wire gives. Unused RAM data bits are tied to 0 instead.
+setundef -zero
 tee -q -o $out/utilization.txt stat
 
 # Write the shell module alone and without source locations, so that the

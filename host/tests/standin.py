@@ -138,9 +138,9 @@ class StandIn:
     def __init__(self, variant="COUNT", image="variant", seed=1, seal_time=0.03, read_time=0.03,
                  clear_time=0.03, busy_time=0.002, read_busy_time=0.0, reboot_delay=0.0013,
                  reboot_time=0.1, version=0x00010000, link_a=None, link_b=None,
-                 clock_a=18750, clock_b=18744, release="1.2", request_time=0.0,
+                 clock_a=18750, clock_b=18744, release="1.3", request_time=0.0,
                  queue_depth=REQUEST_ENTRIES, response_delay=0.0):
-        if release not in ("1.0", "1.1", "1.2"):
+        if release not in ("1.0", "1.1", "1.2", "1.3"):
             raise ValueError(f"unknown core release {release!r}")
         self.variant = variant_code(variant)
         self.release = release
@@ -570,9 +570,9 @@ class StandIn:
         if self.release == "1.0" and (offset == RELEASE or FILTER_LOW <= offset <= RESERVED_LAST):
             return (BAD_ADDRESS, 0) if write or offset == RELEASE else (OK, 0)
 
-        # Release 1.1 differs from 1.2 only in its release word
-        if self.release == "1.1" and offset == RELEASE and not write:
-            return OK, 0x0101
+        # Releases 1.1 and 1.2 differ from 1.3 only in their release word
+        if self.release in ("1.1", "1.2") and offset == RELEASE and not write:
+            return OK, 0x0101 if self.release == "1.1" else 0x0102
 
         control = self.control
         if not write:

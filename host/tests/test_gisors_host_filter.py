@@ -169,7 +169,7 @@ def test_filter_on_golden_image(make_standin, cli):
 
 # Release and clock bit in info
 
-@pytest.mark.parametrize("release", ["1.2", "1.1", "1.0"])
+@pytest.mark.parametrize("release", ["1.3", "1.2", "1.1", "1.0"])
 def test_info_shows_core_release(make_standin, connect, cli, release):
     standin = make_standin(release=release)
     assert connect(standin).info()["core_release"] == release

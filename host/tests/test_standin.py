@@ -66,7 +66,7 @@ def test_golden_core_window_answers_bad_address(make_standin):
 
 
 def test_release_word_and_filter_registers(standin, client):
-    assert client.read(CORE + 6) == (OK, 0x0102)
+    assert client.read(CORE + 6) == (OK, 0x0103)
     assert client.write(CORE + 6, 0) == (BAD_ADDRESS, 0)
     assert [client.read(CORE + 0x40 + offset) for offset in range(3)] == [(OK, 0), (OK, 0xFFFFFFFF), (OK, 0)]
     assert client.write(CORE + 0x40, 0x10) == (OK, 0)

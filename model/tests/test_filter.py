@@ -130,7 +130,7 @@ def test_unknown_mode_is_an_error():
 def test_filter_registers_and_release_word():
     control = BatchControl("COUNT")
     assert [control.read(a) for a in (0x040, 0x041, 0x042)] == [(OK, 0), (OK, TOP), (OK, 0)]
-    assert control.read(0x006) == (OK, 0x00000102)
+    assert control.read(0x006) == (OK, 0x00000103)
     assert control.write(0x006, 0x0102) == BAD_ADDRESS
     for addr in range(0x043, 0x048):
         assert control.read(addr) == (OK, 0)
@@ -468,7 +468,7 @@ def test_wrong_release_word_fails(tmp_path):
     raw, observed = ideal("filter_bounds_count")
     step = next(i for i, s in enumerate(raw["steps"]) if s.get("addr") == 0x1006)
     response = next(r for r in observed["responses"] if r["step"] == step)
-    assert (response["status"], response["rdata"]) == (OK, 0x102)
+    assert (response["status"], response["rdata"]) == (OK, 0x103)
     raw["steps"][step] = {"do": "read", "addr": 0x1006}
     response["rdata"] = 0x100
     assert run_check(tmp_path, raw, observed) == 1

@@ -10,6 +10,7 @@ module batch_ctrl
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_system,
 
   // command register
   input  logic        cmd_valid,
@@ -94,20 +95,17 @@ module batch_ctrl
     logic       ctrl_reset;
   } batch_flags_t;
 
-  // Kept through a ctrl reset, because the extracts and banks go on using the
-  // active epoch, its map and filter and its marker tag. They start from their
-  // configuration values, which the sort and bin recoveries after power-up load.
-  /* verilator lint_off PROCASSINIT */
-  logic               epoch         = 1'b1;
-  logic [14:0]        active_tag    = 15'd1;
-  logic [4:0]         active_shift  = '0;
-  logic [14:0]        active_mask   = FULL_MASK;
-  filter_t            active_filter = FILTER_RESET;
-  batch_flags_t       active_flags  = '0;
-  logic [1:0][31:0]   active_pause  = '0;
-  logic [1:0]         active_pause_saturated = '0;
-  logic               powered       = 1'b0;
-  /* verilator lint_on PROCASSINIT */
+  // Kept through a ctrl reset of the core alone, because the extracts and
+  // banks go on using the active epoch, its map and filter and its marker tag.
+  // Only the system reset returns them to batch 1's values.
+  logic               epoch;
+  logic [14:0]        active_tag;
+  logic [4:0]         active_shift;
+  logic [14:0]        active_mask;
+  filter_t            active_filter;
+  batch_flags_t       active_flags;
+  logic [1:0][31:0]   active_pause;
+  logic [1:0]         active_pause_saturated;
 
   logic [14:0] retired_tag;
   assign retired_tag = active_tag - 15'd1;
@@ -153,15 +151,15 @@ module batch_ctrl
   logic [1:0]         retired_pause_saturated;
   logic [BANKS-1:0]   retired_count_saturated, retired_sum_saturated;
 
-  // reset levels and their rising edges; both read as in reset after a ctrl
-  // reset, so a reset of another domain that ends later raises no edge
-  logic sort_before, bin_before, sort_edge, bin_edge;
-  assign sort_edge = sort_in_reset && !sort_before;
+  // bin reset level and its rising edge; it reads as in reset after a ctrl
+  // reset, so a bin reset that ends later raises no edge here
+  logic bin_before, bin_edge;
   assign bin_edge  = bin_in_reset && !bin_before;
 
+  // The clear that ends a ctrl-reset recovery is part of it
   logic recovering;
   assign recovering = sort_in_reset || bin_in_reset || reloading || reload_pending
-                      || load_pending || loading;
+                      || load_pending || loading || seal_unknown;
 
   // command decode
   logic opcode_swap, opcode_read, opcode_read_clear, opcode_clear;
@@ -182,14 +180,15 @@ module batch_ctrl
     accept_read       = 1'b0;
     accept_read_clear = 1'b0;
     accept_clear      = 1'b0;
-    if (opcode_swap) begin
-      if (recovering)                                          cmd_status = STATUS_NOT_READY;
-      else if (cmd_batch == active_number && state == CLEAN) begin
+    if (recovering) begin
+      cmd_status = STATUS_NOT_READY;
+    end else if (opcode_swap) begin
+      if (cmd_batch == active_number && state == CLEAN) begin
         cmd_status  = STATUS_OK;
         accept_swap = cmd_valid;
       end
     end else if (opcode_read || opcode_read_clear || opcode_clear) begin
-      if (recovering || bin_request || bin_busy)               cmd_status = STATUS_NOT_READY;
+      if (bin_request || bin_busy)                             cmd_status = STATUS_NOT_READY;
       else if (names_retired && (!opcode_read || range_ok)) begin
         cmd_status        = STATUS_OK;
         accept_read       = cmd_valid && opcode_read;
@@ -312,7 +311,6 @@ module batch_ctrl
       bin_request_kind   <= BIN_LOAD;
       request_first      <= '0;
       request_count      <= '0;
-      sort_before        <= 1'b1;
       bin_before         <= 1'b1;
       bank_sealed        <= '0;
       retired_shift      <= '0;
@@ -326,7 +324,6 @@ module batch_ctrl
       retired_count_saturated <= '0;
       retired_sum_saturated   <= '0;
     end else begin
-      sort_before <= sort_in_reset;
       bin_before  <= bin_in_reset;
 
       // extract commands and acknowledgements
@@ -480,43 +477,61 @@ module batch_ctrl
       end
     end
 
-  // Active batch contents kept through a ctrl reset. The flag is set from a
-  // register that the reset sets, so that no kept register uses the reset.
-  logic fresh;
+  // Active batch contents, kept through a ctrl reset of the core alone. Its
+  // reset flags come from edges seen here, outside that reset, so that a sort
+  // or bin reset written together with it is still recorded. After a system
+  // reset both levels read as in reset and raise no edge.
+  logic fresh, system_fresh, sort_seen, bin_seen;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) fresh <= 1'b1;
     else     fresh <= 1'b0;
 
-  always_ff @(posedge clk) begin
-    if (fresh) begin
-      if (powered) active_flags.ctrl_reset <= 1'b1;
+  always_ff @(posedge clk or posedge rst_system)
+    if (rst_system) begin
+      epoch                  <= 1'b1;
+      active_tag             <= 15'd1;
+      active_shift           <= '0;
+      active_mask            <= FULL_MASK;
+      active_filter          <= FILTER_RESET;
+      active_flags           <= '0;
+      active_pause           <= '0;
+      active_pause_saturated <= '0;
+      system_fresh           <= 1'b1;
+      sort_seen              <= 1'b1;
+      bin_seen               <= 1'b1;
     end else begin
-      powered <= 1'b1;
+      sort_seen <= sort_in_reset;
+      bin_seen  <= bin_in_reset;
+      if (sort_in_reset && !sort_seen) active_flags.sort_reset <= 1'b1;
+      if (bin_in_reset && !bin_seen)   active_flags.bin_reset  <= 1'b1;
 
-      active_flags.link_lost <= active_flags.link_lost | link_lost;
-      if (sort_edge) active_flags.sort_reset <= 1'b1;
-      if (bin_edge)  active_flags.bin_reset  <= 1'b1;
+      if (fresh) begin
+        if (!system_fresh) active_flags.ctrl_reset <= 1'b1;
+      end else begin
+        system_fresh <= 1'b0;
 
-      for (int link = 0; link < 2; link++)
-        if (us_tick && link_pause[link]) begin
-          if (active_pause[link] != '1) active_pause[link] <= active_pause[link] + 1'b1;
-          else                          active_pause_saturated[link] <= 1'b1;
+        active_flags.link_lost <= active_flags.link_lost | link_lost;
+
+        for (int link = 0; link < 2; link++)
+          if (us_tick && link_pause[link]) begin
+            if (active_pause[link] != '1) active_pause[link] <= active_pause[link] + 1'b1;
+            else                          active_pause_saturated[link] <= 1'b1;
+          end
+
+        if (accept_swap) begin
+          epoch         <= ~epoch;
+          active_tag    <= active_tag + 15'd1;
+          active_shift  <= next_shift;
+          active_mask   <= next_mask & FULL_MASK;
+          active_filter <= next_filter;
+          active_flags  <= '0;
+          active_flags.link_lost <= link_lost;
+          active_pause  <= '0;
+          active_pause_saturated <= '0;
         end
-
-      if (accept_swap) begin
-        epoch         <= ~epoch;
-        active_tag    <= active_tag + 15'd1;
-        active_shift  <= next_shift;
-        active_mask   <= next_mask & FULL_MASK;
-        active_filter <= next_filter;
-        active_flags  <= '0;
-        active_flags.link_lost <= link_lost;
-        active_pause  <= '0;
-        active_pause_saturated <= '0;
       end
     end
-  end
 
   // status and record
   // a lost sealing batch reads as clearing, because it ends clean

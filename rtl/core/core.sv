@@ -13,6 +13,7 @@ module core
   input  logic        rst_sort,
   input  logic        rst_bin,
   input  logic        rst_ctrl,
+  input  logic        rst_system,
   input  logic        rst_tx,
 
   // link ports, sort domain
@@ -30,6 +31,7 @@ module core
   output logic [7:0]  result_data,
   output logic        result_last,
   input  logic        result_credit,
+  input  logic        result_sent,
 
   // register port and link levels, ctrl domain
   input  logic        creg_valid,
@@ -292,13 +294,24 @@ module core
   logic [9:0]  fifo_rd_avail;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // A read is done only when the framer has seen its last packet leave the
+  // shell, so its state and the result destination hold until then.
+  logic       sent_valid_tx, sent_ready_tx, sent_valid;
+  logic [3:0] sent_tag_tx, sent_tag;
+
+  cdc_handshake #(.WIDTH(4)) u_read_sent (
+    .src_clk(clk_tx), .src_rst(rst_tx), .src_valid(sent_valid_tx), .src_data(sent_tag_tx),
+    .src_ready(sent_ready_tx),
+    .dst_clk(clk_bin), .dst_rst(rst_bin), .dst_valid(sent_valid), .dst_data(sent_tag)
+  );
+
   readout #(.VARIANT(VARIANT)) u_readout (
     .clk(clk_bin), .rst(rst_bin), .ctrl_rst(ctrl_rst_at_bin), .tx_rst(tx_rst_at_bin),
     .cmd_valid(readout_cmd_valid), .cmd_kind(readout_kind), .cmd_epoch(readout_epoch),
     .cmd_recover(readout_recover), .cmd_batch(readout_batch), .cmd_first(readout_first),
     .cmd_count(readout_count),
     .done_valid(done_valid_bin), .done_kind(done_kind_bin), .done_abandoned(done_abandoned_bin),
-    .done_ready(done_ready_bin),
+    .done_ready(done_ready_bin), .sent_valid, .sent_tag,
     .ret_table, .ret_rd_en, .ret_rd_addr, .ret_rd_data, .ret_rd_valid, .ret_clr_en, .ret_clr_addr,
     .load_valid, .load_epoch, .load_recover, .init_busy, .live_tables,
     .fifo_wr_en, .fifo_wr_data, .fifo_wr_full, .fifo_wr_used
@@ -312,17 +325,18 @@ module core
   );
 
   // result output pipeline, two free stages each way
-  logic       framer_valid, framer_last, framer_credit;
+  logic       framer_valid, framer_last, framer_credit, framer_sent;
   logic [7:0] framer_data;
 
   result_framer #(.VARIANT(VARIANT)) u_framer (
     .clk(clk_tx), .rst(rst_tx), .bin_rst(bin_rst_at_tx),
     .fifo_rd_en, .fifo_rd_data, .fifo_rd_valid, .fifo_rd_empty,
     .result_valid(framer_valid), .result_data(framer_data), .result_last(framer_last),
-    .result_credit(framer_credit)
+    .result_credit(framer_credit), .result_sent(framer_sent),
+    .read_sent_valid(sent_valid_tx), .read_sent_tag(sent_tag_tx), .read_sent_ready(sent_ready_tx)
   );
 
-  logic [1:0]      result_valid_q, result_last_q, result_credit_q;
+  logic [1:0]      result_valid_q, result_last_q, result_credit_q, result_sent_q;
   logic [1:0][7:0] result_data_q;
 
   always_ff @(posedge clk_tx or posedge rst_tx)
@@ -330,10 +344,12 @@ module core
       result_valid_q  <= '0;
       result_last_q   <= '0;
       result_credit_q <= '0;
+      result_sent_q   <= '0;
     end else begin
       result_valid_q  <= {result_valid_q[0], framer_valid};
       result_last_q   <= {result_last_q[0], framer_last};
       result_credit_q <= {result_credit_q[0], result_credit};
+      result_sent_q   <= {result_sent_q[0], result_sent};
     end
 
   always_ff @(posedge clk_tx)
@@ -343,6 +359,7 @@ module core
   assign result_last   = result_last_q[1];
   assign result_data   = result_data_q[1];
   assign framer_credit = result_credit_q[1];
+  assign framer_sent   = result_sent_q[1];
 
   // batch controller and register window
   logic        reg_cmd_valid;
@@ -370,7 +387,7 @@ module core
   );
 
   batch_ctrl #(.VARIANT(VARIANT)) u_batch (
-    .clk(clk_ctrl), .rst(rst_ctrl),
+    .clk(clk_ctrl), .rst(rst_ctrl), .rst_system,
     .cmd_valid(reg_cmd_valid), .cmd_opcode(reg_cmd_opcode), .cmd_batch(reg_cmd_batch),
     .cmd_status(reg_cmd_status),
     .next_shift, .next_mask, .next_filter, .read_first, .read_count,

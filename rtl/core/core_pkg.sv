@@ -12,7 +12,7 @@ package core_pkg;
   localparam logic [1:0]  FILTER_OFF     = 2'd0;
   localparam logic [1:0]  FILTER_INSIDE  = 2'd1;
   localparam logic [1:0]  FILTER_OUTSIDE = 2'd2;
-  localparam logic [15:0] CORE_RELEASE   = 16'h0102;
+  localparam logic [15:0] CORE_RELEASE   = 16'h0103;
 
   typedef struct packed {
     logic [31:0] low;

@@ -3,7 +3,8 @@
 // then the bin values into the readout FIFO, READ-AND-CLEAR also zeroes each
 // address the cycle after reading it, and CLEAR zeroes one address of all eight
 // banks a cycle once no bank can still write the table. LOAD sets the banks'
-// epoch once after a bin reset.
+// epoch once after a bin reset. A read that sent data is reported done only
+// when the framer returns its tag, once its last packet has left the shell.
 module readout
   import gisors_pkg::*;
 #(
@@ -27,6 +28,8 @@ module readout
   output logic [1:0]  done_kind,
   output logic        done_abandoned,
   input  logic        done_ready,
+  input  logic        sent_valid,
+  input  logic [3:0]  sent_tag,
 
   // retired table ports of the banks
   output logic                                       ret_table,
@@ -59,7 +62,7 @@ module readout
   localparam logic [1:0] BIN_CLEAR      = 2'd2;
   localparam logic [1:0] BIN_LOAD       = 2'd3;
 
-  typedef enum logic [2:0] {IDLE, LOAD_WAIT, START, WALK, DRAIN, ABANDON, CLEAR, DONE} phase_t;
+  typedef enum logic [3:0] {IDLE, LOAD_WAIT, START, WALK, DRAIN, SENT_WAIT, ABANDON, CLEAR, DONE} phase_t;
 
   phase_t      phase;
 
@@ -98,6 +101,7 @@ module readout
   logic        sending, abandoned, aborted;
   logic        epoch, recover;
   logic [15:0] batch;
+  logic [3:0]  read_tag;
   logic [15:0] bin_index;
   logic [16:0] remaining;
   logic [ADDR_BITS-1:0] clear_addr;
@@ -195,7 +199,7 @@ module readout
   assign abandon_push = phase == ABANDON && sending && !fifo_wr_full;
   assign data_push    = sending && (push_second || returned);
   assign count_field  = remaining[15:0];
-  assign descriptor   = {1'b1, 2'd0, kind == BIN_READ_CLEAR, batch, bin_index, count_field, 20'd0};
+  assign descriptor   = {1'b1, 2'd0, kind == BIN_READ_CLEAR, batch, bin_index, count_field, read_tag, 16'd0};
 
   if (WORDS == 2) begin : g_two_words
     assign first_word = {22'd0, bin_value[99:50]};
@@ -217,6 +221,7 @@ module readout
       epoch           <= 1'b0;
       recover         <= 1'b0;
       batch           <= '0;
+      read_tag        <= '0;
       loaded          <= 1'b0;
       kind            <= BIN_READ;
       sending         <= 1'b0;
@@ -293,6 +298,7 @@ module readout
                 abandoned <= tx_rst;
                 reserved  <= '0;
                 spacing   <= 1'b0;
+                read_tag  <= read_tag + 1'b1;
                 phase     <= START;
               end
             endcase
@@ -326,7 +332,14 @@ module readout
         DRAIN:
           if (inflight == '0 && !returned && !push_second && !clear_next)
             if (aborted || ctrl_rst) phase <= ABANDON;
+            else if (sending)        phase <= SENT_WAIT;
             else                     phase <= DONE;
+
+        // a tx reset ends the wait with the read abandoned
+        SENT_WAIT:
+          if (ctrl_rst)                                phase <= IDLE;
+          else if (!sending)                           phase <= DONE;
+          else if (sent_valid && sent_tag == read_tag) phase <= DONE;
 
         ABANDON:
           if (!sending || !fifo_wr_full) phase <= IDLE;

@@ -3,6 +3,8 @@
 // packets of 320 COUNT or 112 SUM bins, sends each 16-byte header and packs the
 // bins MSB first behind it, one byte a cycle against the result credits. A read
 // cut by a bin or ctrl reset completes the packet in progress with zero bins.
+// The read's tag goes back to readout once the shell has reported every packet
+// handed to it as sent.
 module result_framer
   import gisors_pkg::*;
 #(
@@ -20,7 +22,12 @@ module result_framer
   output logic        result_valid,
   output logic [7:0]  result_data,
   output logic        result_last,
-  input  logic        result_credit
+  input  logic        result_credit,
+  input  logic        result_sent,
+
+  output logic        read_sent_valid,
+  output logic [3:0]  read_sent_tag,
+  input  logic        read_sent_ready
 );
 
   localparam int PIECE      = VARIANT == VARIANT_SUM ? 50 : 36;   // bits per FIFO word
@@ -97,6 +104,13 @@ module result_framer
   logic [6:0]  bits_merged, bits_next;
   logic [ACC_BITS-1:0] acc_merged, acc_next;
   logic [PIECE-1:0]    piece;
+
+  logic [6:0] unsent;
+  logic       owed, start;
+
+  assign start           = phase == IDLE && head_desc && head[70:69] == DESC_START && head[35:20] != '0
+                           && !bin_rst;
+  assign read_sent_valid = owed && phase == IDLE && unsent == '0;
 
   // A piece is appended whenever fewer than 16 bits wait, whether or not a
   // byte leaves in the same cycle, so the queue enable does not wait for the
@@ -186,7 +200,7 @@ module result_framer
       case (phase)
         IDLE: begin
           abandon <= 1'b0;
-          if (head_desc && head[70:69] == DESC_START && head[35:20] != '0 && !bin_rst) begin
+          if (start) begin
             clear   <= head[68];
             batch   <= head[67:52];
             first   <= head[51:36];
@@ -256,6 +270,22 @@ module result_framer
 
         default: phase <= IDLE;
       endcase
+    end
+
+  // packets in the shell, and the read they finish
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      unsent        <= '0;
+      owed          <= 1'b0;
+      read_sent_tag <= '0;
+    end else begin
+      unsent <= unsent + 7'(last_byte) - 7'(result_sent);
+      if (start) begin
+        owed          <= 1'b1;
+        read_sent_tag <= head[19:16];
+      end else if (bin_rst || read_sent_valid && read_sent_ready) begin
+        owed <= 1'b0;
+      end
     end
 
 endmodule

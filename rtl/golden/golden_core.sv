@@ -12,6 +12,7 @@ module golden_core #(
   input  logic        rst_sort,
   input  logic        rst_bin,
   input  logic        rst_ctrl,
+  input  logic        rst_system,
   input  logic        rst_tx,
 
   // link ports, sort domain
@@ -29,6 +30,7 @@ module golden_core #(
   output logic [7:0]  result_data,
   output logic        result_last,
   input  logic        result_credit,
+  input  logic        result_sent,
 
   // register port and link levels, ctrl domain
   input  logic        creg_valid,
@@ -54,7 +56,7 @@ module golden_core #(
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused;
   assign unused = ^{clk_bin, rst_bin, clk_tx, rst_tx, link_a_data, link_a_lost, link_b_data, link_b_lost,
-                    result_credit, link_a_pause, link_b_pause};
+                    result_credit, result_sent, rst_system, link_a_pause, link_b_pause};
   /* verilator lint_on UNUSEDSIGNAL */
 
   if (VARIANT != 15) begin : g_variant_check

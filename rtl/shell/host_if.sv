@@ -4,7 +4,7 @@
 // ctrl one whole request per FIFO entry, so the gray pointer steps by one per
 // request; responses cross ctrl to tx the same way and ARP replies cross rx
 // to tx. The result destination is fetched from ctrl through a handshake pair
-// for each result payload.
+// for each result payload, and the core is told when each payload has gone out.
 module host_if
   import gisors_pkg::*;
 #(
@@ -66,6 +66,7 @@ module host_if
   input  logic [7:0]  result_data,
   input  logic        result_last,
   output logic        result_credit,
+  output logic        result_sent,
 
   input  logic [7:0]  boot_id,
   input  logic [7:0]  variant_id,
@@ -226,7 +227,7 @@ module host_if
     .packet_ready, .packet_length, .read_byte, .packet_done, .read_data(payload_byte),
     .destination_request(fetch_request), .destination_answer(answer_at_tx),
     .destination_valid(answer_tx[96]), .destination(answer_tx[95:0]),
-    .tx_data, .tx_en
+    .result_sent, .tx_data, .tx_en
   );
 
   rgmii_tx u_rgmii_tx (

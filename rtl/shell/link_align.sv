@@ -347,6 +347,9 @@ module link_align (
       slipped_all <= &(lane_slipped | boundary);
     end
 
+  // Every MOVE adds a tap
+  assign delay_direction = '0;
+
   // delays, slips and the eye record
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -355,7 +358,6 @@ module link_align (
       phase           <= '0;
       delay_loadn     <= '1;
       delay_move      <= '0;
-      delay_direction <= '0;
       slip            <= '0;
       record_step     <= 1'b0;
       for (int l = 0; l < 8; l++) begin

@@ -2,8 +2,9 @@
 // the wire in that order of priority. Each frame header is built as one image
 // and shifted out a byte a cycle, followed by any result payload, padding to
 // 60 bytes, the FCS and a 12-byte gap. The destination of a result payload is
-// fetched from ctrl only once the payload is complete, which is always after
-// the command that named it has finished there.
+// fetched from ctrl once the payload is complete, and result_sent pulses when
+// its FCS has gone out (or it was discarded), so the core holds a read open
+// and ctrl accepts no other READ until every packet of the read has left.
 module net_tx
   import gisors_pkg::*;
 (
@@ -31,6 +32,8 @@ module net_tx
   input  logic         destination_valid,
   input  logic [95:0]  destination,
 
+  output logic         result_sent,
+
   output logic [7:0]   tx_data,
   output logic         tx_en
 );
@@ -55,6 +58,7 @@ module net_tx
   logic [15:0]              ip_id;
   logic [19:0]              ip_sum;
   logic                     is_udp;
+  logic                     is_result;
   logic [9:0]               wait_count;
 
   // frame image sources
@@ -133,6 +137,8 @@ module net_tx
       ip_id        <= '0;
       ip_sum       <= '0;
       is_udp       <= 1'b0;
+      is_result    <= 1'b0;
+      result_sent  <= 1'b0;
       tx_data      <= '0;
       tx_en        <= 1'b0;
       wait_count   <= '0;
@@ -140,6 +146,7 @@ module net_tx
       destination_request <= 1'b0;
     end else begin
       destination_request <= 1'b0;
+      result_sent         <= 1'b0;
       tx_data  <= out_byte;
       tx_en    <= state == PREAMBLE || state == HEADER || state == PAYLOAD || state == PAD || state == FCS;
       crc_take <= state == HEADER || state == PAYLOAD || state == PAD;
@@ -166,6 +173,7 @@ module net_tx
               ip_sum      <= udp_sum(result_ip, payload_left, ip_id);
               header_left <= 6'd42;
               is_udp      <= 1'b1;
+              is_result   <= 1'b1;
               state       <= CHECKSUM;
             end else
               state <= DISCARD;
@@ -183,6 +191,7 @@ module net_tx
             header_left  <= 6'd42;
             payload_left <= '0;
             is_udp       <= 1'b0;
+            is_result    <= 1'b0;
             state        <= CHECKSUM;
           end
 
@@ -196,6 +205,7 @@ module net_tx
             header_left  <= 6'd54;
             payload_left <= '0;
             is_udp       <= 1'b1;
+            is_result    <= 1'b0;
             state        <= CHECKSUM;
           end
 
@@ -246,8 +256,9 @@ module net_tx
         FCS: begin
           step <= step + 1'b1;
           if (step == 4'd3) begin
-            step  <= '0;
-            state <= GAP;
+            step        <= '0;
+            result_sent <= is_result;
+            state       <= GAP;
           end
         end
 
@@ -259,7 +270,10 @@ module net_tx
         // no destination latched
         DISCARD: begin
           payload_left <= payload_left - 1'b1;
-          if (payload_left <= 11'd1) state <= IDLE;
+          if (payload_left <= 11'd1) begin
+            result_sent <= 1'b1;
+            state       <= IDLE;
+          end
         end
 
         default: state <= IDLE;

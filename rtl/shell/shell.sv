@@ -42,6 +42,7 @@ module shell #(
   output logic        rst_sort,
   output logic        rst_bin,
   output logic        rst_ctrl_core,
+  output logic        rst_system,
   output logic        rst_tx,
 
   // links, sort domain
@@ -59,6 +60,7 @@ module shell #(
   input  logic [7:0]  result_data,
   input  logic        result_last,
   output logic        result_credit,
+  output logic        result_sent,
 
   // core registers, ctrl domain
   output logic        creg_valid,
@@ -85,6 +87,10 @@ module shell #(
   logic       clk_tx90;
   logic       rst_linka, rst_linkb, rst_ctrl, rst_rx;
   logic [6:0] domain_reset_pulse;
+
+  // The core keeps its active batch through a ctrl reset of its own, and
+  // tells a system reset by the shell's ctrl reset, which only that asserts.
+  assign rst_system = rst_ctrl;
 
   clock_reset u_clock_reset (
     .osc_clk            (osc_25m),
@@ -171,7 +177,7 @@ module shell #(
   logic [7:0]  host_variant_id, host_boot_id;
   logic [31:0] host_creg_rdata;
   logic [1:0]  host_creg_status;
-  logic        host_result_valid, host_result_last, host_result_credit;
+  logic        host_result_valid, host_result_last, host_result_credit, host_result_sent;
   logic [7:0]  host_result_data;
   logic [3:0]  host_leds;
 
@@ -223,6 +229,7 @@ module shell #(
     .result_data        (host_result_data),
     .result_last        (host_result_last),
     .result_credit      (host_result_credit),
+    .result_sent        (host_result_sent),
     .boot_id            (host_boot_id),
     .variant_id         (host_variant_id),
     .leds               (host_leds)
@@ -259,11 +266,13 @@ module shell #(
       host_result_data  <= '0;
       host_result_last  <= 1'b0;
       result_credit     <= 1'b0;
+      result_sent       <= 1'b0;
     end else begin
       host_result_valid <= result_valid;
       host_result_data  <= result_data;
       host_result_last  <= result_last;
       result_credit     <= host_result_credit;
+      result_sent       <= host_result_sent;
     end
 
   // Core boundary, ctrl domain

@@ -45,14 +45,14 @@ module gisors_top #(
 
   // Shell to core
   logic        clk_sort, clk_bin, clk_ctrl, clk_tx;
-  logic        rst_sort, rst_bin, rst_ctrl_core, rst_tx;
+  logic        rst_sort, rst_bin, rst_ctrl_core, rst_system, rst_tx;
 
   logic        link_a_valid, link_a_credit, link_a_lost;
   logic [71:0] link_a_data;
   logic        link_b_valid, link_b_credit, link_b_lost;
   logic [71:0] link_b_data;
 
-  logic        result_valid, result_last, result_credit;
+  logic        result_valid, result_last, result_credit, result_sent;
   logic [7:0]  result_data;
 
   logic        creg_valid, creg_write, creg_done, creg_replay, creg_dest;
@@ -99,6 +99,7 @@ module gisors_top #(
     .rst_sort       (rst_sort),
     .rst_bin        (rst_bin),
     .rst_ctrl_core  (rst_ctrl_core),
+    .rst_system     (rst_system),
     .rst_tx         (rst_tx),
 
     .link_a_valid   (link_a_valid),
@@ -114,6 +115,7 @@ module gisors_top #(
     .result_data    (result_data),
     .result_last    (result_last),
     .result_credit  (result_credit),
+    .result_sent    (result_sent),
 
     .creg_valid     (creg_valid),
     .creg_write     (creg_write),
@@ -154,6 +156,7 @@ module gisors_top #(
     .rst_sort      (rst_sort),
     .rst_bin       (rst_bin),
     .rst_ctrl      (rst_ctrl_core),
+    .rst_system    (rst_system),
     .rst_tx        (rst_tx),
 
     .link_a_valid  (link_a_valid),
@@ -169,6 +172,7 @@ module gisors_top #(
     .result_data   (result_data),
     .result_last   (result_last),
     .result_credit (result_credit),
+    .result_sent   (result_sent),
 
     .creg_valid    (creg_valid),
     .creg_write    (creg_write),

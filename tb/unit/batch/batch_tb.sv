@@ -7,7 +7,7 @@ module batch_tb;
   localparam int BINS = 1 << bin_bits(VARIANT);
 
   logic clk = 1'b0;
-  logic rst = 1'b1;
+  logic rst = 1'b1, rst_system = 1'b1;
   always #10 clk = ~clk;
 
   int unsigned cycle = 0;
@@ -457,7 +457,9 @@ module batch_tb;
     // power-up: every domain in reset together
     sort_in_reset = 1'b1;
     bin_in_reset  = 1'b1;
-    repeat (5) @(posedge clk);
+    repeat (3) @(posedge clk);
+    rst_system <= 1'b0;
+    repeat (2) @(posedge clk);
     rst <= 1'b0;
     repeat (3) @(posedge clk);
     sort_in_reset <= 1'b0;
@@ -476,7 +478,7 @@ module batch_tb;
     read_next_filter(filter);
     check(filter == RESET_FILTER, $sformatf("next filter resets to %s", filter_text(filter)));
     access(1'b0, 12'h006, 0, st, rd);
-    check(st == STATUS_OK && rd == 32'h0000_0102, $sformatf("core release word 0x%08x, status %0d", rd, st));
+    check(st == STATUS_OK && rd == 32'h0000_0103, $sformatf("core release word 0x%08x, status %0d", rd, st));
     access(1'b1, 12'h006, 32'h0000_0202, st, rd);
     check(st == STATUS_BAD_ADDR, "write to the core release word answers 2");
     for (int addr = 12'h043; addr <= 12'h047; addr++) begin

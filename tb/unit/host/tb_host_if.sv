@@ -37,7 +37,7 @@ module tb_host_if;
   wire [31:0] creg_wdata, creg_rdata;
   wire [7:0]  creg_tag, creg_done_tag;
   wire [1:0]  creg_status;
-  wire        result_valid, result_last, result_credit;
+  wire        result_valid, result_last, result_credit, result_sent;
   wire [7:0]  result_data;
   wire [3:0]  leds;
   reg         core_ctrl_in_reset = 1'b0;
@@ -80,7 +80,7 @@ module tb_host_if;
     .creg_status(creg_status), .creg_replay(creg_replay), .creg_dest(creg_dest),
     .core_ctrl_in_reset(core_ctrl_in_reset),
     .result_valid(result_valid), .result_data(result_data), .result_last(result_last),
-    .result_credit(result_credit),
+    .result_credit(result_credit), .result_sent(result_sent),
     .boot_id(8'd0), .variant_id(8'd1), .leds(leds)
   );
 
@@ -100,6 +100,13 @@ module tb_host_if;
     end
     if (link_a_retrain) retrain_a = retrain_a + 1;
     if (link_b_retrain) retrain_b = retrain_b + 1;
+  end
+
+  // result payloads handed in and reported sent
+  integer results_closed = 0, results_sent = 0, sent_before = 0;
+  always @(posedge clk_tx) begin
+    if (result_valid && result_last) results_closed = results_closed + 1;
+    if (result_sent) results_sent = results_sent + 1;
   end
 
   integer creg_sent_in_reset = 0;
@@ -441,6 +448,8 @@ module tb_host_if;
     end
     #2000;
     check(u_core.credit_errors == 0 && u_core.credits == 32, "result credits all returned, never above 32");
+    if (results_closed != results_sent) $display("result payloads: %0d in, %0d reported sent", results_closed, results_sent);
+    check(results_closed == results_sent && results_sent == 4, "every result payload reported sent once");
 
     // tx reset in the middle of a result stream
     u_core.stream_length = 1472;
@@ -484,9 +493,11 @@ module tb_host_if;
     write_a(0, 16'h1008, 32'h8);
     check(resp_ok && u_core.writes == writes_before + 2, "tag 0 after ctrl reset executed again");
     u_core.stream_length = 40;
+    sent_before = results_sent;
     u_core.start_stream = 1'b1;
     wait_frame(16'd18250, 20000, frame);
     check(frame < 0 && u_core.credits == 32, "result without a destination after ctrl reset dropped");
+    check(results_sent == sent_before + 1, "a dropped result payload is reported sent");
     @(posedge clk_rx); rst_rx = 1'b1;
     #200;
     @(posedge clk_rx); rst_rx = 1'b0;

@@ -39,7 +39,7 @@ module readout_tb;
   readout #(.VARIANT(VARIANT)) dut_readout (
     .clk(clk_bin), .rst(rst_bin), .ctrl_rst, .tx_rst(tx_rst_at_bin),
     .cmd_valid, .cmd_kind, .cmd_epoch, .cmd_recover, .cmd_batch, .cmd_first, .cmd_count,
-    .done_valid, .done_kind, .done_abandoned, .done_ready,
+    .done_valid, .done_kind, .done_abandoned, .done_ready, .sent_valid, .sent_tag,
     .ret_table, .ret_rd_en, .ret_rd_addr, .ret_rd_data, .ret_rd_valid, .ret_clr_en, .ret_clr_addr,
     .load_valid, .load_epoch, .load_recover, .init_busy, .live_tables,
     .fifo_wr_en, .fifo_wr_data, .fifo_wr_full, .fifo_wr_used
@@ -52,13 +52,22 @@ module readout_tb;
     .rd_data(fifo_rd_data), .rd_valid(fifo_rd_valid), .rd_avail(fifo_rd_avail)
   );
 
-  logic       result_valid, result_last, result_credit = 1'b0;
+  logic       result_valid, result_last, result_credit = 1'b0, result_sent = 1'b0;
   logic [7:0] result_data;
+  logic       sent_valid_tx, sent_ready_tx, sent_valid;
+  logic [3:0] sent_tag_tx, sent_tag;
 
   result_framer #(.VARIANT(VARIANT)) dut_framer (
     .clk(clk_tx), .rst(rst_tx), .bin_rst(bin_rst_at_tx),
     .fifo_rd_en, .fifo_rd_data, .fifo_rd_valid, .fifo_rd_empty,
-    .result_valid, .result_data, .result_last, .result_credit
+    .result_valid, .result_data, .result_last, .result_credit, .result_sent,
+    .read_sent_valid(sent_valid_tx), .read_sent_tag(sent_tag_tx), .read_sent_ready(sent_ready_tx)
+  );
+
+  cdc_handshake #(.WIDTH(4)) u_read_sent (
+    .src_clk(clk_tx), .src_rst(rst_tx), .src_valid(sent_valid_tx), .src_data(sent_tag_tx),
+    .src_ready(sent_ready_tx),
+    .dst_clk(clk_bin), .dst_rst(rst_bin), .dst_valid(sent_valid), .dst_data(sent_tag)
   );
 
   // port stages as in the core, two on the way to the banks and one back
@@ -141,10 +150,13 @@ module readout_tb;
     return n;
   endfunction
 
-  // shell side of the result port: credits back after a random delay, payload capture
+  // shell side of the result port: credits back after a random delay, payload
+  // capture, and each packet reported sent up to 4 us after its last byte
   int fd;
   int outstanding = 0, max_outstanding = 0;
   int credit_queue [$];
+  int sent_queue [$];
+  int unsent = 0;
   int tx_cycle = 0;
   byte payload [$];
   int payloads_seen = 0;
@@ -152,9 +164,12 @@ module readout_tb;
   always @(posedge clk_tx) begin
     tx_cycle <= tx_cycle + 1;
     result_credit <= 1'b0;
+    result_sent   <= 1'b0;
     if (rst_tx) begin
       outstanding = 0;
+      unsent      = 0;
       credit_queue.delete();
+      sent_queue.delete();
       payload.delete();
     end else begin
       if (result_valid) begin
@@ -163,12 +178,19 @@ module readout_tb;
         payload.push_back(result_data);
         credit_queue.push_back(tx_cycle + 2 + $urandom_range(0, 12));
         if (result_last) begin
+          unsent++;
+          sent_queue.push_back((sent_queue.size() > 0 ? sent_queue[$] : tx_cycle) + 20 + $urandom_range(0, 480));
           $fwrite(fd, "P ");
           foreach (payload[i]) $fwrite(fd, "%02x", payload[i]);
           $fwrite(fd, "\n");
           payload.delete();
           payloads_seen++;
         end
+      end
+      if (sent_queue.size() > 0 && sent_queue[0] <= tx_cycle) begin
+        void'(sent_queue.pop_front());
+        result_sent <= 1'b1;
+        unsent--;
       end
       if (credit_queue.size() > 0 && credit_queue[0] <= tx_cycle) begin
         void'(credit_queue.pop_front());
@@ -178,8 +200,8 @@ module readout_tb;
     end
   end
 
-  // done capture
-  int dones = 0;
+  // done capture; a read that was not cut is done only when its packets are sent
+  int dones = 0, early_dones = 0;
   logic [1:0] last_done_kind;
   logic last_done_abandoned;
   assign done_ready = 1'b1;
@@ -187,6 +209,7 @@ module readout_tb;
   always @(posedge clk_bin)
     if (done_valid && done_ready) begin
       dones++;
+      if (done_kind inside {2'd0, 2'd1} && !done_abandoned && unsent != 0) early_dones++;
       last_done_kind      <= done_kind;
       last_done_abandoned <= done_abandoned;
     end
@@ -353,6 +376,7 @@ module readout_tb;
     $fwrite(fd, "E cut\n");
     check(payload.size() == 0, "ctrl reset: the packet in progress is completed");
 
+    check(early_dones == 0, $sformatf("no read done before its last packet is sent (%0d early)", early_dones));
     check(max_outstanding <= RESULT_CREDITS, $sformatf("at most %0d bytes outstanding (saw %0d)",
                                                        RESULT_CREDITS, max_outstanding));
     $fclose(fd);

@@ -15,7 +15,7 @@ for variant in 0 1; do
   if ! timeout 300 verilator --binary --timing -j 2 -Wno-fatal -Wno-UNUSEDPARAM --top-module readout_tb \
        -GVARIANT=$variant -GOBSERVED="\"$observed\"" --Mdir "$out/obj$variant" -o readout_tb \
        "$rtl/common/gisors_pkg.sv" "$rtl/common/sync_bit.sv" "$rtl/common/reset_sync.sv" \
-       "$rtl/common/async_fifo.sv" "$rtl/core/readout.sv" "$rtl/core/result_framer.sv" \
+       "$rtl/common/async_fifo.sv" "$rtl/common/cdc_handshake.sv" "$rtl/core/readout.sv" "$rtl/core/result_framer.sv" \
        "$root/tb/unit/readout/readout_tb.sv" > "$out/build$variant.log" 2>&1; then
     echo "FAIL readout_build_variant$variant (see $out/build$variant.log)"
     failed=$((failed + 1))
