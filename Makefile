@@ -86,14 +86,14 @@ SHELL_OUT    := $(BUILD)/shell
 SHELL_FROZEN := flow/shell_frozen.txt
 
 $(SHELL_OUT)/synth.inputs: FORCE
-	$(call stamp,$(SHELL_RTL) flow/synth_shell.tcl flow/synth_cells.tcl flow/shell_netlist.py,shell)
+	$(call stamp,$(SHELL_RTL) flow/synth_shell.tcl flow/synth_cells.tcl flow/shell_netlist.py flow/check_inputs.py,shell)
 
 # A run that waited for the lock finds the netlist newer than its stamp.
 $(SHELL_OUT)/shell.json: $(SHELL_OUT)/synth.inputs
 	flock $(SHELL_OUT)/shell.lock sh -c 'if [ $@ -nt $< ]; then echo "shell: built by another run"; exit 0; fi; \
 	  SHELL_DIR=$(SHELL_OUT) SHELL_SOURCES="$(SHELL_RTL)" TMPDIR=/tmp \
 	    yosys -q -l $(SHELL_OUT)/synth.log -c flow/synth_shell.tcl || { grep -A4 "error:" $(SHELL_OUT)/synth.log | head -40; exit 1; }; \
-	  $(PYTHON) flow/shell_netlist.py tie $(SHELL_OUT)/shell_synth.json --out $@.tmp && mv $@.tmp $@'
+	  $(PYTHON) flow/shell_netlist.py tie $(SHELL_OUT)/shell_synth.json --out $@.tmp && $(PYTHON) flow/check_inputs.py $@.tmp && mv $@.tmp $@'
 
 shell: $(SHELL_OUT)/shell.json
 
@@ -197,7 +197,8 @@ $(PNR_OUT)/gisors.config: $(PNR_OUT)/pnr.inputs $(OUT)/gisors.json
 	if [ -f $(PNR_OUT)/routed.json ]; then $(PYTHON) tools/placement_png.py $(PNR_OUT)/routed.json $(PNR_OUT)/placement.png; fi; \
 	$(PYTHON) flow/check_timing.py $(PNR_OUT)/report.json --log $(PNR_OUT)/pnr.log || status=1; \
 	if [ -f $(PNR_OUT)/routed.json ]; then $(PYTHON) flow/check_cdc.py --routed $(PNR_OUT)/routed.json --out $(PNR_OUT)/cdc || status=1; \
-	else echo "check_cdc: no routed design"; status=1; fi; \
+	  $(PYTHON) flow/check_inputs.py $(PNR_OUT)/routed.json || status=1; \
+	else echo "check_cdc, check_inputs: no routed design"; status=1; fi; \
 	$(if $(LOCKED),$(PYTHON) flow/shell_lock.py check $(PNR_OUT)/routed.json --lock $(SHELL_LOCK) --keep-out $(KEEP_OUT) \
 	  $(if $(filter partial,$(LOCK)),--partial) || status=1;) \
 	if [ $$status -eq 0 ]; then mv $(PNR_OUT)/gisors.config.tmp $@; else exit 1; fi
@@ -254,18 +255,24 @@ test-top:
 	@test -f tb/top/Makefile || { echo "FAIL tb/top/Makefile is missing"; exit 1; }
 	$(MAKE) -C tb/top
 
-# Every full-size result: committed seed and three more side by side
+# Every full-size result: committed seed and three more side by side. The
+# summary counts a seed only when every check of its place and route passed.
 full:
 	$(MAKE) synth pins VARIANT=$(VARIANT)
 	$(if $(filter 1,$(FLOORPLAN)),$(MAKE) $(OUT)/floorplan_place.py VARIANT=$(VARIANT))
 	$(MAKE) -j$(FULL_JOBS) $(foreach s,$(SEED) $(SEEDS_EXTRA),full-seed-$(s)) VARIANT=$(VARIANT) LOCK=$(LOCK) FLOORPLAN=$(FLOORPLAN)
 	$(PYTHON) flow/check_timing.py --summary $(foreach s,$(SEED) $(SEEDS_EXTRA),$(OUT)/seed$(s)/report.json)
 
-# The netlist is fixed for the seeds, so no seed job resynthesizes it.
+# The netlist is fixed for the seeds, so no seed job resynthesizes it. Each
+# job records the exit status of pnr-only, checks included, for the summary.
+# The old status is removed first, and a dry run writes none, because make -n
+# still runs a line that holds $(MAKE).
 full-seed-%:
-	-$(MAKE) -o $(OUT)/gisors.json -o $(OUT)/join.inputs -o $(OUT)/top.json -o $(OUT)/synth.inputs \
+	rm -f $(OUT)/seed$*/status
+	$(MAKE) -o $(OUT)/gisors.json -o $(OUT)/join.inputs -o $(OUT)/top.json -o $(OUT)/synth.inputs \
 	  -o $(SHELL_OUT)/shell.json -o $(SHELL_OUT)/synth.inputs -o $(OUT)/floorplan_place.py -o $(OUT)/floorplan.inputs \
-	  pnr-only VARIANT=$(VARIANT) SEED=$*
+	  pnr-only VARIANT=$(VARIANT) SEED=$*; \
+	status=$$?; $(if $(findstring n,$(firstword -$(MAKEFLAGS))),:,mkdir -p $(OUT)/seed$* && echo $$status > $(OUT)/seed$*/status)
 
 clean:
 	rm -rf $(BUILD)/count $(BUILD)/sum $(BUILD)/shell $(BUILD)/golden $(BUILD)/ooc

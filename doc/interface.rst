@@ -258,9 +258,10 @@ Two hosts
 Requests from two hosts are executed in arrival order, and each host gets its
 own responses. If both send READ of the same batch, the first to arrive is
 accepted and its host becomes the result destination. The second is answered
-status 3 while the first read runs and does not change the destination. A READ
-accepted later from the other host moves the destination to that host. The
-shell fetches the destination for each payload as it completes. Responses and
+status 3 while the first read runs and does not change the destination. The
+first read runs until its last packet has left the device, so every packet of
+a read goes to the host and port that sent it. A READ accepted later from the
+other host moves the destination to that host for its own packets. Responses and
 result packets are separate datagrams, and their order on the wire is free. A
 host must not assume that the response to a READ arrives before the first
 result packet.

@@ -696,6 +696,24 @@ The result framer in the tx domain packs bins MSB first into payloads of 320
 COUNT bins or 112 SUM bins behind a 16-byte header, and sends each payload to
 the shell against result credits. The formats are in `Result packets`_.
 
+A read is over only when its last packet has left the device. The readout
+FIFO, the framer and the shell's 4 KB result ring can hold several packets
+after the last bin has been read, so the readout does not report a READ or
+READ-AND-CLEAR done when it has pushed the last bin. It tags each read (4
+bits, carried in the START descriptor) and waits. The framer counts the
+payloads it has handed to the shell against the shell's ``result_sent`` pulses,
+and once the read's last payload is framed and none is left unsent it returns
+the tag to the readout (``u_read_sent``, tx to bin). Only then is the read done,
+so batch status, the acceptance of the next READ, READ-AND-CLEAR or CLEAR and
+the result destination all hold until every packet of the read has gone to the
+host that sent it. A tx reset during the wait ends the read abandoned, as a tx
+reset during the walk does. A read cut by a ctrl reset still waits for its tag
+without reporting done, so the recovery's LOAD and CLEAR, which the readout
+takes only after it, cannot end while packets of the cut read are queued. A bin
+reset flushes the readout FIFO but not the shell's ring, so the readout holds
+the LOAD of the recovery until the framer reports itself idle with nothing
+unsent (framer busy, tx to bin).
+
 A bin, tx or ctrl reset during a read ends it. Readout pushes an ABANDON
 descriptor, and the framer ends the read as stated under `Result packets`_.
 
@@ -713,7 +731,9 @@ ctrl domain executes one request at a time, keeps the replay cache and queues
 a 12-byte response for the transmitter. The result buffer collects each
 payload from the core and sends it as one datagram once its last byte is in, so
 the IP and UDP lengths are known before the header goes out. The result
-destination is fetched from ctrl each time a payload is complete. A payload
+destination is fetched from ctrl each time a payload is complete, and it cannot
+change while payloads of a read wait, because the core holds the read open
+until the last of them has been sent. A payload
 that reaches 1,472 bytes without ``result_last`` is closed there.
 
 Control, link monitors, flash and reboot
@@ -803,6 +823,10 @@ Result port (tx domain)
    * - ``result_credit``
      - shell to core
      - one pulse per byte the shell has freed
+   * - ``result_sent``
+     - shell to core
+     - one pulse per payload whose frame has left the device (its FCS sent),
+       or that was dropped for want of a destination
 
 The core may have at most 32 bytes outstanding (``RESULT_CREDITS``). A payload
 is at most 1,472 bytes. The shell sends it to the latched result destination
@@ -1479,10 +1503,12 @@ the active batch number in bits 15:0. The other bits read 0.
      - all eight banks have sealed, and the record is complete
    * - 3
      - reading
-     - a READ is streaming. It returns to sealed at the end.
+     - a READ is streaming. It returns to sealed when its last packet has
+       been sent.
    * - 4
      - reading and clearing
-     - a READ-AND-CLEAR is streaming. It ends clean.
+     - a READ-AND-CLEAR is streaming. It ends clean when its last packet has
+       been sent.
    * - 5
      - clearing
      - a CLEAR or the clear after a bin or ctrl reset is running, or the banks
@@ -1750,7 +1776,13 @@ pulses the resets of the domains whose bits are set, together, each as its row
 below gives, and the batch record carries the flags of each. A pulse is held
 for 16 ctrl cycles so that the slowest domain sees several of its own edges.
 Bit 6 of that register resets the core's ctrl logic only. The shell's own ctrl
-logic is reset by the system reset alone.
+logic is reset by the system reset alone, and the shell passes that reset to
+the core as ``rst_system``. It resets the active batch's epoch, marker tag,
+map, filter, flags and pause time, which a core ctrl reset alone keeps. The
+batch controller records a sort or bin reset by the rising edge of its level,
+watched outside the core ctrl reset, so a sort or bin reset written together
+with bit 6 is recorded too. After a system reset both levels start as in
+reset and raise no edge.
 
 Every crossing takes both sides' resets. While either side is in reset, both
 pointers are flushed and the other side's port shows empty or full, so no port
@@ -1968,6 +2000,14 @@ The bounds follow from the kind of synchronizer.
      - bin to ctrl
      - ``cdc_handshake``
      - data minus toggle below 20 ns, acknowledge below 10.67 ns
+   * - read sent (``u_read_sent``)
+     - tx to bin
+     - ``cdc_handshake``
+     - data minus toggle below 10.67 ns, acknowledge below 8 ns
+   * - framer busy, which holds the LOAD after a bin reset
+     - tx to bin
+     - ``sync_bit`` (level)
+     - below 10.67 ns
    * - seal reports (8)
      - bin to ctrl
      - ``cdc_handshake``
@@ -2137,6 +2177,7 @@ On loss the link goes through these steps. The other link and the core run on.
 4. Scan each lane's DELAYF over its range, find the widest run of taps that
    give a clean training pattern, and set the lane to its centre. A lane
    whose widest run is shorter than 8 taps (200 ps) fails the alignment.
+   DIRECTION is tied to 0, so every MOVE adds a tap from the loaded tap 0.
 5. Slip bits with the IDDRX2F ALIGNWD input until each lane's nibble is all
    ones or all zeros.
 6. Delay each lane by 0 to 3 words so that every lane shows 1111 in the same

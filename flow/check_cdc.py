@@ -64,6 +64,7 @@ class Crossing:
         self.name, self.kind, self.bound, self.count, self.back = name, kind, bound, count, back
         self.sources, self.targets = set(sources.split()), set(targets.split())
         self.pattern = re.compile(pattern)
+        self.core = pattern.startswith(r"^(?P<inst>u_core\.")
 
 
 def fifo(name, inst, write, read, count, write_bound, read_bound):
@@ -97,6 +98,8 @@ CROSSINGS = [
     handshake("bin commands", r"u_core\.u_bin_cmd", "ctrl", "bin", 1, 10.67, 20.0),
     handshake("bin completion", r"u_core\.u_bin_done", "bin", "ctrl", 1, 20.0, 10.67),
     handshake("seal reports", r"u_core\.g_seal\[\d+\]\.u_seal", "bin", "ctrl", 8, 20.0, 10.67),
+    handshake("read sent", r"u_core\.u_read_sent", "tx", "bin", 1, 10.67, 8.0),
+    Crossing("framer busy", LEVEL, "tx", "bin", r"^(?P<inst>u_core\.u_framer_busy)\.chain\[0\]$", 10.67, 1),
     handshake("register answer", r"u_shell\.u_host_if\.u_answer_cdc", "ctrl", "tx", 1, 8.0, 20.0),
     handshake("answer fetch", r"u_shell\.u_host_if\.u_fetch_cdc", "tx", "ctrl", 1, 20.0, 8.0),
     Crossing("link status", LEVEL, "linka linkb", "ctrl",
@@ -114,10 +117,11 @@ CROSSINGS = [
              r"^(?P<inst>u_shell\..*\.u_(button|lock|mdio|int)_sync)\.chain\[0\]$", None, 4),
 ]
 
-# Storage read across the FIFO, safe because a word is read only after its pointer has crossed
+# Memories read across clocks, safe because a word is read only after its pointer has crossed
 STORAGE = re.compile(r"^(u_core\.u_sort\.g_bank\[\d+\]\.u_fifo\.u_fifo|u_core\.u_readout_fifo"
-                     r"|u_shell\.u_host_if\.u_(request|response|arp)_fifo|u_shell\.u_link_[ab]\.u_logic\.u_fifo)"
-                     r"\.rd_data\b")
+                     r"|u_shell\.u_host_if\.u_(request|response|arp)_fifo|u_shell\.u_link_[ab]\.u_logic\.u_fifo)\.")
+MEMORY_CLOCKS = {"TRELLIS_COMB": ("WCK",), "DP16KD": ("CLKA", "CLKB"), "PDPW16KD": ("CLKW", "CLKR")}
+LUT_RAM_READ = ("A", "B", "C", "D")
 
 
 class Design:
@@ -154,8 +158,11 @@ class Design:
         _, _, users = self.nets[net]
         return users
 
+    def clock_of(self, net):
+        return (clock_domain(net) or net).replace(" ", "_")
+
     def source_domains(self, net, depth=0):
-        """Clock domains of the flops that reach a net through logic only."""
+        """Clock domains of the flops and memories that reach a net through logic only."""
         if net in self.memo:
             return self.memo[net]
         self.memo[net] = set()
@@ -163,10 +170,22 @@ class Design:
         found = set()
         if driver is not None and driver in self.cells:
             kind, ports = self.cells[driver]
+            inputs = []
             if kind == "TRELLIS_FF":
                 found.add(self.domain(driver))
-            elif kind in COMBINATIONAL and "WCK" not in ports and depth < 40:
-                for port, inner in ports.items():
+
+            # Read data carries the clocks that write the memory, and a block
+            # RAM's read clock too. Only the listed storage is read across clocks.
+            elif kind in MEMORY_CLOCKS and any(port in ports for port in MEMORY_CLOCKS[kind]):
+                if not STORAGE.match(driver):
+                    found |= {self.clock_of(ports[port]) for port in MEMORY_CLOCKS[kind] if port in ports}
+                if kind == "TRELLIS_COMB":
+                    inputs = [port for port in LUT_RAM_READ if port in ports]
+            elif kind in COMBINATIONAL:
+                inputs = list(ports)
+            if depth < 40:
+                for port in inputs:
+                    inner = ports[port]
                     if self.nets.get(inner, [None, None])[:2] != [driver, port]:
                         found |= self.source_domains(inner, depth + 1)
         self.memo[net] = found
@@ -298,11 +317,16 @@ def unlisted(design, claimed, problems):
         for net, _, _, _ in design.data_arcs(cell):
             foreign |= design.source_domains(net)
         foreign -= {own, None}
-        if foreign and not (STORAGE.match(cell) or STORAGE.match(design.q_net.get(cell, ""))):
+        if foreign:
             name = re.sub(r"_\d+$", "", re.sub(r"\[\d+\]", "[]", cell))
             found[(name, own)] |= foreign
     for (name, own), foreign in sorted(found.items()):
         problems.append(f"unlisted crossing into {name} ({own}) from {', '.join(sorted(foreign))}")
+
+
+def required(crossings, image):
+    """Rows that a routed image must hold. The golden image has no variant core."""
+    return [crossing for crossing in crossings if not (image == "golden" and crossing.core)]
 
 
 def extract(routed, out):
@@ -324,30 +348,47 @@ def main():
     source = parser.add_mutually_exclusive_group(required=True)
     source.add_argument("--routed", help="routed design written by nextpnr --write")
     source.add_argument("--arcs", help="arcs already extracted from a routed design")
-    parser.add_argument("--out", default="build/cdc", help="folder for the extracted arcs")
+    parser.add_argument("--out", help="folder for the extracted arcs and the report (default build/cdc with --routed)")
+    parser.add_argument("--image", choices=("variant", "golden"), default="variant",
+                        help="the golden image has no variant core, so only the shell's crossings are required")
     args = parser.parse_args()
+    out = Path(args.out) if args.out else (Path("build/cdc") if args.routed else None)
 
+    lines = []
+    if out:
+        out.mkdir(parents=True, exist_ok=True)
+        (out / "report.txt").unlink(missing_ok=True)
     try:
-        arcs_path = Path(args.arcs) if args.arcs else extract(Path(args.routed), Path(args.out))
+        arcs_path = Path(args.arcs) if args.arcs else extract(Path(args.routed), out)
         design = Design(json.loads(arcs_path.read_text()))
     except (OSError, ValueError, KeyError, RuntimeError) as error:
-        print(f"check_cdc: {error}", file=sys.stderr)
-        print("check_cdc: FAIL")
-        return 1
+        lines.append(f"check_cdc: {error}")
+        design = None
 
     problems, claimed, rows = [], set(), []
-    for crossing in CROSSINGS:
-        found, owned = measure(design, crossing, problems)
-        rows += found
-        claimed |= owned
-    unlisted(design, claimed, problems)
+    if design is not None:
+        crossings = required(CROSSINGS, args.image)
+        for crossing in crossings:
+            found, owned = measure(design, crossing, problems)
+            rows += found
+            claimed |= owned
+        unlisted(design, claimed, problems)
+        if args.image == "golden":
+            lines.append(f"golden image: {len(CROSSINGS) - len(crossings)} rows of the variant core not required")
+        lines += [f"{name:38s} {inst:52s} {text}" for name, inst, text in rows]
+        lines += [f"check_cdc: {problem}" for problem in problems]
+        passed = not problems
+        lines.append(f"check_cdc: {'PASS' if passed else 'FAIL'} ({len(rows)} crossings measured, "
+                     f"{len(problems)} problems)")
+    else:
+        passed = False
+        lines.append("check_cdc: FAIL")
 
-    for name, inst, text in rows:
-        print(f"{name:38s} {inst:52s} {text}")
-    for problem in problems:
-        print(f"check_cdc: {problem}", file=sys.stderr)
-    print(f"check_cdc: {'PASS' if not problems else 'FAIL'} ({len(rows)} crossings measured, {len(problems)} problems)")
-    return 0 if not problems else 1
+    for line in lines:
+        print(line, file=sys.stderr if line.startswith("check_cdc: ") and line != lines[-1] else sys.stdout)
+    if out:
+        (out / "report.txt").write_text("\n".join(lines) + "\n")
+    return 0 if passed else 1
 
 
 if __name__ == "__main__":

@@ -5,6 +5,7 @@ import argparse
 import json
 import re
 import sys
+from pathlib import Path
 
 # Clock nets by pattern: target in MHz and whether the clock must appear
 CLOCKS = [
@@ -163,13 +164,80 @@ def print_rows(rows):
         print(f"{domain:8s} {achieved:9.2f} {target_text}  {'met ' if ok else 'MISS'}    {net}")
 
 
+def crossing_problems(folder):
+    """Verdict of the crossing check that ran on this seed's routed design."""
+    routed, report = folder / "routed.json", folder / "cdc" / "report.txt"
+    if not routed.exists():
+        return [f"{folder}: no routed design, so the crossing check did not run"]
+    if not report.exists():
+        return [f"{folder}: no crossing report {report}"]
+    if report.stat().st_mtime < routed.stat().st_mtime:
+        return [f"{report} is older than the routed design"]
+    verdicts = [line for line in report.read_text().splitlines() if line.startswith("check_cdc: ")]
+    if not verdicts or not verdicts[-1].startswith("check_cdc: PASS"):
+        return [f"{report}: " + (verdicts[-1] if verdicts else "no verdict line")]
+    return []
+
+
+def status_problems(folder):
+    """Exit status of the seed's place and route with all its checks, as its full-seed job recorded it."""
+    path = folder / "status"
+    try:
+        text = path.read_text().strip()
+    except OSError:
+        return [f"{path}: no exit status recorded"]
+    if text != "0":
+        return [f"{path}: place and route exited with status {text or '(empty)'}"]
+    return []
+
+
+def summary(reports):
+    """Table of seeds, each counted only when every one of its checks passed."""
+    checks = ("clocks", "log", "crossings", "exit")
+    rows = []
+    for path in reports:
+        folder = Path(path).parent
+        try:
+            clock_rows, clock_problems = classify(load(path))
+        except ReportError as error:
+            clock_rows, clock_problems = [], [str(error)]
+        print(f"== {path}")
+        print_rows(clock_rows)
+        found = {
+            "clocks": [f"{path}: {problem}" for problem in clock_problems],
+            "log": log_problems(folder / "pnr.log"),
+            "crossings": crossing_problems(folder),
+            "exit": status_problems(folder),
+        }
+        for check in checks:
+            for problem in found[check]:
+                print(f"check_timing: {check}: {problem}", file=sys.stderr)
+        rows.append((folder.name, found))
+
+    print()
+    print(f"{'seed':10s} " + " ".join(f"{check:10s}" for check in checks) + " counted")
+    counted = []
+    for name, found in rows:
+        ok = not any(found.values())
+        counted.append(ok)
+        print(f"{name:10s} " + " ".join(f"{'pass' if not found[c] else 'FAIL':10s}" for c in checks)
+              + f" {'yes' if ok else 'no'}")
+    return counted[0] and any(counted[1:])
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("reports", nargs="+")
     parser.add_argument("--log", help="nextpnr log of the single report")
     parser.add_argument("--summary", action="store_true",
-                        help="first report is the committed seed; it and one other must meet every clock")
+                        help="first report is the committed seed, and it and one other must pass every check, "
+                             "read from the files beside each report")
     args = parser.parse_args()
+
+    if args.summary:
+        passed = summary(args.reports)
+        print(f"check_timing: {'PASS' if passed else 'FAIL'}")
+        return 0 if passed else 1
 
     results = []
     for path in args.reports:
@@ -179,18 +247,13 @@ def main():
             rows, problems = [], [str(error)]
         print(f"== {path}")
         print_rows(rows)
-        if args.log and not args.summary:
+        if args.log:
             problems += log_problems(args.log)
         for problem in problems:
             print(f"check_timing: {problem}", file=sys.stderr)
         results.append(not problems)
 
-    if args.summary:
-        committed, others = results[0], results[1:]
-        print("seeds met: " + ", ".join(f"{p}={'yes' if r else 'no'}" for p, r in zip(args.reports, results)))
-        passed = committed and any(others)
-    else:
-        passed = all(results)
+    passed = all(results)
     print(f"check_timing: {'PASS' if passed else 'FAIL'}")
     return 0 if passed else 1
 

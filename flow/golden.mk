@@ -55,6 +55,10 @@ $(GOLDEN_PNR)/gisors.config: $(GOLDEN_PNR)/pnr.inputs $(GOLDEN_OUT)/gisors.json
 	  --write $(GOLDEN_PNR)/routed.json --textcfg $(GOLDEN_PNR)/gisors.config.tmp --log $(GOLDEN_PNR)/pnr.log; \
 	status=$$?; \
 	$(PYTHON) flow/check_timing.py $(GOLDEN_PNR)/report.json --log $(GOLDEN_PNR)/pnr.log || status=1; \
+	if [ -f $(GOLDEN_PNR)/routed.json ]; then \
+	  $(PYTHON) flow/check_cdc.py --routed $(GOLDEN_PNR)/routed.json --out $(GOLDEN_PNR)/cdc --image golden || status=1; \
+	  $(PYTHON) flow/check_inputs.py $(GOLDEN_PNR)/routed.json || status=1; \
+	else echo "check_cdc, check_inputs: no routed design"; status=1; fi; \
 	$(if $(filter 1,$(GOLDEN_LOCK)),$(PYTHON) flow/shell_lock.py check $(GOLDEN_PNR)/routed.json --lock $(SHELL_LOCK) --keep-out none || status=1;) \
 	if [ $$status -eq 0 ]; then mv $(GOLDEN_PNR)/gisors.config.tmp $@; else exit 1; fi
 

@@ -312,6 +312,19 @@ def packed_cells(context):
     return cells, view
 
 
+def plain_cell(cell):
+    """A cell outside any carry chain, LUT RAM or wide mux, which a partial lock may bind alone."""
+    if cell.type != "TRELLIS_COMB":
+        return cell.type in ("TRELLIS_FF", "DP16KD", "TRELLIS_IO", "IOLOGIC", "SIOLOGIC")
+    for key, value in cell.params:
+        if str(key) == "MODE" and "LOGIC" not in str(value):
+            return False
+    for port, info in cell.ports:
+        if port in ("FCI", "FCO", "OFX", "FXA", "FXB", "WRE", "WCK") and info.net is not None:
+            return False
+    return True
+
+
 def apply(context, strength, lock_path, partial=False):
     lock = read_lock(lock_path)
     cells, view = packed_cells(context)
@@ -323,7 +336,7 @@ def apply(context, strength, lock_path, partial=False):
     if partial:
         listed = len(lock)
         lock = {stable: (kind, bel) for stable, (kind, bel) in lock.items()
-                if stable in by_stable and by_stable[stable].type == kind}
+                if stable in by_stable and by_stable[stable].type == kind and plain_cell(by_stable[stable])}
         print(f"shell_lock: partial lock keeps {len(lock)} of {listed} listed cells")
 
     # A LUT and the flip-flop on its output may be packed as one pair, and a

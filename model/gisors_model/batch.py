@@ -241,7 +241,7 @@ class BatchControl:
         self.active.flags |= {f"link_lost_{link}", f"incomplete_{link}"}
 
     def reset(self, domain):
-        if domain not in DOMAINS:
+        if domain not in DOMAINS + ("system",):
             raise ValueError(f"unknown domain {domain!r}")
         if domain in ("linka", "linkb"):
             self.link_loss(domain[-1])
@@ -266,6 +266,16 @@ class BatchControl:
             if self.state == State.READ_CLEARING:
                 self.retired.flags.add("table_lost")
                 self.cut_clear = True
+        elif domain == "system":
+            # The button or power-on count resets every domain. Batch 1 starts
+            # afresh, and the clear of both tables is the recovery.
+            self._reset_registers()
+            self.retired = None
+            self.state = State.CLEARING
+            self.lost_seal = False
+            self.cut_clear = False
+            self.recovery = "ctrl"
+            self.active = self._new_batch(1, 0, full_mask(self.variant), FILTER_RESET)
         elif domain == "ctrl":
             self._reset_registers()
             if self.retired is not None and self.state != State.CLEAN:

@@ -8,7 +8,7 @@ from . import packets, record, registers
 from .batch import BAD_ADDRESS, COMMAND, OPCODES, STATUS, BatchControl, State
 from .bins import SUM, Table, removed, variant_code
 from .frame import ErrorMonitor, parse_event_word
-from .scenario import LINKS, ScenarioError, expand
+from .scenario import HOSTS, LINKS, STATES, ScenarioError, expand, reset_domains
 
 OBSERVED_FORMAT = "gisors-observed/1"
 LINK_DOMAIN = {"linka": "a", "linkb": "b"}
@@ -60,8 +60,8 @@ def validate_observed(observed, scenario):
             if not (_is_int(commit["seq"], 0, 0xFFFF) and _is_int(commit["event"], 0, 0xFFFFFFFF)):
                 raise InputError(f"{where}: bad seq or event")
     steps = scenario["steps"]
-    kinds = {"responses": ("write", "read", "command"), "records": ("read_record",),
-             "events": ("reset", "link_loss", "preload")}
+    kinds = {"responses": ("write", "read", "command", "poll"), "records": ("read_record",),
+             "events": ("reset", "link_loss", "preload", "button")}
     for name, allowed in kinds.items():
         if not isinstance(observed[name], list):
             raise InputError(f"observed: {name} must be a list")
@@ -95,7 +95,9 @@ def validate_observed(observed, scenario):
         raise InputError("observed: payloads must be a list")
     for number, entry in enumerate(observed["payloads"]):
         where = f"payloads[{number}]"
-        _entry(entry, {"t", "hex"}, set(), where)
+        _entry(entry, {"t", "hex"}, {"host"}, where)
+        if entry.get("host", HOSTS[0]) not in HOSTS:
+            raise InputError(f"{where}: host must be one of {list(HOSTS)}")
         try:
             entry["bytes"] = bytes.fromhex(entry["hex"])
         except (TypeError, ValueError):
@@ -133,6 +135,7 @@ class Checker:
         self.losses = {link: [] for link in LINKS}
         self.link_resets = {link: [] for link in LINKS}
         self.sort_reset_times = []
+        self.restart_times = []
         self.mapping = {link: [] for link in LINKS}
         self.loss_before = {link: set() for link in LINKS}
         self.shared = set()
@@ -192,7 +195,7 @@ class Checker:
             elif kind == "wait_read":
                 self.control.settle(read=True)
 
-            elif kind in ("write", "read", "command"):
+            elif kind in ("write", "read", "command", "poll"):
                 response = by_step["responses"].get(index)
                 if not self.expect(response is not None, f"step {index} ({kind}): no response recorded"):
                     continue
@@ -206,7 +209,7 @@ class Checker:
                 if self.expect(entry is not None, f"step {index}: no record recorded"):
                     self.record_read(index, entry, previous_reset)
 
-            elif kind in ("reset", "link_loss", "preload"):
+            elif kind in ("reset", "link_loss", "preload", "button"):
                 event = by_step["events"].get(index)
                 if not self.expect(event is not None, f"step {index} ({kind}): no event recorded"):
                     continue
@@ -224,36 +227,53 @@ class Checker:
                     self.control.link_loss(link)
                     carry |= {f"link_lost_{link}", f"incomplete_{link}"}
                     continue
-                domain = step["domain"]
-                after_reset = domain
-                if domain in LINK_DOMAIN:
-                    link = LINK_DOMAIN[domain]
-                    self.disturbances[link].append(time)
-                    self.link_resets[link].append(time)
-                    self.outages[link].append({"t": time, "step": index, "end": None})
-                    monitors[link].clear()
-                    carry |= {f"link_lost_{link}", f"incomplete_{link}"}
-                elif domain == "sort":
+                if kind == "button":
+                    # Every domain restarts, so the links come up as after power-up
                     for link in LINKS:
                         self.disturbances[link].append(time)
-                    self.sort_reset_times.append(time)
-                    self.uid(active).sort_resets.append(time)
-                    if self.control.state == State.SEALING:
-                        self.uid(self.control.retired).sort_sealing = True
-                elif domain == "bin":
-                    self.uid(active).bin_resets.append(time)
-                if domain in ("bin", "tx", "ctrl") and self.control.state in (State.READING, State.READ_CLEARING):
-                    if self.reads:
+                        self.link_resets[link].append(time)
+                        monitors[link].clear()
+                    self.restart_times.append(time)
+                    if self.control.state in (State.READING, State.READ_CLEARING) and self.reads:
                         self.reads[-1]["may_stop"] = True
-                self.control.reset(domain)
+                    self.control.reset("system")
+                    carry = set()
+                    continue
+                domains = reset_domains(step)
+                after_reset = "ctrl" if "ctrl" in domains else domains[-1]
+                for domain in domains:
+                    if domain in LINK_DOMAIN:
+                        link = LINK_DOMAIN[domain]
+                        self.disturbances[link].append(time)
+                        self.link_resets[link].append(time)
+                        self.outages[link].append({"t": time, "step": index, "end": None})
+                        monitors[link].clear()
+                        carry |= {f"link_lost_{link}", f"incomplete_{link}"}
+                    elif domain == "sort":
+                        for link in LINKS:
+                            self.disturbances[link].append(time)
+                        self.sort_reset_times.append(time)
+                        self.uid(active).sort_resets.append(time)
+                        if self.control.state == State.SEALING:
+                            self.uid(self.control.retired).sort_sealing = True
+                    elif domain == "bin":
+                        self.uid(active).bin_resets.append(time)
+                    if domain in ("bin", "tx", "ctrl") and self.control.state in (State.READING,
+                                                                                  State.READ_CLEARING):
+                        if self.reads:
+                            self.reads[-1]["may_stop"] = True
+                    self.control.reset(domain)
 
     def access(self, index, step, response, previous_reset):
         kind = step["do"]
         status = response["status"]
         if kind == "command":
             addr, data = 0x1000, (OPCODES[step["op"]] << 28) | step["batch"]
+        elif kind == "poll":
+            addr, data = 0x1000 + STATUS, 0
         else:
             addr, data = step["addr"], step.get("data", 0)
+        reading = kind in ("read", "poll")
         place = registers.window(addr)
         core = place[1] if place is not None and place[0] == "core" else None
 
@@ -262,11 +282,11 @@ class Checker:
         for control in self.control.outcomes():
             if place is None:
                 predicted = BAD_ADDRESS
-            elif place[0] == "shell" and kind == "read":
+            elif place[0] == "shell" and reading:
                 predicted = registers.shell_read(place[1], self.variant)[0]
             elif place[0] == "shell":
                 predicted = registers.shell_write(place[1])
-            elif kind == "read":
+            elif reading:
                 predicted = control.read(core)[0]
             else:
                 predicted = control.write(core, data)
@@ -294,14 +314,19 @@ class Checker:
         if predictions:
             self.expect(status in predictions, f"{where}: status {status}, model gives {sorted(predictions)}")
         chosen = next((c for p, c in branches if p == status), branches[0][1])
-        if kind == "read" and core == STATUS and status == 0:
+        if kind == "poll":
+            wanted = STATES[step["state"]]
+            self.expect(status == 0 and response["rdata"] >> 28 == int(wanted),
+                        f"{where}: polling ended on status {status} and state {response['rdata'] >> 28}, "
+                        f"the step waits for state {int(wanted)} ({step['state']})")
+        if reading and core == STATUS and status == 0:
             codes = [int(c.state) for p, c in branches if p == status]
             if self.expect(response["rdata"] >> 28 in codes,
                            f"{where}: retired state {response['rdata'] >> 28}, model gives {sorted(set(codes))}"):
                 chosen = next(c for p, c in branches if p == status and int(c.state) == response["rdata"] >> 28)
             self.expect((response["rdata"] & 0xFFFF) == chosen.active.number,
                         f"{where}: active batch {response['rdata'] & 0xFFFF}, model {chosen.active.number}")
-        elif kind == "read" and status == 0 and place is not None:
+        elif reading and status == 0 and place is not None:
             if core is not None:
                 known = chosen.read(core)[1]
             else:
@@ -313,7 +338,8 @@ class Checker:
             self.expect(response["rdata"] == step["expect_data"],
                         f"{where}: read 0x{response['rdata']:08x}, scenario expects 0x{step['expect_data']:08x}")
         self.control = chosen
-        action = self.control.last_action if core == COMMAND and kind != "read" else None
+        self.note_read_end(index, kind, core, status, response)
+        action = self.control.last_action if core == COMMAND and not reading else None
         if action == ("swap",):
             self.swaps.append((index, self.control.active.uid))
             self.swap_times[self.control.active.uid] = (index, response["t"])
@@ -321,7 +347,23 @@ class Checker:
             retired = self.control.retired
             self.reads.append({"uid": retired.uid, "number": retired.number, "first": action[1],
                                "count": action[2], "clear": action[0] == "read_and_clear",
-                               "step": index, "may_stop": False})
+                               "step": index, "may_stop": False, "host": step.get("host", HOSTS[0]),
+                               "ended": None})
+
+    def note_read_end(self, index, kind, core, status, response):
+        """The first answer that shows the last read over: batch status out of
+        its reading state, or an accepted command. A read ends only once its
+        last packet has left the device, so every packet must arrive before
+        that answer. A read that a reset may cut is left out."""
+        if not self.reads or self.reads[-1]["ended"] is not None or self.reads[-1]["may_stop"]:
+            return
+        read = self.reads[-1]
+        running = State.READ_CLEARING if read["clear"] else State.READING
+        over = (kind in ("read", "poll") and core == STATUS and status == 0
+                and response["rdata"] >> 28 != int(running))
+        over |= kind in ("write", "command") and core == COMMAND and status == 0
+        if over:
+            read["ended"] = (index, response["t"])
 
     def record_read(self, index, entry, previous_reset):
         where = f"step {index} (record)"
@@ -590,7 +632,8 @@ class Checker:
                     flags.add(f"incomplete_{link}")
                 if k == 0:
                     continue
-                reset_between = any(commits[k - 1]["t"] < t <= commits[k]["t"] for t in self.sort_reset_times)
+                reset_between = any(commits[k - 1]["t"] < t <= commits[k]["t"]
+                                    for t in self.sort_reset_times + self.restart_times)
                 if not reset_between and commits[k]["seq"] != (commits[k - 1]["seq"] + 1) & 0xFFFF:
                     flags.add(f"incomplete_{link}")
             down = self.down_at_switch(batch, link)
@@ -762,6 +805,15 @@ class Checker:
             if not self.expect(header_ok, f"payload {number}: header {head}, model index {index} first_bin "
                                           f"{first} bin_count {count} total {total}"):
                 continue
+            entry = self.observed["payloads"][number]
+            host = entry.get("host", HOSTS[0])
+            self.expect(host == read["host"], f"payload {number}: packet {index} of {where} went to host {host}, "
+                                              f"the READ came from host {read['host']}")
+            if read["ended"] is not None:
+                step, ended = read["ended"]
+                self.expect(entry["t"] < ended, f"payload {number}: packet {index} of {where} arrived at "
+                                                f"{entry['t']} ns, after the answer of step {step} at {ended} ns "
+                                                "showed the read over")
             for offset, value in enumerate(values):
                 bin_number = first + offset
                 seen[bin_number] = value

@@ -8,7 +8,7 @@ from . import packets, record, registers
 from .batch import BAD_ADDRESS, OK, OPCODES, RECORD_FIRST, RECORD_LAST, BatchControl, State
 from .bins import Table
 from .frame import ErrorMonitor, event_word, parse_event_word
-from .scenario import LINKS, ScenarioError, load
+from .scenario import HOSTS, LINKS, STATES, ScenarioError, load, reset_domains
 
 FORMAT = "gisors-observed/1"
 LINK_DOMAIN = {"linka": "a", "linkb": "b"}
@@ -38,8 +38,9 @@ class Device:
     which no correct device does once the link is idle. Frames listed in late
     are held back until the next reset, as frames still queued at the sender
     when the reset strikes. The recovery after a
-    sort reset ends at once, and so does that after a bin or ctrl reset unless
-    held_recovery is set, which keeps it to the next wait or wait_read step."""
+    sort reset ends at once, and so does that after a bin or ctrl reset or the
+    button unless held_recovery is set, which keeps it to the next wait or
+    wait_read step, or a poll for another state."""
 
     def __init__(self, scenario, in_flight="lost", lose=None, overflow=None, defer=None, cut=None,
                  held_recovery=False, late=None):
@@ -167,7 +168,7 @@ class Device:
             return OK, self.record_words()[offset - RECORD_FIRST]
         return self.control.read(offset)
 
-    def register_write(self, addr, data):
+    def register_write(self, addr, data, host=HOSTS[0]):
         place = registers.window(addr)
         if place is None:
             return BAD_ADDRESS
@@ -196,7 +197,7 @@ class Device:
             values = [table.value(b) for b in range(first, first + count)]
             for payload in packets.result_payloads(self.variant, retired.number, first, values,
                                                    clear=action[0] == "read_and_clear"):
-                self.observed["payloads"].append({"t": self.tick(), "hex": payload.hex()})
+                self.observed["payloads"].append({"t": self.tick(), "hex": payload.hex(), "host": host})
             if action[0] == "read_and_clear":
                 table.clear()
         elif action[0] == "clear":
@@ -205,8 +206,31 @@ class Device:
 
     # Resets
 
-    def reset(self, domain):
+    def reset(self, domains):
+        for domain in domains:
+            self.reset_domain(domain)
         control = self.control
+        if control.recovery == "sort" or (control.recovery is not None and not self.held_recovery):
+            control.finish()
+        if "tx" in domains and control.state in (State.READING, State.READ_CLEARING):
+            control.finish()
+        for link, frame in self.queued:
+            self.tick()
+            self.commit(link, frame)
+        self.queued = []
+
+    def reset_domain(self, domain):
+        control = self.control
+        if domain == "system":
+            for state in self.links.values():
+                state.pending = dict.fromkeys(state.pending, 0)
+                state.monitor.clear()
+                state.previous_seq = None
+            control.reset(domain)
+            self.tables = {control.active.uid: Table(self.variant)}
+            self.counters[control.active.uid] = _fresh_counters()
+            self.preloads = {}
+            return
         if domain in LINK_DOMAIN:
             state = self.links[LINK_DOMAIN[domain]]
             state.pending = dict.fromkeys(state.pending, 0)
@@ -229,14 +253,6 @@ class Device:
         elif domain == "ctrl" and control.retired is not None:
             self.tables[control.retired.uid].clear()
         control.reset(domain)
-        if control.recovery == "sort" or (control.recovery is not None and not self.held_recovery):
-            control.finish()
-        if domain == "tx" and control.state in (State.READING, State.READ_CLEARING):
-            control.finish()
-        for link, frame in self.queued:
-            self.tick()
-            self.commit(link, frame)
-        self.queued = []
 
     def preloaded(self, uid):
         table = Table(self.variant)
@@ -259,10 +275,19 @@ class Device:
             elif kind == "wait" and self.control.recovery is not None:
                 self.control.finish()
             elif kind == "write":
-                self._respond(index, self.register_write(step["addr"], step["data"]), 0)
+                self._respond(index, self.register_write(step["addr"], step["data"], step.get("host", HOSTS[0])), 0)
             elif kind == "command":
                 data = (OPCODES[step["op"]] << 28) | step["batch"]
-                self._respond(index, self.register_write(0x1000, data), 0)
+                self._respond(index, self.register_write(0x1000, data, step.get("host", HOSTS[0])), 0)
+            elif kind == "poll":
+                wanted = STATES[step["state"]]
+                while self.control.state != wanted and self.control.pending():
+                    self.control.finish()
+                status, data = self.register_read(0x1001)
+                self._respond(index, status, data)
+            elif kind == "button":
+                self.observed["events"].append({"t": self.time, "step": index})
+                self.reset(["system"])
             elif kind == "read":
                 status, data = self.register_read(step["addr"])
                 self._respond(index, status, data)
@@ -270,7 +295,7 @@ class Device:
                 self.observed["records"].append({"t": self.time, "step": index, "words": self.record_words()})
             elif kind == "reset":
                 self.observed["events"].append({"t": self.time, "step": index})
-                self.reset(step["domain"])
+                self.reset(reset_domains(step))
             elif kind == "preload":
                 self.observed["events"].append({"t": self.time, "step": index})
                 uid = self.control.active.uid

@@ -6,7 +6,7 @@ import json
 import os
 import sys
 
-from .batch import DOMAINS, OPCODES
+from .batch import DOMAINS, OPCODES, State
 from .bins import COUNT_MAX, SUM, SUM_MAX, bin_count, variant_code
 from .frame import TYPE_COUNT, TYPE_SUM, make_frame
 
@@ -16,9 +16,10 @@ PATTERNS = ("uniform", "zipf", "hot", "stride")
 STEP_KEYS = {
     "send": ({"link", "count"}, set()),
     "wait_idle": (set(), set()),
-    "write": ({"addr", "data"}, {"expect"}),
-    "read": ({"addr"}, {"expect", "expect_data"}),
-    "command": ({"op", "batch"}, {"expect"}),
+    "write": ({"addr", "data"}, {"expect", "host"}),
+    "read": ({"addr"}, {"expect", "expect_data", "host"}),
+    "command": ({"op", "batch"}, {"expect", "host"}),
+    "poll": ({"state"}, {"host", "every_ns", "limit_us"}),
     "wait_sealed": (set(), set()),
     "wait_read": (set(), set()),
     "read_record": (set(), set()),
@@ -26,8 +27,11 @@ STEP_KEYS = {
     "link_loss": ({"link", "kind"}, set()),
     "wait": ({"ns"}, set()),
     "preload": ({"bins"}, set()),
+    "button": ({"ns"}, set()),
 }
 LOSS_KINDS = ("stop", "dropout", "glitch")
+HOSTS = ("a", "b")
+STATES = {state.name.lower(): state for state in State}
 
 
 class ScenarioError(ValueError):
@@ -136,6 +140,17 @@ def _check_frame(frame, frame_words, where):
         _require(isinstance(frame.get(flag, False), bool), f"{where}: {flag} must be true or false")
 
 
+def reset_domains(step):
+    """The domains of a reset step in register bit order. One write of the
+    domain reset register can name several."""
+    given = step["domain"]
+    if isinstance(given, str):
+        return [given]
+    if not isinstance(given, list) or not all(isinstance(d, str) for d in given):
+        return []
+    return sorted(given, key=lambda d: DOMAINS.index(d) if d in DOMAINS else len(DOMAINS))
+
+
 def _check_step(step, index):
     where = f"step {index}"
     _require(isinstance(step, dict) and step.get("do") in STEP_KEYS, f"{where}: unknown or missing 'do'")
@@ -156,8 +171,18 @@ def _check_step(step, index):
     if "expect" in step:
         allowed = step["expect"] if isinstance(step["expect"], list) else [step["expect"]]
         _require(allowed and all(_is_int(s, 0, 3) for s in allowed), f"{where}: bad expect")
+    if "host" in step:
+        _require(step["host"] in HOSTS, f"{where}: host must be one of {list(HOSTS)}")
+    if kind == "poll":
+        _require(step["state"] in STATES, f"{where}: state must be one of {sorted(STATES)}")
+        _require(_is_int(step.get("every_ns", 0), 0) and _is_int(step.get("limit_us", 1), 1),
+                 f"{where}: bad every_ns or limit_us")
     if kind == "reset":
-        _require(step["domain"] in DOMAINS, f"{where}: unknown domain {step['domain']!r}")
+        domains = reset_domains(step)
+        _require(domains and all(d in DOMAINS for d in domains) and len(set(domains)) == len(domains),
+                 f"{where}: domain must be a domain or a list of distinct domains, not {step['domain']!r}")
+    if kind == "button":
+        _require(_is_int(step["ns"], 1), f"{where}: bad ns")
     if kind == "link_loss":
         _require(step["link"] in LINKS and step["kind"] in LOSS_KINDS, f"{where}: bad link_loss")
     if kind == "wait":
@@ -173,9 +198,10 @@ def _check_step(step, index):
 
 def expand(raw):
     """A validated copy of the scenario with every link's frames written out."""
-    _keys(raw, {"format", "name", "variant", "frame_words", "links", "steps"}, set(), "scenario")
+    _keys(raw, {"format", "name", "variant", "frame_words", "links", "steps"}, {"description"}, "scenario")
     _require(raw["format"] == FORMAT, f"scenario: format must be {FORMAT!r}")
     _require(isinstance(raw["name"], str), "scenario: name must be a string")
+    _require(isinstance(raw.get("description", ""), str), "scenario: description must be a string")
     try:
         variant = variant_code(raw["variant"])
     except ValueError as error:

@@ -298,6 +298,9 @@ module core
   // shell, so its state and the result destination hold until then.
   logic       sent_valid_tx, sent_ready_tx, sent_valid;
   logic [3:0] sent_tag_tx, sent_tag;
+  logic       framer_busy_tx, framer_busy;
+
+  sync_bit u_framer_busy (.clk(clk_bin), .rst(rst_bin), .d(framer_busy_tx), .q(framer_busy));
 
   cdc_handshake #(.WIDTH(4)) u_read_sent (
     .src_clk(clk_tx), .src_rst(rst_tx), .src_valid(sent_valid_tx), .src_data(sent_tag_tx),
@@ -311,7 +314,7 @@ module core
     .cmd_recover(readout_recover), .cmd_batch(readout_batch), .cmd_first(readout_first),
     .cmd_count(readout_count),
     .done_valid(done_valid_bin), .done_kind(done_kind_bin), .done_abandoned(done_abandoned_bin),
-    .done_ready(done_ready_bin), .sent_valid, .sent_tag,
+    .done_ready(done_ready_bin), .sent_valid, .sent_tag, .framer_busy,
     .ret_table, .ret_rd_en, .ret_rd_addr, .ret_rd_data, .ret_rd_valid, .ret_clr_en, .ret_clr_addr,
     .load_valid, .load_epoch, .load_recover, .init_busy, .live_tables,
     .fifo_wr_en, .fifo_wr_data, .fifo_wr_full, .fifo_wr_used
@@ -333,7 +336,8 @@ module core
     .fifo_rd_en, .fifo_rd_data, .fifo_rd_valid, .fifo_rd_empty,
     .result_valid(framer_valid), .result_data(framer_data), .result_last(framer_last),
     .result_credit(framer_credit), .result_sent(framer_sent),
-    .read_sent_valid(sent_valid_tx), .read_sent_tag(sent_tag_tx), .read_sent_ready(sent_ready_tx)
+    .read_sent_valid(sent_valid_tx), .read_sent_tag(sent_tag_tx), .read_sent_ready(sent_ready_tx),
+    .busy(framer_busy_tx)
   );
 
   logic [1:0]      result_valid_q, result_last_q, result_credit_q, result_sent_q;

@@ -30,6 +30,7 @@ module readout
   input  logic        done_ready,
   input  logic        sent_valid,
   input  logic [3:0]  sent_tag,
+  input  logic        framer_busy,
 
   // retired table ports of the banks
   output logic                                       ret_table,
@@ -195,7 +196,7 @@ module readout
   logic [71:0] descriptor, first_word;
   logic [15:0] count_field;
 
-  assign start_push   = phase == START && sending && !fifo_wr_full;
+  assign start_push   = phase == START && sending && !fifo_wr_full && !ctrl_rst;
   assign abandon_push = phase == ABANDON && sending && !fifo_wr_full;
   assign data_push    = sending && (push_second || returned);
   assign count_field  = remaining[15:0];
@@ -304,8 +305,10 @@ module readout
             endcase
           end
 
+        // After a bin reset the framer may still send packets of the cut read,
+        // so the recovery ends only when they are gone.
         LOAD_WAIT:
-          if (init_busy == '0) begin
+          if (init_busy == '0 && !framer_busy) begin
             load_valid   <= 1'b1;
             load_epoch   <= epoch;
             load_recover <= recover;
@@ -335,14 +338,16 @@ module readout
             else if (sending)        phase <= SENT_WAIT;
             else                     phase <= DONE;
 
-        // a tx reset ends the wait with the read abandoned
+        // A tx reset ends the wait with the read abandoned. A read cut by a
+        // ctrl reset still waits, so that the recovery cannot end and a new
+        // READ move the destination while its packets are queued.
         SENT_WAIT:
-          if (ctrl_rst)                                phase <= IDLE;
-          else if (!sending)                           phase <= DONE;
+          if (!sending)                                phase <= DONE;
           else if (sent_valid && sent_tag == read_tag) phase <= DONE;
 
         ABANDON:
-          if (!sending || !fifo_wr_full) phase <= IDLE;
+          if (!sending)          phase <= IDLE;
+          else if (!fifo_wr_full) phase <= SENT_WAIT;
 
         CLEAR:
           if (ctrl_rst)              phase <= IDLE;

@@ -27,7 +27,8 @@ module result_framer
 
   output logic        read_sent_valid,
   output logic [3:0]  read_sent_tag,
-  input  logic        read_sent_ready
+  input  logic        read_sent_ready,
+  output logic        busy
 );
 
   localparam int PIECE      = VARIANT == VARIANT_SUM ? 50 : 36;   // bits per FIFO word
@@ -278,8 +279,10 @@ module result_framer
       unsent        <= '0;
       owed          <= 1'b0;
       read_sent_tag <= '0;
+      busy          <= 1'b0;
     end else begin
       unsent <= unsent + 7'(last_byte) - 7'(result_sent);
+      busy   <= phase != IDLE || unsent != '0;
       if (start) begin
         owed          <= 1'b1;
         read_sent_tag <= head[19:16];

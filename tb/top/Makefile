@@ -16,7 +16,10 @@ LONG_CASES := full_read_clear zipf_hot ignore_pause loss_stop loss_dropout loss_
               sum_reset_linka sum_reset_linkb sum_reset_sort sum_reset_bin sum_reset_rx \
               sum_reset_tx sum_reset_ctrl f2_ctrl_reset_swap \
               filter_reset_ctrl filter_reset_bin filter_reset_linka sum_filter \
-              bin_reset_in_ctrl_recovery reset_bin_mid_stride
+              bin_reset_in_ctrl_recovery reset_bin_mid_stride \
+              read_destination sum_read_clear_destination sum_read_clear_tx_reset \
+              button_batch_one sum_button_batch_one recovery_not_ready \
+              reset_sort_bin_ctrl sum_reset_sort_bin_ctrl
 
 .PHONY: test long smoke coverage coverage-all netlist-smoke
 

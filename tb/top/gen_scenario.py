@@ -11,7 +11,7 @@ sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
 
 from gisors_model import frame as model_frame  # noqa: E402
 from gisors_model.batch import DOMAINS, State, command_word  # noqa: E402
-from gisors_model.scenario import ScenarioError, expand  # noqa: E402
+from gisors_model.scenario import HOSTS, STATES, ScenarioError, expand, reset_domains  # noqa: E402
 
 LOSS_KINDS = {"stop": 0, "dropout": 1, "glitch": 2}
 # Jitter defaults are the link budget's assumed figures: 200 ps peak to peak
@@ -24,7 +24,7 @@ LINK_DEFAULTS = {
 }
 HARNESS_KEYS = {"links", "host_ppm", "osc_ppm", "timeout_us", "sealed_poll", "expect_pause", "expect_flash",
                 "expect_reboot", "phy_int", "first_access_cycles", "preload_pause", "expect_record_bits",
-                "expect_markers_at_bin_reset", "expect_split", "reset_fillers"}
+                "expect_markers_at_bin_reset", "expect_split", "reset_fillers", "expect_button_pause"}
 
 
 def crc32_msb_first(words):
@@ -69,6 +69,7 @@ def write_steps(path, scenario, fillers):
     with open(path, "w") as out:
         for index, step in enumerate(scenario["steps"]):
             kind = step["do"]
+            host = HOSTS.index(step.get("host", HOSTS[0]))
             if kind == "send":
                 link = step["link"]
                 chunk = frames[link][queued[link]:queued[link] + step["count"]]
@@ -76,13 +77,19 @@ def write_steps(path, scenario, fillers):
                 transmitted[link] += sum(1 for f in chunk if not f.get("dropped"))
                 out.write(f"{index} send {link} {transmitted[link]}\n")
             elif kind == "write":
-                out.write(f"{index} write {step['addr']:x} {step['data']:x}\n")
+                out.write(f"{index} write {step['addr']:x} {step['data']:x} {host}\n")
             elif kind == "read":
-                out.write(f"{index} read {step['addr']:x}\n")
+                out.write(f"{index} read {step['addr']:x} {host}\n")
             elif kind == "command":
-                out.write(f"{index} command {command_word(step['op'], step['batch']):x}\n")
+                out.write(f"{index} command {command_word(step['op'], step['batch']):x} {host}\n")
+            elif kind == "poll":
+                out.write(f"{index} poll {int(STATES[step['state']])} {host} {step.get('every_ns', 1000)} "
+                          f"{step.get('limit_us', 2000)}\n")
             elif kind == "reset":
-                out.write(f"{index} reset {DOMAINS.index(step['domain'])} {fillers.get(index, 8)}\n")
+                mask = sum(1 << DOMAINS.index(d) for d in reset_domains(step))
+                out.write(f"{index} reset {mask} {fillers.get(index, 8)}\n")
+            elif kind == "button":
+                out.write(f"{index} button {step['ns']}\n")
             elif kind == "link_loss":
                 out.write(f"{index} link_loss {step['link']} {LOSS_KINDS[step['kind']]}\n")
             elif kind == "wait":

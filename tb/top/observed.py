@@ -13,7 +13,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 
 from gisors_model import device, packets, record  # noqa: E402
 from gisors_model.bins import Filter, removed, variant_code  # noqa: E402
-from gisors_model.scenario import expand  # noqa: E402
+from gisors_model.scenario import expand, reset_domains  # noqa: E402
 
 # program and erase are refused from the golden image up, which takes in the top sector
 GOLDEN_ADDR = 0x800000
@@ -30,6 +30,10 @@ BUTTON_RELEASE_NS = 1000
 DOMAINS = ("linka", "linkb", "sort", "bin", "rx", "tx", "ctrl")
 FILLER_TAG = 0xD000
 FIRST_ACCESS_NS = 5000
+CTRL_CORE = 6
+# pause counter against the pins: the count is in whole microseconds and the
+# level crosses into ctrl through a synchronizer
+PAUSE_SLACK_US = 3
 
 
 def parse_flight(fields):
@@ -66,6 +70,8 @@ def parse(lines, scenario, harness):
     replies = []
     extract = {"a": [], "b": []}
     flight = []
+    pause_edges = {"a": [], "b": []}
+    buttons = []
 
     for number, line in enumerate(lines, 1):
         fields = line.split()
@@ -95,7 +101,10 @@ def parse(lines, scenario, harness):
                 step, t, status = int(fields[1]), int(fields[2]), int(fields[3])
                 observed["records"].append({"t": t, "step": step, "status": None if status == 256 else status})
             elif kind == "payload":
-                observed["payloads"].append({"t": int(fields[1]), "hex": fields[2] if len(fields) > 2 else ""})
+                if len(fields) < 3 or fields[2] not in ("a", "b"):
+                    raise ValueError("bad payload line")
+                observed["payloads"].append({"t": int(fields[1]), "host": fields[2],
+                                             "hex": fields[3] if len(fields) > 3 else ""})
             elif kind == "event":
                 observed["events"].append({"t": int(fields[2]), "step": int(fields[1])})
                 event_times[int(fields[1])] = int(fields[2])
@@ -128,6 +137,9 @@ def parse(lines, scenario, harness):
                 if fields[1] not in paused or fields[2] not in ("0", "1", "x", "z"):
                     raise ValueError("bad pause line")
                 paused[fields[1]] |= fields[2] == "1" and committed[fields[1]]
+                pause_edges[fields[1]].append((fields[2], int(fields[3])))
+            elif kind == "button":
+                buttons.append({"step": int(fields[1]), "pressed": int(fields[2]), "released": int(fields[3])})
             elif kind == "extract":
                 if fields[1] not in ("a", "b") or len(fields) != 7:
                     raise ValueError("bad extract line")
@@ -180,7 +192,8 @@ def parse(lines, scenario, harness):
         if paused[link] != wanted:
             seen = "asserted" if paused[link] else "never asserted"
             errors.append(f"link {link}: pause was {seen}, the case expects otherwise")
-    return observed, errors, notes, extract, flight
+    pins = {"buttons": buttons, "pause": pause_edges, "resets": reset_edges, "requests": requests}
+    return observed, errors, notes, extract, flight, pins
 
 
 # Batch checks on the tables, records and the bench's view of key extract
@@ -238,11 +251,17 @@ def retired_batches(observed, scenario):
         elif kind == "preload" and index in events:
             preloads += [(b, c) for b, c, _ in step["bins"]]
         elif kind == "reset" and index in events:
-            if step["domain"] == "ctrl" and current is not None:
+            domains = reset_domains(step)
+            if "ctrl" in domains and current is not None:
                 current["end"] = events[index]["t"]
                 current = None
-            elif step["domain"] == "bin":
+            if "bin" in domains:
                 preloads = []
+        elif kind == "button" and index in events:
+            if current is not None:
+                current["end"] = events[index]["t"]
+                current = None
+            preloads = []
 
     # Whole packet series only, because a reset can cut one short or pad its
     # last packet. Each goes to the batch retired when it arrived.
@@ -456,14 +475,88 @@ def flight_check(observed, flight, harness):
     return errors, notes
 
 
-def batch_checks(observed, extract, flight, scenario, harness):
+def high_time(edges, start, end):
+    """Microseconds that a pin logged as (value, t) edges was high between start and end (ns)."""
+    level, mark, total = False, start, 0.0
+    for value, t in edges:
+        if t <= start:
+            level = value == "1"
+            continue
+        if t >= end:
+            break
+        if level:
+            total += t - mark
+        level, mark = value == "1", t
+    if level and end > mark:
+        total += end - mark
+    return total / 1000.0
+
+
+def button_check(observed, scenario, harness, pins):
+    """Batch 1 after the button counts pause from the system reset's release.
+    The core can count only once its ctrl logic is out of reset, so each link's
+    pause_us must lie between the pin's high time after that release and its
+    high time after the button's release, up to the SWAP that retires the batch."""
+    mismatches, errors, notes = [], [], []
+    if not harness.get("expect_button_pause", False):
+        return mismatches, errors, notes
+    if not pins["buttons"]:
+        errors.append("the case expects a pause check after the button, but no button was pressed")
+    responses = {r["step"]: r for r in observed["responses"]}
+    records = {r["step"]: r for r in observed["records"] if "words" in r}
+    steps = scenario["steps"]
+
+    def accepted_swap(i):
+        return steps[i]["do"] == "command" and steps[i]["op"] == "SWAP" and responses.get(i, {}).get("status") == 0
+
+    def ends_batch(i):
+        return accepted_swap(i) or steps[i]["do"] == "button" or (
+            steps[i]["do"] == "reset" and "ctrl" in reset_domains(steps[i]))
+
+    for button in pins["buttons"]:
+        where = f"button of step {button['step']}"
+        swap = next((i for i in range(button["step"] + 1, len(steps)) if accepted_swap(i)), None)
+        read = None
+        for i in range(len(steps) if swap is None else swap + 1, len(steps)):
+            if ends_batch(i):
+                break
+            if i in records:
+                read = i
+                break
+        if read is None:
+            errors.append(f"{where}: no record of the first batch after it was read, so its pause is not checked")
+            continue
+        fields = record.decode(records[read]["words"])
+        starts = [t for d, value, t in pins["resets"] if d == CTRL_CORE and value == "0" and t > button["pressed"]]
+        if not starts:
+            errors.append(f"{where}: the core's ctrl reset was never seen to end")
+            continue
+        sent = pins["requests"].get(swap, [])
+        end_low = sent[-1][0] if sent else responses[swap]["t"]
+        end_high = responses[swap]["t"]
+        for link in "ab":
+            low = high_time(pins["pause"][link], starts[0], end_low)
+            high = high_time(pins["pause"][link], button["released"], end_high)
+            value = fields[f"pause_us_{link}"]
+            text = (f"{where}: batch {fields['batch']} (record of step {read}) reads pause_us_{link} {value}, "
+                    f"pause {link} was high {low:.1f} us after the core's ctrl release and {high:.1f} us after "
+                    "the button's release")
+            if low - PAUSE_SLACK_US <= value <= high + PAUSE_SLACK_US:
+                notes.append(text)
+            else:
+                mismatches.append(text)
+    return mismatches, errors, notes
+
+
+def batch_checks(observed, extract, flight, scenario, harness, pins=None):
     """Mismatches of the design, errors of the case, and notes."""
     identity = identity_check(observed, scenario)
     boundary = boundary_check(observed, extract, scenario, harness)
     markers = flight_check(observed, flight, harness)
-    notes = identity[1] + boundary[2] + markers[1]
+    button = button_check(observed, scenario, harness, pins or {"buttons": []})
+    notes = identity[1] + boundary[2] + markers[1] + button[2]
     notes.append(f"batch checks: {identity[2]} identities and {boundary[3]} record ranges checked")
-    return identity[0] + boundary[0], boundary[1] + markers[0], notes
+    return identity[0] + boundary[0] + button[0], boundary[1] + markers[0] + button[1], notes
 
 
 # Self-test of the batch checks
@@ -581,11 +674,54 @@ def self_test():
             failures.append(f"{name}: not rejected ({mismatches + errors or 'no mismatch'})")
         else:
             print(f"rejected, {name}: {found[0]}")
+    cases += button_self_test(failures)
     for failure in failures:
         print(f"self-test: {failure}")
     print(f"self-test: {len(cases) - len(failures)} of {len(cases)} doctored inputs rejected"
           + (f", {len(failures)} failures" if failures else ", and the ideal run passes"))
     return 1 if failures else 0
+
+
+def button_self_test(failures):
+    """The pause check after the button, on the ideal device's run of
+    button_batch_one with pins drawn by hand: the core's ctrl logic leaves
+    reset 55 us after the release, pause a falls 90 us and pause b 80 us after
+    it. Returns the doctored inputs it tried."""
+    with open(os.path.join(ROOT, "tests", "cases", "top", "button_batch_one.json")) as handle:
+        scenario = expand(json.load(handle)["scenario"])
+    observed = device.run(scenario, "lost", held_recovery=True)
+    steps = scenario["steps"]
+    button = next(i for i, s in enumerate(steps) if s["do"] == "button")
+    swap = next(i for i, s in enumerate(steps) if i > button and s["do"] == "command" and s["op"] == "SWAP")
+    read = next(i for i, s in enumerate(steps) if i > swap and s["do"] == "read_record")
+    next(r for r in observed["responses"] if r["step"] == swap)["t"] = 400_000
+    pins = {"buttons": [{"step": button, "pressed": 100_000, "released": 102_000}],
+            "resets": [(CTRL_CORE, "1", 100_000), (CTRL_CORE, "0", 157_000)],
+            "pause": {"a": [("1", 100_000), ("0", 192_000)], "b": [("1", 100_000), ("0", 182_000)]},
+            "requests": {}}
+
+    def with_pause(pause_a, pause_b):
+        data = copy.deepcopy(observed)
+        entry = next(r for r in data["records"] if r["step"] == read)
+        fields = record.decode(entry["words"])
+        fields["pause_us_a"], fields["pause_us_b"] = pause_a, pause_b
+        entry["words"] = record.encode(fields)
+        return data
+
+    harness = {"expect_button_pause": True}
+    mismatches, errors, _ = button_check(with_pause(90, 80), scenario, harness, pins)
+    if mismatches or errors:
+        failures.append(f"the button run with pause_us 90 and 80 gives {mismatches + errors}")
+    doctored = [("pause_us_a of the batch before the button added", with_pause(159, 80), "pause_us_a 159"),
+                ("pause_us_b below the time after the core's release", with_pause(90, 10), "pause_us_b 10")]
+    for name, data, wanted in doctored:
+        mismatches, errors, _ = button_check(data, scenario, harness, pins)
+        found = [m for m in mismatches + errors if wanted in m]
+        if not found:
+            failures.append(f"{name}: not rejected ({mismatches + errors or 'no mismatch'})")
+        else:
+            print(f"rejected, {name}: {found[0]}")
+    return doctored
 
 
 def check_first_access(releases, accesses, replies, harness, notes):
@@ -685,12 +821,12 @@ def main(argv=None):
         print(f"error: {error}", file=sys.stderr)
         return 2
     try:
-        observed, errors, notes, extract, flight = parse(lines, scenario, harness)
+        observed, errors, notes, extract, flight, pins = parse(lines, scenario, harness)
         expanded = expand(scenario)
     except SystemExit as error:
         print(error, file=sys.stderr)
         return 2
-    mismatches, case_errors, batch_notes = batch_checks(observed, extract, flight, expanded, harness)
+    mismatches, case_errors, batch_notes = batch_checks(observed, extract, flight, expanded, harness, pins)
     errors += case_errors
 
     with open(args.output, "w") as handle:

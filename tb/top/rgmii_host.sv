@@ -17,6 +17,28 @@ module rgmii_host (
   localparam logic [31:0] HOST_IP   = {8'd192, 8'd168, 8'd1, 8'd10};
   localparam logic [15:0] HOST_PORT = 16'd40000;
 
+  // Host b is a second machine with its own MAC, address and port. It never
+  // sends ARP, because the device answers every request to its source.
+  localparam logic [47:0] SECOND_MAC  = 48'h02_00_00_00_00_0B;
+  localparam logic [31:0] SECOND_IP   = {8'd192, 8'd168, 8'd1, 8'd11};
+  localparam logic [15:0] SECOND_PORT = 16'd40001;
+
+  function automatic logic [47:0] host_mac(int host);
+    return host == 0 ? HOST_MAC : SECOND_MAC;
+  endfunction
+
+  function automatic logic [31:0] host_ip(int host);
+    return host == 0 ? HOST_IP : SECOND_IP;
+  endfunction
+
+  function automatic logic [15:0] host_port(int host);
+    return host == 0 ? HOST_PORT : SECOND_PORT;
+  endfunction
+
+  function automatic string host_name(int host);
+    return host == 0 ? "a" : "b";
+  endfunction
+
   real rx_half;
   real rx_ppm;
 
@@ -29,7 +51,9 @@ module rgmii_host (
   int           series_done;
   int           arp_seen;
   logic [15:0]  awaited_tag;
+  int           awaited_host;
   bit           awaited_done;
+  real          response_time;
   logic [7:0]   response_status;
   logic [31:0]  response_data;
 
@@ -120,9 +144,14 @@ module rgmii_host (
   endtask
 
   task automatic send_request(logic [15:0] tag, logic [7:0] op, logic [15:0] addr, logic [31:0] data);
+    send_request_from(0, tag, op, addr, data);
+  endtask
+
+  task automatic send_request_from(int host, logic [15:0] tag, logic [7:0] op, logic [15:0] addr,
+                                   logic [31:0] data);
     logic [31:0]  sum;
     push_bytes(device_mac, 6);
-    push_bytes(HOST_MAC, 6);
+    push_bytes(host_mac(host), 6);
     push_bytes(16'h0800, 2);
 
     // IPv4 header, 20 bytes
@@ -132,7 +161,7 @@ module rgmii_host (
     push_bytes(16'h4000, 2);
     push_bytes(16'h4011, 2);
     push_bytes(16'h0000, 2);
-    push_bytes(HOST_IP, 4);
+    push_bytes(host_ip(host), 4);
     push_bytes(gisors_pkg::DEVICE_IP, 4);
     sum = 0;
     for (int i = 14; i < 34; i += 2) sum += {tx_frame[i], tx_frame[i + 1]};
@@ -143,7 +172,7 @@ module rgmii_host (
     ip_ident++;
 
     // UDP header without checksum, then the request
-    push_bytes(HOST_PORT, 2);
+    push_bytes(host_port(host), 2);
     push_bytes(gisors_pkg::REGISTER_PORT, 2);
     push_bytes(16'd20, 2);
     push_bytes(16'h0000, 2);
@@ -168,6 +197,8 @@ module rgmii_host (
     logic [31:0]  received_fcs;
     logic [31:0]  sum;
     logic [7:0]   version_ihl;
+    logic [47:0]  dest_mac;
+    int           host;
     string        hex;
 
     // preamble and start of frame
@@ -184,18 +215,30 @@ module rgmii_host (
     for (int i = 0; i < length - 4; i++) fcs = fcs_step(fcs, rx_frame[i]);
     fcs = ~fcs;
     received_fcs = {rx_frame[length - 1], rx_frame[length - 2], rx_frame[length - 3], rx_frame[length - 4]};
+    // A tx reset can also stop the frame without TX_ER, which leaves it short
+    // with a wrong FCS.
+    if (fcs != received_fcs && cut_by_tx_reset()) begin
+      log_line($sformatf("note host frame of %0d bytes cut short by a tx reset %0t", length, $time));
+      return;
+    end
     if (fcs != received_fcs) begin
       hex = "";
       for (int i = 0; i < length; i++) hex = {hex, $sformatf("%02h", rx_frame[i])};
       log_line($sformatf("error host fcs %08h expected %08h, frame %s", received_fcs, fcs, hex));
       return;
     end
-    if ({rx_frame[0], rx_frame[1], rx_frame[2], rx_frame[3], rx_frame[4], rx_frame[5]} != HOST_MAC) begin
+    dest_mac = {rx_frame[0], rx_frame[1], rx_frame[2], rx_frame[3], rx_frame[4], rx_frame[5]};
+    if (dest_mac != HOST_MAC && dest_mac != SECOND_MAC) begin
       log_line("error host frame not addressed to host");
       return;
     end
+    host = dest_mac == HOST_MAC ? 0 : 1;
     ether_type = {rx_frame[12], rx_frame[13]};
 
+    if (ether_type == 16'h0806 && host != 0) begin
+      log_line("error host ARP frame sent to host b, which never asked");
+      return;
+    end
     if (ether_type == 16'h0806) begin
       if ({rx_frame[20], rx_frame[21]} != 16'h0002
           || {rx_frame[28], rx_frame[29], rx_frame[30], rx_frame[31]} != gisors_pkg::DEVICE_IP
@@ -229,7 +272,7 @@ module rgmii_host (
       log_line("error host IPv4 header checksum");
       return;
     end
-    if ({rx_frame[30], rx_frame[31], rx_frame[32], rx_frame[33]} != HOST_IP
+    if ({rx_frame[30], rx_frame[31], rx_frame[32], rx_frame[33]} != host_ip(host)
         || {rx_frame[26], rx_frame[27], rx_frame[28], rx_frame[29]} != gisors_pkg::DEVICE_IP) begin
       log_line("error host IPv4 addresses");
       return;
@@ -241,7 +284,7 @@ module rgmii_host (
     source_port = {rx_frame[34], rx_frame[35]};
     dest_port   = {rx_frame[36], rx_frame[37]};
     udp_length  = {rx_frame[38], rx_frame[39]};
-    if (dest_port != HOST_PORT || udp_length < 8 || udp_length + 20 != {rx_frame[16], rx_frame[17]}) begin
+    if (dest_port != host_port(host) || udp_length < 8 || udp_length + 20 != {rx_frame[16], rx_frame[17]}) begin
       log_line("error host UDP ports or length");
       return;
     end
@@ -254,16 +297,18 @@ module rgmii_host (
         log_line($sformatf("error host bad response %s", hex));
         return;
       end
-      log_line($sformatf("reply %04h %02h %02h %04h %08h %0t", {rx_frame[44], rx_frame[45]}, rx_frame[46], rx_frame[47],
-                         {rx_frame[48], rx_frame[49]}, {rx_frame[50], rx_frame[51], rx_frame[52], rx_frame[53]}, $time));
+      log_line($sformatf("reply %04h %02h %02h %04h %08h %0t %s", {rx_frame[44], rx_frame[45]}, rx_frame[46],
+                         rx_frame[47], {rx_frame[48], rx_frame[49]}, {rx_frame[50], rx_frame[51], rx_frame[52], rx_frame[53]},
+                         $time, host_name(host)));
       responses_seen++;
-      if ({rx_frame[44], rx_frame[45]} == awaited_tag && !awaited_done) begin
+      if ({rx_frame[44], rx_frame[45]} == awaited_tag && host == awaited_host && !awaited_done) begin
         response_status = rx_frame[47];
         response_data   = {rx_frame[50], rx_frame[51], rx_frame[52], rx_frame[53]};
+        response_time   = $realtime;
         awaited_done    = 1'b1;
       end
     end else if (source_port == gisors_pkg::RESULT_PORT) begin
-      log_line($sformatf("payload %0t %s", $time, hex));
+      log_line($sformatf("payload %0t %s %s", $time, host_name(host), hex));
       results_seen++;
       if (udp_length >= 24 && {rx_frame[54], rx_frame[55]} == {rx_frame[56], rx_frame[57]} - 16'd1) series_done++;
     end else begin
@@ -315,10 +360,16 @@ module rgmii_host (
   // one request, answered or timed out; status 256 marks no answer
   task automatic request(input logic [15:0] tag, input logic [7:0] op, input logic [15:0] addr,
                          input logic [31:0] data, output int status, output logic [31:0] rdata);
+    request_from(0, tag, op, addr, data, status, rdata);
+  endtask
+
+  task automatic request_from(input int host, input logic [15:0] tag, input logic [7:0] op, input logic [15:0] addr,
+                              input logic [31:0] data, output int status, output logic [31:0] rdata);
     awaited_tag  = tag;
+    awaited_host = host;
     awaited_done = 1'b0;
-    log_line($sformatf("request %04h %02h %04h %08h %0t", tag, op, addr, data, $time));
-    send_request(tag, op, addr, data);
+    log_line($sformatf("request %04h %02h %04h %08h %0t %s", tag, op, addr, data, $time, host_name(host)));
+    send_request_from(host, tag, op, addr, data);
     for (int waited = 0; waited < 100_000 && !awaited_done; waited += 50) #50;
     if (awaited_done) begin
       status = response_status;
@@ -357,6 +408,7 @@ module rgmii_host (
     results_seen   = 0;
     series_done    = 0;
     arp_seen       = 0;
+    awaited_host   = 0;
     awaited_done   = 1'b0;
   end
 

@@ -308,11 +308,59 @@ module tb_top;
   int        last_command_status;
   bit        series_may_stop;
 
-  task automatic register_access(input int step, input bit write, input int addr, input int data,
+  task automatic register_access(input int step, input bit write, input int addr, input int data, input int source,
                                  output int status, output logic [31:0] rdata);
-    host.request(step[15:0], write ? 8'd2 : 8'd1, addr[15:0], data, status, rdata);
+    host.request_from(source, step[15:0], write ? 8'd2 : 8'd1, addr[15:0], data, status, rdata);
     if (status == 256) log_line($sformatf("response %0d %0t none 0", step, $time));
     else               log_line($sformatf("response %0d %0t %0d %08h", step, $time, status, rdata));
+  endtask
+
+  // Batch status is read back to back, or every_ns apart, until its state
+  // code is the one wanted. Only the last read is the step's response, and it
+  // carries the time its answer arrived.
+  task automatic poll_state(int step, int wanted, int source, int every_ns, int limit_us);
+    int          status;
+    int          reads;
+    logic [31:0] rdata;
+    real         started;
+    started = $realtime;
+    reads   = 0;
+    forever begin
+      host.request_from(source, 16'hA000 | step[11:0], 8'd1, 16'h1001, 32'h0, status, rdata);
+      reads++;
+      if (status == 0 && rdata[31:28] == wanted[3:0]) break;
+      if ($realtime - started > real'(limit_us) * 1000.0) break;
+      #(real'(every_ns));
+    end
+    log_line($sformatf("note poll step %0d: %0d reads over %0d ns", step, reads, longint'($realtime - started)));
+    if (status == 256) log_line($sformatf("response %0d %0t none 0", step, $time));
+    else log_line($sformatf("response %0d %0d %0d %08h", step, longint'(host.response_time), status, rdata));
+  endtask
+
+  // The button restarts the power-on count. The step ends once the device
+  // answers ARP and a core register read again, so the next step meets a
+  // running device.
+  task automatic press_button(int step, int held_ns);
+    int          status;
+    logic [31:0] rdata;
+    bit          answered;
+    real         pressed;
+    pressed     = $realtime;
+    btn_reset_n = 1'b0;
+    #(real'(held_ns));
+    btn_reset_n = 1'b1;
+    log_line($sformatf("event %0d %0d", step, longint'(pressed)));
+    log_line($sformatf("button %0d %0d %0t", step, longint'(pressed), $time));
+    series_may_stop = 1'b1;
+
+    host.arp(answered);
+    if (!answered) log_line($sformatf("error button step %0d: no ARP reply after the release", step));
+    for (int attempt = 0; attempt < 100; attempt++) begin
+      host.request(16'hA800 | step[11:0], 8'd1, 16'h1001, 32'h0, status, rdata);
+      if (status == 0) break;
+      #(1000.0);
+    end
+    if (status != 0) log_line($sformatf("error button step %0d: the core did not answer after the release", step));
   endtask
 
   task automatic wait_idle();
@@ -382,6 +430,7 @@ module tb_top;
     int          status;
     logic [31:0] rdata;
     bit          answered;
+    int          source;
 
     allowed_a      = 0;
     allowed_b      = 0;
@@ -448,21 +497,31 @@ module tb_top;
       end else if (kind == "wait_idle") begin
         wait_idle();
       end else if (kind == "write") begin
-        count = $fscanf(fd, " %h %h", number, data);
-        if (count != 2) $fatal(1, "bad write step %0d", step);
-        register_access(step, 1'b1, number, data, status, rdata);
+        count = $fscanf(fd, " %h %h %d", number, data, source);
+        if (count != 3) $fatal(1, "bad write step %0d", step);
+        register_access(step, 1'b1, number, data, source, status, rdata);
       end else if (kind == "read") begin
-        count = $fscanf(fd, " %h", number);
-        if (count != 1) $fatal(1, "bad read step %0d", step);
-        register_access(step, 1'b0, number, 0, status, rdata);
+        count = $fscanf(fd, " %h %d", number, source);
+        if (count != 2) $fatal(1, "bad read step %0d", step);
+        register_access(step, 1'b0, number, 0, source, status, rdata);
       end else if (kind == "command") begin
-        count = $fscanf(fd, " %h", data);
-        if (count != 1) $fatal(1, "bad command step %0d", step);
+        count = $fscanf(fd, " %h %d", data, source);
+        if (count != 2) $fatal(1, "bad command step %0d", step);
         host.series_done = 0;
         series_may_stop  = 1'b0;
-        register_access(step, 1'b1, 16'h1000, data, status, rdata);
+        register_access(step, 1'b1, 16'h1000, data, source, status, rdata);
         last_command        = data[31:28];
         last_command_status = status;
+      end else if (kind == "poll") begin
+        int every_ns;
+        int limit_us;
+        count = $fscanf(fd, " %d %d %d %d", number, source, every_ns, limit_us);
+        if (count != 4) $fatal(1, "bad poll step %0d", step);
+        poll_state(step, number, source, every_ns, limit_us);
+      end else if (kind == "button") begin
+        count = $fscanf(fd, " %d", number);
+        if (count != 1) $fatal(1, "bad button step %0d", step);
+        press_button(step, number);
       end else if (kind == "wait_sealed") begin
         wait_sealed(step);
       end else if (kind == "wait_read") begin
@@ -535,17 +594,24 @@ module tb_top;
     endcase
   endfunction
 
-  // The reset request goes out as a register write. The event is the rising
-  // edge of the domain's reset, and the next step starts once the reset is
-  // released.
-  task automatic reset_domain(int step, int domain, int fillers);
+  // The reset request goes out as one register write, which can name several
+  // domains. The event is the first rising edge of their resets, and the next
+  // step starts once all of them are released. The released line and the
+  // filler reads belong to the highest domain named.
+  task automatic reset_domain(int step, int mask, int fillers);
     bit          seen;
     real         asserted;
-    int          rises_before;
+    int          domain;
+    int          rises_before [7];
+
+    domain = 0;
+    for (int d = 0; d < 7; d++) begin
+      rises_before[d] = reset_rises[d];
+      if (mask[d]) domain = d;
+    end
 
     // the write is not awaited, because its answer may be lost to the reset
-    rises_before = reset_rises[domain];
-    host.send_request(step[15:0], 8'd2, 16'h0008, 32'h1 << domain);
+    host.send_request(step[15:0], 8'd2, 16'h0008, 32'(mask));
 
     // Back-to-back reads of a register of the domain follow the request, so
     // that one of them is taken close to the release and its answer shows the
@@ -554,17 +620,24 @@ module tb_top;
     // step sooner can ask for fewer.
     host.send_filler(fillers, filler_addr(domain));
 
-    for (int waited = 0; waited < 20_000 && reset_rises[domain] == rises_before; waited += 10) #10;
-    seen     = reset_rises[domain] != rises_before;
-    asserted = reset_rise_time[domain];
+    for (int waited = 0; waited < 20_000; waited += 10) begin
+      seen = 1'b1;
+      for (int d = 0; d < 7; d++) if (mask[d] && reset_rises[d] == rises_before[d]) seen = 1'b0;
+      if (seen) break;
+      #10;
+    end
 
     if (!seen) begin
-      log_line($sformatf("error reset step %0d: domain %0d reset never asserted", step, domain));
+      for (int d = 0; d < 7; d++)
+        if (mask[d] && reset_rises[d] == rises_before[d])
+          log_line($sformatf("error reset step %0d: domain %0d reset never asserted", step, d));
       return;
     end
+    asserted = $realtime;
+    for (int d = 0; d < 7; d++) if (mask[d] && reset_rise_time[d] < asserted) asserted = reset_rise_time[d];
     log_line($sformatf("event %0d %0d", step, longint'(asserted)));
-    if (domain == 3 || domain == 5 || domain == 6) series_may_stop = 1'b1;
-    while (domain_resets[domain] !== 1'b0) #1;
+    if (mask[3] || mask[5] || mask[6]) series_may_stop = 1'b1;
+    for (int d = 0; d < 7; d++) if (mask[d]) while (domain_resets[d] !== 1'b0) #1;
     log_line($sformatf("released %0d %0d %0t", step, domain, $time));
   endtask
 

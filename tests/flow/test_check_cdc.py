@@ -1,7 +1,12 @@
+import json
+import os
+import subprocess
 import sys
 from pathlib import Path
 
-sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "flow"))
+ROOT = Path(__file__).resolve().parents[2]
+SCRIPT = ROOT / "flow" / "check_cdc.py"
+sys.path.insert(0, str(ROOT / "flow"))
 import check_cdc  # noqa: E402
 
 BANK = check_cdc.CROSSINGS[5]
@@ -117,3 +122,104 @@ def test_handshake_within_bound():
 def test_handshake_data_too_late_fails():
     _, problems = run(bin_command(12000), BIN_COMMANDS)
     assert any("data 12.00 ns against toggle 0.90 ns, bound 10.67" in p for p in problems)
+
+
+def lut_ram(inst, write_clock, read_clock, reader="u_core.u_sort.held"):
+    """A four-bit LUT RAM written on one clock, its read bit 0 taken by a flop on another."""
+    cells, nets = {}, {}
+    ram = f"{inst}.mem.0.0$DPRAM_COMB0"
+    flop(cells, "write_address", write_clock, f"{inst}.wr_addr")
+    flop(cells, "read_address", read_clock, f"{inst}.rd_addr")
+    cells[ram] = ["TRELLIS_COMB", {"WCK": write_clock, "WAD0": f"{inst}.wr_addr", "A": f"{inst}.rd_addr",
+                                   "F": f"{inst}.mem_read"}]
+    flop(cells, reader, read_clock, f"{reader}_q", f"{inst}.mem_read")
+    nets[f"{inst}.wr_addr"] = ["write_address", "Q", [[ram, "WAD0", 400]]]
+    nets[f"{inst}.rd_addr"] = ["read_address", "Q", [[ram, "A", 400]]]
+    nets[f"{inst}.mem_read"] = [ram, "F", [[reader, "M", 300]]]
+    nets[f"{reader}_q"] = [reader, "Q", []]
+    return check_cdc.Design({"cells": cells, "nets": nets})
+
+
+def unlisted_only(design):
+    problems = []
+    check_cdc.unlisted(design, set(), problems)
+    return problems
+
+
+def test_lut_ram_read_across_clocks_fails():
+    design = lut_ram("u_shell.u_link_a.u_logic.u_scratch", "$glbnet$u_shell.u_link_a.sclk", "$glbnet$clk_sort")
+    assert unlisted_only(design) == ["unlisted crossing into u_core.u_sort.held (sort) from linka"]
+
+
+def test_lut_ram_read_inside_listed_storage_passes():
+    design = lut_ram("u_shell.u_link_a.u_logic.u_fifo", "$glbnet$u_shell.u_link_a.sclk", "$glbnet$clk_sort")
+    assert unlisted_only(design) == []
+
+
+def test_lut_ram_read_on_its_own_clock_passes():
+    design = lut_ram("u_core.u_sort.u_path_a", "$glbnet$clk_sort", "$glbnet$clk_sort")
+    assert unlisted_only(design) == []
+
+
+def test_reader_named_like_listed_storage_is_not_exempt():
+    # Named like the readout FIFO's read data, but fed by logic from a bin flop
+    cells, nets = {}, {}
+    flop(cells, "u_core.u_readout.level", "$glbnet$clk_bin", "u_core.u_readout.level_q")
+    cells["mix"] = ["TRELLIS_COMB", {"A": "u_core.u_readout.level_q", "F": "mixed"}]
+    flop(cells, "u_core.u_readout_fifo.rd_data", "$glbnet$clk_tx", "u_core.u_readout_fifo.rd_data_q", "mixed")
+    nets["u_core.u_readout.level_q"] = ["u_core.u_readout.level", "Q", [["mix", "A", 300]]]
+    nets["mixed"] = ["mix", "F", [["u_core.u_readout_fifo.rd_data", "M", 300]]]
+    assert unlisted_only(check_cdc.Design({"cells": cells, "nets": nets})) == \
+        ["unlisted crossing into u_core.u_readout_fifo.rd_data (tx) from bin"]
+
+
+def test_block_ram_read_across_clocks_fails():
+    cells, nets = {}, {}
+    ram = "u_core.u_spare.mem.0.0"
+    cells[ram] = ["DP16KD", {"CLKA": "$glbnet$clk_bin", "CLKB": "$glbnet$clk_tx", "DOB0": "spare_read"}]
+    flop(cells, "u_core.u_spare.out", "$glbnet$clk_tx", "u_core.u_spare.out_q", "spare_read")
+    nets["spare_read"] = [ram, "DOB0", [["u_core.u_spare.out", "M", 500]]]
+    assert unlisted_only(check_cdc.Design({"cells": cells, "nets": nets})) == \
+        ["unlisted crossing into u_core.u_spare.out (tx) from bin"]
+
+
+def test_golden_image_requires_the_shell_rows_only():
+    golden = check_cdc.required(check_cdc.CROSSINGS, "golden")
+    assert len(check_cdc.required(check_cdc.CROSSINGS, "variant")) == len(check_cdc.CROSSINGS)
+    assert {c.name for c in check_cdc.CROSSINGS if c not in golden} == {
+        "link lost, to core ctrl", "bank FIFO write pointer", "bank FIFO read pointer", "readout FIFO write pointer",
+        "readout FIFO read pointer", "sort commands", "sort acknowledgements and records", "bin commands",
+        "bin completion", "seal reports", "read sent", "framer busy"}
+
+
+def run_main(tmp_path, design, *args):
+    arcs = tmp_path / "arcs.json"
+    arcs.write_text(json.dumps({"cells": design.cells, "nets": design.nets}))
+    result = subprocess.run([sys.executable, str(SCRIPT), "--arcs", str(arcs), "--out", str(tmp_path / "cdc"), *args],
+                            capture_output=True, text=True)
+    return result, (tmp_path / "cdc" / "report.txt").read_text()
+
+
+def test_golden_run_fails_on_a_shell_crossing_and_writes_its_report(tmp_path):
+    result, report = run_main(tmp_path, bank_fifo(), "--image", "golden")
+    assert result.returncode == 1
+    assert "request FIFO write pointer: 0 instances in the routed design, 1 listed" in report
+    assert "bank FIFO" not in report
+    assert report.splitlines()[-1].startswith("check_cdc: FAIL")
+
+
+def test_variant_run_requires_the_core_rows(tmp_path):
+    result, report = run_main(tmp_path, bank_fifo())
+    assert result.returncode == 1
+    assert "bank FIFO write pointer: 1 instances in the routed design, 8 listed" in report
+    assert "seal reports: 0 instances in the routed design, 8 listed" in report
+
+
+def test_golden_build_runs_the_crossing_check(tmp_path):
+    env = dict(os.environ, MAKEFLAGS="")
+    result = subprocess.run(["make", "-n", "--no-print-directory", "golden-pnr", f"BUILD={tmp_path}"], cwd=ROOT,
+                            capture_output=True, text=True, env=env, timeout=120)
+    assert result.returncode == 0, result.stderr
+    recipe = result.stdout[result.stdout.index("nextpnr-ecp5"):]
+    assert (f"flow/check_cdc.py --routed {tmp_path}/golden/seed1/routed.json --out {tmp_path}/golden/seed1/cdc "
+            "--image golden || status=1") in recipe

@@ -1,4 +1,5 @@
 import json
+import os
 import subprocess
 import sys
 from pathlib import Path
@@ -97,3 +98,93 @@ def test_log_without_clock_summary_fails(tmp_path):
     result = run(tmp_path, "Info: Program finished normally.\n")
     assert result.returncode == 1
     assert "no clock summary" in result.stderr
+
+
+def seed(folder, log=CLEAN, crossing="check_cdc: PASS (130 crossings measured, 0 problems)", status="0"):
+    """A seed folder as a full-seed job leaves it, every file optional."""
+    folder.mkdir(parents=True)
+    (folder / "report.json").write_text(
+        json.dumps({"fmax": {net: {"achieved": mhz + 10, "constraint": mhz} for net, mhz in NETS.items()}}))
+    (folder / "pnr.log").write_text(log)
+    (folder / "routed.json").write_text("{}")
+    if crossing is not None:
+        (folder / "cdc").mkdir()
+        (folder / "cdc" / "report.txt").write_text(crossing + "\n")
+    if status is not None:
+        (folder / "status").write_text(status + "\n")
+    return folder / "report.json"
+
+
+def summary(reports):
+    result = subprocess.run([sys.executable, str(SCRIPT), "--summary", *map(str, reports)],
+                            capture_output=True, text=True)
+    rows = {line.split()[0]: line.split()[1:] for line in result.stdout.splitlines()
+            if line.startswith("seed") and not line.startswith("seed ")}
+    return result, rows
+
+
+def test_summary_counts_only_seeds_that_passed_every_check(tmp_path):
+    reports = [seed(tmp_path / "seed1"),
+               seed(tmp_path / "seed2", log=HOLD.format(level="ERROR")),
+               seed(tmp_path / "seed3", crossing="check_cdc: FAIL (130 crossings measured, 1 problems)"),
+               seed(tmp_path / "seed4", status="2")]
+    result, rows = summary(reports)
+    assert result.returncode == 1, result.stdout
+    assert rows == {"seed1": ["pass", "pass", "pass", "pass", "yes"],
+                    "seed2": ["pass", "FAIL", "pass", "pass", "no"],
+                    "seed3": ["pass", "pass", "FAIL", "pass", "no"],
+                    "seed4": ["pass", "pass", "pass", "FAIL", "no"]}
+    assert "exited with status 2" in result.stderr
+
+
+def test_summary_passes_on_the_committed_seed_and_one_other(tmp_path):
+    reports = [seed(tmp_path / "seed1"),
+               seed(tmp_path / "seed2", log=HOLD.format(level="Warning")),
+               seed(tmp_path / "seed3"),
+               seed(tmp_path / "seed4", crossing=None)]
+    result, rows = summary(reports)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert [row[-1] for row in rows.values()] == ["yes", "no", "yes", "no"]
+    assert "no crossing report" in result.stderr
+
+
+def test_summary_fails_a_seed_without_exit_status(tmp_path):
+    reports = [seed(tmp_path / "seed1", status=None)] + [seed(tmp_path / f"seed{n}") for n in (2, 3, 4)]
+    result, rows = summary(reports)
+    assert result.returncode == 1
+    assert rows["seed1"] == ["pass", "pass", "pass", "FAIL", "no"]
+    assert "no exit status recorded" in result.stderr
+
+
+def test_summary_fails_a_crossing_report_older_than_the_route(tmp_path):
+    reports = [seed(tmp_path / f"seed{n}") for n in (1, 2, 3, 4)]
+    for report in reports[1:]:
+        routed = report.parent / "routed.json"
+        stamp = (report.parent / "cdc" / "report.txt").stat().st_mtime
+        os.utime(routed, (stamp + 10, stamp + 10))
+    result, rows = summary(reports)
+    assert result.returncode == 1
+    assert [row[2] for row in rows.values()] == ["pass", "FAIL", "FAIL", "FAIL"]
+
+
+def make(*args, build):
+    env = dict(os.environ, MAKEFLAGS="")
+    return subprocess.run(["make", "--no-print-directory", *args, f"BUILD={build}"], cwd=ROOT,
+                          capture_output=True, text=True, env=env, timeout=300)
+
+
+def test_seed_job_records_its_exit_status(tmp_path):
+    # No netlist, so pnr-only fails at once, and a stale status must not survive
+    folder = tmp_path / "count" / "seed3"
+    folder.mkdir(parents=True)
+    (folder / "status").write_text("0\n")
+    result = make("full-seed-3", "VARIANT=count", build=tmp_path)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert (folder / "status").read_text().strip() not in ("", "0")
+
+
+def test_dry_run_of_full_writes_no_status(tmp_path):
+    result = make("-n", "full", "VARIANT=count", build=tmp_path)
+    assert result.returncode == 0, result.stderr
+    assert f"{tmp_path}/count/seed2/status" in result.stdout
+    assert not list(tmp_path.rglob("status"))

@@ -39,7 +39,7 @@ module readout_tb;
   readout #(.VARIANT(VARIANT)) dut_readout (
     .clk(clk_bin), .rst(rst_bin), .ctrl_rst, .tx_rst(tx_rst_at_bin),
     .cmd_valid, .cmd_kind, .cmd_epoch, .cmd_recover, .cmd_batch, .cmd_first, .cmd_count,
-    .done_valid, .done_kind, .done_abandoned, .done_ready, .sent_valid, .sent_tag,
+    .done_valid, .done_kind, .done_abandoned, .done_ready, .sent_valid, .sent_tag, .framer_busy,
     .ret_table, .ret_rd_en, .ret_rd_addr, .ret_rd_data, .ret_rd_valid, .ret_clr_en, .ret_clr_addr,
     .load_valid, .load_epoch, .load_recover, .init_busy, .live_tables,
     .fifo_wr_en, .fifo_wr_data, .fifo_wr_full, .fifo_wr_used
@@ -56,12 +56,16 @@ module readout_tb;
   logic [7:0] result_data;
   logic       sent_valid_tx, sent_ready_tx, sent_valid;
   logic [3:0] sent_tag_tx, sent_tag;
+  logic       framer_busy_tx, framer_busy;
+
+  sync_bit u_framer_busy (.clk(clk_bin), .rst(rst_bin), .d(framer_busy_tx), .q(framer_busy));
 
   result_framer #(.VARIANT(VARIANT)) dut_framer (
     .clk(clk_tx), .rst(rst_tx), .bin_rst(bin_rst_at_tx),
     .fifo_rd_en, .fifo_rd_data, .fifo_rd_valid, .fifo_rd_empty,
     .result_valid, .result_data, .result_last, .result_credit, .result_sent,
-    .read_sent_valid(sent_valid_tx), .read_sent_tag(sent_tag_tx), .read_sent_ready(sent_ready_tx)
+    .read_sent_valid(sent_valid_tx), .read_sent_tag(sent_tag_tx), .read_sent_ready(sent_ready_tx),
+    .busy(framer_busy_tx)
   );
 
   cdc_handshake #(.WIDTH(4)) u_read_sent (
@@ -201,7 +205,7 @@ module readout_tb;
   end
 
   // done capture; a read that was not cut is done only when its packets are sent
-  int dones = 0, early_dones = 0;
+  int dones = 0, early_dones = 0, early_recovery = 0;
   logic [1:0] last_done_kind;
   logic last_done_abandoned;
   assign done_ready = 1'b1;
@@ -210,6 +214,7 @@ module readout_tb;
     if (done_valid && done_ready) begin
       dones++;
       if (done_kind inside {2'd0, 2'd1} && !done_abandoned && unsent != 0) early_dones++;
+      if (done_kind inside {2'd2, 2'd3} && unsent != 0) early_recovery++;
       last_done_kind      <= done_kind;
       last_done_abandoned <= done_abandoned;
     end
@@ -376,7 +381,41 @@ module readout_tb;
     $fwrite(fd, "E cut\n");
     check(payload.size() == 0, "ctrl reset: the packet in progress is completed");
 
+    // ctrl reset while a read waits for its last packets: the recovery's CLEAR
+    // must not end before they are sent
+    fill(1'b1);
+    series("ctrl-reset-wait", 16'd14, 0, 2000, 0);
+    send(READ, 1'b1, 16'd14, 0, 16'd2000);
+    begin
+      int waited = 0;
+      while (dut_readout.phase != 4'd5 && waited < 400000) begin
+        @(posedge clk_bin);
+        waited++;
+      end
+      check(waited < 400000, $sformatf("READ reaches the wait for its packets (phase %0d)", dut_readout.phase));
+    end
+    ctrl_rst <= 1'b1;
+    repeat (30) @(posedge clk_bin);
+    ctrl_rst <= 1'b0;
+    send(CLEAR, 1'b0, 0, 0, 0);
+    wait_done(400000, "CLEAR after a ctrl reset in the wait done");
+    wait_quiet();
+    $fwrite(fd, "E cut\n");
+
+    // bin reset mid-read: the LOAD must not end while the cut read's packets are queued
+    series("bin-reset-load", 16'd15, 0, BINS, 0);
+    send(READ, 1'b1, 16'd15, 0, 16'(BINS));
+    repeat (3000) @(posedge clk_bin);
+    rst_bin <= 1'b1;
+    repeat (20) @(posedge clk_bin);
+    rst_bin <= 1'b0;
+    send(LOAD, 1'b0, 0, 0, 0);
+    wait_done(400000, "LOAD after a bin reset mid-read done");
+    wait_quiet();
+    $fwrite(fd, "E cut\n");
+
     check(early_dones == 0, $sformatf("no read done before its last packet is sent (%0d early)", early_dones));
+    check(early_recovery == 0, $sformatf("no CLEAR or LOAD done while packets are unsent (%0d early)", early_recovery));
     check(max_outstanding <= RESULT_CREDITS, $sformatf("at most %0d bytes outstanding (saw %0d)",
                                                        RESULT_CREDITS, max_outstanding));
     $fclose(fd);

@@ -11,7 +11,7 @@ The model is a plain Python 3.11 package (`gisors_model`, standard library only)
 | `batch.py` | batch command state machine, its recoveries and what each domain's reset does to it |
 | `registers.py` | the shell and core windows of the register map and the shell's register access rules |
 | `scenario.py` | scenario validation, frame generators, frame words for the testbench |
-| `device.py` | observations of an ideal device, used to test the checker. From Python it can also lose, overflow, cut or defer chosen frames, hold chosen frames back until the next reset (`late`, as frames still queued at the sender), and hold the recovery after a bin or ctrl reset until the next `wait` or `wait_read` step. |
+| `device.py` | observations of an ideal device, used to test the checker. From Python it can also lose, overflow, cut or defer chosen frames, hold chosen frames back until the next reset (`late`, as frames still queued at the sender), and hold the recovery after a bin or ctrl reset or the button until the next `wait` or `wait_read` step, or a `poll` step that waits for another state. |
 | `check.py` | the checker |
 
 Run the tools with `model` on `PYTHONPATH`:
@@ -36,6 +36,7 @@ A scenario is one JSON object. Numbers are JSON integers. Unknown keys are an er
 | `frame_words` | int | words per frame including header and CRC, a power of two, at least 16 |
 | `links` | object | `"a"` and `"b"`, each a link object |
 | `steps` | list | the schedule, run in order by the testbench |
+| `description` | string | optional. What the case checks and what it assumes, for the reader only |
 
 A link object holds either `frames` (an explicit list) or `generate` (a pattern that `scenario.py` expands into that list). A frame object:
 
@@ -55,18 +56,20 @@ Each step is an object with a `do` key:
 |---|---|---|
 | `send` | `link`, `count` | queues the next `count` frames of that link's list (a dropped frame is skipped by the sender). The next step starts at once. |
 | `wait_idle` | | waits until both senders have sent every queued frame and every committed frame has been binned |
-| `write` | `addr`, `data`, `expect` (optional) | one register write to word address `addr` (0x1000 to 0x1FFF is the core, and an address above 0x1FFF answers 2) |
-| `read` | `addr`, `expect`, `expect_data` (both optional) | one register read |
-| `command` | `op` (`SWAP`, `READ`, `READ_AND_CLEAR`, `CLEAR`), `batch`, `expect` (optional) | a write of the command register 0x1000 |
+| `write` | `addr`, `data`, `expect` and `host` (optional) | one register write to word address `addr` (0x1000 to 0x1FFF is the core, and an address above 0x1FFF answers 2) |
+| `read` | `addr`, `expect`, `expect_data` and `host` (optional) | one register read |
+| `command` | `op` (`SWAP`, `READ`, `READ_AND_CLEAR`, `CLEAR`), `batch`, `expect` and `host` (optional) | a write of the command register 0x1000 |
+| `poll` | `state` (`clean`, `sealing`, `sealed`, `reading`, `read_clearing`, `clearing`), `host`, `every_ns`, `limit_us` (optional) | reads batch status until its state code is the one named, and the last read is the step's response |
 | `wait_sealed` | | waits until the retired batch is sealed |
 | `wait_read` | | waits until the running read or clear, or the internal clear after a bin or ctrl reset, has finished |
 | `read_record` | | reads the batch record, words 0x1010 to 0x103F |
-| `reset` | `domain` | pulses the reset of one domain: `linka`, `linkb`, `sort`, `bin`, `rx`, `tx` or `ctrl` |
+| `reset` | `domain` | pulses the reset of one domain (`linka`, `linkb`, `sort`, `bin`, `rx`, `tx` or `ctrl`), or of a list of distinct domains in one write |
+| `button` | `ns` | holds the reset button for `ns`, a system reset of every domain |
 | `link_loss` | `link`, `kind` (`stop`, `dropout`, `glitch`) | disturbs that link's forwarded clock until the link is lost, then lets it retrain |
 | `preload` | `bins`, a list of `[bin, count, sum]` | writes these values straight into the active table (a simulation backdoor, needed only to reach saturation) |
 | `wait` | `ns` | plain delay |
 
-`expect` is a status (0 ok, 1 refused, 2 bad address, 3 not ready) or a list of allowed statuses. Where the model predicts a status the observed one must also match the model.
+`expect` is a status (0 ok, 1 refused, 2 bad address, 3 not ready) or a list of allowed statuses. Where the model predicts a status the observed one must also match the model. `host` is `"a"` (the default) or `"b"`, two hosts with their own MAC and IP addresses and ports.
 
 ## Observed file
 
@@ -80,8 +83,8 @@ The testbench writes one JSON object. Every entry carries `t`, the simulation ti
 | `commits` | object | `"a"` and `"b"`, each the list of frame-head beats seen at the shell to core link port, in order: `{"t", "seq", "event"}`, with `seq` the header bits 15:0 and `event` the event word of the beat |
 | `responses` | list | one entry per `write`, `read` and `command` step: `{"t", "step", "status", "rdata"}`. A request with no answer has `"status": null`. |
 | `records` | list | one entry per `read_record` step: `{"t", "step", "words"}` with the 48 words from 0x1010 on, or `{"t", "step", "status"}` if a read failed (`null` for no answer) |
-| `payloads` | list | every result UDP payload received, in order: `{"t", "hex"}` |
-| `events` | list | one entry per `reset`, `link_loss` and `preload` step: `{"t", "step"}`, with `t` the time the reset was asserted or the disturbance began |
+| `payloads` | list | every result UDP payload received, in order: `{"t", "hex", "host"}`, with `host` the host it was addressed to (optional, default `"a"`) |
+| `events` | list | one entry per `reset`, `link_loss`, `preload` and `button` step: `{"t", "step"}`, with `t` the time the reset was asserted, the disturbance began or the button was pressed |
 
 ## What the checker requires
 
@@ -116,7 +119,7 @@ After a reset the checker uses bounds. Every bin must lie between the table of t
 | sort, while active | frames in the record range, which must all be committed after the reset | those and the commits between the previous batch's range and this one |
 | sort, while sealing | none | the commits between the neighbouring batches' ranges |
 
-Every accepted READ or READ-AND-CLEAR must be answered by exactly one whole packet series unless a bin, tx or ctrl reset falls while it runs, in which case the series may stop early or be missing. An access or record read right after a ctrl reset may be answered status 3 and not executed, and one right after an rx or tx reset may go unanswered. The active batch number in status word 0x1001 bits 15:0 must match the model. Every address is decoded as in the register map, so an address above 0x1FFF answers 2 and is never a core access. Shell accesses are held to the map's status rules (2 unlisted, 1 for a write of a read-only register, 0 with data 0 for a read of a write-only one), and reads of the ID, variant and boot ID words to their values. The flash length, page buffer, flash command, reboot, MDIO command and domain reset writes can also answer 1 or 3, so their status is not predicted, and neither are the contents of the other shell registers.
+Every accepted READ or READ-AND-CLEAR must be answered by exactly one whole packet series unless a bin, tx or ctrl reset falls while it runs, in which case the series may stop early or be missing. Every packet must reach the host that sent the READ. A read holds its state (reading, or reading and clearing) until its last packet has left the device, so every packet of a read that no reset falls in must arrive before the first answer that shows the read over: a batch status read in another state, or an accepted batch command. An access or record read right after a ctrl reset may be answered status 3 and not executed, and one right after an rx or tx reset may go unanswered. The active batch number in status word 0x1001 bits 15:0 must match the model. Every address is decoded as in the register map, so an address above 0x1FFF answers 2 and is never a core access. Shell accesses are held to the map's status rules (2 unlisted, 1 for a write of a read-only register, 0 with data 0 for a read of a write-only one), and reads of the ID, variant and boot ID words to their values. The flash length, page buffer, flash command, reboot, MDIO command and domain reset writes can also answer 1 or 3, so their status is not predicted, and neither are the contents of the other shell registers.
 
 Some things are not checked. A record read while the batch may still be sealing is noted and skipped, because its counters can still change. The `pause_us` counters are not predicted, only their saturation flags. After a sort reset during sealing, the split of frames between the sealing batch and the next one is free, and only the joint bound holds. The model works by step order and event times, so a reset or loss must fall well clear of a SWAP for the flag rules to apply exactly. The event word after a loss or link reset is held to bounds, not exact counts, because a frame sent while the receiver is not framing is never seen as a frame. The time at which `link_x_lost` clears is taken from the commit log, which lags the FIFO commit, so a batch retired in that gap is held to the flags as if the link were still down. Where the switch falls between those points is free, so a filter case shows a SWAP between two frames of the traffic (and its keys judged on both sides) only if the SWAP reaches key extract while frames still flow.
 
@@ -203,3 +206,6 @@ Anything else, an unknown opcode included, is refused with status 1. Status 3 is
 | `rx` | the request being received and the replay cache | none |
 | `tx` | responses and result payloads in flight. A running READ is abandoned (back to sealed), and a running READ-AND-CLEAR finishes its clear without sending. | `table_lost` after an abandoned READ-AND-CLEAR |
 | `ctrl` | the batch state machine and the next map, next filter and read registers | the active batch is renumbered 1 and gets `ctrl_reset`, its contents, map and filter are kept. A SWAP accepted just before the reset still acts at its frame boundary, so the frame in progress stays in the old batch. The retired table is cleared and batch commands answer 3 until that is done. |
+| button | everything, as at power-up | batch 1 starts afresh with shift 0, the full mask, the filter off and no flag, and the links come up as after power-up. Both tables are cleared and batch commands answer 3 until that is done. |
+
+Several domains named in one `reset` step act in the order of the table, so a write of sort, bin and ctrl gives the active batch `sort_reset`, `bin_reset`, both incomplete flags and `ctrl_reset`.

@@ -22,7 +22,7 @@ A case in `tests/cases/top/<case>.json` holds two objects. `scenario` is a refer
 3. The bench writes `observed.log`, with every time in ns. `observed.py` turns it into `observed.json` in the model's format and fails the case if the log holds a harness error or no `done` line. It exits 2 on a line it cannot parse. It also runs the batch checks below on the records, the tables and the bench's view of key extract, and exits 3 when one of them finds a mismatch.
 4. `python3 -m gisors_model.check` decides the result together with the batch checks. A case passes only when both pass.
 
-Before the first case, `run.py` runs `observed.py --self-test`, and the run fails unless the batch checks pass the ideal device's run of `filter_swap` and reject each of eight doctored inputs made from it: a bin one count high, a removed count one high, the switch one frame early and one frame late at key extract, the records' boundary one frame late, and three marker counts at a bin reset that miss the case's aim. `run.py --checks-only` judges the logs of an earlier run again without simulating, which is meant for a change of the checks alone.
+Before the first case, `run.py` runs `observed.py --self-test`, and the run fails unless the batch checks pass the ideal device's run of `filter_swap` and reject each of eight doctored inputs made from it: a bin one count high, a removed count one high, the switch one frame early and one frame late at key extract, the records' boundary one frame late, and three marker counts at a bin reset that miss the case's aim. It also runs the pause check after the reset button on the ideal device's run of `button_batch_one` with pause pins drawn by hand, and rejects a `pause_us_a` that still holds the previous batch's time and a `pause_us_b` below the time counted since the core's ctrl reset ended. `run.py --checks-only` judges the logs of an earlier run again without simulating, which is meant for a change of the checks alone.
 
 ## Harness settings
 
@@ -48,13 +48,18 @@ Before the first case, `run.py` runs `observed.py --self-test`, and the run fail
 | `expect_record_bits` | none | list of `[step, word, mask, value]`: the record read by that step must hold the value under the mask at core word `word` |
 | `reset_fillers` | 8 | list of `[step, count]`: the number of reads sent after that reset step (see Limits). Sending the eight takes about 4 us. |
 | `expect_markers_at_bin_reset` | none | list of `[step, count]`: at the bin reset of that step at least `count` markers must be on the sort side, and the ctrl recovery must be running |
+| `expect_button_pause` | false | check the pause counts of the first batch after each `button` step against the pause pins (Batch checks) |
 | `expect_split` | none | list of `[step, step]`: the two record reads name adjacent batches whose boundary falls between two frames of one `send` step on each link |
 
 ## Models
 
 The sender decides each 32-bit word a few words ahead of the line and keeps it in a ring with its start time. The lanes and the clock each replay the ring on their own timeline, so drift, skew and jitter never change the framing. Lane l carries bits 4l+3 down to 4l of every word, bit 3 first, and the clock edge sits in the middle of each bit. The sender sends training (0xFFFFFFFF, 0, 0, 0) between frames and while pause is seen, and it finishes a frame before it honours pause. A `link_loss` step abandons the frame on the line and then stops the clock for 3 us (`stop`), 500 ns (`dropout`), or gives it 200 edges 0.25 ns apart inside a 200 ns gap (`glitch`). The sender then sends 64 training periods before the next frame.
 
-The host sends an ARP request first and retries it for up to 800 us. Register requests carry the step index as their tag and wait 100 us for the answer. Every received frame is checked for its FCS, its IPv4 header checksum, addresses, ports and lengths. Any unknown value on the RGMII transmit pins or on a control output after the first ARP reply is an error, which is what the Icarus run is for. A frame that a tx reset cuts may end with TX_ER and a wrong FCS, and is then noted and dropped instead of failing the case.
+The host sends an ARP request first and retries it for up to 800 us. Register requests carry the step index as their tag and wait 100 us for the answer. Every received frame is checked for its FCS, its IPv4 header checksum, addresses, ports and lengths. Any unknown value on the RGMII transmit pins or on a control output after the first ARP reply is an error, which is what the Icarus run is for. A frame that a tx reset cuts may end with TX_ER, or stop short, with a wrong FCS, and is then noted and dropped instead of failing the case.
+
+A second host (b) with its own MAC address (02:00:00:00:00:0B), IP address (192.168.1.11) and port (40001) sends the `write`, `read`, `command` and `poll` steps marked `"host": "b"`. It never sends ARP, because the device answers every request to the addresses it came from. Each result payload is logged with the host it was addressed to, so the checker can hold every packet to the host of its READ.
+
+A `poll` step reads batch status every `every_ns` (1,000 ns unless given, 0 for back to back) until the state code is the one named or `limit_us` (2,000 us unless given) has passed, and only its last read is the step's response, timed at the arrival of the answer. A `button` step holds `btn_reset_n` low for `ns` and ends once the device answers ARP and a read of batch status again, which takes about 60 us after the release (the power-on count and both PLL locks). A `reset` step that names several domains writes them in one word of the domain reset register, and its event is the first rise among their resets.
 
 The flash model answers the listed opcodes, keeps write enable and busy bits and logs every command. A program or erase at or above 0x800000 is an error of the device under test. A page program takes 20 us, a 4 KB erase 100 us and a 64 KB erase 400 us.
 
@@ -101,6 +106,12 @@ The commit log is taken from the frame-head beats at the shell to core port (`li
 | filter_reset_linka | long | link A reset in a filtered batch, where the keys of the lost frames are not counted as removed |
 | sum_filter | long | SUM with inside and outside filters and link B's hot key on a bound, so its records pass whole in one batch and are dropped whole in the next, where its frames still count as accepted and carry a CRC error |
 | f2_ctrl_reset_swap | long | both links stride on 256-word frames so a SWAP waits a long time for its frame boundary, and a ctrl reset lands in that wait; release 1.0 fails it (design review row F2) and release 1.1 passes it |
+| read_destination | long | host a sends READ of two packets and host b polls batch status every 2 us and reads the batch as soon as it shows sealed. Each packet must reach the host of its own READ, and every packet of a read must arrive before an answer that shows the read over |
+| sum_read_clear_destination | long | SUM, host a reads with READ-AND-CLEAR (74 packets), and host b polls until clean, swaps, polls until sealed and reads 200 bins. Host a must get all 74 packets before the clean answer, host b only its own two |
+| sum_read_clear_tx_reset | long | SUM, a tx reset the moment batch status reads clean after a READ-AND-CLEAR. The read is over by then, so all 74 packets must have arrived and the record must not show `table_lost` |
+| button_batch_one, sum_button_batch_one | long | batch 2 with shift 3, mask 0xFF, an outside filter and three retrains of link A, then the reset button. Batch 1 after it must use shift 0, the full mask and the filter off, carry no reset flag, bin its keys accordingly and count pause only since the release (Batch checks) |
+| recovery_not_ready | long | SWAP 1 and a command word with the unknown opcode 9 while batch status reads 0x50000001 before and after, in the recovery after the button (early and 40 us into it), after a ctrl reset and after a bin reset. Each must be answered status 3 |
+| reset_sort_bin_ctrl, sum_reset_sort_bin_ctrl | long | one write of the domain reset register with sort, bin and ctrl (0x4C) in mid-traffic, and in COUNT also sort and ctrl (0x44) and bin and ctrl (0x48). The renumbered batch must carry `ctrl_reset` and the flags of each other domain |
 | bin_reset_in_ctrl_recovery | long | as `f2_ctrl_reset_swap`, with no filler reads after the ctrl reset and a bin reset about 3 us after it, while the recovery runs and the SWAP's and the REMARK's markers of the old epoch are still on the sort side of every bank (`expect_markers_at_bin_reset`). Batch 1 after the recovery must show `ctrl_reset`, `bin_reset` and both incomplete flags, and batch 2, the first on the old epoch's table, must hold only its own 8 frames |
 
 ## Design checks
@@ -128,6 +139,8 @@ Every accepted frame brings `frame_words - 2` keys (COUNT) or half as many recor
 
 Note that a link reset, a link loss and a ctrl reset do not skip a batch. Frames cut or lost by them never reach key extract, so they are not in `frames_accepted` either, and a ctrl reset keeps the active batch's contents.
 
+With `expect_button_pause` the first batch after each `button` step is checked against the pause pins. Its `pause_us_x`, read after the first accepted SWAP and before the batch's record is replaced, must lie within 3 us of the span from the time pause x was high after the core's ctrl reset ended (the core cannot count earlier) to the time it was high after the button's release, both up to that SWAP.
+
 For each record read after the seal and each link, the record's range (`first_seq` to `last_seq`, `frames_accepted` frames) must be one run of frames in key extract's stream under one batch tag, and the frames just before and after the run must carry another tag. Each frame in the run must have lost exactly the keys that the record's filter removes from it, and the run's removals must add up to `removed_x`. A batch with `sort_reset` is left out, because the extract restarts its counts at the reset. Where `expect_split` names two batches, their boundary frames are printed with the keys each filter removes from them.
 
 ## End-to-end runs of the host utility
@@ -142,4 +155,4 @@ The smoke run adds `control_watch.sv` (`run.py --watch`). It watches the pause, 
 
 ## Limits
 
-A register access travels as an Ethernet frame, so the bench cannot place it in a given cycle. Every reset step is followed by eight back-to-back reads of a register of that domain (link status for a link, batch status for sort, bin and ctrl, the ID for rx and tx), or by as many as `reset_fillers` gives. The bench logs every request the shell takes from its request FIFO, and the case fails if none is taken within 5 us of the release, if the first one is answered with an error, or if it does not show the reset values (a link not up, batch 1 after a ctrl reset). The distance in ctrl cycles is printed as a note. It is a few cycles, not exactly the first cycle, and `first_access_cycles` turns it into a limit. Link traffic runs through every reset, so the first cycle after a reset of a link, sort or bin domain always meets a word or a beat. The `t` of a reset event is the rising edge of the domain's reset inside the shell, and of a link loss the start of the disturbance at the sender. After a bin, tx or ctrl reset, `wait_read` gives the series 200 us and then polls the status word until the retired table is sealed or clean, because a cut READ-AND-CLEAR goes on clearing without sending. `wait_idle` waits until every queued frame is sent, then for 5 us without a commit on either link and 10 us more, so it does not prove that the banks are empty. The preload backdoor depends on the bank's internal names.
+A register access travels as an Ethernet frame, so the bench cannot place it in a given cycle. Every reset step is followed by eight back-to-back reads of a register of that domain (link status for a link, batch status for sort, bin and ctrl, the ID for rx and tx), or by as many as `reset_fillers` gives. A step that names several domains reads the register of the highest one and holds the first access to that domain's release. The bench logs every request the shell takes from its request FIFO, and the case fails if none is taken within 5 us of the release, if the first one is answered with an error, or if it does not show the reset values (a link not up, batch 1 after a ctrl reset). The distance in ctrl cycles is printed as a note. It is a few cycles, not exactly the first cycle, and `first_access_cycles` turns it into a limit. Link traffic runs through every reset, so the first cycle after a reset of a link, sort or bin domain always meets a word or a beat. The `t` of a reset event is the rising edge of the domain's reset inside the shell, and of a link loss the start of the disturbance at the sender. After a bin, tx or ctrl reset, `wait_read` gives the series 200 us and then polls the status word until the retired table is sealed or clean, because a cut READ-AND-CLEAR goes on clearing without sending. `wait_idle` waits until every queued frame is sent, then for 5 us without a commit on either link and 10 us more, so it does not prove that the banks are empty. The preload backdoor depends on the bank's internal names.
