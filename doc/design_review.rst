@@ -926,6 +926,66 @@ still described release 1.2, and both were fixed before the RTL was written.
      - the proof and checks of row U1
      - covered by a passing test
 
+Review of the read completion and reset repairs
+-----------------------------------------------
+
+Five faults of release 1.2 were repaired together, because each changes the
+shell or the batch controller: a READ whose remaining packets went to the host
+of the next READ, batch 1 keeping the old map after the reset button, status 1
+instead of 3 during a recovery's clear and for unknown opcodes, sort and bin
+resets lost when written with the core ctrl reset, and an undriven DELAYF
+DIRECTION. A review that had no part in the repair worked resets at every
+phase of a read, back-to-back reads, stale tags, discarded payloads and the
+release order of the resets through the RTL, partly on a bench of its own
+that wires the readout, framer, ring and transmitter together. It found the
+three faults below, all fixed before the layout, and found the rest sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 25 22 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - D1
+     - A SUM READ enters the wait for its packets with 506 FIFO words queued
+       and a ctrl reset arrives. The readout went idle, the recovery's CLEAR
+       ended 11 us later, a READ from host B was accepted and packets 69 to 73
+       of the cut read went to B. A bin reset flushed the FIFO but not the
+       shell's ring, and two packets of the cut read went to B after the LOAD.
+     - medium
+     - A read cut by a ctrl reset still waits for its tag without reporting
+       done, so the recovery's LOAD and CLEAR wait behind it. After a bin
+       reset the LOAD waits for the framer's busy level (tx to bin).
+     - tb/unit/readout (``no CLEAR or LOAD done while packets are unsent``,
+       seen failing with both holds removed)
+     - covered by a passing test
+   * - D2
+     - The crossing check had no row for the read-sent handshake, so every
+       routed seed would fail as an unlisted crossing.
+     - medium
+     - Rows for the read-sent handshake and the framer busy level, in the
+       specification's table and in ``flow/check_cdc.py``.
+     - ``tests/flow/test_check_cdc.py``; no routed design of the head was
+       checked
+     - not run on a layout
+   * - D3
+     - A ctrl reset that rises in the readout's START cycle still pushed the
+       START descriptor, with no data and no ABANDON behind it. The framer
+       then waited for data for ever and the next read never ended.
+     - medium
+     - The START push is held by the ctrl reset.
+     - none at the top level; found on the review's bench
+     - fixed, not covered by a test
+
+Suspicions without a failing case: a late destination answer after the
+transmitter's time-out and retry, pause time not counted for the 0.4 us of a
+core ctrl reset, and a read held open for as long as register responses keep
+the transmitter busy.
+
 Known gaps
 ----------
 
