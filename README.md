@@ -97,7 +97,7 @@ Release 1.2 is commit 81857b3 (81857b34067d139632c9afc60832e97a9abb35fc) and sta
 
 The head carries repairs that change the shell, so it has no layout yet. A READ or READ-AND-CLEAR now ends only when its last packet has left the device (the shell reports each sent payload as `result_sent`), a system reset starts batch 1 with the reset map, filter, flags and pause time while a core ctrl reset keeps them (`rst_system`), every command word answers status 3 during a recovery including its final clear, a sort or bin reset written together with the core ctrl reset is recorded, and each lane's DELAYF DIRECTION is driven to 0. The shell is frozen again at hash 05a152d7 (`flow/shell_frozen.txt`), and the core release word is 0x0103. `flow/shell_lock.txt` is still the lock of the previous shell (a4d22139), so `make pnr` with the default `LOCK=1` stops at the lock until a COUNT run of the new shell has been exported with `make shell-lock`. The release checks are stricter: `make full` counts a seed only when every check passed, the golden image runs the crossing check, memory reads across clocks are exempt only inside the listed FIFOs, and `flow/check_inputs.py` fails any undefined or unrouted primitive input.
 
-`flow/check_inputs.py` found that nextpnr leaves a promoted global clock unrouted, without an error, when more than eight of them feed block RAM, PLL or edge clock inputs. With the new shell and eleven promoted clocks it left `clk_sort` and `clk_bin` unrouted on all four COUNT seeds of a free-shell run at 989dbb0, while the timing report still gave figures for them, and it found link A's SCLK unrouted in the golden image of release 1.0. The joined netlist now keeps the oscillator and both forwarded clocks off the global network (`flow/synth_join.tcl`), which leaves eight. The released 1.0 to 1.2 layouts were not checked for this here, so their figures below stand only for the nets that were routed (known issues).
+`flow/check_inputs.py` found that nextpnr leaves a promoted global clock unrouted, without an error, when more than eight of them feed block RAM, PLL or edge clock inputs. With the new shell and eleven promoted clocks it left `clk_sort` and `clk_bin` unrouted on all four COUNT seeds of a free-shell run at 989dbb0, while the timing report still gave figures for them (`runs/shell-refreeze.md`), and it found link A's SCLK unrouted in the golden image of release 1.0. The joined netlist now keeps the oscillator and both forwarded clocks off the global network (`flow/synth_join.tcl`), which leaves eight. The released 1.0 to 1.2 layouts were not checked for this here, so their figures below stand only for the nets that were routed (known issues).
 
 The figures under Met are those of 9606f6d, with the previous shell and RTL. They are not figures of the head.
 
