@@ -2883,9 +2883,9 @@ Placement lock
 ~~~~~~~~~~~~~~
 
 ``flow/shell_lock.txt`` lists every shell cell of the packed design with its
-type and BEL. It was written by ``make shell-lock SEED=3`` from seed 3 of
-COUNT run 7 (*COUNT place and route*), in which every shell clock met, and it
-holds 17,172 cells. ``LOCK=1`` is the default. nextpnr runs ``flow/shell_lock.py``
+type and BEL. It was written by ``make shell-lock SEED=4`` from seed 4 of a
+free-shell COUNT run of the shell 05a152d7 (*New shell freeze*), in which every
+clock met and every check passed, and it holds 17,289 cells. ``LOCK=1`` is the default. nextpnr runs ``flow/shell_lock.py``
 before placement, which binds each listed cell to its BEL at strength LOCKED,
 and the placer treats every bound cell as fixed. After routing,
 ``flow/shell_lock.py check`` fails the seed when a shell cell has moved, is

@@ -95,7 +95,7 @@ The routing is never run with `--timing-allow-fail` or `--lpf-allow-unconstraine
 
 Release 1.2 is commit 81857b3 (81857b34067d139632c9afc60832e97a9abb35fc) and stays the current release, with its notes *gisors-hist release 1.2* (`doc/release_1.2.rst`). Releases 1.1 (9aa5eb4) and 1.0 (73b2ebe) keep their notes. Release 1.3 is not made.
 
-The head carries repairs that change the shell, so it has no layout yet. A READ or READ-AND-CLEAR now ends only when its last packet has left the device (the shell reports each sent payload as `result_sent`), a system reset starts batch 1 with the reset map, filter, flags and pause time while a core ctrl reset keeps them (`rst_system`), every command word answers status 3 during a recovery including its final clear, a sort or bin reset written together with the core ctrl reset is recorded, and each lane's DELAYF DIRECTION is driven to 0. The shell is frozen again at hash 05a152d7 (`flow/shell_frozen.txt`), and the core release word is 0x0103. `flow/shell_lock.txt` is still the lock of the previous shell (a4d22139), so `make pnr` with the default `LOCK=1` stops at the lock until a COUNT run of the new shell has been exported with `make shell-lock`. The release checks are stricter: `make full` counts a seed only when every check passed, the golden image runs the crossing check, memory reads across clocks are exempt only inside the listed FIFOs, and `flow/check_inputs.py` fails any undefined or unrouted primitive input.
+The head carries repairs that change the shell, so it has no layout yet. A READ or READ-AND-CLEAR now ends only when its last packet has left the device (the shell reports each sent payload as `result_sent`), a system reset starts batch 1 with the reset map, filter, flags and pause time while a core ctrl reset keeps them (`rst_system`), every command word answers status 3 during a recovery including its final clear, a sort or bin reset written together with the core ctrl reset is recorded, and each lane's DELAYF DIRECTION is driven to 0. The shell is frozen again at hash 05a152d7 (`flow/shell_frozen.txt`), and the core release word is 0x0103. `flow/shell_lock.txt` is the new shell's lock, exported from seed 4 of a free-shell COUNT run at bc42481 that met every clock and passed the crossing and input checks (`runs/shell-refreeze.md`). COUNT, SUM and the golden image have not been placed and routed with it. The release checks are stricter: `make full` counts a seed only when every check passed, the golden image runs the crossing check, memory reads across clocks are exempt only inside the listed FIFOs, and `flow/check_inputs.py` fails any undefined or unrouted primitive input.
 
 `flow/check_inputs.py` found that nextpnr leaves a promoted global clock unrouted, without an error, when more than eight of them feed block RAM, PLL or edge clock inputs. With the new shell and eleven promoted clocks it left `clk_sort` and `clk_bin` unrouted on all four COUNT seeds of a free-shell run at 989dbb0, while the timing report still gave figures for them (`runs/shell-refreeze.md`), and it found link A's SCLK unrouted in the golden image of release 1.0. The joined netlist now keeps the oscillator and both forwarded clocks off the global network (`flow/synth_join.tcl`), which leaves eight. The released 1.0 to 1.2 layouts were not checked for this here, so their figures below stand only for the nets that were routed (known issues).
 
@@ -123,7 +123,7 @@ At 9606f6d COUNT uses 29,681 LUT4, 31,127 flip-flops and 144 block RAMs in synth
 
 | Item | Evidence |
 |---|---|
-| CI (`bash .ci/run`) | 21 passed, 0 failed in a clean clone of 8913c0b (the head but for two README rows) with an empty HOME in 464 s, at 9606f6d in 415 s beside a release run and at c4e58dd in 638 s (load average about 37), the five lanes side by side |
+| CI (`bash .ci/run`) | 21 passed, 0 failed in a clean clone of 3df9bba (the head but for the lock, run records and documents) with an empty HOME in 754 s, at 8913c0b in 464 s, at 9606f6d in 415 s beside a release run and at c4e58dd in 638 s (load average about 37), the five lanes side by side |
 | Clean-checkout release run | `make release` in a clean clone of 9606f6d with an empty build folder met every clock on all eight seeds and built both bitstreams, the golden image (byte-identical to release 1.0) and both flash images (it passed in 67 minutes, and its images report core release 1.2, so they are not a release). At the candidate c4e58dd SUM seed 1 was still routing after 7,200 s and was stopped, so that run failed, and none of the four attempts with the word 0x0103 that followed met the bar for SUM (three of them `make release` in clean clones of 1501b44, of 94ee75e and of 94ee75e with the back ends held instead, two of these stopped by hand once a SUM seed had stopped converging, and one a four-seed SUM run in a worktree), and a first run at 30d5c65 was stopped when COUNT seed 1 stayed in the strict legaliser (`runs/release-1.3.md`) |
 | Release run without shared outputs | `tests/flow/test_release_outputs.py` (in CI) fails if the dry runs of `make full` for the two variants name one build path outside the locked shell folder, and it fails on a shared pin folder; the clean-checkout release runs above passed on their first try |
 | SUM loops of release 1.1 and 1.2 | both loops of release 1.1 cut at their cause and SUM's bank 7 send loop of release 1.2 cut by lane flags (design review rows T1 to T7). For release 1.3 SUM forms each bank FIFO write a cycle after the arbiter's decision from copies of its flags, written into the specification first and worked through by a review that had no part in it before the RTL (rows U1 and U2, each covered by a passing test: `lane_sum_prove`, the bank write check of every SUM case and three data-path checks, each assertion seen failing on a planted fault). Run F then met every clock on all four SUM seeds, seed 2 at 133.92 MHz against 79.96 (`runs/release-1.3.md`) |
@@ -148,13 +148,13 @@ At 9606f6d COUNT uses 29,681 LUT4, 31,127 flip-flops and 144 block RAMs in synth
 
 ### Open
 
-The head has no layout: the new shell needs its lock, then COUNT, SUM and the golden image closed on it and the full sign-off from a clean clone (known issues). Release 1.3 is not made. The sort-domain data path misses its 166 MHz out-of-context aim after four releases of attempts (known issues). The late copy of a page program that the device runs again is a hazard of the shell that the utility repairs but cannot prevent (known issues).
+The head has a new shell lock but no layout on it: COUNT, SUM and the golden image still need closing with the lock, and the full sign-off from a clean clone (known issues). Release 1.3 is not made. The sort-domain data path misses its 166 MHz out-of-context aim after four releases of attempts (known issues). The late copy of a page program that the device runs again is a hazard of the shell that the utility repairs but cannot prevent (known issues).
 
 ### Known issues
 
 | Item | Reason |
 |---|---|
-| The head has no layout, lock or sign-off | the repairs of the read completion, the system reset, the recovery status codes, the combined reset flags and the lane delay direction change the shell, which was frozen again (05a152d7). A partial lock that kept the cells of the old lock that kept their names (54 % of them) stopped in nextpnr on all four COUNT seeds (an assertion at the start of annealing, or an illegal placement), and a free-shell COUNT run at 989dbb0 met every clock on all four seeds but left `clk_sort` and `clk_bin` unrouted (above). The run with those clocks kept on the global network had not finished when the work landed. `flow/shell_lock.txt`, the release golden hash in `flow/release.mk` and the release notes are therefore those of the previous shell, `make release` cannot pass at the head, and coverage, netlist smoke, four-state, full-rate, proof and end-to-end runs were not repeated on the head |
+| The head has no layout or sign-off on its lock | the repairs of the read completion, the system reset, the recovery status codes, the combined reset flags and the lane delay direction change the shell, which was frozen again (05a152d7). A partial lock that kept the cells of the old lock that kept their names (54 % of them) stopped in nextpnr on all four COUNT seeds (an assertion at the start of annealing, or an illegal placement), and a free-shell COUNT run at 989dbb0 met every clock on all four seeds but left `clk_sort` and `clk_bin` unrouted (above). With those three clocks kept off the global network, seed 4 of a free-shell COUNT run met every clock and passed every check, and the new lock comes from it. COUNT and SUM were not run with the lock, the golden image was not rebuilt, and the release golden hash in `flow/release.mk` is still that of release 1.0, so `make release` cannot pass at the head, and coverage, netlist smoke, four-state, full-rate, proof and end-to-end runs were not repeated on the head |
 | Every earlier layout may hold unrouted clock nets | nextpnr 0.11.1 routes at most eight global clocks that feed non-clock pins and skips the rest without an error. The golden image of release 1.0 has link A's SCLK unrouted. The variant layouts of releases 1.0 to 1.2 were not checked here, so their bitstreams may hold unrouted clocks too |
 | `button_batch_one` and `sum_button_batch_one` fail | after the reset button batch 1 reads `link_lost_a` and `incomplete_a`. Link A was retrained three times before the press and got no frame after it, and its `lost` level survives every reset until the link is seen up, so the design sets the flag by the link rules. The cases expect no link flag. Which of the two the specification means by "its link flags follow the link rules" is open, so both cases are listed misses in `tests/cases/top/known_failures.txt`. Their map, filter, table and pause checks pass |
 | SUM misses sort on seed 2 | at 81857b3 SUM met every clock on seeds 1, 3 and 4 and missed sort on seed 2 at 79.96 MHz, on bank 7's lane flags drawn to the RAM. The write stage of release 1.3 removed that cause, and run F met every clock on all four SUM seeds (`runs/release-1.3.md`), as did the run at 9606f6d, whose SUM netlist is run F's and the head's. This row stays until a release shows all four |

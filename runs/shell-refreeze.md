@@ -36,6 +36,19 @@ check_inputs: u_core.g_bank[0].u_bank.g_table[0].u_table.g_block[0].g_lane[0].me
 
 The routed JSON holds no wire for `$glbnet$clk_sort` or `$glbnet$clk_bin`. nextpnr promoted eleven clocks and routed nine of them onto globals ("routing clock net ... using global 0" to 8). Its global router gives only globals 0 to 7 to a clock that feeds anything but slice and I/O logic clock pins (block RAM, PLL or edge clock inputs), and it skips any further such clock without a message. The main router does not route a global net either, while the timing report still gives figures for it. The crossing check failed on the missing read-sent row, which bc42481 adds.
 
-The joined netlist now marks `osc_25m`, `linka_clk_p` and `linkb_clk_p` noglobal. A pack of the same netlist with that attribute promoted eight clocks (sort, bin, ctrl, tx, both SCLKs, rx and tx90). A COUNT run with it was started at bc42481 and had not finished when the work landed, so no layout of the head has been checked for routed clocks, and none of releases 1.0 to 1.2 was checked for them either.
+The joined netlist now marks `osc_25m`, `linka_clk_p` and `linkb_clk_p` noglobal. A pack of the same netlist with that attribute promoted eight clocks (sort, bin, ctrl, tx, both SCLKs, rx and tx90). None of releases 1.0 to 1.2 was checked for unrouted clocks.
 
-The picture is `shell-refreeze-count-free-seed1.png` (seed 1 of the free-shell run).
+## Free shell with eight globals (bc42481, `make full VARIANT=count LOCK=0`, clean clone)
+
+nextpnr routed all eight globals ("using global 0" to 7). Seed 4 finished first and passed every check of bc42481, so the lock was exported from it (`make shell-lock SEED=4`, 17,289 cells):
+
+```
+sort 137.57, bin 121.91, ctrl 99.46, tx 145.29, rx 183.52, link A SCLK 187.93, link B SCLK 185.74 MHz, all met
+hold: nextpnr lists no hold violation
+check_cdc: PASS (132 crossings measured, 0 problems)
+check_inputs: PASS (3216 primitives of the routed netlist build/count/seed4/routed.json, 0 problems)
+```
+
+Seeds 1 to 3 were still routing when the lock was taken and their results were not recorded. COUNT and SUM with the new lock, the golden image and the rest of the sign-off were not run.
+
+The pictures are `shell-refreeze-count-free-seed1.png` (seed 1 of the first free-shell run) and `shell-refreeze-count-seed4.png` (the seed of the lock).
