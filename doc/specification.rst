@@ -1887,7 +1887,7 @@ letting synthesis merge them into one shared net.
        while an erase runs, and a reboot is refused meanwhile. Each link's
        monitor and sequencer restart while the link keeps running, and the
        link returns to running after a 10 us watch without retraining. Its
-       ``lost`` bit survives and pause is forced until the link is seen up.
+       ``lost`` bit is cleared and pause is forced until the link is seen up.
 
 A register access that reaches a domain in reset is answered with status 3
 (not ready). The first access after a reset ends sees the reset values.
@@ -2152,9 +2152,8 @@ registers 0x006 and 0x007, in multiples of eight edges.
 
 The link status register shows ``lost`` (bit 1) and a retrain count (bits
 15:8). The count steps on every entry into the lost state and saturates at
-255. ``lost`` is clear at power-up until the first loss, is set by a link reset,
-survives a ctrl reset and clears only when the link is seen up with a good
-clock.
+255. ``lost`` is clear after a system reset until the first loss, is set by a
+link reset, and clears only when the link is seen up with a good clock.
 
 Retrain sequence
 ~~~~~~~~~~~~~~~~

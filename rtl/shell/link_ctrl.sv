@@ -2,8 +2,8 @@
 // On a loss we force pause, stop the edge clock, reset the divider, restart,
 // and then ask the link domain to align with a four-phase request. Pause is
 // released once the lanes are aligned, and lost clears with the first commit.
-// A ctrl reset forces pause until the link is seen up without a fault and
-// keeps lost as it was.
+// A ctrl reset, which comes only with the system reset, clears lost and
+// forces pause until the link is seen up without a fault.
 // Cut is held while we wait in LOST, so the link domain can drop its partial
 // frame even when the clock comes back before the retrain starts. LOST lasts
 // at least two monitor windows, so a disturbance that the link domain reported
@@ -157,12 +157,10 @@ module link_ctrl (
 
   assign up = state == RUN;
 
-  // Lost has no ctrl reset, because a link that was lost stays lost until a
-  // frame is committed after retraining, whatever happens to the sequencer.
-  initial lost = 1'b0;
-
-  always_ff @(posedge clk)
-    if (state != OBSERVE && loss || state == OBSERVE && retrain ||
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      lost <= 1'b0;
+    else if (state != OBSERVE && loss || state == OBSERVE && retrain ||
         (state == REQUEST || state == RELEASE) && timer == 16'(HANDSHAKE_LIMIT) ||
         state == ALIGN && timer == 16'(ALIGN_LIMIT))
       lost <= 1'b1;

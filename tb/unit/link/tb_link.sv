@@ -878,22 +878,27 @@ module tb_link;
         check(status[1:0] == 2'b01, "up again");
       end
 
-      // a ctrl reset while the link clock is stopped keeps lost and pause
+      // a ctrl reset while the link clock is stopped clears lost, and the
+      // sequencer raises it again because the clock is still missing
       "ctrllost": begin
         frames_to_send = 100;
         wait (frames_to_send == 60);
         open_window(0.5e6);
-        stop_ps      = 6.0e6;
+        stop_ps      = 20.0e6;
         stop_request = 1'b1;
         wait (status[1]);
         @(posedge clk_ctrl) rst_ctrl <= 1'b1;
         repeat (5) @(posedge clk_ctrl);
         rst_ctrl <= 1'b0;
+        @(posedge clk_ctrl);
+        check(!status[1], "lost cleared by a ctrl reset");
         repeat (20) @(posedge clk_ctrl);
-        check(stop_request, "clock still stopped at the check");
-        check(status[1], "lost kept through a ctrl reset");
-        check(lost, "lost kept at the sort side");
+        check(!lost, "lost cleared at the sort side");
         check(pause_pad, "pause held with the link clock stopped");
+        repeat (600) @(posedge clk_ctrl);
+        check(stop_request, "clock still stopped at the check");
+        check(status[1], "lost raised again with the clock stopped");
+        check(lost, "lost raised again at the sort side");
         wait (!stop_request);
         wait_sent(600);
         check_delivery("ctrllost");

@@ -95,13 +95,13 @@ The routing is never run with `--timing-allow-fail` or `--lpf-allow-unconstraine
 
 Release 1.2 is commit 81857b3 (81857b34067d139632c9afc60832e97a9abb35fc) and stays the current release, with its notes *gisors-hist release 1.2* (`doc/release_1.2.rst`). Releases 1.1 (9aa5eb4) and 1.0 (73b2ebe) keep their notes. Release 1.3 is not made.
 
-The head carries repairs that change the shell, so it has no layout yet. A READ or READ-AND-CLEAR now ends only when its last packet has left the device (the shell reports each sent payload as `result_sent`), a system reset starts batch 1 with the reset map, filter, flags and pause time while a core ctrl reset keeps them (`rst_system`), every command word answers status 3 during a recovery including its final clear, a sort or bin reset written together with the core ctrl reset is recorded, and each lane's DELAYF DIRECTION is driven to 0. The shell is frozen again at hash 05a152d7 (`flow/shell_frozen.txt`), and the core release word is 0x0103. `flow/shell_lock.txt` is the new shell's lock, exported from seed 4 of a free-shell COUNT run at bc42481 that met every clock and passed the crossing and input checks (`runs/shell-refreeze.md`). COUNT, SUM and the golden image have not been placed and routed with it. The release checks are stricter: `make full` counts a seed only when every check passed, the golden image runs the crossing check, memory reads across clocks are exempt only inside the listed FIFOs, and `flow/check_inputs.py` fails any undefined or unrouted primitive input.
+The head carries repairs that change the shell, so it has no layout yet. A READ or READ-AND-CLEAR now ends only when its last packet has left the device (the shell reports each sent payload as `result_sent`), a system reset starts batch 1 with the reset map, filter, flags and pause time while a core ctrl reset keeps them (`rst_system`), every command word answers status 3 during a recovery including its final clear, a sort or bin reset written together with the core ctrl reset is recorded, and each lane's DELAYF DIRECTION is driven to 0. A system reset also clears each link's `lost` bit. The shell is frozen again at hash 932ca36a (`flow/shell_frozen.txt`), and the core release word is 0x0103. `flow/shell_lock.txt` is still the lock of the previous freeze (05a152d7, from seed 4 of a free-shell COUNT run at bc42481, `runs/shell-refreeze.md`), so a locked run fails its lock check until a new lock is exported. COUNT, SUM and the golden image have not been placed and routed with it. The release checks are stricter: `make full` counts a seed only when every check passed, the golden image runs the crossing check, memory reads across clocks are exempt only inside the listed FIFOs, and `flow/check_inputs.py` fails any undefined or unrouted primitive input.
 
 `flow/check_inputs.py` found that nextpnr leaves a promoted global clock unrouted, without an error, when more than eight of them feed block RAM, PLL or edge clock inputs. With the new shell and eleven promoted clocks it left `clk_sort` and `clk_bin` unrouted on all four COUNT seeds of a free-shell run at 989dbb0, while the timing report still gave figures for them (`runs/shell-refreeze.md`), and it found link A's SCLK unrouted in the golden image of release 1.0. The joined netlist now keeps the oscillator and both forwarded clocks off the global network (`flow/synth_join.tcl`), which leaves eight. The released 1.0 to 1.2 layouts were not checked for this here, so their figures below stand only for the nets that were routed (known issues).
 
 The figures under Met are those of 9606f6d, with the previous shell and RTL. They are not figures of the head.
 
-The top-level cases written for the repairs ran once at bc42481 in Verilator: `read_destination`, `sum_read_clear_destination`, `sum_read_clear_tx_reset`, `recovery_not_ready`, `reset_sort_bin_ctrl` and `sum_reset_sort_bin_ctrl` pass, and each failed at 2229c36 for the reason of its fault. `button_batch_one` and `sum_button_batch_one` fail on one flag (known issues). The unit benches, the flow tests (87) and the model and host tests passed at 989dbb0 and bc42481.
+The top-level cases written for the repairs ran once at bc42481 in Verilator: `read_destination`, `sum_read_clear_destination`, `sum_read_clear_tx_reset`, `recovery_not_ready`, `reset_sort_bin_ctrl` and `sum_reset_sort_bin_ctrl` pass, and each failed at 2229c36 for the reason of its fault. `button_batch_one` and `sum_button_batch_one` failed there on `link_lost_a`, because each link's `lost` bit had no reset, and pass since the shell's ctrl reset (the system reset) clears it. The unit benches, the flow tests (87) and the model and host tests passed at 989dbb0 and bc42481.
 
 ### Met
 
@@ -156,7 +156,6 @@ The head has a new shell lock but no layout on it: COUNT, SUM and the golden ima
 |---|---|
 | The head has no layout or sign-off on its lock | the repairs of the read completion, the system reset, the recovery status codes, the combined reset flags and the lane delay direction change the shell, which was frozen again (05a152d7). A partial lock that kept the cells of the old lock that kept their names (54 % of them) stopped in nextpnr on all four COUNT seeds (an assertion at the start of annealing, or an illegal placement), and a free-shell COUNT run at 989dbb0 met every clock on all four seeds but left `clk_sort` and `clk_bin` unrouted (above). With those three clocks kept off the global network, seed 4 of a free-shell COUNT run met every clock and passed every check, and the new lock comes from it. COUNT and SUM were not run with the lock, the golden image was not rebuilt, and the release golden hash in `flow/release.mk` is still that of release 1.0, so `make release` cannot pass at the head, and coverage, netlist smoke, four-state, full-rate, proof and end-to-end runs were not repeated on the head |
 | Every earlier layout may hold unrouted clock nets | nextpnr 0.11.1 routes at most eight global clocks that feed non-clock pins and skips the rest without an error. The golden image of release 1.0 has link A's SCLK unrouted. The variant layouts of releases 1.0 to 1.2 were not checked here, so their bitstreams may hold unrouted clocks too |
-| `button_batch_one` and `sum_button_batch_one` fail | after the reset button batch 1 reads `link_lost_a` and `incomplete_a`. Link A was retrained three times before the press and got no frame after it, and its `lost` level survives every reset until the link is seen up, so the design sets the flag by the link rules. The cases expect no link flag. Which of the two the specification means by "its link flags follow the link rules" is open, so both cases are listed misses in `tests/cases/top/known_failures.txt`. Their map, filter, table and pause checks pass |
 | SUM misses sort on seed 2 | at 81857b3 SUM met every clock on seeds 1, 3 and 4 and missed sort on seed 2 at 79.96 MHz, on bank 7's lane flags drawn to the RAM. The write stage of release 1.3 removed that cause, and run F met every clock on all four SUM seeds (`runs/release-1.3.md`), as did the run at 9606f6d, whose SUM netlist is run F's and the head's. This row stays until a release shows all four |
 | Release 1.3 is not made, because SUM with the core release word 0x0103 met the requirements' bar in none of five runs | the word changes SUM's netlist and so its placement. At the candidate c4e58dd and again with `PNR_TIMEOUT` at 14,400 s (1501b44) SUM seeds 2 to 4 met every clock (138.35 to 139.70 MHz), but the committed seed's distributor pulled link A's collapse and window buffer across the die into link B's sort network and the router stopped converging at about 17,500 arcs. Holding the link paths in halves (whole, or only their back ends) routed every seed and missed sort and tx on all four (sort 96.72 to 129.38, tx 107.76 to 118.62 MHz), on the two links' acknowledgement crossings, whose reset logic synthesis merges into one LUT, and on the result framer's byte select along the host strip. A distributor box met every clock on the committed seed (sort 130.33, tx 126.94 MHz) and missed tx on seeds 2 and 4 (119.25 and 118.18) on the same framer paths, and seed 3 stopped converging. Each seed's best figure and the cause are in `runs/release-1.3.md` (Attempts with the release word 0x0103). A fix of the merged reset or the framer path is a core change that needs its own run. The head keeps the word 0x0102 and reproduces the 9606f6d run, which met every clock on all eight seeds |
 | COUNT's strict legaliser could stay on a bank region | at a bank fill of 25 % the static placer's strict legaliser did not finish on COUNT seed 1 of 30d5c65 and seed 3 of run F (and seed 3 of run E in release 1.2). COUNT now sizes its bank regions for 20 %, which legalised both at once and every seed of the candidate run, and any seed past `PNR_TIMEOUT` fails instead of holding the run. The legaliser is nextpnr's, so a later netlist can meet it again |
