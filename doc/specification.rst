@@ -2883,8 +2883,9 @@ Placement lock
 
 ``flow/shell_lock.txt`` lists every shell cell of the packed design with its
 type and BEL. It was written by ``make shell-lock SEED=4`` from seed 4 of a
-free-shell COUNT run of the shell 05a152d7 (*New shell freeze*), in which every
-clock met and every check passed, and it holds 17,289 cells. ``LOCK=1`` is the default. nextpnr runs ``flow/shell_lock.py``
+free-shell COUNT run of the shell 932ca36a (*New shell freeze*, Second
+freeze), in which every clock met and every check passed, and it holds 17,264
+cells. ``LOCK=1`` is the default. nextpnr runs ``flow/shell_lock.py``
 before placement, which binds each listed cell to its BEL at strength LOCKED,
 and the placer treats every bound cell as fixed. After routing,
 ``flow/shell_lock.py check`` fails the seed when a shell cell has moved, is
@@ -2926,7 +2927,10 @@ into some shell flip-flops (the variant and boot IDs, and in the golden image
 its idle result port), and ``flow/shell_netlist.py seam`` gives each of them a
 core-side LUT named ``seam_tie.<flip-flop>``. Those that COUNT has are in the
 lock, and one that only another image has is placed in the LUT half of its
-flip-flop's slice. The packer pairs a LUT with one of the flip-flops it drives
+flip-flop's slice. Where the lock gives that half to another cell, the LUT goes
+into the nearest slice that nothing else uses and its flip-flop takes M. The
+golden image needs this for its idle result port and constant answer bits.
+The packer pairs a LUT with one of the flip-flops it drives
 and feeds the others through M, and its pick depends on the whole design, so
 the lock moves each locked flip-flop's data input to DI when its driver sits
 beside it and to M otherwise. A global buffer that an image does not need
@@ -2938,6 +2942,50 @@ one pre-place script, which ``flow/shell_lock.py chain`` writes so that it runs
 the floorplan first and the lock last. The lock releases any earlier binding
 of a locked cell before it binds, so a floorplan never moves a shell cell. A
 core cell that the floorplan has bound on a locked BEL stops the run.
+
+Checks of a routed seed
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A seed passes only when nextpnr finishes normally and every check below passes
+on its routed design. Each check fails when its input is missing or cannot be
+read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Fails on
+   * - ``flow/check_timing.py``
+     - a clock below its target in ``report.json``, a clock missing from the
+       report, and in ``pnr.log`` any hold violation, error line, unconstrained
+       path or allow-fail option
+   * - ``flow/check_cdc.py``
+     - a crossing of `Clock crossings`_ over its bound, missing, or not in the
+       table. The golden image is checked with ``--image golden``, which keeps
+       the shell's rows and leaves out the variant core's
+   * - ``flow/check_inputs.py``
+     - an input pin of a primitive (I/O, clock, block RAM, LUT RAM, PLL,
+       ``USRMCLK``, and the LUT, carry and flip-flop pins that a slice uses)
+       that is undefined, unconnected, or has no route in the routed design
+   * - ``flow/shell_lock.py check``
+     - a shell cell off its locked BEL, and a core cell in a shell region
+
+``make full`` runs the committed seed and three others side by side and writes
+each seed's exit status, checks included, to ``build/<variant>/seed<n>/status``.
+Its summary counts a seed only when that status is 0, its clocks meet and its
+log and crossing results pass, and it fails unless the committed seed and at
+least one other are counted. The shell synthesis ties every undefined constant
+to 0 and runs ``flow/check_inputs.py`` on the shell netlist before the freeze
+check.
+
+nextpnr-ecp5 0.11.1 gives global networks 0 to 7 to the clocks that feed block
+RAM, PLL or edge clock pins and leaves any further such clock without a route
+and without a message, while its timing report still gives figures for it. The
+joined netlist therefore keeps the oscillator and both forwarded clocks off the
+global network (``noglobal``), which leaves eight global clocks: sort, bin,
+ctrl, tx, tx90, rx and both link SCLKs. ``flow/check_inputs.py`` is the check
+that finds an unrouted clock pin.
 
 
 Floorplan
@@ -3194,9 +3242,9 @@ each left a seed of COUNT or SUM short of the sort clock (*Place and route
 with the core kept out of the shell*), and ``KEEP_OUT=tiles`` keeps the core
 out of the shell's own tiles only. Release 1.1 closes under the whole-region
 rule (*Release run of 1.1*). The
-golden image keeps its release 1.0 placement, in which 5 of its 118 golden-core
-cells lie in shell regions and 6 in tiles that hold a shell cell, so its lock
-check reports them and does not fail (``--keep-out none``).
+golden image keeps its core in one box of the core area
+(``flow/golden_place.py``), and its lock check uses the whole-region rule
+too.
 
 Every region of a core group is its box without the kept-out tiles. nextpnr's
 Python API creates only rectangular regions, so the floorplan script starts

@@ -38,9 +38,8 @@ golden-synth: $(GOLDEN_OUT)/gisors.json
 	@grep -E "cells$$|LUT4|TRELLIS_FF|DP16KD|EHXPLLL" $(GOLDEN_OUT)/utilization.txt | head -20
 
 # Place and route with the shell cells bound where the committed lock puts
-# them. The golden image keeps its release 1.0 placement, which has six
-# golden-core cells in tiles of the shell, so those are reported and not failed. GOLDEN_LOCK=0 places the shell freely and is only for a run before the
-# lock exists.
+# them, and the golden core kept out of the shell regions. GOLDEN_LOCK=0 places
+# the shell freely and is only for a run before the lock exists.
 $(GOLDEN_PNR)/pnr.inputs: $(GOLDEN_OUT)/gisors.json FORCE
 	$(call stamp,$(GOLDEN_OUT)/gisors.json $(LPF) flow/golden_place.py $(if $(filter 1,$(GOLDEN_LOCK)),$(SHELL_LOCK) flow/shell_lock.py),$(GOLDEN_SEED) $(PLACER) $(ROUTER) lock=$(GOLDEN_LOCK))
 
@@ -59,7 +58,7 @@ $(GOLDEN_PNR)/gisors.config: $(GOLDEN_PNR)/pnr.inputs $(GOLDEN_OUT)/gisors.json
 	  $(PYTHON) flow/check_cdc.py --routed $(GOLDEN_PNR)/routed.json --out $(GOLDEN_PNR)/cdc --image golden || status=1; \
 	  $(PYTHON) flow/check_inputs.py $(GOLDEN_PNR)/routed.json || status=1; \
 	else echo "check_cdc, check_inputs: no routed design"; status=1; fi; \
-	$(if $(filter 1,$(GOLDEN_LOCK)),$(PYTHON) flow/shell_lock.py check $(GOLDEN_PNR)/routed.json --lock $(SHELL_LOCK) --keep-out none || status=1;) \
+	$(if $(filter 1,$(GOLDEN_LOCK)),$(PYTHON) flow/shell_lock.py check $(GOLDEN_PNR)/routed.json --lock $(SHELL_LOCK) --keep-out regions || status=1;) \
 	if [ $$status -eq 0 ]; then mv $(GOLDEN_PNR)/gisors.config.tmp $@; else exit 1; fi
 
 golden-pnr: $(GOLDEN_PNR)/gisors.config

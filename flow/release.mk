@@ -4,10 +4,10 @@ RELEASE_OUT := $(BUILD)/release
 
 .PHONY: release release-full-count release-full-sum
 
-# Neither the golden core nor the shell has changed since release 1.0, so its
-# golden image is kept. A clean checkout builds it again, and the release fails
-# unless the result is byte-identical to the image of release 1.0.
-GOLDEN_SHA256 ?= b7050b8ec3927667856a877de32612d76cdfa501764a51d4752343e73d44dca1
+# Every flash image carries the golden image, so a clean checkout builds it
+# again and the release fails unless it is byte-identical to this one, placed
+# on the committed shell lock.
+GOLDEN_SHA256 ?= d55ce50319727a6ad7b2878672a7e1c180b3733c06059ee7ee907fe033163b5d
 
 # The two variants run side by side, each in its own folder, and the stages
 # they share are built under a lock (see the stamp rule in the Makefile). Each
@@ -26,7 +26,7 @@ release:
 	  $(BUILD)/count/flash/gisors_count_flash.bin $(BUILD)/sum/flash/gisors_sum_flash.bin \
 	  > $(RELEASE_OUT)/SHA256SUMS || status=1; \
 	cat $(RELEASE_OUT)/SHA256SUMS; \
-	echo "$(GOLDEN_SHA256)  $(GOLDEN_BIT)" | sha256sum --check --strict || { echo "golden image differs from release 1.0"; status=1; }; \
+	echo "$(GOLDEN_SHA256)  $(GOLDEN_BIT)" | sha256sum --check --strict || { echo "golden image differs from GOLDEN_SHA256"; status=1; }; \
 	exit $$status
 
 release-full-count release-full-sum: release-full-%:

@@ -192,6 +192,28 @@ def companion_bel(flop_bel):
     return f"{site}.K{slot[2:]}"
 
 
+def free_slice_lut(context, flop_bel, taken, reach=6):
+    """K0 BEL of the nearest slice that neither the lock nor an earlier binding uses."""
+    match = BEL_TILE.match(flop_bel)
+    x0, y0 = int(match.group(1)), int(match.group(2))
+    for distance in range(reach + 1):
+        for x in range(x0 - distance, x0 + distance + 1):
+            for y in range(y0 - distance, y0 + distance + 1):
+                if max(abs(x - x0), abs(y - y0)) != distance:
+                    continue
+                for slice_name in "ABCD":
+                    site = f"X{x}/Y{y}/SLICE{slice_name}"
+                    bels = [f"{site}.{slot}" for slot in ("K0", "K1", "FF0", "FF1")]
+                    if any(bel in taken for bel in bels):
+                        continue
+                    try:
+                        if all(context.checkBelAvail(bel) for bel in bels):
+                            return bels[0]
+                    except Exception:  # no such slice in this tile
+                        break
+    return None
+
+
 def core_tiles(cells, names):
     """Tile of every placed core cell, and the core cells without a readable BEL."""
     tiles, unreadable = {}, []
@@ -251,6 +273,7 @@ def check(args):
     cells = routed_cells(args.routed)
     names = cell_names(cells)
     placement = shell_placement(cells, names)
+    locked_bels = {bel for _, bel in lock.values()}
     errors = []
     for name, (kind, bel) in sorted(lock.items()):
         if name not in placement and name.startswith(GLOBAL_PREFIX):
@@ -267,7 +290,7 @@ def check(args):
         if args.partial:
             break
         flop = name[len("seam_tie."):-len("_LUT4")] if name.startswith(SEAM_PREFIX) else None
-        if flop in lock and placement[name][1] == companion_bel(lock[flop][1]):
+        if flop in lock and (placement[name][1] == companion_bel(lock[flop][1]) or placement[name][1] not in locked_bels):
             continue
         errors.append(f"extra {name} at {placement[name][1]}")
     for error in errors[:40]:
@@ -358,10 +381,16 @@ def apply(context, strength, lock_path, partial=False):
                 continue
             raise RuntimeError(f"shell_lock: {names[name]} may be packed with {names[source]}, "
                                "and only one of them is locked")
+    # A seam LUT whose flip-flop's LUT half the lock gives to another cell goes
+    # into the nearest slice that nothing uses, and its flip-flop then takes M
     taken = {bel for _, bel in lock.values()}
-    for stable, _, bel in orphans:
+    for index, (stable, cell, bel) in enumerate(orphans):
         if bel in taken:
-            raise RuntimeError(f"shell_lock: {stable} needs {bel} beside its flip-flop, which the lock uses")
+            bel = free_slice_lut(context, bel, taken)
+            if bel is None:
+                raise RuntimeError(f"shell_lock: no free slice near the flip-flop of {stable}")
+            orphans[index] = (stable, cell, bel)
+        taken.add(bel)
 
     # Release every locked cell first, so that packer and floorplan choices never collide
     targets = []

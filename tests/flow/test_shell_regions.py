@@ -172,3 +172,39 @@ def test_locked_tile_check(tmp_path):
                  keep_out="tiles")
     assert shared.returncode == 1
     assert "1 of 4 core cells" in shared.stderr and "link_a: u_core.a_TRELLIS_FF_Q at X10/Y50/SLICEB.FF0" in shared.stderr
+
+
+# A seam LUT of an image whose locked flip-flop's LUT half is taken goes to a free slice
+SEAM = "seam_tie.u_shell.u_link_a.word_TRELLIS_FF_Q_LUT4"
+
+
+@pytest.mark.parametrize("bel,passes", [("X10/Y50/SLICEA.K0", True), ("X11/Y51/SLICEC.K0", True),
+                                        ("X60/Y12/SLICEB.K1", False)])
+def test_seam_lut_placement(tmp_path, bel, passes):
+    extra = {SEAM: {"type": "TRELLIS_COMB", "attributes": {"NEXTPNR_BEL": bel}, "connections": {"Z": [90]}}}
+    result = run(tmp_path, extra=extra)
+    assert (result.returncode == 0) == passes, result.stdout + result.stderr
+    if not passes:
+        assert f"extra {SEAM} at {bel}" in result.stderr
+
+
+class Device:
+    """Slices of a few tiles, some of them bound, as nextpnr's checkBelAvail sees them."""
+
+    def __init__(self, tiles, bound):
+        self.tiles, self.bound = tiles, bound
+
+    def checkBelAvail(self, bel):
+        tile = tuple(int(part[1:]) for part in bel.split("/")[:2])
+        if tile not in self.tiles:
+            raise KeyError(bel)
+        return bel not in self.bound
+
+
+def test_free_slice_lut_takes_nearest_unused_slice():
+    tiles = {(x, y) for x in range(8, 13) for y in range(48, 53)}
+    taken = {"X10/Y50/SLICEA.K0"} | {f"X10/Y50/SLICE{s}.FF1" for s in "BCD"}
+    device = Device(tiles, {"X9/Y49/SLICEA.K1"})
+    assert shell_lock.free_slice_lut(device, "X10/Y50/SLICEA.FF0", taken) == "X9/Y49/SLICEB.K0"
+    full = {f"X{x}/Y{y}/SLICE{s}.K0" for x, y in tiles for s in "ABCD"}
+    assert shell_lock.free_slice_lut(device, "X10/Y50/SLICEA.FF0", full) is None

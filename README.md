@@ -70,7 +70,7 @@ and exits non-zero on any failure.
 | `python3 tb/rate/rates.py` | the full-rate runs of both variants (outside CI) |
 | `bash formal/run.sh` | the bank forwarding, head state and lane queue proofs (outside CI) |
 | `make full` | synthesis and place and route on the committed seed and three others, with a summary (`LOCK` and `FLOORPLAN` as for `make pnr`) |
-| `make release` | every release result from committed files: `make full` for COUNT and SUM side by side, the golden image, `make flash` for both variants, and the SHA-256 of the five images in `build/release/SHA256SUMS`. It fails unless the golden image equals that of release 1.0. No two of its jobs write one file (*gisors-hist specification*, Runs side by side) |
+| `make release` | every release result from committed files: `make full` for COUNT and SUM side by side, the golden image, `make flash` for both variants, and the SHA-256 of the five images in `build/release/SHA256SUMS`. It fails unless the golden image is byte-identical to the one whose SHA-256 `flow/release.mk` holds. No two of its jobs write one file (*gisors-hist specification*, Runs side by side) |
 | `make ooc UNIT=<module>` | out-of-context place and route of one module, wrapped in registers (`OOC_MHZ` for a plain `clk`) |
 
 Every stage writes under `build/<variant>/` (the shell under `build/shell/`) and reruns when the content of its inputs changes.
@@ -95,7 +95,7 @@ The routing is never run with `--timing-allow-fail` or `--lpf-allow-unconstraine
 
 Release 1.2 is commit 81857b3 (81857b34067d139632c9afc60832e97a9abb35fc) and stays the current release, with its notes *gisors-hist release 1.2* (`doc/release_1.2.rst`). Releases 1.1 (9aa5eb4) and 1.0 (73b2ebe) keep their notes. Release 1.3 is not made.
 
-The head carries repairs that change the shell, so it has no layout yet. A READ or READ-AND-CLEAR now ends only when its last packet has left the device (the shell reports each sent payload as `result_sent`), a system reset starts batch 1 with the reset map, filter, flags and pause time while a core ctrl reset keeps them (`rst_system`), every command word answers status 3 during a recovery including its final clear, a sort or bin reset written together with the core ctrl reset is recorded, and each lane's DELAYF DIRECTION is driven to 0. A system reset also clears each link's `lost` bit. The shell is frozen again at hash 932ca36a (`flow/shell_frozen.txt`), and the core release word is 0x0103. `flow/shell_lock.txt` is still the lock of the previous freeze (05a152d7, from seed 4 of a free-shell COUNT run at bc42481, `runs/shell-refreeze.md`), so a locked run fails its lock check until a new lock is exported. COUNT, SUM and the golden image have not been placed and routed with it. The release checks are stricter: `make full` counts a seed only when every check passed, the golden image runs the crossing check, memory reads across clocks are exempt only inside the listed FIFOs, and `flow/check_inputs.py` fails any undefined or unrouted primitive input.
+The head carries repairs that change the shell, so it has no layout yet. A READ or READ-AND-CLEAR now ends only when its last packet has left the device (the shell reports each sent payload as `result_sent`), a system reset starts batch 1 with the reset map, filter, flags and pause time while a core ctrl reset keeps them (`rst_system`), every command word answers status 3 during a recovery including its final clear, a sort or bin reset written together with the core ctrl reset is recorded, and each lane's DELAYF DIRECTION is driven to 0. A system reset also clears each link's `lost` bit. The shell is frozen again at hash 932ca36a (`flow/shell_frozen.txt`), and the core release word is 0x0103. `flow/shell_lock.txt` is the new shell's lock (17,264 cells), exported from seed 4 of a free-shell COUNT run at e170859 in which seeds 2 to 4 met every clock and passed every check (`runs/shell-refreeze.md`, Second freeze). COUNT, SUM and the golden image have not been placed and routed with it. The release checks are stricter: `make full` counts a seed only when every check passed, the golden image runs the crossing check, memory reads across clocks are exempt only inside the listed FIFOs, and `flow/check_inputs.py` fails any undefined or unrouted primitive input.
 
 `flow/check_inputs.py` found that nextpnr leaves a promoted global clock unrouted, without an error, when more than eight of them feed block RAM, PLL or edge clock inputs. With the new shell and eleven promoted clocks it left `clk_sort` and `clk_bin` unrouted on all four COUNT seeds of a free-shell run at 989dbb0, while the timing report still gave figures for them (`runs/shell-refreeze.md`), and it found link A's SCLK unrouted in the golden image of release 1.0. The joined netlist now keeps the oscillator and both forwarded clocks off the global network (`flow/synth_join.tcl`), which leaves eight. The released 1.0 to 1.2 layouts were not checked for this here, so their figures below stand only for the nets that were routed (known issues).
 
