@@ -23,6 +23,11 @@ SystemVerilog source. The documents are:
 * *gisors-hist release 1.2*, SUM's timing loops, a release run without shared
   outputs and the end-to-end runs with datagram faults, with its commit, image
   hashes, figures, the faults it fixes and the known issues
+* *gisors-hist release 1.3*, SUM's distributor write stage, the repairs of the
+  read completion, the system reset, the recovery status codes, the combined
+  reset flags and the lane delays, the new shell freeze and lock and the
+  stricter release checks, with its commit, image hashes, figures and the
+  known issues
 
 The run records in ``runs`` hold the figures that the specification quotes,
 and the notes kept with the Murphi models are in ``murphi``.

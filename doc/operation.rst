@@ -207,7 +207,7 @@ state.
      - 0x47485354 ('GHST'). The utility stops with exit 1 on anything else.
    * - version
      - shell 0x001
-     - 0x00010000 for release 1.0
+     - 0x00010000 in every release so far
    * - variant
      - shell 0x002
      - 0 (COUNT) or 1 (SUM), the image that was built

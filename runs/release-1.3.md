@@ -1,6 +1,6 @@
 # Release runs of 1.3
 
-Release 1.3 is not made. The candidate c4e58dd (c4e58dd6c59da3f90987124eb1be0ba2e60f2155) met every clock on all four COUNT seeds and on SUM seeds 2 to 4 in `make release` from a clean clone, but SUM's committed seed was still routing when `PNR_TIMEOUT` stopped it (*The release candidate run*). The congestion that held it was found afterwards: link A's collapse and window buffer were placed across the die in link B's sort network (*Cause of the committed seed's slow routing*). Four attempts with the release word 0x0103 followed, more router time, sort halves, back halves and a distributor box, and none met the requirements' bar for SUM (*Attempts with the release word 0x0103*), so the head keeps the word 0x0102 and the netlists of 9606f6d, whose release run met every clock on all eight seeds (*The head after the candidate*, *The head after the attempts*). Two runs before the candidate decided what went into it: run F, which placed SUM's write stage, and a first release run at 30d5c65, stopped when COUNT's committed seed stayed in the placer's strict legaliser. CI and the simulation checks ran in further clean clones. All runs used the installed Yosys 0.69+, nextpnr-ecp5 0.11.1 and ecppack on the 15-core machine, which they shared (load average 3 to 40).
+Release 1.3 is commit fb71d53 (fb71d53f3e84bb60e8b742eee878cc9385ccab9c), on the shell frozen and locked again for the repairs of the read completion, the system reset and the lane delays (*The release run*, at the end). The runs before it, described first, were made on the earlier shells. Before the repairs, release 1.3 was not made. The candidate c4e58dd (c4e58dd6c59da3f90987124eb1be0ba2e60f2155) met every clock on all four COUNT seeds and on SUM seeds 2 to 4 in `make release` from a clean clone, but SUM's committed seed was still routing when `PNR_TIMEOUT` stopped it (*The release candidate run*). The congestion that held it was found afterwards: link A's collapse and window buffer were placed across the die in link B's sort network (*Cause of the committed seed's slow routing*). Four attempts with the release word 0x0103 followed, more router time, sort halves, back halves and a distributor box, and none met the requirements' bar for SUM (*Attempts with the release word 0x0103*), so the head keeps the word 0x0102 and the netlists of 9606f6d, whose release run met every clock on all eight seeds (*The head after the candidate*, *The head after the attempts*). Two runs before the candidate decided what went into it: run F, which placed SUM's write stage, and a first release run at 30d5c65, stopped when COUNT's committed seed stayed in the placer's strict legaliser. CI and the simulation checks ran in further clean clones. All runs used the installed Yosys 0.69+, nextpnr-ecp5 0.11.1 and ecppack on the 15-core machine, which they shared (load average 3 to 40).
 
 ## SUM's write stage (run F)
 
@@ -224,3 +224,62 @@ The first four-state run, at 570557e, failed to build. Icarus rejected the neste
 - Attempt 1 ran with `PNR_TIMEOUT` at 14,400 s, and we stopped it by hand at 16:00, after 4,791 s of routing, because its committed seed had stopped converging. Attempt 4's seed 3 was stopped by hand the same way. Neither was left to reach the time-out.
 - Attempt 2 was one four-seed SUM run in a worktree of 1501b44 with the Makefile changed, not a `make release`, and built no images.
 - The merged reset of the two acknowledgement crossings and the result framer's byte select, which the region attempts exposed, were not changed. Both are core changes that need their own run.
+
+## The release run (fb71d53)
+
+`make release` ran in a clean clone of fb71d53 with an empty build folder, beside the sign-off simulations of e170859 (the same RTL) and one CI run, on the 15-core machine (load average 10 to 20). It passed on its first try in 88 minutes: COUNT's four seeds took 39 minutes, SUM's 85, and the golden image and both flash images three more.
+
+| Clock | Target (MHz) | COUNT 1 | COUNT 2 | COUNT 3 | COUNT 4 | SUM 1 | SUM 2 | SUM 3 | SUM 4 |
+|---|---|---|---|---|---|---|---|---|---|
+| sort | 125 | 131.10 | 128.01 | 126.90 | 121.65 | 136.00 | 123.17 | 132.96 | 121.60 |
+| bin | 93.75 | 122.71 | 118.62 | 108.46 | 123.61 | 108.90 | 110.50 | 111.07 | 113.87 |
+| ctrl | 50 | 86.48 | 97.16 | 92.06 | 88.93 | 98.20 | 98.31 | 97.65 | 75.12 |
+| tx | 125 | 141.96 | 138.91 | 140.75 | 145.71 | 129.85 | 144.40 | 143.66 | 142.98 |
+| rx | 125 | 192.20 | 196.23 | 191.83 | 194.10 | 192.79 | 192.16 | 192.20 | 195.08 |
+| link A SCLK | 150 | 194.14 | 194.14 | 194.10 | 194.14 | 194.14 | 194.10 | 194.14 | 194.10 |
+| link B SCLK | 150 | 187.16 | 196.27 | 190.95 | 186.08 | 187.20 | 187.41 | 191.64 | 175.56 |
+
+```
+COUNT  seed1 pass  seed2 pass  seed3 pass  seed4 FAIL (clocks, log, exit)
+SUM    seed1 pass  seed2 FAIL  seed3 pass  seed4 FAIL (clocks, log, exit)
+check_cdc: PASS (132 crossings measured, 0 problems)                      every seed
+check_inputs: PASS (3216 primitives of the routed netlist ...)            every seed
+shell_lock: 17264 shell cells of build/<variant>/seed<n>/routed.json on their locked BELs   every seed
+shell_lock: none of 55617 (COUNT) / 67573 (SUM) core cells ... is placed in a shell region  every seed
+hold: nextpnr lists no hold violation                                     every seed
+build/golden/seed1/gisors.bit: OK
+```
+
+Both variants meet every clock on the committed seed and on two of the three others, so the requirements' bar holds. The three seeds that miss, miss sort only:
+
+| Seed | Sort (MHz) | Worst path | Routing |
+|---|---|---|---|
+| COUNT 4 | 121.65 | link A's window select to the distributor's lane push | 6.20 of 8.22 ns |
+| SUM 2 | 123.17 | one compare level of link A's sorter (stage 0 data) | 6.64 of 8.12 ns |
+| SUM 4 | 121.60 | a flip-flop of link A's acknowledgement crossing reset to the clock enable of link B's held data, the kind of path that the attempts above missed on | 7.47 of 8.22 ns |
+
+COUNT packs to 41,053 LUT cells, 31,168 flip-flops and 144 block RAMs, SUM to 44,736, 39,371 and 120. The router took 828 to 947 s on COUNT and 2,140 to 3,602 s on SUM. The SHA-256 of the five images:
+
+```
+f30c13ce968fcaba3fb4b32f4b64753d1b7aea77360d8b2928759f929d9a7b04  build/count/seed1/gisors.bit
+ad7d11cf947ec1441a04964b677dce3d147243315c57712d7dd81392ad269cee  build/sum/seed1/gisors.bit
+d55ce50319727a6ad7b2878672a7e1c180b3733c06059ee7ee907fe033163b5d  build/golden/seed1/gisors.bit
+5a23f0e87d2ecd5fea17c1bf7f7d2a1ad7392e4b381df1e55121f92a746e3313  build/count/flash/gisors_count_flash.bin
+674ba4b982e9992584be10a132e0e9436a8965b8b309f47b5f2daa3424a2048a  build/sum/flash/gisors_sum_flash.bin
+```
+
+Both flash images passed the layout check. The placements of the committed seeds are `release-1.3-final-count.png` and `release-1.3-final-sum.png`.
+
+The simulation checks ran at e170859, whose RTL is that of fb71d53 (the later commit changed only the lock, the golden pre-place and the lock script), in a clean clone:
+
+| Check | Result | Wall clock |
+|---|---|---|
+| top-level cases with line coverage (`make -C tb/top coverage-all`) | 57 of 57 pass, 96.4 % of the RTL's lines (2,811 of 2,917) | 6,956 s |
+| full-rate runs (`tb/rate/rates.py`) | 13 of 13 | 3,372 s |
+| four-state run in Icarus (`make -C tb/top smoke`) | passes, no unknown control output after each reset | 533 s |
+| netlist smoke test, COUNT and SUM | both pass | 2,001 and 2,259 s |
+| proofs (`bash formal/run.sh`) | 16 of 16 tasks | 2,184 s |
+| end-to-end runs (`make -C tb/top e2e`) | 34 of 36 pass, both runs of `golden_late_program` fail on the listed hazard with the flash equal to the file | 3,043 s |
+| update at a window of 1 | passes | 573 s |
+
+CI passed 21 of 21 stages in a clean clone of fb71d53 with an empty HOME in 878 s. Not run for this release: the protocol models (`make model`, no message changed) and the out-of-context unit runs.
