@@ -1,6 +1,6 @@
 # New shell freeze: runs for the lock
 
-The repairs of the read completion, the system reset and the lane delay direction change the shell, so it was frozen again (hash 05a152d7, 14,800 cells) and needs a new placement lock from a COUNT run. None of the runs below gave a lock that could be committed.
+The repairs of the read completion, the system reset and the lane delay direction change the shell, so it was frozen again (hash 05a152d7, 14,800 cells) and needed a new placement lock from a COUNT run. The partial lock failed, the first free-shell run left two clocks unrouted, and the second gave the lock of 05a152d7. The repair of the link `lost` bit then changed the shell once more (hash 932ca36a), and the lock of release 1.3 comes from the free-shell run of that shell, after which the golden image was closed on it (the last two sections).
 
 ## Partial lock (989dbb0, `make full VARIANT=count LOCK=partial`)
 
