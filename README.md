@@ -117,7 +117,7 @@ The simulation checks ran at e170859 in a clean clone. Its RTL is that of fb71d5
 
 | Item | Evidence |
 |---|---|
-| CI (`bash .ci/run`) | 21 passed, 0 failed in a clean clone of fb71d53 with an empty HOME in 878 s, the five lanes side by side |
+| CI (`bash .ci/run`) | 21 passed, 0 failed in a clean clone of fb71d53 with an empty HOME in 878 s, and at 4666f9e (release notes and run records added) in 669 s, the five lanes side by side |
 | Clean-checkout release run | `make release` in a clean clone of fb71d53 with an empty build folder passed on its first try in 88 minutes and built both bitstreams, the golden image (equal to the hash in `flow/release.mk`) and both flash images (`runs/release-1.3.md`, The release run) |
 | Release run without shared outputs | `tests/flow/test_release_outputs.py` (in CI) fails if the dry runs of `make full` for the two variants name one build path outside the locked shell folder, and it fails on a shared pin folder |
 | Top-level cases | all 57 Verilator cases of the CI and long sets pass against the reference model at e170859, with the table identity, the record ranges at key extract, the bank write check, link FIFO commit and marker checks in every case. The eight cases of the repairs (`read_destination`, `sum_read_clear_destination`, `sum_read_clear_tx_reset`, `button_batch_one`, `sum_button_batch_one`, `recovery_not_ready`, `reset_sort_bin_ctrl`, `sum_reset_sort_bin_ctrl`) each failed on the RTL before its repair |
