@@ -32,7 +32,9 @@ controller) is shared by both variants. The variant core owns the middle of the 
 ## Tools
 
 Yosys with the slang frontend, nextpnr-ecp5 0.11, ecppack, Verilator 5, Icarus Verilog,
-Python 3 with pytest, and the Project Trellis database. `flow/pinplan.py` reads the Trellis
+Python 3 with pytest, and the Project Trellis database. When the `python3` on the PATH lacks pytest, `.ci/run`
+installs it for that interpreter: Debian's `python3-pytest` for Debian's own Python, and pytest 9.2.0 from PyPI for
+any other (a pyenv Python, say). `flow/pinplan.py` reads the Trellis
 I/O database from `/usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json`, or from the
 file named by `GISORS_IODB`.
 
