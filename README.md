@@ -119,7 +119,7 @@ The simulation checks ran at e170859 in a clean clone. Its RTL is that of fb71d5
 
 | Item | Evidence |
 |---|---|
-| CI (`bash .ci/run`) | 21 passed, 0 failed in a clean clone of fb71d53 with an empty HOME in 878 s, and at 4666f9e (release notes and run records added) in 669 s, the five lanes side by side |
+| CI (`bash .ci/run`) | 21 passed, 0 failed in clean clones of f981ce8 with an empty HOME, the five lanes side by side: in 738 s with a pyenv Python 3.11 as `python3` (pytest 9.2.0 from PyPI) and in 708 s with Debian's Python 3.13 first on the PATH (Debian's pytest 8.3.5). Each route's pytest install ran on a machine without pytest, in an earlier pair of runs of the same change side by side, in which both top-level stages hit their 900 s limit on the shared cores |
 | Clean-checkout release run | `make release` in a clean clone of fb71d53 with an empty build folder passed on its first try in 88 minutes and built both bitstreams, the golden image (equal to the hash in `flow/release.mk`) and both flash images (`runs/release-1.3.md`, The release run) |
 | Release run without shared outputs | `tests/flow/test_release_outputs.py` (in CI) fails if the dry runs of `make full` for the two variants name one build path outside the locked shell folder, and it fails on a shared pin folder |
 | Top-level cases | all 57 Verilator cases of the CI and long sets pass against the reference model at e170859, with the table identity, the record ranges at key extract, the bank write check, link FIFO commit and marker checks in every case. The eight cases of the repairs (`read_destination`, `sum_read_clear_destination`, `sum_read_clear_tx_reset`, `button_batch_one`, `sum_button_batch_one`, `recovery_not_ready`, `reset_sort_bin_ctrl`, `sum_reset_sort_bin_ctrl`) each failed on the RTL before its repair |
@@ -167,6 +167,7 @@ Three of the eight seeds miss the sort clock, so not every seed meets although t
 | Link bench seed closedeye 7 | the bench's closed lane is clean for a whole window by chance, so the scan runs and the case's expectation fails; the same on the old aligner |
 | The configuration engine is not simulated | which image a power-up or PROGRAMN loads follows the multiboot description and cannot be checked here (review row R5); the end-to-end update case chooses the next image by that description |
 | The register tag is 8 bits | an answer delayed by exactly a multiple of 256 requests would still match |
+| The top-level CI stage uses most of its time limit | its eight cases run one after another and took 696 and 729 s of the stage's 900 s in the two CI runs of f981ce8, so a slower host, or two CI runs on one machine (seen here), fails the stage on time alone |
 | ecpmulti crashes with `--golden` and no `--address` list | the flash rule runs it twice and keeps only the jump table of the second run |
 
 The machine has no vendor tools and no board, so nothing here has run on silicon.
